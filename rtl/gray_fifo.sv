@@ -20,7 +20,10 @@ module gray_fifo #(
   input  logic             rd_clear_n,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
-  input  logic             rd_ready
+  input  logic             rd_ready,
+
+  output logic [DEPTH_BITS:0] wr_level,
+  output logic [DEPTH_BITS:0] rd_level
 );
 
   localparam int DEPTH = 1 << DEPTH_BITS;
@@ -34,6 +37,8 @@ module gray_fifo #(
   logic [DEPTH_BITS:0] wr_gray_at_rd;
   logic [DEPTH_BITS:0] wr_binary_next;
   logic [DEPTH_BITS:0] rd_binary_next;
+  logic [DEPTH_BITS:0] rd_binary_at_wr;
+  logic [DEPTH_BITS:0] wr_binary_at_rd;
   logic                wr_push;
   logic                rd_pop;
 
@@ -89,5 +94,18 @@ module gray_fifo #(
       rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
     end
   end
+
+  // Fill levels seen from each side
+  always_comb begin
+    rd_binary_at_wr[DEPTH_BITS] = rd_gray_at_wr[DEPTH_BITS];
+    wr_binary_at_rd[DEPTH_BITS] = wr_gray_at_rd[DEPTH_BITS];
+    for (int bit_index = DEPTH_BITS - 1; bit_index >= 0; bit_index--) begin
+      rd_binary_at_wr[bit_index] = rd_binary_at_wr[bit_index + 1] ^ rd_gray_at_wr[bit_index];
+      wr_binary_at_rd[bit_index] = wr_binary_at_rd[bit_index + 1] ^ wr_gray_at_rd[bit_index];
+    end
+  end
+
+  assign wr_level = wr_binary - rd_binary_at_wr;
+  assign rd_level = wr_binary_at_rd - rd_binary;
 
 endmodule

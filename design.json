@@ -1,0 +1,50 @@
+{
+  "top": "repeater_core",
+  "files": [
+    "rtl/repeater_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/crossing_reset.sv",
+    "rtl/clock_gate.sv",
+    "rtl/gray_fifo.sv",
+    "rtl/sram_1p_512x64.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/sram_2p_256x32.sv",
+    "rtl/repeater_core.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk",    "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "axi_clk",     "period_ns": 17.39, "target_ns": 17.39},
+    {"port": "rx_word_clk", "period_ns": 10.0,  "target_ns": 10.0},
+    {"port": "tx_word_clk", "period_ns": 10.0,  "target_ns": 10.0},
+    {"port": "pix_clk",     "period_ns": 10.0,  "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "axi_rst_n", "active": "low", "sync": false},
+    {"port": "rx_rst_n",  "active": "low", "sync": false},
+    {"port": "tx_rst_n",  "active": "low", "sync": false},
+    {"port": "pix_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "repeater_core_tb",
+    "files": ["tb/repeater_core_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dsc.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_decoder_mpixel_per_s", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

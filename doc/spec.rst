@@ -1,0 +1,506 @@
+===============================
+repeater_core specification
+===============================
+
+1. Design
+=========
+
+repeater_core is the compressed-stream repeater of an automotive display
+deserializer on IHP SG13G2. Each display in a daisy chain of up to nine
+holds one. The core takes its own panel's stream off a 100 MHz slot link,
+decodes it as VESA DSC 1.2 at one 3-pixel group per core_clk cycle,
+rasterizes it onto the panel bus, and forwards the other streams to the
+next display after repacking them into the outgoing slot table. A
+rate-model engine tracks the decoder rate buffer of every downstream
+display and flags slot allocations that would underflow or overflow one.
+
+The block runs at a 115 MHz core clock with about 32,000 standard cells and
+nine SRAM macros. It is implemented flat, as one level named
+repeater_core. A partition would split the 3% IR-drop budget, add abstract
+views whose hold figures differ from flat timing and add antenna hazards
+at its edge, with no gain in run time at this size. Synthesis runs in
+OpenROAD-flow-scripts, and floorplan, power grid, placement, scan
+stitching, clock tree, routing, ECO and GDS are the project's own Tcl
+stages.
+
+The RTL parameter NUM_STREAMS (4 to 8) sets the number of forwarded
+streams, and so the chain length of NUM_STREAMS + 1 displays. It is set
+from the first full synthesis to bring the cell count nearest 32,000. The
+ports, link format, registers and reset behaviour are specified in
+*repeater_core ports and registers*, which this document does not repeat.
+
+2. Units
+========
+
+The block contains six units. Each runs in one clock domain except where
+a two-port SRAM or a FIFO joins two.
+
+==============  ==============  ==============================  =================================================  ==============
+Unit            Module          Clock                           Function                                           Cells, planned
+==============  ==============  ==============================  =================================================  ==============
+Link receiver   link_rx         rx_word_clk                     input register, framing, CRC check, slot sorting   3,000
+Forwarding      forward_tx      rx_word_clk, tx_word_clk        frame buffer, repacking, CRC, slot-arrival events  3,000
+Rate models     rate_model      core_clk                        event arbiter, read-modify-write pipeline, flags   3,500
+Slice decoder   slice_decoder   core_clk                        DSC 1.2 decoding, line buffer, colour conversion   16,000
+Pixel output    pixel_out       core_clk, pix_clk               pixel FIFO, raster timing, panel bus               2,500
+Register file   axi_regs        axi_clk                         AXI4-Lite slave, settings, status, interrupt       4,000
+==============  ==============  ==============================  =================================================  ==============
+
+Shared wrappers hold every SRAM macro (BIST pins tied off, A_DLY and B_DLY
+tied high), the clock gate (sg13g2_slgcp_1 with its test enable on
+scan_en), the two-flop synchronizer, the reset synchronizer, the crossing
+reset and the Gray-pointer FIFO.
+
+3. Data flow
+============
+
+3.1 Receive
+-----------
+
+link_rx registers the 68 link inputs at the west edge with no logic ahead
+of the first flop, because the inputs leave 3.2 ns inside the block. It
+counts slots from the frame start, computes the CRC-16 over the 68 bits of
+one slot word a cycle, and sorts each slot with the incoming table bank
+that the TV flag of the frame's slot 0 selects. The TV flag travels on
+every frame, so one corrupted flag affects one frame only, and the table
+version in STATUS is taken only from frames with a good CRC.
+
+Own-stream words are written into the rate buffer at a write pointer. The
+committed pointer advances only over frames whose CRC was good, and a
+failed frame is rewound. The committed pointer crosses to core_clk in Gray
+code and steps by at most one word per rx_word_clk cycle, so the pointer
+seen by core_clk never changes by more than one Gray step between samples.
+An assertion checks that every change of the published pointer is a
+single-bit change. After a failed frame, an overflow or a reset the
+decoder discards words up to the next picture start.
+
+Every slot word of a frame is written into the frame buffer, and its DV
+and PS flags go into 512 flops beside it (2 bits for each of 64 slots in 4
+frames), together with each frame's TV and CRC result.
+
+3.2 Forward
+-----------
+
+forward_tx reads the frame buffer on tx_word_clk. It starts an outgoing
+frame only when a whole frame has been received and checked, and sends
+idle words otherwise. For outgoing slot k it sends the next unread word of
+the stream that the outgoing table gives k, so each stream keeps its word
+order. It regenerates the CRC, and inverts it for a frame that failed its
+CRC so that the next display drops that frame too. Both table banks are
+held on both sides, and a frame is read with the banks of its own TV, so
+every display in the chain changes tables on the same frame.
+
+The slot-arrival events for the rate models come from the words that
+forward_tx sends, one event {stream, PS} for each downstream word in a
+frame built from a good frame. The models therefore follow the outgoing
+slot table, and a reallocation in that table reaches them directly. Events
+cross to core_clk through an 8-entry Gray-pointer FIFO.
+
+3.3 Rate-model engine
+---------------------
+
+Each of the 256 entries (256 x 64 bits across RM0 and RM1, addressed by
+{stream[2:0], column[4:0]}) holds the modeled fullness of one downstream
+decoder rate buffer and its watermarks. Arrivals, drains and software
+reads share one read-modify-write pipeline that accepts one operation a
+cycle, with the stages below.
+
+=====  =========================================================================
+Cycle  Stage
+=====  =========================================================================
+C1     arbitration (arrival, then read, then drain), entry address
+C2     RM read, address sampled at the end of C2
+C3     RM data out, bypass from C4 and C5, captured at the end of C3
+C4     add or subtract, bound compare, watermarks, RM write at the end of C4
+C5     last-written register (address and entry)
+=====  =========================================================================
+
+The read and the write of one entry are two edges apart, and the bypass
+takes the newer of C4 and C5 on an address match. Updates of one entry one,
+two or three cycles apart therefore all see the previous result, and a
+read sampled on the edge of a write to the same entry is never used. An
+arrival taken from the event FIFO in C1 reaches written fullness at the
+end of C4, inside the five-cycle bound.
+
+Arrivals reach the engine at no more than 100 MHz x 64 / 65 = 98.5 million
+a second, 0.86 of the 115 million core cycles, so at least one cycle in
+seven is free. A drain that cannot be served waits in its stream's
+pending count, and one drain update applies all of a stream's pending
+drains in one column. Drains thus need one free cycle per stream now and
+then, not one per word. In any 128 cycles at most 118 carry arrivals,
+counting the eight that the event FIFO can hold, so without software reads
+each of the eight streams, served in turn, is served at least once. In
+that time a stream gathers at most 128 drains, below the 255 that its
+pending count holds. The full rules
+are in *repeater_core ports and registers*, section 7.
+
+3.4 Slice decoder
+-----------------
+
+The decoder handles one slice column (slice width equal to picture width,
+at most 1920) and any slice height. It advances one group a cycle on a
+registered enable that drives the clock gates of stages E1 to W1. The
+enable drops when a substream has too few bits or the pixel FIFO is almost
+full. F1 and F2 run on their own enable and keep a window of at least 208
+bits (three 48-bit mux words and one 64-bit rate buffer word), so the
+front end never waits for the stage that it feeds.
+
+The stages are listed below.
+
+======  ===================================================================================
+Stage   Work
+======  ===================================================================================
+F1, F2  rate buffer read (64-bit words) into the prefetch window
+E1      mux word routing to the Y, Co and Cg substreams, funnel shifters, prefix and suffix
+        decode, bit-pointer advance and QP update (one single-cycle loop)
+E2      flatness, dequantization of the three residuals
+R1      reconstruction (single-cycle loop): MMAP from the line buffer read register and
+        the left neighbour, residual add, clamp, ICH select, ICH update
+W1      line buffer write, YCoCg-R to RGB, pixel FIFO write
+======  ===================================================================================
+
+The parse of group n+1 needs the QP that rate control derives from group
+n, so the QP update sits inside the E1 loop. E1 decodes the next group's
+prefixes speculatively for each quantization level that the update can
+give and selects the result when the QP is known. The bit-pointer advance
+and the reconstruction are the two single-cycle loops that set the core
+clock.
+
+The line buffer holds the previous reconstructed line in YCoCg (Y 8 bits,
+Co and Cg 9 bits), two groups per 192-bit word across LB0 (Y), LB1 (Co) and
+LB2 (Cg). Reads and writes alternate cycles, which gives one group a cycle
+on single-port macros. Reads run at least one word ahead of R1, so that the
+above-right pixels (x - 2 to x + 4) are ready, and the read data is
+registered before R1. 512 words of two groups hold 3,072 pixels, enough
+for 1,920.
+
+The rate buffer delivers 64 bits a cycle, so a run of groups coded with
+more than 64 bits each stalls the decoder. PPS and CONTROL.decoder_enable
+are copied into core_clk shadow registers at each picture start, and only
+core_rst_n clears the shadows. Peak throughput is 3 x 115 = 345 Mpixel/s,
+against about 83 Mpixel/s of active pixels for the 1920 x 720 60 Hz panel.
+
+3.5 Pixel output
+----------------
+
+pixel_out writes one group a cycle into a 16-entry Gray-pointer FIFO of 73
+bits (group and first-group flag) and reads one pixel per pix_clk. The
+decoder stops writing while the FIFO holds 12 or more groups. pix_clk runs
+between 25 and 100 MHz.
+
+The timing generator runs the horizontal timing, the vertical front porch,
+vertical sync and vertical back porch freely. At the end of the vertical
+back porch it holds, extending the back porch by whole lines, until the
+first group of the next picture is at the head of the FIFO and the FIFO
+holds 12 groups or the whole picture. From then on the decoder stalls on
+the full FIFO while the rate buffer fills. A hold in the front porch would
+leave vertical sync and back porch to run after the release, long enough
+to overflow the rate buffer. Holding at the end of the back porch starts
+the active lines at the release, and vertical blanking grows only as much
+as the stream needs.
+
+3.6 Register file
+-----------------
+
+axi_regs holds the picture parameters, the staged slot tables, the stream
+parameters, status and interrupts. axi_clk is core_clk divided by two from
+the same PLL with rising edges aligned, so paths between axi_regs and the
+core_clk units are timed as synchronous 2:1 paths. The core_clk units
+read PPS and the stream parameters directly and copy them at picture
+starts. Settings for the rx_word_clk, tx_word_clk and pix_clk domains are
+staged and sent by a toggle request and acknowledge.
+
+4. Memories
+===========
+
+All nine macros are instantiated through wrappers, as listed below.
+
+================  ================================  ==========================  =================  =================
+Instance          Macro                             Use                         Port A             Port B
+================  ================================  ==========================  =================  =================
+u_lb0 to u_lb2    RM_IHPSG13_1P_512x64_c2_bm_bist   line buffer Y, Co, Cg       core_clk, R or W
+u_rb0, u_rb1      RM_IHPSG13_2P_512x32_c2_bm_bist   rate buffer, low and high   rx_word_clk, W     core_clk, R
+u_rm0, u_rm1      RM_IHPSG13_2P_256x32_c2_bm_bist   rate models, low and high   core_clk, R        core_clk, W
+u_fb0, u_fb1      RM_IHPSG13_2P_256x32_c2_bm_bist   frame buffer, low and high  rx_word_clk, W     tx_word_clk, R
+================  ================================  ==========================  =================  =================
+
+The read access times at the slow corner, with the 5% late derate, are
+given below. They come from the lightest-load entries of the kit's
+tables, which read about 0.15 ns short of the real loads, so they and every
+figure derived from them are estimates.
+
+================  ====================  ======================  ======================
+Macro             Access, slow, +5%     A_DIN hold, slow        A_DIN hold, fast
+================  ====================  ======================  ======================
+1P 512x64         6.74 ns               1.05 ns                 0.41 ns
+2P 512x32         6.88 ns               1.03 ns                 0.40 ns
+2P 256x32         5.52 ns               1.03 ns                 0.40 ns
+================  ====================  ======================  ======================
+
+Every read is captured by a register close to the macro. Input hold at
+the macros is largest at the slow corner, so every macro clock pin, in
+every domain, is scheduled early (section 8) and hold is repaired at both
+corners. The kit's fast SRAM view is characterized at -55 C, the nearest
+that it ships to the -40 C fast corner, and the fast figures above are
+taken from it.
+
+The rate buffer and the frame buffer carry the rx_word_clk to core_clk and
+rx_word_clk to tx_word_clk crossings. Their Gray-coded pointers cross
+beside them through two-flop synchronizers, and no word is read before its
+pointer has crossed.
+
+5. Clocks, modes, crossings and resets
+======================================
+
+5.1 Clocks and modes
+--------------------
+
+The five clocks enter as ports, with the periods below.
+
+============  ====================  ===================  ================================
+Clock         Period                Source               Relation
+============  ====================  ===================  ================================
+core_clk      8.695 ns (115 MHz)    chip PLL             main clock
+axi_clk       17.39 ns (57.5 MHz)   chip PLL, divided    synchronous 2:1 with core_clk
+rx_word_clk   10.0 ns               link PHY, recovered  asynchronous
+tx_word_clk   10.0 ns               PHY transmit PLL     asynchronous
+pix_clk       10.0 to 40.0 ns       panel PLL            asynchronous
+============  ====================  ===================  ================================
+
+The modes are func (scan_en 0, test_mode 0) and shift (scan_en 1,
+test_mode 1, every clock at 25 MHz). Setup uncertainty is 3% of each
+period and hold uncertainty 50 ps, with 5% OCV early and late. Scan chains
+stay within one clock domain, so no lockup latch is needed. There are eight
+chains on core_clk and one each on the other four clocks, and no chain
+ends on the first stage of a synchronizer.
+
+5.2 Crossings
+-------------
+
+Every crossing has one of the schemes below.
+
+===================  ==============================  =========================================================
+Crossing             Carries                         Scheme
+===================  ==============================  =========================================================
+rx to core           own-stream words                rate buffer, committed pointer in Gray code stepping one
+                                                     word a cycle, read pointer back in Gray code
+tx to core           slot-arrival events             8-entry Gray-pointer FIFO
+rx to tx             frames for forwarding           frame buffer, frame pointers in Gray code both ways
+core to pix          pixel groups                    16-entry Gray-pointer FIFO
+axi to rx, tx, pix   staged tables and timing        held registers, toggle request and acknowledge
+rx, tx, pix to axi   status, counts, interrupts      toggle handshakes, counts sampled by handshake
+axi and core         parameters, status, RM reads    synchronous 2:1 paths, core pulses held two cycles
+===================  ==============================  =========================================================
+
+5.3 Resets
+----------
+
+Each domain has its own active-low reset port, asserted asynchronously and
+released through a reset synchronizer in its domain. test_mode bypasses
+the synchronizers. The handshake state of every crossing (pointers,
+toggles and their synchronizers) is cleared on both sides while either
+domain is in reset. Each side is cleared by a crossing_reset cell in its
+own domain. The cell clears at once on the local reset and takes the far
+reset through two flops, assertion and release alike, so a running domain
+sees its side of a crossing clear on its own clock edge and never
+asynchronously. Registers, counts, interrupt sources and the AXI port
+stay on axi_rst_n alone, and staged settings are sent again when a far
+domain leaves reset.
+
+Because a far side clears up to three of its own clock edges after the
+assertion, each reset must last four periods of the slowest clock that it
+reaches, with pix_clk at 25 MHz. That gives 160 ns for core_rst_n,
+axi_rst_n and pix_rst_n and 70 ns for rx_rst_n and tx_rst_n. What each
+reset alone does is given in *repeater_core ports and registers*,
+section 8.
+
+6. Ports and budgets
+====================
+
+The port groups, their edges and their budgets are listed below.
+
+===============  =====  ============================================  ============  ==================================
+Interface        Edge   Ports                                         Clock         Budget
+===============  =====  ============================================  ============  ==================================
+Link RX          west   link_rx_data[63:0], link_rx_flags[3:0]        rx_word_clk   input 6.5 ns max, 0.6 ns min
+Link TX          west   link_tx_data[63:0], link_tx_flags[3:0]        tx_word_clk   output 6.5 ns max, hold 0.5 ns
+Panel            east   panel_rgb[23:0], panel_hs, panel_vs,          pix_clk       output 4.5 ns max
+                        panel_de
+Registers        south  s_axi_* (12-bit address, 32-bit data), irq    axi_clk       input and output 7.0 ns
+Core clocks      south  core_clk, axi_clk, core_rst_n, axi_rst_n                    asynchronous resets
+Link clocks      west   rx_word_clk, tx_word_clk, rx_rst_n, tx_rst_n                asynchronous resets
+Panel clock      east   pix_clk, pix_rst_n                                          asynchronous reset
+Test             north  scan_en, test_mode, scan_in[11:0],            all, shift
+                        scan_out[11:0]
+===============  =====  ============================================  ============  ==================================
+
+7. Timing budgets
+=================
+
+The budgets below hold at the slow corner (1.08 V, 125 C). Each subtracts
+the external delay and the setup uncertainty (3% of the period) from the
+period.
+
+===============================  =============================================  =========
+Path                             Derivation                                     Budget
+===============================  =============================================  =========
+link input pin to first flop     10.0 - 6.5 - 0.30                              3.2 ns
+last flop to link output pin     10.0 - 6.5 - 0.30                              3.2 ns
+last flop to panel pin           10.0 - 4.5 - 0.30                              5.2 ns
+AXI pin to flop, flop to pin     17.39 - 7.0 - 0.52                             9.87 ns
+core_clk register to register    (8.695 - 0.261 - 0.37 - 0.03) / 1.05           7.65 ns
+===============================  =============================================  =========
+
+The link input flops sit within 150 um of their pins, and after the link
+output flops only the port buffer and hold delay cells are allowed. The
+0.5 ns output hold needs about one sg13g2_dlygate4sd3_1 (0.66 ns at slow),
+inside the 3.2 ns. The register budget takes the scan flop's setup (about
+0.37 ns) and 0.03 ns of OCV on the unshared part of the clock tree from the
+period, and divides by the 5% late derate. It is the underated logic
+between two scan flops, clock-to-output included, and sizes E1, R1 and
+the rate-model C3 stage.
+
+The SRAM read paths get their margin from the early macro clocks of
+section 8. With the macro clock 1.0 ns ahead of the capture register, the
+rate-model C3 stage has 8.695 + 1.0 - 5.52 - 0.37 - 0.261 = 3.54 ns after
+the RM access, and the line buffer and rate buffer reads have 2.32 ns and
+2.18 ns of routing to their capture registers. These three figures rest on
+the SRAM access estimates.
+
+8. Skew schedule
+================
+
+core_clk arrivals are scheduled to close the SRAM and loop paths. The
+schedule file lists each offset group, its target arrival at the slow
+corner and the path that it serves, and is written from placed
+slow-corner timing. The plan is given below.
+
+=================================  ===========  ========================  ==========================================
+Group                              Clock        Target, slow              Path served
+=================================  ===========  ========================  ==========================================
+core_clk registers, mean           core_clk     1.9 ns                    reference
+u_lb0 to u_lb2 A_CLK               core_clk     0.9 ns                    line buffer read, macro input hold
+u_rb0, u_rb1 B_CLK                 core_clk     0.9 ns                    rate buffer read, macro input hold
+u_rm0, u_rm1 A_CLK and B_CLK       core_clk     0.9 ns                    RM read to C3 update, macro input hold
+E1 and R1 loop-end groups          core_clk     up to 2.5 ns              loop paths longer in than out
+u_rb0, u_rb1, u_fb0, u_fb1 A_CLK   rx_word_clk  0.7 ns before its mean    macro input hold
+u_fb0, u_fb1 B_CLK                 tx_word_clk  0.7 ns before its mean    macro input hold
+axi_clk registers, mean            axi_clk      core mean within 0.15 ns  synchronous 2:1 paths, no hold buffers
+=================================  ===========  ========================  ==========================================
+
+The core_clk insertion delay stays within 2.7 ns, scheduled offsets
+included, and skew within 0.6 ns per domain outside the scheduled groups.
+The tree is built without the scheduled sinks, which are then hung on
+early taps or behind delay buffers ahead of timing repair. Hold is
+repaired at the slow and fast corners after the schedule is met, within 8%
+of standard-cell area, and reported by clock domain. Routed arrivals are
+held to the schedule within 150 ps at the slow corner and reported at the
+fast corner.
+
+9. Floorplan
+============
+
+9.1 Outline
+-----------
+
+Utilization is (standard-cell area + macro area) / core area, as
+OpenROAD's floorplan counts it, on the synthesized netlist before scan and
+repair. The macro areas from their LEF sizes are the following.
+
+===========  ===================  =====  =============
+Macro        Size (um)            Count  Area (mm2)
+===========  ===================  =====  =============
+1P 512x64    784.48 x 191.34      3      0.450
+2P 512x32    685.49 x 219.77      2      0.301
+2P 256x32    702.83 x 136.97      4      0.385
+Total                             9      1.137
+===========  ===================  =====  =============
+
+With 0.60 mm2 of synthesized cells the core is (0.60 + 1.137) / 0.54 =
+3.22 mm2, which at 3:2 is 2,197 x 1,464 um. The outline is recomputed
+from the first full synthesis and fixed at RTL freeze.
+
+The macros stand in two columns. From the south, the west column holds
+the FB pair (2 x 136.97 + 60 = 334 um), the RB pair (2 x 219.77 + 60 = 500
+um) and the RM pair (2 x 136.97 + 80 = 354 um), with 20 um at the south
+edge and 50 um between pairs. It ends at y = 1,308 um, so with 20 um at
+the north edge the core must be at least 1,328 um high, and 1,992 um wide
+at 3:2. The width holds the 150 um west strip, the widest west macro
+(702.83 um), the east column (784.48 um) and three 10 um halos, 1,667 um in
+all, which leaves 530 um for the centre at a width of 2,197 um. If the
+synthesized area comes in below about 0.45 mm2, the centre narrows first.
+
+9.2 Regions
+-----------
+
+Macros are never rotated, because their supply pins run upright on Metal4
+and their signal pins sit on the bottom edge in Metal2. They stand in
+facing pairs (lower one MX, upper one R0) around a shared channel that
+holds only their interface registers (address, write data, read capture,
+bypass). The floorplan script places them from their LEF sizes by query,
+with 10 um halos and the east column at the core width less 794.5 um. The
+regions for the 2,197 x 1,464 um core are listed below, with x east and y
+north.
+
+=============  ================  ================  ==========================================================
+Region         x (um)            y (um)            Contents
+=============  ================  ================  ==========================================================
+West strip     0 to 150          full height       link I/O flops, framing, CRC, TX output
+FB pair        150 to 853        20 to 354         FB0 (MX), 60 um channel, FB1 (R0)
+RB pair        150 to 836        404 to 904        RB0 (MX), 60 um channel, RB1 (R0)
+RM pair        150 to 853        954 to 1308       RM0 (MX), 80 um channel, RM1 (R0)
+North-west     150 to 855        1308 to 1464      rate-model arbiter, stream timers and flags
+Centre         855 to 1402       full height       decoder front end, entropy decoding, rate control, ICH,
+                                                   axi_regs at the south
+LB0 and LB1    1402 to 2187      20 to 573         LB0 (MX), 170 um channel with Y and Co reconstruction,
+                                                   LB1 (R0)
+LB2            1402 to 2187      623 to 964        LB2 (MX), 150 um channel above it with Cg reconstruction
+North-east     1402 to 2197      964 to 1464       colour conversion, pixel FIFO, timing generator
+=============  ================  ================  ==========================================================
+
+Placed standard-cell density stays under 65% in every region after scan
+and the clock tree. The RM channel (80 x 703 um, 56,000 um2) holds about
+180 interface flops, some 11,000 um2 of scan flops, which leaves room for
+their muxes and the clock tree.
+
+9.3 Pins and routing
+--------------------
+
+The link pins sit on the west edge, TX at y = 60 to 400 um beside the FB
+channel and RX at y = 420 to 760 um beside the RB channel, 68 pins in 340
+um each. The panel pins sit on the east edge at y = 1,050 to 1,400 um. The
+AXI pins, core_clk and axi_clk sit on the south edge at x = 900 to 1,400
+um, below axi_regs, and the test pins on the north edge. Signals route on
+Metal1 to Metal5. Metal5 runs horizontally, so signals cross the macros
+only east to west, and the 50 um gaps between pairs carry east-west
+routes. North-south routes pass through the centre and the west strip.
+
+10. Power grid
+==============
+
+The grid has Metal1 rails along the standard-cell rows, horizontal Metal5
+straps and vertical TopMetal1 straps, which carry the block's VDD and VSS
+pins. The Metal5 straps cross every macro and reach its VDD!, VDDARRAY!
+and VSS! pins on Metal4. TopMetal2 is left to the chip. The static drop
+allowed on each rail is 3% of the supply, measured at the workload's power,
+and *repeater_core integration notes* give its share between the block and
+the chip.
+
+11. Figures
+===========
+
+The decoder throughput is printed by the testbench's workload run as
+FIGURE decoder_mpixel_per_s. Over at least eight consecutive lines of one
+slice, it counts the pixels that the decoder writes to the pixel FIFO and
+the core_clk cycles in which the decoder was neither starved (rate buffer
+below one word when the front end needed one) nor back-pressured (pixel
+FIFO almost full). It divides the pixels by those cycles times the bench
+period in microseconds. Line and slice starts and coding stalls count
+against it, and one group a cycle gives 345.0. PERF_PIXELS and
+PERF_CYCLES give the same figure over a whole picture.
+
+The project's own scripts measure utilization, insertion delay, skew
+outside the scheduled groups, the routed schedule against the written one,
+hold-buffer area per domain, clock slew where the constraints limit it,
+TopMetal2 spacing, scan shift through every chain and the four-state reset
+simulation.

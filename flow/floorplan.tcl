@@ -1,0 +1,181 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, macro placement and pins
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+foreach sram $srams {
+  read_lef $sram_dir/lef/$sram.lef
+}
+read_verilog $results_dir/1_synth.v
+link_design repeater_core
+read_sdc $sdc_dir/func.sdc
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Synthesis buffers go before the cells are counted, and placement repairs
+# what it needs.
+remove_buffers
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set macros {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# Utilization counts cells and macros over the core, 3:2 wide. The macro
+# stacks need at least 1,332 um of core height.
+set utilization  0.54
+set aspect       1.5
+set min_height   1332.0
+set core_area    [expr {($cell_area + $macro_area) / $utilization}]
+set core_height  [expr {max(sqrt($core_area / $aspect), $min_height)}]
+set core_width   [expr {$core_height * $aspect}]
+
+set site_width   0.48
+set row_height   3.78
+set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
+set margin_x     [expr {21 * $site_width}]
+set margin_y     [expr {3 * $row_height}]
+set die_width    [expr {$core_width + 2 * $margin_x}]
+set die_height   [expr {$core_height + 2 * $margin_y}]
+
+puts [format "cells    %10.0f um2  %d instances" $cell_area [expr {[llength [$block getInsts]] - [llength $macros]}]]
+puts [format "macros   %10.0f um2  %d instances" $macro_area [llength $macros]]
+puts [format "core     %10.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -site CoreSite \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid speed up routing
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Each pair faces its channel: the lower macro is mirrored so that its pins,
+# on the bottom edge of the LEF, face up. Macros are never rotated, because
+# their supply pins run upright on Metal4. The space column is the gap below
+# each macro, from the core's edge or the macro beneath.
+set halo 10.0
+set west_column {
+  u_fb0 MX  20
+  u_fb1 R0  60
+  u_rb0 MX  50
+  u_rb1 R0  60
+  u_rm0 MX  50
+  u_rm1 R0  80
+}
+set east_column {
+  u_lb0 MX  20
+  u_lb1 R0 170
+  u_lb2 MX  50
+}
+
+proc find_macro {macros pattern} {
+  set found [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] "*${pattern}\[./\]*"]
+  if {[llength $found] != 1} {
+    error "macro $pattern matches [llength $found] instances: $found"
+  }
+  return [lindex $found 0]
+}
+
+# The west column starts 150 um in, after the link strip. The east column
+# ends one halo short of the core's east edge.
+proc place_column {block macros column side halo} {
+  set units [$block getDbUnitsPerMicron]
+  set core  [$block getCoreArea]
+  set y     [expr {double([$core yMin]) / $units}]
+  foreach {pattern orientation space} $column {
+    set name   [find_macro $macros $pattern]
+    set master [[$block findInst $name] getMaster]
+    set width  [expr {double([$master getWidth]) / $units}]
+    set height [expr {double([$master getHeight]) / $units}]
+    if {$side eq "west"} {
+      set x [expr {double([$core xMin]) / $units + 150.0}]
+    } else {
+      set x [expr {double([$core xMax]) / $units - $halo - $width}]
+    }
+    set x [expr {floor($x / 0.48) * 0.48}]
+    set y [expr {$y + $space}]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+    set y [expr {$y + $height}]
+  }
+}
+
+place_column $block $macros $west_column west $halo
+place_column $block $macros $east_column east $halo
+
+foreach inst $macros {
+  $inst setPlacementStatus FIRM
+}
+
+# Rows under the macros and their halos are removed, so no cell lands there.
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Edge positions follow the provisional 2,197 x 1,464 um core and scale with
+# the real one.
+set scale_x [expr {$core_width / 2197.0}]
+set scale_y [expr {$core_height / 1464.0}]
+
+proc edge_range {edge low high scale offset} {
+  return [format "%s:%.2f-%.2f" $edge [expr {$offset + $low * $scale}] [expr {$offset + $high * $scale}]]
+}
+
+set link_tx  {link_tx_data[*] link_tx_flags[*] tx_word_clk tx_rst_n}
+set link_rx  {link_rx_data[*] link_rx_flags[*] rx_word_clk rx_rst_n}
+set panel    {panel_rgb[*] panel_hs panel_vs panel_de pix_clk pix_rst_n}
+set register {s_axi_* irq core_clk axi_clk core_rst_n axi_rst_n}
+set test     {scan_en test_mode scan_in[*] scan_out[*]}
+
+set_io_pin_constraint -pin_names [get_ports $link_tx]  -region [edge_range left    60  400 $scale_y $margin_y]
+set_io_pin_constraint -pin_names [get_ports $link_rx]  -region [edge_range left   420  760 $scale_y $margin_y]
+set_io_pin_constraint -pin_names [get_ports $panel]    -region [edge_range right 1050 1400 $scale_y $margin_y]
+set_io_pin_constraint -pin_names [get_ports $register] -region [edge_range bottom 900 1400 $scale_x $margin_x]
+set_io_pin_constraint -pin_names [get_ports $test]     -region [edge_range top    900 1400 $scale_x $margin_x]
+
+place_pins -hor_layers Metal3 -ver_layers Metal2 -random
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
+
+write_db $results_dir/2_1_floorplan.odb

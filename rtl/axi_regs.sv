@@ -1,0 +1,527 @@
+// ============================================================================
+// axi_regs.sv
+// AXI4-Lite register file and interrupt
+// ============================================================================
+
+module axi_regs
+  import repeater_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // AXI4-Lite slave
+  input  logic [11:0]                   s_axi_awaddr,
+  input  logic                          s_axi_awvalid,
+  output logic                          s_axi_awready,
+  input  logic [31:0]                   s_axi_wdata,
+  input  logic [3:0]                    s_axi_wstrb,
+  input  logic                          s_axi_wvalid,
+  output logic                          s_axi_wready,
+  output logic [1:0]                    s_axi_bresp,
+  output logic                          s_axi_bvalid,
+  input  logic                          s_axi_bready,
+  input  logic [11:0]                   s_axi_araddr,
+  input  logic                          s_axi_arvalid,
+  output logic                          s_axi_arready,
+  output logic [31:0]                   s_axi_rdata,
+  output logic [1:0]                    s_axi_rresp,
+  output logic                          s_axi_rvalid,
+  input  logic                          s_axi_rready,
+  output logic                          irq,
+
+  // Control
+  output logic                          decoder_enable,
+  output logic                          panel_enable,
+  output logic                          forward_enable,
+  output logic                          rate_model_enable,
+
+  // Core parameters, read by core_clk logic as 2:1 paths
+  output logic [127:0][7:0]             pps,
+  output logic [NUM_STREAMS-1:0][11:0]  stream_chunk_words,
+  output logic [NUM_STREAMS-1:0][5:0]   stream_columns,
+  output logic [NUM_STREAMS-1:0][15:0]  stream_drain_interval,
+  output logic [NUM_STREAMS-1:0][19:0]  stream_line_cycles,
+  output logic [NUM_STREAMS-1:0][11:0]  stream_active_lines,
+  output logic [NUM_STREAMS-1:0][11:0]  stream_blank_lines,
+  output logic [NUM_STREAMS-1:0][19:0]  stream_start_delay,
+  output logic [NUM_STREAMS-1:0][15:0]  stream_buffer_words,
+
+  // Staged settings for the far domains {pix, tx, rx}
+  output logic [511:0]                  in_table,
+  output logic [511:0]                  out_table,
+  output logic [97:0]                   panel_timing,
+  output logic [2:0]                    apply_send,
+  input  logic [2:0]                    apply_busy,
+  input  logic [2:0]                    far_ready,
+
+  // Link status, already in axi_clk
+  input  logic                          frame_good,
+  input  logic                          crc_error,
+  input  logic                          framing_error,
+  input  logic                          rate_buffer_overflow,
+  input  logic                          table_version,
+  input  logic                          frame_locked,
+
+  // Pixel underruns, already in axi_clk
+  input  logic                          underrun_load,
+  input  logic [15:0]                   underrun_delta,
+
+  // Decoder status, core_clk flops
+  input  logic                          picture_done,
+  input  logic                          decoder_error,
+  input  logic [31:0]                   perf_pixels,
+  input  logic [31:0]                   perf_cycles,
+
+  // Rate model, core_clk flops
+  input  logic                          rm_clear_busy,
+  input  logic [NUM_STREAMS-1:0]        rm_underflow,
+  input  logic [NUM_STREAMS-1:0]        rm_overflow,
+  output logic [7:0]                    rm_read_addr,
+  output logic [3:0]                    rm_read_request,
+  input  logic [3:0]                    rm_read_result,
+  input  logic                          rm_read_result_valid,
+  input  logic [63:0]                   rm_read_data
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [9:0] WORD_ID              = 10'h000;
+  localparam logic [9:0] WORD_CONTROL         = 10'h001;
+  localparam logic [9:0] WORD_STATUS          = 10'h002;
+  localparam logic [9:0] WORD_IRQ_STATUS      = 10'h003;
+  localparam logic [9:0] WORD_IRQ_ENABLE      = 10'h004;
+  localparam logic [9:0] WORD_APPLY           = 10'h005;
+  localparam logic [9:0] WORD_FRAME_COUNT     = 10'h008;
+  localparam logic [9:0] WORD_CRC_ERROR_COUNT = 10'h009;
+  localparam logic [9:0] WORD_UNDERRUN_COUNT  = 10'h00A;
+  localparam logic [9:0] WORD_PICTURE_COUNT   = 10'h00B;
+  localparam logic [9:0] WORD_PERF_PIXELS     = 10'h00C;
+  localparam logic [9:0] WORD_PERF_CYCLES     = 10'h00D;
+  localparam logic [9:0] WORD_RM_FLAGS        = 10'h00E;
+  localparam logic [9:0] WORD_RM_READ_ADDR    = 10'h010;
+  localparam logic [9:0] WORD_RM_READ_LOW     = 10'h011;
+  localparam logic [9:0] WORD_RM_READ_HIGH    = 10'h012;
+  localparam logic [9:0] WORD_RM_READ_STATUS  = 10'h013;
+
+  localparam logic [31:0] ID_VALUE = {16'h5243, 8'h01, 4'(NUM_STREAMS), 4'h0};
+
+  localparam int GROUP_RX  = 0;
+  localparam int GROUP_TX  = 1;
+  localparam int GROUP_PIX = 2;
+
+  localparam int IRQ_CRC_ERROR       = 0;
+  localparam int IRQ_FRAMING_ERROR   = 1;
+  localparam int IRQ_RB_OVERFLOW     = 2;
+  localparam int IRQ_PIXEL_UNDERRUN  = 3;
+  localparam int IRQ_RM_UNDERFLOW    = 4;
+  localparam int IRQ_RM_OVERFLOW     = 5;
+  localparam int IRQ_PICTURE_DONE    = 6;
+  localparam int IRQ_DECODER_ERROR   = 7;
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  logic [3:0]             control;
+  logic [7:0]             irq_status;
+  logic [7:0]             irq_enable;
+  logic [31:0]            frame_count;
+  logic [31:0]            crc_error_count;
+  logic [31:0]            underrun_count;
+  logic [31:0]            picture_count;
+  logic [NUM_STREAMS-1:0] rm_underflow_seen;
+  logic [NUM_STREAMS-1:0] rm_overflow_seen;
+  logic                   rm_read_done;
+
+  logic [11:0]            panel_word [8];
+  logic [1:0]             panel_polarity;
+  logic [31:0]            pps_word   [32];
+  logic [31:0]            in_word    [16];
+  logic [31:0]            out_word   [16];
+
+  logic [11:0]            chunk_word    [NUM_STREAMS];
+  logic [5:0]             columns_word  [NUM_STREAMS];
+  logic [15:0]            interval_word [NUM_STREAMS];
+  logic [19:0]            line_word     [NUM_STREAMS];
+  logic [11:0]            active_word   [NUM_STREAMS];
+  logic [11:0]            blank_word    [NUM_STREAMS];
+  logic [19:0]            start_word    [NUM_STREAMS];
+  logic [15:0]            buffer_word   [NUM_STREAMS];
+
+  assign decoder_enable    = control[0];
+  assign panel_enable      = control[1];
+  assign forward_enable    = control[2];
+  assign rate_model_enable = control[3];
+
+  for (genvar index = 0; index < 32; index++) begin : g_pps_bytes
+    assign pps[4*index]     = pps_word[index][31:24];
+    assign pps[4*index + 1] = pps_word[index][23:16];
+    assign pps[4*index + 2] = pps_word[index][15:8];
+    assign pps[4*index + 3] = pps_word[index][7:0];
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_table_bits
+    assign in_table[32*index +: 32]  = in_word[index];
+    assign out_table[32*index +: 32] = out_word[index];
+  end
+
+  for (genvar index = 0; index < 8; index++) begin : g_panel_bits
+    assign panel_timing[12*index +: 12] = panel_word[index];
+  end
+  assign panel_timing[97:96] = panel_polarity;
+
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream_ports
+    assign stream_chunk_words[s]    = chunk_word[s];
+    assign stream_columns[s]        = columns_word[s];
+    assign stream_drain_interval[s] = interval_word[s];
+    assign stream_line_cycles[s]    = line_word[s];
+    assign stream_active_lines[s]   = active_word[s];
+    assign stream_blank_lines[s]    = blank_word[s];
+    assign stream_start_delay[s]    = start_word[s];
+    assign stream_buffer_words[s]   = buffer_word[s];
+  end
+
+  // ==========================================================================
+  // Apply requests and hold-off
+  // ==========================================================================
+
+  logic [2:0] send_request;
+  logic [2:0] far_ready_last;
+  logic [2:0] pending;
+  logic [2:0] held;
+  logic       write_in_progress;
+  logic       apply_write;
+  logic [2:0] apply_bits;
+  logic       write_held;
+
+  assign pending    = send_request | apply_busy | ~far_ready;
+  assign held       = pending & far_ready;
+  assign apply_send = send_request & far_ready & ~apply_busy & {3{~write_in_progress}};
+
+  // A far domain leaving reset gets its group again. far_ready_last resets
+  // high so that the axi_clk reset itself does not count as such an exit.
+  // An APPLY bit for a group that is still pending has no effect.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      send_request   <= '0;
+      far_ready_last <= '1;
+    end else begin
+      far_ready_last <= far_ready;
+      for (int group = 0; group < 3; group++) begin
+        if ((far_ready[group] && !far_ready_last[group])
+            || (apply_write && apply_bits[group] && !pending[group])) begin
+          send_request[group] <= 1'b1;
+        end else if (apply_send[group]) begin
+          send_request[group] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Write channel
+  // ==========================================================================
+
+  logic        write_ready;
+  logic        write_fire;
+  logic [9:0]  write_word;
+  logic [1:0]  write_byte_unused;
+  logic [31:0] write_mask;
+  logic [31:0] write_data;
+  logic        write_panel;
+  logic        write_pps;
+  logic        write_stream;
+  logic        write_in_table;
+  logic        write_out_table;
+
+  assign s_axi_awready     = write_ready;
+  assign s_axi_wready      = write_ready;
+  assign s_axi_bresp       = 2'b00;
+  assign write_fire        = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign write_word        = s_axi_awaddr[11:2];
+  assign write_byte_unused = s_axi_awaddr[1:0];
+  assign write_data        = s_axi_wdata;
+  assign write_mask        = {{8{s_axi_wstrb[3]}}, {8{s_axi_wstrb[2]}}, {8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
+
+  // Regions
+  assign write_panel     = (write_word >= 10'h020) && (write_word <= 10'h028);
+  assign write_pps       = (write_word[9:5] == 5'b00010);
+  assign write_stream    = (write_word[9:6] == 4'b0010);
+  assign write_in_table  = (write_word[9:4] == 6'b010000);
+  assign write_out_table = (write_word[9:4] == 6'b010001);
+
+  // Hold-off while the target group is being copied
+  assign write_held = (write_panel && held[GROUP_PIX])
+                   || (write_in_table && (held[GROUP_RX] || held[GROUP_TX]))
+                   || (write_out_table && held[GROUP_TX]);
+  assign write_in_progress = write_ready;
+  assign apply_write       = write_fire && (write_word == WORD_APPLY) && s_axi_wstrb[0];
+  assign apply_bits        = s_axi_wdata[2:0];
+
+  // Both ready flags rise together for one cycle, once address and data are
+  // both valid and the target group is not held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready  <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+    end else begin
+      write_ready <= !write_ready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid
+                  && !write_held;
+      if (write_fire) begin
+        s_axi_bvalid <= 1'b1;
+      end else if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read/write registers
+  // ==========================================================================
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control         <= '0;
+      irq_enable      <= '0;
+      rm_read_addr    <= '0;
+      rm_read_request <= '0;
+    end else if (write_fire) begin
+      case (write_word)
+        WORD_CONTROL:      control    <= (control & ~write_mask[3:0]) | (write_data[3:0] & write_mask[3:0]);
+        WORD_IRQ_ENABLE:   irq_enable <= (irq_enable & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
+        WORD_RM_READ_ADDR: begin
+          rm_read_addr    <= (rm_read_addr & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
+          rm_read_request <= rm_read_request + 1'b1;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Panel timing
+  for (genvar index = 0; index < 8; index++) begin : g_panel
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        panel_word[index] <= '0;
+      end else if (write_fire && write_word == 10'h020 + 10'(index)) begin
+        panel_word[index] <= (panel_word[index] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      panel_polarity <= '0;
+    end else if (write_fire && write_word == 10'h028) begin
+      panel_polarity <= (panel_polarity & ~write_mask[1:0]) | (write_data[1:0] & write_mask[1:0]);
+    end
+  end
+
+  // Picture parameter set
+  for (genvar index = 0; index < 32; index++) begin : g_pps
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pps_word[index] <= '0;
+      end else if (write_fire && write_pps && int'(write_word[4:0]) == index) begin
+        pps_word[index] <= (pps_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
+      end
+    end
+  end
+
+  // Slot tables, both reset to unused
+  for (genvar index = 0; index < 16; index++) begin : g_tables
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        in_word[index]  <= '1;
+        out_word[index] <= '1;
+      end else if (write_fire) begin
+        if (write_in_table && int'(write_word[3:0]) == index) begin
+          in_word[index] <= (in_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
+        end
+        if (write_out_table && int'(write_word[3:0]) == index) begin
+          out_word[index] <= (out_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
+        end
+      end
+    end
+  end
+
+  // Stream parameters
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
+    logic selected;
+
+    assign selected = write_fire && write_stream && (int'(write_word[5:3]) == s);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        chunk_word[s]    <= '0;
+        columns_word[s]  <= '0;
+        interval_word[s] <= '0;
+        line_word[s]     <= '0;
+        active_word[s]   <= '0;
+        blank_word[s]    <= '0;
+        start_word[s]    <= '0;
+        buffer_word[s]   <= '0;
+      end else if (selected) begin
+        case (write_word[2:0])
+          3'd0: chunk_word[s]    <= (chunk_word[s] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
+          3'd1: columns_word[s]  <= (columns_word[s] & ~write_mask[5:0]) | (write_data[5:0] & write_mask[5:0]);
+          3'd2: interval_word[s] <= (interval_word[s] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
+          3'd3: line_word[s]     <= (line_word[s] & ~write_mask[19:0]) | (write_data[19:0] & write_mask[19:0]);
+          3'd4: begin
+            active_word[s] <= (active_word[s] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
+            blank_word[s]  <= (blank_word[s] & ~write_mask[27:16]) | (write_data[27:16] & write_mask[27:16]);
+          end
+          3'd5: start_word[s]    <= (start_word[s] & ~write_mask[19:0]) | (write_data[19:0] & write_mask[19:0]);
+          3'd6: buffer_word[s]   <= (buffer_word[s] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
+          default: ;
+        endcase
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Status, counters and interrupt
+  // ==========================================================================
+
+  logic [7:0]  irq_event;
+  logic [7:0]  irq_clear;
+  logic [31:0] underrun_sum;
+  logic        underrun_carry;
+  logic [15:0] rm_flags_clear;
+
+  assign irq_event[IRQ_CRC_ERROR]      = crc_error;
+  assign irq_event[IRQ_FRAMING_ERROR]  = framing_error;
+  assign irq_event[IRQ_RB_OVERFLOW]    = rate_buffer_overflow;
+  assign irq_event[IRQ_PIXEL_UNDERRUN] = underrun_load & (underrun_delta != '0);
+  assign irq_event[IRQ_RM_UNDERFLOW]   = |rm_underflow;
+  assign irq_event[IRQ_RM_OVERFLOW]    = |rm_overflow;
+  assign irq_event[IRQ_PICTURE_DONE]   = picture_done;
+  assign irq_event[IRQ_DECODER_ERROR]  = decoder_error;
+
+  assign irq_clear      = (write_fire && write_word == WORD_IRQ_STATUS) ? (write_data[7:0] & write_mask[7:0]) : '0;
+  assign rm_flags_clear = (write_fire && write_word == WORD_RM_FLAGS) ? (write_data[15:0] & write_mask[15:0]) : '0;
+
+  assign {underrun_carry, underrun_sum} = {1'b0, underrun_count} + {17'd0, underrun_delta};
+
+  // Sticky bits, a new event wins over a clear in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status        <= '0;
+      rm_underflow_seen <= '0;
+      rm_overflow_seen  <= '0;
+      irq               <= 1'b0;
+    end else begin
+      irq_status        <= (irq_status & ~irq_clear) | irq_event;
+      rm_underflow_seen <= (rm_underflow_seen & ~rm_flags_clear[NUM_STREAMS-1:0]) | rm_underflow;
+      rm_overflow_seen  <= (rm_overflow_seen & ~rm_flags_clear[8 +: NUM_STREAMS]) | rm_overflow;
+      irq               <= |(irq_status & irq_enable);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count     <= '0;
+      crc_error_count <= '0;
+      underrun_count  <= '0;
+      picture_count   <= '0;
+    end else begin
+      if (frame_good) begin
+        frame_count <= frame_count + 1'b1;
+      end
+      if ((crc_error || framing_error) && crc_error_count != '1) begin
+        crc_error_count <= crc_error_count + 1'b1;
+      end
+      if (underrun_load) begin
+        underrun_count <= underrun_carry ? '1 : underrun_sum;
+      end
+      if (picture_done) begin
+        picture_count <= picture_count + 1'b1;
+      end
+    end
+  end
+
+  assign rm_read_done = rm_read_result_valid & (rm_read_result == rm_read_request);
+
+  // ==========================================================================
+  // Read channel
+  // ==========================================================================
+
+  logic        read_ready;
+  logic        read_fire;
+  logic [9:0]  read_word;
+  logic [1:0]  read_byte_unused;
+  logic [31:0] read_value;
+
+  assign s_axi_arready = read_ready;
+  assign s_axi_rresp   = 2'b00;
+  assign read_fire     = read_ready & s_axi_arvalid;
+  assign read_word     = s_axi_araddr[11:2];
+  assign read_byte_unused = s_axi_araddr[1:0];
+
+  always_comb begin
+    read_value = '0;
+    if (read_word[9:5] == 5'b00010) begin
+      read_value = pps_word[read_word[4:0]];
+    end else if (read_word[9:4] == 6'b010000) begin
+      read_value = in_word[read_word[3:0]];
+    end else if (read_word[9:4] == 6'b010001) begin
+      read_value = out_word[read_word[3:0]];
+    end else if (read_word[9:3] == 7'b0000100) begin
+      read_value = {20'd0, panel_word[read_word[2:0]]};
+    end else if (read_word == 10'h028) begin
+      read_value = {30'd0, panel_polarity};
+    end else if (read_word[9:6] == 4'b0010 && int'(read_word[5:3]) < NUM_STREAMS) begin
+      case (read_word[2:0])
+        3'd0:    read_value = {20'd0, chunk_word[read_word[5:3]]};
+        3'd1:    read_value = {26'd0, columns_word[read_word[5:3]]};
+        3'd2:    read_value = {16'd0, interval_word[read_word[5:3]]};
+        3'd3:    read_value = {12'd0, line_word[read_word[5:3]]};
+        3'd4:    read_value = {4'd0, blank_word[read_word[5:3]], 4'd0, active_word[read_word[5:3]]};
+        3'd5:    read_value = {12'd0, start_word[read_word[5:3]]};
+        3'd6:    read_value = {16'd0, buffer_word[read_word[5:3]]};
+        default: read_value = '0;
+      endcase
+    end else begin
+      case (read_word)
+        WORD_ID:              read_value = ID_VALUE;
+        WORD_CONTROL:         read_value = {28'd0, control};
+        WORD_STATUS:          read_value = {26'd0, rm_clear_busy, pending[GROUP_PIX], pending[GROUP_TX],
+                                            pending[GROUP_RX], frame_locked, table_version};
+        WORD_IRQ_STATUS:      read_value = {24'd0, irq_status};
+        WORD_IRQ_ENABLE:      read_value = {24'd0, irq_enable};
+        WORD_APPLY:           read_value = {29'd0, pending[GROUP_PIX], pending[GROUP_TX], pending[GROUP_RX]};
+        WORD_FRAME_COUNT:     read_value = frame_count;
+        WORD_CRC_ERROR_COUNT: read_value = crc_error_count;
+        WORD_UNDERRUN_COUNT:  read_value = underrun_count;
+        WORD_PICTURE_COUNT:   read_value = picture_count;
+        WORD_PERF_PIXELS:     read_value = perf_pixels;
+        WORD_PERF_CYCLES:     read_value = perf_cycles;
+        WORD_RM_FLAGS:        read_value = {16'd0, 8'(rm_overflow_seen), 8'(rm_underflow_seen)};
+        WORD_RM_READ_ADDR:    read_value = {24'd0, rm_read_addr};
+        WORD_RM_READ_LOW:     read_value = rm_read_data[31:0];
+        WORD_RM_READ_HIGH:    read_value = rm_read_data[63:32];
+        WORD_RM_READ_STATUS:  read_value = {31'd0, rm_read_done};
+        default:              read_value = '0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_ready   <= 1'b0;
+      s_axi_rvalid <= 1'b0;
+      s_axi_rdata  <= '0;
+    end else begin
+      read_ready <= !read_ready && !s_axi_rvalid && s_axi_arvalid;
+      if (read_fire) begin
+        s_axi_rvalid <= 1'b1;
+        s_axi_rdata  <= read_value;
+      end else if (s_axi_rready) begin
+        s_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule

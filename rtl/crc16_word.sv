@@ -1,0 +1,27 @@
+// ============================================================================
+// crc16_word.sv
+// CRC-16 CCITT update over one word, MSB first
+// ============================================================================
+
+module crc16_word
+  import repeater_pkg::*;
+#(
+  parameter int WIDTH = LINK_BITS
+) (
+  input  logic [15:0]      crc_in,
+  input  logic [WIDTH-1:0] data,
+  output logic [15:0]      crc_out
+);
+
+  always_comb begin
+    crc_out = crc_in;
+    for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--) begin
+      if (crc_out[15] ^ data[bit_index]) begin
+        crc_out = {crc_out[14:0], 1'b0} ^ CRC_POLY;
+      end else begin
+        crc_out = {crc_out[14:0], 1'b0};
+      end
+    end
+  end
+
+endmodule

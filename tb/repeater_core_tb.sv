@@ -1,0 +1,1856 @@
+// ============================================================================
+// repeater_core_tb.sv
+// Self-checking top-level testbench of repeater_core
+// ============================================================================
+
+module repeater_core_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes and constants
+  // ==========================================================================
+
+  localparam int      MAX_STREAMS    = 8;
+  localparam int      LINK_DEPTH     = 1 << 18;
+  localparam int      PIXEL_DEPTH    = 1 << 18;
+  localparam int      FORWARD_DEPTH  = 1 << 17;
+  localparam int      FRAME_DEPTH    = 1 << 13;
+  localparam int      PICTURE_DEPTH  = 1024;
+  localparam int      SETUP_DEPTH    = 4096;
+  localparam int      RM_DEPTH       = 256;
+  localparam int      META_DEPTH     = 16;
+
+  localparam realtime RX_PERIOD      = 10.0;
+  localparam realtime TX_PERIOD      = 10.0;
+  localparam realtime PIX_PERIOD     = 10.0;
+  localparam realtime PIX_SLOWEST    = 40.0;
+  localparam realtime FRAME_TIME     = 65.0 * RX_PERIOD;
+  localparam realtime NEVER          = 1.0e15;
+
+  // Reset lengths of the interface specification, and the time after a
+  // release by which every port takes part again
+  localparam realtime RESET_ALONE    = 320.0;
+  localparam realtime RESET_TOGETHER = 320.0;
+  localparam realtime RESET_SETTLE   = 100.0;
+
+  // Frames that may still sit in the frame buffer or on the link when a
+  // forwarding reset starts
+  localparam int      FRAMES_IN_FLIGHT = 6;
+
+  // Reset numbering
+  localparam int      CORE = 0;
+  localparam int      AXI  = 1;
+  localparam int      RX   = 2;
+  localparam int      TX   = 3;
+  localparam int      PIX  = 4;
+
+  // Register map
+  localparam logic [11:0] ID              = 12'h000;
+  localparam logic [11:0] CONTROL         = 12'h004;
+  localparam logic [11:0] STATUS          = 12'h008;
+  localparam logic [11:0] IRQ_STATUS      = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE      = 12'h010;
+  localparam logic [11:0] APPLY           = 12'h014;
+  localparam logic [11:0] FRAME_COUNT     = 12'h020;
+  localparam logic [11:0] CRC_ERROR_COUNT = 12'h024;
+  localparam logic [11:0] UNDERRUN_COUNT  = 12'h028;
+  localparam logic [11:0] PICTURE_COUNT   = 12'h02C;
+  localparam logic [11:0] PERF_PIXELS     = 12'h030;
+  localparam logic [11:0] PERF_CYCLES     = 12'h034;
+  localparam logic [11:0] RM_FLAGS        = 12'h038;
+  localparam logic [11:0] RM_READ_ADDR    = 12'h040;
+  localparam logic [11:0] RM_READ_LOW     = 12'h044;
+  localparam logic [11:0] RM_READ_HIGH    = 12'h048;
+  localparam logic [11:0] RM_READ_STATUS  = 12'h04C;
+  localparam logic [11:0] PANEL_H_ACTIVE  = 12'h080;
+  localparam logic [11:0] PANEL_H_FRONT   = 12'h084;
+  localparam logic [11:0] PANEL_H_SYNC    = 12'h088;
+  localparam logic [11:0] PANEL_H_BACK    = 12'h08C;
+  localparam logic [11:0] PANEL_V_ACTIVE  = 12'h090;
+  localparam logic [11:0] PANEL_V_FRONT   = 12'h094;
+  localparam logic [11:0] PANEL_V_SYNC    = 12'h098;
+  localparam logic [11:0] PANEL_V_BACK    = 12'h09C;
+  localparam logic [11:0] PANEL_POLARITY  = 12'h0A0;
+  localparam logic [11:0] PPS             = 12'h100;
+  localparam logic [11:0] RM_STREAM       = 12'h200;
+  localparam logic [11:0] IN_TABLE        = 12'h400;
+  localparam logic [11:0] OUT_TABLE       = 12'h440;
+
+  // Interrupt bits
+  localparam int IRQ_CRC_ERROR       = 0;
+  localparam int IRQ_FRAMING_ERROR   = 1;
+  localparam int IRQ_BUFFER_OVERFLOW = 2;
+  localparam int IRQ_PIXEL_UNDERRUN  = 3;
+  localparam int IRQ_RM_UNDERFLOW    = 4;
+  localparam int IRQ_RM_OVERFLOW     = 5;
+  localparam int IRQ_PICTURE_DONE    = 6;
+  localparam int IRQ_DECODER_ERROR   = 7;
+
+  // Register kinds
+  localparam int KIND_UNMAPPED = 0;
+  localparam int KIND_RW       = 1;
+  localparam int KIND_RO       = 2;
+  localparam int KIND_W1C      = 3;
+  localparam int KIND_APPLY    = 4;
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  string       test_name;
+  string       case_name;
+  realtime     core_period;
+  realtime     pix_period;
+  bit          pix_running;
+  bit          settings_done;
+  realtime     watchdog_us;
+  int unsigned seed;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic core_clk;
+  logic axi_clk;
+  logic rx_word_clk;
+  logic tx_word_clk;
+  logic pix_clk;
+
+  // axi_clk rises with every second core_clk edge, so both are set in one
+  // process and the 2:1 paths see both edges in the same time step.
+  initial begin : core_and_axi_clock
+    int      period_ps;
+    realtime high_time;
+    realtime low_time;
+    core_clk = 1'b0;
+    axi_clk  = 1'b0;
+    wait (settings_done);
+    period_ps = int'(core_period * 1000.0);
+    high_time = real'(period_ps / 2) / 1000.0;
+    low_time  = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      core_clk = 1'b1;
+      axi_clk  = 1'b1;
+      #(high_time);
+      core_clk = 1'b0;
+      #(low_time);
+      core_clk = 1'b1;
+      #(high_time);
+      core_clk = 1'b0;
+      axi_clk  = 1'b0;
+      #(low_time);
+    end
+  end
+
+  initial begin : rx_clock
+    rx_word_clk = 1'b0;
+    #3.0;
+    forever begin
+      rx_word_clk = 1'b1;
+      #(RX_PERIOD / 2.0);
+      rx_word_clk = 1'b0;
+      #(RX_PERIOD / 2.0);
+    end
+  end
+
+  initial begin : tx_clock
+    tx_word_clk = 1'b0;
+    #5.5;
+    forever begin
+      tx_word_clk = 1'b1;
+      #(TX_PERIOD / 2.0);
+      tx_word_clk = 1'b0;
+      #(TX_PERIOD / 2.0);
+    end
+  end
+
+  // pix_clk can be slowed or stopped low by a run
+  initial begin : pix_clock
+    pix_clk = 1'b0;
+    wait (settings_done);
+    #7.7;
+    forever begin
+      if (!pix_running) begin
+        wait (pix_running);
+      end
+      pix_clk = 1'b1;
+      #(pix_period / 2.0);
+      pix_clk = 1'b0;
+      #(pix_period / 2.0);
+    end
+  end
+
+  longint core_cycle;
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        core_rst_n;
+  logic        axi_rst_n;
+  logic        rx_rst_n;
+  logic        tx_rst_n;
+  logic        pix_rst_n;
+  logic [63:0] link_rx_data;
+  logic [3:0]  link_rx_flags;
+  logic [63:0] link_tx_data;
+  logic [3:0]  link_tx_flags;
+  logic [23:0] panel_rgb;
+  logic        panel_hs;
+  logic        panel_vs;
+  logic        panel_de;
+  logic [11:0] s_axi_awaddr;
+  logic        s_axi_awvalid;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0]  s_axi_wstrb;
+  logic        s_axi_wvalid;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_bready;
+  logic [11:0] s_axi_araddr;
+  logic        s_axi_arvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic        s_axi_rready;
+  logic        irq;
+  logic        scan_en;
+  logic        test_mode;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
+
+  repeater_core dut (
+    .core_clk      (core_clk),
+    .axi_clk       (axi_clk),
+    .rx_word_clk   (rx_word_clk),
+    .tx_word_clk   (tx_word_clk),
+    .pix_clk       (pix_clk),
+    .core_rst_n    (core_rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .rx_rst_n      (rx_rst_n),
+    .tx_rst_n      (tx_rst_n),
+    .pix_rst_n     (pix_rst_n),
+    .link_rx_data  (link_rx_data),
+    .link_rx_flags (link_rx_flags),
+    .link_tx_data  (link_tx_data),
+    .link_tx_flags (link_tx_flags),
+    .panel_rgb     (panel_rgb),
+    .panel_hs      (panel_hs),
+    .panel_vs      (panel_vs),
+    .panel_de      (panel_de),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .irq           (irq),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Verdict
+  // ==========================================================================
+
+  int  error_count;
+  bit  run_over;
+
+  function automatic void report_error(input string message);
+    if (run_over) begin
+      return;
+    end
+    error_count++;
+    if (error_count <= 20) begin
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic finish_run();
+    run_over = 1'b1;
+    #1;
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    wait (settings_done);
+    #(watchdog_us * 1000.0);
+    report_error($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] meta_words    [META_DEPTH];
+  logic [43:0] setup_writes  [SETUP_DEPTH];
+  logic [67:0] link_words    [LINK_DEPTH];
+  logic [23:0] pixel_words   [PIXEL_DEPTH];
+  logic [71:0] forward_words [FORWARD_DEPTH];
+  logic [71:0] rm_words      [RM_DEPTH];
+
+  int link_count;
+  int pixel_count;
+  int forward_count;
+  int setup_count;
+  int picture_width;
+  int picture_height;
+  int picture_total;
+  int rm_count;
+
+  // Register image after the setup writes
+  logic [31:0] image [1024];
+
+  int         stream_count;
+  logic [3:0] in_table  [2][64];
+  logic [3:0] out_table [2][64];
+  int         chunk_words   [MAX_STREAMS];
+  int         column_count  [MAX_STREAMS];
+  int         drain_span    [MAX_STREAMS];
+
+  // Incoming frames, as the receiver sorts them
+  int  frame_total;
+  int  frame_first    [FRAME_DEPTH];
+  int  frame_last     [FRAME_DEPTH];
+  bit  frame_complete [FRAME_DEPTH];
+  bit  frame_good     [FRAME_DEPTH];
+  bit  frame_version  [FRAME_DEPTH];
+  int  complete_total;
+  int  complete_frame [FRAME_DEPTH];
+
+  // Own-stream pictures
+  int  picture_word    [PICTURE_DEPTH];
+  bit  picture_damaged [PICTURE_DEPTH];
+
+  // Forwarded words, per stream in order
+  int          entry_total;
+  logic [63:0] entry_data  [FORWARD_DEPTH];
+  bit          entry_start [FORWARD_DEPTH];
+  int          entry_frame [FORWARD_DEPTH];
+  int          stream_entries [MAX_STREAMS][$];
+
+  function automatic bit file_readable(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic logic [15:0] crc_update(input logic [15:0] crc, input logic [67:0] word);
+    logic [15:0] value;
+    logic        feedback;
+    value = crc;
+    for (int bit_index = 67; bit_index >= 0; bit_index--) begin
+      feedback = value[15] ^ word[bit_index];
+      value    = {value[14:0], 1'b0};
+      if (feedback) begin
+        value = value ^ 16'h1021;
+      end
+    end
+    return value;
+  endfunction
+
+  task automatic read_case_file(input string file, output bit found);
+    string path;
+    path  = {"tests/cases/", case_name, "/", file};
+    found = file_readable(path);
+    if (!found) begin
+      report_error($sformatf("case file %s is missing", path));
+      return;
+    end
+    case (file)
+      "meta.hex":    $readmemh(path, meta_words);
+      "regs.hex":    $readmemh(path, setup_writes);
+      "link_in.hex": $readmemh(path, link_words);
+      "pixels.hex":  $readmemh(path, pixel_words);
+      "forward.hex": $readmemh(path, forward_words);
+      "rm.hex":      $readmemh(path, rm_words);
+      default:       report_error($sformatf("no reader for %s", file));
+    endcase
+  endtask
+
+  // Entries past the stated count keep an all-ones mark, which shows a file
+  // shorter or longer than its count in meta.hex.
+  function automatic void check_length(input string file, input int count, input int depth, input bit last_marked, input bit next_marked);
+    if (count < 0 || count > depth) begin
+      report_error($sformatf("case %s: %s count %0d outside 0..%0d", case_name, file, count, depth));
+    end else if (count > 0 && last_marked) begin
+      report_error($sformatf("case %s: %s holds fewer than %0d lines", case_name, file, count));
+    end else if (count < depth && !next_marked) begin
+      report_error($sformatf("case %s: %s holds more than %0d lines", case_name, file, count));
+    end
+  endfunction
+
+  task automatic load_case();
+    bit found;
+    bit complete;
+
+    // Marks
+    for (int i = 0; i < META_DEPTH; i++) meta_words[i] = '1;
+    for (int i = 0; i < SETUP_DEPTH; i++) setup_writes[i] = '1;
+    for (int i = 0; i < LINK_DEPTH; i++) link_words[i] = '1;
+    for (int i = 0; i < PIXEL_DEPTH; i++) pixel_words[i] = '1;
+    for (int i = 0; i < FORWARD_DEPTH; i++) forward_words[i] = '1;
+    for (int i = 0; i < RM_DEPTH; i++) rm_words[i] = '1;
+
+    // Files
+    complete = 1'b1;
+    read_case_file("meta.hex", found);
+    complete &= found;
+    read_case_file("regs.hex", found);
+    complete &= found;
+    read_case_file("link_in.hex", found);
+    complete &= found;
+    read_case_file("pixels.hex", found);
+    complete &= found;
+    read_case_file("forward.hex", found);
+    complete &= found;
+    read_case_file("rm.hex", found);
+    complete &= found;
+    if (!complete) begin
+      finish_run();
+    end
+
+    link_count     = meta_words[0];
+    pixel_count    = meta_words[1];
+    forward_count  = meta_words[2];
+    setup_count    = meta_words[3];
+    picture_width  = meta_words[4];
+    picture_height = meta_words[5];
+    picture_total  = meta_words[6];
+    rm_count       = meta_words[7];
+
+    check_length("regs.hex", setup_count, SETUP_DEPTH, &setup_writes[setup_count - 1], &setup_writes[setup_count]);
+    check_length("link_in.hex", link_count, LINK_DEPTH, &link_words[link_count - 1], &link_words[link_count]);
+    check_length("pixels.hex", pixel_count, PIXEL_DEPTH, &pixel_words[pixel_count - 1], &pixel_words[pixel_count]);
+    check_length("forward.hex", forward_count, FORWARD_DEPTH, &forward_words[forward_count - 1], &forward_words[forward_count]);
+    check_length("rm.hex", rm_count, RM_DEPTH, &rm_words[rm_count - 1], &rm_words[rm_count]);
+    if (picture_total < 1 || picture_total > PICTURE_DEPTH || pixel_count != picture_width * picture_height * picture_total) begin
+      report_error($sformatf("case %s: %0d pixels for %0d pictures of %0dx%0d", case_name, pixel_count, picture_total, picture_width, picture_height));
+    end
+    if (error_count != 0) begin
+      finish_run();
+    end
+
+    build_image();
+    parse_link();
+    compare_forward_file();
+    $display("case %s: %0d link words, %0d frames (%0d complete), %0d pictures of %0dx%0d, %0d forwarded words",
+             case_name, link_count, frame_total, complete_total, picture_total, picture_width, picture_height, entry_total);
+    if (error_count != 0) begin
+      finish_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // Register image of the setup writes
+  // ==========================================================================
+
+  function automatic void reset_image();
+    for (int i = 0; i < 1024; i++) begin
+      image[i] = '0;
+    end
+    for (int i = 0; i < 32; i++) begin
+      image[(IN_TABLE >> 2) + i] = '1;
+    end
+  endfunction
+
+  function automatic logic [31:0] image_value(input logic [11:0] address);
+    return image[address >> 2];
+  endfunction
+
+  // Panel timing that the raster checker expects
+  int timing_h_active;
+  int timing_h_front;
+  int timing_h_sync;
+  int timing_h_back;
+  int timing_v_active;
+  int timing_v_front;
+  int timing_v_sync;
+  int timing_v_back;
+  bit timing_hs_high;
+  bit timing_vs_high;
+
+  function automatic void timing_from_image();
+    timing_h_active = image_value(PANEL_H_ACTIVE) & 32'hFFF;
+    timing_h_front  = image_value(PANEL_H_FRONT) & 32'hFFF;
+    timing_h_sync   = image_value(PANEL_H_SYNC) & 32'hFFF;
+    timing_h_back   = image_value(PANEL_H_BACK) & 32'hFFF;
+    timing_v_active = image_value(PANEL_V_ACTIVE) & 32'hFFF;
+    timing_v_front  = image_value(PANEL_V_FRONT) & 32'hFFF;
+    timing_v_sync   = image_value(PANEL_V_SYNC) & 32'hFFF;
+    timing_v_back   = image_value(PANEL_V_BACK) & 32'hFFF;
+    timing_hs_high  = image_value(PANEL_POLARITY)[0];
+    timing_vs_high  = image_value(PANEL_POLARITY)[1];
+  endfunction
+
+  function automatic void build_image();
+    logic [11:0] address;
+    logic [31:0] word;
+    logic [11:0] stream_base;
+
+    reset_image();
+    for (int i = 0; i < setup_count; i++) begin
+      address = setup_writes[i][43:32];
+      if (address[1:0] != 2'b00) begin
+        report_error($sformatf("case %s: regs.hex line %0d writes an unaligned address", case_name, i));
+      end
+      if (address != APPLY && address != IRQ_STATUS && address != RM_FLAGS) begin
+        image[address >> 2] = setup_writes[i][31:0];
+      end
+    end
+
+    // Slot tables
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int slot = 0; slot < 64; slot++) begin
+        word = image_value(IN_TABLE + 12'(32 * bank + 4 * (slot / 8)));
+        in_table[bank][slot] = word[4 * (slot % 8) +: 4];
+        word = image_value(OUT_TABLE + 12'(32 * bank + 4 * (slot / 8)));
+        out_table[bank][slot] = word[4 * (slot % 8) +: 4];
+      end
+    end
+
+    // Stream parameters
+    for (int stream = 0; stream < MAX_STREAMS; stream++) begin
+      stream_base          = RM_STREAM + 12'(32 * stream);
+      chunk_words[stream]  = image_value(stream_base) & 32'hFFF;
+      column_count[stream] = image_value(stream_base + 12'h004) & 32'h3F;
+      drain_span[stream]   = (image_value(stream_base + 12'h014) & 32'hFFFFF)
+                           + ((image_value(stream_base + 12'h010) & 32'hFFF) + ((image_value(stream_base + 12'h010) >> 16) & 32'hFFF))
+                           * (image_value(stream_base + 12'h00C) & 32'hFFFFF);
+    end
+
+    timing_from_image();
+    if (timing_h_active != picture_width || timing_v_active != picture_height) begin
+      report_error($sformatf("case %s: panel %0dx%0d against pictures of %0dx%0d", case_name,
+                             timing_h_active, timing_v_active, picture_width, picture_height));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link parse
+  // ==========================================================================
+
+  function automatic bit is_downstream(input logic [3:0] code);
+    return code < 4'(stream_count);
+  endfunction
+
+  function automatic void parse_link();
+    bit          in_frame;
+    int          slot;
+    int          frame;
+    logic [15:0] crc;
+    logic [67:0] word;
+    logic [3:0]  flags;
+    logic [3:0]  code;
+    int          first_entry;
+    int          own_starts;
+    int          frame_slot_word [64];
+
+    frame_total    = 0;
+    complete_total = 0;
+    entry_total    = 0;
+    own_starts     = 0;
+    in_frame       = 1'b0;
+    slot           = 0;
+    frame          = 0;
+    crc            = '1;
+    for (int stream = 0; stream < MAX_STREAMS; stream++) begin
+      stream_entries[stream].delete();
+    end
+
+    for (int index = 0; index < link_count; index++) begin
+      word  = link_words[index];
+      flags = word[67:64];
+
+      // A frame start inside a frame drops the partial frame
+      if (flags[0]) begin
+        if (in_frame) begin
+          frame_last[frame] = index - 1;
+          frame_total++;
+        end
+        if (frame_total >= FRAME_DEPTH) begin
+          report_error($sformatf("case %s: more than %0d frames", case_name, FRAME_DEPTH));
+          return;
+        end
+        in_frame              = 1'b1;
+        slot                  = 0;
+        frame                 = frame_total;
+        crc                   = '1;
+        frame_first[frame]    = index;
+        frame_complete[frame] = 1'b0;
+        frame_good[frame]     = 1'b0;
+        frame_version[frame]  = flags[3];
+      end
+
+      if (in_frame && slot < 64) begin
+        crc                   = crc_update(crc, word);
+        frame_slot_word[slot] = index;
+        code                  = in_table[frame_version[frame]][slot];
+        if (code == 4'b1000 && flags[1] && flags[2]) begin
+          if (own_starts >= PICTURE_DEPTH) begin
+            report_error($sformatf("case %s: more than %0d own picture starts", case_name, PICTURE_DEPTH));
+            return;
+          end
+          picture_word[own_starts] = index;
+          own_starts++;
+        end
+        slot++;
+      end else if (in_frame) begin
+        frame_last[frame]     = index;
+        frame_complete[frame] = 1'b1;
+        frame_good[frame]     = (word[15:0] == crc);
+        complete_frame[complete_total] = frame;
+        complete_total++;
+        frame_total++;
+        in_frame = 1'b0;
+
+        // Downstream words of the complete frame, good or not
+        for (int k = 0; k < 64; k++) begin
+          word = link_words[frame_slot_word[k]];
+          code = in_table[frame_version[frame]][k];
+          if (word[65] && is_downstream(code)) begin
+            if (entry_total >= FORWARD_DEPTH) begin
+              report_error($sformatf("case %s: more than %0d forwarded words", case_name, FORWARD_DEPTH));
+              return;
+            end
+            entry_data[entry_total]  = word[63:0];
+            entry_start[entry_total] = word[66];
+            entry_frame[entry_total] = frame;
+            stream_entries[code].push_back(entry_total);
+            entry_total++;
+          end
+        end
+      end
+    end
+    if (in_frame) begin
+      frame_last[frame] = link_count - 1;
+      frame_total++;
+    end
+
+    if (own_starts != picture_total) begin
+      report_error($sformatf("case %s: %0d own picture starts in link_in.hex against %0d pictures", case_name, own_starts, picture_total));
+    end
+
+    // A picture is damaged when a failed or cut frame lies between its start
+    // and the next picture start, since the decoder drops it.
+    for (int picture = 0; picture < picture_total; picture++) begin
+      picture_damaged[picture] = 1'b0;
+      for (int f = 0; f < frame_total; f++) begin
+        if ((!frame_complete[f] || !frame_good[f]) && frame_last[f] >= picture_word[picture]
+            && (picture + 1 >= picture_total || frame_first[f] <= picture_word[picture + 1])) begin
+          picture_damaged[picture] = 1'b1;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void compare_forward_file();
+    int          position [MAX_STREAMS];
+    int          stream;
+    int          entry;
+    logic [71:0] word;
+
+    foreach (position[i]) position[i] = 0;
+    if (forward_count != entry_total) begin
+      report_error($sformatf("case %s: forward.hex holds %0d words, the link parse gives %0d", case_name, forward_count, entry_total));
+      return;
+    end
+    for (int i = 0; i < forward_count; i++) begin
+      word   = forward_words[i];
+      stream = word[71:68];
+      if (stream >= stream_count || position[stream] >= stream_entries[stream].size()) begin
+        report_error($sformatf("case %s: forward.hex line %0d names stream %0d beyond the link parse", case_name, i, stream));
+        return;
+      end
+      entry = stream_entries[stream][position[stream]];
+      if (word[63:0] != entry_data[entry] || word[67:64] != 4'(entry_start[entry])) begin
+        report_error($sformatf("case %s: forward.hex line %0d (stream %0d word %0d) differs from the link parse",
+                               case_name, i, stream, position[stream]));
+        return;
+      end
+      position[stream]++;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link receive driver
+  // ==========================================================================
+
+  bit      link_enable;
+  bit      link_finished;
+  int      link_next;
+  realtime link_start;
+
+  always @(posedge rx_word_clk) begin
+    if (link_enable && link_next < link_count) begin
+      if (link_next == 0) begin
+        link_start = $realtime + RX_PERIOD;
+      end
+      link_rx_flags <= link_words[link_next][67:64];
+      link_rx_data  <= link_words[link_next][63:0];
+      link_next     <= link_next + 1;
+    end else begin
+      link_rx_flags <= '0;
+      link_rx_data  <= '0;
+      if (link_enable) begin
+        link_finished <= 1'b1;
+      end
+    end
+  end
+
+  // Time of the rx_word_clk edge that samples word index of link_in.hex
+  function automatic realtime word_time(input int index);
+    return link_start + RX_PERIOD * index;
+  endfunction
+
+  function automatic realtime picture_time(input int picture);
+    return word_time(picture_word[picture]);
+  endfunction
+
+  function automatic int first_frame_after(input realtime moment);
+    for (int f = 0; f < frame_total; f++) begin
+      if (word_time(frame_first[f]) >= moment) begin
+        return f;
+      end
+    end
+    return frame_total;
+  endfunction
+
+  // ==========================================================================
+  // AXI master
+  // ==========================================================================
+
+  // Inputs change this long after an axi_clk edge. Verilator runs a
+  // non-blocking assignment of a task as a blocking one, so a change on the
+  // edge would race the port's flops.
+  localparam realtime AXI_DRIVE = 1.0;
+
+  bit          axi_busy;
+  realtime     axi_address_taken;
+  realtime     axi_data_taken;
+
+  // Handshakes of the last axi_clk edge
+  bit          aw_taken;
+  bit          w_taken;
+  bit          b_taken;
+  bit          ar_taken;
+  bit          r_taken;
+  logic [1:0]  b_resp_taken;
+  logic [31:0] r_data_taken;
+  logic [1:0]  r_resp_taken;
+
+  always @(posedge axi_clk) begin
+    aw_taken     <= s_axi_awvalid && s_axi_awready;
+    w_taken      <= s_axi_wvalid && s_axi_wready;
+    b_taken      <= s_axi_bvalid && s_axi_bready;
+    ar_taken     <= s_axi_arvalid && s_axi_arready;
+    r_taken      <= s_axi_rvalid && s_axi_rready;
+    b_resp_taken <= s_axi_bresp;
+    r_data_taken <= s_axi_rdata;
+    r_resp_taken <= s_axi_rresp;
+  end
+
+  task automatic axi_step();
+    @(posedge axi_clk);
+    #(AXI_DRIVE);
+  endtask
+
+  // Unless at_once is set, the access starts after the next edge
+  task automatic axi_lock(input bit at_once);
+    while (axi_busy) begin
+      axi_step();
+    end
+    axi_busy = 1'b1;
+    if (!at_once) begin
+      axi_step();
+    end
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
+                           input int limit = 2000, input bit address_first = 1'b0, input bit data_first = 1'b0,
+                           input bit at_once = 1'b0);
+    bit address_done;
+    bit data_done;
+    bit response_done;
+    int cycles;
+
+    axi_lock(at_once);
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    response_done = 1'b0;
+    cycles        = 0;
+    if (!data_first) begin
+      s_axi_awaddr  = address;
+      s_axi_awvalid = 1'b1;
+    end
+    if (!address_first) begin
+      s_axi_wdata   = data;
+      s_axi_wstrb   = strobe;
+      s_axi_wvalid  = 1'b1;
+    end
+    s_axi_bready = 1'b1;
+
+    // Address and data, in either order, then the response
+    while (!response_done && cycles <= limit) begin
+      axi_step();
+      cycles++;
+      if (b_taken && address_done && data_done) begin
+        response_done = 1'b1;
+        if (b_resp_taken != 2'b00) begin
+          report_error($sformatf("AXI write to 0x%03h answered %0d, not OKAY", address, b_resp_taken));
+        end
+      end
+      if (aw_taken && !address_done) begin
+        address_done      = 1'b1;
+        axi_address_taken = $realtime;
+        s_axi_awvalid     = 1'b0;
+        if (address_first) begin
+          s_axi_wdata  = data;
+          s_axi_wstrb  = strobe;
+          s_axi_wvalid = 1'b1;
+        end
+      end
+      if (w_taken && !data_done) begin
+        data_done      = 1'b1;
+        axi_data_taken = $realtime;
+        s_axi_wvalid   = 1'b0;
+        if (data_first) begin
+          s_axi_awaddr  = address;
+          s_axi_awvalid = 1'b1;
+        end
+      end
+    end
+    if (!response_done) begin
+      report_error($sformatf("AXI write to 0x%03h not complete within %0d cycles (address %0d, data %0d)", address, limit,
+                             address_done, data_done));
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    axi_busy      = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, input int limit = 2000,
+                          input bit at_once = 1'b0);
+    bit address_done;
+    bit data_done;
+    int cycles;
+
+    axi_lock(at_once);
+    address_done  = 1'b0;
+    data_done     = 1'b0;
+    cycles        = 0;
+    data          = '0;
+    s_axi_araddr  = address;
+    s_axi_arvalid = 1'b1;
+    s_axi_rready  = 1'b1;
+    while (!data_done && cycles <= limit) begin
+      axi_step();
+      cycles++;
+      if (r_taken && address_done) begin
+        data_done = 1'b1;
+        data      = r_data_taken;
+        if (r_resp_taken != 2'b00) begin
+          report_error($sformatf("AXI read of 0x%03h answered %0d, not OKAY", address, r_resp_taken));
+        end
+      end
+      if (ar_taken && !address_done) begin
+        address_done  = 1'b1;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    if (!data_done) begin
+      report_error($sformatf("AXI read of 0x%03h not complete within %0d cycles (address %0d)", address, limit, address_done));
+    end
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    axi_busy      = 1'b0;
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask = '1,
+                                 input string what = "");
+    logic [31:0] value;
+    axi_read(address, value);
+    if ((value & mask) != (expected & mask)) begin
+      report_error($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, value, expected, mask));
+    end
+  endtask
+
+  task automatic wait_apply_idle(input int limit = 400);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      axi_read(APPLY, value);
+      polls++;
+    end while (value[2:0] != 3'b000 && polls < limit);
+    if (value[2:0] != 3'b000) begin
+      report_error($sformatf("APPLY still pending (0x%0h) after %0d reads", value[2:0], polls));
+    end
+  endtask
+
+  task automatic configure();
+    for (int i = 0; i < setup_count; i++) begin
+      axi_write(setup_writes[i][43:32], setup_writes[i][31:0]);
+    end
+    wait_apply_idle();
+  endtask
+
+  task automatic axi_cycles(input int count);
+    repeat (count) axi_step();
+  endtask
+
+  // ==========================================================================
+  // AXI protocol checks
+  // ==========================================================================
+
+  bit          axi_armed;
+  int          axi_writes_open;
+  int          axi_addresses_open;
+  int          axi_data_open;
+  int          axi_reads_open;
+  logic        bvalid_last;
+  logic        bready_last;
+  logic [1:0]  bresp_last;
+  logic        rvalid_last;
+  logic        rready_last;
+  logic [31:0] rdata_last;
+  logic [1:0]  rresp_last;
+
+  always @(posedge axi_clk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
+      axi_addresses_open <= 0;
+      axi_data_open      <= 0;
+      axi_reads_open     <= 0;
+      bvalid_last        <= 1'b0;
+      rvalid_last        <= 1'b0;
+    end else begin
+      if (axi_armed) begin
+        if (bvalid_last && !bready_last && (!s_axi_bvalid || s_axi_bresp != bresp_last)) begin
+          report_error("AXI BVALID or BRESP changed before BREADY");
+        end
+        if (rvalid_last && !rready_last && (!s_axi_rvalid || s_axi_rdata != rdata_last || s_axi_rresp != rresp_last)) begin
+          report_error("AXI RVALID, RDATA or RRESP changed before RREADY");
+        end
+        if (s_axi_bvalid && !bvalid_last && (axi_addresses_open == 0 || axi_data_open == 0)) begin
+          report_error("AXI BVALID without an accepted write");
+        end
+        if (s_axi_rvalid && !rvalid_last && axi_reads_open == 0) begin
+          report_error("AXI RVALID without an accepted read");
+        end
+      end
+      axi_addresses_open <= axi_addresses_open + int'(s_axi_awvalid && s_axi_awready) - int'(s_axi_bvalid && s_axi_bready);
+      axi_data_open      <= axi_data_open + int'(s_axi_wvalid && s_axi_wready) - int'(s_axi_bvalid && s_axi_bready);
+      axi_reads_open     <= axi_reads_open + int'(s_axi_arvalid && s_axi_arready) - int'(s_axi_rvalid && s_axi_rready);
+      bvalid_last        <= s_axi_bvalid;
+      bready_last        <= s_axi_bready;
+      bresp_last         <= s_axi_bresp;
+      rvalid_last        <= s_axi_rvalid;
+      rready_last        <= s_axi_rready;
+      rdata_last         <= s_axi_rdata;
+      rresp_last         <= s_axi_rresp;
+    end
+  end
+
+  // No response may stand while the port is in reset
+  always @(posedge axi_clk) begin
+    if (axi_armed && !axi_rst_n && (s_axi_bvalid || s_axi_rvalid)) begin
+      report_error("AXI BVALID or RVALID high during axi_rst_n");
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic [4:0] resets_asserted;
+
+  function automatic void set_resets(input logic [4:0] asserted);
+    resets_asserted = asserted;
+    core_rst_n      = !asserted[CORE];
+    axi_rst_n       = !asserted[AXI];
+    rx_rst_n        = !asserted[RX];
+    tx_rst_n        = !asserted[TX];
+    pix_rst_n       = !asserted[PIX];
+  endfunction
+
+  task automatic power_on_reset(input bit pix_slowest = 1'b0);
+    if (pix_slowest) begin
+      pix_period = PIX_SLOWEST;
+    end
+    set_resets(5'b11111);
+    #(RESET_TOGETHER);
+    set_resets(5'b00000);
+    #(RESET_SETTLE);
+    pix_period = PIX_PERIOD;
+    axi_armed  = 1'b1;
+    tx_armed   = 1'b1;
+    axi_cycles(4);
+    read_id();
+  endtask
+
+  task automatic read_id();
+    logic [31:0] value;
+    axi_read(ID, value);
+    stream_count = value[7:4];
+    if (value[31:8] != 24'h5243_01 || value[3:0] != 4'h0 || stream_count < 4 || stream_count > MAX_STREAMS) begin
+      report_error($sformatf("ID reads 0x%08h", value));
+      stream_count = MAX_STREAMS;
+    end
+  endtask
+
+  // ==========================================================================
+  // Forwarded words
+  // ==========================================================================
+
+  int      stream_position [MAX_STREAMS];
+  realtime loss_from [$];
+  realtime loss_until [$];
+  int      words_forwarded;
+
+  function automatic bit entry_lossable(input int entry);
+    int frame;
+    frame = entry_frame[entry];
+    foreach (loss_from[i]) begin
+      if (word_time(frame_last[frame]) >= loss_from[i] - FRAMES_IN_FLIGHT * FRAME_TIME && word_time(frame_first[frame]) <= loss_until[i]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void forward_word(input int stream, input int slot, input logic [63:0] data, input bit picture_start);
+    int position;
+    int entry;
+    int found;
+
+    position = stream_position[stream];
+    found    = -1;
+    for (int i = position; i < stream_entries[stream].size(); i++) begin
+      entry = stream_entries[stream][i];
+      if (entry_data[entry] == data && entry_start[entry] == picture_start) begin
+        found = i;
+        break;
+      end
+      if (!entry_lossable(entry)) begin
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (position < stream_entries[stream].size()) begin
+        entry = stream_entries[stream][position];
+        report_error($sformatf("stream %0d word %0d in slot %0d is %016h ps %0d, expected %016h ps %0d", stream, position, slot,
+                               data, picture_start, entry_data[entry], entry_start[entry]));
+      end else begin
+        report_error($sformatf("stream %0d: word %016h in slot %0d after the last expected one", stream, data, slot));
+      end
+      return;
+    end
+    stream_position[stream] = found + 1;
+    words_forwarded++;
+  endfunction
+
+  function automatic void check_forward_complete();
+    int missing;
+    int entry;
+    for (int stream = 0; stream < stream_count; stream++) begin
+      missing = 0;
+      for (int i = stream_position[stream]; i < stream_entries[stream].size(); i++) begin
+        entry = stream_entries[stream][i];
+        if (!entry_lossable(entry)) begin
+          missing++;
+        end
+      end
+      if (missing != 0) begin
+        report_error($sformatf("stream %0d: %0d of %0d words never forwarded, from word %0d", stream, missing,
+                               stream_entries[stream].size(), stream_position[stream]));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Link transmit checks
+  // ==========================================================================
+
+  bit          tx_armed;
+  bit          tx_in_frame;
+  int          tx_slot;
+  logic [15:0] tx_crc;
+  bit          tx_version;
+  int          tx_frames;
+  bit          tx_frames_mapped;
+  int          tx_inverted;
+  logic [67:0] tx_frame_words [64];
+  int          tx_stream_count [MAX_STREAMS];
+  longint      entry_last_cycle [256];
+  int          spacing_seen [5];
+
+  function automatic void outgoing_frame_done(input bit inverted);
+    int          expected_frame;
+    logic [3:0]  code;
+    logic [67:0] word;
+
+    if (tx_frames_mapped) begin
+      if (tx_frames >= complete_total) begin
+        report_error($sformatf("outgoing frame %0d has no incoming frame behind it", tx_frames));
+      end else begin
+        expected_frame = complete_frame[tx_frames];
+        if (tx_version != frame_version[expected_frame]) begin
+          report_error($sformatf("outgoing frame %0d carries TV %0d, its incoming frame %0d had %0d", tx_frames, tx_version,
+                                 expected_frame, frame_version[expected_frame]));
+        end
+        if (inverted == frame_good[expected_frame]) begin
+          report_error($sformatf("outgoing frame %0d CRC %s, incoming frame %0d was %s", tx_frames, inverted ? "inverted" : "plain",
+                                 expected_frame, frame_good[expected_frame] ? "good" : "bad"));
+        end
+      end
+    end
+    if (inverted) begin
+      tx_inverted++;
+    end
+
+    for (int k = 0; k < 64; k++) begin
+      word = tx_frame_words[k];
+      if (word[65]) begin
+        code = out_table[tx_version][k];
+        if (!is_downstream(code)) begin
+          report_error($sformatf("outgoing frame %0d slot %0d is valid but table %0d gives it code %0h", tx_frames, k, tx_version, code));
+        end else begin
+          forward_word(code, k, word[63:0], word[66]);
+        end
+      end
+    end
+    tx_frames++;
+  endfunction
+
+  // Same-entry event spacing, counted in core cycles at the link output
+  function automatic void count_event(input int stream, input bit picture_start);
+    int     column;
+    int     entry;
+    longint spacing;
+    if (picture_start) begin
+      tx_stream_count[stream] = 0;
+    end
+    column = (chunk_words[stream] == 0 || column_count[stream] == 0) ? 0
+           : (tx_stream_count[stream] / chunk_words[stream]) % column_count[stream];
+    entry   = stream * 32 + column;
+    spacing = core_cycle - entry_last_cycle[entry];
+    if (spacing >= 1 && spacing <= 4) begin
+      spacing_seen[spacing]++;
+    end
+    entry_last_cycle[entry] = core_cycle;
+    tx_stream_count[stream]++;
+  endfunction
+
+  always @(posedge tx_word_clk) begin
+    logic [67:0] word;
+    bit          inverted;
+    word = {link_tx_flags, link_tx_data};
+    if (!tx_rst_n) begin
+      if (tx_armed && word != '0) begin
+        report_error("link_tx not idle during tx_rst_n");
+      end
+      tx_in_frame = 1'b0;
+    end else if (tx_armed && !run_over) begin
+      if (!tx_in_frame) begin
+        if (word[64]) begin
+          tx_in_frame = 1'b1;
+          tx_slot     = 0;
+          tx_crc      = '1;
+          tx_version  = word[67];
+        end else if (word != '0) begin
+          report_error($sformatf("link_tx word %017h outside a frame is not idle", word));
+        end
+      end
+      if (tx_in_frame) begin
+        if (tx_slot < 64) begin
+          if (tx_slot != 0 && word[64]) begin
+            report_error($sformatf("link_tx frame start in slot %0d", tx_slot));
+          end
+          if (tx_slot != 0 && word[67]) begin
+            report_error($sformatf("link_tx TV set in slot %0d", tx_slot));
+          end
+          if (!word[65] && (word[66] || word[63:0] != '0)) begin
+            report_error($sformatf("link_tx slot %0d not valid but carries %017h", tx_slot, word));
+          end
+          if (word[65] && is_downstream(out_table[tx_version][tx_slot])) begin
+            count_event(out_table[tx_version][tx_slot], word[66]);
+          end
+          tx_frame_words[tx_slot] = word;
+          tx_crc = crc_update(tx_crc, word);
+          tx_slot++;
+        end else begin
+          inverted = (word[15:0] == ~tx_crc);
+          if (word[67:16] != '0 || (word[15:0] != tx_crc && !inverted)) begin
+            report_error($sformatf("link_tx CRC word %017h, CRC of the frame 0x%04h", word, tx_crc));
+          end else begin
+            outgoing_frame_done(inverted);
+          end
+          tx_in_frame = 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Panel checks
+  // ==========================================================================
+
+  localparam int RASTER_UNSYNCED = 0;
+  localparam int RASTER_SYNC     = 1;
+  localparam int RASTER_BACK     = 2;
+  localparam int RASTER_ACTIVE   = 3;
+  localparam int RASTER_FRONT    = 4;
+
+  bit      raster_armed;
+  int      raster_skip;
+  int      raster_state;
+  int      raster_lines;
+  int      raster_blank;
+  bit      raster_line_open;
+  int      raster_h;
+  int      raster_line_de;
+  bit      hs_last;
+  bit      vs_last;
+  int      blank_min;
+  int      blank_max;
+  int      blank_gaps;
+  int      underrun_pixels;
+
+  // Picture judging
+  bit      picture_open;
+  int      picture_target;
+  int      picture_pixel;
+  int      picture_errors;
+  string   picture_first_error;
+  realtime picture_started;
+  int      display_next;
+  bit      resync_hold;
+  int      resync_target;
+  int      pictures_exact;
+  int      pictures_skipped;
+  int      last_judged;
+
+  function automatic void raster_relearn();
+    raster_state     = RASTER_UNSYNCED;
+    raster_skip      = 1;
+    raster_line_open = 1'b0;
+  endfunction
+
+  function automatic int choose_target(input realtime start);
+    int candidate;
+    int next;
+    if (resync_hold) begin
+      return -1;
+    end
+    if (resync_target >= 0) begin
+      if (resync_target >= picture_total || start < picture_time(resync_target)) begin
+        return -1;
+      end
+      pictures_skipped += resync_target - display_next;
+      display_next  = resync_target;
+      resync_target = -1;
+    end
+    candidate = display_next;
+    if (candidate < picture_total && picture_damaged[candidate]) begin
+      next = candidate + 1;
+      while (next < picture_total && picture_damaged[next]) begin
+        next++;
+      end
+      if (next >= picture_total || start < picture_time(next)) begin
+        return -1;
+      end
+      pictures_skipped += next - candidate;
+      candidate = next;
+    end
+    if (candidate >= picture_total) begin
+      report_error("a picture is shown after the last one sent");
+      return -1;
+    end
+    display_next = candidate + 1;
+    return candidate;
+  endfunction
+
+  function automatic void picture_done();
+    if (picture_target >= 0) begin
+      if (picture_errors == 0) begin
+        pictures_exact++;
+      end else begin
+        report_error($sformatf("picture %0d: %0d pixels differ, first %s", picture_target, picture_errors, picture_first_error));
+      end
+      last_judged = picture_target;
+    end
+    picture_open = 1'b0;
+  endfunction
+
+  function automatic void picture_pixel_in(input logic [23:0] rgb);
+    int          base;
+    logic [23:0] expected;
+    if (!picture_open) begin
+      picture_open    = 1'b1;
+      picture_started = $realtime;
+      picture_target  = choose_target($realtime);
+      picture_pixel   = 0;
+      picture_errors  = 0;
+    end
+    if (picture_target >= 0) begin
+      base     = picture_target * picture_width * picture_height;
+      expected = pixel_words[base + picture_pixel];
+      if (rgb != expected) begin
+        if (picture_errors == 0) begin
+          picture_first_error = $sformatf("at x %0d y %0d: 0x%06h, expected 0x%06h", picture_pixel % picture_width,
+                                          picture_pixel / picture_width, rgb, expected);
+        end
+        picture_errors++;
+      end
+    end
+    picture_pixel++;
+    if (picture_pixel == picture_width * picture_height) begin
+      picture_done();
+    end
+  endfunction
+
+  // The picture on the panel is not judged, nor any that starts until the
+  // display is resynchronized.
+  function automatic void display_hold();
+    resync_hold = 1'b1;
+    if (picture_open) begin
+      picture_target = -1;
+    end
+  endfunction
+
+  // The first picture whose frames all arrive after the moment must be shown
+  // exactly, and every one after it.
+  function automatic int display_resync(input realtime moment);
+    int frame;
+    int picture;
+    frame = first_frame_after(moment);
+    picture = 0;
+    while (picture < picture_total && picture_word[picture] < (frame < frame_total ? frame_first[frame] : link_count)) begin
+      picture++;
+    end
+    resync_hold   = 1'b0;
+    resync_target = picture;
+    return picture;
+  endfunction
+
+  function automatic void raster_line_end();
+    bit has_de;
+    int h_total;
+    h_total = timing_h_active + timing_h_front + timing_h_sync + timing_h_back;
+    has_de  = (raster_line_de != 0);
+    if (raster_state == RASTER_UNSYNCED) begin
+      return;
+    end
+    if (raster_h != h_total) begin
+      report_error($sformatf("panel line of %0d pixel clocks, expected %0d", raster_h, h_total));
+    end
+    if (has_de && raster_line_de != timing_h_active) begin
+      report_error($sformatf("panel line with %0d DE pixels, expected %0d", raster_line_de, timing_h_active));
+    end
+    case (raster_state)
+      RASTER_SYNC: begin
+        if (has_de) report_error("panel DE during VS");
+        raster_lines++;
+        raster_blank++;
+      end
+      RASTER_BACK: begin
+        if (has_de) begin
+          if (raster_lines < timing_v_back) begin
+            report_error($sformatf("panel back porch of %0d lines, expected at least %0d", raster_lines, timing_v_back));
+          end
+          if (raster_blank >= 0) begin
+            blank_min = (blank_gaps == 0 || raster_blank < blank_min) ? raster_blank : blank_min;
+            blank_max = (blank_gaps == 0 || raster_blank > blank_max) ? raster_blank : blank_max;
+            blank_gaps++;
+          end
+          raster_state = RASTER_ACTIVE;
+          raster_lines = 1;
+        end else begin
+          raster_lines++;
+          if (raster_blank >= 0) raster_blank++;
+        end
+      end
+      RASTER_ACTIVE: begin
+        if (has_de) begin
+          raster_lines++;
+          if (raster_lines > timing_v_active) begin
+            report_error($sformatf("panel picture of more than %0d lines", timing_v_active));
+          end
+        end else begin
+          if (raster_lines != timing_v_active) begin
+            report_error($sformatf("panel picture of %0d lines, expected %0d", raster_lines, timing_v_active));
+          end
+          raster_state = RASTER_FRONT;
+          raster_lines = 1;
+          raster_blank = 1;
+        end
+      end
+      RASTER_FRONT: begin
+        if (has_de) report_error("panel DE in the front porch");
+        raster_lines++;
+        raster_blank++;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void raster_vs_edge(input bit rising);
+    if (rising) begin
+      if (picture_open) begin
+        if (picture_target >= 0) begin
+          report_error($sformatf("picture %0d cut short by VS after %0d pixels", picture_target, picture_pixel));
+        end
+        picture_open = 1'b0;
+      end
+      if (raster_state == RASTER_UNSYNCED) begin
+        if (raster_skip > 0) begin
+          raster_skip--;
+        end else begin
+          raster_state = RASTER_SYNC;
+          raster_lines = 0;
+          raster_blank = -1;
+        end
+        return;
+      end
+      if (!(raster_state == RASTER_FRONT && raster_lines == timing_v_front)
+          && !(raster_state == RASTER_ACTIVE && timing_v_front == 0)) begin
+        report_error($sformatf("panel VS in state %0d after %0d lines, front porch %0d", raster_state, raster_lines, timing_v_front));
+      end
+      raster_state = RASTER_SYNC;
+      raster_lines = 0;
+      if (raster_blank < 0) raster_blank = 0;
+    end else if (raster_state == RASTER_SYNC) begin
+      if (raster_lines != timing_v_sync) begin
+        report_error($sformatf("panel VS of %0d lines, expected %0d", raster_lines, timing_v_sync));
+      end
+      raster_state = RASTER_BACK;
+      raster_lines = 0;
+    end else if (raster_state != RASTER_UNSYNCED) begin
+      report_error($sformatf("panel VS fell in state %0d", raster_state));
+    end
+  endfunction
+
+  always @(posedge pix_clk or negedge pix_rst_n) begin
+    bit hs_on;
+    bit vs_on;
+    if (!pix_rst_n) begin
+      raster_state     = RASTER_UNSYNCED;
+      raster_skip      = 0;
+      raster_line_open = 1'b0;
+      if (picture_open) begin
+        picture_open = 1'b0;
+      end
+    end else if (raster_armed && !run_over) begin
+      hs_on = timing_hs_high ? panel_hs : !panel_hs;
+      vs_on = timing_vs_high ? panel_vs : !panel_vs;
+
+      // Line start
+      if (hs_on && !hs_last) begin
+        if (raster_line_open) begin
+          raster_line_end();
+        end
+        if (vs_on != vs_last) begin
+          raster_vs_edge(vs_on);
+        end
+        raster_line_open = 1'b1;
+        raster_h         = 0;
+        raster_line_de   = 0;
+      end else if (vs_on != vs_last && raster_state != RASTER_UNSYNCED) begin
+        report_error("panel VS edge away from the HS leading edge");
+      end
+
+      // Within the line
+      if (raster_line_open && raster_state != RASTER_UNSYNCED) begin
+        if (hs_on != (raster_h < timing_h_sync)) begin
+          report_error($sformatf("panel HS %0d at pixel %0d of the line, sync width %0d", hs_on, raster_h, timing_h_sync));
+        end
+        if (panel_de && (raster_h < timing_h_sync + timing_h_back || raster_h >= timing_h_sync + timing_h_back + timing_h_active)) begin
+          report_error($sformatf("panel DE at pixel %0d of the line", raster_h));
+        end
+      end
+      if (panel_de) begin
+        raster_line_de++;
+        picture_pixel_in(panel_rgb);
+      end
+      raster_h++;
+      hs_last = hs_on;
+      vs_last = vs_on;
+    end
+  end
+
+  // The panel idles while pix_rst_n is asserted
+  always @(posedge pix_clk or negedge pix_rst_n) begin
+    if (raster_armed && !pix_rst_n && panel_de) begin
+      report_error("panel DE high during pix_rst_n");
+    end
+  end
+
+  function automatic void display_start();
+    display_next     = 0;
+    resync_hold      = 1'b0;
+    resync_target    = -1;
+    pictures_exact   = 0;
+    pictures_skipped = 0;
+    last_judged      = -1;
+    picture_open     = 1'b0;
+    blank_gaps       = 0;
+    raster_relearn();
+    raster_skip      = 0;
+    raster_armed     = 1'b1;
+  endfunction
+
+  task automatic wait_picture_judged(input int picture, input realtime limit_us = 400.0);
+    realtime give_up;
+    give_up = $realtime + limit_us * 1000.0;
+    while (!(last_judged >= picture || display_next > picture && !picture_open) && $realtime < give_up) begin
+      #(100.0);
+    end
+    if ($realtime >= give_up) begin
+      report_error($sformatf("picture %0d not shown within %0.0f us", picture, limit_us));
+    end
+  endtask
+
+  // Middle of the picture on the panel
+  task automatic wait_display_fraction(input int numerator, input int denominator);
+    int pixel;
+    pixel = picture_width * picture_height * numerator / denominator;
+    wait (picture_open && picture_pixel >= pixel);
+  endtask
+
+  // ==========================================================================
+  // Common run steps
+  // ==========================================================================
+
+  task automatic start_traffic();
+    display_start();
+    foreach (stream_position[i]) stream_position[i] = 0;
+    tx_frames        = 0;
+    tx_frames_mapped = 1'b1;
+    link_next        = 0;
+    link_finished    = 1'b0;
+    link_enable      = 1'b1;
+    wait (link_next > 0);
+  endtask
+
+  // End of traffic: every picture shown and every frame forwarded
+  task automatic wait_traffic_done(input realtime limit_us);
+    realtime give_up;
+    give_up = $realtime + limit_us * 1000.0;
+    wait (link_finished);
+    while ($realtime < give_up && (display_next < picture_total || picture_open || resync_target >= 0)) begin
+      #(200.0);
+    end
+    if (display_next < picture_total || picture_open || resync_target >= 0) begin
+      report_error($sformatf("%0d of %0d pictures shown within %0.0f us of the last link word", display_next, picture_total, limit_us));
+    end
+    #(FRAMES_IN_FLIGHT * FRAME_TIME);
+    if (tx_frames_mapped && tx_frames != complete_total) begin
+      report_error($sformatf("%0d frames forwarded, %0d complete frames received", tx_frames, complete_total));
+    end
+    check_forward_complete();
+    if (last_judged != picture_total - 1 && !picture_damaged[picture_total - 1]) begin
+      report_error($sformatf("last picture judged is %0d of %0d", last_judged, picture_total));
+    end
+  endtask
+
+  task automatic report_traffic();
+    $display("pictures: %0d exact, %0d skipped, of %0d; frames forwarded %0d (%0d with inverted CRC); words forwarded %0d of %0d",
+             pictures_exact, pictures_skipped, picture_total, tx_frames, tx_inverted, words_forwarded, entry_total);
+  endtask
+
+  // Interrupt line against IRQ_STATUS and IRQ_ENABLE
+  task automatic check_irq_line();
+    logic [31:0] status;
+    logic [31:0] enable;
+    axi_read(IRQ_STATUS, status);
+    axi_read(IRQ_ENABLE, enable);
+    axi_cycles(2);
+    if (irq != |(status[7:0] & enable[7:0])) begin
+      report_error($sformatf("irq %0d with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", irq, status[7:0], enable[7:0]));
+    end
+  endtask
+
+  task automatic expect_clean_status(input logic [7:0] allowed);
+    logic [31:0] value;
+    axi_read(IRQ_STATUS, value);
+    if ((value[7:0] & ~allowed) != 8'h00) begin
+      report_error($sformatf("IRQ_STATUS 0x%02h, only 0x%02h may be set", value[7:0], allowed));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    logic [31:0] pixels;
+    logic [31:0] cycles;
+    logic [31:0] value;
+    real         rate;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done(2000.0);
+
+    // Throughput of the last picture
+    expect_register(PICTURE_COUNT, picture_total, '1, "PICTURE_COUNT");
+    axi_read(PERF_PIXELS, pixels);
+    axi_read(PERF_CYCLES, cycles);
+    if (pixels != picture_width * picture_height) begin
+      report_error($sformatf("PERF_PIXELS %0d, the picture has %0d", pixels, picture_width * picture_height));
+    end
+    if (cycles == 0) begin
+      report_error("PERF_CYCLES is 0");
+      rate = 0.0;
+    end else begin
+      rate = real'(pixels) / (real'(cycles) * core_period * 1.0e-3);
+    end
+    $display("PERF_PIXELS %0d PERF_CYCLES %0d", pixels, cycles);
+    $display("FIGURE decoder_mpixel_per_s %0.3f", rate);
+
+    // No overflow, underrun, error or rate-model flag
+    expect_clean_status(8'h01 << IRQ_PICTURE_DONE);
+    expect_register(UNDERRUN_COUNT, 0, '1, "UNDERRUN_COUNT");
+    expect_register(CRC_ERROR_COUNT, 0, '1, "CRC_ERROR_COUNT");
+    expect_register(RM_FLAGS, 0, 32'hFFFF, "RM_FLAGS");
+    expect_register(FRAME_COUNT, complete_total, '1, "FRAME_COUNT");
+    check_irq_line();
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: forward
+  // ==========================================================================
+
+  task automatic run_forward();
+    int bad_frames;
+    bad_frames = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      bad_frames += int'(!frame_complete[f] || !frame_good[f]);
+    end
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done(2000.0);
+
+    if (tx_inverted != complete_total - count_good_frames()) begin
+      report_error($sformatf("%0d outgoing frames with inverted CRC, %0d bad incoming frames", tx_inverted, complete_total - count_good_frames()));
+    end
+    expect_register(FRAME_COUNT, count_good_frames(), '1, "FRAME_COUNT");
+    expect_register(CRC_ERROR_COUNT, bad_frames, '1, "CRC_ERROR_COUNT");
+    check_irq_line();
+    report_traffic();
+  endtask
+
+  function automatic int count_good_frames();
+    int count;
+    count = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      count += int'(frame_complete[f] && frame_good[f]);
+    end
+    return count;
+  endfunction
+
+  // ==========================================================================
+  // Run: ratemodel
+  // ==========================================================================
+
+  task automatic read_rate_model(input logic [7:0] entry, output logic [63:0] value);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    int          polls;
+    axi_write(RM_READ_ADDR, {24'h0, entry});
+    polls = 0;
+    do begin
+      axi_read(RM_READ_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 100);
+    if (!status[0]) begin
+      report_error($sformatf("rate-model read of entry 0x%02h not done after %0d polls", entry, polls));
+    end
+    axi_read(RM_READ_LOW, low);
+    axi_read(RM_READ_HIGH, high);
+    value = {high, low};
+  endtask
+
+  task automatic run_ratemodel();
+    logic [63:0] value;
+    logic [7:0]  entry;
+    logic [31:0] flags;
+    logic [31:0] status;
+    int          drain_cycles;
+
+    foreach (entry_last_cycle[i]) entry_last_cycle[i] = -100;
+    foreach (spacing_seen[i]) spacing_seen[i] = 0;
+    foreach (tx_stream_count[i]) tx_stream_count[i] = 0;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done(2000.0);
+
+    // Every model drained to its end
+    drain_cycles = 0;
+    for (int stream = 0; stream < stream_count; stream++) begin
+      drain_cycles = (drain_span[stream] > drain_cycles) ? drain_span[stream] : drain_cycles;
+    end
+    if (drain_cycles > 400000) begin
+      report_error($sformatf("case %s: a stream drains for %0d core cycles after its picture start", case_name, drain_cycles));
+      drain_cycles = 400000;
+    end
+    #((drain_cycles + 1000) * core_period);
+
+    $display("same-entry event spacing in core cycles: 1: %0d, 2: %0d, 3: %0d, 4: %0d",
+             spacing_seen[1], spacing_seen[2], spacing_seen[3], spacing_seen[4]);
+    for (int spacing = 1; spacing <= 4; spacing++) begin
+      if (spacing_seen[spacing] == 0) begin
+        report_error($sformatf("case %s never gives same-entry events %0d core cycles apart", case_name, spacing));
+      end
+    end
+
+    // Entries
+    for (int i = 0; i < rm_count; i++) begin
+      entry = rm_words[i][71:64];
+      read_rate_model(entry, value);
+      if (value != rm_words[i][63:0]) begin
+        report_error($sformatf("rate-model entry 0x%02h (stream %0d column %0d) reads %016h, expected %016h",
+                               entry, entry[7:5], entry[4:0], value, rm_words[i][63:0]));
+      end
+    end
+
+    // Flags
+    axi_read(RM_FLAGS, flags);
+    if (flags[15:0] != meta_words[8][15:0]) begin
+      report_error($sformatf("RM_FLAGS 0x%04h, expected 0x%04h", flags[15:0], meta_words[8][15:0]));
+    end
+    axi_read(IRQ_STATUS, status);
+    if (status[IRQ_RM_UNDERFLOW] != |meta_words[8][7:0] || status[IRQ_RM_OVERFLOW] != |meta_words[8][15:8]) begin
+      report_error($sformatf("IRQ_STATUS 0x%02h against RM_FLAGS 0x%04h", status[7:0], meta_words[8][15:0]));
+    end
+    check_irq_line();
+    axi_write(RM_FLAGS, 32'h0000_FFFF);
+    expect_register(RM_FLAGS, 0, 32'hFFFF, "RM_FLAGS after clearing");
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run selection
+  // ==========================================================================
+
+  function automatic string case_of(input string test);
+    case (test)
+      "workload":  return "workload";
+      "forward":   return "forward";
+      "ratemodel": return "ratemodel";
+      "hold":      return "hold";
+      default:     return "pictures";
+    endcase
+  endfunction
+
+  initial begin : main
+    // Inputs at rest
+    link_rx_data  = '0;
+    link_rx_flags = '0;
+    s_axi_awaddr  = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata   = '0;
+    s_axi_wstrb   = '0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    s_axi_araddr  = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    scan_in       = '0;
+    set_resets(5'b11111);
+
+    // Bench state
+    error_count      = 0;
+    run_over         = 1'b0;
+    axi_busy         = 1'b0;
+    axi_armed        = 1'b0;
+    tx_armed         = 1'b0;
+    tx_in_frame      = 1'b0;
+    tx_inverted      = 0;
+    raster_armed     = 1'b0;
+    link_enable      = 1'b0;
+    link_finished    = 1'b0;
+    link_next        = 0;
+    link_start       = 0.0;
+    core_cycle       = 0;
+    words_forwarded  = 0;
+    stream_count     = MAX_STREAMS;
+    picture_open     = 1'b0;
+    hs_last          = 1'b0;
+    vs_last          = 1'b0;
+    loss_from.delete();
+    loss_until.delete();
+
+    // Settings
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      core_period = 8.695;
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
+      watchdog_us = 4000.0;
+    end
+    case_name     = case_of(test_name);
+    pix_period    = PIX_PERIOD;
+    pix_running   = 1'b1;
+    settings_done = 1'b1;
+    $display("run %s, case %s, core_clk %0.3f ns", test_name, case_name, core_period);
+
+    load_case();
+    case (test_name)
+      "workload":  run_workload();
+      "forward":   run_forward();
+      "ratemodel": run_ratemodel();
+      default:     report_error($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
