@@ -139,11 +139,19 @@ Code          Meaning
 other         unused
 ============  ========================================================
 
-A table switch needs no control word. Software writes the bank that is
-not in use, applies it (section 6.4), and the source then changes TV. Every
-display in the chain changes tables on the same frame, because TV travels
-with the frame. The active version in STATUS is the TV of the last frame
-received with a good CRC.
+The receiver and the transmitter read both tables straight from the
+register file. A table switch needs no control word. Software writes the
+bank that is not in use, and the source then changes TV. Every display in
+the chain changes tables on the same frame, because TV travels with the
+frame. The active version in STATUS is the TV of the last frame received
+with a good CRC.
+
+Bank b is in use while the receiver is taking in a frame sorted with bank
+b, or while the transmitter holds or sends such a frame, and for 4
+axi_clk cycles after the last of these ends. A write to a table word of a
+bank in use is refused with SLVERR and changes nothing, and software
+repeats it until it is accepted. Between frames, and on an idle link, no
+bank is in use.
 
 3.4 Reception
 -------------
@@ -161,28 +169,39 @@ Outcome         Effect
 ==============  =========================================================================
 good CRC        own words kept for the decoder, frame buffered for forwarding,
                 FRAME_COUNT incremented, STATUS version and lock updated
-CRC failure     own words dropped, frame forwarded with an inverted CRC, crc_error set,
-                CRC_ERROR_COUNT incremented, lock cleared
-framing error   partial frame neither decoded nor forwarded, framing_error set,
-                CRC_ERROR_COUNT incremented, lock cleared
+CRC failure     own words dropped, frame forwarded as failed (section 3.5), crc_error
+                set, CRC_ERROR_COUNT incremented, lock cleared
+framing error   own words of the partial frame dropped, partial frame forwarded as
+                failed, framing_error set, CRC_ERROR_COUNT incremented, lock cleared
 ==============  =========================================================================
 
-Own-stream words of a good frame enter the rate buffer (512 words) in slot
-order. When the rate buffer has no room for a word, the rest of that
-frame's own words are dropped and rate_buffer_overflow is set. After a CRC
-failure, a framing error or an overflow, the decoder discards words up to
-the next picture start. A frame that starts while the frame buffer already
-holds four frames is not forwarded.
+Own-stream words enter the rate buffer (512 words) in slot order, and the
+decoder sees them only after their frame has been checked good. A word
+finds no room when the buffer holds 512 words, or when it starts a picture
+and four picture starts are already buffered. Such a word is dropped and
+sets rate_buffer_overflow. After a failed frame, an overflow or a reset of
+the rx_word_clk or core_clk domain, own words are dropped up to the next
+picture start. A frame that starts while the frame buffer already
+holds four frames is not forwarded, and the next frame that is buffered is
+forwarded as failed, so that the displays downstream resynchronize.
 
 3.5 Forwarding
 --------------
 
 The transmitter builds exactly one outgoing frame from each buffered frame,
 in the order received, and starts it only when that whole frame has been
-received and its CRC checked. Until then it sends idle words. The outgoing
-frame carries FS on slot 0, the TV of the frame that it is built from, and
-a regenerated CRC. The CRC is inverted when the frame that it is built
-from failed its CRC, so that the next display drops it too.
+received and its CRC checked. Until then it sends idle words, and when
+more frames are ready it sends them back to back. The outgoing frame
+carries FS on slot 0, the TV of the frame that it is built from, and a
+regenerated CRC.
+
+A frame is forwarded as failed when it failed its CRC or ended in a
+framing error, and also when it is the first frame buffered after a
+dropped frame, after rx_rst_n or tx_rst_n, or after forwarding was
+enabled again. A failed frame is sent with FS and TV on slot 0, DV at 0
+and data 0 on every slot, and an inverted CRC, so that the next display
+drops it. Words of its streams, and words still waiting from earlier
+frames, are dropped.
 
 Outgoing slot k carries the next unread word of stream s, where s is entry
 k of the outgoing table bank that TV selects. Each stream's words are sent
@@ -194,12 +213,15 @@ it arrived in is checked. A slot that is unused, or whose stream has no
 word ready, is sent with DV at 0 and data 0. Own-stream words are never
 forwarded.
 
-Each downstream word sent in a frame built from a good frame produces one
-slot-arrival event {stream, PS} for the rate models. Words sent in a frame
-built from a failed frame produce none.
+Each downstream word sent produces one slot-arrival event {stream, PS}
+for the rate models. A failed frame carries no words and so produces no
+events.
 
-When CONTROL.forward_enable is 0 the transmitter finishes the outgoing
-frame in progress, then sends idle words and discards every buffered frame.
+CONTROL.forward_enable is sampled at the start of each outgoing frame.
+When it is 0 that frame is not sent, and the link carries idle words for
+its length, so buffered frames are discarded at the rate that they
+arrive. The first frame after forwarding is enabled again is sent as
+failed.
 
 4. Own stream and decoder
 =========================
@@ -226,9 +248,11 @@ convert_rgb               1
 block_pred_enable         0
 native_420, native_422    0
 simple_422, vbr_enable    0
-pic_width                 1 to 1920
-slice_width               equal to pic_width
-pic_height                a multiple of slice_height
+line_buf_depth            8 or more
+pic_width                 48 to 1920
+slice_width, chunk_size   equal to pic_width
+pic_height, slice_height  not 0, pic_height a multiple of slice_height
+QP fields                 flatness and range QP limits at most 15
 ========================  ===============================================
 
 PPS is copied into the decoder at each picture start, so a write to PPS
@@ -255,7 +279,7 @@ lines), followed by the front porch, the sync pulse (HS asserted) and the
 back porch. A frame has V_ACTIVE active lines, then V_FRONT, V_SYNC and
 V_BACK blank lines. VS is asserted from the HS leading edge of the first
 sync line to the HS leading edge of the first back porch line. A field of
-0 gives a phase of no length.
+0 acts as 1.
 
 The raster is locked to the stream. At the end of the last back porch
 line the generator checks that the head of the pixel FIFO holds the first
@@ -279,16 +303,18 @@ of another picture. When one reaches the head of the FIFO early, the rest
 of the current picture is sent as black and counted as underrun. A picture
 cut short by a CRC failure, an overflow or a reset therefore never takes
 groups from the next picture, and the first picture whose picture start
-arrives after the damage is shown whole. At the back porch hold, groups at
+arrives after the damage is shown whole. In vertical blanking, groups at
 the head of the FIFO that do not start a picture are discarded.
 
 5.3 Enable and timing changes
 -----------------------------
 
-When CONTROL.panel_enable is set, the generator starts at the first line of
-the vertical front porch. When it is cleared, the generator stops at the
+The generator starts at the first line of the vertical front porch once
+CONTROL.panel_enable is set and panel timing has been received since the
+last pix_rst_n. When panel_enable is cleared, the generator stops at the
 next start of the vertical front porch. A stopped generator drives DE low,
-panel_rgb 0 and HS and VS at their inactive levels.
+panel_rgb 0 and HS and VS at their inactive levels, and it discards every
+group that reaches the FIFO.
 
 New panel timing reaches the pix_clk domain by an apply (section 6.4). It
 is loaded into the running raster at the next start of the vertical front
@@ -313,11 +339,12 @@ independently. The rules below are those that a testbench needs.
   that completes the handshake, and RVALID rises in the next cycle.
 - WSTRB is honoured. Byte lanes without a strobe keep their value, and a
   write-one-to-clear or write-one-to-set bit acts only in a strobed lane.
-- Every response is OKAY. A read of an unmapped or reserved address
-  returns 0, and a write to it, or to a read-only register, is ignored.
-- A write to a register of a settings group is held off, with AWREADY and
-  WREADY low, while that group's apply is outstanding (section 6.4). No
-  other access is ever held off.
+- Every response is OKAY except a refused table write (section 3.3),
+  which gets SLVERR. A read of an unmapped or reserved address returns 0,
+  and a write to it, or to a read-only register, is ignored.
+- A write to a panel timing register is held off, with AWREADY and WREADY
+  low, while its apply is outstanding (section 6.4). No other access is
+  ever held off.
 
 Counts and status that come from the rx_word_clk, tx_word_clk and pix_clk
 domains cross by handshake. A read returns every event that occurred at
@@ -333,10 +360,10 @@ Address        Name              Access   Reset        Fields
 =============  ================  =======  ===========  ===============================================
 0x000          ID                RO       0x52430180   [31:16] 0x5243, [15:8] version 0x01, [7:4] NUM_STREAMS
 0x004          CONTROL           RW       0x0          [0] decoder_enable, [1] panel_enable, [2] forward_enable, [3] rate_model_enable
-0x008          STATUS            RO       0x0          [0] active table version, [1] rx frame locked, [2] rx apply pending, [3] tx apply pending, [4] pix apply pending, [5] rate model clear busy
+0x008          STATUS            RO       0x0          [0] active table version, [1] rx frame locked, [4] pix apply pending, [5] rate model clear busy
 0x00C          IRQ_STATUS        W1C      0x0          interrupt sources, table below
 0x010          IRQ_ENABLE        RW       0x0          one enable per IRQ_STATUS bit
-0x014          APPLY             W1S/RO   0x0          [0] rx group, [1] tx group, [2] pix group, reads as pending
+0x014          APPLY             W1S/RO   0x0          [2] panel timing, reads as pending
 0x020          FRAME_COUNT       RO       0x0          frames received with a good CRC, wraps
 0x024          CRC_ERROR_COUNT   RO       0x0          frames with a CRC failure or framing error, saturates
 0x028          UNDERRUN_COUNT    RO       0x0          pixel clocks with DE high and the pixel FIFO empty, saturates
@@ -364,7 +391,9 @@ Address        Name              Access   Reset        Fields
 =============  ================  =======  ===========  ===============================================
 
 Table word w of a bank holds entries 8w to 8w+7, entry 8w+j in bits
-[4j+3:4j].
+[4j+3:4j]. The tables take their reset value only when axi_rst_n is
+asserted together with rx_rst_n or tx_rst_n, so that axi_rst_n alone
+does not stop reception and forwarding.
 
 The interrupt sources in IRQ_STATUS are given below. Each bit is set by its
 event and cleared by writing 1. An event in the same cycle as the clear
@@ -414,8 +443,8 @@ discards events. Setting it again starts each model at its stream's next
 picture start.
 
 STATUS bit 1 is set by a frame with a good CRC and cleared by a CRC
-failure, a framing error or rx_rst_n. STATUS bits 2 to 4 read the same as
-APPLY bits 0 to 2.
+failure, a framing error or rx_rst_n. STATUS bit 4 reads the same as
+APPLY bit 2.
 
 PERF_PIXELS and PERF_CYCLES are written together when a picture is
 complete. PERF_PIXELS is three times the groups that the picture wrote to
@@ -437,36 +466,26 @@ clearing the rate models. After axi_rst_n alone, done may read 1 for a
 read started before that reset, so software writes RM_READ_ADDR before it
 relies on done.
 
-6.4 Applying settings
----------------------
+6.4 Applying panel timing
+-------------------------
 
-Settings used in the rx_word_clk, tx_word_clk and pix_clk domains are
-staged in the register file and sent in three groups. Each group is sent
-by a toggle request and acknowledge when software writes 1 to its APPLY
-bit. Writing 1 to a bit that is already pending has no effect.
+The panel timing registers (PANEL_H_ACTIVE to PANEL_POLARITY) are staged
+in the register file. Writing 1 to APPLY bit 2 sends them to the pix_clk
+domain by a toggle request and acknowledge. The pix_clk domain copies them
+at once and loads them into the raster at the next start of the vertical
+front porch (section 5.3). Writing 1 while the bit is already set has no
+effect.
 
-=======  ======================  ===================================  ===================================
-Group    Registers               Taken up                             Use
-=======  ======================  ===================================  ===================================
-rx       IN_TABLE                at once, on the request              sorting of received slots
-tx       IN_TABLE, OUT_TABLE     at once, on the request              classifying buffered slots, filling outgoing slots
-pix      PANEL_*                 at the next vertical front porch     raster
-=======  ======================  ===================================  ===================================
+APPLY bit 2 reads 1 from the write until the pix_clk domain acknowledges.
+While it is set, writes to the panel timing registers are held off, and
+once accepted they take effect at the following apply.
 
-An APPLY bit reads 1 from the write until the far domain acknowledges.
-While a request is outstanding, writes to that group's registers are held
-off, and once accepted they take effect at the following apply. Because the
-rx and tx groups are taken up at once, software must write only the table
-bank that received frames are not using. The sorting of a frame that is in
-progress when its own bank is replaced is undefined.
-
-A far reset withdraws an outstanding request. While the far domain is in
-reset, writes to its group are not held off, and a write to its APPLY bit
-waits. When the far domain leaves reset its group is sent again without a
-write to APPLY, and the APPLY bit reads 1 from then until the far domain
-acknowledges. The parameters used in the core_clk domain
-(PPS, RM_STREAM and CONTROL) are not staged. They are copied at picture
-starts.
+pix_rst_n withdraws an outstanding request. While the pix_clk domain is in
+reset, writes to the panel timing are not held off, and a write to APPLY
+waits. When the pix_clk domain leaves reset the timing is sent again
+without a write to APPLY, and bit 2 reads 1 from then until it is
+acknowledged. The parameters used in the core_clk domain (PPS, RM_STREAM
+and CONTROL) are not staged. They are copied at picture starts.
 
 7. Rate models
 ==============
@@ -500,14 +519,16 @@ during the clear are discarded. Picture starts do not clear entries.
 Every slot-arrival event from the transmitter updates one entry. An event
 with PS copies the stream's RM_STREAM registers into the engine, restarts
 the stream's word count and drain timing, and starts the stream's model.
-Events of a stream whose model has not started are discarded.
+Events of a stream whose model has not started are discarded. When the
+model was already running, drains that were pending from the previous
+picture are still applied.
 
 Word n of a picture (n = 0 for the PS word) falls in column
 (n / CHUNK_WORDS) mod COLUMNS. An arrival that finds the fullness below
 BUFFER_WORDS adds one word and raises the high watermark when the new
 fullness exceeds it. An arrival that finds the fullness at or above
-BUFFER_WORDS leaves it unchanged and sets overflow seen. CHUNK_WORDS must
-be at least 1. A COLUMNS value of 0 or above 32 acts as 32.
+BUFFER_WORDS leaves it unchanged and sets overflow seen. A CHUNK_WORDS
+value of 0 acts as 4096, and a COLUMNS value of 0 or above 32 acts as 32.
 
 7.3 Drains
 ----------
@@ -515,12 +536,19 @@ be at least 1. A COLUMNS value of 0 or above 32 acts as 32.
 Drains model the downstream display's raster, restarted at each picture
 start. START_DELAY cycles after the picture start the model runs
 ACTIVE_LINES lines of LINE_CYCLES cycles and then BLANK_LINES lines with no
-drain, and it repeats this pattern until the next picture start. In an
-active line the n-th drain (n from 1) falls due in the line's
+drain, and it repeats this pattern until the next picture start. A value
+of 0 in START_DELAY, LINE_CYCLES, ACTIVE_LINES or BLANK_LINES acts as 1. In
+an active line the n-th drain (n from 1) falls due in the line's
 n x DRAIN_INTERVAL-th cycle, for at most COLUMNS x CHUNK_WORDS drains. The
 first CHUNK_WORDS drains of a line are taken from column 0, the next from
 column 1, and so on. Drains that fall due after that count in the line are
-ignored.
+ignored, and drains still pending when a line starts are applied from
+column 0 of the new line.
+
+The model is exact when every drain is applied in the line in which it
+falls due. The engine serves a stream within about 70 cycles at full link
+load, so LINE_CYCLES must exceed COLUMNS x CHUNK_WORDS x DRAIN_INTERVAL
+by at least 128.
 
 A drain that finds the fullness short leaves it at 0 and sets underflow
 seen. A drain lowers the low watermark when the new fullness is below it.
@@ -534,8 +562,9 @@ bit.
 The engine accepts one update a cycle and writes it to the entry at the
 end of the fourth cycle, counting the cycle of acceptance. Arrivals have
 priority, then software reads, then drains. A drain that is not served
-waits in a pending count of its stream, which holds up to 255 drains. A drain update applies all of one stream's
-pending drains that fall in the same column, so drains need no more than
+waits in a pending count of its stream, which holds up to 255 drains. A
+drain update applies all of one stream's pending drains that fall in the
+same column, so drains need no more than
 the cycles that arrivals leave free. Streams with pending drains are served
 in turn. Arrivals reach the engine at no more than 100 x 64 / 65 = 98.5
 million a second against 115 million cycles, so at least one cycle in seven
@@ -568,22 +597,26 @@ core_rst_n  The decoder, its parameter copies and the rate-model engine are clea
             that arrive during the reset are dropped. The raster runs on and sends black
             (counted as underrun) for the rest of the picture. After release the rate
             models are cleared (section 7.1) and the decoder waits for a picture start.
-axi_rst_n   Every register takes its reset value and irq falls. A request that was
-            outstanding is withdrawn and may or may not have reached the far domain. The
-            other domains keep running with the settings they hold, and the decoder and
-            rate models use the reset PPS and RM_STREAM values from their next picture start.
+axi_rst_n   Every register but the slot tables takes its reset value, and irq falls. The
+            tables keep their contents, so reception and forwarding run on. A timing
+            apply that was outstanding is withdrawn and may or may not have reached the
+            raster, which keeps the timing it holds.
+            The decoder and rate models use the reset PPS and RM_STREAM values from their
+            next picture start.
 rx_rst_n    Frame alignment, the received tables and the rate buffer are cleared, and the
             frame buffer's pointers are cleared on both sides. The transmitter completes
             an outgoing frame in progress with DV at 0 and an inverted CRC, then sends idle
-            words. The decoder discards words up to the next picture start, and the rest
-            of the picture in progress is sent as black. The rx group is sent again.
+            words, and the first frame buffered after the reset is forwarded as failed.
+            The decoder discards words up to the next picture start, and the rest of the
+            picture in progress is sent as black.
 tx_rst_n    The transmitter and its tables are cleared and the frame buffer's pointers are
             cleared on both sides, so buffered frames are lost. Frames that arrive during
-            the reset are not buffered, but own words are still decoded. Pending events
-            are lost. The tx group is sent again.
+            the reset are not buffered, but own words are still decoded, and the first
+            frame buffered after the reset is forwarded as failed. Pending events are
+            lost.
 pix_rst_n   The timing generator and its timing are cleared and the pixel FIFO is cleared
             on both sides. The decoder runs on, and groups written during the reset are
-            lost. After release the pix group is sent again, and the raster starts at the
+            lost. After release the panel timing is sent again, and the raster starts at the
             vertical front porch when panel_enable is set.
 ==========  ===============================================================================
 
@@ -642,10 +675,10 @@ The first transfers after release behave as follows.
   completes its address handshake within five axi_clk cycles of the
   release.
 - A frame start received from the fourth rx_word_clk cycle after rx_rst_n
-  rises starts a frame. The rx group is in use within 32 rx_word_clk
-  cycles of the release, and own words of earlier frames are dropped.
-- The transmitter sends idle words after tx_rst_n until a frame has been
-  received and checked after the tx group is in use.
+  rises starts a frame, and own words are dropped up to the next picture
+  start.
+- After tx_rst_n the transmitter sends idle words until a whole frame has
+  been buffered, and sends that frame as failed.
 - The rate models are usable 256 core_clk cycles after core_rst_n rises.
 
 9. Concurrent requests
@@ -659,9 +692,9 @@ Requests                                           Outcome
 =================================================  ===============================================================
 AXI read and write of one register, same cycle     the read returns the value before the write
 Event set and W1C of one bit, same cycle           the bit stays set
-Write to a group register, its apply pending       held off until the acknowledge, then stored, and sent at the
+Panel timing write, its apply pending              held off until the acknowledge, then stored, and sent at the
                                                    following apply
-APPLY write to a pending group                     no effect, the values in flight cannot change
+APPLY write while bit 2 is set                     no effect, the values in flight cannot change
 Arrival and drain of one entry, same cycle         the arrival is applied first, the drain waits in its pending
                                                    count
 Arrival and drain of one entry, next cycle         both applied in that order, the second sees the first through
@@ -675,7 +708,7 @@ Line buffer read and write                         never in one cycle (they alte
 Rate buffer and frame buffer ports                 a word is read only after its write pointer has crossed, and
                                                    written only after the reader has freed it
 Rate-model read and write of one entry, one edge   never used, the bypass supplies the entry
-Table write to the bank in use                     undefined sorting of the frame in progress
+Table write to a bank in use                       refused with SLVERR, the table is unchanged
 =================================================  ===============================================================
 
 10. Scan

@@ -86,9 +86,16 @@ frame only when a whole frame has been received and checked, and sends
 idle words otherwise. For outgoing slot k it sends the next unread word of
 the stream that the outgoing table gives k, so each stream keeps its word
 order. It regenerates the CRC, and inverts it for a frame that failed its
-CRC so that the next display drops that frame too. Both table banks are
-held on both sides, and a frame is read with the banks of its own TV, so
-every display in the chain changes tables on the same frame.
+CRC so that the next display drops that frame too. A frame is read with
+the table banks of its own TV, so every display in the chain changes
+tables on the same frame.
+
+A frame that failed its CRC or ended in a framing error is sent with no
+words and an inverted CRC, and the words still waiting from earlier frames
+are dropped with it. The same is done for the first frame buffered after a
+frame that found the buffer full, after a reset of either side and after
+forwarding is enabled again, so that a gap is never passed on under a
+good CRC.
 
 The slot-arrival events for the rate models come from the words that
 forward_tx sends, one event {stream, PS} for each downstream word in a
@@ -202,13 +209,22 @@ as the stream needs.
 3.6 Register file
 -----------------
 
-axi_regs holds the picture parameters, the staged slot tables, the stream
-parameters, status and interrupts. axi_clk is core_clk divided by two from
+axi_regs holds the picture parameters, the slot tables, the stream
+parameters, the staged panel timing, status and interrupts. axi_clk is core_clk divided by two from
 the same PLL with rising edges aligned, so paths between axi_regs and the
 core_clk units are timed as synchronous 2:1 paths. The core_clk units
 read PPS and the stream parameters directly and copy them at picture
-starts. Settings for the rx_word_clk, tx_word_clk and pix_clk domains are
-staged and sent by a toggle request and acknowledge.
+starts. The panel timing is staged and sent to pix_clk by a toggle
+request and acknowledge.
+
+link_rx and forward_tx read both slot tables straight from the axi_regs
+flops, which saves a copy of 1,024 bits in each domain. The tables are
+static while they are read, because a write to a bank that either side is
+using is refused (SLVERR) and the source changes TV only after software
+has written the other bank. Each side reports the banks in use as levels,
+synchronized into axi_clk, and a bank counts as in use for four axi_clk
+cycles more, which covers the two-flop synchronizer and the write
+pipeline.
 
 4. Memories
 ===========
@@ -287,8 +303,10 @@ rx to core           own-stream words                rate buffer, committed poin
 tx to core           slot-arrival events             8-entry Gray-pointer FIFO
 rx to tx             frames for forwarding           frame buffer, frame pointers in Gray code both ways
 core to pix          pixel groups                    16-entry Gray-pointer FIFO
-axi to rx, tx, pix   staged tables and timing        held registers, toggle request and acknowledge
-rx, tx, pix to axi   status, counts, interrupts      toggle handshakes, counts sampled by handshake
+axi to rx, tx        slot tables                     static, a bank in use refuses writes
+rx, tx to axi        banks in use                    two-flop synchronizers on levels
+axi to pix           panel timing                    held registers, toggle request and acknowledge
+rx, tx, pix to axi   status, counts, interrupts      toggle handshakes, counts sent by handshake
 axi and core         parameters, status, RM reads    synchronous 2:1 paths, core pulses held two cycles
 ===================  ==============================  =========================================================
 
@@ -304,8 +322,8 @@ own domain. The cell clears at once on the local reset and takes the far
 reset through two flops, assertion and release alike, so a running domain
 sees its side of a crossing clear on its own clock edge and never
 asynchronously. Registers, counts, interrupt sources and the AXI port
-stay on axi_rst_n alone, and staged settings are sent again when a far
-domain leaves reset.
+stay on axi_rst_n alone, and the panel timing is sent again when the
+pix_clk domain leaves reset.
 
 Because a far side clears up to three of its own clock edges after the
 assertion, each reset must last four periods of the slowest clock that it
@@ -423,9 +441,12 @@ from the first full synthesis and fixed at RTL freeze.
 The macros stand in two columns. From the south, the west column holds
 the FB pair (2 x 136.97 + 60 = 334 um), the RB pair (2 x 219.77 + 60 = 500
 um) and the RM pair (2 x 136.97 + 80 = 354 um), with 20 um at the south
-edge and 50 um between pairs. It ends at y = 1,308 um, so with 20 um at
-the north edge the core must be at least 1,328 um high, and 1,992 um wide
-at 3:2. The width holds the 150 um west strip, the widest west macro
+edge and 50 um between pairs. It ends at y = 1,308 um. The core is held
+to at least 1,332 um high, which leaves 24 um above the RM pair for its
+10 um halo and a band of three rows, and so to 1,998 um wide at 3:2. The
+floorplan script rounds the core to whole sites (0.48 um) and rows (3.78
+um) and adds a margin of 21 sites (10.08 um) east and west and three rows
+(11.34 um) north and south for the die. The width holds the 150 um west strip, the widest west macro
 (702.83 um), the east column (784.48 um) and three 10 um halos, 1,667 um in
 all, which leaves 530 um for the centre at a width of 2,197 um. If the
 synthesized area comes in below about 0.45 mm2, the centre narrows first.
@@ -470,21 +491,41 @@ The link pins sit on the west edge, TX at y = 60 to 400 um beside the FB
 channel and RX at y = 420 to 760 um beside the RB channel, 68 pins in 340
 um each. The panel pins sit on the east edge at y = 1,050 to 1,400 um. The
 AXI pins, core_clk and axi_clk sit on the south edge at x = 900 to 1,400
-um, below axi_regs, and the test pins on the north edge. Signals route on
-Metal1 to Metal5. Metal5 runs horizontally, so signals cross the macros
+um, below axi_regs, and the test pins on the north edge at x = 900 to
+1,400 um. Each clock and its reset sit with their interface (tx_word_clk
+and tx_rst_n with link TX, rx_word_clk and rx_rst_n with link RX, pix_clk
+and pix_rst_n with the panel, the rest on the south edge). Pins are on
+Metal3 on the east and west edges and on Metal2 on the north and south
+edges, and the edge positions scale with the final core. Signals route on
+Metal2 to Metal5, and Metal1 holds only the cells and the rails. Metal5
+runs horizontally, so signals cross the macros
 only east to west, and the 50 um gaps between pairs carry east-west
 routes. North-south routes pass through the centre and the west strip.
 
 10. Power grid
 ==============
 
-The grid has Metal1 rails along the standard-cell rows, horizontal Metal5
-straps and vertical TopMetal1 straps, which carry the block's VDD and VSS
-pins. The Metal5 straps cross every macro and reach its VDD!, VDDARRAY!
-and VSS! pins on Metal4. TopMetal2 is left to the chip. The static drop
-allowed on each rail is 3% of the supply, measured at the workload's power,
-and *repeater_core integration notes* give its share between the block and
+The grid has Metal1 rails (0.44 um) along the standard-cell rows and
+vertical TopMetal1 straps 5.0 um wide, one of each net every 75.6 um (20
+rows), which carry the block's VDD and VSS pins. The rails reach the
+straps through via stacks. Metal5 runs parallel to the rails and could not
+join them, so it carries straps only over the SRAMs, 1.6 um wide at a
+12.6 um pitch, from the macros' VDD!, VDDARRAY! and VSS! pins on Metal4
+up to TopMetal1. Elsewhere Metal5 is left to signals. TopMetal2 is left to
 the chip.
+
+A rail segment is fed from both ends, and its worst point lies 37.8 um
+from a strap of its net. At 0.135 ohm per square the 0.44 um rail has
+0.31 ohm/um, so a uniform load of j per um drops j x 0.31 x 75.6^2 / 8 =
+220 j ohm um there. A 10 mV drop would take 45 uA per um of rail, which
+with one rail every 3.78 um is 12 A/mm2 of cells, far above any current
+this block draws (100 mW at 1.2 V over 0.6 mm2 is 0.14 A/mm2). The rails
+are therefore not the limit, and the measured drop comes from the straps
+and the chip's connection to them. The static drop
+allowed on each rail is 3% of the supply from the pads to the cells. The
+drops of the chip grid and the block add, so the block is held to 1.5%,
+measured from its TopMetal1 pins at the workload's power, and the chip grid
+has the other 1.5%.
 
 11. Figures
 ===========

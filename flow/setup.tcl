@@ -28,10 +28,3 @@ foreach sram $srams {
   read_liberty -corner fast $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
 }
 
-# ----------------------------------------------------------------------------
-# Cells kept from the resizer
-# ----------------------------------------------------------------------------
-
-# The RTL instantiates its own clock gates from sg13g2_slgcp_1, and these
-# stay in place. The resizer must not add more of them.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}

@@ -401,7 +401,8 @@ class _SliceCoder:
         self.output_lines = []
 
         # Indexed color history
-        self.history = [[1 << (depth - 1)] * ICH_SIZE for depth in self.depth]
+        self.history = [tuple(1 << (depth - 1) for depth in self.depth)] * ICH_SIZE
+        self.candidates = None
         self.history_valid = [0] * ICH_SIZE
         self.ich_selected = 0
         self.prev_ich_selected = 0
@@ -469,6 +470,7 @@ class _SliceCoder:
         self.output = bytearray()
         self.input = source if not encoder else None
         self.input_position = 0
+        self.group_needs = []
 
     # ------------------------------------------------------------------------
     # Quantization
@@ -591,8 +593,12 @@ class _SliceCoder:
             center = (h_pos // GROUP_PIXELS) * GROUP_PIXELS + GROUP_PIXELS // 2
             center = clamp(center, ICH_PIXELS_ABOVE // 2, self.width - 1 - ICH_PIXELS_ABOVE // 2)
             column = center + entry - reserved - ICH_PIXELS_ABOVE // 2 + PAD
-            return [self.prev_line[component][column] for component in range(COMPONENTS)]
-        return [self.history[component][entry] for component in range(COMPONENTS)]
+            return tuple(self.prev_line[component][column] for component in range(COMPONENTS))
+        return self.history[entry]
+
+    def history_candidates(self, h_pos, first_line):
+        """Every ICH entry as seen from the group at h_pos."""
+        return [self.history_lookup(entry, h_pos, first_line) for entry in range(ICH_SIZE)]
 
     def update_history_element(self, recon):
         first_line = self.v_pos == 0
@@ -605,13 +611,11 @@ class _SliceCoder:
             if not self.history_valid[entry]:
                 location = entry
                 break
-            if ich_group and self.history_lookup(entry, self.h_pos, first_line) == recon:
+            if ich_group and self.history[entry] == recon:
                 location = entry
                 break
-        for component in range(COMPONENTS):
-            column = self.history[component]
-            column[1:location + 1] = column[0:location]
-            column[0] = recon[component]
+        self.history[1:location + 1] = self.history[0:location]
+        self.history[0] = recon
         self.history_valid[location] = 1
         self.history_valid[0] = 1
 
@@ -621,36 +625,37 @@ class _SliceCoder:
         previous = h_pos - GROUP_PIXELS
         if previous < 0:
             return
-        recon = [self.curr_line[component][previous + PAD] for component in range(COMPONENTS)]
+        recon = tuple(self.curr_line[component][previous + PAD] for component in range(COMPONENTS))
         self.update_history_element(recon)
 
-    def orig_within_error(self, h_pos, v_pos, qp, position):
+    def orig_within_error(self, h_pos, v_pos, qp, position, candidates):
         self.orig_within_qerr[position] = 0
         if h_pos == 0 and v_pos == 0:
             return False
         modified_qp = min(15, qp + 2)
-        max_qerr = [(1 << self.qlevel(modified_qp, component)) // 2 for component in range(COMPONENTS)]
+        luma_error = (1 << self.qlevel(modified_qp, 0)) // 2
+        chroma_error = (1 << self.qlevel(modified_qp, 1)) // 2
         if v_pos > 0:
             for entry in range(ICH_SIZE - ICH_PIXELS_ABOVE, ICH_SIZE):
                 self.history_valid[entry] = 1
-        orig = [self.orig_line[component][h_pos + PAD] for component in range(COMPONENTS)]
+        luma, co, cg = (self.orig_line[component][h_pos + PAD] for component in range(COMPONENTS))
         for entry in range(ICH_SIZE):
             if not self.history_valid[entry]:
                 continue
-            pixel = self.history_lookup(entry, h_pos, v_pos == 0)
-            if all(abs(pixel[component] - orig[component]) <= max_qerr[component]
-                   for component in range(COMPONENTS)):
+            pixel = candidates[entry]
+            if (abs(pixel[0] - luma) <= luma_error and abs(pixel[1] - co) <= chroma_error
+                    and abs(pixel[2] - cg) <= chroma_error):
                 self.orig_within_qerr[position] = 1
                 return True
         return False
 
-    def pick_best_history(self, h_pos, orig):
+    def pick_best_history(self, orig, candidates):
         best = None
         lowest = None
         for entry in range(ICH_SIZE):
             if not self.history_valid[entry]:
                 continue
-            pixel = self.history_lookup(entry, h_pos, self.v_pos == 0)
+            pixel = candidates[entry]
             sad = (2 * abs(pixel[0] - orig[0]) + abs(pixel[1] - orig[1]) + abs(pixel[2] - orig[2]))
             if lowest is None or sad < lowest:
                 lowest = sad
@@ -998,6 +1003,7 @@ class _SliceCoder:
         if self.buffer_fullness > self.params.rcb_bits:
             raise DscError("rate buffer model overflow")
         self.orig_is_flat = 1 if self.group_count % GROUPS_PER_SUPER == self.first_flat else 0
+        self.group_needs.append(self.input_position)
 
     # ------------------------------------------------------------------------
     # Rate control
@@ -1211,6 +1217,8 @@ class _SliceCoder:
             if h_pos % GROUP_PIXELS == 0:
                 for offset in range(GROUP_PIXELS):
                     self.update_history(h_pos + offset, v_pos)
+                if self.encoder:
+                    self.candidates = self.history_candidates(h_pos, v_pos == 0)
                 self.max_error = [0] * COMPONENTS
                 self.max_mid_error = [0] * COMPONENTS
                 self.max_ich_error = [0] * COMPONENTS
@@ -1223,11 +1231,11 @@ class _SliceCoder:
             if self.encoder:
                 if position == 0:
                     self.orig_within_qerr = [1] * GROUP_PIXELS
-                if self.orig_within_error(h_pos, v_pos, self.master_qp, position):
+                if self.orig_within_error(h_pos, v_pos, self.master_qp, position, self.candidates):
                     orig = [self.orig_line[component][h_pos + PAD] for component in range(COMPONENTS)]
-                    entry = self.pick_best_history(h_pos, orig)
+                    entry = self.pick_best_history(orig, self.candidates)
                     self.ich_lookup[position] = entry
-                    pixel = self.history_lookup(entry, h_pos, v_pos == 0)
+                    pixel = self.candidates[entry]
                     self.ich_pixels[position] = pixel
                     for unit in range(COMPONENTS):
                         self.max_ich_error[unit] = max(self.max_ich_error[unit], abs(pixel[unit] - orig[unit]))
@@ -1324,8 +1332,11 @@ def encode_picture(params, picture):
     return bytes(data), recon
 
 
-def decode_picture(params, data):
-    """Decode the picture bytes into rows of (R, G, B) tuples."""
+def decode_picture(params, data, byte_needs=None):
+    """Decode the picture bytes into rows of (R, G, B) tuples.
+
+    byte_needs, when given, is extended with the picture bytes that the decoder has taken
+    in by the time it parses each group, in decoding order."""
     check_profile(params)
     if len(data) < params.picture_bytes:
         raise DscError("picture data shorter than its chunks")
@@ -1334,6 +1345,8 @@ def decode_picture(params, data):
         start = index * params.slice_bytes
         coder = _SliceCoder(params, False, data[start:start + params.slice_bytes])
         rows.extend(_to_rgb(coder.run()))
+        if byte_needs is not None:
+            byte_needs.extend(start + need for need in coder.group_needs)
     return rows
 
 

@@ -5,7 +5,7 @@
 
 import random
 
-KINDS = ("gradient", "noise", "flat", "edges", "bars", "text", "mixed")
+KINDS = ("gradient", "grain", "flat", "edges", "bars", "text", "mixed")
 
 
 def _gradient(width, height, rng):
@@ -17,6 +17,13 @@ def _gradient(width, height, rng):
 
 def _noise(width, height, rng):
     return [[tuple(rng.randrange(256) for _ in range(3)) for _ in range(width)] for _ in range(height)]
+
+
+def _grain(width, height, rng):
+    base = _gradient(width, height, rng)
+    spread = rng.randrange(16, 64)
+    return [[tuple(min(max(value + rng.randrange(-spread, spread + 1), 0), 255) for value in pixel)
+             for pixel in row] for row in base]
 
 
 def _flat(width, height, rng):
@@ -60,7 +67,7 @@ def _text(width, height, rng):
 
 def _mixed(width, height, rng):
     left = _gradient(width, height, rng)
-    right = _noise(width, height, rng)
+    right = _grain(width, height, rng)
     middle = _text(width, height, rng)
     split_one = width // 3
     split_two = 2 * width // 3
@@ -71,7 +78,7 @@ def _mixed(width, height, rng):
 def make_picture(kind, width, height, seed):
     """Rows of (R, G, B) tuples of one synthetic picture."""
     rng = random.Random(seed)
-    return {"gradient": _gradient, "noise": _noise, "flat": _flat, "edges": _edges,
+    return {"gradient": _gradient, "noise": _noise, "grain": _grain, "flat": _flat, "edges": _edges,
             "bars": _bars, "text": _text, "mixed": _mixed}[kind](width, height, rng)
 
 

@@ -196,7 +196,7 @@ module axi_regs
   logic [2:0] apply_bits;
   logic       write_held;
 
-  assign pending    = send_request | apply_busy | ~far_ready;
+  assign pending    = send_request | apply_busy | ~far_ready | ~far_ready_last;
   assign held       = pending & far_ready;
   assign apply_send = send_request & far_ready & ~apply_busy & {3{~write_in_progress}};
 

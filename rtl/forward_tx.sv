@@ -10,13 +10,14 @@ module forward_tx
   parameter int FRAME_BITS = 2
 ) (
   input  logic                            tx_word_clk,
+  input  logic                            tx_rst_n,
   input  logic                            tx_clear_n,
-  input  logic                            status_clear_n,
 
-  // Settings, tx_word_clk copies, bank b slot k at [256*b + 4*k +: 4]
+  // Settings, bank b slot k at [256*b + 4*k +: 4]
   input  logic [2*SLOTS*4-1:0]            in_table,
   input  logic [2*SLOTS*4-1:0]            out_table,
   input  logic                            forward_enable,
+  output logic [1:0]                      tx_table_banks,
 
   // Frame buffer
   input  logic [FRAME_BITS:0]             frames_written,
@@ -38,9 +39,7 @@ module forward_tx
   // Slot-arrival events
   output logic                            evt_valid,
   output logic [STREAM_BITS-1:0]          evt_stream,
-  output logic                            evt_picture_start,
-  input  logic                            evt_ready,
-  output logic                            event_overflow_toggle
+  output logic                            evt_picture_start
 );
 
   localparam int PTR_BITS = FRAME_BITS + 1;
@@ -75,40 +74,52 @@ module forward_tx
 
   logic                  start;
   logic [FRAME_BITS-1:0] start_frame;
+  logic                  backlog;
   logic                  start_serve;
   logic [PTR_BITS-1:0]   base_after;
   logic                  lookup_bank;
   logic [SLOT_BITS-1:0]  lookup_slot;
 
   // A frame built from a failed frame, or the first one after forwarding was
-  // off, carries no words and an inverted CRC.
+  // off, carries no words and an inverted CRC. So does a frame whose base is
+  // the last free frame while unsent words still hold the oldest: the buffer
+  // would stay full, since those words leave only in frames still to come.
   assign start       = ~frame_active & (next_base != frames_written);
   assign start_frame = next_base[FRAME_BITS-1:0];
-  assign start_serve = stored_good[start_frame] & forward_enable & ~link_gap;
+  assign backlog     = (PTR_BITS'(next_base - frames_freed) == PTR_BITS'(FRAMES - 1));
+  assign start_serve = stored_good[start_frame] & forward_enable & ~link_gap & ~backlog;
   assign base_after  = next_base + 1'b1;
   assign lookup_bank = start ? stored_version[start_frame] : frame_version;
   assign lookup_slot = start ? '0 : position[SLOT_BITS-1:0];
 
-  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
-    if (!tx_clear_n) begin
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
       frame_active  <= 1'b0;
       position      <= '0;
-      next_base     <= '0;
       frame_version <= 1'b0;
       frame_send    <= 1'b0;
-      frame_serve   <= 1'b0;
       link_gap      <= 1'b0;
     end else if (start) begin
       frame_active  <= 1'b1;
       position      <= 7'd1;
-      next_base     <= base_after;
       frame_version <= stored_version[start_frame];
       frame_send    <= forward_enable;
-      frame_serve   <= start_serve;
       link_gap      <= ~forward_enable;
     end else if (frame_active) begin
       frame_active  <= ~position[6];
       position      <= position + 7'd1;
+    end
+  end
+
+  // Frame buffer state follows its crossing clear. A clear in mid-frame
+  // leaves the frame to finish without words and with an inverted CRC.
+  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
+    if (!tx_clear_n) begin
+      next_base   <= '0;
+      frame_serve <= 1'b0;
+    end else if (start) begin
+      next_base   <= base_after;
+      frame_serve <= start_serve;
     end
   end
 
@@ -127,8 +138,8 @@ module forward_tx
   logic       t1_first;
   logic [3:0] t1_entry;
 
-  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
-    if (!tx_clear_n) begin
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
       t1_slot  <= 1'b0;
       t1_crc   <= 1'b0;
       t1_first <= 1'b0;
@@ -281,30 +292,23 @@ module forward_tx
   logic                   t4_picture_start;
   logic [STREAM_BITS-1:0] t4_stream;
 
-  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
-    if (!tx_clear_n) begin
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
       t2_slot          <= 1'b0;
       t2_crc           <= 1'b0;
       t2_first         <= 1'b0;
       t2_send          <= 1'b0;
-      t2_invert        <= 1'b0;
       t2_stream        <= '0;
-      read_enable      <= 1'b0;
-      read_addr        <= '0;
       t3_slot          <= 1'b0;
       t3_crc           <= 1'b0;
       t3_first         <= 1'b0;
       t3_send          <= 1'b0;
-      t3_invert        <= 1'b0;
-      t3_hit           <= 1'b0;
       t3_picture_start <= 1'b0;
       t3_stream        <= '0;
       t4_slot          <= 1'b0;
       t4_crc           <= 1'b0;
       t4_first         <= 1'b0;
       t4_send          <= 1'b0;
-      t4_invert        <= 1'b0;
-      t4_hit           <= 1'b0;
       t4_picture_start <= 1'b0;
       t4_stream        <= '0;
     end else begin
@@ -312,26 +316,40 @@ module forward_tx
       t2_crc           <= t1_crc;
       t2_first         <= t1_first;
       t2_send          <= frame_send;
-      t2_invert        <= ~frame_serve;
       t2_stream        <= stream;
-      read_enable      <= hit;
-      read_addr        <= {search_frame[FRAME_BITS-1:0], found_slot};
       t3_slot          <= t2_slot;
       t3_crc           <= t2_crc;
       t3_first         <= t2_first;
       t3_send          <= t2_send;
-      t3_invert        <= t2_invert;
-      t3_hit           <= read_enable;
       t3_picture_start <= stored_picture_start[read_addr];
       t3_stream        <= t2_stream;
       t4_slot          <= t3_slot;
       t4_crc           <= t3_crc;
       t4_first         <= t3_first;
       t4_send          <= t3_send;
-      t4_invert        <= t3_invert;
-      t4_hit           <= t3_hit;
       t4_picture_start <= t3_picture_start;
       t4_stream        <= t3_stream;
+    end
+  end
+
+  // Reads in flight are dropped by a frame buffer clear
+  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
+    if (!tx_clear_n) begin
+      read_enable <= 1'b0;
+      read_addr   <= '0;
+      t2_invert   <= 1'b1;
+      t3_invert   <= 1'b1;
+      t3_hit      <= 1'b0;
+      t4_invert   <= 1'b1;
+      t4_hit      <= 1'b0;
+    end else begin
+      read_enable <= hit;
+      read_addr   <= {search_frame[FRAME_BITS-1:0], found_slot};
+      t2_invert   <= ~frame_serve;
+      t3_invert   <= t2_invert;
+      t3_hit      <= read_enable;
+      t4_invert   <= t3_invert;
+      t4_hit      <= t3_hit;
     end
   end
 
@@ -367,8 +385,8 @@ module forward_tx
   end
 
   // Port flops: only the port buffer and hold delay cells follow them
-  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
-    if (!tx_clear_n) begin
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
       link_tx_data  <= '0;
       link_tx_flags <= '0;
     end else if (t4_send & t4_slot) begin
@@ -387,10 +405,10 @@ module forward_tx
   // Slot-arrival events
   // ==========================================================================
 
-  // A full event FIFO does not hold the link back: the word is sent and the
-  // overflow toggle flips.
-  always_ff @(posedge tx_word_clk or negedge tx_clear_n) begin
-    if (!tx_clear_n) begin
+  // The event FIFO drains one event a core cycle and fills at most one a
+  // tx cycle, so it is never full and the link never waits for it.
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
       evt_valid         <= 1'b0;
       evt_stream        <= '0;
       evt_picture_start <= 1'b0;
@@ -401,11 +419,32 @@ module forward_tx
     end
   end
 
-  always_ff @(posedge tx_word_clk or negedge status_clear_n) begin
-    if (!status_clear_n) begin
-      event_overflow_toggle <= 1'b0;
+  // ==========================================================================
+  // Table banks in use
+  // ==========================================================================
+
+  // A bank is in use while a buffered frame or the frame on the link was
+  // sorted with it. Registered, since it crosses to axi_clk.
+  logic [PTR_BITS-1:0] frames_held;
+  logic [1:0]          banks;
+
+  assign frames_held = frames_written - frames_freed;
+
+  always_comb begin
+    banks                = '0;
+    banks[frame_version] = frame_active;
+    for (int frame = 0; frame < FRAMES; frame++) begin
+      if (PTR_BITS'(FRAME_BITS'(frame) - frames_freed[FRAME_BITS-1:0]) < frames_held) begin
+        banks[stored_version[frame]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
+    if (!tx_rst_n) begin
+      tx_table_banks <= '0;
     end else begin
-      event_overflow_toggle <= event_overflow_toggle ^ (evt_valid & ~evt_ready);
+      tx_table_banks <= banks;
     end
   end
 
@@ -413,6 +452,6 @@ module forward_tx
   // Assertions
   // ==========================================================================
 
-  assert property (@(posedge tx_word_clk) disable iff (!tx_clear_n) !(start & request));
+  assert property (@(posedge tx_word_clk) !(start & request));
 
 endmodule

@@ -12,6 +12,7 @@ module frame_buffer
   // Receive side
   input  logic                            rx_word_clk,
   input  logic                            rx_clear_n,
+  input  logic                            scan_en,
   input  logic                            slot_valid,
   input  logic [SLOT_BITS-1:0]            slot_index,
   input  logic [WORD_BITS-1:0]            slot_data,
@@ -95,22 +96,59 @@ module frame_buffer
   // --------------------------------------------------------------------------
 
   // Slots arrive in order, so each frame's flags shift in from the top and
-  // slot k lands in bit k after the 64th slot.
-  for (genvar frame = 0; frame < FRAMES; frame++) begin : g_flags
+  // slot k lands in bit k after the 64th slot. The shift registers are
+  // clock gated, eight flops to a gate.
+  localparam int GATE_FLOPS = 8;
+
+  for (genvar frame = 0; frame < FRAMES; frame++) begin : g_frame
+    logic                   shift;
+    logic [SLOTS-1:0]       valid_shifted;
+    logic [SLOTS-1:0]       start_shifted;
     logic [NUM_STREAMS-1:0] slot_streams;
 
-    assign slot_streams = slot_forward ? (NUM_STREAMS'(1) << slot_stream) : '0;
+    assign shift         = store & (store_frame == FRAME_BITS'(frame));
+    assign valid_shifted = {slot_data_valid, stored_data_valid[frame*SLOTS+1 +: SLOTS-1]};
+    assign start_shifted = {slot_picture_start, stored_picture_start[frame*SLOTS+1 +: SLOTS-1]};
+    assign slot_streams  = slot_forward ? (NUM_STREAMS'(1) << slot_stream) : '0;
+
+    for (genvar group = 0; group < SLOTS / GATE_FLOPS; group++) begin : g_group
+      logic                  valid_clk;
+      logic                  start_clk;
+      logic [GATE_FLOPS-1:0] valid_bits;
+      logic [GATE_FLOPS-1:0] start_bits;
+
+      clock_gate u_valid_gate (
+        .clk       (rx_word_clk),
+        .enable    (shift),
+        .scan_en   (scan_en),
+        .gated_clk (valid_clk)
+      );
+
+      clock_gate u_start_gate (
+        .clk       (rx_word_clk),
+        .enable    (shift),
+        .scan_en   (scan_en),
+        .gated_clk (start_clk)
+      );
+
+      always_ff @(posedge valid_clk) begin
+        valid_bits <= valid_shifted[group*GATE_FLOPS +: GATE_FLOPS];
+      end
+
+      always_ff @(posedge start_clk) begin
+        start_bits <= start_shifted[group*GATE_FLOPS +: GATE_FLOPS];
+      end
+
+      assign stored_data_valid[frame*SLOTS + group*GATE_FLOPS +: GATE_FLOPS]    = valid_bits;
+      assign stored_picture_start[frame*SLOTS + group*GATE_FLOPS +: GATE_FLOPS] = start_bits;
+    end
 
     always_ff @(posedge rx_word_clk) begin
-      if (store & (store_frame == FRAME_BITS'(frame))) begin
-        stored_data_valid[frame*SLOTS +: SLOTS]    <= {slot_data_valid, stored_data_valid[frame*SLOTS+1 +: SLOTS-1]};
-        stored_picture_start[frame*SLOTS +: SLOTS] <= {slot_picture_start, stored_picture_start[frame*SLOTS+1 +: SLOTS-1]};
-        if (first_slot) begin
-          stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] <= slot_streams;
-          stored_version[frame]                            <= slot_table_version;
-        end else begin
-          stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] <= stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] | slot_streams;
-        end
+      if (shift & first_slot) begin
+        stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] <= slot_streams;
+        stored_version[frame]                            <= slot_table_version;
+      end else if (shift) begin
+        stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] <= stored_streams[frame*NUM_STREAMS +: NUM_STREAMS] | slot_streams;
       end
       if (commit & (write_frame[FRAME_BITS-1:0] == FRAME_BITS'(frame))) begin
         stored_good[frame] <= frame_good & ~lost;

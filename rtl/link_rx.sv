@@ -35,6 +35,7 @@ module link_rx
   output logic [STREAM_BITS-1:0] slot_stream,
 
   // Status
+  output logic [1:0]             rx_table_banks,
   output logic                   frame_good_toggle,
   output logic                   crc_error_toggle,
   output logic                   framing_error_toggle,
@@ -207,6 +208,15 @@ module link_rx
       frame_locked   <= crc_match;
     end else if (framing_error) begin
       frame_locked   <= 1'b0;
+    end
+  end
+
+  // Bank of the frame being sorted, registered since it crosses to axi_clk
+  always_ff @(posedge rx_word_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      rx_table_banks <= '0;
+    end else begin
+      rx_table_banks <= {in_frame & frame_version, in_frame & ~frame_version};
     end
   end
 

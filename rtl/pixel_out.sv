@@ -291,7 +291,7 @@ module pixel_out (
     end else begin
       if (start_picture) begin
         expect_first <= 1'b1;
-      end else if (pixel_active && head_usable) begin
+      end else if (pixel_active && head_pop) begin
         expect_first <= 1'b0;
       end
 

@@ -365,9 +365,9 @@ module rate_buffer
 
   // Each Gray pointer moves by at most one code per clock
   assert property (@(posedge rx_word_clk) disable iff (!rx_clear_n) gray_step(publish_gray, $past(publish_gray)));
-  assert property (@(posedge rx_word_clk) disable iff (!rx_clear_n) gray_step(mark_publish_gray, $past(mark_publish_gray)));
+  assert property (@(posedge rx_word_clk) disable iff (!rx_clear_n) gray_step(PTR_BITS'(mark_publish_gray), PTR_BITS'($past(mark_publish_gray))));
   assert property (@(posedge core_clk) disable iff (!core_clear_n) gray_step(read_gray, $past(read_gray)));
-  assert property (@(posedge core_clk) disable iff (!core_clear_n) gray_step(mark_read_gray, $past(mark_read_gray)));
+  assert property (@(posedge core_clk) disable iff (!core_clear_n) gray_step(PTR_BITS'(mark_read_gray), PTR_BITS'($past(mark_read_gray))));
 
   // The output never takes more than it can hold
   assert property (@(posedge core_clk) disable iff (!core_clear_n) !(skid_valid & read_pending & ~take));

@@ -1,6 +1,7 @@
 include = "signoff/repeater_core.limits.toml"
 design  = "design.json"
 
+
 [files]
 synth = "build/flow/results/1_synth.v"
 odb   = "build/flow/results/final.odb"

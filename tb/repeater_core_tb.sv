@@ -29,11 +29,18 @@ module repeater_core_tb;
   localparam realtime FRAME_TIME     = 65.0 * RX_PERIOD;
   localparam realtime NEVER          = 1.0e15;
 
-  // Reset lengths of the interface specification, and the time after a
-  // release by which every port takes part again
-  localparam realtime RESET_ALONE    = 320.0;
-  localparam realtime RESET_TOGETHER = 320.0;
-  localparam realtime RESET_SETTLE   = 100.0;
+  // Reset lengths of the interface specification, four periods of the
+  // slowest clock that each reset reaches, with pix_clk at 25 MHz
+  localparam realtime CORE_RESET_LENGTH  = 160.0;
+  localparam realtime AXI_RESET_LENGTH   = 160.0;
+  localparam realtime RX_RESET_LENGTH    = 70.0;
+  localparam realtime TX_RESET_LENGTH    = 70.0;
+  localparam realtime PIX_RESET_LENGTH   = 160.0;
+  localparam realtime ALL_RESET_LENGTH   = 160.0;
+
+  // Settings groups are sent again and in use within 32 word clock cycles
+  // of a release.
+  localparam realtime RESEND_TIME = 35.0 * RX_PERIOD;
 
   // Frames that may still sit in the frame buffer or on the link when a
   // forwarding reset starts
@@ -182,7 +189,7 @@ module repeater_core_tb;
     end
   end
 
-  longint core_cycle;
+  longint core_cycle = 0;
 
   always @(posedge core_clk) begin
     core_cycle <= core_cycle + 1;
@@ -342,10 +349,16 @@ module repeater_core_tb;
   int  frame_first    [FRAME_DEPTH];
   int  frame_last     [FRAME_DEPTH];
   bit  frame_complete [FRAME_DEPTH];
+  bit  frame_aborted  [FRAME_DEPTH];
   bit  frame_good     [FRAME_DEPTH];
   bit  frame_version  [FRAME_DEPTH];
-  int  complete_total;
-  int  complete_frame [FRAME_DEPTH];
+  // Buffered frames, as the transmitter sends them, and the word that each
+  // outgoing slot carries (an entry, or -1 for a slot without DV)
+  int  buffered_total;
+  int  buffered_frame  [FRAME_DEPTH];
+  bit  buffered_failed [FRAME_DEPTH];
+  int  sent_entry      [FRAME_DEPTH][64];
+  int  sent_total;
 
   // Own-stream pictures
   int  picture_word    [PICTURE_DEPTH];
@@ -467,8 +480,8 @@ module repeater_core_tb;
     build_image();
     parse_link();
     compare_forward_file();
-    $display("case %s: %0d link words, %0d frames (%0d complete), %0d pictures of %0dx%0d, %0d forwarded words",
-             case_name, link_count, frame_total, complete_total, picture_total, picture_width, picture_height, entry_total);
+    $display("case %s: %0d link words, %0d frames (%0d buffered), %0d pictures of %0dx%0d, %0d forwarded words",
+             case_name, link_count, frame_total, buffered_total, picture_total, picture_width, picture_height, sent_total);
     if (error_count != 0) begin
       finish_run();
     end
@@ -567,6 +580,59 @@ module repeater_core_tb;
     return code < 4'(stream_count);
   endfunction
 
+  // One buffered frame through the transmitter. A failed frame, and the
+  // first frame after reset, carry no words and drop every waiting word.
+  function automatic void forward_frame(input int frame, input int slot_word [64], ref int waiting [MAX_STREAMS][$]);
+    int          buffered;
+    bit          failed;
+    logic [67:0] word;
+    logic [3:0]  code;
+    int          entry;
+
+    buffered = buffered_total;
+    failed   = !frame_good[frame] || buffered == 0;
+    buffered_frame[buffered]  = frame;
+    buffered_failed[buffered] = failed;
+    buffered_total++;
+    for (int k = 0; k < 64; k++) begin
+      sent_entry[buffered][k] = -1;
+    end
+    if (failed) begin
+      for (int stream = 0; stream < MAX_STREAMS; stream++) begin
+        waiting[stream].delete();
+      end
+      return;
+    end
+
+    // Words of the frame, in slot order
+    for (int k = 0; k < 64; k++) begin
+      word = link_words[slot_word[k]];
+      code = in_table[frame_version[frame]][k];
+      if (word[65] && is_downstream(code)) begin
+        if (entry_total >= FORWARD_DEPTH) begin
+          report_error($sformatf("case %s: more than %0d downstream words", case_name, FORWARD_DEPTH));
+          return;
+        end
+        entry_data[entry_total]  = word[63:0];
+        entry_start[entry_total] = word[66];
+        entry_frame[entry_total] = frame;
+        waiting[code].push_back(entry_total);
+        entry_total++;
+      end
+    end
+
+    // Outgoing slots take the oldest waiting word of their stream
+    for (int k = 0; k < 64; k++) begin
+      code = out_table[frame_version[frame]][k];
+      if (is_downstream(code) && waiting[code].size() > 0) begin
+        entry = waiting[code].pop_front();
+        sent_entry[buffered][k] = entry;
+        stream_entries[code].push_back(entry);
+        sent_total++;
+      end
+    end
+  endfunction
+
   function automatic void parse_link();
     bit          in_frame;
     int          slot;
@@ -575,13 +641,14 @@ module repeater_core_tb;
     logic [67:0] word;
     logic [3:0]  flags;
     logic [3:0]  code;
-    int          first_entry;
     int          own_starts;
     int          frame_slot_word [64];
+    int          waiting [MAX_STREAMS][$];
 
     frame_total    = 0;
-    complete_total = 0;
+    buffered_total = 0;
     entry_total    = 0;
+    sent_total     = 0;
     own_starts     = 0;
     in_frame       = 1'b0;
     slot           = 0;
@@ -589,17 +656,20 @@ module repeater_core_tb;
     crc            = '1;
     for (int stream = 0; stream < MAX_STREAMS; stream++) begin
       stream_entries[stream].delete();
+      waiting[stream].delete();
     end
 
     for (int index = 0; index < link_count; index++) begin
       word  = link_words[index];
       flags = word[67:64];
 
-      // A frame start inside a frame drops the partial frame
+      // A frame start inside a frame ends it as failed
       if (flags[0]) begin
         if (in_frame) begin
-          frame_last[frame] = index - 1;
+          frame_last[frame]    = index - 1;
+          frame_aborted[frame] = 1'b1;
           frame_total++;
+          forward_frame(frame, frame_slot_word, waiting);
         end
         if (frame_total >= FRAME_DEPTH) begin
           report_error($sformatf("case %s: more than %0d frames", case_name, FRAME_DEPTH));
@@ -611,6 +681,7 @@ module repeater_core_tb;
         crc                   = '1;
         frame_first[frame]    = index;
         frame_complete[frame] = 1'b0;
+        frame_aborted[frame]  = 1'b0;
         frame_good[frame]     = 1'b0;
         frame_version[frame]  = flags[3];
       end
@@ -632,27 +703,9 @@ module repeater_core_tb;
         frame_last[frame]     = index;
         frame_complete[frame] = 1'b1;
         frame_good[frame]     = (word[15:0] == crc);
-        complete_frame[complete_total] = frame;
-        complete_total++;
         frame_total++;
         in_frame = 1'b0;
-
-        // Downstream words of the complete frame, good or not
-        for (int k = 0; k < 64; k++) begin
-          word = link_words[frame_slot_word[k]];
-          code = in_table[frame_version[frame]][k];
-          if (word[65] && is_downstream(code)) begin
-            if (entry_total >= FORWARD_DEPTH) begin
-              report_error($sformatf("case %s: more than %0d forwarded words", case_name, FORWARD_DEPTH));
-              return;
-            end
-            entry_data[entry_total]  = word[63:0];
-            entry_start[entry_total] = word[66];
-            entry_frame[entry_total] = frame;
-            stream_entries[code].push_back(entry_total);
-            entry_total++;
-          end
-        end
+        forward_frame(frame, frame_slot_word, waiting);
       end
     end
     if (in_frame) begin
@@ -684,8 +737,8 @@ module repeater_core_tb;
     logic [71:0] word;
 
     foreach (position[i]) position[i] = 0;
-    if (forward_count != entry_total) begin
-      report_error($sformatf("case %s: forward.hex holds %0d words, the link parse gives %0d", case_name, forward_count, entry_total));
+    if (forward_count != sent_total) begin
+      report_error($sformatf("case %s: forward.hex holds %0d words, the link parse gives %0d", case_name, forward_count, sent_total));
       return;
     end
     for (int i = 0; i < forward_count; i++) begin
@@ -759,6 +812,7 @@ module repeater_core_tb;
   localparam realtime AXI_DRIVE = 1.0;
 
   bit          axi_busy;
+  bit          axi_refused;
   realtime     axi_address_taken;
   realtime     axi_data_taken;
 
@@ -799,58 +853,51 @@ module repeater_core_tb;
     end
   endtask
 
+  // A positive data_lag raises WVALID that many cycles after AWVALID, a
+  // negative one raises AWVALID first by as many.
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF,
-                           input int limit = 2000, input bit address_first = 1'b0, input bit data_first = 1'b0,
-                           input bit at_once = 1'b0);
+                           input int limit = 2000, input int data_lag = 0, input bit at_once = 1'b0,
+                           input bit refusal_allowed = 1'b0);
     bit address_done;
     bit data_done;
     bit response_done;
     int cycles;
+    int address_start;
+    int data_start;
 
     axi_lock(at_once);
+    axi_refused   = 1'b0;
     address_done  = 1'b0;
     data_done     = 1'b0;
     response_done = 1'b0;
     cycles        = 0;
-    if (!data_first) begin
-      s_axi_awaddr  = address;
-      s_axi_awvalid = 1'b1;
-    end
-    if (!address_first) begin
-      s_axi_wdata   = data;
-      s_axi_wstrb   = strobe;
-      s_axi_wvalid  = 1'b1;
-    end
-    s_axi_bready = 1'b1;
+    address_start = (data_lag < 0) ? -data_lag : 0;
+    data_start    = (data_lag > 0) ? data_lag : 0;
+    s_axi_awaddr  = address;
+    s_axi_wdata   = data;
+    s_axi_wstrb   = strobe;
+    s_axi_bready  = 1'b1;
 
-    // Address and data, in either order, then the response
+    // Address and data, then the response
     while (!response_done && cycles <= limit) begin
+      s_axi_awvalid = !address_done && cycles >= address_start;
+      s_axi_wvalid  = !data_done && cycles >= data_start;
       axi_step();
       cycles++;
       if (b_taken && address_done && data_done) begin
         response_done = 1'b1;
-        if (b_resp_taken != 2'b00) begin
+        axi_refused   = (b_resp_taken == 2'b10);
+        if (b_resp_taken != 2'b00 && !(refusal_allowed && axi_refused)) begin
           report_error($sformatf("AXI write to 0x%03h answered %0d, not OKAY", address, b_resp_taken));
         end
       end
       if (aw_taken && !address_done) begin
         address_done      = 1'b1;
         axi_address_taken = $realtime;
-        s_axi_awvalid     = 1'b0;
-        if (address_first) begin
-          s_axi_wdata  = data;
-          s_axi_wstrb  = strobe;
-          s_axi_wvalid = 1'b1;
-        end
       end
       if (w_taken && !data_done) begin
         data_done      = 1'b1;
         axi_data_taken = $realtime;
-        s_axi_wvalid   = 1'b0;
-        if (data_first) begin
-          s_axi_awaddr  = address;
-          s_axi_awvalid = 1'b1;
-        end
       end
     end
     if (!response_done) begin
@@ -888,8 +935,9 @@ module repeater_core_tb;
         end
       end
       if (ar_taken && !address_done) begin
-        address_done  = 1'b1;
-        s_axi_arvalid = 1'b0;
+        address_done      = 1'b1;
+        axi_address_taken = $realtime;
+        s_axi_arvalid     = 1'b0;
       end
     end
     if (!data_done) begin
@@ -922,9 +970,21 @@ module repeater_core_tb;
     end
   endtask
 
+  // A table write to the bank that the link is using is refused with
+  // SLVERR, so it is repeated until the link leaves that bank.
   task automatic configure();
+    logic [11:0] address;
+    int          tries;
     for (int i = 0; i < setup_count; i++) begin
-      axi_write(setup_writes[i][43:32], setup_writes[i][31:0]);
+      address = setup_writes[i][43:32];
+      tries   = 0;
+      do begin
+        axi_write(address, setup_writes[i][31:0], 4'hF, 2000, 0, 1'b0, address >= IN_TABLE && address < OUT_TABLE + 12'h040);
+        tries++;
+      end while (axi_refused && tries < 1000);
+      if (axi_refused) begin
+        report_error($sformatf("table write to 0x%03h refused %0d times", address, tries));
+      end
     end
     wait_apply_idle();
   endtask
@@ -985,10 +1045,11 @@ module repeater_core_tb;
     end
   end
 
-  // No response may stand while the port is in reset
+  // The port accepts and answers nothing while it is in reset
   always @(posedge axi_clk) begin
-    if (axi_armed && !axi_rst_n && (s_axi_bvalid || s_axi_rvalid)) begin
-      report_error("AXI BVALID or RVALID high during axi_rst_n");
+    if (axi_armed && !axi_rst_n && (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid || irq)) begin
+      report_error($sformatf("AXI outputs during axi_rst_n: AWREADY %0d WREADY %0d ARREADY %0d BVALID %0d RVALID %0d irq %0d",
+                             s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq));
     end
   end
 
@@ -1007,18 +1068,79 @@ module repeater_core_tb;
     pix_rst_n       = !asserted[PIX];
   endfunction
 
-  task automatic power_on_reset(input bit pix_slowest = 1'b0);
-    if (pix_slowest) begin
-      pix_period = PIX_SLOWEST;
-    end
-    set_resets(5'b11111);
-    #(RESET_TOGETHER);
-    set_resets(5'b00000);
-    #(RESET_SETTLE);
+  function automatic realtime reset_length(input logic [4:0] which);
+    realtime length;
+    length = 0.0;
+    if (which[CORE]) length = (CORE_RESET_LENGTH > length) ? CORE_RESET_LENGTH : length;
+    if (which[AXI])  length = (AXI_RESET_LENGTH > length) ? AXI_RESET_LENGTH : length;
+    if (which[RX])   length = (RX_RESET_LENGTH > length) ? RX_RESET_LENGTH : length;
+    if (which[TX])   length = (TX_RESET_LENGTH > length) ? TX_RESET_LENGTH : length;
+    if (which[PIX])  length = (PIX_RESET_LENGTH > length) ? PIX_RESET_LENGTH : length;
+    if (which == 5'b11111) length = ALL_RESET_LENGTH;
+    return length;
+  endfunction
+
+  function automatic string reset_names(input logic [4:0] which);
+    string names;
+    names = "";
+    if (which[CORE]) names = {names, " core_rst_n"};
+    if (which[AXI])  names = {names, " axi_rst_n"};
+    if (which[RX])   names = {names, " rx_rst_n"};
+    if (which[TX])   names = {names, " tx_rst_n"};
+    if (which[PIX])  names = {names, " pix_rst_n"};
+    return names;
+  endfunction
+
+  // The lengths hold with pix_clk at 25 MHz, so pix_clk runs at that rate
+  // through every reset that reaches its domain.
+  function automatic bit reaches_pix(input logic [4:0] which);
+    return which[CORE] || which[AXI] || which[PIX];
+  endfunction
+
+  task automatic restore_pix_period();
+    #(4.0 * PIX_SLOWEST);
     pix_period = PIX_PERIOD;
-    axi_armed  = 1'b1;
-    tx_armed   = 1'b1;
-    axi_cycles(4);
+  endtask
+
+  // AXI access in the first axi_clk cycle after a release
+  task automatic first_access(input logic [4:0] which, input realtime release_time);
+    logic [31:0] value;
+    realtime     delay;
+    if (which[AXI]) begin
+      axi_read(CONTROL, value, 2000, 1'b1);
+      if (value != '0) begin
+        report_error($sformatf("CONTROL reads 0x%08h in the first access after axi_rst_n", value));
+      end
+    end else begin
+      axi_read(STATUS, value, 2000, 1'b1);
+    end
+    delay = axi_address_taken - AXI_DRIVE - release_time;
+    if (delay > 5.0 * 2.0 * core_period) begin
+      report_error($sformatf("first access after%s took its address %0.1f ns after the release_time", reset_names(which), delay));
+    end
+  endtask
+
+  // Staged settings keep their values through a reset of the far domain
+  task automatic check_staged_register();
+    logic [31:0] value;
+    axi_read(PANEL_H_ACTIVE, value, 2000, 1'b1);
+    if (value != image_value(PANEL_H_ACTIVE)) begin
+      report_error($sformatf("PANEL_H_ACTIVE reads 0x%08h during a far reset, written 0x%08h", value, image_value(PANEL_H_ACTIVE)));
+    end
+  endtask
+
+  task automatic power_on_reset();
+    logic [31:0] value;
+    realtime     release_time;
+    pix_period = PIX_SLOWEST;
+    set_resets(5'b11111);
+    #(ALL_RESET_LENGTH);
+    set_resets(5'b00000);
+    release_time = $realtime;
+    axi_armed = 1'b1;
+    tx_armed  = 1'b1;
+    first_access(5'b11111, release_time);
+    restore_pix_period();
     read_id();
   endtask
 
@@ -1030,6 +1152,93 @@ module repeater_core_tb;
       report_error($sformatf("ID reads 0x%08h", value));
       stream_count = MAX_STREAMS;
     end
+  endtask
+
+  // Damage that a reset may do, booked before its assertion
+  function automatic void damage_begin(input logic [4:0] which);
+    if (which[CORE] || which[RX] || which[PIX]) begin
+      display_hold(1'b0);
+    end else if (which[AXI]) begin
+      display_hold(1'b1);
+    end
+    if (which[RX] || which[TX] || which[AXI]) begin
+      loss_from.push_back($realtime);
+      loss_until.push_back(NEVER);
+      tx_frames_mapped = 1'b0;
+    end
+  endfunction
+
+  // Damage booked after the release_time, and after the setup is written again
+  // when axi_rst_n took part. Returns the picture that must be shown next.
+  function automatic int damage_end(input logic [4:0] which, input realtime release_time);
+    realtime loss_end;
+    realtime moment;
+    int      frame;
+    loss_end = release_time;
+    moment   = release_time + 5.0 * core_period;
+
+    // The first frame buffered after rx_rst_n or tx_rst_n goes out failed
+    if (which[RX] || which[TX]) begin
+      frame    = first_frame_after(release_time + (which[TX] ? 4.0 : 3.0) * RX_PERIOD);
+      loss_end = (frame < frame_total) ? word_time(frame_first[frame]) + 1.0 : NEVER;
+    end
+    if (which[RX]) begin
+      moment = release_time + RESEND_TIME;
+    end
+
+    // forward_enable comes back with the setup, and the first frame after it goes out failed
+    if (which[AXI]) begin
+      loss_end = $realtime + 2.0 * FRAME_TIME;
+      moment   = $realtime;
+    end
+    if (which[RX] || which[TX] || which[AXI]) begin
+      loss_until[loss_until.size() - 1] = loss_end;
+    end
+    if (which[CORE] || which[RX] || which[PIX] || which[AXI]) begin
+      return display_resync(moment);
+    end
+    return -1;
+  endfunction
+
+  // One reset pulse at the minimum length, released at release_time, with its
+  // damage booked. Returns the picture that must be shown next, or -1.
+  task automatic reset_pulse(input logic [4:0] which, input realtime release_time, input bit with_access, output int target);
+    realtime length;
+    length = reset_length(which);
+    target = -1;
+    if (release_time - length <= $realtime) begin
+      report_error($sformatf("reset of%s placed in the past", reset_names(which)));
+      return;
+    end
+    #(release_time - length - $realtime);
+
+    damage_begin(which);
+    if (reaches_pix(which)) begin
+      pix_period = PIX_SLOWEST;
+    end
+    set_resets(which);
+    $display("reset%s at %0.3f ns for %0.0f ns", reset_names(which), $realtime, length);
+    if (!which[AXI] && with_access) begin
+      check_staged_register();
+    end
+    #(release_time - $realtime);
+    set_resets(5'b00000);
+
+    if (with_access) begin
+      first_access(which, release_time);
+    end
+    if (reaches_pix(which)) begin
+      fork
+        restore_pix_period();
+      join_none
+    end
+    if (which[AXI]) begin
+      configure();
+      raster_relearn(0);
+    end else begin
+      wait_apply_idle();
+    end
+    target = damage_end(which, release_time);
   endtask
 
   // ==========================================================================
@@ -1077,6 +1286,14 @@ module repeater_core_tb;
       end else begin
         report_error($sformatf("stream %0d: word %016h in slot %0d after the last expected one", stream, data, slot));
       end
+
+      // Carry on from the word seen, so one loss is reported once
+      for (int i = position; i < stream_entries[stream].size(); i++) begin
+        if (entry_data[stream_entries[stream][i]] == data) begin
+          stream_position[stream] = i + 1;
+          break;
+        end
+      end
       return;
     end
     stream_position[stream] = found + 1;
@@ -1119,29 +1336,49 @@ module repeater_core_tb;
   int          spacing_seen [5];
 
   function automatic void outgoing_frame_done(input bit inverted);
-    int          expected_frame;
+    int          frame;
+    int          slot_errors;
     logic [3:0]  code;
     logic [67:0] word;
 
+    // Against the buffered frame behind it, while the sequence is known
     if (tx_frames_mapped) begin
-      if (tx_frames >= complete_total) begin
-        report_error($sformatf("outgoing frame %0d has no incoming frame behind it", tx_frames));
+      if (tx_frames >= buffered_total) begin
+        report_error($sformatf("outgoing frame %0d has no received frame behind it", tx_frames));
       end else begin
-        expected_frame = complete_frame[tx_frames];
-        if (tx_version != frame_version[expected_frame]) begin
-          report_error($sformatf("outgoing frame %0d carries TV %0d, its incoming frame %0d had %0d", tx_frames, tx_version,
-                                 expected_frame, frame_version[expected_frame]));
+        frame = buffered_frame[tx_frames];
+        if (tx_version != frame_version[frame]) begin
+          report_error($sformatf("outgoing frame %0d carries TV %0d, received frame %0d had %0d", tx_frames, tx_version,
+                                 frame, frame_version[frame]));
         end
-        if (inverted == frame_good[expected_frame]) begin
-          report_error($sformatf("outgoing frame %0d CRC %s, incoming frame %0d was %s", tx_frames, inverted ? "inverted" : "plain",
-                                 expected_frame, frame_good[expected_frame] ? "good" : "bad"));
+        if (inverted != buffered_failed[tx_frames]) begin
+          report_error($sformatf("outgoing frame %0d CRC %s, expected %s (received frame %0d %s)", tx_frames,
+                                 inverted ? "inverted" : "plain", buffered_failed[tx_frames] ? "inverted" : "plain", frame,
+                                 frame_aborted[frame] ? "cut" : frame_good[frame] ? "good" : "failed"));
+        end
+        slot_errors = 0;
+        for (int k = 0; k < 64; k++) begin
+          if (tx_frame_words[k][65] != (sent_entry[tx_frames][k] >= 0)) begin
+            if (slot_errors == 0) begin
+              report_error($sformatf("outgoing frame %0d slot %0d DV %0d, expected %0d", tx_frames, k, tx_frame_words[k][65],
+                                     sent_entry[tx_frames][k] >= 0));
+            end
+            slot_errors++;
+          end
         end
       end
     end
     if (inverted) begin
       tx_inverted++;
+      for (int k = 0; k < 64; k++) begin
+        if (tx_frame_words[k][65]) begin
+          report_error($sformatf("outgoing frame %0d has an inverted CRC and a valid word in slot %0d", tx_frames, k));
+          break;
+        end
+      end
     end
 
+    // Per-stream order
     for (int k = 0; k < 64; k++) begin
       word = tx_frame_words[k];
       if (word[65]) begin
@@ -1164,8 +1401,8 @@ module repeater_core_tb;
     if (picture_start) begin
       tx_stream_count[stream] = 0;
     end
-    column = (chunk_words[stream] == 0 || column_count[stream] == 0) ? 0
-           : (tx_stream_count[stream] / chunk_words[stream]) % column_count[stream];
+    column = (chunk_words[stream] == 0) ? 0
+           : (tx_stream_count[stream] / chunk_words[stream]) % ((column_count[stream] == 0 || column_count[stream] > 32) ? 32 : column_count[stream]);
     entry   = stream * 32 + column;
     spacing = core_cycle - entry_last_cycle[entry];
     if (spacing >= 1 && spacing <= 4) begin
@@ -1229,6 +1466,11 @@ module repeater_core_tb;
   // Panel checks
   // ==========================================================================
 
+  // Lines are counted from one HS leading edge to the next, so each holds
+  // the sync pulse, the back porch, then the active window and front porch
+  // of the following line of the raster. Counted that way, a frame has
+  // V_SYNC lines with VS, at least V_BACK - 1 blank lines, V_ACTIVE lines
+  // with DE and V_FRONT + 1 blank lines.
   localparam int RASTER_UNSYNCED = 0;
   localparam int RASTER_SYNC     = 1;
   localparam int RASTER_BACK     = 2;
@@ -1248,31 +1490,36 @@ module repeater_core_tb;
   int      blank_min;
   int      blank_max;
   int      blank_gaps;
-  int      underrun_pixels;
 
   // Picture judging
-  bit      picture_open;
-  int      picture_target;
-  int      picture_pixel;
-  int      picture_errors;
-  string   picture_first_error;
-  realtime picture_started;
-  int      display_next;
-  bit      resync_hold;
-  int      resync_target;
-  int      pictures_exact;
-  int      pictures_skipped;
-  int      last_judged;
+  bit          picture_open;
+  int          picture_target;
+  int          picture_pixel;
+  int          picture_errors;
+  string       picture_first_error;
+  int          display_next;
+  bit          resync_hold;
+  int          resync_target;
+  bit          display_lenient;
+  int          pictures_exact;
+  int          pictures_skipped;
+  int          pictures_damaged;
+  int          last_judged;
+  logic [23:0] shown_pixels [PIXEL_DEPTH];
 
-  function automatic void raster_relearn();
+  // Timing checks restart at a VS leading edge, after skip more of them
+  function automatic void raster_relearn(input int skip);
     raster_state     = RASTER_UNSYNCED;
-    raster_skip      = 1;
+    raster_skip      = skip;
     raster_line_open = 1'b0;
   endfunction
 
   function automatic int choose_target(input realtime start);
     int candidate;
     int next;
+    if (display_lenient) begin
+      return -2;
+    end
     if (resync_hold) begin
       return -1;
     end
@@ -1304,8 +1551,32 @@ module repeater_core_tb;
     return candidate;
   endfunction
 
+  // In lenient judging a picture must equal a later picture than the last
+  // one matched, or else counts as damaged.
+  function automatic void match_lenient();
+    int  base;
+    bit  same;
+    for (int candidate = display_next; candidate < picture_total; candidate++) begin
+      base = candidate * picture_width * picture_height;
+      same = 1'b1;
+      for (int pixel = 0; pixel < picture_width * picture_height && same; pixel++) begin
+        same = (shown_pixels[pixel] == pixel_words[base + pixel]);
+      end
+      if (same) begin
+        pictures_skipped += candidate - display_next;
+        pictures_exact++;
+        display_next = candidate + 1;
+        last_judged  = candidate;
+        return;
+      end
+    end
+    pictures_damaged++;
+  endfunction
+
   function automatic void picture_done();
-    if (picture_target >= 0) begin
+    if (picture_target == -2) begin
+      match_lenient();
+    end else if (picture_target >= 0) begin
       if (picture_errors == 0) begin
         pictures_exact++;
       end else begin
@@ -1320,12 +1591,12 @@ module repeater_core_tb;
     int          base;
     logic [23:0] expected;
     if (!picture_open) begin
-      picture_open    = 1'b1;
-      picture_started = $realtime;
-      picture_target  = choose_target($realtime);
-      picture_pixel   = 0;
-      picture_errors  = 0;
+      picture_open   = 1'b1;
+      picture_target = choose_target($realtime);
+      picture_pixel  = 0;
+      picture_errors = 0;
     end
+    shown_pixels[picture_pixel] = rgb;
     if (picture_target >= 0) begin
       base     = picture_target * picture_width * picture_height;
       expected = pixel_words[base + picture_pixel];
@@ -1343,11 +1614,11 @@ module repeater_core_tb;
     end
   endfunction
 
-  // The picture on the panel is not judged, nor any that starts until the
-  // display is resynchronized.
-  function automatic void display_hold();
+  // No picture that starts from now on is judged loss_end display_resync. The
+  // picture on the panel is judged only if keep_current is set.
+  function automatic void display_hold(input bit keep_current);
     resync_hold = 1'b1;
-    if (picture_open) begin
+    if (picture_open && !keep_current) begin
       picture_target = -1;
     end
   endfunction
@@ -1357,7 +1628,7 @@ module repeater_core_tb;
   function automatic int display_resync(input realtime moment);
     int frame;
     int picture;
-    frame = first_frame_after(moment);
+    frame   = first_frame_after(moment);
     picture = 0;
     while (picture < picture_total && picture_word[picture] < (frame < frame_total ? frame_first[frame] : link_count)) begin
       picture++;
@@ -1383,14 +1654,18 @@ module repeater_core_tb;
     end
     case (raster_state)
       RASTER_SYNC: begin
-        if (has_de) report_error("panel DE during VS");
+        if (has_de) begin
+          report_error("panel DE during VS");
+        end
         raster_lines++;
-        raster_blank++;
+        if (raster_blank >= 0) begin
+          raster_blank++;
+        end
       end
       RASTER_BACK: begin
         if (has_de) begin
-          if (raster_lines < timing_v_back) begin
-            report_error($sformatf("panel back porch of %0d lines, expected at least %0d", raster_lines, timing_v_back));
+          if (raster_lines < timing_v_back - 1) begin
+            report_error($sformatf("panel back porch of %0d lines, expected at least %0d", raster_lines + 1, timing_v_back));
           end
           if (raster_blank >= 0) begin
             blank_min = (blank_gaps == 0 || raster_blank < blank_min) ? raster_blank : blank_min;
@@ -1401,7 +1676,9 @@ module repeater_core_tb;
           raster_lines = 1;
         end else begin
           raster_lines++;
-          if (raster_blank >= 0) raster_blank++;
+          if (raster_blank >= 0) begin
+            raster_blank++;
+          end
         end
       end
       RASTER_ACTIVE: begin
@@ -1420,7 +1697,9 @@ module repeater_core_tb;
         end
       end
       RASTER_FRONT: begin
-        if (has_de) report_error("panel DE in the front porch");
+        if (has_de) begin
+          report_error("panel DE in the front porch");
+        end
         raster_lines++;
         raster_blank++;
       end
@@ -1431,7 +1710,7 @@ module repeater_core_tb;
   function automatic void raster_vs_edge(input bit rising);
     if (rising) begin
       if (picture_open) begin
-        if (picture_target >= 0) begin
+        if (picture_target != -1) begin
           report_error($sformatf("picture %0d cut short by VS after %0d pixels", picture_target, picture_pixel));
         end
         picture_open = 1'b0;
@@ -1446,13 +1725,14 @@ module repeater_core_tb;
         end
         return;
       end
-      if (!(raster_state == RASTER_FRONT && raster_lines == timing_v_front)
-          && !(raster_state == RASTER_ACTIVE && timing_v_front == 0)) begin
-        report_error($sformatf("panel VS in state %0d after %0d lines, front porch %0d", raster_state, raster_lines, timing_v_front));
+      if (!(raster_state == RASTER_FRONT && raster_lines == timing_v_front + 1)) begin
+        report_error($sformatf("panel VS after %0d lines in state %0d, front porch %0d", raster_lines, raster_state, timing_v_front));
       end
       raster_state = RASTER_SYNC;
       raster_lines = 0;
-      if (raster_blank < 0) raster_blank = 0;
+      if (raster_blank < 0) begin
+        raster_blank = 0;
+      end
     end else if (raster_state == RASTER_SYNC) begin
       if (raster_lines != timing_v_sync) begin
         report_error($sformatf("panel VS of %0d lines, expected %0d", raster_lines, timing_v_sync));
@@ -1464,16 +1744,22 @@ module repeater_core_tb;
     end
   endfunction
 
-  always @(posedge pix_clk or negedge pix_rst_n) begin
+  always @(posedge pix_clk) begin
     bit hs_on;
     bit vs_on;
     if (!pix_rst_n) begin
-      raster_state     = RASTER_UNSYNCED;
-      raster_skip      = 0;
-      raster_line_open = 1'b0;
+      if (raster_armed && (panel_rgb != '0 || panel_de || !panel_hs || !panel_vs)) begin
+        report_error($sformatf("panel outputs during pix_rst_n: rgb %06h DE %0d HS %0d VS %0d", panel_rgb, panel_de, panel_hs, panel_vs));
+      end
+      raster_relearn(0);
       if (picture_open) begin
+        if (picture_target >= 0) begin
+          report_error($sformatf("picture %0d cut by pix_rst_n", picture_target));
+        end
         picture_open = 1'b0;
       end
+      hs_last = 1'b0;
+      vs_last = 1'b0;
     end else if (raster_armed && !run_over) begin
       hs_on = timing_hs_high ? panel_hs : !panel_hs;
       vs_on = timing_vs_high ? panel_vs : !panel_vs;
@@ -1512,43 +1798,53 @@ module repeater_core_tb;
     end
   end
 
-  // The panel idles while pix_rst_n is asserted
-  always @(posedge pix_clk or negedge pix_rst_n) begin
-    if (raster_armed && !pix_rst_n && panel_de) begin
-      report_error("panel DE high during pix_rst_n");
-    end
-  end
-
   function automatic void display_start();
     display_next     = 0;
     resync_hold      = 1'b0;
     resync_target    = -1;
+    display_lenient  = 1'b0;
     pictures_exact   = 0;
     pictures_skipped = 0;
+    pictures_damaged = 0;
     last_judged      = -1;
     picture_open     = 1'b0;
     blank_gaps       = 0;
-    raster_relearn();
-    raster_skip      = 0;
+    raster_relearn(0);
     raster_armed     = 1'b1;
+    if (timing_v_back < 1 || timing_v_sync < 1 || timing_h_sync < 1) begin
+      report_error("the panel checks need H_SYNC, V_SYNC and V_BACK of at least 1");
+    end
   endfunction
 
   task automatic wait_picture_judged(input int picture, input realtime limit_us = 400.0);
     realtime give_up;
+    if (picture >= picture_total) begin
+      report_error($sformatf("case %s has no picture %0d left to show", case_name, picture));
+      return;
+    end
     give_up = $realtime + limit_us * 1000.0;
-    while (!(last_judged >= picture || display_next > picture && !picture_open) && $realtime < give_up) begin
+    while (!(last_judged >= picture || (display_next > picture && !picture_open)) && $realtime < give_up) begin
       #(100.0);
     end
     if ($realtime >= give_up) begin
       report_error($sformatf("picture %0d not shown within %0.0f us", picture, limit_us));
+      finish_run();
     end
   endtask
 
-  // Middle of the picture on the panel
-  task automatic wait_display_fraction(input int numerator, input int denominator);
-    int pixel;
-    pixel = picture_width * picture_height * numerator / denominator;
-    wait (picture_open && picture_pixel >= pixel);
+  // A point within the picture on the panel
+  task automatic wait_display_fraction(input int numerator, input int denominator, input realtime limit_us = 400.0);
+    int      pixel;
+    realtime give_up;
+    pixel   = picture_width * picture_height * numerator / denominator;
+    give_up = $realtime + limit_us * 1000.0;
+    while (!(picture_open && picture_pixel >= pixel) && $realtime < give_up) begin
+      @(posedge pix_clk or posedge axi_clk);
+    end
+    if (!(picture_open && picture_pixel >= pixel)) begin
+      report_error($sformatf("no picture on the panel within %0.0f us", limit_us));
+      finish_run();
+    end
   endtask
 
   // ==========================================================================
@@ -1567,115 +1863,52 @@ module repeater_core_tb;
   endtask
 
   // End of traffic: every picture shown and every frame forwarded
-  task automatic wait_traffic_done(input realtime limit_us);
+  task automatic wait_traffic_done(input realtime limit_us = 2000.0);
     realtime give_up;
-    give_up = $realtime + limit_us * 1000.0;
     wait (link_finished);
-    while ($realtime < give_up && (display_next < picture_total || picture_open || resync_target >= 0)) begin
+    give_up = $realtime + limit_us * 1000.0;
+    while ($realtime < give_up && (display_next < picture_total || picture_open || resync_target >= 0 || resync_hold)) begin
       #(200.0);
     end
-    if (display_next < picture_total || picture_open || resync_target >= 0) begin
+    if (display_next < picture_total || picture_open || resync_target >= 0 || resync_hold) begin
       report_error($sformatf("%0d of %0d pictures shown within %0.0f us of the last link word", display_next, picture_total, limit_us));
     end
     #(FRAMES_IN_FLIGHT * FRAME_TIME);
-    if (tx_frames_mapped && tx_frames != complete_total) begin
-      report_error($sformatf("%0d frames forwarded, %0d complete frames received", tx_frames, complete_total));
+    if (tx_frames_mapped && tx_frames != buffered_total) begin
+      report_error($sformatf("%0d frames forwarded, %0d frames buffered", tx_frames, buffered_total));
     end
     check_forward_complete();
     if (last_judged != picture_total - 1 && !picture_damaged[picture_total - 1]) begin
-      report_error($sformatf("last picture judged is %0d of %0d", last_judged, picture_total));
+      report_error($sformatf("the last picture judged is %0d of %0d", last_judged, picture_total));
     end
   endtask
 
   task automatic report_traffic();
-    $display("pictures: %0d exact, %0d skipped, of %0d; frames forwarded %0d (%0d with inverted CRC); words forwarded %0d of %0d",
-             pictures_exact, pictures_skipped, picture_total, tx_frames, tx_inverted, words_forwarded, entry_total);
+    $display("pictures: %0d exact, %0d skipped, %0d damaged, of %0d; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
+             pictures_exact, pictures_skipped, pictures_damaged, picture_total, tx_frames, tx_inverted, words_forwarded, sent_total);
+    if (blank_gaps > 0) begin
+      $display("vertical blanking %0d to %0d lines, programmed %0d", blank_min, blank_max, timing_v_front + timing_v_sync + timing_v_back);
+    end
   endtask
 
   // Interrupt line against IRQ_STATUS and IRQ_ENABLE
   task automatic check_irq_line();
     logic [31:0] status;
     logic [31:0] enable;
-    axi_read(IRQ_STATUS, status);
     axi_read(IRQ_ENABLE, enable);
+    axi_read(IRQ_STATUS, status);
     axi_cycles(2);
     if (irq != |(status[7:0] & enable[7:0])) begin
       report_error($sformatf("irq %0d with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", irq, status[7:0], enable[7:0]));
     end
   endtask
 
-  task automatic expect_clean_status(input logic [7:0] allowed);
+  task automatic expect_interrupts(input logic [7:0] expected, input logic [7:0] ignored = 8'h00);
     logic [31:0] value;
     axi_read(IRQ_STATUS, value);
-    if ((value[7:0] & ~allowed) != 8'h00) begin
-      report_error($sformatf("IRQ_STATUS 0x%02h, only 0x%02h may be set", value[7:0], allowed));
+    if ((value[7:0] & ~ignored) != (expected & ~ignored)) begin
+      report_error($sformatf("IRQ_STATUS 0x%02h, expected 0x%02h", value[7:0] & ~ignored, expected & ~ignored));
     end
-  endtask
-
-  // ==========================================================================
-  // Run: workload
-  // ==========================================================================
-
-  task automatic run_workload();
-    logic [31:0] pixels;
-    logic [31:0] cycles;
-    logic [31:0] value;
-    real         rate;
-
-    power_on_reset();
-    configure();
-    start_traffic();
-    wait_traffic_done(2000.0);
-
-    // Throughput of the last picture
-    expect_register(PICTURE_COUNT, picture_total, '1, "PICTURE_COUNT");
-    axi_read(PERF_PIXELS, pixels);
-    axi_read(PERF_CYCLES, cycles);
-    if (pixels != picture_width * picture_height) begin
-      report_error($sformatf("PERF_PIXELS %0d, the picture has %0d", pixels, picture_width * picture_height));
-    end
-    if (cycles == 0) begin
-      report_error("PERF_CYCLES is 0");
-      rate = 0.0;
-    end else begin
-      rate = real'(pixels) / (real'(cycles) * core_period * 1.0e-3);
-    end
-    $display("PERF_PIXELS %0d PERF_CYCLES %0d", pixels, cycles);
-    $display("FIGURE decoder_mpixel_per_s %0.3f", rate);
-
-    // No overflow, underrun, error or rate-model flag
-    expect_clean_status(8'h01 << IRQ_PICTURE_DONE);
-    expect_register(UNDERRUN_COUNT, 0, '1, "UNDERRUN_COUNT");
-    expect_register(CRC_ERROR_COUNT, 0, '1, "CRC_ERROR_COUNT");
-    expect_register(RM_FLAGS, 0, 32'hFFFF, "RM_FLAGS");
-    expect_register(FRAME_COUNT, complete_total, '1, "FRAME_COUNT");
-    check_irq_line();
-    report_traffic();
-  endtask
-
-  // ==========================================================================
-  // Run: forward
-  // ==========================================================================
-
-  task automatic run_forward();
-    int bad_frames;
-    bad_frames = 0;
-    for (int f = 0; f < frame_total; f++) begin
-      bad_frames += int'(!frame_complete[f] || !frame_good[f]);
-    end
-
-    power_on_reset();
-    configure();
-    start_traffic();
-    wait_traffic_done(2000.0);
-
-    if (tx_inverted != complete_total - count_good_frames()) begin
-      report_error($sformatf("%0d outgoing frames with inverted CRC, %0d bad incoming frames", tx_inverted, complete_total - count_good_frames()));
-    end
-    expect_register(FRAME_COUNT, count_good_frames(), '1, "FRAME_COUNT");
-    expect_register(CRC_ERROR_COUNT, bad_frames, '1, "CRC_ERROR_COUNT");
-    check_irq_line();
-    report_traffic();
   endtask
 
   function automatic int count_good_frames();
@@ -1687,16 +1920,105 @@ module repeater_core_tb;
     return count;
   endfunction
 
+  // Receiver status after the last frame
+  task automatic check_receiver_status();
+    int          last_good;
+    int          failed;
+    int          cut;
+    logic [7:0]  expected;
+    last_good = -1;
+    failed    = 0;
+    cut       = 0;
+    for (int f = 0; f < frame_total; f++) begin
+      if (frame_complete[f] && frame_good[f]) last_good = f;
+      if (frame_complete[f] && !frame_good[f]) failed++;
+      if (frame_aborted[f]) cut++;
+    end
+    expect_register(FRAME_COUNT, count_good_frames(), '1, "FRAME_COUNT");
+    expect_register(CRC_ERROR_COUNT, failed + cut, '1, "CRC_ERROR_COUNT");
+    if (last_good >= 0) begin
+      expect_register(STATUS, {30'h0, frame_complete[frame_total - 1] && frame_good[frame_total - 1], frame_version[last_good]},
+                      32'h3, "STATUS lock and version");
+    end
+    expected = 8'(1 << IRQ_PICTURE_DONE);
+    expected[IRQ_CRC_ERROR]     = (failed != 0);
+    expected[IRQ_FRAMING_ERROR] = (cut != 0);
+    expect_interrupts(expected, 8'(1 << IRQ_DECODER_ERROR));
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    logic [31:0] pixels;
+    logic [31:0] cycles;
+    real         rate;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done();
+
+    // Throughput of the last picture
+    expect_register(PICTURE_COUNT, picture_total, '1, "PICTURE_COUNT");
+    axi_read(PERF_PIXELS, pixels);
+    axi_read(PERF_CYCLES, cycles);
+    if (pixels != 3 * ((picture_width + 2) / 3) * picture_height) begin
+      report_error($sformatf("PERF_PIXELS %0d for a picture of %0dx%0d", pixels, picture_width, picture_height));
+    end
+    rate = 0.0;
+    if (cycles == 0) begin
+      report_error("PERF_CYCLES is 0");
+    end else begin
+      rate = real'(pixels) / (real'(cycles) * core_period * 1.0e-3);
+    end
+    $display("PERF_PIXELS %0d PERF_CYCLES %0d", pixels, cycles);
+    $display("FIGURE decoder_mpixel_per_s %0.3f", rate);
+
+    // No overflow, underrun, error or rate-model flag
+    check_receiver_status();
+    expect_interrupts(8'(1 << IRQ_PICTURE_DONE));
+    expect_register(UNDERRUN_COUNT, 0, '1, "UNDERRUN_COUNT");
+    expect_register(RM_FLAGS, 0, 32'hFFFF, "RM_FLAGS");
+    check_irq_line();
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: forward
+  // ==========================================================================
+
+  task automatic run_forward();
+    int failed;
+    failed = 0;
+    for (int n = 0; n < buffered_total; n++) begin
+      failed += int'(buffered_failed[n]);
+    end
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done();
+
+    if (tx_inverted != failed) begin
+      report_error($sformatf("%0d outgoing frames with inverted CRC, %0d expected", tx_inverted, failed));
+    end
+    check_receiver_status();
+    check_irq_line();
+    report_traffic();
+  endtask
+
   // ==========================================================================
   // Run: ratemodel
   // ==========================================================================
 
-  task automatic read_rate_model(input logic [7:0] entry, output logic [63:0] value);
+  task automatic read_rate_model(input logic [7:0] entry, output logic [63:0] value, input bit at_once = 1'b0);
     logic [31:0] status;
     logic [31:0] low;
     logic [31:0] high;
     int          polls;
-    axi_write(RM_READ_ADDR, {24'h0, entry});
+    axi_write(RM_READ_ADDR, {24'h0, entry}, 4'hF, 2000, 0, at_once);
     polls = 0;
     do begin
       axi_read(RM_READ_STATUS, status);
@@ -1717,14 +2039,10 @@ module repeater_core_tb;
     logic [31:0] status;
     int          drain_cycles;
 
-    foreach (entry_last_cycle[i]) entry_last_cycle[i] = -100;
-    foreach (spacing_seen[i]) spacing_seen[i] = 0;
-    foreach (tx_stream_count[i]) tx_stream_count[i] = 0;
-
     power_on_reset();
     configure();
     start_traffic();
-    wait_traffic_done(2000.0);
+    wait_traffic_done();
 
     // Every model drained to its end
     drain_cycles = 0;
@@ -1771,6 +2089,443 @@ module repeater_core_tb;
   endtask
 
   // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  // Release of a reset alone in mid-traffic. rx_rst_n is released three
+  // and a half cycles ahead of a frame start, so that the frame start falls
+  // in the fourth rx_word_clk cycle, the first that must take it.
+  function automatic realtime release_for(input int which);
+    int frame;
+    if (which == RX) begin
+      frame = first_frame_after($realtime + RX_RESET_LENGTH + 4.0 * RX_PERIOD);
+      return word_time(frame_first[frame]) - 3.5 * RX_PERIOD;
+    end
+    return $realtime + reset_length(5'(1 << which)) + 5.0 + real'($urandom_range(0, 1700)) / 100.0;
+  endfunction
+
+  task automatic run_resets();
+    int          target;
+    int          order [5];
+    realtime     release_time;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_picture_judged(0);
+
+    // Each reset alone, half-way through a picture
+    order = '{RX, TX, CORE, PIX, AXI};
+    foreach (order[i]) begin
+      wait_display_fraction(1, 2);
+      reset_pulse(5'(1 << order[i]), release_for(order[i]), 1'b1, target);
+      if (target >= 0) begin
+        wait_picture_judged(target);
+      end
+    end
+
+    // All together, from a random point of a picture
+    wait_display_fraction($urandom_range(1, 7), 8);
+    #(real'($urandom_range(0, 2000)) / 100.0);
+    release_time = $realtime + ALL_RESET_LENGTH + 1.0;
+    reset_pulse(5'b11111, release_time, 1'b1, target);
+    wait_picture_judged(target);
+
+    wait_traffic_done();
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: sweep
+  // ==========================================================================
+
+  // Releases step through the cycles of the transfers that follow the CRC
+  // word of a frame: the rate buffer pointer to core_clk, the frame pointer
+  // to tx_word_clk, and the pixel groups that follow to pix_clk.
+  localparam int      SWEEP_STEPS = 6;
+  localparam realtime SWEEP_STEP  = 5.3;
+
+  task automatic run_sweep();
+    int          target;
+    int          order [4];
+    int          frame;
+    realtime     release_time;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_picture_judged(0);
+
+    order = '{RX, TX, CORE, PIX};
+    foreach (order[i]) begin
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        wait_display_fraction(1, 2);
+        frame   = first_frame_after($realtime + 200.0);
+        release_time = word_time(frame_last[frame]) + step * SWEEP_STEP;
+        reset_pulse(5'(1 << order[i]), release_time, 1'b0, target);
+        if (target >= 0) begin
+          wait_picture_judged(target);
+        end else begin
+          wait_picture_judged(display_next);
+        end
+      end
+    end
+
+    wait_traffic_done();
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: axi
+  // ==========================================================================
+
+  function automatic void register_info(input logic [11:0] address, output int kind, output logic [31:0] mask,
+                                        output logic [31:0] reset_value);
+    int stream;
+    int offset;
+    kind        = KIND_UNMAPPED;
+    mask        = '0;
+    reset_value = '0;
+    stream      = (address - RM_STREAM) / 32;
+    offset      = (address - RM_STREAM) % 32;
+    if (address == ID) begin
+      kind        = KIND_RO;
+      mask        = '1;
+      reset_value = {16'h5243, 8'h01, 4'(stream_count), 4'h0};
+    end else if (address == CONTROL) begin
+      kind = KIND_RW;
+      mask = 32'hF;
+    end else if (address == STATUS || (address >= FRAME_COUNT && address <= PERF_CYCLES)) begin
+      kind = KIND_RO;
+      mask = '1;
+    end else if (address == IRQ_STATUS) begin
+      kind = KIND_W1C;
+      mask = 32'hFF;
+    end else if (address == IRQ_ENABLE) begin
+      kind = KIND_RW;
+      mask = 32'hFF;
+    end else if (address == APPLY) begin
+      kind = KIND_APPLY;
+      mask = 32'h4;
+    end else if (address == RM_FLAGS) begin
+      kind = KIND_W1C;
+      mask = 32'hFFFF;
+    end else if (address == RM_READ_ADDR) begin
+      kind = KIND_RW;
+      mask = 32'hFF;
+    end else if (address == RM_READ_LOW || address == RM_READ_HIGH || address == RM_READ_STATUS) begin
+      kind = KIND_RO;
+      mask = '1;
+    end else if (address >= PANEL_H_ACTIVE && address <= PANEL_V_BACK) begin
+      kind = KIND_RW;
+      mask = 32'hFFF;
+    end else if (address == PANEL_POLARITY) begin
+      kind = KIND_RW;
+      mask = 32'h3;
+    end else if (address >= PPS && address < PPS + 12'h080) begin
+      kind = KIND_RW;
+      mask = '1;
+    end else if (address >= RM_STREAM && stream < stream_count && address < 12'h300) begin
+      kind = KIND_RW;
+      case (offset)
+        'h00:    mask = 32'hFFF;
+        'h04:    mask = 32'h3F;
+        'h08:    mask = 32'hFFFF;
+        'h0C:    mask = 32'hFFFFF;
+        'h10:    mask = 32'h0FFF_0FFF;
+        'h14:    mask = 32'hFFFFF;
+        'h18:    mask = 32'hFFFF;
+        default: kind = KIND_UNMAPPED;
+      endcase
+    end else if (address >= IN_TABLE && address < OUT_TABLE + 12'h040) begin
+      kind        = KIND_RW;
+      mask        = '1;
+      reset_value = '1;
+    end
+  endfunction
+
+  // Reset values, read and write behaviour and byte strobes of every address
+  task automatic check_register_map();
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    logic [31:0] expected;
+    int          kind;
+    int          mapped;
+
+    mapped = 0;
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      if (kind != KIND_UNMAPPED) mapped++;
+      expect_register(address, reset_value, '1, "reset value");
+    end
+
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      case (kind)
+        KIND_RW: begin
+          axi_write(address, 32'hFFFF_FFFF);
+          expect_register(address, mask, '1, "after writing ones");
+          axi_write(address, 32'h0000_0000);
+          expect_register(address, 32'h0, '1, "after writing zeros");
+          axi_write(address, 32'hA5C3_5A3C);
+          expect_register(address, 32'hA5C3_5A3C & mask, '1, "after writing a pattern");
+
+          // Each byte lane alone, then no lane
+          axi_write(address, 32'h0000_0000);
+          expected = '0;
+          for (int lane = 0; lane < 4; lane++) begin
+            value = 32'h1E2D_3C4B ^ {4{8'(lane * 17)}};
+            axi_write(address, value, 4'(1 << lane));
+            expected[8 * lane +: 8] = value[8 * lane +: 8];
+            expect_register(address, expected & mask, '1, $sformatf("after a write with strobe %0b", 4'(1 << lane)));
+          end
+          axi_write(address, ~expected, 4'h0);
+          expect_register(address, expected & mask, '1, "after a write with no strobe");
+          axi_write(address, reset_value);
+        end
+        KIND_RO, KIND_UNMAPPED: begin
+          if (address != STATUS) begin
+            axi_write(address, 32'hFFFF_FFFF);
+            expect_register(address, reset_value, '1, "after a write to a read-only or unmapped address");
+          end
+        end
+        KIND_W1C: begin
+          axi_write(address, 32'hFFFF_FFFF);
+          expect_register(address, 32'h0, '1, "after clearing");
+        end
+        default: ;
+      endcase
+    end
+
+    // APPLY sets only in strobed lanes
+    axi_write(APPLY, 32'h7, 4'h0);
+    expect_register(APPLY, 32'h0, '1, "after a write with no strobe");
+    axi_write(APPLY, 32'h7, 4'h1);
+    expect_register(APPLY, 32'h0, 32'h3, "rx and tx bits after a write of ones");
+    wait_apply_idle();
+    $display("register map: %0d registers and the unmapped addresses checked", mapped);
+  endtask
+
+  // Picture done, its interrupt and the interrupt line
+  task automatic check_interrupts();
+    axi_write(IRQ_STATUS, 32'hFF);
+    wait_picture_judged(display_next);
+    expect_interrupts(8'(1 << IRQ_PICTURE_DONE));
+    axi_write(IRQ_ENABLE, 32'(1 << IRQ_PICTURE_DONE));
+    axi_cycles(2);
+    if (!irq) begin
+      report_error("irq low with picture_done set and enabled");
+    end
+    axi_write(IRQ_STATUS, 32'hFF, 4'hE);
+    expect_interrupts(8'(1 << IRQ_PICTURE_DONE));
+    axi_write(IRQ_STATUS, 32'(1 << IRQ_PICTURE_DONE), 4'h1);
+    axi_cycles(2);
+    if (irq) begin
+      report_error("irq high after picture_done was cleared");
+    end
+    axi_write(IRQ_ENABLE, 32'h0);
+    check_irq_line();
+  endtask
+
+  // A write of the picture width in mid-picture acts from the next picture
+  // on, so it is written back before the decoder reaches that picture.
+  task automatic check_width_write();
+    logic [31:0] original;
+    logic [31:0] value;
+    int          picture;
+    wait_display_fraction(1, 4);
+    picture = picture_target;
+    axi_read(PPS + 12'h008, original);
+    axi_write(PPS + 12'h008, {original[31:16] + 16'd24, 16'hFFFF}, 4'b1100);
+    axi_read(PPS + 12'h008, value);
+    if (value != {original[31:16] + 16'd24, original[15:0]}) begin
+      report_error($sformatf("PPS word 2 reads 0x%08h after a width write with strobe 1100, from 0x%08h", value, original));
+    end
+    if (!picture_open || picture_target != picture || picture_pixel >= picture_width * picture_height * 5 / 8) begin
+      report_error("width write did not fit in one picture");
+    end
+    axi_write(PPS + 12'h008, original, 4'b1100);
+    if (picture < 0) begin
+      report_error("width write in a picture that is not judged");
+    end else begin
+      wait_picture_judged(picture + 1);
+    end
+  endtask
+
+  // Two pictures after a timing change, with the raster checks running
+  task automatic wait_raster_checked();
+    wait_picture_judged(display_next + 2);
+    if (raster_state == RASTER_UNSYNCED) begin
+      report_error("panel timing checks did not restart after a timing change");
+    end
+  endtask
+
+  // A write to a staged register while its apply is pending is held off,
+  // stored at the acknowledge, and sent at the following apply. pix_clk is
+  // stopped to keep the apply pending.
+  bit held_write_done;
+
+  task automatic held_write(input logic [11:0] address, input logic [31:0] data);
+    axi_write(address, data, 4'hF, 20000);
+    held_write_done = 1'b1;
+  endtask
+
+  task automatic check_pending_apply();
+    logic [31:0] value;
+    int          front;
+    int          back;
+    realtime     restart;
+
+    front = timing_h_front;
+    back  = timing_h_back;
+    wait_display_fraction(1, 2);
+    axi_write(PANEL_H_FRONT, front + 1);
+    pix_running = 1'b0;
+    axi_write(APPLY, 32'h4);
+    expect_register(APPLY, 32'h4, 32'h4, "with the pix apply pending");
+    expect_register(STATUS, 32'h10, 32'h10, "with the pix apply pending");
+
+    held_write_done   = 1'b0;
+    axi_address_taken = 0.0;
+    axi_data_taken    = 0.0;
+    fork
+      held_write(PANEL_H_BACK, back + 1);
+    join_none
+    axi_cycles(100);
+    if (held_write_done || axi_address_taken != 0.0 || axi_data_taken != 0.0) begin
+      report_error("write to PANEL_H_BACK taken while the pix apply was pending");
+    end
+    restart     = $realtime;
+    pix_running = 1'b1;
+    wait (held_write_done);
+    if (axi_address_taken < restart) begin
+      report_error("held write taken before pix_clk ran again");
+    end
+    wait_apply_idle();
+
+    // First apply: new front porch, old back porch
+    timing_h_front = front + 1;
+    raster_relearn(1);
+    wait_raster_checked();
+    expect_register(PANEL_H_BACK, back + 1, '1, "after the held write");
+
+    // Following apply: new back porch
+    axi_write(APPLY, 32'h4);
+    wait_apply_idle();
+    timing_h_back = back + 1;
+    raster_relearn(1);
+    wait_raster_checked();
+
+    // Programmed timing again
+    axi_write(PANEL_H_FRONT, front);
+    axi_write(PANEL_H_BACK, back);
+    axi_write(APPLY, 32'h4);
+    wait_apply_idle();
+    timing_from_image();
+    raster_relearn(1);
+    wait_raster_checked();
+  endtask
+
+  // axi_rst_n alone in mid-picture: the picture on the panel comes out whole,
+  // the registers take their reset values, the other domains keep theirs.
+  task automatic check_axi_reset();
+    int picture;
+    int target;
+    wait_display_fraction(1, 3);
+    picture = picture_target;
+    reset_pulse(5'(1 << AXI), $realtime + AXI_RESET_LENGTH + 3.1, 1'b1, target);
+    wait_picture_judged(picture);
+    wait_picture_judged(target);
+  endtask
+
+  task automatic run_axi();
+    power_on_reset();
+    wait_apply_idle();
+    check_register_map();
+
+    // Reset values are back after axi_rst_n, with an access at once
+    axi_write(CONTROL, 32'hF);
+    axi_write(PANEL_V_SYNC, 32'h123);
+    pix_period = PIX_SLOWEST;
+    set_resets(5'(1 << AXI));
+    #(AXI_RESET_LENGTH);
+    set_resets(5'b00000);
+    first_access(5'(1 << AXI), $realtime);
+    restore_pix_period();
+    expect_register(PANEL_V_SYNC, 32'h0, '1, "after axi_rst_n");
+    expect_register(IN_TABLE, 32'hFFFF_FFFF, '1, "after axi_rst_n");
+
+    configure();
+    start_traffic();
+    wait_picture_judged(0);
+    check_interrupts();
+    check_width_write();
+    check_pending_apply();
+    check_axi_reset();
+
+    wait_traffic_done();
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: pixslow, hold
+  // ==========================================================================
+
+  // The raster runs slower than the source or far faster, and vertical
+  // blanking takes up the difference in whole lines.
+  task automatic run_blanking(input realtime period, input int least_growth);
+    int programmed;
+    power_on_reset();
+    configure();
+    pix_period = period;
+    start_traffic();
+    wait_traffic_done();
+
+    programmed = timing_v_front + timing_v_sync + timing_v_back;
+    if (blank_gaps < 1) begin
+      report_error("no vertical blanking between two pictures seen");
+    end else if (blank_min < programmed || blank_max < programmed + least_growth) begin
+      report_error($sformatf("vertical blanking %0d to %0d lines, programmed %0d, growth of %0d lines expected",
+                             blank_min, blank_max, programmed, least_growth));
+    end
+    expect_interrupts(8'(1 << IRQ_PICTURE_DONE));
+    expect_register(UNDERRUN_COUNT, 0, '1, "UNDERRUN_COUNT");
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Run: overflow
+  // ==========================================================================
+
+  // pix_clk stops loss_end the rate buffer overflows. The pictures shown after
+  // it starts again must each equal a later source picture than the one
+  // before, and the last must come out whole.
+  task automatic run_overflow();
+    realtime stop;
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_picture_judged(1);
+    wait_display_fraction(1, 2);
+    display_lenient = 1'b1;
+    pix_running = 1'b0;
+    stop = $realtime;
+    wait (link_finished || $realtime > stop + 600.0 * FRAME_TIME);
+    axi_cycles(100);
+    expect_interrupts(8'(1 << IRQ_BUFFER_OVERFLOW), ~8'(1 << IRQ_BUFFER_OVERFLOW));
+    pix_running = 1'b1;
+    wait_traffic_done();
+    if (pictures_exact < 3) begin
+      report_error($sformatf("only %0d pictures whole around the overflow", pictures_exact));
+    end
+    report_traffic();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -1806,23 +2561,34 @@ module repeater_core_tb;
     error_count      = 0;
     run_over         = 1'b0;
     axi_busy         = 1'b0;
+    axi_refused      = 1'b0;
     axi_armed        = 1'b0;
     tx_armed         = 1'b0;
     tx_in_frame      = 1'b0;
     tx_inverted      = 0;
+    tx_frames        = 0;
+    tx_frames_mapped = 1'b1;
     raster_armed     = 1'b0;
+    raster_state     = RASTER_UNSYNCED;
+    raster_skip      = 0;
+    raster_line_open = 1'b0;
     link_enable      = 1'b0;
     link_finished    = 1'b0;
     link_next        = 0;
     link_start       = 0.0;
-    core_cycle       = 0;
     words_forwarded  = 0;
     stream_count     = MAX_STREAMS;
     picture_open     = 1'b0;
+    display_lenient  = 1'b0;
+    resync_hold      = 1'b0;
+    resync_target    = -1;
     hs_last          = 1'b0;
     vs_last          = 1'b0;
     loss_from.delete();
     loss_until.delete();
+    foreach (entry_last_cycle[i]) entry_last_cycle[i] = -100;
+    foreach (spacing_seen[i]) spacing_seen[i] = 0;
+    foreach (tx_stream_count[i]) tx_stream_count[i] = 0;
 
     // Settings
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1834,8 +2600,9 @@ module repeater_core_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    void'($urandom(seed));
     if (!$value$plusargs("watchdog_us=%f", watchdog_us)) begin
-      watchdog_us = 4000.0;
+      watchdog_us = 5000.0;
     end
     case_name     = case_of(test_name);
     pix_period    = PIX_PERIOD;
@@ -1848,6 +2615,12 @@ module repeater_core_tb;
       "workload":  run_workload();
       "forward":   run_forward();
       "ratemodel": run_ratemodel();
+      "resets":    run_resets();
+      "sweep":     run_sweep();
+      "axi":       run_axi();
+      "pixslow":   run_blanking(1.01 * PIX_PERIOD, 1);
+      "hold":      run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back);
+      "overflow":  run_overflow();
       default:     report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -87,13 +87,13 @@ begin
   return result;
 end;
 
-function junk_value(index : 0..15) : value_t;
+-- Flags of a colliding read stay undefined, so any use of them is an error
+function junk_value(full : full_t) : value_t;
 var
   result : value_t;
 begin
-  result.full  := index % 4;
-  result.under := (index / 4) % 2 = 1;
-  result.over  := (index / 8) = 1;
+  undefine result;
+  result.full := full;
   return result;
 end;
 
@@ -123,7 +123,7 @@ end;
 ruleset arrival : 0..ENTRIES do
 ruleset ticks : 0..3 do
 ruleset request : 0..ENTRIES do
-ruleset junk : 0..15 do
+ruleset junk : full_t do
 rule "cycle"
   (arrival = ENTRIES | reference[arrival].full < FULL_MAX)
   & (request = ENTRIES | read_state = READ_IDLE)

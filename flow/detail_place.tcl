@@ -1,0 +1,26 @@
+# ============================================================================
+# detail_place.tcl
+# Legalization, setup repair and placed timing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results_dir/3_1_global_place.odb
+read_sdc $sdc_dir/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The RTL instantiates its own clock gates from sg13g2_slgcp_1, and these
+# stay in place. The resizer must not add more of them.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+detailed_placement
+optimize_mirroring
+
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+detailed_placement
+
+check_placement
+
+write_db $results_dir/3_2_detail_place.odb

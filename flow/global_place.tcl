@@ -1,0 +1,46 @@
+# ============================================================================
+# global_place.tcl
+# Global placement and electrical repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results_dir/2_3_grid.odb
+read_sdc $sdc_dir/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# The RTL instantiates its own clock gates from sg13g2_slgcp_1, and these
+# stay in place. The resizer must not add more of them.
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set density 0.60
+
+# A first pass without pins gives the cell positions that pin placement
+# follows.
+global_placement -skip_io -density $density
+source [file join [file dirname [info script]] pins.tcl]
+
+global_placement -timing_driven -routability_driven -density $density
+
+# ----------------------------------------------------------------------------
+# Ports, slew, capacitance and fanout
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# buffer_ports passes over inputs under case analysis, but these switch in
+# test.
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_input
+}
+
+repair_design
+
+write_db $results_dir/3_1_global_place.odb

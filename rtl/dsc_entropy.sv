@@ -1,0 +1,239 @@
+// ============================================================================
+// dsc_entropy.sv
+// Substream demultiplexer and group parse stage
+// ============================================================================
+
+module dsc_entropy
+  import dsc_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  step_clk,
+  input  logic                  pipe_clk,
+
+  // Stage control
+  input  logic                  init,
+  input  logic                  advance,
+  input  logic                  parsing,
+  input  logic                  restart,
+  input  logic                  last_of_picture,
+  input  logic [1:0]            group_phase,
+  input  logic                  line_end,
+
+  // QP of this group and the one before
+  input  logic [3:0]            qp,
+  input  logic [3:0]            qp_prev,
+  input  logic [3:0]            flatness_min_qp,
+  input  logic [3:0]            flatness_max_qp,
+  input  logic [3:0]            top_max_qp,
+
+  // Front end read port
+  input  logic [143:0]          words,
+  input  logic [5:0]            available,
+  output logic                  load,
+  output logic [1:0]            load_count,
+  output logic                  words_ready,
+
+  // Flatness override of this group
+  output logic                  flat_apply,
+  output logic                  flat_very,
+
+  // Parse results towards the rate control and prediction stage
+  output logic [2:0]            unit_mpp,
+  output logic [2:0][3:0]       unit_size,
+  output logic [2:0][FIELD_BITS-1:0] unit_field,
+  output logic                  group_ich,
+  output logic [6:0]            coded_bits,
+  output logic [6:0]            rc_size_group,
+  output logic [1:0]            mpp_count,
+  output logic [3:0]            luma_pred_size,
+  output logic [3:0]            chroma_pred_size,
+  output logic                  first_flat_none,
+  output logic [3:0]            group_qp
+);
+
+  logic [3:0]        luma_level;
+  logic [3:0]        chroma_level;
+  logic [3:0]        luma_level_prev;
+  logic [3:0]        chroma_level_prev;
+  logic [3:0]        max_size [3];
+  logic signed [4:0] delta_qlevel [3];
+  logic              flat_sent;
+  logic              somewhat_flat_qp;
+  logic [1:0]        flat_bits;
+  logic              prev_ich;
+  logic              prev_first_flat;
+  logic              first_flat_valid;
+  logic [1:0]        first_flat;
+  logic              flat_type;
+  logic              flat_field_read;
+  logic              first_flat_valid_new;
+  logic [1:0]        first_flat_new;
+  logic              flat_type_new;
+  logic              orig_flat;
+
+  logic [MUX_WORD_BITS-1:0] mux_word [3];
+  logic [2:0]        append;
+  logic [2:0]        request;
+  logic [5:0]        consumed [3];
+  logic [3:0]        ich;
+  logic [2:0]        head_top [3];
+  logic [2:0]        mpp;
+  logic [3:0]        size [3];
+  logic [FIELD_BITS-1:0] field [3];
+  logic [4:0]        rc_size [3];
+  logic [3:0]        pred_next [3];
+
+  logic [2:0]        wanted;
+  logic [1:0]        wanted_count;
+  logic              attempt;
+  logic              enough;
+  logic              pending_valid;
+  logic [MUX_WORD_BITS-1:0] word [3];
+  logic [1:0]        cg_slot;
+
+  // Quantization levels
+  assign luma_level        = luma_qlevel(qp);
+  assign chroma_level      = chroma_qlevel(qp);
+  assign luma_level_prev   = luma_qlevel(qp_prev);
+  assign chroma_level_prev = chroma_qlevel(qp_prev);
+  assign max_size[0]       = 4'd8 - luma_level;
+  assign max_size[1]       = 4'd9 - chroma_level;
+  assign max_size[2]       = 4'd9 - chroma_level;
+  assign delta_qlevel[0]   = $signed({1'b0, luma_level_prev}) - $signed({1'b0, luma_level});
+  assign delta_qlevel[1]   = $signed({1'b0, chroma_level_prev}) - $signed({1'b0, chroma_level});
+  assign delta_qlevel[2]   = $signed({1'b0, chroma_level_prev}) - $signed({1'b0, chroma_level});
+
+  // Flatness fields at the head of the luma substream
+  assign flat_sent        = (qp >= flatness_min_qp) && (qp <= flatness_max_qp);
+  assign somewhat_flat_qp = (qp >= SOMEWHAT_FLAT_QP);
+  assign flat_field_read  = (group_phase == 2'd0) && prev_first_flat;
+
+  always_comb begin
+    if ((group_phase == 2'd3) && flat_sent) begin
+      flat_bits = 2'd1;
+    end else if (flat_field_read) begin
+      flat_bits = somewhat_flat_qp ? 2'd3 : 2'd2;
+    end else begin
+      flat_bits = 2'd0;
+    end
+  end
+
+  // Substreams, the luma escape passed on to the chroma units
+  assign ich[0] = 1'b0;
+
+  for (genvar unit = 0; unit < 3; unit++) begin : g_unit
+    dsc_substream #(
+      .LUMA (unit == 0)
+    ) u_substream (
+      .step_clk       (step_clk),
+      .restart        (restart),
+      .mux_word       (mux_word[unit]),
+      .max_size       (max_size[unit]),
+      .delta_qlevel   (delta_qlevel[unit]),
+      .flat_bits      (flat_bits),
+      .prev_ich       (prev_ich),
+      .ich_in         (ich[unit]),
+      .append         (append[unit]),
+      .request        (request[unit]),
+      .consumed       (consumed[unit]),
+      .ich_out        (ich[unit+1]),
+      .head_top       (head_top[unit]),
+      .mpp            (mpp[unit]),
+      .size           (size[unit]),
+      .field          (field[unit]),
+      .rc_size        (rc_size[unit]),
+      .pred_size_next (pred_next[unit])
+    );
+  end
+
+  // Flatness state after this group
+  always_comb begin
+    first_flat_valid_new = first_flat_valid;
+    first_flat_new       = first_flat;
+    flat_type_new        = flat_type;
+    if (group_phase == 2'd0) begin
+      first_flat_valid_new = prev_first_flat;
+      if (prev_first_flat) begin
+        flat_type_new  = somewhat_flat_qp && head_top[0][2];
+        first_flat_new = somewhat_flat_qp ? head_top[0][1:0] : head_top[0][2:1];
+      end
+    end
+  end
+
+  // The last group of a line is always treated as very flat
+  assign orig_flat  = (first_flat_valid_new && (group_phase == first_flat_new)) || line_end;
+  assign flat_apply = orig_flat && (qp < top_max_qp);
+  assign flat_very  = (flat_type_new || line_end) && somewhat_flat_qp;
+
+  always_ff @(posedge step_clk) begin
+    if (restart) begin
+      prev_ich         <= 1'b0;
+      prev_first_flat  <= 1'b0;
+      first_flat_valid <= 1'b0;
+      flat_type        <= 1'b0;
+    end else begin
+      prev_ich         <= ich[1];
+      first_flat_valid <= first_flat_valid_new;
+      first_flat       <= first_flat_new;
+      flat_type        <= flat_type_new || line_end;
+      if (group_phase == 2'd3) begin
+        prev_first_flat <= flat_sent && head_top[0][2];
+      end
+    end
+  end
+
+  // Mux word routing, in the order the substreams ask for words
+  assign wanted       = advance ? (last_of_picture ? 3'b000 : (restart ? 3'b111 : request)) : append;
+  assign wanted_count = 2'(wanted[0]) + 2'(wanted[1]) + 2'(wanted[2]);
+  assign attempt      = advance ? (parsing && !last_of_picture) : (!pending_valid && !init);
+  assign enough       = (available >= ({2'b00, wanted_count, 2'b00} + {3'b000, wanted_count, 1'b0}));
+  assign load         = attempt && enough;
+  assign load_count   = wanted_count;
+  assign words_ready  = load || (pending_valid && !advance && !init);
+  assign cg_slot      = 2'(wanted[0]) + 2'(wanted[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+    end else if (load) begin
+      pending_valid <= 1'b1;
+    end else if (advance || init) begin
+      pending_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      word[0] <= words[143 -: 48];
+      word[1] <= wanted[0] ? words[95 -: 48] : words[143 -: 48];
+      case (cg_slot)
+        2'd0:    word[2] <= words[143 -: 48];
+        2'd1:    word[2] <= words[95 -: 48];
+        default: word[2] <= words[47 -: 48];
+      endcase
+    end
+  end
+
+  assign mux_word[0] = word[0];
+  assign mux_word[1] = word[1];
+  assign mux_word[2] = word[2];
+
+  // Parse results registered into the next stage
+  always_ff @(posedge pipe_clk) begin
+    unit_mpp         <= mpp;
+    group_ich        <= ich[3];
+    coded_bits       <= 7'(consumed[0]) + 7'(consumed[1]) + 7'(consumed[2]);
+    rc_size_group    <= 7'(rc_size[0]) + 7'(rc_size[1]) + 7'(rc_size[2]);
+    mpp_count        <= 2'(mpp[0]) + 2'(mpp[1]) + 2'(mpp[2]);
+    luma_pred_size   <= pred_next[0];
+    chroma_pred_size <= (pred_next[1] > pred_next[2]) ? pred_next[1] : pred_next[2];
+    first_flat_none  <= !first_flat_valid_new;
+    group_qp         <= qp;
+    for (int unit = 0; unit < 3; unit++) begin
+      unit_size[unit]  <= size[unit];
+      unit_field[unit] <= field[unit];
+    end
+  end
+
+endmodule

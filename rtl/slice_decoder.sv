@@ -1,0 +1,744 @@
+// ============================================================================
+// slice_decoder.sv
+// DSC 1.2 slice decoder, one 3-pixel group a cycle
+// ============================================================================
+
+module slice_decoder
+  import dsc_pkg::*;
+(
+  input  logic          core_clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  // Control and picture parameters
+  input  logic          decoder_enable,
+  input  logic [1023:0] pps,
+
+  // Rate buffer
+  input  logic          rb_valid,
+  input  logic [63:0]   rb_data,
+  input  logic          rb_picture_start,
+  output logic          rb_ready,
+
+  // Pixel FIFO
+  output logic          group_valid,
+  output logic [71:0]   group_rgb,
+  output logic          group_first,
+  input  logic          fifo_almost_full,
+
+  // Status
+  output logic [31:0]   picture_count,
+  output logic [31:0]   perf_pixels,
+  output logic [31:0]   perf_cycles,
+  output logic          picture_done_toggle,
+  output logic          decoder_error_toggle
+);
+
+  // ==========================================================================
+  // Declarations
+  // ==========================================================================
+
+  dsc_params_t params;
+  logic        supported;
+
+  // Stage control, all registered
+  logic        advance;
+  logic        parse;
+  logic        start_q;
+  logic        init_q;
+  logic        e1_step;
+  logic        e2_step;
+  logic        r1_step;
+  logic        stall_idle;
+  logic        e1_busy;
+  logic        e2_valid;
+  logic        r1_valid;
+  logic        w1_valid;
+
+  logic        advance_next;
+  logic        parse_next;
+  logic        e1_busy_next;
+  logic        e2_valid_next;
+  logic        r1_valid_next;
+  logic        w1_valid_next;
+  logic        abort;
+  logic        drained;
+
+  // Gated clocks
+  logic        pipe_clk;
+  logic        e1_clk;
+  logic        e2_clk;
+  logic        r1_clk;
+
+  // Front end
+  logic        picture_begin;
+  logic        start_dropped;
+  logic        start_held;
+  logic [22:0] picture_base;
+  logic        fe_jump;
+  logic        fe_load;
+  logic [1:0]  fe_load_count;
+  logic [5:0]  fe_available;
+  logic [143:0] fe_words;
+  logic        words_ready;
+
+  // Parse stage position
+  logic        e1_line_start;
+  logic [10:0] e1_remaining;
+  logic [15:0] e1_line_in_slice;
+  logic [15:0] e1_line;
+  logic [1:0]  e1_phase;
+  logic        e1_slice_first;
+  logic [22:0] e1_chunk_end;
+  logic        e1_first_line;
+  logic        e1_second_line;
+  logic        e1_line_end;
+  logic [1:0]  e1_group_size;
+  logic        e1_last_of_slice;
+  logic        e1_last_of_picture;
+  logic        e1_restart;
+
+  // Parse stage results
+  logic [3:0]  qp;
+  logic [3:0]  qp_prev;
+  logic        flat_apply;
+  logic        flat_very;
+  logic [2:0]  e2_mpp;
+  logic [2:0][3:0] e2_size;
+  logic [2:0][FIELD_BITS-1:0] e2_field;
+  logic        e2_ich;
+  logic [6:0]  e2_coded_bits;
+  logic [6:0]  e2_rc_size_group;
+  logic [1:0]  e2_mpp_count;
+  logic [3:0]  e2_luma_pred_size;
+  logic [3:0]  e2_chroma_pred_size;
+  logic        e2_first_flat_none;
+  logic [3:0]  e2_qp;
+  logic [5:0]  e2_scale;
+  logic signed [7:0]  e2_bpg_offset;
+  logic signed [17:0] e2_xform_offset;
+  logic [4:0]  e2_drain_bits;
+  logic [1:0]  e2_drain_group_size;
+
+  // Prediction stage
+  logic        e2_slice_first;
+  logic        e2_first_line;
+  logic        e2_line_start;
+  logic [2:0]  e2_remaining;
+  logic [1:0]  e2_group_size;
+  logic        e2_output;
+  logic        e2_picture_first;
+  logic        e2_last_output;
+  logic [3:0]  e2_qlevel [3];
+  logic [4:0]  e2_index [3];
+  logic [14:0][PIXEL_BITS-1:0] window;
+  logic [14:0][7:0] window_luma;
+  logic [14:0][8:0] window_co;
+  logic [14:0][8:0] window_cg;
+  logic        lb_ready;
+  logic [PIXEL_BITS-1:0] above_pixel [3];
+
+  logic signed [8:0]  luma_residual [3];
+  logic signed [10:0] luma_term [3];
+  logic [7:0]         luma_low [3];
+  logic [7:0]         luma_high [3];
+  logic               luma_use_left;
+  logic signed [9:0]  co_residual [3];
+  logic signed [11:0] co_term [3];
+  logic [8:0]         co_low [3];
+  logic [8:0]         co_high [3];
+  logic               co_use_left;
+  logic signed [9:0]  cg_residual [3];
+  logic signed [11:0] cg_term [3];
+  logic [8:0]         cg_low [3];
+  logic [8:0]         cg_high [3];
+  logic               cg_use_left;
+
+  // Reconstruction stage
+  logic        r1_slice_first;
+  logic        r1_first_line;
+  logic        r1_line_start;
+  logic [2:0]  r1_remaining;
+  logic [1:0]  r1_group_size;
+  logic        r1_output;
+  logic        r1_picture_first;
+  logic        r1_last_output;
+  logic        r1_ich;
+  logic [2:0]  r1_mpp;
+  logic [3:0]  r1_qlevel [3];
+  logic [4:0]  r1_index [3];
+  logic [PIXEL_BITS-1:0] r1_above [3];
+  logic signed [8:0]  r1_luma_residual [3];
+  logic signed [10:0] r1_luma_term [3];
+  logic [7:0]         r1_luma_low [3];
+  logic [7:0]         r1_luma_high [3];
+  logic               r1_luma_use_left;
+  logic signed [9:0]  r1_co_residual [3];
+  logic signed [11:0] r1_co_term [3];
+  logic [8:0]         r1_co_low [3];
+  logic [8:0]         r1_co_high [3];
+  logic               r1_co_use_left;
+  logic signed [9:0]  r1_cg_residual [3];
+  logic signed [11:0] r1_cg_term [3];
+  logic [8:0]         r1_cg_low [3];
+  logic [8:0]         r1_cg_high [3];
+  logic               r1_cg_use_left;
+
+  logic [7:0]  left_luma;
+  logic [8:0]  left_co;
+  logic [8:0]  left_cg;
+  logic [PIXEL_BITS-1:0] left_recon_q;
+  logic [PIXEL_BITS-1:0] left_recon;
+  logic [7:0]  luma_recon [3];
+  logic [8:0]  co_recon [3];
+  logic [8:0]  cg_recon [3];
+  logic [PIXEL_BITS-1:0] ich_pixel [3];
+  logic [PIXEL_BITS-1:0] r1_pixel [3];
+
+  // Output stage
+  logic [PIXEL_BITS-1:0] w1_pixel [3];
+  logic        w1_ich;
+  logic [1:0]  w1_group_size;
+  logic        w1_output;
+  logic        w1_picture_first;
+  logic        w1_last_output;
+  logic [23:0] w1_rgb [3];
+  logic        out_last;
+  logic [1:0]  out_pixels;
+
+  // Performance
+  logic        measuring;
+  logic [31:0] cycle_count;
+  logic [31:0] pixel_count;
+  logic [31:0] cycle_count_now;
+  logic [31:0] pixel_count_now;
+
+  // ==========================================================================
+  // Picture parameters
+  // ==========================================================================
+
+  dsc_parameters u_parameters (
+    .clk       (core_clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .load      (start_q),
+    .pps       (pps),
+    .supported (supported),
+    .params    (params)
+  );
+
+  // ==========================================================================
+  // Stage enables and clock gates
+  // ==========================================================================
+
+  assign e2_valid_next = advance ? parse : e2_valid;
+  assign r1_valid_next = advance ? e2_valid : r1_valid;
+  assign w1_valid_next = advance ? r1_valid : w1_valid;
+  assign e1_busy_next  = init_q || (e1_busy && !(parse && e1_last_of_picture));
+
+  // A start word held behind an unfinished picture means its data was cut short
+  assign abort = e1_busy && !init_q && !words_ready && start_held;
+
+  assign parse_next   = e1_busy_next && words_ready && lb_ready;
+  assign advance_next = !abort && !fifo_almost_full
+                      && (parse_next || (!e1_busy_next && (e2_valid_next || r1_valid_next || w1_valid_next)));
+
+  assign drained = !e1_busy && !start_q && !init_q && !e2_valid && !r1_valid && !w1_valid;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      advance    <= 1'b0;
+      parse      <= 1'b0;
+      start_q    <= 1'b0;
+      init_q     <= 1'b0;
+      e1_step    <= 1'b0;
+      e2_step    <= 1'b0;
+      r1_step    <= 1'b0;
+      stall_idle <= 1'b0;
+      e1_busy    <= 1'b0;
+      e2_valid   <= 1'b0;
+      r1_valid   <= 1'b0;
+      w1_valid   <= 1'b0;
+    end else begin
+      start_q    <= picture_begin;
+      init_q     <= start_q;
+      advance    <= advance_next;
+      parse      <= advance_next && parse_next;
+      e1_step    <= (advance_next && parse_next) || start_q;
+      e2_step    <= advance_next && e2_valid_next;
+      r1_step    <= advance_next && r1_valid_next;
+      stall_idle <= !advance_next && (fifo_almost_full || (!words_ready && !rb_valid));
+      e1_busy    <= abort ? 1'b0 : e1_busy_next;
+      e2_valid   <= !abort && e2_valid_next;
+      r1_valid   <= !abort && r1_valid_next;
+      w1_valid   <= !abort && w1_valid_next;
+    end
+  end
+
+  clock_gate u_pipe_gate (
+    .clk       (core_clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (pipe_clk)
+  );
+
+  clock_gate u_parse_gate (
+    .clk       (core_clk),
+    .enable    (e1_step),
+    .scan_en   (scan_en),
+    .gated_clk (e1_clk)
+  );
+
+  clock_gate u_rate_gate (
+    .clk       (core_clk),
+    .enable    (e2_step),
+    .scan_en   (scan_en),
+    .gated_clk (e2_clk)
+  );
+
+  clock_gate u_history_gate (
+    .clk       (core_clk),
+    .enable    (r1_step),
+    .scan_en   (scan_en),
+    .gated_clk (r1_clk)
+  );
+
+  // ==========================================================================
+  // Front end
+  // ==========================================================================
+
+  assign fe_jump = parse && e1_last_of_slice && !e1_last_of_picture;
+
+  dsc_front_end u_front_end (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .rb_valid         (rb_valid),
+    .rb_data          (rb_data),
+    .rb_picture_start (rb_picture_start),
+    .rb_ready         (rb_ready),
+    .drained          (drained),
+    .begin_allowed    (decoder_enable && supported),
+    .finish           (parse && e1_last_of_picture),
+    .abort            (abort),
+    .picture_begin    (picture_begin),
+    .start_dropped    (start_dropped),
+    .start_held       (start_held),
+    .picture_base     (picture_base),
+    .jump             (fe_jump),
+    .jump_position    (e1_chunk_end),
+    .load             (fe_load),
+    .load_count       (fe_load_count),
+    .available        (fe_available),
+    .words            (fe_words)
+  );
+
+  // ==========================================================================
+  // E1: parse position
+  // ==========================================================================
+
+  assign e1_first_line      = (e1_line_in_slice == 16'd0);
+  assign e1_second_line     = (e1_line_in_slice == 16'd1);
+  assign e1_line_end        = (e1_remaining <= 11'd3);
+  assign e1_group_size      = e1_line_end ? e1_remaining[1:0] : 2'd3;
+  assign e1_last_of_slice   = e1_line_end && ((e1_line_in_slice + 16'd1) == params.slice_height);
+  assign e1_last_of_picture = e1_last_of_slice && ((e1_line + 16'd1) >= params.pic_height);
+  assign e1_restart         = init_q || e1_last_of_slice;
+
+  always_ff @(posedge e1_clk) begin
+    if (init_q) begin
+      e1_line_start    <= 1'b1;
+      e1_remaining     <= params.pic_width;
+      e1_line_in_slice <= '0;
+      e1_line          <= '0;
+      e1_phase         <= '0;
+      e1_slice_first   <= 1'b1;
+      e1_chunk_end     <= picture_base + {12'd0, params.pic_width};
+    end else begin
+      e1_phase       <= e1_last_of_slice ? 2'd0 : (e1_phase + 2'd1);
+      e1_slice_first <= e1_last_of_slice;
+      if (e1_line_end) begin
+        e1_line_start    <= 1'b1;
+        e1_remaining     <= params.pic_width;
+        e1_line_in_slice <= e1_last_of_slice ? 16'd0 : (e1_line_in_slice + 16'd1);
+        e1_line          <= e1_line + 16'd1;
+        e1_chunk_end     <= e1_chunk_end + {12'd0, params.pic_width};
+      end else begin
+        e1_line_start <= 1'b0;
+        e1_remaining  <= e1_remaining - 11'd3;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // E1: entropy decoding and rate control offsets
+  // ==========================================================================
+
+  dsc_entropy u_entropy (
+    .clk              (core_clk),
+    .rst_n            (rst_n),
+    .step_clk         (e1_clk),
+    .pipe_clk         (pipe_clk),
+    .init             (init_q),
+    .advance          (advance),
+    .parsing          (parse),
+    .restart          (e1_restart),
+    .last_of_picture  (e1_last_of_picture),
+    .group_phase      (e1_phase),
+    .line_end         (e1_line_end),
+    .qp               (qp),
+    .qp_prev          (qp_prev),
+    .flatness_min_qp  (params.flatness_min_qp),
+    .flatness_max_qp  (params.flatness_max_qp),
+    .top_max_qp       (params.rc.range_max_qp[14]),
+    .words            (fe_words),
+    .available        (fe_available),
+    .load             (fe_load),
+    .load_count       (fe_load_count),
+    .words_ready      (words_ready),
+    .flat_apply       (flat_apply),
+    .flat_very        (flat_very),
+    .unit_mpp         (e2_mpp),
+    .unit_size        (e2_size),
+    .unit_field       (e2_field),
+    .group_ich        (e2_ich),
+    .coded_bits       (e2_coded_bits),
+    .rc_size_group    (e2_rc_size_group),
+    .mpp_count        (e2_mpp_count),
+    .luma_pred_size   (e2_luma_pred_size),
+    .chroma_pred_size (e2_chroma_pred_size),
+    .first_flat_none  (e2_first_flat_none),
+    .group_qp         (e2_qp)
+  );
+
+  dsc_rc_offset u_rc_offset (
+    .step_clk         (e1_clk),
+    .pipe_clk         (pipe_clk),
+    .restart          (e1_restart),
+    .params           (params.offset),
+    .first_group      (e1_slice_first),
+    .first_line       (e1_first_line),
+    .second_line      (e1_second_line),
+    .group_size       (e1_group_size),
+    .scale            (e2_scale),
+    .bpg_offset       (e2_bpg_offset),
+    .xform_offset     (e2_xform_offset),
+    .drain_bits       (e2_drain_bits),
+    .drain_group_size (e2_drain_group_size)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    e2_slice_first     <= e1_slice_first;
+    e2_first_line      <= e1_first_line;
+    e2_line_start      <= e1_line_start;
+    e2_remaining       <= (e1_remaining > 11'd7) ? 3'd7 : e1_remaining[2:0];
+    e2_group_size      <= e1_group_size;
+    e2_output          <= (e1_line < params.pic_height);
+    e2_picture_first   <= e1_slice_first && (e1_line == 16'd0);
+    e2_last_output <= e1_line_end && ((e1_line + 16'd1) == params.pic_height);
+  end
+
+  // ==========================================================================
+  // E2: rate control
+  // ==========================================================================
+
+  dsc_rate_control u_rate_control (
+    .step_clk          (e2_clk),
+    .parse_clk         (e1_clk),
+    .params            (params.rc),
+    .slice_first       (e2_slice_first),
+    .first_line        (e2_first_line),
+    .coded_bits        (e2_coded_bits),
+    .rc_size_group     (e2_rc_size_group),
+    .mpp_count         (e2_mpp_count),
+    .group_ich         (e2_ich),
+    .luma_pred_size    (e2_luma_pred_size),
+    .chroma_pred_size  (e2_chroma_pred_size),
+    .first_flat_none   (e2_first_flat_none),
+    .scale             (e2_scale),
+    .bpg_offset        (e2_bpg_offset),
+    .xform_offset      (e2_xform_offset),
+    .drain_bits        (e2_drain_bits),
+    .group_size        (e2_drain_group_size),
+    .restart           (e1_restart),
+    .parse_slice_first (e1_slice_first),
+    .flat_apply        (flat_apply),
+    .flat_very         (flat_very),
+    .qp                (qp),
+    .qp_prev           (qp_prev)
+  );
+
+  // ==========================================================================
+  // E2: line above and prediction terms
+  // ==========================================================================
+
+  line_buffer u_line_buffer (
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .restart         (init_q),
+    .groups_per_line (params.groups_per_line),
+    .round_chroma    (params.linebuf_round),
+    .shift           (advance && parse),
+    .ready           (lb_ready),
+    .window          (window),
+    .store           (advance && w1_valid),
+    .store_group     ({w1_pixel[0], w1_pixel[1], w1_pixel[2]})
+  );
+
+  always_comb begin
+    for (int index = 0; index < 15; index++) begin
+      window_luma[index] = window[index][25:18];
+      window_co[index]   = window[index][17:9];
+      window_cg[index]   = window[index][8:0];
+    end
+  end
+
+  assign e2_qlevel[0] = luma_qlevel(e2_qp);
+  assign e2_qlevel[1] = chroma_qlevel(e2_qp);
+  assign e2_qlevel[2] = chroma_qlevel(e2_qp);
+
+  for (genvar unit = 0; unit < 3; unit++) begin : g_index
+    assign e2_index[unit] = e2_field[unit][FIELD_BITS-1 -: 5];
+  end
+
+  dsc_predict #(.BITS(8)) u_predict_luma (
+    .field      (e2_field[0]),
+    .size       (e2_size[0]),
+    .qlevel     (e2_qlevel[0]),
+    .above      (window_luma),
+    .first_line (e2_first_line),
+    .line_start (e2_line_start),
+    .remaining  (e2_remaining),
+    .residual   (luma_residual),
+    .term       (luma_term),
+    .low        (luma_low),
+    .high       (luma_high),
+    .use_left   (luma_use_left)
+  );
+
+  dsc_predict #(.BITS(9)) u_predict_co (
+    .field      (e2_field[1]),
+    .size       (e2_size[1]),
+    .qlevel     (e2_qlevel[1]),
+    .above      (window_co),
+    .first_line (e2_first_line),
+    .line_start (e2_line_start),
+    .remaining  (e2_remaining),
+    .residual   (co_residual),
+    .term       (co_term),
+    .low        (co_low),
+    .high       (co_high),
+    .use_left   (co_use_left)
+  );
+
+  dsc_predict #(.BITS(9)) u_predict_cg (
+    .field      (e2_field[2]),
+    .size       (e2_size[2]),
+    .qlevel     (e2_qlevel[2]),
+    .above      (window_cg),
+    .first_line (e2_first_line),
+    .line_start (e2_line_start),
+    .remaining  (e2_remaining),
+    .residual   (cg_residual),
+    .term       (cg_term),
+    .low        (cg_low),
+    .high       (cg_high),
+    .use_left   (cg_use_left)
+  );
+
+  dsc_ich_above u_ich_above (
+    .above      (window),
+    .index      (e2_index),
+    .line_start (e2_line_start),
+    .remaining  (e2_remaining),
+    .pixel      (above_pixel)
+  );
+
+  always_ff @(posedge pipe_clk) begin
+    r1_slice_first     <= e2_slice_first;
+    r1_first_line      <= e2_first_line;
+    r1_line_start      <= e2_line_start;
+    r1_remaining       <= e2_remaining;
+    r1_group_size      <= e2_group_size;
+    r1_output          <= e2_output;
+    r1_picture_first   <= e2_picture_first;
+    r1_last_output <= e2_last_output;
+    r1_ich             <= e2_ich;
+    r1_mpp             <= e2_mpp;
+    r1_qlevel          <= e2_qlevel;
+    r1_index           <= e2_index;
+    r1_above           <= above_pixel;
+    r1_luma_residual   <= luma_residual;
+    r1_luma_term       <= luma_term;
+    r1_luma_low        <= luma_low;
+    r1_luma_high       <= luma_high;
+    r1_luma_use_left   <= luma_use_left;
+    r1_co_residual     <= co_residual;
+    r1_co_term         <= co_term;
+    r1_co_low          <= co_low;
+    r1_co_high         <= co_high;
+    r1_co_use_left     <= co_use_left;
+    r1_cg_residual     <= cg_residual;
+    r1_cg_term         <= cg_term;
+    r1_cg_low          <= cg_low;
+    r1_cg_high         <= cg_high;
+    r1_cg_use_left     <= cg_use_left;
+  end
+
+  // ==========================================================================
+  // R1: reconstruction and history
+  // ==========================================================================
+
+  // The left neighbour is the midpoint at every line start
+  assign left_luma  = r1_line_start ? 8'h80  : w1_pixel[2][25:18];
+  assign left_co    = r1_line_start ? 9'h100 : w1_pixel[2][17:9];
+  assign left_cg    = r1_line_start ? 9'h100 : w1_pixel[2][8:0];
+  assign left_recon = r1_slice_first ? '0 : left_recon_q;
+
+  dsc_reconstruct #(.BITS(8)) u_reconstruct_luma (
+    .left       (left_luma),
+    .left_recon (left_recon[25:18]),
+    .use_left   (r1_luma_use_left),
+    .midpoint   (r1_mpp[0]),
+    .qlevel     (r1_qlevel[0]),
+    .residual   (r1_luma_residual),
+    .term       (r1_luma_term),
+    .low        (r1_luma_low),
+    .high       (r1_luma_high),
+    .recon      (luma_recon)
+  );
+
+  dsc_reconstruct #(.BITS(9)) u_reconstruct_co (
+    .left       (left_co),
+    .left_recon (left_recon[17:9]),
+    .use_left   (r1_co_use_left),
+    .midpoint   (r1_mpp[1]),
+    .qlevel     (r1_qlevel[1]),
+    .residual   (r1_co_residual),
+    .term       (r1_co_term),
+    .low        (r1_co_low),
+    .high       (r1_co_high),
+    .recon      (co_recon)
+  );
+
+  dsc_reconstruct #(.BITS(9)) u_reconstruct_cg (
+    .left       (left_cg),
+    .left_recon (left_recon[8:0]),
+    .use_left   (r1_cg_use_left),
+    .midpoint   (r1_mpp[2]),
+    .qlevel     (r1_qlevel[2]),
+    .residual   (r1_cg_residual),
+    .term       (r1_cg_term),
+    .low        (r1_cg_low),
+    .high       (r1_cg_high),
+    .recon      (cg_recon)
+  );
+
+  dsc_history u_history (
+    .step_clk    (r1_clk),
+    .slice_first (r1_slice_first),
+    .insert      (!r1_line_start),
+    .first_line  (r1_first_line),
+    .prev_ich    (w1_ich),
+    .prev_pixel  (w1_pixel),
+    .index       (r1_index),
+    .above       (r1_above),
+    .pixel       (ich_pixel)
+  );
+
+  always_comb begin
+    for (int index = 0; index < 3; index++) begin
+      r1_pixel[index] = r1_ich ? ich_pixel[index] : {luma_recon[index], co_recon[index], cg_recon[index]};
+    end
+  end
+
+  // Last pixel inside the line, for the midpoint predictor of the next group
+  always_ff @(posedge r1_clk) begin
+    if (r1_remaining == 3'd1) begin
+      left_recon_q <= r1_pixel[0];
+    end else if (r1_remaining == 3'd2) begin
+      left_recon_q <= r1_pixel[1];
+    end else begin
+      left_recon_q <= r1_pixel[2];
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    w1_pixel           <= r1_pixel;
+    w1_ich             <= r1_ich;
+    w1_group_size      <= r1_group_size;
+    w1_output          <= r1_output;
+    w1_picture_first   <= r1_picture_first;
+    w1_last_output <= r1_last_output;
+  end
+
+  // ==========================================================================
+  // W1: colour conversion and pixel FIFO write
+  // ==========================================================================
+
+  for (genvar index = 0; index < 3; index++) begin : g_color
+    dsc_color u_color (
+      .pixel (w1_pixel[index]),
+      .rgb   (w1_rgb[index])
+    );
+  end
+
+  // Pixels past the end of a partial last group are sent as zero
+  always_ff @(posedge pipe_clk) begin
+    group_rgb[71:48] <= w1_rgb[0];
+    group_rgb[47:24] <= (w1_group_size == 2'd1) ? 24'd0 : w1_rgb[1];
+    group_rgb[23:0]  <= (w1_group_size == 2'd3) ? w1_rgb[2] : 24'd0;
+    group_first      <= w1_picture_first;
+    out_last         <= w1_last_output;
+    out_pixels       <= w1_group_size;
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_valid <= 1'b0;
+    end else begin
+      group_valid <= advance && w1_valid && w1_output;
+    end
+  end
+
+  // ==========================================================================
+  // Status and performance
+  // ==========================================================================
+
+  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
+  assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
+                                                        : (pixel_count + (group_valid ? {30'd0, out_pixels} : 32'd0));
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      measuring            <= 1'b0;
+      cycle_count          <= '0;
+      pixel_count          <= '0;
+      perf_cycles          <= '0;
+      perf_pixels          <= '0;
+      picture_count        <= '0;
+      picture_done_toggle  <= 1'b0;
+      decoder_error_toggle <= 1'b0;
+    end else begin
+      if (group_valid && group_first) begin
+        measuring <= !out_last;
+      end else if (group_valid && out_last) begin
+        measuring <= 1'b0;
+      end
+      if (measuring || (group_valid && group_first)) begin
+        cycle_count <= cycle_count_now;
+        pixel_count <= pixel_count_now;
+      end
+      if (group_valid && out_last) begin
+        perf_cycles         <= cycle_count_now;
+        perf_pixels         <= pixel_count_now;
+        picture_count       <= picture_count + 32'd1;
+        picture_done_toggle <= !picture_done_toggle;
+      end
+      if (abort || (start_dropped && decoder_enable)) begin
+        decoder_error_toggle <= !decoder_error_toggle;
+      end
+    end
+  end
+
+endmodule
