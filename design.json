@@ -2,6 +2,7 @@
   "top": "repeater_core",
   "files": [
     "rtl/repeater_pkg.sv",
+    "rtl/dsc_pkg.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/crossing_reset.sv",
@@ -20,6 +21,19 @@
     "rtl/rate_model.sv",
     "rtl/pixel_out.sv",
     "rtl/axi_regs.sv",
+    "rtl/dsc_color.sv",
+    "rtl/dsc_entropy.sv",
+    "rtl/dsc_front_end.sv",
+    "rtl/dsc_history.sv",
+    "rtl/dsc_ich_above.sv",
+    "rtl/dsc_parameters.sv",
+    "rtl/dsc_predict.sv",
+    "rtl/dsc_rate_control.sv",
+    "rtl/dsc_rc_offset.sv",
+    "rtl/dsc_reconstruct.sv",
+    "rtl/dsc_substream.sv",
+    "rtl/line_buffer.sv",
+    "rtl/slice_decoder.sv",
     "rtl/repeater_core.sv"
   ],
   "inc": [],

@@ -158,8 +158,10 @@ repository reads "open" before the test that will cover it.
      - The parse of group n+1 needs the QP that rate control derives from
        group n, in the same cycle, which a separate E2 stage cannot give.
      - high
-     - QP update inside the E1 loop, with a speculative parse for each
-       quantization level selected when the QP is known.
+     - QP timing taken as the standard defines it: the QP decided after
+       group n is first used by group n+2, so the parse of group n+1 reads
+       only registered QPs plus its own flatness override, and E1 and E2
+       stay separate stages.
      - open: bench runs workload and pictures (exact pictures), sign-off
        setup timing of the E1 loop
    * - S3

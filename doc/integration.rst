@@ -85,7 +85,28 @@ test_mode routes every reset straight from its port, past the
 synchronizers, and scan_en enables every clock gate. scan_in and scan_out
 are on the north edge. The constraints for both modes are handed over.
 
-5. Port budgets
+5. Stream source
+================
+
+The source at the head of the chain must send each picture so that the
+block can show it without underrun or overflow. The conditions are the
+following.
+
+- Every group's bits must reach the block before the raster shows that
+  group. Own words become visible only at the CRC word of their frame, up
+  to one frame (650 ns) after they arrive, and the raster starts a picture
+  as soon as 12 groups are decoded. The own slots should therefore be
+  spread through the frame, and the picture's data sent ahead of the
+  raster by at least one frame.
+- The source must not run more than 512 own words (the rate buffer) ahead
+  of the decoder, and must hold at most four picture starts in that span.
+- The source's picture period must be at least the raster's picture
+  period at the slowest pix_clk, so that the raster holds at the end of
+  its back porch rather than falling behind.
+- The source sends no stream data in its blanking (DV at 0), and every
+  picture begins with a word flagged PS.
+
+6. Port budgets
 ===============
 
 The budgets below are external delays at the block pins, against the clock
@@ -107,7 +128,7 @@ on the west edge (TX at y = 60 to 400 um, RX at y = 420 to 760 um). The
 top-level wires between the two count against the external budget, which
 leaves the block 3.2 ns inside.
 
-6. Power
+7. Power
 ========
 
 The block's VDD and VSS pins are its vertical TopMetal1 straps. The chip
@@ -124,7 +145,7 @@ pins within the other 1.5%. Any TopMetal2 lines that the chip runs over the
 block must keep 5 um apart where one is wider than 5 um and they run side
 by side for more than 50 um (the kit's rule TM2.bR).
 
-7. Views
+8. Views
 ========
 
 The hand-off views are listed below, and the Makefile builds each of them

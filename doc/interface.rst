@@ -260,12 +260,18 @@ takes effect from the next picture. The decoder produces one group of three
 pixels per core_clk cycle (345 Mpixel/s). The rate buffer delivers 64 bits
 a cycle, so a run of groups coded with more than 64 bits each stalls the
 decoder. The decoder sets picture_done and increments PICTURE_COUNT when
-it has written the last group of a picture. A picture start received before
-the current picture is complete sets decoder_error, and decoding continues
-with the new picture.
+it has written the last group of a picture. The last group of each line
+carries the pixels left in the line, one to three, and its spare pixel
+places are ignored.
+
+A picture start that arrives while a picture is being decoded waits. If
+the decoder then needs a word of the current picture and only that picture
+start is left, the current picture is abandoned, decoder_error is set, and
+the new picture is decoded.
 
 CONTROL.decoder_enable is sampled at each picture start. When it is 0 the
-decoder discards that picture's words.
+picture start is dropped without an error and the decoder discards that
+picture's words.
 
 5. Panel output
 ===============
@@ -411,7 +417,7 @@ Bit  Name                   Domain       Set by
 4    rm_underflow           core_clk     a drain that found its entry short
 5    rm_overflow            core_clk     an arrival that found its entry full
 6    picture_done           core_clk     the last group of a picture written
-7    decoder_error          core_clk     an unsupported PPS or a premature picture start
+7    decoder_error          core_clk     an unsupported PPS or an abandoned picture
 ===  =====================  ===========  ==================================================
 
 Each stream's rate-model registers are given below, at offsets from
@@ -447,8 +453,8 @@ failure, a framing error or rx_rst_n. STATUS bit 4 reads the same as
 APPLY bit 2.
 
 PERF_PIXELS and PERF_CYCLES are written together when a picture is
-complete. PERF_PIXELS is three times the groups that the picture wrote to
-the pixel FIFO. PERF_CYCLES counts the core cycles from the picture's first
+complete. PERF_PIXELS is the number of pixels that the picture wrote to
+the pixel FIFO, which is the picture's width times its height. PERF_CYCLES counts the core cycles from the picture's first
 group written to its last, both included, less the cycles in which the
 decoder was starved (no rate buffer word when the front end needed one) or
 back-pressured (pixel FIFO almost full). The decoder throughput is

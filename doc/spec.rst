@@ -159,19 +159,19 @@ Stage   Work
 ======  ===================================================================================
 F1, F2  rate buffer read (64-bit words) into the prefetch window
 E1      mux word routing to the Y, Co and Cg substreams, funnel shifters, prefix and suffix
-        decode, bit-pointer advance and QP update (one single-cycle loop)
-E2      flatness, dequantization of the three residuals
+        decode, flatness fields, bit-pointer advance (single-cycle loop)
+E2      rate control (buffer model, range, QP update), dequantization, line-above terms
 R1      reconstruction (single-cycle loop): MMAP from the line buffer read register and
         the left neighbour, residual add, clamp, ICH select, ICH update
 W1      line buffer write, YCoCg-R to RGB, pixel FIFO write
 ======  ===================================================================================
 
-The parse of group n+1 needs the QP that rate control derives from group
-n, so the QP update sits inside the E1 loop. E1 decodes the next group's
-prefixes speculatively for each quantization level that the update can
-give and selects the result when the QP is known. The bit-pointer advance
-and the reconstruction are the two single-cycle loops that set the core
-clock.
+The parse of a group depends on QP. Rate control takes the range one
+group late, so the QP that it decides after group n is first used by group
+n + 2, and the parse of group n + 1 applies its own flatness override on
+top of QPs that are already registered. E1 therefore never waits for the
+QP update in E2, and the bit-pointer advance and the reconstruction remain
+the only single-cycle loops that set the core clock.
 
 The line buffer holds the previous reconstructed line in YCoCg (Y 8 bits,
 Co and Cg 9 bits), two groups per 192-bit word across LB0 (Y), LB1 (Co) and

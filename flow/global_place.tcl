@@ -20,9 +20,17 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 set density 0.60
 
-# A first pass without pins gives the cell positions that pin placement
-# follows.
+# A first pass without pins gives the cell positions that the scan chains
+# and the pins follow.
 global_placement -skip_io -density $density
+
+# buffer_ports passes over inputs under case analysis, but these switch in
+# test.
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_input
+}
+
+source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 global_placement -timing_driven -routability_driven -density $density
@@ -34,13 +42,6 @@ global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-
-# buffer_ports passes over inputs under case analysis, but these switch in
-# test.
-foreach port {scan_en test_mode} {
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_input
-}
-
 repair_design
 
 write_db $results_dir/3_1_global_place.odb

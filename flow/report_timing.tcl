@@ -21,7 +21,7 @@ estimate_parasitics -placement
 set report [open $reports_dir/${stage}_$mode.txt w]
 puts $report [format "%-12s %-6s %9s %10s %9s" clock check wns_ns tns_ns failing]
 
-foreach clock [lsort [get_object_name [all_clocks]]] {
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -path_group $clock -path_delay $side -corner slow \
       -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9]

@@ -282,17 +282,14 @@ class Case:
     # ------------------------------------------------------------------------
 
     def forwarding(self):
-        _, sent, left = link.forward(self.words, self.frames, self.downstream,
-                                     self.spec.out_tables, self.stream_count)
+        _, sent, left = link.forward(self.frames, self.downstream, self.spec.out_tables, self.stream_count)
         if left:
             raise SystemExit("%s: %d downstream words never fit an outgoing slot" % (self.spec.name, left))
         return sent
 
     def rate_models(self, sent):
-        events = []
-        cycles = rate_model.arrival_cycles([word.time_ns for word in sent if word.event])
-        for cycle, word in zip(cycles, [word for word in sent if word.event]):
-            events.append((cycle, word.stream, word.picture_start))
+        cycles = rate_model.arrival_cycles([word.time_ns for word in sent])
+        events = [(cycle, word.stream, word.picture_start) for cycle, word in zip(cycles, sent)]
         tail = max(params.drain_end_cycles() for params in self.spec.stream_params) + 2000
         end = (events[-1][0] if events else 0) + tail
         engine = rate_model.phase_independent(self.spec.stream_params, self.stream_count, events, end,
@@ -330,7 +327,7 @@ class Case:
 
         writes = self.register_writes()
         pixels = [(red << 16) | (green << 8) | blue for rows in self.recon for row in rows for red, green, blue in row]
-        forwarded = [(stream << 68) | (start << 64) | data for _, _, stream, data, start in self.downstream]
+        forwarded = [(word.stream << 68) | (word.picture_start << 64) | word.data for word in sent]
         rm_lines = entries if self.spec.rate_model_check else []
         meta = [len(self.words), len(pixels), len(forwarded), len(writes), self.spec.width,
                 self.spec.height, len(self.spec.pictures), len(rm_lines), flags]

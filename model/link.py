@@ -108,6 +108,7 @@ class Frame:
     first: int
     last: int = -1
     complete: bool = False
+    aborted: bool = False
     good: bool = False
     version: int = 0
     slot_indices: list = field(default_factory=list)
@@ -118,16 +119,17 @@ def parse_link(words, in_tables, stream_count):
 
     Returns (frames, own, downstream). own lists (word index, data, picture start) of good
     frames in slot order. downstream lists (frame number, slot, stream, data, picture start)
-    of every complete frame, good or failed, in frame and slot order."""
+    of good frames in frame and slot order."""
     frames = []
     current = None
     for index, word in enumerate(words):
         flags = word_flags(word)
 
-        # An FS inside a frame drops the partial frame
+        # An FS inside a frame ends it as failed
         if flags & FLAG_FS:
             if current is not None:
                 current.last = index - 1
+                current.aborted = True
                 frames.append(current)
             current = Frame(first=index, version=(flags >> 3) & 1)
         if current is None:
@@ -148,7 +150,7 @@ def parse_link(words, in_tables, stream_count):
     own = []
     downstream = []
     for number, frame in enumerate(frames):
-        if not frame.complete:
+        if not frame.good:
             continue
         table = in_tables[frame.version]
         for slot, position in enumerate(frame.slot_indices):
@@ -158,7 +160,7 @@ def parse_link(words, in_tables, stream_count):
                 continue
             code = table[slot]
             picture_start = 1 if flags & FLAG_PS else 0
-            if code == CODE_OWN and frame.good:
+            if code == CODE_OWN:
                 own.append((position, word_data(word), picture_start))
             elif is_downstream(code, stream_count):
                 downstream.append((number, slot, code, word_data(word), picture_start))
@@ -177,47 +179,50 @@ class SentWord:
     stream: int
     data: int
     picture_start: int
-    event: bool
 
 
-def forward(words, frames, downstream, out_tables, stream_count, start_latency_ns=80.0):
+def forward(frames, downstream, out_tables, stream_count, start_latency_ns=80.0):
     """Outgoing frames and the words they carry.
 
-    Outgoing frame j is built from complete frame j. It starts start_latency_ns after the
-    CRC word of that frame is sampled, or right after the previous outgoing frame. Slot k
-    takes the next unsent word of its stream among the complete frames up to j. Words sent
-    in a frame built from a failed frame give no rate-model event."""
-    complete = [number for number, frame in enumerate(frames) if frame.complete]
-    by_frame = {number: [] for number in complete}
+    Every frame that ended, complete or cut, is buffered and sent once. Outgoing frame j
+    starts start_latency_ns after the last word of its frame is sampled, or right after the
+    previous outgoing frame. Slot k takes the oldest waiting word of its stream. A failed
+    frame, and the first frame buffered after reset, carry no words, drop every waiting word
+    and go out with an inverted CRC. Returns (outgoing words, sent words, words left waiting)."""
+    by_frame = {}
     for entry in downstream:
-        by_frame[entry[0]].append(entry)
+        by_frame.setdefault(entry[0], []).append(entry)
 
     queues = [[] for _ in range(stream_count)]
     sent = []
     outgoing = []
     tx_free = 0.0
-    for number in complete:
-        frame = frames[number]
-        for _, _, stream, data, picture_start in by_frame[number]:
-            queues[stream].append((data, picture_start))
+    for number, frame in enumerate(frames):
+        if not (frame.complete or frame.aborted):
+            continue
+        failed = not frame.good or not outgoing
         start = max(frame.last * WORD_NS + start_latency_ns, tx_free)
         tx_free = start + FRAME_WORDS * WORD_NS
+        if failed:
+            queues = [[] for _ in range(stream_count)]
+        else:
+            for _, _, stream, data, picture_start in by_frame.get(number, []):
+                queues[stream].append((data, picture_start))
         table = out_tables[frame.version]
         slots = []
         for slot in range(SLOTS):
             code = table[slot]
+            flags = 0
+            data = 0
             if is_downstream(code, stream_count) and queues[code]:
                 data, picture_start = queues[code].pop(0)
                 flags = FLAG_DV | (FLAG_PS if picture_start else 0)
-                sent.append(SentWord(start + slot * WORD_NS, number, slot, code, data, picture_start, frame.good))
-            else:
-                flags = 0
-                data = 0
+                sent.append(SentWord(start + slot * WORD_NS, number, slot, code, data, picture_start))
             if slot == 0:
                 flags |= FLAG_FS | (FLAG_TV if frame.version else 0)
             slots.append(make_word(flags, data))
         crc = frame_crc(slots)
-        outgoing.append(build_frame(slots)[:SLOTS] + [crc if frame.good else crc ^ 0xFFFF])
+        outgoing.append(slots + [crc ^ 0xFFFF if failed else crc])
     left = sum(len(queue) for queue in queues)
     return outgoing, sent, left
 

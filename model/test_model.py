@@ -253,14 +253,15 @@ def test_parse_and_forward():
         [(True, True), (True, True), (True, False), (False, False), (True, True), (True, True)]
     assert [data for _, data, _ in own] == [0x1000, 0x1001, 0x1004, 0x1005]
 
-    # Six incoming words a frame leave by four outgoing slots, in order
-    outgoing, sent, left = link.forward(source.words, frames, downstream, [out_table, out_table], 8)
-    assert len(downstream) == 30 and len(sent) == 20 and left == 10
-    assert [word.data for word in sent] == [data for _, _, _, data, _ in downstream][:len(sent)]
-    assert [word.event for word in sent].count(False) == 4
-    bad = outgoing[2]
-    assert bad[64] == link.frame_crc(bad[:64]) ^ 0xFFFF
-    assert outgoing[0][64] == link.frame_crc(outgoing[0][:64])
+    # Six incoming words a frame leave by four outgoing slots. The first frame after reset, the
+    # failed frame and the cut frame carry none and drop the words still waiting.
+    assert len(downstream) == 24
+    outgoing, sent, left = link.forward(frames, downstream, [out_table, out_table], 8)
+    assert len(outgoing) == 6 and left == 4
+    assert [word.data for word in sent] == [6, 7, 8, 9, 24, 25, 26, 27, 28, 29, 30, 31]
+    for index, frame in enumerate(outgoing):
+        plain = link.frame_crc(frame[:64])
+        assert frame[64] == (plain if index in (1, 4, 5) else plain ^ 0xFFFF)
 
 
 def test_table_words():

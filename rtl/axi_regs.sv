@@ -8,6 +8,8 @@ module axi_regs
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          table_rst_n,
+  input  logic                          scan_en,
 
   // AXI4-Lite slave
   input  logic [11:0]                   s_axi_awaddr,
@@ -46,13 +48,17 @@ module axi_regs
   output logic [NUM_STREAMS-1:0][19:0]  stream_start_delay,
   output logic [NUM_STREAMS-1:0][15:0]  stream_buffer_words,
 
-  // Staged settings for the far domains {pix, tx, rx}
+  // Slot tables, read by the link units; banks in use there
   output logic [511:0]                  in_table,
   output logic [511:0]                  out_table,
+  input  logic [1:0]                    rx_table_banks,
+  input  logic [1:0]                    tx_table_banks,
+
+  // Panel timing, staged for pix_clk
   output logic [97:0]                   panel_timing,
-  output logic [2:0]                    apply_send,
-  input  logic [2:0]                    apply_busy,
-  input  logic [2:0]                    far_ready,
+  output logic                          apply_send,
+  input  logic                          apply_busy,
+  input  logic                          pix_ready,
 
   // Link status, already in axi_clk
   input  logic                          frame_good,
@@ -104,12 +110,21 @@ module axi_regs
   localparam logic [9:0] WORD_RM_READ_LOW     = 10'h011;
   localparam logic [9:0] WORD_RM_READ_HIGH    = 10'h012;
   localparam logic [9:0] WORD_RM_READ_STATUS  = 10'h013;
+  localparam logic [9:0] WORD_PANEL_POLARITY  = 10'h028;
 
   localparam logic [31:0] ID_VALUE = {16'h5243, 8'h01, 4'(NUM_STREAMS), 4'h0};
 
-  localparam int GROUP_RX  = 0;
-  localparam int GROUP_TX  = 1;
-  localparam int GROUP_PIX = 2;
+  // Implemented bits of the eight words of one RM_STREAM block
+  localparam logic [7:0][31:0] STREAM_MASK = {
+    32'h0000_0000,
+    32'h0000_FFFF,
+    32'h000F_FFFF,
+    32'h0FFF_0FFF,
+    32'h000F_FFFF,
+    32'h0000_FFFF,
+    32'h0000_003F,
+    32'h0000_0FFF
+  };
 
   localparam int IRQ_CRC_ERROR       = 0;
   localparam int IRQ_FRAMING_ERROR   = 1;
@@ -120,40 +135,239 @@ module axi_regs
   localparam int IRQ_PICTURE_DONE    = 6;
   localparam int IRQ_DECODER_ERROR   = 7;
 
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
   // ==========================================================================
-  // Storage
+  // Write channel
   // ==========================================================================
 
-  logic [3:0]             control;
-  logic [7:0]             irq_status;
-  logic [7:0]             irq_enable;
-  logic [31:0]            frame_count;
-  logic [31:0]            crc_error_count;
-  logic [31:0]            underrun_count;
-  logic [31:0]            picture_count;
-  logic [NUM_STREAMS-1:0] rm_underflow_seen;
-  logic [NUM_STREAMS-1:0] rm_overflow_seen;
-  logic                   rm_read_done;
+  logic        write_ready;
+  logic        write_fire;
+  logic        write_accept;
+  logic [9:0]  write_word;
+  logic [1:0]  write_byte_unused;
+  logic [15:0] write_mask;
+  logic [31:0] write_data;
+  logic        write_panel;
+  logic        write_pps;
+  logic        write_stream;
+  logic        write_in_table;
+  logic        write_out_table;
+  logic        write_held;
+  logic        write_refused;
+  logic [1:0]  bank_in_use;
+  logic        pix_pending;
 
-  logic [11:0]            panel_word [8];
-  logic [1:0]             panel_polarity;
-  logic [31:0]            pps_word   [32];
-  logic [31:0]            in_word    [16];
-  logic [31:0]            out_word   [16];
+  assign s_axi_awready     = write_ready;
+  assign s_axi_wready      = write_ready;
+  assign write_fire        = write_ready & s_axi_awvalid & s_axi_wvalid;
+  assign write_accept      = write_fire & ~write_refused;
+  assign write_word        = s_axi_awaddr[11:2];
+  assign write_byte_unused = s_axi_awaddr[1:0];
+  assign write_data        = s_axi_wdata;
+  assign write_mask        = {{8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
 
-  logic [11:0]            chunk_word    [NUM_STREAMS];
-  logic [5:0]             columns_word  [NUM_STREAMS];
-  logic [15:0]            interval_word [NUM_STREAMS];
-  logic [19:0]            line_word     [NUM_STREAMS];
-  logic [11:0]            active_word   [NUM_STREAMS];
-  logic [11:0]            blank_word    [NUM_STREAMS];
-  logic [19:0]            start_word    [NUM_STREAMS];
-  logic [15:0]            buffer_word   [NUM_STREAMS];
+  // Regions
+  assign write_panel     = (write_word >= 10'h020) && (write_word <= WORD_PANEL_POLARITY);
+  assign write_pps       = (write_word[9:5] == 5'b00010);
+  assign write_stream    = (write_word[9:6] == 4'b0010);
+  assign write_in_table  = (write_word[9:4] == 6'b010000);
+  assign write_out_table = (write_word[9:4] == 6'b010001);
 
-  assign decoder_enable    = control[0];
-  assign panel_enable      = control[1];
-  assign forward_enable    = control[2];
-  assign rate_model_enable = control[3];
+  // Panel writes wait while the panel timing is being copied. A table write
+  // to a bank that a link unit is using is refused, since those units read
+  // the table flops directly.
+  assign write_held    = write_panel & pix_pending & pix_ready;
+  assign write_refused = (write_in_table | write_out_table) & bank_in_use[write_word[3]];
+
+  // Both ready flags rise together for one cycle, once address and data are
+  // both valid and the target is not held.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ready  <= 1'b0;
+      s_axi_bvalid <= 1'b0;
+      s_axi_bresp  <= RESP_OKAY;
+    end else begin
+      write_ready <= !write_ready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid && !write_held;
+      if (write_fire) begin
+        s_axi_bvalid <= 1'b1;
+        s_axi_bresp  <= write_refused ? RESP_SLVERR : RESP_OKAY;
+      end else if (s_axi_bready) begin
+        s_axi_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot tables in use by the link units
+  // ==========================================================================
+
+  logic [1:0] rx_banks_sync;
+  logic [1:0] tx_banks_sync;
+  logic [3:0] bank_recent [2];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+    sync_2ff u_rx_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (rx_table_banks[bank]),
+      .q     (rx_banks_sync[bank])
+    );
+
+    sync_2ff u_tx_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (tx_table_banks[bank]),
+      .q     (tx_banks_sync[bank])
+    );
+
+    // A bank stays in use four cycles after both sides let it go
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_recent[bank] <= '0;
+      end else begin
+        bank_recent[bank] <= {bank_recent[bank][2:0], rx_banks_sync[bank] | tx_banks_sync[bank]};
+      end
+    end
+
+    assign bank_in_use[bank] = rx_banks_sync[bank] | tx_banks_sync[bank] | (bank_recent[bank] != '0);
+  end
+
+  // ==========================================================================
+  // Gated storage, one clock gate per byte lane
+  // ==========================================================================
+
+  logic [31:0] pps_word    [32];
+  logic [31:0] in_word     [16];
+  logic [31:0] out_word    [16];
+  logic [31:0] panel_word  [9];
+  logic [31:0] stream_word [NUM_STREAMS][8];
+
+  // Picture parameter set
+  for (genvar index = 0; index < 32; index++) begin : g_pps
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic lane_clk;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (write_accept & write_pps & (write_word[4:0] == 5'(index)) & s_axi_wstrb[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          pps_word[index][8*lane +: 8] <= '0;
+        end else begin
+          pps_word[index][8*lane +: 8] <= write_data[8*lane +: 8];
+        end
+      end
+    end
+  end
+
+  // Slot tables, reset to unused only with a link reset as well
+  for (genvar index = 0; index < 16; index++) begin : g_tables
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic in_clk;
+      logic out_clk;
+
+      clock_gate u_in_gate (
+        .clk       (clk),
+        .enable    (write_accept & write_in_table & (write_word[3:0] == 4'(index)) & s_axi_wstrb[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (in_clk)
+      );
+
+      clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (write_accept & write_out_table & (write_word[3:0] == 4'(index)) & s_axi_wstrb[lane]),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+      );
+
+      always_ff @(posedge in_clk or negedge table_rst_n) begin
+        if (!table_rst_n) begin
+          in_word[index][8*lane +: 8] <= '1;
+        end else begin
+          in_word[index][8*lane +: 8] <= write_data[8*lane +: 8];
+        end
+      end
+
+      always_ff @(posedge out_clk or negedge table_rst_n) begin
+        if (!table_rst_n) begin
+          out_word[index][8*lane +: 8] <= '1;
+        end else begin
+          out_word[index][8*lane +: 8] <= write_data[8*lane +: 8];
+        end
+      end
+    end
+  end
+
+  // Panel timing, twelve bits a word, then the polarity bits
+  for (genvar index = 0; index < 9; index++) begin : g_panel
+    localparam logic [31:0] MASK = (index == 8) ? 32'h0000_0003 : 32'h0000_0FFF;
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      if (MASK[8*lane +: 8] != '0) begin : g_used
+        logic lane_clk;
+
+        clock_gate u_gate (
+          .clk       (clk),
+          .enable    (write_accept & (write_word == 10'h020 + 10'(index)) & s_axi_wstrb[lane]),
+          .scan_en   (scan_en),
+          .gated_clk (lane_clk)
+        );
+
+        always_ff @(posedge lane_clk or negedge rst_n) begin
+          if (!rst_n) begin
+            panel_word[index][8*lane +: 8] <= '0;
+          end else begin
+            panel_word[index][8*lane +: 8] <= write_data[8*lane +: 8] & MASK[8*lane +: 8];
+          end
+        end
+      end else begin : g_unused
+        assign panel_word[index][8*lane +: 8] = '0;
+      end
+    end
+  end
+
+  // Stream parameters
+  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
+    for (genvar field = 0; field < 8; field++) begin : g_field
+      for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+        if (STREAM_MASK[field][8*lane +: 8] != '0) begin : g_used
+          logic lane_clk;
+
+          clock_gate u_gate (
+            .clk       (clk),
+            .enable    (write_accept & write_stream & (write_word[5:0] == 6'(8*s + field)) & s_axi_wstrb[lane]),
+            .scan_en   (scan_en),
+            .gated_clk (lane_clk)
+          );
+
+          always_ff @(posedge lane_clk or negedge rst_n) begin
+            if (!rst_n) begin
+              stream_word[s][field][8*lane +: 8] <= '0;
+            end else begin
+              stream_word[s][field][8*lane +: 8] <= write_data[8*lane +: 8] & STREAM_MASK[field][8*lane +: 8];
+            end
+          end
+        end else begin : g_unused
+          assign stream_word[s][field][8*lane +: 8] = '0;
+        end
+      end
+    end
+
+    assign stream_chunk_words[s]    = stream_word[s][0][11:0];
+    assign stream_columns[s]        = stream_word[s][1][5:0];
+    assign stream_drain_interval[s] = stream_word[s][2][15:0];
+    assign stream_line_cycles[s]    = stream_word[s][3][19:0];
+    assign stream_active_lines[s]   = stream_word[s][4][11:0];
+    assign stream_blank_lines[s]    = stream_word[s][4][27:16];
+    assign stream_start_delay[s]    = stream_word[s][5][19:0];
+    assign stream_buffer_words[s]   = stream_word[s][6][15:0];
+  end
 
   for (genvar index = 0; index < 32; index++) begin : g_pps_bytes
     assign pps[4*index]     = pps_word[index][31:24];
@@ -168,215 +382,69 @@ module axi_regs
   end
 
   for (genvar index = 0; index < 8; index++) begin : g_panel_bits
-    assign panel_timing[12*index +: 12] = panel_word[index];
+    assign panel_timing[12*index +: 12] = panel_word[index][11:0];
   end
-  assign panel_timing[97:96] = panel_polarity;
-
-  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream_ports
-    assign stream_chunk_words[s]    = chunk_word[s];
-    assign stream_columns[s]        = columns_word[s];
-    assign stream_drain_interval[s] = interval_word[s];
-    assign stream_line_cycles[s]    = line_word[s];
-    assign stream_active_lines[s]   = active_word[s];
-    assign stream_blank_lines[s]    = blank_word[s];
-    assign stream_start_delay[s]    = start_word[s];
-    assign stream_buffer_words[s]   = buffer_word[s];
-  end
+  assign panel_timing[97:96] = panel_word[8][1:0];
 
   // ==========================================================================
-  // Apply requests and hold-off
+  // Control and register read request
   // ==========================================================================
 
-  logic [2:0] send_request;
-  logic [2:0] far_ready_last;
-  logic [2:0] pending;
-  logic [2:0] held;
-  logic       write_in_progress;
-  logic       apply_write;
-  logic [2:0] apply_bits;
-  logic       write_held;
+  logic [3:0] control;
+  logic [7:0] irq_enable;
+  logic       rm_read_requested;
 
-  assign pending    = send_request | apply_busy | ~far_ready | ~far_ready_last;
-  assign held       = pending & far_ready;
-  assign apply_send = send_request & far_ready & ~apply_busy & {3{~write_in_progress}};
-
-  // A far domain leaving reset gets its group again. far_ready_last resets
-  // high so that the axi_clk reset itself does not count as such an exit.
-  // An APPLY bit for a group that is still pending has no effect.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      send_request   <= '0;
-      far_ready_last <= '1;
-    end else begin
-      far_ready_last <= far_ready;
-      for (int group = 0; group < 3; group++) begin
-        if ((far_ready[group] && !far_ready_last[group])
-            || (apply_write && apply_bits[group] && !pending[group])) begin
-          send_request[group] <= 1'b1;
-        end else if (apply_send[group]) begin
-          send_request[group] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Write channel
-  // ==========================================================================
-
-  logic        write_ready;
-  logic        write_fire;
-  logic [9:0]  write_word;
-  logic [1:0]  write_byte_unused;
-  logic [31:0] write_mask;
-  logic [31:0] write_data;
-  logic        write_panel;
-  logic        write_pps;
-  logic        write_stream;
-  logic        write_in_table;
-  logic        write_out_table;
-
-  assign s_axi_awready     = write_ready;
-  assign s_axi_wready      = write_ready;
-  assign s_axi_bresp       = 2'b00;
-  assign write_fire        = write_ready & s_axi_awvalid & s_axi_wvalid;
-  assign write_word        = s_axi_awaddr[11:2];
-  assign write_byte_unused = s_axi_awaddr[1:0];
-  assign write_data        = s_axi_wdata;
-  assign write_mask        = {{8{s_axi_wstrb[3]}}, {8{s_axi_wstrb[2]}}, {8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
-
-  // Regions
-  assign write_panel     = (write_word >= 10'h020) && (write_word <= 10'h028);
-  assign write_pps       = (write_word[9:5] == 5'b00010);
-  assign write_stream    = (write_word[9:6] == 4'b0010);
-  assign write_in_table  = (write_word[9:4] == 6'b010000);
-  assign write_out_table = (write_word[9:4] == 6'b010001);
-
-  // Hold-off while the target group is being copied
-  assign write_held = (write_panel && held[GROUP_PIX])
-                   || (write_in_table && (held[GROUP_RX] || held[GROUP_TX]))
-                   || (write_out_table && held[GROUP_TX]);
-  assign write_in_progress = write_ready;
-  assign apply_write       = write_fire && (write_word == WORD_APPLY) && s_axi_wstrb[0];
-  assign apply_bits        = s_axi_wdata[2:0];
-
-  // Both ready flags rise together for one cycle, once address and data are
-  // both valid and the target group is not held.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ready  <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-    end else begin
-      write_ready <= !write_ready && !s_axi_bvalid && s_axi_awvalid && s_axi_wvalid
-                  && !write_held;
-      if (write_fire) begin
-        s_axi_bvalid <= 1'b1;
-      end else if (s_axi_bready) begin
-        s_axi_bvalid <= 1'b0;
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Read/write registers
-  // ==========================================================================
+  assign decoder_enable    = control[0];
+  assign panel_enable      = control[1];
+  assign forward_enable    = control[2];
+  assign rate_model_enable = control[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control         <= '0;
-      irq_enable      <= '0;
-      rm_read_addr    <= '0;
-      rm_read_request <= '0;
+      control           <= '0;
+      irq_enable        <= '0;
+      rm_read_addr      <= '0;
+      rm_read_request   <= '0;
+      rm_read_requested <= 1'b0;
     end else if (write_fire) begin
       case (write_word)
         WORD_CONTROL:      control    <= (control & ~write_mask[3:0]) | (write_data[3:0] & write_mask[3:0]);
         WORD_IRQ_ENABLE:   irq_enable <= (irq_enable & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
         WORD_RM_READ_ADDR: begin
-          rm_read_addr    <= (rm_read_addr & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
-          rm_read_request <= rm_read_request + 1'b1;
+          rm_read_addr      <= (rm_read_addr & ~write_mask[7:0]) | (write_data[7:0] & write_mask[7:0]);
+          rm_read_request   <= rm_read_request + 1'b1;
+          rm_read_requested <= 1'b1;
         end
         default: ;
       endcase
     end
   end
 
-  // Panel timing
-  for (genvar index = 0; index < 8; index++) begin : g_panel
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        panel_word[index] <= '0;
-      end else if (write_fire && write_word == 10'h020 + 10'(index)) begin
-        panel_word[index] <= (panel_word[index] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
-      end
-    end
-  end
+  // ==========================================================================
+  // Panel timing apply
+  // ==========================================================================
 
+  logic send_request;
+  logic pix_ready_last;
+  logic apply_write;
+
+  assign apply_write = write_fire && (write_word == WORD_APPLY) && s_axi_wstrb[0] && s_axi_wdata[2];
+  assign pix_pending = send_request | apply_busy | ~pix_ready | ~pix_ready_last;
+  assign apply_send  = send_request & pix_ready & ~apply_busy & ~write_ready;
+
+  // pix_clk leaving reset gets the timing again. pix_ready_last resets high
+  // so that the axi_clk reset itself does not count as such an exit. An
+  // APPLY while the copy is pending has no effect.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      panel_polarity <= '0;
-    end else if (write_fire && write_word == 10'h028) begin
-      panel_polarity <= (panel_polarity & ~write_mask[1:0]) | (write_data[1:0] & write_mask[1:0]);
-    end
-  end
-
-  // Picture parameter set
-  for (genvar index = 0; index < 32; index++) begin : g_pps
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pps_word[index] <= '0;
-      end else if (write_fire && write_pps && int'(write_word[4:0]) == index) begin
-        pps_word[index] <= (pps_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
-      end
-    end
-  end
-
-  // Slot tables, both reset to unused
-  for (genvar index = 0; index < 16; index++) begin : g_tables
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        in_word[index]  <= '1;
-        out_word[index] <= '1;
-      end else if (write_fire) begin
-        if (write_in_table && int'(write_word[3:0]) == index) begin
-          in_word[index] <= (in_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
-        end
-        if (write_out_table && int'(write_word[3:0]) == index) begin
-          out_word[index] <= (out_word[index] & ~write_mask[31:0]) | (write_data[31:0] & write_mask[31:0]);
-        end
-      end
-    end
-  end
-
-  // Stream parameters
-  for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
-    logic selected;
-
-    assign selected = write_fire && write_stream && (int'(write_word[5:3]) == s);
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        chunk_word[s]    <= '0;
-        columns_word[s]  <= '0;
-        interval_word[s] <= '0;
-        line_word[s]     <= '0;
-        active_word[s]   <= '0;
-        blank_word[s]    <= '0;
-        start_word[s]    <= '0;
-        buffer_word[s]   <= '0;
-      end else if (selected) begin
-        case (write_word[2:0])
-          3'd0: chunk_word[s]    <= (chunk_word[s] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
-          3'd1: columns_word[s]  <= (columns_word[s] & ~write_mask[5:0]) | (write_data[5:0] & write_mask[5:0]);
-          3'd2: interval_word[s] <= (interval_word[s] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
-          3'd3: line_word[s]     <= (line_word[s] & ~write_mask[19:0]) | (write_data[19:0] & write_mask[19:0]);
-          3'd4: begin
-            active_word[s] <= (active_word[s] & ~write_mask[11:0]) | (write_data[11:0] & write_mask[11:0]);
-            blank_word[s]  <= (blank_word[s] & ~write_mask[27:16]) | (write_data[27:16] & write_mask[27:16]);
-          end
-          3'd5: start_word[s]    <= (start_word[s] & ~write_mask[19:0]) | (write_data[19:0] & write_mask[19:0]);
-          3'd6: buffer_word[s]   <= (buffer_word[s] & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
-          default: ;
-        endcase
+      send_request   <= 1'b0;
+      pix_ready_last <= 1'b1;
+    end else begin
+      pix_ready_last <= pix_ready;
+      if ((pix_ready && !pix_ready_last) || (apply_write && !pix_pending)) begin
+        send_request <= 1'b1;
+      end else if (apply_send) begin
+        send_request <= 1'b0;
       end
     end
   end
@@ -385,11 +453,19 @@ module axi_regs
   // Status, counters and interrupt
   // ==========================================================================
 
-  logic [7:0]  irq_event;
-  logic [7:0]  irq_clear;
-  logic [31:0] underrun_sum;
-  logic        underrun_carry;
-  logic [15:0] rm_flags_clear;
+  logic [7:0]             irq_status;
+  logic [7:0]             irq_event;
+  logic [7:0]             irq_clear;
+  logic [31:0]            frame_count;
+  logic [31:0]            crc_error_count;
+  logic [31:0]            underrun_count;
+  logic [31:0]            picture_count;
+  logic [31:0]            underrun_sum;
+  logic                   underrun_carry;
+  logic [NUM_STREAMS-1:0] rm_underflow_seen;
+  logic [NUM_STREAMS-1:0] rm_overflow_seen;
+  logic [15:0]            rm_flags_clear;
+  logic                   rm_read_done;
 
   assign irq_event[IRQ_CRC_ERROR]      = crc_error;
   assign irq_event[IRQ_FRAMING_ERROR]  = framing_error;
@@ -442,7 +518,8 @@ module axi_regs
     end
   end
 
-  assign rm_read_done = rm_read_result_valid & (rm_read_result == rm_read_request);
+  // Done only for a read asked for since the axi_clk reset
+  assign rm_read_done = rm_read_requested & rm_read_result_valid & (rm_read_result == rm_read_request);
 
   // ==========================================================================
   // Read channel
@@ -454,10 +531,10 @@ module axi_regs
   logic [1:0]  read_byte_unused;
   logic [31:0] read_value;
 
-  assign s_axi_arready = read_ready;
-  assign s_axi_rresp   = 2'b00;
-  assign read_fire     = read_ready & s_axi_arvalid;
-  assign read_word     = s_axi_araddr[11:2];
+  assign s_axi_arready    = read_ready;
+  assign s_axi_rresp      = RESP_OKAY;
+  assign read_fire        = read_ready & s_axi_arvalid;
+  assign read_word        = s_axi_araddr[11:2];
   assign read_byte_unused = s_axi_araddr[1:0];
 
   always_comb begin
@@ -468,30 +545,18 @@ module axi_regs
       read_value = in_word[read_word[3:0]];
     end else if (read_word[9:4] == 6'b010001) begin
       read_value = out_word[read_word[3:0]];
-    end else if (read_word[9:3] == 7'b0000100) begin
-      read_value = {20'd0, panel_word[read_word[2:0]]};
-    end else if (read_word == 10'h028) begin
-      read_value = {30'd0, panel_polarity};
+    end else if (read_word >= 10'h020 && read_word <= WORD_PANEL_POLARITY) begin
+      read_value = panel_word[4'(read_word - 10'h020)];
     end else if (read_word[9:6] == 4'b0010 && int'(read_word[5:3]) < NUM_STREAMS) begin
-      case (read_word[2:0])
-        3'd0:    read_value = {20'd0, chunk_word[read_word[5:3]]};
-        3'd1:    read_value = {26'd0, columns_word[read_word[5:3]]};
-        3'd2:    read_value = {16'd0, interval_word[read_word[5:3]]};
-        3'd3:    read_value = {12'd0, line_word[read_word[5:3]]};
-        3'd4:    read_value = {4'd0, blank_word[read_word[5:3]], 4'd0, active_word[read_word[5:3]]};
-        3'd5:    read_value = {12'd0, start_word[read_word[5:3]]};
-        3'd6:    read_value = {16'd0, buffer_word[read_word[5:3]]};
-        default: read_value = '0;
-      endcase
+      read_value = stream_word[read_word[5:3]][read_word[2:0]];
     end else begin
       case (read_word)
         WORD_ID:              read_value = ID_VALUE;
         WORD_CONTROL:         read_value = {28'd0, control};
-        WORD_STATUS:          read_value = {26'd0, rm_clear_busy, pending[GROUP_PIX], pending[GROUP_TX],
-                                            pending[GROUP_RX], frame_locked, table_version};
+        WORD_STATUS:          read_value = {26'd0, rm_clear_busy, pix_pending, 2'b00, frame_locked, table_version};
         WORD_IRQ_STATUS:      read_value = {24'd0, irq_status};
         WORD_IRQ_ENABLE:      read_value = {24'd0, irq_enable};
-        WORD_APPLY:           read_value = {29'd0, pending[GROUP_PIX], pending[GROUP_TX], pending[GROUP_RX]};
+        WORD_APPLY:           read_value = {29'd0, pix_pending, 2'b00};
         WORD_FRAME_COUNT:     read_value = frame_count;
         WORD_CRC_ERROR_COUNT: read_value = crc_error_count;
         WORD_UNDERRUN_COUNT:  read_value = underrun_count;

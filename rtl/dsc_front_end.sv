@@ -49,14 +49,18 @@ module dsc_front_end (
   logic         held;
   logic         take;
   logic         space;
+  logic         stored;
+  logic [22:0]  write_next;
   logic         idle_take;
   logic         held_begin;
   logic         held_drop;
 
-  // Flow control
-  assign lead      = write_position - read_position;
-  assign space     = lead[22] || (lead <= 23'd24);
-  assign rb_ready  = active ? (space && !held) : (drained && !held);
+  // Flow control, from flops so that the rate buffer sees a short path. The
+  // space is judged against the read position of the cycle before, which only
+  // errs towards waiting.
+  assign write_next = write_position + (stored ? 23'd8 : 23'd0);
+  assign lead       = write_next - read_position;
+  assign rb_ready   = active ? (space && !held) : (drained && !held);
   assign take      = rb_valid && rb_ready;
   assign idle_take = take && !active;
 
@@ -90,11 +94,15 @@ module dsc_front_end (
   end
 
   // Word store
+  assign stored = take && (active || (rb_picture_start && begin_allowed));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_position <= '0;
-    end else if (take && (active || (rb_picture_start && begin_allowed))) begin
-      write_position <= write_position + 23'd8;
+      space          <= 1'b0;
+    end else begin
+      write_position <= write_next;
+      space          <= lead[22] || (lead <= 23'd24);
     end
   end
 

@@ -4,9 +4,11 @@
 // ============================================================================
 
 // The three pixels of the previous group enter the history at the start of
-// the next group of the same line, most recent first. A pixel moves an equal
-// entry to the front only when the previous group was itself coded from the
-// history; otherwise the least recent entry is dropped.
+// the next group of the same line, most recent first. After a group coded
+// from the history, a pixel equal to a valid entry moves that entry to the
+// front instead of adding one; otherwise the least recent entry is dropped.
+// The three insertions are resolved at once: every entry ends up at most
+// three places further back, so each slot selects one of four old entries.
 module dsc_history
   import dsc_pkg::*;
 (
@@ -28,54 +30,130 @@ module dsc_history
   logic [PIXEL_BITS-1:0] entry_q [ICH_ENTRIES];
   logic [5:0]            count_q;
 
-  logic [PIXEL_BITS-1:0] entry [4][ICH_ENTRIES];
-  logic [5:0]            count [4];
   logic [5:0]            reserved;
+  logic [5:0]            count;
+  logic [5:0]            listed;
+  logic [ICH_ENTRIES-1:0] in_list;
+  logic [ICH_ENTRIES-1:0] equal [3];
+  logic                  same_10;
+  logic                  same_20;
+  logic                  same_21;
+  logic                  merged_1;
+  logic                  merged_2;
+  logic [1:0]            front_1;
+  logic [1:0]            front_2;
+  logic [1:0]            front_3;
+  logic [ICH_ENTRIES-1:0] search [3];
+  logic [ICH_ENTRIES-1:0] removed [3];
+  logic [ICH_ENTRIES-1:0] removed_any;
+  logic [1:0]            removed_before [ICH_ENTRIES];
+  logic [1:0]            removals;
+  logic [PIXEL_BITS-1:0] front [3];
+  logic [PIXEL_BITS-1:0] entry [ICH_ENTRIES];
+  logic [5:0]            count_next;
+  logic [5:0]            grown;
 
+  function automatic logic [ICH_ENTRIES-1:0] first_one(input logic [ICH_ENTRIES-1:0] vector);
+    logic [ICH_ENTRIES-1:0] seen;
+    seen = '0;
+    for (int slot = 1; slot < ICH_ENTRIES; slot++) begin
+      seen[slot] = seen[slot-1] | vector[slot-1];
+    end
+    first_one = vector & ~seen;
+  endfunction
+
+  // Entries in the search list, the valid ones inside the reserved part
   assign reserved = first_line ? 6'd32 : 6'(ICH_ABOVE);
+  assign count    = slice_first ? 6'd0 : count_q;
+  assign listed   = (count < reserved) ? count : reserved;
 
   always_comb begin
-    entry[0] = entry_q;
-    count[0] = slice_first ? 6'd0 : count_q;
-    for (int step = 0; step < 3; step++) begin
-      logic [5:0] location;
-      logic       found;
-      location = reserved - 6'd1;
-      found    = 1'b0;
-      for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-        if (!found && (6'(slot) < reserved)) begin
-          if (6'(slot) >= count[step]) begin
-            location = 6'(slot);
-            found    = 1'b1;
-          end else if (prev_ich && (entry[step][slot] == prev_pixel[step])) begin
-            location = 6'(slot);
-            found    = 1'b1;
-          end
-        end
-      end
-      for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-        if (!insert) begin
-          entry[step+1][slot] = entry[step][slot];
-        end else if (slot == 0) begin
-          entry[step+1][slot] = prev_pixel[step];
-        end else if (6'(slot) <= location) begin
-          entry[step+1][slot] = entry[step][slot-1];
-        end else begin
-          entry[step+1][slot] = entry[step][slot];
-        end
-      end
-      if (insert && (location >= count[step])) begin
-        count[step+1] = location + 6'd1;
-      end else begin
-        count[step+1] = count[step];
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      in_list[slot] = (6'(slot) < listed);
+      for (int step = 0; step < 3; step++) begin
+        equal[step][slot] = (entry_q[slot] == prev_pixel[step]);
       end
     end
   end
 
+  // Pixels of the group equal to each other replace one another at the front
+  assign same_10  = (prev_pixel[1] == prev_pixel[0]);
+  assign same_20  = (prev_pixel[2] == prev_pixel[0]);
+  assign same_21  = (prev_pixel[2] == prev_pixel[1]);
+  assign merged_1 = prev_ich && same_10;
+  assign merged_2 = prev_ich && (same_21 || (same_20 && !same_10));
+  assign front_1  = 2'd1;
+  assign front_2  = merged_1 ? 2'd1 : 2'd2;
+  assign front_3  = front_2 + 2'(!merged_2);
+
+  assign front[0] = prev_pixel[2];
+  assign front[1] = (!merged_1 && prev_ich && same_21) ? prev_pixel[0] : prev_pixel[1];
+  assign front[2] = prev_pixel[0];
+
+  // Entry taken out by each insertion: the first equal one still in reach.
+  // An entry pushed past the reserved part by earlier insertions is no
+  // longer searched.
+  always_comb begin
+    logic [1:0] ahead;
+    search[0]  = (prev_ich ? equal[0] : '0) & in_list;
+    removed[0] = first_one(search[0]);
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      ahead = 2'(|(removed[0] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)));
+      search[1][slot] = prev_ich && !merged_1 && equal[1][slot] && in_list[slot] && !removed[0][slot]
+                        && ((6'(slot) + 6'(front_1) - 6'(ahead)) < reserved);
+    end
+    removed[1] = first_one(search[1]);
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      ahead = 2'(|(removed[0] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)))
+             + 2'(|(removed[1] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)));
+      search[2][slot] = prev_ich && !merged_2 && equal[2][slot] && in_list[slot]
+                        && !removed[0][slot] && !removed[1][slot]
+                        && ((6'(slot) + 6'(front_2) - 6'(ahead)) < reserved);
+    end
+    removed[2] = first_one(search[2]);
+  end
+
+  assign removed_any = removed[0] | removed[1] | removed[2];
+  assign removals    = 2'(|removed[0]) + 2'(|removed[1]) + 2'(|removed[2]);
+
+  always_comb begin
+    removed_before[0] = 2'd0;
+    for (int slot = 1; slot < ICH_ENTRIES; slot++) begin
+      removed_before[slot] = removed_before[slot-1] + 2'(removed_any[slot-1]);
+    end
+  end
+
+  // New order: the front pixels, then the kept entries, each moved back by
+  // the front size less the entries removed ahead of it
+  always_comb begin
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      entry[slot] = entry_q[slot];
+      if (insert && (6'(slot) < reserved)) begin
+        if (slot < 3 && (2'(slot) < front_3)) begin
+          entry[slot] = front[slot];
+        end else begin
+          for (int shift = 0; shift <= 3; shift++) begin
+            if (slot >= shift) begin
+              if (!removed_any[slot-shift] && ({1'b0, removed_before[slot-shift]} + 3'(shift) == {1'b0, front_3})) begin
+                entry[slot] = entry_q[slot-shift];
+              end
+            end
+          end
+        end
+      end
+    end
+  end
+
+  assign grown      = listed + 6'(front_3) - 6'(removals);
+  assign count_next = !insert ? count
+                    : (count > reserved) ? count
+                    : (grown > reserved) ? reserved : grown;
+
+  // Lookup, entries 25 to 31 from the line above outside the first line
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
       if (first_line || (index[slot] < 5'(ICH_ABOVE))) begin
-        pixel[slot] = entry[3][index[slot]];
+        pixel[slot] = entry[index[slot]];
       end else begin
         pixel[slot] = above[slot];
       end
@@ -83,8 +161,8 @@ module dsc_history
   end
 
   always_ff @(posedge step_clk) begin
-    entry_q <= entry[3];
-    count_q <= count[3];
+    entry_q <= entry;
+    count_q <= count_next;
   end
 
 endmodule

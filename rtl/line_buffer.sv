@@ -30,7 +30,8 @@ module line_buffer
   input  logic [GROUP_BITS-1:0]       store_group
 );
 
-  localparam int WORD_BITS = 2 * GROUP_BITS;
+  localparam int WORD_BITS   = 2 * GROUP_BITS;
+  localparam int QUEUE_WORDS = 3;
 
   // Macro interface registers
   logic        op_enable;
@@ -55,7 +56,7 @@ module line_buffer
   logic                  write_pending;
   logic [GROUP_BITS-1:0] even_group;
   logic                  capture_valid;
-  logic [WORD_BITS-1:0]  queue [2];
+  logic [WORD_BITS-1:0]  queue [QUEUE_WORDS];
   logic [1:0]            queue_count;
   logic                  queue_half;
   logic [GROUP_BITS-1:0] slot [5];
@@ -139,7 +140,7 @@ module line_buffer
   assign first_group = 10'd2 - groups_per_line;
   assign allocated   = {1'b0, queue_count} + 3'(capture_valid) + 3'(read_issued) + 3'(read_returning);
   assign issue_write = write_pending;
-  assign issue_read  = !write_pending && (allocated < 3'd3);
+  assign issue_read  = !write_pending && (allocated <= 3'(QUEUE_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -220,7 +221,7 @@ module line_buffer
   assign next_group        = queue_half ? queue[0][GROUP_BITS-1:0] : queue[0][WORD_BITS-1 -: GROUP_BITS];
   assign pop               = shift && queue_half;
   assign queue_count_after = queue_count - 2'(pop);
-  assign push              = capture_valid && (queue_count_after < 2'd2);
+  assign push              = capture_valid && (queue_count_after < 2'(QUEUE_WORDS));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -245,13 +246,12 @@ module line_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      queue[0] <= (queue_count == 2'd2) ? queue[1] : captured_word;
-    end else if (push && (queue_count_after == 2'd0)) begin
-      queue[0] <= captured_word;
-    end
-    if (push && (queue_count_after == 2'd1)) begin
-      queue[1] <= captured_word;
+    for (int index = 0; index < QUEUE_WORDS; index++) begin
+      if (push && (queue_count_after == 2'(index))) begin
+        queue[index] <= captured_word;
+      end else if (pop && (index < QUEUE_WORDS - 1)) begin
+        queue[index] <= queue[index + 1];
+      end
     end
   end
 

@@ -15,6 +15,7 @@ module pixel_out (
   // Panel side, pix_clk
   input  logic        pix_clk,
   input  logic        pix_rst_n,
+  input  logic        scan_en,
   input  logic        pix_clear_n,
   input  logic        panel_enable,
   input  logic [97:0] timing_shadow,
@@ -158,28 +159,34 @@ module pixel_out (
     end
   end
 
-  // New timing applies from the start of a frame
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      h_active    <= '0;
-      h_front     <= '0;
-      h_sync      <= '0;
-      h_back      <= '0;
-      v_active    <= '0;
-      v_sync      <= '0;
-      v_back      <= '0;
-      hs_polarity <= 1'b0;
-      vs_polarity <= 1'b0;
-    end else if (frame_idle) begin
-      h_active    <= timing_shadow[11:0];
-      h_front     <= timing_shadow[23:12];
-      h_sync      <= timing_shadow[35:24];
-      h_back      <= timing_shadow[47:36];
-      v_active    <= timing_shadow[59:48];
-      v_sync      <= timing_shadow[83:72];
-      v_back      <= timing_shadow[95:84];
-      hs_polarity <= timing_shadow[96];
-      vs_polarity <= timing_shadow[97];
+  // New timing applies from the start of a frame. The copy is loaded
+  // through clock gates of at most eight flops each.
+  localparam int TIMING_BITS = 86;
+
+  logic [TIMING_BITS-1:0] timing_next;
+  logic [TIMING_BITS-1:0] timing;
+
+  assign timing_next = {timing_shadow[97:96], timing_shadow[95:72], timing_shadow[59:0]};
+  assign {vs_polarity, hs_polarity, v_back, v_sync, v_active, h_back, h_sync, h_front, h_active} = timing;
+
+  for (genvar slice = 0; slice < TIMING_BITS; slice += 8) begin : g_timing
+    localparam int SLICE_BITS = (TIMING_BITS - slice < 8) ? TIMING_BITS - slice : 8;
+
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk       (pix_clk),
+      .enable    (frame_idle),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge pix_rst_n) begin
+      if (!pix_rst_n) begin
+        timing[slice +: SLICE_BITS] <= '0;
+      end else begin
+        timing[slice +: SLICE_BITS] <= timing_next[slice +: SLICE_BITS];
+      end
     end
   end
 

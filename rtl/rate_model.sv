@@ -8,6 +8,7 @@ module rate_model
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          enable,
 
   // Slot-arrival events
@@ -43,7 +44,8 @@ module rate_model
   // Entry format
   // ==========================================================================
 
-  localparam int ENTRY_BITS = 50;
+  localparam int ENTRY_BITS  = 50;
+  localparam int SHADOW_BITS = 94;
 
   localparam int FULL_LSB   = 0;
   localparam int LOW_LSB    = 16;
@@ -329,24 +331,35 @@ module rate_model
       end
     end
 
-    // Parameter shadows, loaded at the picture start
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        shadow_chunk[s]    <= '0;
-        shadow_columns[s]  <= '0;
-        shadow_interval[s] <= '0;
-        shadow_line[s]     <= '0;
-        shadow_active[s]   <= '0;
-        shadow_blank[s]    <= '0;
-        shadow_buffer[s]   <= '0;
-      end else if (restart[s]) begin
-        shadow_chunk[s]    <= chunk_words[s];
-        shadow_columns[s]  <= columns[s];
-        shadow_interval[s] <= drain_interval[s];
-        shadow_line[s]     <= line_cycles[s];
-        shadow_active[s]   <= active_lines[s];
-        shadow_blank[s]    <= blank_lines[s];
-        shadow_buffer[s]   <= buffer_words[s];
+    // Parameter shadows, loaded at the picture start through clock gates of
+    // at most eight flops each
+    logic [SHADOW_BITS-1:0] shadow_next;
+    logic [SHADOW_BITS-1:0] shadow;
+
+    assign shadow_next = {buffer_words[s], blank_lines[s], active_lines[s], line_cycles[s],
+                          drain_interval[s], columns[s], chunk_words[s]};
+
+    assign {shadow_buffer[s], shadow_blank[s], shadow_active[s], shadow_line[s],
+            shadow_interval[s], shadow_columns[s], shadow_chunk[s]} = shadow;
+
+    for (genvar slice = 0; slice < SHADOW_BITS; slice += 8) begin : g_shadow
+      localparam int WIDTH = (SHADOW_BITS - slice < 8) ? SHADOW_BITS - slice : 8;
+
+      logic slice_clk;
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (restart[s]),
+        .scan_en   (scan_en),
+        .gated_clk (slice_clk)
+      );
+
+      always_ff @(posedge slice_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          shadow[slice +: WIDTH] <= '0;
+        end else begin
+          shadow[slice +: WIDTH] <= shadow_next[slice +: WIDTH];
+        end
       end
     end
 

@@ -16,6 +16,7 @@ module settings_cdc #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             scan_en,
   input  logic             dst_clear_n,
   output logic [WIDTH-1:0] dst_data,
   output logic             dst_load
@@ -65,12 +66,26 @@ module settings_cdc #(
     end
   end
 
-  // The shadow keeps its value through a reset of the source domain
-  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
-    if (!dst_rst_n) begin
-      dst_data <= '0;
-    end else if (new_request) begin
-      dst_data <= src_data;
+  // The shadow keeps its value through a reset of the source domain. It is
+  // loaded through clock gates of at most eight flops each.
+  for (genvar slice = 0; slice < WIDTH; slice += 8) begin : g_shadow
+    localparam int SLICE_BITS = (WIDTH - slice < 8) ? WIDTH - slice : 8;
+
+    logic slice_clk;
+
+    clock_gate u_gate (
+      .clk       (dst_clk),
+      .enable    (new_request),
+      .scan_en   (scan_en),
+      .gated_clk (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk or negedge dst_rst_n) begin
+      if (!dst_rst_n) begin
+        dst_data[slice +: SLICE_BITS] <= '0;
+      end else begin
+        dst_data[slice +: SLICE_BITS] <= src_data[slice +: SLICE_BITS];
+      end
     end
   end
 

@@ -203,6 +203,7 @@ module slice_decoder
   logic        w1_picture_first;
   logic        w1_last_output;
   logic [23:0] w1_rgb [3];
+  logic [23:0] middle_rgb;
   logic        out_last;
   logic [1:0]  out_pixels;
 
@@ -267,7 +268,7 @@ module slice_decoder
       e1_step    <= (advance_next && parse_next) || start_q;
       e2_step    <= advance_next && e2_valid_next;
       r1_step    <= advance_next && r1_valid_next;
-      stall_idle <= !advance_next && (fifo_almost_full || (!words_ready && !rb_valid));
+      stall_idle <= !advance_next && (fifo_almost_full || (e1_busy_next && !words_ready && !rb_valid));
       e1_busy    <= abort ? 1'b0 : e1_busy_next;
       e2_valid   <= !abort && e2_valid_next;
       r1_valid   <= !abort && r1_valid_next;
@@ -683,11 +684,13 @@ module slice_decoder
     );
   end
 
-  // Pixels past the end of a partial last group are sent as zero
+  assign middle_rgb = (w1_group_size == 2'd1) ? w1_rgb[0] : w1_rgb[1];
+
+  // Pixels past the end of a partial last group repeat the last pixel
   always_ff @(posedge pipe_clk) begin
     group_rgb[71:48] <= w1_rgb[0];
-    group_rgb[47:24] <= (w1_group_size == 2'd1) ? 24'd0 : w1_rgb[1];
-    group_rgb[23:0]  <= (w1_group_size == 2'd3) ? w1_rgb[2] : 24'd0;
+    group_rgb[47:24] <= middle_rgb;
+    group_rgb[23:0]  <= (w1_group_size == 2'd3) ? w1_rgb[2] : middle_rgb;
     group_first      <= w1_picture_first;
     out_last         <= w1_last_output;
     out_pixels       <= w1_group_size;

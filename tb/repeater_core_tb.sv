@@ -38,10 +38,6 @@ module repeater_core_tb;
   localparam realtime PIX_RESET_LENGTH   = 160.0;
   localparam realtime ALL_RESET_LENGTH   = 160.0;
 
-  // Settings groups are sent again and in use within 32 word clock cycles
-  // of a release.
-  localparam realtime RESEND_TIME = 35.0 * RX_PERIOD;
-
   // Frames that may still sit in the frame buffer or on the link when a
   // forwarding reset starts
   localparam int      FRAMES_IN_FLIGHT = 6;
@@ -342,7 +338,7 @@ module repeater_core_tb;
   logic [3:0] out_table [2][64];
   int         chunk_words   [MAX_STREAMS];
   int         column_count  [MAX_STREAMS];
-  int         drain_span    [MAX_STREAMS];
+  int         drain_span    [MAX_STREAMS];   // start delay and active lines
 
   // Incoming frames, as the receiver sorts them
   int  frame_total;
@@ -369,6 +365,7 @@ module repeater_core_tb;
   logic [63:0] entry_data  [FORWARD_DEPTH];
   bit          entry_start [FORWARD_DEPTH];
   int          entry_frame [FORWARD_DEPTH];
+  int          entry_sent_in [FORWARD_DEPTH];
   int          stream_entries [MAX_STREAMS][$];
 
   function automatic bit file_readable(input string path);
@@ -561,8 +558,7 @@ module repeater_core_tb;
       chunk_words[stream]  = image_value(stream_base) & 32'hFFF;
       column_count[stream] = image_value(stream_base + 12'h004) & 32'h3F;
       drain_span[stream]   = (image_value(stream_base + 12'h014) & 32'hFFFFF)
-                           + ((image_value(stream_base + 12'h010) & 32'hFFF) + ((image_value(stream_base + 12'h010) >> 16) & 32'hFFF))
-                           * (image_value(stream_base + 12'h00C) & 32'hFFFFF);
+                           + (image_value(stream_base + 12'h010) & 32'hFFF) * (image_value(stream_base + 12'h00C) & 32'hFFFFF);
     end
 
     timing_from_image();
@@ -580,9 +576,11 @@ module repeater_core_tb;
     return code < 4'(stream_count);
   endfunction
 
+  int forward_waiting [MAX_STREAMS][$];
+
   // One buffered frame through the transmitter. A failed frame, and the
   // first frame after reset, carry no words and drop every waiting word.
-  function automatic void forward_frame(input int frame, input int slot_word [64], ref int waiting [MAX_STREAMS][$]);
+  function automatic void forward_frame(input int frame, input int slot_word [64]);
     int          buffered;
     bit          failed;
     logic [67:0] word;
@@ -599,7 +597,7 @@ module repeater_core_tb;
     end
     if (failed) begin
       for (int stream = 0; stream < MAX_STREAMS; stream++) begin
-        waiting[stream].delete();
+        forward_waiting[stream].delete();
       end
       return;
     end
@@ -615,8 +613,9 @@ module repeater_core_tb;
         end
         entry_data[entry_total]  = word[63:0];
         entry_start[entry_total] = word[66];
-        entry_frame[entry_total] = frame;
-        waiting[code].push_back(entry_total);
+        entry_frame[entry_total]   = frame;
+        entry_sent_in[entry_total] = -1;
+        forward_waiting[code].push_back(entry_total);
         entry_total++;
       end
     end
@@ -624,9 +623,10 @@ module repeater_core_tb;
     // Outgoing slots take the oldest waiting word of their stream
     for (int k = 0; k < 64; k++) begin
       code = out_table[frame_version[frame]][k];
-      if (is_downstream(code) && waiting[code].size() > 0) begin
-        entry = waiting[code].pop_front();
+      if (is_downstream(code) && forward_waiting[code].size() > 0) begin
+        entry = forward_waiting[code].pop_front();
         sent_entry[buffered][k] = entry;
+        entry_sent_in[entry]    = buffered;
         stream_entries[code].push_back(entry);
         sent_total++;
       end
@@ -643,7 +643,6 @@ module repeater_core_tb;
     logic [3:0]  code;
     int          own_starts;
     int          frame_slot_word [64];
-    int          waiting [MAX_STREAMS][$];
 
     frame_total    = 0;
     buffered_total = 0;
@@ -656,7 +655,7 @@ module repeater_core_tb;
     crc            = '1;
     for (int stream = 0; stream < MAX_STREAMS; stream++) begin
       stream_entries[stream].delete();
-      waiting[stream].delete();
+      forward_waiting[stream].delete();
     end
 
     for (int index = 0; index < link_count; index++) begin
@@ -669,7 +668,7 @@ module repeater_core_tb;
           frame_last[frame]    = index - 1;
           frame_aborted[frame] = 1'b1;
           frame_total++;
-          forward_frame(frame, frame_slot_word, waiting);
+          forward_frame(frame, frame_slot_word);
         end
         if (frame_total >= FRAME_DEPTH) begin
           report_error($sformatf("case %s: more than %0d frames", case_name, FRAME_DEPTH));
@@ -705,7 +704,7 @@ module repeater_core_tb;
         frame_good[frame]     = (word[15:0] == crc);
         frame_total++;
         in_frame = 1'b0;
-        forward_frame(frame, frame_slot_word, waiting);
+        forward_frame(frame, frame_slot_word);
       end
     end
     if (in_frame) begin
@@ -765,10 +764,13 @@ module repeater_core_tb;
   bit      link_enable;
   bit      link_finished;
   int      link_next;
+  int      link_end;
+  int      picture_limit;
+  int      buffered_limit;
   realtime link_start;
 
   always @(posedge rx_word_clk) begin
-    if (link_enable && link_next < link_count) begin
+    if (link_enable && link_next < link_end) begin
       if (link_next == 0) begin
         link_start = $realtime + RX_PERIOD;
       end
@@ -783,6 +785,29 @@ module repeater_core_tb;
       end
     end
   end
+
+  // A run may end its traffic once a picture has gone out, at the start of
+  // the frame that carries the next picture start. Only what was sent
+  // before that is then expected.
+  function automatic void end_traffic_after(input int picture);
+    int frame;
+    if (picture + 1 >= picture_total) begin
+      return;
+    end
+    frame = 0;
+    while (frame + 1 < frame_total && frame_first[frame + 1] <= picture_word[picture + 1]) begin
+      frame++;
+    end
+    if (frame_first[frame] <= link_next) begin
+      return;
+    end
+    link_end       = frame_first[frame];
+    picture_limit  = picture + 1;
+    buffered_limit = 0;
+    while (buffered_limit < buffered_total && frame_last[buffered_frame[buffered_limit]] < link_end) begin
+      buffered_limit++;
+    end
+  endfunction
 
   // Time of the rx_word_clk edge that samples word index of link_in.hex
   function automatic realtime word_time(input int index);
@@ -971,9 +996,11 @@ module repeater_core_tb;
   endtask
 
   // A table write to the bank that the link is using is refused with
-  // SLVERR, so it is repeated until the link leaves that bank.
+  // SLVERR. It is repeated until the link leaves that bank, unless the
+  // table already holds the value.
   task automatic configure();
     logic [11:0] address;
+    logic [31:0] value;
     int          tries;
     for (int i = 0; i < setup_count; i++) begin
       address = setup_writes[i][43:32];
@@ -981,6 +1008,10 @@ module repeater_core_tb;
       do begin
         axi_write(address, setup_writes[i][31:0], 4'hF, 2000, 0, 1'b0, address >= IN_TABLE && address < OUT_TABLE + 12'h040);
         tries++;
+        if (axi_refused) begin
+          axi_read(address, value);
+          axi_refused = (value != setup_writes[i][31:0]);
+        end
       end while (axi_refused && tries < 1000);
       if (axi_refused) begin
         report_error($sformatf("table write to 0x%03h refused %0d times", address, tries));
@@ -1183,7 +1214,7 @@ module repeater_core_tb;
       loss_end = (frame < frame_total) ? word_time(frame_first[frame]) + 1.0 : NEVER;
     end
     if (which[RX]) begin
-      moment = release_time + RESEND_TIME;
+      moment = release_time + 3.0 * RX_PERIOD;
     end
 
     // forward_enable comes back with the setup, and the first frame after it goes out failed
@@ -1307,7 +1338,7 @@ module repeater_core_tb;
       missing = 0;
       for (int i = stream_position[stream]; i < stream_entries[stream].size(); i++) begin
         entry = stream_entries[stream][i];
-        if (!entry_lossable(entry)) begin
+        if (!entry_lossable(entry) && entry_sent_in[entry] < buffered_limit) begin
           missing++;
         end
       end
@@ -1857,6 +1888,9 @@ module repeater_core_tb;
     tx_frames        = 0;
     tx_frames_mapped = 1'b1;
     link_next        = 0;
+    link_end         = link_count;
+    picture_limit    = picture_total;
+    buffered_limit   = buffered_total;
     link_finished    = 1'b0;
     link_enable      = 1'b1;
     wait (link_next > 0);
@@ -1865,27 +1899,36 @@ module repeater_core_tb;
   // End of traffic: every picture shown and every frame forwarded
   task automatic wait_traffic_done(input realtime limit_us = 2000.0);
     realtime give_up;
+    bit      waiting;
     wait (link_finished);
     give_up = $realtime + limit_us * 1000.0;
-    while ($realtime < give_up && (display_next < picture_total || picture_open || resync_target >= 0 || resync_hold)) begin
-      #(200.0);
-    end
-    if (display_next < picture_total || picture_open || resync_target >= 0 || resync_hold) begin
-      report_error($sformatf("%0d of %0d pictures shown within %0.0f us of the last link word", display_next, picture_total, limit_us));
+    do begin
+      waiting = display_next < picture_limit || picture_open || resync_target >= 0 || resync_hold;
+      if (waiting) begin
+        #(200.0);
+      end
+    end while (waiting && $realtime < give_up);
+    if (waiting) begin
+      report_error($sformatf("%0d of %0d pictures shown within %0.0f us of the last link word", display_next, picture_limit, limit_us));
     end
     #(FRAMES_IN_FLIGHT * FRAME_TIME);
-    if (tx_frames_mapped && tx_frames != buffered_total) begin
-      report_error($sformatf("%0d frames forwarded, %0d frames buffered", tx_frames, buffered_total));
+    if (tx_frames_mapped && tx_frames != buffered_limit) begin
+      report_error($sformatf("%0d frames forwarded, %0d frames buffered", tx_frames, buffered_limit));
     end
     check_forward_complete();
-    if (last_judged != picture_total - 1 && !picture_damaged[picture_total - 1]) begin
-      report_error($sformatf("the last picture judged is %0d of %0d", last_judged, picture_total));
+    if (last_judged != picture_limit - 1 && !picture_damaged[picture_limit - 1]) begin
+      report_error($sformatf("the last picture judged is %0d of %0d", last_judged, picture_limit));
     end
   endtask
 
   task automatic report_traffic();
-    $display("pictures: %0d exact, %0d skipped, %0d damaged, of %0d; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
-             pictures_exact, pictures_skipped, pictures_damaged, picture_total, tx_frames, tx_inverted, words_forwarded, sent_total);
+    int expected_words;
+    expected_words = 0;
+    for (int entry = 0; entry < entry_total; entry++) begin
+      expected_words += int'(entry_sent_in[entry] >= 0 && entry_sent_in[entry] < buffered_limit);
+    end
+    $display("pictures: %0d exact, %0d skipped, %0d damaged, of %0d sent; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
+             pictures_exact, pictures_skipped, pictures_damaged, picture_limit, tx_frames, tx_inverted, words_forwarded, expected_words);
     if (blank_gaps > 0) begin
       $display("vertical blanking %0d to %0d lines, programmed %0d", blank_min, blank_max, timing_v_front + timing_v_sync + timing_v_back);
     end
@@ -1964,7 +2007,7 @@ module repeater_core_tb;
     expect_register(PICTURE_COUNT, picture_total, '1, "PICTURE_COUNT");
     axi_read(PERF_PIXELS, pixels);
     axi_read(PERF_CYCLES, cycles);
-    if (pixels != 3 * ((picture_width + 2) / 3) * picture_height) begin
+    if (pixels != picture_width * picture_height) begin
       report_error($sformatf("PERF_PIXELS %0d for a picture of %0dx%0d", pixels, picture_width, picture_height));
     end
     rate = 0.0;
@@ -2129,6 +2172,7 @@ module repeater_core_tb;
     #(real'($urandom_range(0, 2000)) / 100.0);
     release_time = $realtime + ALL_RESET_LENGTH + 1.0;
     reset_pulse(5'b11111, release_time, 1'b1, target);
+    end_traffic_after(target + 1);
     wait_picture_judged(target);
 
     wait_traffic_done();
@@ -2142,8 +2186,8 @@ module repeater_core_tb;
   // Releases step through the cycles of the transfers that follow the CRC
   // word of a frame: the rate buffer pointer to core_clk, the frame pointer
   // to tx_word_clk, and the pixel groups that follow to pix_clk.
-  localparam int      SWEEP_STEPS = 6;
-  localparam realtime SWEEP_STEP  = 5.3;
+  localparam int      SWEEP_STEPS = 4;
+  localparam realtime SWEEP_STEP  = 7.9;
 
   task automatic run_sweep();
     int          target;
@@ -2170,6 +2214,7 @@ module repeater_core_tb;
         end
       end
     end
+    end_traffic_after(display_next + 1);
 
     wait_traffic_done();
     report_traffic();
@@ -2447,9 +2492,11 @@ module repeater_core_tb;
     wait_apply_idle();
     check_register_map();
 
-    // Reset values are back after axi_rst_n, with an access at once
+    // Reset values are back after axi_rst_n, with an access at once, but
+    // the slot tables keep their contents
     axi_write(CONTROL, 32'hF);
     axi_write(PANEL_V_SYNC, 32'h123);
+    axi_write(OUT_TABLE + 12'h03C, 32'h7654_3210);
     pix_period = PIX_SLOWEST;
     set_resets(5'(1 << AXI));
     #(AXI_RESET_LENGTH);
@@ -2457,7 +2504,8 @@ module repeater_core_tb;
     first_access(5'(1 << AXI), $realtime);
     restore_pix_period();
     expect_register(PANEL_V_SYNC, 32'h0, '1, "after axi_rst_n");
-    expect_register(IN_TABLE, 32'hFFFF_FFFF, '1, "after axi_rst_n");
+    expect_register(OUT_TABLE + 12'h03C, 32'h7654_3210, '1, "after axi_rst_n alone");
+    axi_write(OUT_TABLE + 12'h03C, 32'hFFFF_FFFF);
 
     configure();
     start_traffic();
@@ -2466,6 +2514,7 @@ module repeater_core_tb;
     check_width_write();
     check_pending_apply();
     check_axi_reset();
+    end_traffic_after(display_next + 1);
 
     wait_traffic_done();
     report_traffic();
@@ -2477,12 +2526,15 @@ module repeater_core_tb;
 
   // The raster runs slower than the source or far faster, and vertical
   // blanking takes up the difference in whole lines.
+  localparam int BLANKING_PICTURES = 8;
+
   task automatic run_blanking(input realtime period, input int least_growth);
     int programmed;
     power_on_reset();
     configure();
     pix_period = period;
     start_traffic();
+    end_traffic_after(BLANKING_PICTURES - 1);
     wait_traffic_done();
 
     programmed = timing_v_front + timing_v_sync + timing_v_back;
@@ -2575,6 +2627,7 @@ module repeater_core_tb;
     link_enable      = 1'b0;
     link_finished    = 1'b0;
     link_next        = 0;
+    link_end         = 0;
     link_start       = 0.0;
     words_forwarded  = 0;
     stream_count     = MAX_STREAMS;

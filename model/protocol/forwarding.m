@@ -72,6 +72,7 @@ var
   frame_good    : boolean;
   position      : position_t;
   rx_tv         : version_t;
+  sent_tv       : version_t;
   source_tv     : version_t;
   in_flight     : array [origin_t] of count_t;
 
@@ -99,6 +100,7 @@ var
   -- status
   active_version   : version_t;
   forward_version  : version_t;
+  last_good_tv     : version_t;
 
   -- table copies
   generation_source : array [version_t] of version_t;
@@ -190,6 +192,7 @@ begin
   undefine frame_good;
   undefine position;
   undefine rx_tv;
+  undefine sent_tv;
 end;
 
 -- ============================================================================
@@ -215,6 +218,7 @@ begin
   frame_good := good;
   position := 0;
   rx_tv := tv;
+  sent_tv := source_tv;
   frames[entry].state := FILLING;
   frames[entry].tv := tv;
 end;
@@ -291,6 +295,7 @@ begin
   if frame_good then
     committed := written;
     active_version := rx_tv;
+    last_good_tv := sent_tv;
   else
     rewind_rate_buffer();
   end;
@@ -536,6 +541,7 @@ begin
   undefine frame_good;
   undefine position;
   undefine rx_tv;
+  undefine sent_tv;
   source_tv := 0;
   for o : origin_t do
     in_flight[o] := 0;
@@ -564,6 +570,7 @@ begin
 
   active_version := 0;
   forward_version := 0;
+  last_good_tv := 0;
 
   for v : version_t do
     generation_source[v] := 0;
@@ -586,6 +593,9 @@ invariant "committed words come from good frames"
 
 invariant "published pointer within the committed words"
   published <= committed & committed <= written;
+
+invariant "active version from the last good frame"
+  active_version = last_good_tv;
 
 invariant "frame buffer pointers in range"
   checked_at_tx <= checked

@@ -47,8 +47,9 @@ var
   memory     : array [entry_t] of value_t;
   reference  : array [entry_t] of value_t;
 
-  -- arbiter
+  -- arbiter, and the ticks that it still owes each entry
   pending    : array [entry_t] of pending_t;
+  owed       : array [entry_t] of pending_t;
   credit     : credit_t;
 
   -- pipeline registers
@@ -218,7 +219,7 @@ begin
       total := total - 1;
       drained := true;
     end;
-    assert total <= PENDING_MAX "drain tick lost";
+    assert total <= PENDING_MAX "pending count overflow";
     pending[e] := total;
   end;
   if arrival < ENTRIES then
@@ -232,11 +233,26 @@ begin
     issue.kind := READ;
     read_state := READ_FLIGHT;
   end;
-  if issue.valid then
-    issue.expected := apply(reference[issue.entry], issue.kind);
-    reference[issue.entry] := issue.expected;
-  end;
   stage2 := issue;
+
+  -- every arrival and tick issued exactly once
+  if arrival < ENTRIES then
+    assert issue.valid & issue.kind = ARRIVAL & issue.entry = arrival "arrival lost";
+  end;
+  for e : entry_t do
+    if tick_set(ticks, e) then
+      assert owed[e] < PENDING_MAX "drain tick lost";
+      owed[e] := owed[e] + 1;
+    end;
+  end;
+  if issue.valid & issue.kind = DRAIN then
+    assert owed[issue.entry] > 0 "drain without a tick";
+    owed[issue.entry] := owed[issue.entry] - 1;
+  end;
+  if issue.valid then
+    stage2.expected := apply(reference[issue.entry], issue.kind);
+    reference[issue.entry] := stage2.expected;
+  end;
 
   -- software read request
   if request < ENTRIES then
@@ -268,6 +284,7 @@ begin
     memory[e].under := false;
     memory[e].over := false;
     pending[e] := 0;
+    owed[e] := 0;
   end;
   reference := memory;
   credit := CREDIT_MAX;
@@ -292,6 +309,11 @@ end;
 -- ============================================================================
 
 -- An entry with no update left to write holds its reference value
+invariant "pending count equals the ticks owed"
+  forall e : entry_t do
+    pending[e] = owed[e]
+  end;
+
 invariant "entry equals its event count"
   forall e : entry_t do
     (stage2.valid & stage2.entry = e & stage2.kind != READ)
@@ -304,6 +326,7 @@ invariant "entry equals its event count"
 liveness "pending ticks drain"
   forall e : entry_t do
     pending[e] = 0
-  end
-  & read_state = READ_IDLE
-  & !stage2.valid & !stage3.valid & !stage4.valid;
+  end;
+
+liveness "software read completes"
+  read_state = READ_IDLE;
