@@ -127,7 +127,18 @@ foreach {launch capture} $crossings {
 # Resets
 # ----------------------------------------------------------------------------
 
-set reset_ports [get_ports {core_rst_n axi_rst_n rx_rst_n tx_rst_n pix_rst_n}]
+set reset_clocks {
+  core_rst_n core_clk
+  axi_rst_n  axi_clk
+  rx_rst_n   rx_word_clk
+  tx_rst_n   tx_word_clk
+  pix_rst_n  pix_clk
+}
+dict for {port clock} $reset_clocks {
+  set_input_delay {*}[at_mean_arrival $clock] 0.0 [get_ports $port]
+}
+
+set reset_ports [get_ports [dict keys $reset_clocks]]
 set reset_bound [tcl::mathfunc::min {*}[dict values $clock_periods]]
 
 # The resets are asserted asynchronously and released through synchronizers,

@@ -251,7 +251,7 @@ simple_422, vbr_enable    0
 line_buf_depth            8 or more
 pic_width                 48 to 1920
 slice_width, chunk_size   equal to pic_width
-pic_height, slice_height  not 0, pic_height a multiple of slice_height
+pic_height, slice_height  not 0
 QP fields                 flatness and range QP limits at most 15
 ========================  ===============================================
 

@@ -148,9 +148,10 @@ The decoder handles one slice column (slice width equal to picture width,
 at most 1920) and any slice height. It advances one group a cycle on a
 registered enable that drives the clock gates of stages E1 to W1. The
 enable drops when a substream has too few bits or the pixel FIFO is almost
-full. F1 and F2 run on their own enable and keep a window of at least 208
-bits (three 48-bit mux words and one 64-bit rate buffer word), so the
-front end never waits for the stage that it feeds.
+full. F1 and F2 run on their own enable and keep a window of 32 bytes,
+more than the 208 bits (three 48-bit mux words and one 64-bit rate buffer
+word) that E1 can take in one cycle, so the front end never waits for the
+stage that it feeds.
 
 The stages are listed below.
 
@@ -182,7 +183,12 @@ registered before R1. 512 words of two groups hold 3,072 pixels, enough
 for 1,920.
 
 The rate buffer delivers 64 bits a cycle, so a run of groups coded with
-more than 64 bits each stalls the decoder. PPS and CONTROL.decoder_enable
+more than 64 bits each stalls the decoder. The zero bytes that pad each
+slice are read and dropped at one rate buffer word a cycle. The window
+hides about 14 bytes of padding, and longer padding costs about one cycle
+per 8 bytes at the slice start. A picture whose height is not a multiple
+of the slice height is decoded in full, and the lines past pic_height are
+not written. PPS and CONTROL.decoder_enable
 are copied into core_clk shadow registers at each picture start, and only
 core_rst_n clears the shadows. Peak throughput is 3 x 115 = 345 Mpixel/s,
 against about 83 Mpixel/s of active pixels for the 1920 x 720 60 Hz panel.

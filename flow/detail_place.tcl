@@ -23,4 +23,7 @@ detailed_placement
 
 check_placement
 
+# New buffers and tie cells join the supply nets
+global_connect
+
 write_db $results_dir/3_2_detail_place.odb

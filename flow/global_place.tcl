@@ -44,4 +44,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design
 
+# New buffers and tie cells join the supply nets
+global_connect
+
 write_db $results_dir/3_1_global_place.odb

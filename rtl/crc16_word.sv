@@ -13,15 +13,17 @@ module crc16_word
   output logic [15:0]      crc_out
 );
 
-  always_comb begin
-    crc_out = crc_in;
+  function automatic logic [15:0] crc_update(input logic [15:0] crc, input logic [WIDTH-1:0] value);
+    crc_update = crc;
     for (int bit_index = WIDTH - 1; bit_index >= 0; bit_index--) begin
-      if (crc_out[15] ^ data[bit_index]) begin
-        crc_out = {crc_out[14:0], 1'b0} ^ CRC_POLY;
+      if (crc_update[15] ^ value[bit_index]) begin
+        crc_update = {crc_update[14:0], 1'b0} ^ CRC_POLY;
       end else begin
-        crc_out = {crc_out[14:0], 1'b0};
+        crc_update = {crc_update[14:0], 1'b0};
       end
     end
-  end
+  endfunction
+
+  assign crc_out = crc_update(crc_in, data);
 
 endmodule

@@ -40,7 +40,6 @@ module dsc_history
   logic                  same_21;
   logic                  merged_1;
   logic                  merged_2;
-  logic [1:0]            front_1;
   logic [1:0]            front_2;
   logic [1:0]            front_3;
   logic [ICH_ENTRIES-1:0] search [3];
@@ -82,7 +81,6 @@ module dsc_history
   assign same_21  = (prev_pixel[2] == prev_pixel[1]);
   assign merged_1 = prev_ich && same_10;
   assign merged_2 = prev_ich && (same_21 || (same_20 && !same_10));
-  assign front_1  = 2'd1;
   assign front_2  = merged_1 ? 2'd1 : 2'd2;
   assign front_3  = front_2 + 2'(!merged_2);
 
@@ -90,28 +88,17 @@ module dsc_history
   assign front[1] = (!merged_1 && prev_ich && same_21) ? prev_pixel[0] : prev_pixel[1];
   assign front[2] = prev_pixel[0];
 
-  // Entry taken out by each insertion: the first equal one still in reach.
-  // An entry pushed past the reserved part by earlier insertions is no
-  // longer searched.
-  always_comb begin
-    logic [1:0] ahead;
-    search[0]  = (prev_ich ? equal[0] : '0) & in_list;
-    removed[0] = first_one(search[0]);
-    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      ahead = 2'(|(removed[0] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)));
-      search[1][slot] = prev_ich && !merged_1 && equal[1][slot] && in_list[slot] && !removed[0][slot]
-                        && ((6'(slot) + 6'(front_1) - 6'(ahead)) < reserved);
-    end
-    removed[1] = first_one(search[1]);
-    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      ahead = 2'(|(removed[0] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)))
-             + 2'(|(removed[1] & ((ICH_ENTRIES)'(1 << slot) - 1'b1)));
-      search[2][slot] = prev_ich && !merged_2 && equal[2][slot] && in_list[slot]
-                        && !removed[0][slot] && !removed[1][slot]
-                        && ((6'(slot) + 6'(front_2) - 6'(ahead)) < reserved);
-    end
-    removed[2] = first_one(search[2]);
-  end
+  // Entry taken out by each insertion: the first equal valid one. A pixel
+  // that is not merged at the front differs from the earlier pixels, so the
+  // three searches are independent. An entry that an earlier insertion has
+  // already pushed past the reserved part may still be found, which gives the
+  // same list because that entry is dropped either way.
+  assign search[0]  = (prev_ich ? equal[0] : '0) & in_list;
+  assign search[1]  = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
+  assign search[2]  = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
+  assign removed[0] = first_one(search[0]);
+  assign removed[1] = first_one(search[1]);
+  assign removed[2] = first_one(search[2]);
 
   assign removed_any = removed[0] | removed[1] | removed[2];
   assign removals    = 2'(|removed[0]) + 2'(|removed[1]) + 2'(|removed[2]);

@@ -1,6 +1,6 @@
 // ============================================================================
 // forward_tx.sv
-// Forwarding: repacks buffered frames onto the link
+// Repacks buffered frames onto the outgoing link
 // ============================================================================
 
 module forward_tx
@@ -81,9 +81,9 @@ module forward_tx
   logic [SLOT_BITS-1:0]  lookup_slot;
 
   // A frame built from a failed frame, or the first one after forwarding was
-  // off, carries no words and an inverted CRC. So does a frame whose base is
-  // the last free frame while unsent words still hold the oldest: the buffer
-  // would stay full, since those words leave only in frames still to come.
+  // off, carries no words and an inverted CRC. So does a frame whose base
+  // fills the buffer while unsent words still hold the oldest frame, because
+  // those words leave only in later frames, which could then never be stored.
   assign start       = ~frame_active & (next_base != frames_written);
   assign start_frame = next_base[FRAME_BITS-1:0];
   assign backlog     = (PTR_BITS'(next_base - frames_freed) == PTR_BITS'(FRAMES - 1));
@@ -227,9 +227,9 @@ module forward_tx
     end
   end
 
-  // Pointer update: a frame start moves the pointers that wait on its base,
-  // a served slot moves its own stream. The two never meet, since the slot
-  // in T1 at a frame start is the CRC word or nothing.
+  // A frame start moves the pointers that wait on its base, and a served slot
+  // moves the pointer of its stream. The two never meet, since T1 holds the
+  // CRC word or nothing when a frame starts.
   logic [NUM_STREAMS-1:0] base_streams;
 
   assign base_streams = stored_streams[start_frame*NUM_STREAMS +: NUM_STREAMS];
@@ -384,7 +384,7 @@ module forward_tx
     end
   end
 
-  // Port flops: only the port buffer and hold delay cells follow them
+  // Port flops, followed only by the port buffer and hold delay cells
   always_ff @(posedge tx_word_clk or negedge tx_rst_n) begin
     if (!tx_rst_n) begin
       link_tx_data  <= '0;

@@ -1,6 +1,6 @@
 // ============================================================================
 // link_rx.sv
-// Link receiver: framing, CRC check, slot sorting
+// Link receiver with framing, CRC check and slot sorting
 // ============================================================================
 
 module link_rx

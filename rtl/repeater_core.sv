@@ -68,12 +68,20 @@ module repeater_core
   logic rx_reset_n;
   logic tx_reset_n;
   logic pix_reset_n;
+  logic table_arst_n;
+  logic table_reset_n;
 
   reset_sync u_core_reset (.clk(core_clk),    .arst_n(core_rst_n), .test_mode(test_mode), .rst_n(core_reset_n));
   reset_sync u_axi_reset  (.clk(axi_clk),     .arst_n(axi_rst_n),  .test_mode(test_mode), .rst_n(axi_reset_n));
   reset_sync u_rx_reset   (.clk(rx_word_clk), .arst_n(rx_rst_n),   .test_mode(test_mode), .rst_n(rx_reset_n));
   reset_sync u_tx_reset   (.clk(tx_word_clk), .arst_n(tx_rst_n),   .test_mode(test_mode), .rst_n(tx_reset_n));
   reset_sync u_pix_reset  (.clk(pix_clk),     .arst_n(pix_rst_n),  .test_mode(test_mode), .rst_n(pix_reset_n));
+
+  // The slot tables survive axi_rst_n alone, because the link units keep
+  // reading them. They return to unused only when a link reset comes with it.
+  assign table_arst_n = axi_rst_n | (rx_rst_n & tx_rst_n);
+
+  reset_sync u_table_reset (.clk(axi_clk), .arst_n(table_arst_n), .test_mode(test_mode), .rst_n(table_reset_n));
 
   // Crossing clears, one on each side of each crossing
   logic rx_core_clear_n;
@@ -86,10 +94,9 @@ module repeater_core
   logic pix_core_clear_n;
   logic axi_rx_clear_n;
   logic rx_axi_clear_n;
-  logic axi_tx_clear_n;
-  logic tx_axi_clear_n;
   logic axi_pix_clear_n;
   logic pix_axi_clear_n;
+  logic axi_core_clear_n;
 
   crossing_reset u_rx_core_clear  (.clk(rx_word_clk), .local_arst_n(rx_rst_n),   .far_arst_n(core_rst_n), .test_mode(test_mode), .clear_n(rx_core_clear_n));
   crossing_reset u_core_rx_clear  (.clk(core_clk),    .local_arst_n(core_rst_n), .far_arst_n(rx_rst_n),   .test_mode(test_mode), .clear_n(core_rx_clear_n));
@@ -101,10 +108,9 @@ module repeater_core
   crossing_reset u_pix_core_clear (.clk(pix_clk),     .local_arst_n(pix_rst_n),  .far_arst_n(core_rst_n), .test_mode(test_mode), .clear_n(pix_core_clear_n));
   crossing_reset u_axi_rx_clear   (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(rx_rst_n),   .test_mode(test_mode), .clear_n(axi_rx_clear_n));
   crossing_reset u_rx_axi_clear   (.clk(rx_word_clk), .local_arst_n(rx_rst_n),   .far_arst_n(axi_rst_n),  .test_mode(test_mode), .clear_n(rx_axi_clear_n));
-  crossing_reset u_axi_tx_clear   (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(tx_rst_n),   .test_mode(test_mode), .clear_n(axi_tx_clear_n));
-  crossing_reset u_tx_axi_clear   (.clk(tx_word_clk), .local_arst_n(tx_rst_n),   .far_arst_n(axi_rst_n),  .test_mode(test_mode), .clear_n(tx_axi_clear_n));
   crossing_reset u_axi_pix_clear  (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(pix_rst_n),  .test_mode(test_mode), .clear_n(axi_pix_clear_n));
   crossing_reset u_pix_axi_clear  (.clk(pix_clk),     .local_arst_n(pix_rst_n),  .far_arst_n(axi_rst_n),  .test_mode(test_mode), .clear_n(pix_axi_clear_n));
+  crossing_reset u_axi_core_clear (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(core_rst_n), .test_mode(test_mode), .clear_n(axi_core_clear_n));
 
   // ==========================================================================
   // Register file, axi_clk
@@ -123,11 +129,13 @@ module repeater_core
   logic [NUM_STREAMS-1:0][11:0] stream_blank_lines;
   logic [NUM_STREAMS-1:0][19:0] stream_start_delay;
   logic [NUM_STREAMS-1:0][15:0] stream_buffer_words;
-  logic [511:0]                 staged_in_table;
-  logic [511:0]                 staged_out_table;
+  logic [511:0]                 in_table;
+  logic [511:0]                 out_table;
+  logic [1:0]                   rx_table_banks;
+  logic [1:0]                   tx_table_banks;
   logic [97:0]                  staged_panel_timing;
-  logic [2:0]                   apply_send;
-  logic [2:0]                   apply_busy;
+  logic                         apply_send;
+  logic                         apply_busy;
   logic                         frame_good_event;
   logic                         crc_error_event;
   logic                         framing_error_event;
@@ -136,8 +144,8 @@ module repeater_core
   logic                         frame_locked_axi;
   logic                         underrun_load;
   logic [15:0]                  underrun_delta_axi;
-  logic                         picture_done;
-  logic                         decoder_error;
+  logic                         picture_done_event;
+  logic                         decoder_error_event;
   logic [31:0]                  perf_pixels;
   logic [31:0]                  perf_cycles;
   logic                         rm_clear_busy;
@@ -152,6 +160,8 @@ module repeater_core
   axi_regs u_axi_regs (
     .clk                   (axi_clk),
     .rst_n                 (axi_reset_n),
+    .table_rst_n           (table_reset_n),
+    .scan_en               (scan_en),
     .s_axi_awaddr          (s_axi_awaddr),
     .s_axi_awvalid         (s_axi_awvalid),
     .s_axi_awready         (s_axi_awready),
@@ -183,12 +193,14 @@ module repeater_core
     .stream_blank_lines    (stream_blank_lines),
     .stream_start_delay    (stream_start_delay),
     .stream_buffer_words   (stream_buffer_words),
-    .in_table              (staged_in_table),
-    .out_table             (staged_out_table),
+    .in_table              (in_table),
+    .out_table             (out_table),
+    .rx_table_banks        (rx_table_banks),
+    .tx_table_banks        (tx_table_banks),
     .panel_timing          (staged_panel_timing),
     .apply_send            (apply_send),
     .apply_busy            (apply_busy),
-    .far_ready             ({axi_pix_clear_n, axi_tx_clear_n, axi_rx_clear_n}),
+    .pix_ready             (axi_pix_clear_n),
     .frame_good            (frame_good_event),
     .crc_error             (crc_error_event),
     .framing_error         (framing_error_event),
@@ -197,8 +209,8 @@ module repeater_core
     .frame_locked          (frame_locked_axi),
     .underrun_load         (underrun_load),
     .underrun_delta        (underrun_delta_axi),
-    .picture_done          (picture_done),
-    .decoder_error         (decoder_error),
+    .picture_done          (picture_done_event),
+    .decoder_error         (decoder_error_event),
     .perf_pixels           (perf_pixels),
     .perf_cycles           (perf_cycles),
     .rm_clear_busy         (rm_clear_busy),
@@ -215,57 +227,30 @@ module repeater_core
   // Settings and status crossings
   // ==========================================================================
 
-  logic [511:0]  rx_in_table;
-  logic          rx_settings_load_unused;
-  logic [1023:0] tx_tables;
-  logic          tx_settings_load_unused;
-  logic [97:0]   pix_panel_timing;
-  logic          pix_timing_load;
-  logic          forward_enable_tx;
-  logic [15:0]   underrun_delta;
-  logic          underrun_send;
-  logic          underrun_busy;
-  logic          frame_good_toggle;
-  logic          crc_error_toggle;
-  logic          framing_error_toggle;
-  logic          rb_overflow_toggle;
-  logic          active_version;
-  logic          frame_locked;
-
-  settings_cdc #(.WIDTH(512)) u_rx_settings (
-    .src_clk     (axi_clk),
-    .src_clear_n (axi_rx_clear_n),
-    .src_send    (apply_send[0]),
-    .src_data    (staged_in_table),
-    .src_busy    (apply_busy[0]),
-    .dst_clk     (rx_word_clk),
-    .dst_rst_n   (rx_reset_n),
-    .dst_clear_n (rx_axi_clear_n),
-    .dst_data    (rx_in_table),
-    .dst_load    (rx_settings_load_unused)
-  );
-
-  settings_cdc #(.WIDTH(1024)) u_tx_settings (
-    .src_clk     (axi_clk),
-    .src_clear_n (axi_tx_clear_n),
-    .src_send    (apply_send[1]),
-    .src_data    ({staged_out_table, staged_in_table}),
-    .src_busy    (apply_busy[1]),
-    .dst_clk     (tx_word_clk),
-    .dst_rst_n   (tx_reset_n),
-    .dst_clear_n (tx_axi_clear_n),
-    .dst_data    (tx_tables),
-    .dst_load    (tx_settings_load_unused)
-  );
+  logic [97:0] pix_panel_timing;
+  logic        pix_timing_load;
+  logic        forward_enable_tx;
+  logic [15:0] underrun_delta;
+  logic        underrun_send;
+  logic        underrun_busy;
+  logic        frame_good_toggle;
+  logic        crc_error_toggle;
+  logic        framing_error_toggle;
+  logic        rb_overflow_toggle;
+  logic        active_version;
+  logic        frame_locked;
+  logic        picture_done_toggle;
+  logic        decoder_error_toggle;
 
   settings_cdc #(.WIDTH(98)) u_pix_settings (
     .src_clk     (axi_clk),
     .src_clear_n (axi_pix_clear_n),
-    .src_send    (apply_send[2]),
+    .src_send    (apply_send),
     .src_data    (staged_panel_timing),
-    .src_busy    (apply_busy[2]),
+    .src_busy    (apply_busy),
     .dst_clk     (pix_clk),
     .dst_rst_n   (pix_reset_n),
+    .scan_en     (scan_en),
     .dst_clear_n (pix_axi_clear_n),
     .dst_data    (pix_panel_timing),
     .dst_load    (pix_timing_load)
@@ -279,18 +264,40 @@ module repeater_core
     .src_busy    (underrun_busy),
     .dst_clk     (axi_clk),
     .dst_rst_n   (axi_reset_n),
+    .scan_en     (scan_en),
     .dst_clear_n (axi_pix_clear_n),
     .dst_data    (underrun_delta_axi),
     .dst_load    (underrun_load)
   );
 
-  toggle_sync #(.EVENTS(4), .LEVELS(2)) u_rx_status (
+  toggle_sync #(.EVENTS(4)) u_rx_status (
     .clk         (axi_clk),
     .clear_n     (axi_rx_clear_n),
     .src_toggle  ({rb_overflow_toggle, framing_error_toggle, crc_error_toggle, frame_good_toggle}),
-    .src_level   ({frame_locked, active_version}),
-    .event_pulse ({rb_overflow_event, framing_error_event, crc_error_event, frame_good_event}),
-    .level       ({frame_locked_axi, active_version_axi})
+    .event_pulse ({rb_overflow_event, framing_error_event, crc_error_event, frame_good_event})
+  );
+
+  sync_2ff u_active_version_sync (
+    .clk   (axi_clk),
+    .rst_n (axi_rx_clear_n),
+    .d     (active_version),
+    .q     (active_version_axi)
+  );
+
+  sync_2ff u_frame_locked_sync (
+    .clk   (axi_clk),
+    .rst_n (axi_rx_clear_n),
+    .d     (frame_locked),
+    .q     (frame_locked_axi)
+  );
+
+  // The decoder's toggles are cleared by core reset, so they are taken like
+  // toggles from an unrelated clock and cleared with the core side.
+  toggle_sync #(.EVENTS(2)) u_core_status (
+    .clk         (axi_clk),
+    .clear_n     (axi_core_clear_n),
+    .src_toggle  ({decoder_error_toggle, picture_done_toggle}),
+    .event_pulse ({decoder_error_event, picture_done_event})
   );
 
   sync_2ff u_forward_enable_sync (
@@ -304,39 +311,37 @@ module repeater_core
   // Link receive and forwarding
   // ==========================================================================
 
-  logic                              own_valid;
-  logic [WORD_BITS-1:0]              own_data;
-  logic                              own_picture_start;
-  logic                              frame_done;
-  logic                              frame_good;
-  logic                              slot_valid;
-  logic [SLOT_BITS-1:0]              slot_index;
-  logic [WORD_BITS-1:0]              slot_data;
-  logic                              slot_data_valid;
-  logic                              slot_picture_start;
-  logic                              slot_table_version;
-  logic                              slot_forward;
-  logic [STREAM_BITS-1:0]            slot_stream;
-  logic                              rb_valid;
-  logic [WORD_BITS-1:0]              rb_data;
-  logic                              rb_picture_start;
-  logic                              rb_ready;
-  logic [2:0]                        frames_written;
-  logic [2:0]                        frames_freed;
-  logic                              free_frame;
-  logic                              frame_read_enable;
-  logic [7:0]                        frame_read_addr;
-  logic [WORD_BITS-1:0]              frame_read_data;
-  logic [4*SLOTS-1:0]                stored_data_valid;
-  logic [4*SLOTS-1:0]                stored_picture_start;
-  logic [4*NUM_STREAMS-1:0]          stored_streams;
-  logic [3:0]                        stored_version;
-  logic [3:0]                        stored_good;
-  logic                              tx_evt_valid;
-  logic [STREAM_BITS-1:0]            tx_evt_stream;
-  logic                              tx_evt_picture_start;
-  logic                              tx_evt_ready;
-  logic                              event_overflow_toggle_unused;
+  logic                     own_valid;
+  logic [WORD_BITS-1:0]     own_data;
+  logic                     own_picture_start;
+  logic                     frame_done;
+  logic                     frame_good;
+  logic                     slot_valid;
+  logic [SLOT_BITS-1:0]     slot_index;
+  logic [WORD_BITS-1:0]     slot_data;
+  logic                     slot_data_valid;
+  logic                     slot_picture_start;
+  logic                     slot_table_version;
+  logic                     slot_forward;
+  logic [STREAM_BITS-1:0]   slot_stream;
+  logic                     rb_valid;
+  logic [WORD_BITS-1:0]     rb_data;
+  logic                     rb_picture_start;
+  logic                     rb_ready;
+  logic [2:0]               frames_written;
+  logic [2:0]               frames_freed;
+  logic                     free_frame;
+  logic                     frame_read_enable;
+  logic [7:0]               frame_read_addr;
+  logic [WORD_BITS-1:0]     frame_read_data;
+  logic [4*SLOTS-1:0]       stored_data_valid;
+  logic [4*SLOTS-1:0]       stored_picture_start;
+  logic [4*NUM_STREAMS-1:0] stored_streams;
+  logic [3:0]               stored_version;
+  logic [3:0]               stored_good;
+  logic                     tx_evt_valid;
+  logic [STREAM_BITS-1:0]   tx_evt_stream;
+  logic                     tx_evt_picture_start;
 
   link_rx u_link_rx (
     .rx_word_clk          (rx_word_clk),
@@ -344,7 +349,7 @@ module repeater_core
     .status_clear_n       (rx_axi_clear_n),
     .link_rx_data         (link_rx_data),
     .link_rx_flags        (link_rx_flags),
-    .in_table             (rx_in_table),
+    .in_table             (in_table),
     .own_valid            (own_valid),
     .own_data             (own_data),
     .own_picture_start    (own_picture_start),
@@ -358,6 +363,7 @@ module repeater_core
     .slot_table_version   (slot_table_version),
     .slot_forward         (slot_forward),
     .slot_stream          (slot_stream),
+    .rx_table_banks       (rx_table_banks),
     .frame_good_toggle    (frame_good_toggle),
     .crc_error_toggle     (crc_error_toggle),
     .framing_error_toggle (framing_error_toggle),
@@ -386,6 +392,7 @@ module repeater_core
   frame_buffer u_frame_buffer (
     .rx_word_clk          (rx_word_clk),
     .rx_clear_n           (rx_tx_clear_n),
+    .scan_en              (scan_en),
     .slot_valid           (slot_valid),
     .slot_index           (slot_index),
     .slot_data            (slot_data),
@@ -412,30 +419,29 @@ module repeater_core
   );
 
   forward_tx u_forward_tx (
-    .tx_word_clk           (tx_word_clk),
-    .tx_clear_n            (tx_rx_clear_n),
-    .status_clear_n        (tx_axi_clear_n),
-    .in_table              (tx_tables[511:0]),
-    .out_table             (tx_tables[1023:512]),
-    .forward_enable        (forward_enable_tx),
-    .frames_written        (frames_written),
-    .frames_freed          (frames_freed),
-    .free_frame            (free_frame),
-    .read_enable           (frame_read_enable),
-    .read_addr             (frame_read_addr),
-    .read_data             (frame_read_data),
-    .stored_data_valid     (stored_data_valid),
-    .stored_picture_start  (stored_picture_start),
-    .stored_streams        (stored_streams),
-    .stored_version        (stored_version),
-    .stored_good           (stored_good),
-    .link_tx_data          (link_tx_data),
-    .link_tx_flags         (link_tx_flags),
-    .evt_valid             (tx_evt_valid),
-    .evt_stream            (tx_evt_stream),
-    .evt_picture_start     (tx_evt_picture_start),
-    .evt_ready             (tx_evt_ready),
-    .event_overflow_toggle (event_overflow_toggle_unused)
+    .tx_word_clk          (tx_word_clk),
+    .tx_rst_n             (tx_reset_n),
+    .tx_clear_n           (tx_rx_clear_n),
+    .in_table             (in_table),
+    .out_table            (out_table),
+    .forward_enable       (forward_enable_tx),
+    .tx_table_banks       (tx_table_banks),
+    .frames_written       (frames_written),
+    .frames_freed         (frames_freed),
+    .free_frame           (free_frame),
+    .read_enable          (frame_read_enable),
+    .read_addr            (frame_read_addr),
+    .read_data            (frame_read_data),
+    .stored_data_valid    (stored_data_valid),
+    .stored_picture_start (stored_picture_start),
+    .stored_streams       (stored_streams),
+    .stored_version       (stored_version),
+    .stored_good          (stored_good),
+    .link_tx_data         (link_tx_data),
+    .link_tx_flags        (link_tx_flags),
+    .evt_valid            (tx_evt_valid),
+    .evt_stream           (tx_evt_stream),
+    .evt_picture_start    (tx_evt_picture_start)
   );
 
   // ==========================================================================
@@ -446,9 +452,11 @@ module repeater_core
   logic [STREAM_BITS-1:0] evt_stream;
   logic                   evt_picture_start;
   logic                   evt_ready;
+  logic                   event_fifo_ready_unused;
   logic [3:0]             event_fifo_write_level_unused;
   logic [3:0]             event_fifo_read_level_unused;
 
+  // The rate model takes an event every core cycle, so the FIFO never fills
   gray_fifo #(
     .WIDTH      (STREAM_BITS + 1),
     .DEPTH_BITS (3)
@@ -457,7 +465,7 @@ module repeater_core
     .wr_clear_n (tx_core_clear_n),
     .wr_valid   (tx_evt_valid),
     .wr_data    ({tx_evt_stream, tx_evt_picture_start}),
-    .wr_ready   (tx_evt_ready),
+    .wr_ready   (event_fifo_ready_unused),
     .wr_level   (event_fifo_write_level_unused),
     .rd_clk     (core_clk),
     .rd_clear_n (core_tx_clear_n),
@@ -470,6 +478,7 @@ module repeater_core
   rate_model u_rate_model (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .scan_en           (scan_en),
     .enable            (rate_model_enable),
     .evt_valid         (evt_valid),
     .evt_stream        (evt_stream),
@@ -501,6 +510,28 @@ module repeater_core
   logic [71:0] group_rgb;
   logic        group_first;
   logic        fifo_almost_full;
+  logic [31:0] decoder_picture_count_unused;
+
+  slice_decoder u_slice_decoder (
+    .core_clk             (core_clk),
+    .rst_n                (core_reset_n),
+    .scan_en              (scan_en),
+    .decoder_enable       (decoder_enable),
+    .pps                  (pps),
+    .rb_valid             (rb_valid),
+    .rb_data              (rb_data),
+    .rb_picture_start     (rb_picture_start),
+    .rb_ready             (rb_ready),
+    .group_valid          (group_valid),
+    .group_rgb            (group_rgb),
+    .group_first          (group_first),
+    .fifo_almost_full     (fifo_almost_full),
+    .picture_count        (decoder_picture_count_unused),
+    .perf_pixels          (perf_pixels),
+    .perf_cycles          (perf_cycles),
+    .picture_done_toggle  (picture_done_toggle),
+    .decoder_error_toggle (decoder_error_toggle)
+  );
 
   pixel_out u_pixel_out (
     .core_clk         (core_clk),
@@ -511,6 +542,7 @@ module repeater_core
     .fifo_almost_full (fifo_almost_full),
     .pix_clk          (pix_clk),
     .pix_rst_n        (pix_reset_n),
+    .scan_en          (scan_en),
     .pix_clear_n      (pix_core_clear_n),
     .panel_enable     (panel_enable),
     .timing_shadow    (pix_panel_timing),

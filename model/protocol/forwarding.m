@@ -394,10 +394,9 @@ begin
       events[code] := events[code] + 1;
     end;
 
-    -- the next display takes the words of a good frame only
-    -- A table copied in the middle of a bad frame can send one of its slots
-    -- twice. That frame is dropped downstream, so only good words are marked
-    -- as used.
+    -- The next display takes the words of a good frame only. A table copied
+    -- in the middle of a bad frame can send one of its slots twice, so only
+    -- the words of a good frame are marked as used.
     if tx_good then
       assert !isundefined(word.good) "word forwarded twice";
       undefine frames[entry].data[cursor[code] - 1];

@@ -103,6 +103,11 @@ begin
   return ((ticks >> entry) & 1) = 1;
 end;
 
+function event_count(arrival : 0..ENTRIES; ticks : 0..3) : 0..3;
+begin
+  return (arrival < ENTRIES ? 1 : 0) + (ticks & 1) + (ticks >> 1);
+end;
+
 -- Read address and write address meet on one clock edge
 function read_collides() : boolean;
 begin
@@ -121,15 +126,17 @@ end;
 
 -- arrival = ENTRIES and request = ENTRIES mean none. junk is the macro's
 -- output on a colliding read and is varied only when a read collides.
+-- Software reads entry 0 only, since a read takes the same bypass as an
+-- update of any entry.
 ruleset arrival : 0..ENTRIES do
 ruleset ticks : 0..3 do
 ruleset request : 0..ENTRIES do
 ruleset junk : full_t do
 rule "cycle"
   (arrival = ENTRIES | reference[arrival].full < FULL_MAX)
-  & (request = ENTRIES | read_state = READ_IDLE)
+  & (request = ENTRIES | (request = 0 & read_state = READ_IDLE))
   & (junk = 0 | read_collides())
-  & (arrival < ENTRIES ? 1 : 0) + (ticks & 1) + (ticks >> 1) <= credit
+  & event_count(arrival, ticks) <= credit
 ==>
 var
   operand    : value_t;
@@ -193,7 +200,6 @@ begin
 
   -- C4 to C5
   stage5 := stage4;
-
   stage4 := next_write;
 
   -- C2 to C3
@@ -261,7 +267,7 @@ begin
   end;
 
   -- event budget
-  used := (arrival < ENTRIES ? 1 : 0) + (ticks & 1) + (ticks >> 1);
+  used := event_count(arrival, ticks);
   if credit - used + 1 > CREDIT_MAX then
     credit := CREDIT_MAX;
   else
@@ -308,12 +314,12 @@ end;
 -- Properties
 -- ============================================================================
 
--- An entry with no update left to write holds its reference value
 invariant "pending count equals the ticks owed"
   forall e : entry_t do
     pending[e] = owed[e]
   end;
 
+-- An entry with no update left to write holds its reference value
 invariant "entry equals its event count"
   forall e : entry_t do
     (stage2.valid & stage2.entry = e & stage2.kind != READ)
