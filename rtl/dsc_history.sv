@@ -114,20 +114,17 @@ module dsc_history
   // the front size less the entries removed ahead of it
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      entry[slot] = entry_q[slot];
-      if (insert && (6'(slot) < reserved)) begin
-        if (slot < 3 && (2'(slot) < front_3)) begin
-          entry[slot] = front[slot];
-        end else begin
-          for (int shift = 0; shift <= 3; shift++) begin
-            if (slot >= shift) begin
-              if (!removed_any[slot-shift] && ({1'b0, removed_before[slot-shift]} + 3'(shift) == {1'b0, front_3})) begin
-                entry[slot] = entry_q[slot-shift];
-              end
-            end
-          end
-        end
+      logic                  take_front;
+      logic [3:0]            take_old;
+      logic [PIXEL_BITS-1:0] moved;
+      take_front = (slot < 3) && (2'(slot) < front_3);
+      moved      = (take_front && slot < 3) ? front[(slot < 3) ? slot : 0] : '0;
+      for (int shift = 0; shift <= 3; shift++) begin
+        take_old[shift] = !take_front && (slot >= shift) && !removed_any[(slot >= shift) ? slot-shift : 0]
+                          && ({1'b0, removed_before[(slot >= shift) ? slot-shift : 0]} + 3'(shift) == {1'b0, front_3});
+        moved = moved | ({PIXEL_BITS{take_old[shift]}} & entry_q[(slot >= shift) ? slot-shift : 0]);
       end
+      entry[slot] = (insert && (6'(slot) < reserved)) ? moved : entry_q[slot];
     end
   end
 

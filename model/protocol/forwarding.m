@@ -5,7 +5,7 @@
 
 const
   STREAMS     : 2;
-  FRAMES      : 2;
+  FRAMES      : 3;
   SLOTS       : 3;
   IN_FLIGHT   : 2;
   RB_WORDS    : 3;
@@ -16,8 +16,8 @@ const
 
   -- Slot tables, four bits a slot with slot 0 in bits [3:0]. Bank b of
   -- generation g is the table that software writes for version b the g-th
-  -- time round. Every bank gives each stream at least as many outgoing slots
-  -- as incoming ones.
+  -- time round. Bank 1 of generation 1 gives stream 1 fewer outgoing slots
+  -- than incoming ones, so its words are left over into later frames.
   IN_B0_G0    : 0x108;
   OUT_B0_G0   : 0xF01;
   IN_B0_G1    : 0x018;
@@ -25,13 +25,14 @@ const
   IN_B1_G0    : 0x080;
   OUT_B1_G0   : 0x100;
   IN_B1_G1    : 0x811;
-  OUT_B1_G1   : 0x101;
+  OUT_B1_G1   : 0x001;
 
   -- Each switch selects a rule that the model rejects, and the check must
-  -- then fail. EVENTS_FROM_BAD_FRAMES sends arrival events for the words of
-  -- a frame forwarded with an inverted CRC. REWRITE_ON_RX_VERSION lets
-  -- software rewrite a bank once the receive status alone has left it.
-  EVENTS_FROM_BAD_FRAMES : false;
+  -- then fail. SERVE_FAILED_FRAMES sends the words of a failed frame under
+  -- an inverted CRC and keeps its unsent words. REWRITE_ON_RX_VERSION lets
+  -- software rewrite a bank once the receive status has left it, with no
+  -- check that forward_tx still holds frames sorted with it.
+  SERVE_FAILED_FRAMES    : false;
   REWRITE_ON_RX_VERSION  : false;
 
 type
@@ -62,6 +63,7 @@ type
     state    : state_t;
     tv       : version_t;
     crc_good : boolean;
+    streams  : array [stream_t] of boolean;
     dv       : array [slot_t] of boolean;
     data     : array [slot_t] of word_t;
   end;
@@ -82,12 +84,15 @@ var
   checked_at_tx : frames_t;
   freed_unseen  : frames_t;
 
-  -- forward_tx
+  -- forward_tx, with frames before base already sent or dropped
+  base          : frames_t;
+  stream_frame  : array [stream_t] of frames_t;
+  stream_slot   : array [stream_t] of slot_t;
   tx_active     : boolean;
   tx_position   : position_t;
   tx_tv         : version_t;
+  tx_serve      : boolean;
   tx_good       : boolean;
-  cursor        : array [stream_t] of position_t;
   events        : array [stream_t] of position_t;
   accepted      : array [stream_t] of position_t;
 
@@ -99,15 +104,12 @@ var
 
   -- status
   active_version   : version_t;
-  forward_version  : version_t;
   last_good_tv     : version_t;
 
-  -- table copies
+  -- tables, as the source and as link_rx and forward_tx use them
   generation_source : array [version_t] of version_t;
-  generation_rx     : array [version_t] of version_t;
-  generation_tx     : array [version_t] of version_t;
-  apply_rx          : boolean;
-  apply_tx          : boolean;
+  generation_link   : array [version_t] of version_t;
+  apply_link        : boolean;
   rewritten         : boolean;
 
 -- ============================================================================
@@ -221,6 +223,9 @@ begin
   sent_tv := source_tv;
   frames[entry].state := FILLING;
   frames[entry].tv := tv;
+  for s : stream_t do
+    frames[entry].streams[s] := false;
+  end;
 end;
 end;
 end;
@@ -238,7 +243,7 @@ var
 begin
   entry := checked;
   sent_code := slot_code(false, rx_tv, generation_source[rx_tv], position);
-  rx_code := slot_code(false, rx_tv, generation_rx[rx_tv], position);
+  rx_code := slot_code(false, rx_tv, generation_link[rx_tv], position);
   undefine word;
 
   -- word on the link
@@ -259,6 +264,9 @@ begin
 
   -- frame buffer keeps every slot
   frames[entry].dv[position] := dv;
+  if dv & is_stream(rx_code) then
+    frames[entry].streams[rx_code] := true;
+  end;
   if dv then
     frames[entry].data[position] := word;
   else
@@ -344,69 +352,128 @@ end;
 -- forward_tx
 -- ============================================================================
 
-rule "outgoing frame start"
-  !tx_active & checked_at_tx > 0
-==>
-var
-  entry : entry_t;
+function incoming_stream(frame : entry_t; slot : slot_t; stream : stream_t) : boolean;
 begin
-  entry := 0;
-  assert frames[entry].state = CHECKED "forward_tx reads an unchecked frame";
+  return frames[frame].dv[slot]
+         & slot_code(false, frames[frame].tv, generation_link[frames[frame].tv], slot) = stream;
+end;
+
+-- Words of a stream that a failed outgoing frame drops. They are the oldest
+-- of the stream, and the next display sees the failed frame in their place.
+procedure drop_unsent(stream : stream_t; last : entry_t);
+begin
+  for f : entry_t do
+    for j : slot_t do
+      if f >= stream_frame[stream] & f <= last
+         & (f > stream_frame[stream] | j >= stream_slot[stream])
+         & incoming_stream(f, j, stream)
+         & !isundefined(frames[f].data[j].good) then
+        if frames[f].data[j].good then
+          assert frames[f].data[j].seq = 0 "dropped words are not the oldest";
+          undefine frames[f].data[j];
+          retire(stream);
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A failed frame, or one that fills the buffer while the oldest frame still
+-- holds unsent words, goes out with no words and an inverted CRC.
+rule "outgoing frame start"
+  !tx_active & checked_at_tx > base
+==>
+begin
+  assert frames[base].state = CHECKED "forward_tx reads an unchecked frame";
 
   tx_active := true;
   tx_position := 0;
-  tx_tv := frames[entry].tv;
-  tx_good := frames[entry].crc_good;
+  tx_tv := frames[base].tv;
+  tx_serve := (frames[base].crc_good | SERVE_FAILED_FRAMES) & base != FRAMES - 1;
+  tx_good := frames[base].crc_good & tx_serve;
   for s : stream_t do
-    cursor[s] := 0;
     events[s] := 0;
     accepted[s] := 0;
   end;
+
+  -- stream pointers that this frame moves on
+  for s : stream_t do
+    if !tx_serve then
+      drop_unsent(s, base);
+    end;
+    if !tx_serve | (stream_frame[s] = base & !frames[base].streams[s]) then
+      stream_frame[s] := base + 1;
+      stream_slot[s] := 0;
+    end;
+  end;
+
+  base := base + 1;
 end;
 
 rule "outgoing slot"
   tx_active & tx_position < SLOTS
 ==>
 var
-  entry  : entry_t;
   code   : code_t;
+  frame  : entry_t;
   found  : boolean;
+  more   : boolean;
+  slot   : slot_t;
+  next   : frames_t;
   word   : word_t;
 begin
-  entry := 0;
-  code := slot_code(true, tx_tv, generation_tx[tx_tv], tx_position);
+  code := slot_code(true, tx_tv, generation_link[tx_tv], tx_position);
 
-  -- next unread word of the slot's stream in this frame only
-  found := false;
-  if is_stream(code) then
+  if tx_serve & is_stream(code) & stream_frame[code] < base then
+    -- oldest unsent word of the stream
+    frame := stream_frame[code];
+    found := false;
+    more := false;
     for j : slot_t do
-      if !found & j >= cursor[code] & frames[entry].dv[j]
-         & slot_code(false, tx_tv, generation_tx[tx_tv], j) = code then
-        found := true;
-        word := frames[entry].data[j];
-        cursor[code] := j + 1;
+      if j >= stream_slot[code] & incoming_stream(frame, j, code) then
+        if found then
+          more := true;
+        else
+          found := true;
+          slot := j;
+        end;
       end;
     end;
-  end;
+    assert found "stream pointer on a frame without a word of its stream";
 
-  if found then
-    if tx_good | EVENTS_FROM_BAD_FRAMES then
-      events[code] := events[code] + 1;
+    -- step the pointer, to the next frame with words of the stream if needed
+    if more then
+      stream_slot[code] := slot + 1;
+    else
+      next := base;
+      for f : entry_t do
+        if f > frame & f < base & frames[f].streams[code] & next = base then
+          next := f;
+        end;
+      end;
+      stream_frame[code] := next;
+      stream_slot[code] := 0;
     end;
 
-    -- The next display takes the words of a good frame only. A table copied
-    -- in the middle of a bad frame can send one of its slots twice, so only
-    -- the words of a good frame are marked as used.
-    if tx_good then
+    word := frames[frame].data[slot];
+    events[code] := events[code] + 1;
+
+    -- The next display takes the words of a served frame only if its CRC is
+    -- good. A table copied during a failed frame can send a slot twice, so
+    -- only good words are marked as used.
+    if frames[frame].crc_good then
       assert !isundefined(word.good) "word forwarded twice";
-      undefine frames[entry].data[cursor[code] - 1];
-      assert word.good "word of a bad frame forwarded in a good frame";
+      undefine frames[frame].data[slot];
+    end;
+    if !isundefined(word.good) & word.good & tx_good then
       assert word.origin = code "word forwarded in another stream's slot";
       assert word.seq = 0 "stream words out of order";
       retire(code);
       accepted[code] := accepted[code] + 1;
+    elsif tx_good then
+      assert false "word of a failed frame forwarded in a good frame";
     else
-      assert !word.good "good word lost in a frame with an inverted CRC";
+      assert isundefined(word.good) | !word.good "good word lost in a failed frame";
     end;
   end;
 
@@ -416,25 +483,30 @@ end;
 rule "outgoing crc word"
   tx_active & tx_position = SLOTS
 ==>
-var
-  entry : entry_t;
-  code  : code_t;
 begin
-  entry := 0;
-
-  -- every downstream word of a good frame went out
-  if tx_good then
-    for j : slot_t do
-      code := slot_code(false, tx_tv, generation_tx[tx_tv], j);
-      if frames[entry].dv[j] & is_stream(code) then
-        assert j < cursor[code] "downstream word left in a good frame";
-      end;
-    end;
-    forward_version := tx_tv;
-  end;
-
   for s : stream_t do
     assert events[s] = accepted[s] "arrival events differ from words accepted downstream";
+  end;
+
+  tx_active := false;
+  undefine tx_position;
+  undefine tx_tv;
+  undefine tx_serve;
+  undefine tx_good;
+  undefine events;
+  undefine accepted;
+end;
+
+-- A frame is freed once it has been a base and no stream pointer rests on it
+rule "frame freed"
+  base > 0
+  & forall s : stream_t do stream_frame[s] > 0 end
+==>
+begin
+  for j : slot_t do
+    if frames[0].dv[j] & !isundefined(frames[0].data[j].good) then
+      assert !frames[0].data[j].good | frames[0].data[j].origin = STREAMS "unsent word freed";
+    end;
   end;
 
   for e : entry_t do
@@ -447,14 +519,10 @@ begin
   checked := checked - 1;
   checked_at_tx := checked_at_tx - 1;
   freed_unseen := freed_unseen + 1;
-
-  tx_active := false;
-  undefine tx_position;
-  undefine tx_tv;
-  undefine tx_good;
-  undefine cursor;
-  undefine events;
-  undefine accepted;
+  base := base - 1;
+  for s : stream_t do
+    stream_frame[s] := stream_frame[s] - 1;
+  end;
 end;
 
 -- ============================================================================
@@ -488,42 +556,42 @@ end;
 -- Table switch
 -- ============================================================================
 
+-- A bank is in use while link_rx receives a frame sorted with it, or while
+-- forward_tx holds or sends one.
+function bank_in_use(bank : version_t) : boolean;
+begin
+  return (in_frame & rx_tv = bank)
+         | (tx_active & tx_tv = bank)
+         | exists f : entry_t do f < checked & frames[f].tv = bank end;
+end;
+
 -- Software rewrites the bank that the source does not send, in this display
--- and upstream at once, and applies it to link_rx and forward_tx. It then
--- switches the source to that bank before it rewrites again.
+-- and upstream at once, and the write reaches link_rx and forward_tx
+-- together. It then switches the source to that bank before it rewrites
+-- again.
 rule "software rewrites the idle bank"
   !rewritten
-  & active_version = source_tv
-  & (REWRITE_ON_RX_VERSION | forward_version = source_tv)
+  & (REWRITE_ON_RX_VERSION ? active_version = source_tv : !bank_in_use(1 - source_tv))
 ==>
 var
   bank : version_t;
 begin
   bank := 1 - source_tv;
   generation_source[bank] := 1 - generation_source[bank];
-  apply_rx := true;
-  apply_tx := true;
+  apply_link := true;
   rewritten := true;
 end;
 
-rule "link_rx copies tables"
-  apply_rx
+rule "tables applied"
+  apply_link
 ==>
 begin
-  generation_rx := generation_source;
-  apply_rx := false;
-end;
-
-rule "forward_tx copies tables"
-  apply_tx
-==>
-begin
-  generation_tx := generation_source;
-  apply_tx := false;
+  generation_link := generation_source;
+  apply_link := false;
 end;
 
 rule "source switches bank"
-  rewritten & !apply_rx & !apply_tx
+  rewritten & !apply_link
 ==>
 begin
   source_tv := 1 - source_tv;
@@ -554,11 +622,16 @@ begin
   checked_at_tx := 0;
   freed_unseen := 0;
 
+  base := 0;
+  for s : stream_t do
+    stream_frame[s] := 0;
+    stream_slot[s] := 0;
+  end;
   tx_active := false;
   undefine tx_position;
   undefine tx_tv;
+  undefine tx_serve;
   undefine tx_good;
-  undefine cursor;
   undefine events;
   undefine accepted;
 
@@ -568,16 +641,13 @@ begin
   published := 0;
 
   active_version := 0;
-  forward_version := 0;
   last_good_tv := 0;
 
   for v : version_t do
     generation_source[v] := 0;
-    generation_rx[v] := 0;
-    generation_tx[v] := 0;
+    generation_link[v] := 0;
   end;
-  apply_rx := false;
-  apply_tx := false;
+  apply_link := false;
   rewritten := false;
 end;
 
@@ -597,9 +667,10 @@ invariant "active version from the last good frame"
   active_version = last_good_tv;
 
 invariant "frame buffer pointers in range"
-  checked_at_tx <= checked
-  & checked + freed_unseen + (in_frame ? 1 : 0) <= FRAMES;
+  base <= checked_at_tx & checked_at_tx <= checked
+  & checked + freed_unseen + (in_frame ? 1 : 0) <= FRAMES
+  & forall s : stream_t do stream_frame[s] <= base end;
 
 liveness "link drains"
-  !in_frame & !tx_active & checked = 0 & written = 0
+  !in_frame & !tx_active & base = checked & written = 0
   & forall o : origin_t do in_flight[o] = 0 end;
