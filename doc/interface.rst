@@ -147,8 +147,10 @@ frame. The active version in STATUS is the TV of the last frame received
 with a good CRC.
 
 Bank b is in use while the receiver is taking in a frame sorted with bank
-b, or while the transmitter holds or sends such a frame, and for 4
-axi_clk cycles after the last of these ends. A write to a table word of a
+b, or while the transmitter holds or sends such a frame. Each side reports
+this through a two-flop synchronizer, and the bank stays in use for 4
+axi_clk cycles after the report falls, about 5 cycles after the far side
+is done with it. A write to a table word of a
 bank in use is refused with SLVERR and changes nothing, and software
 repeats it until it is accepted. Between frames, and on an idle link, no
 bank is in use.
@@ -207,9 +209,12 @@ Outgoing slot k carries the next unread word of stream s, where s is entry
 k of the outgoing table bank that TV selects. Each stream's words are sent
 in the order they were received, with DV set and PS copied. Words are
 classified with the incoming table bank of the frame that they arrived in.
-A word may wait for a later outgoing frame when its stream has fewer
-outgoing than incoming slots, but it is never sent before the frame that
-it arrived in is checked. A slot that is unused, or whose stream has no
+A word is never sent before the frame that it arrived in is checked.
+Software must give every stream at least as many outgoing slots per frame
+as incoming ones. Where a stream has fewer, its words wait for later
+outgoing frames, and an outgoing frame that would start while a word of
+the frame three frames older is still unsent is sent as failed, which
+drops the waiting words. A slot that is unused, or whose stream has no
 word ready, is sent with DV at 0 and data 0. Own-stream words are never
 forwarded.
 
@@ -468,9 +473,8 @@ is set only for the read of the last address written. When done is set,
 RM_READ_LOW and RM_READ_HIGH hold one snapshot of the entry, and they keep
 it until the next read completes. A read completes within 64 axi_clk
 cycles, or after the clear when the core_clk domain is in reset or
-clearing the rate models. After axi_rst_n alone, done may read 1 for a
-read started before that reset, so software writes RM_READ_ADDR before it
-relies on done.
+clearing the rate models. After axi_rst_n, done reads 0 until a read has
+been started and has completed.
 
 6.4 Applying panel timing
 -------------------------

@@ -95,7 +95,9 @@ words and an inverted CRC, and the words still waiting from earlier frames
 are dropped with it. The same is done for the first frame buffered after a
 frame that found the buffer full, after a reset of either side and after
 forwarding is enabled again, so that a gap is never passed on under a
-good CRC.
+good CRC. A frame that would start while a word three frames older is
+still unsent also goes out failed, so that a stream with fewer outgoing
+than incoming slots cannot hold the buffer for good.
 
 The slot-arrival events for the rate models come from the words that
 forward_tx sends, one event {stream, PS} for each downstream word in a

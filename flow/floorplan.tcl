@@ -150,11 +150,4 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 source [file join [file dirname [info script]] pins.tcl]
 
-# ----------------------------------------------------------------------------
-# Tie cells
-# ----------------------------------------------------------------------------
-
-repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tielo/L_LO
-repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
-
 write_db $results_dir/2_1_floorplan.odb

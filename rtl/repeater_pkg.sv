@@ -6,7 +6,7 @@
 package repeater_pkg;
 
   // Forwarded streams, set from the first synthesis
-  localparam int NUM_STREAMS   = 8;
+  localparam int NUM_STREAMS   = 4;
   localparam int STREAM_BITS   = 3;
 
   // Link frame

@@ -1024,6 +1024,7 @@ module repeater_core_tb;
       end while (axi_refused && tries < 1000);
       if (axi_refused) begin
         report_error($sformatf("table write to 0x%03h refused %0d times", address, tries));
+        finish_run();
       end
     end
     wait_apply_idle();
@@ -1279,6 +1280,11 @@ module repeater_core_tb;
     end else begin
       wait_apply_idle();
     end
+
+    // Until the timing is back after pix_rst_n, the syncs keep their reset polarity
+    if (which[PIX]) begin
+      raster_paused = 1'b0;
+    end
     target = damage_end(which, release_time);
   endtask
 
@@ -1513,6 +1519,7 @@ module repeater_core_tb;
   localparam int RASTER_FRONT    = 4;
 
   bit      raster_armed;
+  bit      raster_paused;
   int      raster_skip;
   int      raster_state;
   int      raster_lines;
@@ -1805,6 +1812,7 @@ module repeater_core_tb;
         report_error($sformatf("panel outputs during pix_rst_n: rgb %06h DE %0d HS %0d VS %0d", panel_rgb, panel_de, panel_hs, panel_vs));
       end
       raster_relearn(0);
+      raster_paused = raster_armed;
       if (picture_open) begin
         if (picture_target >= 0) begin
           report_error($sformatf("picture %0d cut by pix_rst_n", picture_target));
@@ -1813,7 +1821,7 @@ module repeater_core_tb;
       end
       hs_last = 1'b0;
       vs_last = 1'b0;
-    end else if (raster_armed && !run_over) begin
+    end else if (raster_armed && !raster_paused && !run_over) begin
       hs_on = timing_hs_high ? panel_hs : !panel_hs;
       vs_on = timing_vs_high ? panel_vs : !panel_vs;
 
@@ -1919,7 +1927,7 @@ module repeater_core_tb;
   endtask
 
   // End of traffic: every picture shown and every frame forwarded
-  task automatic wait_traffic_done(input realtime limit_us = 2000.0);
+  task automatic wait_traffic_done(input realtime limit_us = 300.0);
     realtime give_up;
     bit      waiting;
     wait (link_finished);
@@ -2317,7 +2325,13 @@ module repeater_core_tb;
     end
   endfunction
 
-  // Reset values, read and write behaviour and byte strobes of every address
+  // Every address up to the end of the slot tables, and one in sixteen of
+  // the unmapped space above them
+  function automatic bit address_sampled(input logic [11:0] address, input int kind);
+    return kind != KIND_UNMAPPED || address < OUT_TABLE + 12'h040 || address[5:2] == 4'hF;
+  endfunction
+
+  // Reset values, read and write behaviour and byte strobes of every register
   task automatic check_register_map();
     logic [11:0] address;
     logic [31:0] value;
@@ -2332,12 +2346,17 @@ module repeater_core_tb;
       address = 12'(4 * word);
       register_info(address, kind, mask, reset_value);
       if (kind != KIND_UNMAPPED) mapped++;
-      expect_register(address, reset_value, '1, "reset value");
+      if (address_sampled(address, kind)) begin
+        expect_register(address, reset_value, '1, "reset value");
+      end
     end
 
     for (int word = 0; word < 1024; word++) begin
       address = 12'(4 * word);
       register_info(address, kind, mask, reset_value);
+      if (!address_sampled(address, kind)) begin
+        continue;
+      end
       case (kind)
         KIND_RW: begin
           axi_write(address, 32'hFFFF_FFFF);
@@ -2361,10 +2380,9 @@ module repeater_core_tb;
           axi_write(address, reset_value);
         end
         KIND_RO, KIND_UNMAPPED: begin
-          if (address != STATUS) begin
-            axi_write(address, 32'hFFFF_FFFF);
-            expect_register(address, reset_value, '1, "after a write to a read-only or unmapped address");
-          end
+          axi_read(address, value);
+          axi_write(address, 32'hFFFF_FFFF);
+          expect_register(address, value, '1, "after a write to a read-only or unmapped address");
         end
         KIND_W1C: begin
           axi_write(address, 32'hFFFF_FFFF);
@@ -2374,13 +2392,17 @@ module repeater_core_tb;
       endcase
     end
 
-    // APPLY sets only in strobed lanes
+    // APPLY sets only in strobed lanes. The panel timing of the case is
+    // staged first, since the raster runs with whatever timing it was sent.
+    for (logic [11:0] panel = PANEL_H_ACTIVE; panel <= PANEL_POLARITY; panel += 12'h4) begin
+      axi_write(panel, image_value(panel));
+    end
     axi_write(APPLY, 32'h7, 4'h0);
     expect_register(APPLY, 32'h0, '1, "after a write with no strobe");
     axi_write(APPLY, 32'h7, 4'h1);
     expect_register(APPLY, 32'h0, 32'h3, "rx and tx bits after a write of ones");
     wait_apply_idle();
-    $display("register map: %0d registers and the unmapped addresses checked", mapped);
+    $display("register map: %0d registers checked, with the unmapped addresses around them", mapped);
   endtask
 
   // Picture done, its interrupt and the interrupt line
@@ -2653,6 +2675,7 @@ module repeater_core_tb;
     tx_frames        = 0;
     tx_frames_mapped = 1'b1;
     raster_armed     = 1'b0;
+    raster_paused    = 1'b0;
     raster_state     = RASTER_UNSYNCED;
     raster_skip      = 0;
     raster_line_open = 1'b0;

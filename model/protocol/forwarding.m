@@ -202,7 +202,9 @@ end;
 -- ============================================================================
 
 -- A bad frame may carry any TV and DV bits, since the corruption can hit
--- any bit that the CRC covers.
+-- any bit that the CRC covers. A frame start inside a frame ends it as
+-- failed, which is a bad frame with its later slots empty, so it needs no
+-- rule of its own.
 ruleset tv : version_t do
 ruleset good : boolean do
 rule "frame start"
@@ -308,18 +310,14 @@ begin
     rewind_rate_buffer();
   end;
 
-  end_rx_frame();
-end;
+  -- A failed frame goes out with no words, so its slots are never read
+  -- again. They are left undefined to keep the state space small.
+  if !frame_good & !SERVE_FAILED_FRAMES then
+    undefine frames[entry].streams;
+    undefine frames[entry].dv;
+    undefine frames[entry].data;
+  end;
 
--- A frame start inside a bad frame drops the partial frame. Its buffer
--- entry is reused by the next frame and it is never forwarded.
-rule "framing abort"
-  in_frame & !frame_good & position > 0
-==>
-begin
-  undefine frames[checked];
-  frames[checked].state := FREE;
-  rewind_rate_buffer();
   end_rx_frame();
 end;
 

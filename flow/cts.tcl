@@ -1,0 +1,229 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, skew schedule and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] skew_schedule.tcl]
+
+read_db $results_dir/3_2_detail_place.odb
+read_sdc $sdc_dir/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set block  [ord::get_db_block]
+set units  [$block getDbUnitsPerMicron]
+set clocks {core_clk axi_clk rx_word_clk tx_word_clk pix_clk}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Late arrival at the slow corner, or early arrival at the fast corner
+proc arrival {pin corner} {
+  set value [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc register_mean {clock corner} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+    lappend values [arrival $pin $corner]
+  }
+  return [mean $values]
+}
+
+proc group_mean {pins corner} {
+  return [mean [lmap pin $pins {arrival $pin $corner}]]
+}
+
+proc port_net {clock} {
+  return [[[ord::get_db_block] findBTerm $clock] getNet]
+}
+
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  return [list $x $y]
+}
+
+proc centroid {pins} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set points [lmap pin $pins {pin_location $pin}]
+  set x [mean [lmap point $points {lindex $point 0}]]
+  set y [mean [lmap point $points {lindex $point 1}]]
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scheduled sinks off the tree
+# ----------------------------------------------------------------------------
+
+set group_pins [dict create]
+dict for {group entry} $skew_schedule {
+  set pins {}
+  foreach pattern [dict get $entry pins] {
+    set found [get_pins -quiet $pattern]
+    if {[llength $found] == 0} {
+      error "schedule group $group: $pattern matches no pin"
+    }
+    lappend pins {*}$found
+  }
+  foreach pin $pins {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+  }
+  dict set group_pins $group $pins
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
+# most 8 sinks and the root is buffered every 100 um.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+
+set ::clock_tree_built 1
+read_sdc $sdc_dir/func.sdc
+estimate_parasitics -placement
+
+set tree_roots [dict create]
+foreach clock $clocks {
+  dict set tree_roots $clock [lmap iterm [[port_net $clock] getITerms] {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
+}
+
+# ----------------------------------------------------------------------------
+# axi_clk against core_clk
+# ----------------------------------------------------------------------------
+
+# The 2:1 paths between the two domains need no hold buffers while their mean
+# register arrivals agree. The earlier tree gets buffers at its root, since
+# buffers track the other tree over corners better than delay cells do.
+proc balance_gap {} {
+  set slow [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}]
+  set fast [expr {[register_mean core_clk fast] - [register_mean axi_clk fast]}]
+  return [list $slow $fast]
+}
+
+# Cell delay scales more between corners than wire delay, so each pad is kept
+# only while it narrows the larger of the two gaps.
+set pad_count 0
+set gaps [balance_gap]
+while {$pad_count < 40} {
+  lassign $gaps slow_gap fast_gap
+  puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" $slow_gap $fast_gap]
+  set early [expr {$slow_gap > 0 ? "axi_clk" : "core_clk"}]
+  set roots [dict get $tree_roots $early]
+  lassign [centroid $roots] x y
+  incr pad_count
+  insert_buffer -buffer_cell [expr {abs($slow_gap) > 0.2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}] \
+    -load_pins $roots -location [list $x $y] \
+    -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+  estimate_parasitics -placement
+  set padded [balance_gap]
+  set before [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+  set after  [tcl::mathfunc::max {*}[lmap gap $padded {expr {abs($gap)}}]]
+  if {$after >= $before} {
+    remove_buffers [get_cells clock_pad_$pad_count]
+    estimate_parasitics -placement
+    break
+  }
+  set gaps $padded
+}
+
+puts [format "fast corner            core_clk %.3f  axi_clk %.3f ns" \
+  [register_mean core_clk fast] [register_mean axi_clk fast]]
+
+# ----------------------------------------------------------------------------
+# Scheduled groups
+# ----------------------------------------------------------------------------
+
+# One buffer beside the port of each clock feeds its scheduled groups, so the
+# port drives only that buffer and the register tree.
+set schedule_roots [dict create]
+dict for {group entry} $skew_schedule {
+  set clock [dict get $entry clock]
+  set pins [dict get $group_pins $group]
+  foreach pin $pins {
+    connect_pin [get_nets -of_objects [get_ports $clock]] $pin
+  }
+  estimate_parasitics -placement
+  lassign [centroid $pins] x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name schedule_${group} -net_name schedule_${group}
+  dict lappend schedule_roots $clock [get_pins schedule_${group}/A]
+}
+
+dict for {clock loads} $schedule_roots {
+  set bterm [[ord::get_db_block] findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name schedule_root_$clock -net_name schedule_root_$clock
+}
+estimate_parasitics -placement
+
+# Delay cells go ahead of each group's buffer until the next one would pass
+# the target.
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.60
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.12
+  sg13g2_buf_1         0.08
+}
+dict for {group entry} $skew_schedule {
+  set pins [dict get $group_pins $group]
+  set target [dict get $entry target]
+  set index 0
+  dict for {cell step} $delay_cells {
+    while {[group_mean $pins slow] + $step <= $target + 0.03} {
+      incr index
+      set input [get_pins schedule_${group}/A]
+      lassign [centroid [list $input]] x y
+      insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
+        -buffer_name schedule_${group}_delay$index -net_name schedule_${group}_delay$index
+      estimate_parasitics -placement
+    }
+  }
+  puts [format "schedule %-20s target %.3f  arrival %.3f ns  %d delay cells" \
+    $group $target [group_mean $pins slow] $index]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+# Scan shift paths get their own hold repair under the shift constraints
+read_sdc $sdc_dir/shift.sdc
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+read_sdc $sdc_dir/func.sdc
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+
+detailed_placement
+check_placement
+
+write_db $results_dir/4_1_cts.odb
