@@ -29,10 +29,11 @@ SDC      := $(wildcard constraints/*.sdc)
 SETUP    := flow/setup.tcl
 
 .PHONY: synth floorplan place flow-check FORCE
+.DELETE_ON_ERROR:
 
 synth:     $(RESULTS)/1_synth.v
 floorplan: $(RESULTS)/2_3_grid.odb
-place:     $(RESULTS)/3_2_detail_place.odb
+place:     $(REPORTS)/3_3_timing_func.txt $(REPORTS)/3_3_timing_shift.txt
 
 # A stage reruns when the content of its inputs changes, whatever their
 # dates. Each stamp holds the checksums of one stage's inputs and is
@@ -43,11 +44,14 @@ $(STAMPS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(STAMPS)/synth.sum:            $(RTL) flow/config.mk
-$(STAMPS)/2_1_floorplan.sum:    $(RESULTS)/1_synth.v $(SETUP) flow/floorplan.tcl $(SDC)
+$(STAMPS)/2_1_floorplan.sum:    $(RESULTS)/1_synth.v $(SETUP) flow/floorplan.tcl flow/pins.tcl $(SDC)
 $(STAMPS)/2_2_scan.sum:         $(RESULTS)/2_1_floorplan.odb $(SETUP) flow/scan.tcl
 $(STAMPS)/2_3_grid.sum:         $(RESULTS)/2_2_scan.odb $(SETUP) flow/power_grid.tcl
-$(STAMPS)/3_1_global_place.sum: $(RESULTS)/2_3_grid.odb $(SETUP) flow/global_place.tcl $(SDC)
-$(STAMPS)/3_2_detail_place.sum: $(RESULTS)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl flow/report_timing.tcl $(SDC)
+$(STAMPS)/3_1_global_place.sum: $(RESULTS)/2_3_grid.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl \
+                                flow/pins.tcl $(SDC)
+$(STAMPS)/3_2_detail_place.sum: $(RESULTS)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)
+$(STAMPS)/3_3_timing_func.sum:  $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/report_timing.tcl $(SDC)
+$(STAMPS)/3_3_timing_shift.sum: $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/report_timing.tcl $(SDC)
 
 # Synthesis runs in OpenROAD-flow-scripts from a clean work area
 $(RESULTS)/1_synth.v: $(STAMPS)/synth.sum
@@ -74,10 +78,21 @@ $(RESULTS)/3_1_global_place.odb: $(STAMPS)/3_1_global_place.sum
 $(RESULTS)/3_2_detail_place.odb: $(STAMPS)/3_2_detail_place.sum
 	$(OPENROAD) -log $(LOGS)/3_2_detail_place.log flow/detail_place.tcl
 
+# Placed timing at the slow corner, one session for each mode
+$(REPORTS)/3_3_timing_%.txt: $(STAMPS)/3_3_timing_%.sum
+	FLOW_MODE=$* FLOW_STAGE=3_2_detail_place $(OPENROAD) -log $(LOGS)/3_3_timing_$*.log flow/report_timing.tcl
+
 # ----------------------------------------------------------------------------
 # Continuous integration: the flow through global placement
 # ----------------------------------------------------------------------------
 
 flow-check: $(RESULTS)/3_1_global_place.odb
-	$(OPENROAD) -log $(LOGS)/check_flow.log scripts/check_flow.tcl
-	$(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+	FLOW_STAGE=3_1_global_place FLOW_MODE=func  $(OPENROAD) -log $(LOGS)/check_flow_func.log scripts/check_flow.tcl
+	FLOW_STAGE=3_1_global_place FLOW_MODE=shift $(OPENROAD) -log $(LOGS)/check_flow_shift.log scripts/check_flow.tcl
+	FLOW_STAGE=3_1_global_place $(OPENROAD) -log $(LOGS)/check_floorplan.log scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# ----------------------------------------------------------------------------
+
+-include flow/backend.mk

@@ -100,7 +100,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 27,
     "plusargs": [
       "+test=workload",
       "+test=forward",

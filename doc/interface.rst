@@ -5,7 +5,7 @@ repeater_core ports and registers
 1. Design
 =========
 
-repeater_core sits in one display of a daisy chain of up to nine. It
+repeater_core sits in one display of a daisy chain. It
 receives 64-slot link frames on the west edge, decodes its own stream
 (VESA DSC 1.2) onto the panel bus on the east edge, and sends the other
 streams on to the next display on the west edge after repacking them into
@@ -14,7 +14,10 @@ flags slot allocations that would underflow or overflow it. Software sets
 the block up through an AXI4-Lite port on the south edge.
 
 This document gives what is seen at the ports and in the registers, in
-enough detail to verify the block from. NUM_STREAMS is 8 in this build.
+enough detail to verify the block from. The block forwards NUM_STREAMS
+streams, which is 4 in this build, so a chain holds up to five displays.
+Stream numbers are 3 bits wide throughout, and streams from NUM_STREAMS to
+7 do not exist.
 
 2. Ports
 ========
@@ -133,7 +136,8 @@ the TV flag on its slot 0 selects. The entry codes are the following.
 ============  ========================================================
 Code          Meaning
 ============  ========================================================
-0 to 7        downstream stream 0 to 7 (codes of NUM_STREAMS and up are unused)
+0 to 3        downstream stream 0 to 3
+4 to 7        unused in this build (codes of NUM_STREAMS and up)
 4'b1000       own stream, in the incoming table only
 4'b1111       unused, the reset value
 other         unused
@@ -369,7 +373,7 @@ The registers are listed below. Fields not listed read 0.
 =============  ================  =======  ===========  ===============================================
 Address        Name              Access   Reset        Fields
 =============  ================  =======  ===========  ===============================================
-0x000          ID                RO       0x52430180   [31:16] 0x5243, [15:8] version 0x01, [7:4] NUM_STREAMS
+0x000          ID                RO       0x52430140   [31:16] 0x5243, [15:8] version 0x01, [7:4] NUM_STREAMS
 0x004          CONTROL           RW       0x0          [0] decoder_enable, [1] panel_enable, [2] forward_enable, [3] rate_model_enable
 0x008          STATUS            RO       0x0          [0] active table version, [1] rx frame locked, [4] pix apply pending, [5] rate model clear busy
 0x00C          IRQ_STATUS        W1C      0x0          interrupt sources, table below
@@ -381,7 +385,7 @@ Address        Name              Access   Reset        Fields
 0x02C          PICTURE_COUNT     RO       0x0          pictures completely decoded, wraps
 0x030          PERF_PIXELS       RO       0x0          pixels written to the pixel FIFO in the last completed picture
 0x034          PERF_CYCLES       RO       0x0          working cycles of that picture (section 6.3)
-0x038          RM_FLAGS          W1C      0x0          [7:0] underflow per stream, [15:8] overflow per stream
+0x038          RM_FLAGS          W1C      0x0          [3:0] underflow per stream, [11:8] overflow per stream
 0x040          RM_READ_ADDR      RW       0x0          [7:0] entry address {stream[2:0], column[4:0]}
 0x044          RM_READ_LOW       RO       0x0          entry bits [31:0]
 0x048          RM_READ_HIGH      RO       0x0          entry bits [63:32]
@@ -396,7 +400,7 @@ Address        Name              Access   Reset        Fields
 0x09C          PANEL_V_BACK      RW       0x0          [11:0] lines
 0x0A0          PANEL_POLARITY    RW       0x0          [0] HS active high, [1] VS active high
 0x100-0x17C    PPS               RW       0x0          word n holds PPS bytes 4n to 4n+3, byte 4n in [31:24]
-0x200-0x2FC    RM_STREAM         RW       0x0          eight words per stream at 0x200 + 0x20 x s, table below
+0x200-0x27C    RM_STREAM         RW       0x0          eight words per stream at 0x200 + 0x20 x s, table below
 0x400-0x43C    IN_TABLE          RW       0xFFFFFFFF   bank b word w at 0x400 + 0x20 x b + 4 x w
 0x440-0x47C    OUT_TABLE         RW       0xFFFFFFFF   bank b word w at 0x440 + 0x20 x b + 4 x w
 =============  ================  =======  ===========  ===============================================
@@ -474,7 +478,10 @@ RM_READ_LOW and RM_READ_HIGH hold one snapshot of the entry, and they keep
 it until the next read completes. A read completes within 64 axi_clk
 cycles, or after the clear when the core_clk domain is in reset or
 clearing the rate models. After axi_rst_n, done reads 0 until a read has
-been started and has completed.
+been started and has completed. After core_rst_n the engine reads the
+entry that RM_READ_ADDR holds once the clear has finished, so RM_READ_LOW
+and RM_READ_HIGH read 0 until then and that entry as cleared afterwards
+(0xFFFF0000 and 0).
 
 6.4 Applying panel timing
 -------------------------
@@ -504,7 +511,7 @@ and CONTROL) are not staged. They are copied at picture starts.
 -----------
 
 The rate models hold 256 entries of 64 bits, addressed by {stream[2:0],
-column[4:0]}. Each entry models the rate buffer of one slice column of one
+column[4:0]}, of which the 128 of streams 0 to 3 are used. Each entry models the rate buffer of one slice column of one
 downstream display. The entry fields are listed below.
 
 =======  ===================  ====================================================

@@ -6,8 +6,7 @@ repeater_core specification
 =========
 
 repeater_core is the compressed-stream repeater of an automotive display
-deserializer on IHP SG13G2. Each display in a daisy chain of up to nine
-holds one. The core takes its own panel's stream off a 100 MHz slot link,
+deserializer on IHP SG13G2. Each display in a daisy chain holds one. The core takes its own panel's stream off a 100 MHz slot link,
 decodes it as VESA DSC 1.2 at one 3-pixel group per core_clk cycle,
 rasterizes it onto the panel bus, and forwards the other streams to the
 next display after repacking them into the outgoing slot table. A
@@ -24,8 +23,10 @@ stitching, clock tree, routing, ECO and GDS are the project's own Tcl
 stages.
 
 The RTL parameter NUM_STREAMS (4 to 8) sets the number of forwarded
-streams, and so the chain length of NUM_STREAMS + 1 displays. It is set
-from the first full synthesis to bring the cell count nearest 32,000. The
+streams, and so the chain length of NUM_STREAMS + 1 displays. It was set
+from the first full synthesis, which gave about 96,000 logic cells at 8
+streams, to 4, the setting nearest the planned 32,000 cells, so a chain
+holds up to five displays. The
 ports, link format, registers and reset behaviour are specified in
 *repeater_core ports and registers*, which this document does not repeat.
 
@@ -138,7 +139,7 @@ pending count, and one drain update applies all of a stream's pending
 drains in one column. Drains thus need one free cycle per stream now and
 then, not one per word. In any 128 cycles at most 118 carry arrivals,
 counting the eight that the event FIFO can hold, so without software reads
-each of the eight streams, served in turn, is served at least once. In
+each stream, served in turn, is served at least once. In
 that time a stream gathers at most 128 drains, below the 255 that its
 pending count holds. The full rules
 are in *repeater_core ports and registers*, section 7.

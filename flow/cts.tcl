@@ -126,27 +126,27 @@ set gaps [balance_gap]
 while {$pad_count < 40} {
   lassign $gaps slow_gap fast_gap
   puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" $slow_gap $fast_gap]
-  set early [expr {$slow_gap > 0 ? "axi_clk" : "core_clk"}]
+  set early [expr {$slow_gap + $fast_gap > 0 ? "axi_clk" : "core_clk"}]
   set roots [dict get $tree_roots $early]
   lassign [centroid $roots] x y
   incr pad_count
-  insert_buffer -buffer_cell [expr {abs($slow_gap) > 0.2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}] \
+  set pad [insert_buffer -buffer_cell [expr {abs($slow_gap) > 0.2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}] \
     -load_pins $roots -location [list $x $y] \
-    -buffer_name clock_pad_$pad_count -net_name clock_pad_$pad_count
+    -buffer_name clock_pad -net_name clock_pad]
   estimate_parasitics -placement
   set padded [balance_gap]
   set before [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
   set after  [tcl::mathfunc::max {*}[lmap gap $padded {expr {abs($gap)}}]]
   if {$after >= $before} {
-    remove_buffers [get_cells clock_pad_$pad_count]
+    # An empty argument would strip every buffer, the clock trees too
+    remove_buffers [get_cells [get_full_name $pad]]
     estimate_parasitics -placement
     break
   }
   set gaps $padded
 }
 
-puts [format "fast corner            core_clk %.3f  axi_clk %.3f ns" \
-  [register_mean core_clk fast] [register_mean axi_clk fast]]
+puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" {*}[balance_gap]]
 
 # ----------------------------------------------------------------------------
 # Scheduled groups
@@ -155,17 +155,19 @@ puts [format "fast corner            core_clk %.3f  axi_clk %.3f ns" \
 # One buffer beside the port of each clock feeds its scheduled groups, so the
 # port drives only that buffer and the register tree.
 set schedule_roots [dict create]
+set group_inputs [dict create]
 dict for {group entry} $skew_schedule {
   set clock [dict get $entry clock]
   set pins [dict get $group_pins $group]
   foreach pin $pins {
-    connect_pin [get_nets -of_objects [get_ports $clock]] $pin
+    connect_pin [get_nets [[port_net $clock] getName]] $pin
   }
   estimate_parasitics -placement
   lassign [centroid $pins] x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
-    -buffer_name schedule_${group} -net_name schedule_${group}
-  dict lappend schedule_roots $clock [get_pins schedule_${group}/A]
+  set driver [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name schedule_${group} -net_name schedule_${group}]
+  dict set group_inputs $group [get_pins [get_full_name $driver]/A]
+  dict lappend schedule_roots $clock [dict get $group_inputs $group]
 }
 
 dict for {clock loads} $schedule_roots {
@@ -192,10 +194,10 @@ dict for {group entry} $skew_schedule {
   dict for {cell step} $delay_cells {
     while {[group_mean $pins slow] + $step <= $target + 0.03} {
       incr index
-      set input [get_pins schedule_${group}/A]
+      set input [dict get $group_inputs $group]
       lassign [centroid [list $input]] x y
       insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
-        -buffer_name schedule_${group}_delay$index -net_name schedule_${group}_delay$index
+        -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay
       estimate_parasitics -placement
     }
   }

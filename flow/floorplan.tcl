@@ -27,22 +27,47 @@ set units [$block getDbUnitsPerMicron]
 remove_buffers
 
 # ----------------------------------------------------------------------------
-# Outline
+# Cell count
 # ----------------------------------------------------------------------------
 
+# Logic cells by unit, without buffers and tie cells
 set macros {}
 set cell_area 0.0
 set macro_area 0.0
+set cells_of {}
+set flops_of {}
+set area_of {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
   if {[$master isBlock]} {
     lappend macros $inst
     set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
+    continue
   }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_tie* [$master getName]]} continue
+  set unit [lindex [split [$inst getName] "./"] 0]
+  if {![string match u_* $unit]} {
+    set unit top
+  }
+  dict incr cells_of $unit
+  dict incr flops_of $unit [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GATE] eq "NULL"}]
+  dict incr area_of $unit [expr {round($area)}]
 }
+
+set report [open $reports_dir/2_1_floorplan_cells.txt w]
+puts $report [format "%-20s %8s %8s %10s" unit cells flops area_um2]
+foreach unit [lsort [dict keys $cells_of]] {
+  puts $report [format "%-20s %8d %8d %10d" $unit [dict get $cells_of $unit] [dict get $flops_of $unit] [dict get $area_of $unit]]
+}
+puts $report [format "%-20s %8d %8d %10d" total [tcl::mathop::+ {*}[dict values $cells_of]] \
+  [tcl::mathop::+ {*}[dict values $flops_of]] [tcl::mathop::+ {*}[dict values $area_of]]]
+close $report
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
 
 # Utilization counts cells and macros over the core, 3:2 wide. The macro
 # stacks need at least 1,332 um of core height.
@@ -87,7 +112,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # Each pair faces its channel: the lower macro is mirrored so that its pins,
 # on the bottom edge of the LEF, face up. Macros are never rotated, because
 # their supply pins run upright on Metal4. The space column is the gap below
-# each macro, from the core's edge or the macro beneath.
+# each macro, from the core's edge or the macro beneath, in um of the
+# provisional 1,464 um core. Channels keep their width, and the gaps below
+# the mirrored macros grow with the core's height.
 set halo 10.0
 set west_column {
   u_fb0 MX  20
@@ -113,7 +140,7 @@ proc find_macro {macros pattern} {
 
 # The west column starts 150 um in, after the link strip. The east column
 # ends one halo short of the core's east edge.
-proc place_column {block macros column side halo} {
+proc place_column {block macros column side halo scale} {
   set units [$block getDbUnitsPerMicron]
   set core  [$block getCoreArea]
   set y     [expr {double([$core yMin]) / $units}]
@@ -128,14 +155,18 @@ proc place_column {block macros column side halo} {
       set x [expr {double([$core xMax]) / $units - $halo - $width}]
     }
     set x [expr {floor($x / 0.48) * 0.48}]
-    set y [expr {$y + $space}]
+    if {$orientation eq "MX"} {
+      set space [expr {$space * $scale}]
+    }
+    set y [expr {floor(($y + $space) / 0.42) * 0.42}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set y [expr {$y + $height}]
   }
 }
 
-place_column $block $macros $west_column west $halo
-place_column $block $macros $east_column east $halo
+set scale_y [expr {$core_height / 1464.0}]
+place_column $block $macros $west_column west $halo $scale_y
+place_column $block $macros $east_column east $halo $scale_y
 
 foreach inst $macros {
   $inst setPlacementStatus FIRM

@@ -39,7 +39,7 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets $port] -buffer_name ${port}_input
 }
 
-source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
 global_placement -timing_driven -routability_driven -density $density

@@ -18,7 +18,7 @@ estimate_parasitics -placement
 # Slack per clock
 # ----------------------------------------------------------------------------
 
-set report [open $reports_dir/${stage}_$mode.txt w]
+set report [open $reports_dir/3_3_timing_$mode.txt w]
 puts $report [format "%-12s %-6s %9s %10s %9s" clock check wns_ns tns_ns failing]
 
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
@@ -46,6 +46,6 @@ close $report
 # ----------------------------------------------------------------------------
 
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -format full_clock > $reports_dir/${stage}_${mode}_paths.txt
+  -fields {fanout capacitance slew} -format full_clock > $reports_dir/3_3_timing_${mode}_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
-  > $reports_dir/${stage}_${mode}_electrical.txt
+  > $reports_dir/3_3_timing_${mode}_electrical.txt

@@ -383,7 +383,7 @@ def paced_stream(words, columns, chunk, arrival_cycles, lead_words):
 
 
 def workload_case(stream_count):
-    """Two 144x16 pictures, two slices each, with every downstream stream busy."""
+    """Two 144x16 pictures, one slice of 16 lines each, with every downstream stream busy."""
     width, height = 144, 16
     panel = raster.PanelTiming(width, 8, 8, 8, height, 2, 2, 3)
     own_slots = 20
@@ -402,7 +402,7 @@ def workload_case(stream_count):
         words = columns * chunk * lines
         bursts[stream] = [Burst(1 + stream + picture * period, words, per_stream) for picture in range(2)]
         params.append(paced_stream(words, columns, chunk, arrival_cycles, 24))
-    return CaseSpec("workload", width, height, 8, panel,
+    return CaseSpec("workload", width, height, 16, panel,
                     [pictures.make_picture("mixed", width, height, 11),
                      pictures.make_picture("text", width, height, 12)],
                     [0, period], own_slots, frames, [in_table, in_table], [out_table, out_table],

@@ -84,6 +84,7 @@ module axi_regs
   input  logic [NUM_STREAMS-1:0]        rm_overflow,
   output logic [7:0]                    rm_read_addr,
   output logic [3:0]                    rm_read_request,
+  output logic                          rm_read_requested,
   input  logic [3:0]                    rm_read_result,
   input  logic                          rm_read_result_valid,
   input  logic [63:0]                   rm_read_data
@@ -238,11 +239,19 @@ module axi_regs
   // Gated storage, one clock gate per byte lane
   // ==========================================================================
 
+  logic        gate_open;
+  logic        table_gate_open;
   logic [31:0] pps_word    [32];
   logic [31:0] in_word     [16];
   logic [31:0] out_word    [16];
   logic [31:0] panel_word  [9];
   logic [31:0] stream_word [NUM_STREAMS][8];
+
+  // The gates also open during reset. A reset that is low from time zero
+  // has no falling edge, so in simulation the gated flops take it only on a
+  // clock edge.
+  assign gate_open       = scan_en | ~rst_n;
+  assign table_gate_open = scan_en | ~table_rst_n;
 
   // Picture parameter set
   for (genvar index = 0; index < 32; index++) begin : g_pps
@@ -252,7 +261,7 @@ module axi_regs
       clock_gate u_gate (
         .clk       (clk),
         .enable    (write_accept & write_pps & (write_word[4:0] == 5'(index)) & s_axi_wstrb[lane]),
-        .scan_en   (scan_en),
+        .scan_en   (gate_open),
         .gated_clk (lane_clk)
       );
 
@@ -275,14 +284,14 @@ module axi_regs
       clock_gate u_in_gate (
         .clk       (clk),
         .enable    (write_accept & write_in_table & (write_word[3:0] == 4'(index)) & s_axi_wstrb[lane]),
-        .scan_en   (scan_en),
+        .scan_en   (table_gate_open),
         .gated_clk (in_clk)
       );
 
       clock_gate u_out_gate (
         .clk       (clk),
         .enable    (write_accept & write_out_table & (write_word[3:0] == 4'(index)) & s_axi_wstrb[lane]),
-        .scan_en   (scan_en),
+        .scan_en   (table_gate_open),
         .gated_clk (out_clk)
       );
 
@@ -315,7 +324,7 @@ module axi_regs
         clock_gate u_gate (
           .clk       (clk),
           .enable    (write_accept & (write_word == 10'h020 + 10'(index)) & s_axi_wstrb[lane]),
-          .scan_en   (scan_en),
+          .scan_en   (gate_open),
           .gated_clk (lane_clk)
         );
 
@@ -342,7 +351,7 @@ module axi_regs
           clock_gate u_gate (
             .clk       (clk),
             .enable    (write_accept & write_stream & (write_word[5:0] == 6'(8*s + field)) & s_axi_wstrb[lane]),
-            .scan_en   (scan_en),
+            .scan_en   (gate_open),
             .gated_clk (lane_clk)
           );
 
@@ -392,7 +401,6 @@ module axi_regs
 
   logic [3:0] control;
   logic [7:0] irq_enable;
-  logic       rm_read_requested;
 
   assign decoder_enable    = control[0];
   assign panel_enable      = control[1];

@@ -9,6 +9,9 @@
 // front instead of adding one; otherwise the least recent entry is dropped.
 // The three insertions are resolved at once: every entry ends up at most
 // three places further back, so each slot selects one of four old entries.
+// Outside the first line of a slice entries 25 to 31 are never searched, so
+// those slots hold the seven pixels above the group instead, loaded with the
+// group, and one lookup serves both kinds of entry.
 module dsc_history
   import dsc_pkg::*;
 (
@@ -23,8 +26,11 @@ module dsc_history
 
   // Lookup for this group
   input  logic [4:0]              index [3],
-  input  logic [PIXEL_BITS-1:0]   above [3],
-  output logic [PIXEL_BITS-1:0]   pixel [3]
+  output logic [PIXEL_BITS-1:0]   pixel [3],
+
+  // Pixels above the next group
+  input  logic                    next_above_used,
+  input  logic [PIXEL_BITS-1:0]   next_above [7]
 );
 
   logic [PIXEL_BITS-1:0] entry_q [ICH_ENTRIES];
@@ -133,19 +139,21 @@ module dsc_history
                     : (count > reserved) ? count
                     : (grown > reserved) ? reserved : grown;
 
-  // Lookup, entries 25 to 31 from the line above outside the first line
+  // Lookup
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      if (first_line || (index[slot] < 5'(ICH_ABOVE))) begin
-        pixel[slot] = entry[index[slot]];
-      end else begin
-        pixel[slot] = above[slot];
-      end
+      pixel[slot] = entry[index[slot]];
     end
   end
 
   always_ff @(posedge step_clk) begin
-    entry_q <= entry;
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      if (next_above_used && slot >= ICH_ABOVE) begin
+        entry_q[slot] <= next_above[slot - ICH_ABOVE];
+      end else begin
+        entry_q[slot] <= entry[slot];
+      end
+    end
     count_q <= count_next;
   end
 

@@ -56,7 +56,7 @@ module dsc_rate_control
   logic signed [18:0] model_in;
   logic signed [25:0] model_scaled;
   logic signed [25:0] model_fullness;
-  logic signed [25:0] model_limit;
+  logic signed [19:0] model_level;
   logic [3:0]         range_next;
   logic               overflow_avoid;
   logic signed [8:0]  target_raw;
@@ -91,12 +91,14 @@ module dsc_rate_control
   assign model_scaled   = $signed({20'd0, scale}) * 26'(model_in);
   assign model_fullness = model_scaled >>> 3;
 
-  // Range for the next group
+  // Range for the next group: model > threshold x 64 - model size, compared
+  // as (model + model size - 1) / 64 >= threshold
+  assign model_level = (model_fullness + $signed({10'd0, params.rc_model_size}) - 26'sd1) >>> 6;
+
   always_comb begin
     range_next = 4'd0;
     for (int index = 1; index < 15; index++) begin
-      model_limit = $signed({12'd0, params.rc_buf_thresh[index-1], 6'd0}) - $signed({10'd0, params.rc_model_size});
-      if (model_fullness > model_limit) begin
+      if (!model_level[19] && ((model_level[18:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]))) begin
         range_next = 4'(index);
       end
     end

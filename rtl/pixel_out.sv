@@ -165,6 +165,11 @@ module pixel_out (
 
   logic [TIMING_BITS-1:0] timing_next;
   logic [TIMING_BITS-1:0] timing;
+  logic                   gate_open;
+
+  // The gates also open during reset, so that a reset low from time zero
+  // reaches the gated flops in simulation.
+  assign gate_open = scan_en | ~pix_rst_n;
 
   assign timing_next = {timing_shadow[97:96], timing_shadow[95:72], timing_shadow[59:0]};
   assign {vs_polarity, hs_polarity, v_back, v_sync, v_active, h_back, h_sync, h_front, h_active} = timing;
@@ -177,7 +182,7 @@ module pixel_out (
     clock_gate u_gate (
       .clk       (pix_clk),
       .enable    (frame_idle),
-      .scan_en   (scan_en),
+      .scan_en   (gate_open),
       .gated_clk (slice_clk)
     );
 

@@ -30,6 +30,7 @@ module rate_model
   // Entry read for the register port
   input  logic [7:0]                    read_addr,
   input  logic [3:0]                    read_request,
+  input  logic                          read_requested,
   output logic [3:0]                    read_result,
   output logic                          read_result_valid,
   output logic [63:0]                   read_data,
@@ -212,8 +213,9 @@ module rate_model
     end
   end
 
-  // Register read, one in flight
-  assign read_go = ~clear_active & ~arrival_update & ~read_busy
+  // Register read, one in flight. A read asked for before a core reset is
+  // made again after it.
+  assign read_go = ~clear_active & ~arrival_update & ~read_busy & read_requested
                  & (~served_valid | (served_request != read_request));
 
   // Drain request, round robin
@@ -260,6 +262,12 @@ module rate_model
   // ==========================================================================
   // Stream models
   // ==========================================================================
+
+  // The shadow gates also open during reset, so that a reset low from time
+  // zero reaches the gated flops in simulation.
+  logic gate_open;
+
+  assign gate_open = scan_en | ~rst_n;
 
   for (genvar s = 0; s < NUM_STREAMS; s++) begin : g_stream
     logic timer_last;
@@ -350,7 +358,7 @@ module rate_model
       clock_gate u_gate (
         .clk       (clk),
         .enable    (restart[s]),
-        .scan_en   (scan_en),
+        .scan_en   (gate_open),
         .gated_clk (slice_clk)
       );
 

@@ -67,7 +67,13 @@ module settings_cdc #(
   end
 
   // The shadow keeps its value through a reset of the source domain. It is
-  // loaded through clock gates of at most eight flops each.
+  // loaded through clock gates of at most eight flops each, which also open
+  // during reset so that a reset low from time zero reaches them in
+  // simulation.
+  logic gate_open;
+
+  assign gate_open = scan_en | ~dst_rst_n;
+
   for (genvar slice = 0; slice < WIDTH; slice += 8) begin : g_shadow
     localparam int SLICE_BITS = (WIDTH - slice < 8) ? WIDTH - slice : 8;
 
@@ -76,7 +82,7 @@ module settings_cdc #(
     clock_gate u_gate (
       .clk       (dst_clk),
       .enable    (new_request),
-      .scan_en   (scan_en),
+      .scan_en   (gate_open),
       .gated_clk (slice_clk)
     );
 

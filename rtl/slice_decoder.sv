@@ -136,7 +136,7 @@ module slice_decoder
   logic [14:0][8:0] window_co;
   logic [14:0][8:0] window_cg;
   logic        lb_ready;
-  logic [PIXEL_BITS-1:0] above_pixel [3];
+  logic [PIXEL_BITS-1:0] above_pixel [7];
 
   logic signed [8:0]  luma_residual [3];
   logic signed [10:0] luma_term [3];
@@ -167,7 +167,6 @@ module slice_decoder
   logic [2:0]  r1_mpp;
   logic [3:0]  r1_qlevel [3];
   logic [4:0]  r1_index [3];
-  logic [PIXEL_BITS-1:0] r1_above [3];
   logic signed [8:0]  r1_luma_residual [3];
   logic signed [10:0] r1_luma_term [3];
   logic [7:0]         r1_luma_low [3];
@@ -549,7 +548,6 @@ module slice_decoder
 
   dsc_ich_above u_ich_above (
     .above      (window),
-    .index      (e2_index),
     .line_start (e2_line_start),
     .remaining  (e2_remaining),
     .pixel      (above_pixel)
@@ -568,7 +566,6 @@ module slice_decoder
     r1_mpp             <= e2_mpp;
     r1_qlevel          <= e2_qlevel;
     r1_index           <= e2_index;
-    r1_above           <= above_pixel;
     r1_luma_residual   <= luma_residual;
     r1_luma_term       <= luma_term;
     r1_luma_low        <= luma_low;
@@ -642,9 +639,10 @@ module slice_decoder
     .first_line  (r1_first_line),
     .prev_ich    (w1_ich),
     .prev_pixel  (w1_pixel),
-    .index       (r1_index),
-    .above       (r1_above),
-    .pixel       (ich_pixel)
+    .index           (r1_index),
+    .pixel           (ich_pixel),
+    .next_above_used (!e2_first_line),
+    .next_above      (above_pixel)
   );
 
   always_comb begin

@@ -1,6 +1,9 @@
 include = "signoff/repeater_core.limits.toml"
 design  = "design.json"
 
+# axi_clk is core_clk divided by two in the chip PLL, rising edges aligned
+related_clocks = [["core_clk", "axi_clk"]]
+
 
 [files]
 synth = "build/flow/results/1_synth.v"
@@ -23,3 +26,9 @@ sdc  = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into twelve chains after synthesis"

@@ -1039,7 +1039,6 @@ module repeater_core_tb;
   // ==========================================================================
 
   bit          axi_armed;
-  int          axi_writes_open;
   int          axi_addresses_open;
   int          axi_data_open;
   int          axi_reads_open;
@@ -1098,10 +1097,7 @@ module repeater_core_tb;
   // Resets
   // ==========================================================================
 
-  logic [4:0] resets_asserted;
-
   function automatic void set_resets(input logic [4:0] asserted);
-    resets_asserted = asserted;
     core_rst_n      = !asserted[CORE];
     axi_rst_n       = !asserted[AXI];
     rx_rst_n        = !asserted[RX];
@@ -1157,7 +1153,7 @@ module repeater_core_tb;
     end
     delay = axi_address_taken - AXI_DRIVE - release_time;
     if (delay > 5.0 * 2.0 * core_period) begin
-      report_error($sformatf("first access after%s took its address %0.1f ns after the release_time", reset_names(which), delay));
+      report_error($sformatf("first access after%s took its address %0.1f ns after the release", reset_names(which), delay));
     end
   endtask
 
@@ -1171,8 +1167,7 @@ module repeater_core_tb;
   endtask
 
   task automatic power_on_reset();
-    logic [31:0] value;
-    realtime     release_time;
+    realtime release_time;
     pix_period = PIX_SLOWEST;
     set_resets(5'b11111);
     #(ALL_RESET_LENGTH);
@@ -1209,7 +1204,7 @@ module repeater_core_tb;
     end
   endfunction
 
-  // Damage booked after the release_time, and after the setup is written again
+  // Damage booked after the release, and after the setup is written again
   // when axi_rst_n took part. Returns the picture that must be shown next.
   function automatic int damage_end(input logic [4:0] which, input realtime release_time);
     realtime loss_end;
@@ -1674,7 +1669,7 @@ module repeater_core_tb;
     end
   endfunction
 
-  // No picture that starts from now on is judged loss_end display_resync. The
+  // No picture that starts from now on is judged until display_resync. The
   // picture on the panel is judged only if keep_current is set.
   function automatic void display_hold(input bit keep_current);
     resync_hold = 1'b1;
@@ -2297,6 +2292,11 @@ module repeater_core_tb;
     end else if (address == RM_READ_LOW || address == RM_READ_HIGH || address == RM_READ_STATUS) begin
       kind = KIND_RO;
       mask = '1;
+
+      // Entry 0 as the clear after core_rst_n leaves it, low watermark 0xFFFF
+      if (address == RM_READ_LOW) begin
+        reset_value = 32'hFFFF_0000;
+      end
     end else if (address >= PANEL_H_ACTIVE && address <= PANEL_V_BACK) begin
       kind = KIND_RW;
       mask = 32'hFFF;
