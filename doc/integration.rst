@@ -123,6 +123,11 @@ panel_de
 s_axi_*, irq                     south  axi_clk       7.0 ns in and out
 ===============================  =====  ============  ===========================================
 
+The block is closed with every input, clocks included, driven by a
+sg13g2_buf_4, and with 20 fF on the link and panel outputs and 10 fF on
+the AXI outputs, irq and scan_out. The chip must drive no weaker and load
+no heavier, or time the block again with its own figures.
+
 The PHY sits at the die corner beside its pads, and the link pins face it
 on the west edge (TX at y = 60 to 400 um, RX at y = 420 to 760 um). The
 top-level wires between the two count against the external budget, which

@@ -13,8 +13,9 @@ next display after repacking them into the outgoing slot table. A
 rate-model engine tracks the decoder rate buffer of every downstream
 display and flags slot allocations that would underflow or overflow one.
 
-The block runs at a 115 MHz core clock with about 32,000 standard cells and
-nine SRAM macros. It is implemented flat, as one level named
+The block runs at a 115 MHz core clock with nine SRAM macros. It was
+planned at about 32,000 standard cells, and the first full synthesis gives
+about 91,000, two thirds of them in the slice decoder. It is implemented flat, as one level named
 repeater_core. A partition would split the 3% IR-drop budget, add abstract
 views whose hold figures differ from flat timing and add antenna hazards
 at its edge, with no gain in run time at this size. Synthesis runs in
@@ -34,18 +35,23 @@ ports, link format, registers and reset behaviour are specified in
 ========
 
 The block contains six units. Each runs in one clock domain except where
-a two-port SRAM or a FIFO joins two.
+a two-port SRAM or a FIFO joins two. The cell counts are the plan's and
+those of the first full synthesis at NUM_STREAMS 4, after buffer removal.
 
-==============  ==============  ==============================  =================================================  ==============
-Unit            Module          Clock                           Function                                           Cells, planned
-==============  ==============  ==============================  =================================================  ==============
-Link receiver   link_rx         rx_word_clk                     input register, framing, CRC check, slot sorting   3,000
-Forwarding      forward_tx      rx_word_clk, tx_word_clk        frame buffer, repacking, CRC, slot-arrival events  3,000
-Rate models     rate_model      core_clk                        event arbiter, read-modify-write pipeline, flags   3,500
-Slice decoder   slice_decoder   core_clk                        DSC 1.2 decoding, line buffer, colour conversion   16,000
-Pixel output    pixel_out       core_clk, pix_clk               pixel FIFO, raster timing, panel bus               2,500
-Register file   axi_regs        axi_clk                         AXI4-Lite slave, settings, status, interrupt       4,000
-==============  ==============  ==============================  =================================================  ==============
+==============  ==============  ==========================  =============================================  =======  ===========
+Unit            Module          Clock                       Function                                       Planned  Synthesized
+==============  ==============  ==========================  =============================================  =======  ===========
+Link receiver   link_rx         rx_word_clk                 input register, framing, CRC check, sorting    3,000    2,001
+Forwarding      forward_tx      rx_word_clk, tx_word_clk    frame and rate buffers, repacking, events      3,000    5,742
+Rate models     rate_model      core_clk                    event arbiter, read-modify-write pipeline      3,500    5,644
+Slice decoder   slice_decoder   core_clk                    DSC 1.2 decoding, line buffer, colour          16,000   61,500
+Pixel output    pixel_out       core_clk, pix_clk           pixel FIFO, raster timing, panel bus           2,500    6,387
+Register file   axi_regs        axi_clk                     AXI4-Lite slave, tables, settings, status      4,000    8,557
+==============  ==============  ==========================  =============================================  =======  ===========
+
+The forwarding row counts forward_tx, the frame buffer and the rate buffer
+logic. Synchronizers, FIFOs for events and status, and tie cells make up
+the rest of the total.
 
 Shared wrappers hold every SRAM macro (BIST pins tied off, A_DLY and B_DLY
 tied high), the clock gate (sg13g2_slgcp_1 with its test enable on
@@ -361,6 +367,19 @@ Test             north  scan_en, test_mode, scan_in[11:0],            all, shift
                         scan_out[11:0]
 ===============  =====  ============================================  ============  ==================================
 
+The constraints drive every input, clocks included, from a
+sg13g2_buf_4 and load the outputs as listed below.
+
+=================================  ==========
+Outputs                            Load
+=================================  ==========
+link_tx_data, link_tx_flags        20 fF
+panel_rgb, panel_hs, panel_vs,     20 fF
+panel_de
+s_axi outputs, irq                 10 fF
+scan_out                           10 fF
+=================================  ==========
+
 7. Timing budgets
 =================
 
@@ -399,26 +418,35 @@ the SRAM access estimates.
 
 core_clk arrivals are scheduled to close the SRAM and loop paths. The
 schedule file lists each offset group, its target arrival at the slow
-corner and the path that it serves, and is written from placed
-slow-corner timing. The plan is given below.
+corner (late, with the constraints' derates, from the clock port) and the
+path that it serves. Each group is driven by its own buffer beside its
+pins and taken off the register tree. The groups are listed below.
 
-=================================  ===========  ========================  ==========================================
-Group                              Clock        Target, slow              Path served
-=================================  ===========  ========================  ==========================================
-core_clk registers, mean           core_clk     1.9 ns                    reference
-u_lb0 to u_lb2 A_CLK               core_clk     0.9 ns                    line buffer read, macro input hold
-u_rb0, u_rb1 B_CLK                 core_clk     0.9 ns                    rate buffer read, macro input hold
-u_rm0, u_rm1 A_CLK and B_CLK       core_clk     0.9 ns                    RM read to C3 update, macro input hold
-E1 and R1 loop-end groups          core_clk     up to 2.5 ns              loop paths longer in than out
-u_rb0, u_rb1, u_fb0, u_fb1 A_CLK   rx_word_clk  0.7 ns before its mean    macro input hold
-u_fb0, u_fb1 B_CLK                 tx_word_clk  0.7 ns before its mean    macro input hold
-axi_clk registers, mean            axi_clk      core mean within 0.15 ns  synchronous 2:1 paths, no hold buffers
-=================================  ===========  ========================  ==========================================
+=============================  ===========  ======  ==================================================
+Group                          Clock        Target  Path served
+=============================  ===========  ======  ==================================================
+u_lb0, u_lb1 A_CLK             core_clk     0.90    LB read into the R1 capture register, input hold
+u_lb2 A_CLK                    core_clk     0.90    LB read into the R1 capture register, input hold
+u_rb0, u_rb1 B_CLK             core_clk     0.90    RB read into the F1 prefetch window
+u_rm0, u_rm1 A_CLK and B_CLK   core_clk     0.90    RM read through the C3 update into C4
+u_rb0, u_rb1 A_CLK             rx_word_clk  0.45    input hold of the RB write port
+u_fb0, u_fb1 A_CLK             rx_word_clk  0.45    input hold of the FB write port
+u_fb0, u_fb1 B_CLK             tx_word_clk  0.45    input hold of the FB read port
+=============================  ===========  ======  ==================================================
+
+The core_clk registers are planned at a mean arrival of 1.9 ns, so the
+core_clk macro pins lead them by about 1.0 ns, which gives the read paths
+the margin of section 7. axi_clk's mean register arrival is held within
+0.15 ns of core_clk's, so that the synchronous 2:1 paths need no hold
+buffers. Register groups at the ends of the E1 and R1 loops may be
+scheduled late, up to 2.5 ns, where the path into the loop is longer than
+the path out. The present schedule has none.
 
 The core_clk insertion delay stays within 2.7 ns, scheduled offsets
 included, and skew within 0.6 ns per domain outside the scheduled groups.
-The tree is built without the scheduled sinks, which are then hung on
-early taps or behind delay buffers ahead of timing repair. Hold is
+The tree is built without the scheduled sinks, and each group's buffer is
+then fed from a point of the tree that gives its target, ahead of timing
+repair. Hold is
 repaired at the slow and fast corners after the schedule is met, within 8%
 of standard-cell area, and reported by clock domain. Routed arrivals are
 held to the schedule within 150 ps at the slow corner and reported at the
@@ -443,22 +471,26 @@ Macro        Size (um)            Count  Area (mm2)
 Total                             9      1.137
 ===========  ===================  =====  =============
 
-With 0.60 mm2 of synthesized cells the core is (0.60 + 1.137) / 0.54 =
-3.22 mm2, which at 3:2 is 2,197 x 1,464 um. The outline is recomputed
-from the first full synthesis and fixed at RTL freeze.
+The plan counted 0.60 mm2 of cells, which gave a core of (0.60 + 1.137) /
+0.54 = 3.22 mm2, 2,197 x 1,464 um at 3:2. The first full synthesis at
+NUM_STREAMS 4 gives 1.283 mm2 of cells after buffer removal, so the core
+is (1.283 + 1.137) / 0.54 = 4.48 mm2. At 3:2, rounded up to whole sites
+(0.48 um) and rows (3.78 um), that is 2,592.96 x 1,731.24 um at 53.9%.
+The die adds 21 sites (10.08 um) east and west and three rows (11.34 um)
+north and south. The outline follows each synthesis until RTL freeze, when
+it is fixed.
 
 The macros stand in two columns. From the south, the west column holds
 the FB pair (2 x 136.97 + 60 = 334 um), the RB pair (2 x 219.77 + 60 = 500
-um) and the RM pair (2 x 136.97 + 80 = 354 um), with 20 um at the south
-edge and 50 um between pairs. It ends at y = 1,308 um. The core is held
-to at least 1,332 um high, which leaves 24 um above the RM pair for its
-10 um halo and a band of three rows, and so to 1,998 um wide at 3:2. The
-floorplan script rounds the core to whole sites (0.48 um) and rows (3.78
-um) and adds a margin of 21 sites (10.08 um) east and west and three rows
-(11.34 um) north and south for the die. The width holds the 150 um west strip, the widest west macro
-(702.83 um), the east column (784.48 um) and three 10 um halos, 1,667 um in
-all, which leaves 530 um for the centre at a width of 2,197 um. If the
-synthesized area comes in below about 0.45 mm2, the centre narrows first.
+um) and the RM pair (2 x 136.97 + 80 = 354 um). On the plan's 1,464 um
+core the gaps were 20 um at the south edge and 50 um between pairs, and
+the column ended at y = 1,308 um. The floorplan script keeps the channels
+and scales the gaps with the core height, and the core is never less than
+1,332 um high, which leaves 24 um above the RM pair for its 10 um halo and
+a band of three rows. The width holds the 150 um west strip, the widest
+west macro (702.83 um), the east column (784.48 um) and three 10 um halos,
+1,667 um in all, and the centre takes the rest, 926 um at the present
+width.
 
 9.2 Regions
 -----------
@@ -469,29 +501,30 @@ facing pairs (lower one MX, upper one R0) around a shared channel that
 holds only their interface registers (address, write data, read capture,
 bypass). The floorplan script places them from their LEF sizes by query,
 with 10 um halos and the east column at the core width less 794.5 um. The
-regions for the 2,197 x 1,464 um core are listed below, with x east and y
-north.
+regions of the present 2,592.96 x 1,731.24 um core are listed below, in
+core coordinates with x east and y north.
 
 =============  ================  ================  ==========================================================
 Region         x (um)            y (um)            Contents
 =============  ================  ================  ==========================================================
 West strip     0 to 150          full height       link I/O flops, framing, CRC, TX output
-FB pair        150 to 853        20 to 354         FB0 (MX), 60 um channel, FB1 (R0)
-RB pair        150 to 836        404 to 904        RB0 (MX), 60 um channel, RB1 (R0)
-RM pair        150 to 853        954 to 1308       RM0 (MX), 80 um channel, RM1 (R0)
-North-west     150 to 855        1308 to 1464      rate-model arbiter, stream timers and flags
-Centre         855 to 1402       full height       decoder front end, entropy decoding, rate control, ICH,
+FB pair        150 to 853        24 to 357         FB0 (MX), 60 um channel, FB1 (R0)
+RB pair        150 to 835        416 to 915        RB0 (MX), 60 um channel, RB1 (R0)
+RM pair        150 to 853        974 to 1328       RM0 (MX), 80 um channel, RM1 (R0)
+North-west     150 to 863        1328 to 1731      rate-model arbiter, stream timers and flags
+Centre         863 to 1789       full height       decoder front end, entropy decoding, rate control, ICH,
                                                    axi_regs at the south
-LB0 and LB1    1402 to 2187      20 to 573         LB0 (MX), 170 um channel with Y and Co reconstruction,
+LB0 and LB1    1799 to 2583      24 to 576         LB0 (MX), 170 um channel with Y and Co reconstruction,
                                                    LB1 (R0)
-LB2            1402 to 2187      623 to 964        LB2 (MX), 150 um channel above it with Cg reconstruction
-North-east     1402 to 2197      964 to 1464       colour conversion, pixel FIFO, timing generator
+LB2            1799 to 2583      635 to 976        LB2 (MX), 150 um band above it with Cg reconstruction
+North-east     1789 to 2593      976 to 1731       colour conversion, pixel FIFO, timing generator
 =============  ================  ================  ==========================================================
 
 Placed standard-cell density stays under 65% in every region after scan
 and the clock tree. The RM channel (80 x 703 um, 56,000 um2) holds about
 180 interface flops, some 11,000 um2 of scan flops, which leaves room for
-their muxes and the clock tree.
+their muxes and the clock tree. The north-west region (713 x 403 um,
+0.29 mm2) holds the rest of the rate-model engine (about 0.09 mm2).
 
 9.3 Pins and routing
 --------------------

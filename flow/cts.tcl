@@ -152,30 +152,78 @@ puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" {*}[balance_gap]]
 # Scheduled groups
 # ----------------------------------------------------------------------------
 
-# One buffer beside the port of each clock feeds its scheduled groups, so the
-# port drives only that buffer and the register tree.
-set schedule_roots [dict create]
+# Buffer nets of a clock's tree, from its port down to the first sink that
+# is not a buffer
+proc tree_nets {clock} {
+  set found {}
+  set pending [list [port_net $clock]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $found
+}
+
+# Each group hangs on the tree net that reaches its buffer earliest, taking
+# about 0.4 ps per um of wire to the group. Nets already at the fanout limit
+# are passed over.
 set group_inputs [dict create]
 dict for {group entry} $skew_schedule {
   set clock [dict get $entry clock]
   set pins [dict get $group_pins $group]
+  lassign [centroid $pins] x y
+  set best ""
+  set best_estimate 1e9
+  foreach net [tree_nets $clock] {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
+    if {[llength $loads] + [llength [$net getBTerms]] >= 8} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [centroid [list $driver]] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    set estimate [expr {[arrival $driver slow] + 0.0004 * $distance}]
+    if {$estimate < $best_estimate} {
+      set best $net
+      set best_estimate $estimate
+      set best_distance $distance
+      set best_location [list $driver_x $driver_y]
+    }
+  }
+  if {$best eq ""} {
+    error "schedule group $group finds no tap on the $clock tree"
+  }
   foreach pin $pins {
-    connect_pin [get_nets [[port_net $clock] getName]] $pin
+    connect_pin [get_nets [$best getName]] $pin
   }
   estimate_parasitics -placement
-  lassign [centroid $pins] x y
   set driver [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
     -buffer_name schedule_${group} -net_name schedule_${group}]
-  dict set group_inputs $group [get_pins [get_full_name $driver]/A]
-  dict lappend schedule_roots $clock [dict get $group_inputs $group]
-}
+  set input [get_pins [get_full_name $driver]/A]
 
-dict for {clock loads} $schedule_roots {
-  set bterm [[ord::get_db_block] findBTerm $clock]
-  lassign [$bterm getFirstPinLocation] found x y
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $loads \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
-    -buffer_name schedule_root_$clock -net_name schedule_root_$clock
+  # A group far from its tap gets a second buffer at the tap, so the long
+  # wire has a strong driver and a clean slew.
+  if {$best_distance > 300} {
+    set launch [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $input] \
+      -location $best_location -buffer_name schedule_${group}_launch -net_name schedule_${group}_launch]
+    set input [get_pins [get_full_name $launch]/A]
+  }
+  dict set group_inputs $group [get_pins [get_full_name $driver]/A]
+  puts [format "schedule %-20s tap %s, %.0f um" $group [$best getName] $best_distance]
 }
 estimate_parasitics -placement
 

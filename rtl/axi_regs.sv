@@ -113,6 +113,8 @@ module axi_regs
   localparam logic [9:0] WORD_RM_READ_STATUS  = 10'h013;
   localparam logic [9:0] WORD_PANEL_POLARITY  = 10'h028;
 
+  localparam int INDEX_BITS = $clog2(NUM_STREAMS);
+
   localparam logic [31:0] ID_VALUE = {16'h5243, 8'h01, 4'(NUM_STREAMS), 4'h0};
 
   // Implemented bits of the eight words of one RM_STREAM block
@@ -148,7 +150,7 @@ module axi_regs
   logic        write_accept;
   logic [9:0]  write_word;
   logic [1:0]  write_byte_unused;
-  logic [15:0] write_mask;
+  logic [7:0]  write_mask;
   logic [31:0] write_data;
   logic        write_panel;
   logic        write_pps;
@@ -167,7 +169,7 @@ module axi_regs
   assign write_word        = s_axi_awaddr[11:2];
   assign write_byte_unused = s_axi_awaddr[1:0];
   assign write_data        = s_axi_wdata;
-  assign write_mask        = {{8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
+  assign write_mask        = {8{s_axi_wstrb[0]}};
 
   // Regions
   assign write_panel     = (write_word >= 10'h020) && (write_word <= WORD_PANEL_POLARITY);
@@ -472,7 +474,9 @@ module axi_regs
   logic                   underrun_carry;
   logic [NUM_STREAMS-1:0] rm_underflow_seen;
   logic [NUM_STREAMS-1:0] rm_overflow_seen;
-  logic [15:0]            rm_flags_clear;
+  logic                   rm_flags_write;
+  logic [NUM_STREAMS-1:0] rm_underflow_clear;
+  logic [NUM_STREAMS-1:0] rm_overflow_clear;
   logic                   rm_read_done;
 
   assign irq_event[IRQ_CRC_ERROR]      = crc_error;
@@ -485,7 +489,9 @@ module axi_regs
   assign irq_event[IRQ_DECODER_ERROR]  = decoder_error;
 
   assign irq_clear      = (write_fire && write_word == WORD_IRQ_STATUS) ? (write_data[7:0] & write_mask[7:0]) : '0;
-  assign rm_flags_clear = (write_fire && write_word == WORD_RM_FLAGS) ? (write_data[15:0] & write_mask[15:0]) : '0;
+  assign rm_flags_write     = write_fire && (write_word == WORD_RM_FLAGS);
+  assign rm_underflow_clear = (rm_flags_write && s_axi_wstrb[0]) ? write_data[NUM_STREAMS-1:0] : '0;
+  assign rm_overflow_clear  = (rm_flags_write && s_axi_wstrb[1]) ? write_data[8 +: NUM_STREAMS] : '0;
 
   assign {underrun_carry, underrun_sum} = {1'b0, underrun_count} + {17'd0, underrun_delta};
 
@@ -498,8 +504,8 @@ module axi_regs
       irq               <= 1'b0;
     end else begin
       irq_status        <= (irq_status & ~irq_clear) | irq_event;
-      rm_underflow_seen <= (rm_underflow_seen & ~rm_flags_clear[NUM_STREAMS-1:0]) | rm_underflow;
-      rm_overflow_seen  <= (rm_overflow_seen & ~rm_flags_clear[8 +: NUM_STREAMS]) | rm_overflow;
+      rm_underflow_seen <= (rm_underflow_seen & ~rm_underflow_clear) | rm_underflow;
+      rm_overflow_seen  <= (rm_overflow_seen & ~rm_overflow_clear) | rm_overflow;
       irq               <= |(irq_status & irq_enable);
     end
   end
@@ -556,7 +562,7 @@ module axi_regs
     end else if (read_word >= 10'h020 && read_word <= WORD_PANEL_POLARITY) begin
       read_value = panel_word[4'(read_word - 10'h020)];
     end else if (read_word[9:6] == 4'b0010 && int'(read_word[5:3]) < NUM_STREAMS) begin
-      read_value = stream_word[read_word[5:3]][read_word[2:0]];
+      read_value = stream_word[INDEX_BITS'(read_word[5:3])][read_word[2:0]];
     end else begin
       case (read_word)
         WORD_ID:              read_value = ID_VALUE;

@@ -93,7 +93,7 @@ module dsc_rate_control
 
   // Range for the next group: model > threshold x 64 - model size, compared
   // as (model + model size - 1) / 64 >= threshold
-  assign model_level = (model_fullness + $signed({10'd0, params.rc_model_size}) - 26'sd1) >>> 6;
+  assign model_level = 20'((model_fullness + $signed({10'd0, params.rc_model_size}) - 26'sd1) >>> 6);
 
   always_comb begin
     range_next = 4'd0;

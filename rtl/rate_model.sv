@@ -45,6 +45,7 @@ module rate_model
   // Entry format
   // ==========================================================================
 
+  localparam int INDEX_BITS  = $clog2(NUM_STREAMS);
   localparam int ENTRY_BITS  = 50;
   localparam int SHADOW_BITS = 94;
 
@@ -154,8 +155,9 @@ module rate_model
   logic [3:0]             served_request;
   logic                   read_go;
 
-  logic [STREAM_BITS-1:0] drain_pointer;
-  logic [STREAM_BITS-1:0] drain_select;
+  logic [INDEX_BITS-1:0]  evt_index;
+  logic [INDEX_BITS-1:0]  drain_pointer;
+  logic [INDEX_BITS-1:0]  drain_select;
   logic                   drain_any;
   logic                   drain_go;
   logic [7:0]             drain_pending_now;
@@ -193,19 +195,20 @@ module rate_model
 
   // Arrival
   assign stream_ok      = (int'(evt_stream) < NUM_STREAMS);
+  assign evt_index      = INDEX_BITS'(evt_stream);
   assign arrival_take   = evt_valid & ready_q;
   assign arrival_update = arrival_take & ~clear_active & enable & stream_ok
-                        & (evt_picture_start | running[evt_stream]);
+                        & (evt_picture_start | running[evt_index]);
 
-  assign arrival_word_now    = arrival_word[evt_stream];
-  assign arrival_column_now  = arrival_column[evt_stream];
-  assign arrival_chunk_end   = ((arrival_word_now + 1'b1) == shadow_chunk[evt_stream]);
+  assign arrival_word_now    = arrival_word[evt_index];
+  assign arrival_column_now  = arrival_column[evt_index];
+  assign arrival_chunk_end   = ((arrival_word_now + 1'b1) == shadow_chunk[evt_index]);
   assign arrival_word_next   = arrival_chunk_end ? '0 : arrival_word_now + 1'b1;
 
   always_comb begin
     arrival_column_next = arrival_column_now;
     if (arrival_chunk_end) begin
-      if (({1'b0, arrival_column_now} + 1'b1) == shadow_columns[evt_stream]) begin
+      if (({1'b0, arrival_column_now} + 1'b1) == shadow_columns[evt_index]) begin
         arrival_column_next = '0;
       end else begin
         arrival_column_next = arrival_column_now + 1'b1;
@@ -225,7 +228,7 @@ module rate_model
     for (int step = 0; step < NUM_STREAMS; step++) begin
       if (!drain_any && drain_request[(int'(drain_pointer) + step) % NUM_STREAMS]) begin
         drain_any    = 1'b1;
-        drain_select = STREAM_BITS'((int'(drain_pointer) + step) % NUM_STREAMS);
+        drain_select = INDEX_BITS'((int'(drain_pointer) + step) % NUM_STREAMS);
       end
     end
   end
@@ -255,7 +258,7 @@ module rate_model
     if (!rst_n) begin
       drain_pointer <= '0;
     end else if (drain_go) begin
-      drain_pointer <= STREAM_BITS'((int'(drain_select) + 1) % NUM_STREAMS);
+      drain_pointer <= INDEX_BITS'((int'(drain_select) + 1) % NUM_STREAMS);
     end
   end
 
@@ -441,13 +444,13 @@ module rate_model
       if (arrival_update) begin
         c2_op      <= OP_ARRIVAL;
         c2_addr    <= {evt_stream, evt_picture_start ? 5'd0 : arrival_column_next};
-        c2_operand <= evt_picture_start ? buffer_words[evt_stream] : shadow_buffer[evt_stream];
+        c2_operand <= evt_picture_start ? buffer_words[evt_index] : shadow_buffer[evt_index];
       end else if (read_go) begin
         c2_op      <= OP_READ;
         c2_addr    <= read_addr;
       end else if (drain_go) begin
         c2_op      <= OP_DRAIN;
-        c2_addr    <= {drain_select, drain_column_now};
+        c2_addr    <= {STREAM_BITS'(drain_select), drain_column_now};
         c2_operand <= {8'd0, drain_amount};
       end
     end
