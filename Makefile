@@ -96,3 +96,5 @@ flow-check: $(RESULTS)/3_1_global_place.odb
 # ----------------------------------------------------------------------------
 
 -include flow/backend.mk
+
+-include project.mk

@@ -165,6 +165,7 @@ proc tree_nets {clock} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      if {[string match *schedule_* [$inst getName]]} continue
       set output [[$inst findITerm X] getNet]
       if {$output ne "NULL"} {
         lappend pending $output
@@ -175,7 +176,7 @@ proc tree_nets {clock} {
 }
 
 # Each group hangs on the tree net that reaches its buffer earliest, taking
-# about 0.4 ps per um of wire to the group. Nets already at the fanout limit
+# about 0.8 ps per um of wire to the group. Nets already at the fanout limit
 # are passed over.
 set group_inputs [dict create]
 dict for {group entry} $skew_schedule {
@@ -196,7 +197,7 @@ dict for {group entry} $skew_schedule {
     if {$driver eq ""} continue
     lassign [centroid [list $driver]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set estimate [expr {[arrival $driver slow] + 0.0004 * $distance}]
+    set estimate [expr {[arrival $driver slow] + 0.0008 * $distance}]
     if {$estimate < $best_estimate} {
       set best $net
       set best_estimate $estimate

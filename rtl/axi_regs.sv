@@ -84,7 +84,6 @@ module axi_regs
   input  logic [NUM_STREAMS-1:0]        rm_overflow,
   output logic [7:0]                    rm_read_addr,
   output logic [3:0]                    rm_read_request,
-  output logic                          rm_read_requested,
   input  logic [3:0]                    rm_read_result,
   input  logic                          rm_read_result_valid,
   input  logic [63:0]                   rm_read_data
@@ -403,6 +402,7 @@ module axi_regs
 
   logic [3:0] control;
   logic [7:0] irq_enable;
+  logic       rm_read_requested;
 
   assign decoder_enable    = control[0];
   assign panel_enable      = control[1];

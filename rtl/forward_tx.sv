@@ -184,8 +184,8 @@ module forward_tx
 
   assign request      = t1_slot & frame_serve & (t1_entry < 4'(NUM_STREAMS));
   assign stream       = t1_entry[STREAM_BITS-1:0];
-  assign search_frame = stream_frame[stream];
-  assign search_slot  = stream_slot[stream];
+  assign search_frame = stream_frame[stream[STREAM_INDEX-1:0]];
+  assign search_slot  = stream_slot[stream[STREAM_INDEX-1:0]];
   assign search_ready = (search_frame != next_base);
   assign search_bank  = stored_version[search_frame[FRAME_BITS-1:0]];
 

@@ -30,7 +30,6 @@ module rate_model
   // Entry read for the register port
   input  logic [7:0]                    read_addr,
   input  logic [3:0]                    read_request,
-  input  logic                          read_requested,
   output logic [3:0]                    read_result,
   output logic                          read_result_valid,
   output logic [63:0]                   read_data,
@@ -216,9 +215,9 @@ module rate_model
     end
   end
 
-  // Register read, one in flight. A read asked for before a core reset is
-  // made again after it.
-  assign read_go = ~clear_active & ~arrival_update & ~read_busy & read_requested
+  // Register read, one in flight. After reset the entry at read_addr is
+  // read once the clear is done.
+  assign read_go = ~clear_active & ~arrival_update & ~read_busy
                  & (~served_valid | (served_request != read_request));
 
   // Drain request, round robin

@@ -153,7 +153,6 @@ module repeater_core
   logic [NUM_STREAMS-1:0]       rm_overflow;
   logic [7:0]                   rm_read_addr;
   logic [3:0]                   rm_read_request;
-  logic                         rm_read_requested;
   logic [3:0]                   rm_read_result;
   logic                         rm_read_result_valid;
   logic [63:0]                  rm_read_data;
@@ -219,7 +218,6 @@ module repeater_core
     .rm_overflow           (rm_overflow),
     .rm_read_addr          (rm_read_addr),
     .rm_read_request       (rm_read_request),
-    .rm_read_requested     (rm_read_requested),
     .rm_read_result        (rm_read_result),
     .rm_read_result_valid  (rm_read_result_valid),
     .rm_read_data          (rm_read_data)
@@ -496,7 +494,6 @@ module repeater_core
     .buffer_words      (stream_buffer_words),
     .read_addr         (rm_read_addr),
     .read_request      (rm_read_request),
-    .read_requested    (rm_read_requested),
     .read_result       (rm_read_result),
     .read_result_valid (rm_read_result_valid),
     .read_data         (rm_read_data),

@@ -8,6 +8,7 @@ package repeater_pkg;
   // Forwarded streams, set from the first synthesis
   localparam int NUM_STREAMS   = 4;
   localparam int STREAM_BITS   = 3;
+  localparam int STREAM_INDEX  = (NUM_STREAMS > 1) ? $clog2(NUM_STREAMS) : 1;
 
   // Link frame
   localparam int SLOTS         = 64;

@@ -20,12 +20,13 @@ const
 
   -- Slot tables, four bits a slot with slot 0 in bits [3:0]. Bank b of
   -- generation g is the table that software writes for version b the g-th
-  -- time round. Bank 1 of generation 1 gives stream 1 fewer outgoing slots
-  -- than incoming ones, so its words are left over into later frames.
+  -- time round. In generation 1, bank 1 gives stream 1 fewer outgoing slots
+  -- than incoming ones and bank 0 gives it none, so its words are left over
+  -- into later frames and can fill the buffer.
   IN_B0_G0    : 0x108;
   OUT_B0_G0   : 0xF01;
   IN_B0_G1    : 0x018;
-  OUT_B0_G1   : 0x1F0;
+  OUT_B0_G1   : 0xFF0;
   IN_B1_G0    : 0x080;
   OUT_B1_G0   : 0x100;
   IN_B1_G1    : 0x811;
