@@ -154,10 +154,14 @@ Bank b is in use while the receiver is taking in a frame sorted with bank
 b, or while the transmitter holds or sends such a frame. Each side reports
 this through a two-flop synchronizer, and the bank stays in use for 4
 axi_clk cycles after the report falls, about 5 cycles after the far side
-is done with it. A write to a table word of a
-bank in use is refused with SLVERR and changes nothing, and software
-repeats it until it is accepted. Between frames, and on an idle link, no
-bank is in use.
+is done with it. While CONTROL.decoder_enable or CONTROL.forward_enable
+is set, a write to a table word of a bank in use is refused with SLVERR
+and changes nothing, and software repeats it until it is accepted. With
+both clear every table write is taken, because own words and forwarded
+frames are then discarded. Software therefore sets up the tables with both
+enables clear, then sets them, and changes tables in service only through
+the TV bank scheme. Between frames, and on an idle link, no bank is in
+use.
 
 3.4 Reception
 -------------
@@ -725,7 +729,8 @@ Line buffer read and write                         never in one cycle (they alte
 Rate buffer and frame buffer ports                 a word is read only after its write pointer has crossed, and
                                                    written only after the reader has freed it
 Rate-model read and write of one entry, one edge   never used, the bypass supplies the entry
-Table write to a bank in use                       refused with SLVERR, the table is unchanged
+Table write to a bank in use                       refused with SLVERR while decoder_enable or forward_enable is set,
+                                                   taken otherwise
 =================================================  ===============================================================
 
 10. Scan

@@ -235,8 +235,10 @@ request and acknowledge.
 link_rx and forward_tx read both slot tables straight from the axi_regs
 flops, which saves a copy of 1,024 bits in each domain. The tables are
 static while they are read, because a write to a bank that either side is
-using is refused (SLVERR) and the source changes TV only after software
-has written the other bank. Each side reports the banks in use as levels,
+using is refused (SLVERR) while decoding or forwarding is enabled, and the
+source changes TV only after software has written the other bank. With
+both enables clear the block discards what it receives, so every table
+write is taken, which is how the tables are set up after a reset. Each side reports the banks in use as levels,
 synchronized into axi_clk, and a bank counts as in use for four axi_clk
 cycles more, which covers the two-flop synchronizer and the write
 pipeline.

@@ -11,25 +11,25 @@ set skew_schedule {
   line_buffer_y_co {
     clock  core_clk
     pins   {*u_lb0/u_macro/A_CLK *u_lb1/u_macro/A_CLK}
-    target 0.90
+    target 1.10
     path   "LB0 and LB1 read data into the R1 capture register, and their input hold"
   }
   line_buffer_cg {
     clock  core_clk
     pins   {*u_lb2/u_macro/A_CLK}
-    target 0.90
+    target 1.05
     path   "LB2 read data into the R1 capture register, and its input hold"
   }
   rate_buffer_read {
     clock  core_clk
     pins   {*u_rb0/u_macro/B_CLK *u_rb1/u_macro/B_CLK}
-    target 0.90
+    target 1.05
     path   "RB read data into the F1 prefetch window"
   }
   rate_model {
     clock  core_clk
     pins   {*u_rm0/u_macro/A_CLK *u_rm0/u_macro/B_CLK *u_rm1/u_macro/A_CLK *u_rm1/u_macro/B_CLK}
-    target 0.90
+    target 1.35
     path   "RM read data through the C3 update into the C4 result register"
   }
   rate_buffer_write {
@@ -41,7 +41,7 @@ set skew_schedule {
   frame_buffer_write {
     clock  rx_word_clk
     pins   {*u_fb0/u_macro/A_CLK *u_fb1/u_macro/A_CLK}
-    target 0.45
+    target 0.75
     path   "input hold of the FB write port from the link receiver"
   }
   frame_buffer_read {

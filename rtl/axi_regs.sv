@@ -158,6 +158,7 @@ module axi_regs
   logic        write_out_table;
   logic        write_held;
   logic        write_refused;
+  logic [3:0]  control;
   logic [1:0]  bank_in_use;
   logic        pix_pending;
 
@@ -179,9 +180,10 @@ module axi_regs
 
   // Panel writes wait while the panel timing is being copied. A table write
   // to a bank that a link unit is using is refused, since those units read
-  // the table flops directly.
+  // the table flops directly. With the decoder and forwarding both disabled
+  // every slot is discarded anyway, so set-up writes are always taken.
   assign write_held    = write_panel & pix_pending & pix_ready;
-  assign write_refused = (write_in_table | write_out_table) & bank_in_use[write_word[3]];
+  assign write_refused = (write_in_table | write_out_table) & bank_in_use[write_word[3]] & (control[0] | control[2]);
 
   // Both ready flags rise together for one cycle, once address and data are
   // both valid and the target is not held.
@@ -400,7 +402,6 @@ module axi_regs
   // Control and register read request
   // ==========================================================================
 
-  logic [3:0] control;
   logic [7:0] irq_enable;
   logic       rm_read_requested;
 

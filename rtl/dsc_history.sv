@@ -120,17 +120,25 @@ module dsc_history
   // the front size less the entries removed ahead of it
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      logic                  take_front;
-      logic [3:0]            take_old;
-      logic [PIXEL_BITS-1:0] moved;
-      take_front = (slot < 3) && (2'(slot) < front_3);
-      moved      = (take_front && slot < 3) ? front[(slot < 3) ? slot : 0] : '0;
-      for (int shift = 0; shift <= 3; shift++) begin
-        take_old[shift] = !take_front && (slot >= shift) && !removed_any[(slot >= shift) ? slot-shift : 0]
-                          && ({1'b0, removed_before[(slot >= shift) ? slot-shift : 0]} + 3'(shift) == {1'b0, front_3});
-        moved = moved | ({PIXEL_BITS{take_old[shift]}} & entry_q[(slot >= shift) ? slot-shift : 0]);
+      logic [3:0] take_old;
+      logic [1:0] shift;
+      logic       moving;
+      moving = insert && (6'(slot) < reserved);
+      for (int back = 1; back <= 3; back++) begin
+        take_old[back] = moving && (slot >= back) && !removed_any[(slot >= back) ? slot-back : 0]
+                         && ({1'b0, removed_before[(slot >= back) ? slot-back : 0]} + 3'(back) == {1'b0, front_3});
       end
-      entry[slot] = (insert && (6'(slot) < reserved)) ? moved : entry_q[slot];
+      take_old[0] = 1'b0;
+      shift = {take_old[3] | take_old[2], take_old[3] | take_old[1]};
+      case (shift)
+        2'd0:    entry[slot] = entry_q[slot];
+        2'd1:    entry[slot] = entry_q[(slot >= 1) ? slot-1 : 0];
+        2'd2:    entry[slot] = entry_q[(slot >= 2) ? slot-2 : 0];
+        default: entry[slot] = entry_q[(slot >= 3) ? slot-3 : 0];
+      endcase
+      if (moving && slot < 3 && (2'(slot) < front_3)) begin
+        entry[slot] = front[(slot < 3) ? slot : 0];
+      end
     end
   end
 

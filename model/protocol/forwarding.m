@@ -37,8 +37,11 @@ const
   -- an inverted CRC and keeps its unsent words. REWRITE_ON_RX_VERSION lets
   -- software rewrite a bank once the receive status has left it, with no
   -- check that forward_tx still holds frames sorted with it.
+  -- SERVE_AT_FULL_BUFFER serves a frame that fills the buffer while older
+  -- frames still hold unsent words.
   SERVE_FAILED_FRAMES    : false;
   REWRITE_ON_RX_VERSION  : false;
+  SERVE_AT_FULL_BUFFER   : false;
 
 type
   stream_t    : 0..STREAMS-1;
@@ -393,7 +396,8 @@ begin
   tx_active := true;
   tx_position := 0;
   tx_tv := frames[base].tv;
-  tx_serve := (frames[base].crc_good | SERVE_FAILED_FRAMES) & base != FRAMES - 1;
+  tx_serve := (frames[base].crc_good | SERVE_FAILED_FRAMES)
+              & (base != FRAMES - 1 | SERVE_AT_FULL_BUFFER);
   tx_good := frames[base].crc_good & tx_serve;
   for s : stream_t do
     events[s] := 0;

@@ -1,0 +1,70 @@
+# ============================================================================
+# backend.mk
+# Clock tree, routing, GDS and own checks
+# ============================================================================
+
+.PHONY: cts global_route route finish checks signoff
+
+cts:          $(RESULTS)/4_1_cts.odb
+global_route: $(RESULTS)/5_1_global_route.odb
+route:        $(RESULTS)/5_2_route.odb
+finish:       $(RESULTS)/final.gds
+
+CHECKS  := $(FLOW_DIR)/checks
+SCHEDULE := flow/skew_schedule.tcl
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/cts.tcl $(SCHEDULE) $(SDC)
+$(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl $(SDC)
+$(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/route.tcl
+$(STAMPS)/6_finish.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/finish.tcl
+
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
+
+$(RESULTS)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
+	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/route.tcl
+
+$(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
+	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+$(RESULTS)/final.gds: $(STAMPS)/6_finish.sum
+	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
+
+$(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.gds
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Each check prints its figures as key and value and exits non-zero on a
+# missed target or when it cannot run. Every check runs, and the target fails
+# at the end if any of them failed.
+CHECK_ENV := CHECK_ODB=$(abspath $(RESULTS)/final.odb) CHECK_SPEF=$(abspath $(RESULTS)/final.spef)
+CHECK_LOG  = 2>&1 | tee $(CHECKS)/$(1).txt | grep -E '^[a-z_0-9]+ +[-+0-9.(]|^(PASS|FAIL)'; \
+             test $${PIPESTATUS[0]} -eq 0 || touch $(CHECKS)/failed
+
+checks: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
+	@rm -rf $(CHECKS) && mkdir -p $(CHECKS)
+	@for corner in slow fast; do for mode in func shift; do \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode openroad -no_init -exit \
+	    scripts/clock_report.tcl $(call CHECK_LOG,clock_report_$${corner}_$$mode); \
+	done; done
+	@$(CHECK_ENV) openroad -no_init -exit scripts/hold_buffers.tcl $(call CHECK_LOG,hold_buffers)
+	@$(CHECK_ENV) CHECK_START_ODB=$(abspath $(RESULTS)/2_1_floorplan.odb) openroad -no_init -exit \
+	  scripts/utilization.tcl $(call CHECK_LOG,utilization)
+	@scripts/scan_flush $(RESULTS)/final.v $(CHECKS)/scan_flush $(call CHECK_LOG,scan_flush)
+	@scripts/reset_sim $(RESULTS)/final.v $(CHECKS)/reset_sim $(call CHECK_LOG,reset_sim)
+	@python3 scripts/tm2_spacing.py $(RESULTS)/final.gds $(call CHECK_LOG,tm2_spacing)
+	@test ! -e $(CHECKS)/failed || { echo "FAIL checks: see $(CHECKS)"; exit 1; }
+	@echo "PASS checks"
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff: checks
+	signoff run signoff/repeater_core.toml

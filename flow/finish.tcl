@@ -1,0 +1,60 @@
+# ============================================================================
+# finish.tcl
+# Final database, netlist and GDS
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+read_db $results_dir/5_2_route.odb
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+write_db      $results_dir/final.odb
+write_def     $results_dir/final.def
+write_verilog $results_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+set orfs_util /opt/orfs/flow/util
+set gds_dir   $results_dir/gds
+file mkdir $gds_dir
+
+# The technology file names every LEF by its full path, so the DEF may be
+# read from any folder without losing its vias.
+set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
+set gds_files [list $platform_dir/gds/sg13g2_stdcell.gds]
+foreach sram $srams {
+  lappend lefs $sram_dir/lef/$sram.lef
+  lappend gds_files $sram_dir/gds/$sram.gds
+}
+
+exec python3 $orfs_util/generate_klayout_tech.py \
+  --template $platform_dir/sg13g2.lyt --output $gds_dir/repeater_core.lyt \
+  --lef-files {*}$lefs --reference-dir $gds_dir --map-files $platform_dir/sg13g2.map
+
+# The SRAM views hold empty bit-cell kit cells on purpose
+set allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+
+exec klayout -zz -rd design_name=repeater_core \
+  -rd in_def=$results_dir/final.def \
+  -rd in_files=[join $gds_files " "] \
+  -rd seal_file= \
+  -rd out_file=$results_dir/final.gds \
+  -rd tech_file=$gds_dir/repeater_core.lyt \
+  -rd layer_map=$platform_dir/sg13g2.map \
+  -rd allow_empty=$allow_empty \
+  -r $orfs_util/def2stream.py >@ stdout 2>@ stderr
