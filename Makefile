@@ -98,3 +98,4 @@ flow-check: $(RESULTS)/3_1_global_place.odb
 -include flow/backend.mk
 
 -include project.mk
+-include flow/model.mk

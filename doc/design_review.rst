@@ -10,8 +10,8 @@ through it and recomputing its budgets. Every fault found is listed below
 with its failing case, its severity, the fix now in the specification and
 the test or run that covers it. Rows R1 to R14 come from the review of the
 first plan. Rows S1 to S6 come from a second review of the changes made
-while the interfaces were fixed. A row whose test has not yet passed in the
-repository reads "open" before the test that will cover it.
+while the interfaces were fixed. A test that has not yet passed in the
+repository follows the word "open".
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +30,9 @@ repository reads "open" before the test that will cover it.
      - high
      - Write at the end of C4, bypass from C4 and from a last-written
        register in C5.
-     - open: bench run ratemodel (same-entry events 1 to 4 cycles apart),
-       the read-during-write assertion in rate_model, the pipeline model
-       rate_model_pipeline
+     - bench run ratemodel (same-entry events 1 to 4 cycles apart), the
+       read-during-write assertion in rate_model, protocol model
+       rate_model_pipeline and its fault switch WRITE_AT_C5
    * - R2
      - All four flags were regenerated from frame position and each domain
        switched tables on its own AXI request, so displays changed tables on
@@ -40,7 +40,8 @@ repository reads "open" before the test that will cover it.
      - high
      - Table banks selected per frame by TV and carried with each buffered
        frame (see S5).
-     - open: bench run forward (table switch in mid traffic)
+     - protocol model forwarding; open: bench run forward (table switch
+       in mid traffic)
    * - R3
      - After rx_rst_n in mid-picture, a CRC failure or a rate buffer
        overflow, nothing marked the next picture start, so every later
@@ -60,7 +61,7 @@ repository reads "open" before the test that will cover it.
      - DV flag (no stream data in blanking), a raster locked to the stream,
        and rate-model drains from a modeled raster restarted at each
        picture start.
-     - open: bench runs workload (two pictures with blanking) and pixslow
+     - bench runs workload (two pictures with blanking) and pixslow
        (pix_clk 1% slow)
    * - R5
      - F1 and F2 sat under the enable that drops when a substream lacks
@@ -69,7 +70,8 @@ repository reads "open" before the test that will cover it.
      - high
      - F1 and F2 on their own enable with a window of at least 208 bits,
        mux-word routing moved into E1.
-     - open: bench run workload and its throughput figure
+     - bench run workload, which starts every slice from empty
+       substreams
    * - R6
      - With no logic after the link output flops, data reached the pins
        about 0.21 ns after the clock at the fast corner, against 0.5 ns of
@@ -103,7 +105,7 @@ repository reads "open" before the test that will cover it.
      - medium
      - core_clk shadow registers loaded at picture starts, cleared only by
        core_rst_n.
-     - open: bench run axi (width written and axi_rst_n in mid-picture)
+     - bench run axi (width written and axi_rst_n in mid-picture)
    * - R10
      - Holding both sides of every crossing in reset cleared registers,
        counts and interrupt sources on an rx or pix reset, and stalled AXI
@@ -153,7 +155,7 @@ repository reads "open" before the test that will cover it.
      - high
      - The published pointer steps by one word per rx_word_clk cycle, with
        an assertion that every change is a one-bit Gray change.
-     - open: assertions in rate_buffer, bench runs workload and forward
+     - assertions in rate_buffer, bench run workload
    * - S2
      - The parse of group n+1 needs the QP that rate control derives from
        group n, in the same cycle, which a separate E2 stage cannot give.
@@ -162,8 +164,8 @@ repository reads "open" before the test that will cover it.
        group n is first used by group n+2, so the parse of group n+1 reads
        only registered QPs plus its own flatness override, and E1 and E2
        stay separate stages.
-     - open: bench runs workload and pictures (exact pictures), sign-off
-       setup timing of the E1 loop
+     - bench runs workload and axi (exact pictures); open: sign-off setup
+       timing of E1 and E2
    * - S3
      - With the raster held in the vertical front porch, vertical sync and
        back porch still ran after the release while the decoder stalled on
@@ -171,21 +173,23 @@ repository reads "open" before the test that will cover it.
      - high
      - Sync and back porch run freely, and the raster holds at the end of
        the back porch.
-     - open: bench runs hold (pix_clk at 25 MHz) and pixslow
+     - bench runs hold (pix_clk at 25 MHz) and pixslow
    * - S4
      - Rate models counted incoming arrivals, so a reallocation in the
        outgoing slot table, the very case they exist to flag, never reached
        them.
      - high
      - Slot-arrival events generated from the words that forward_tx sends.
-     - open: bench run ratemodel (outgoing reallocation that underflows)
+     - bench run ratemodel (outgoing reallocation that underflows),
+       protocol model forwarding (events equal accepted words)
    * - S5
      - A single bit error on the one-time table-switch flag left one
        display, and every display after it, on the wrong tables for good.
      - high
      - TV bank bit on slot 0 of every frame, table version status taken
        from good-CRC frames only.
-     - open: bench run forward (frame with TV flipped on slot 0)
+     - protocol model forwarding; open: bench run forward (frame with TV
+       flipped on slot 0)
    * - S6
      - A far-domain reset cleared crossing state asynchronously in a domain
        that was still running, so its flops could change between its own

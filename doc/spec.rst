@@ -571,7 +571,80 @@ drops of the chip grid and the block add, so the block is held to 1.5%,
 measured from its TopMetal1 pins at the workload's power, and the chip grid
 has the other 1.5%.
 
-11. Figures
+11. Protocol models
+===================
+
+The forwarding rules and the rate-model pipeline were checked with two
+Murphi models before their RTL was written. make model builds them with
+rumur, compiles them with -O2 -mcx16, runs each for at most 300 s, and
+also runs each fault switch, which must make its model fail with the
+stated error. The runs are listed below, with the state counts of a run
+on one thread.
+
+============================  ===============================================  =====================
+Run                           Size                                             Result
+============================  ===============================================  =====================
+rate_model_pipeline           2 entries, BUFFER_WORDS 2, up to 3 pending       no error, 562,708
+                              drains, one software read                        states, 146 s
+forwarding                    2 streams and the own stream, 3 slots a frame,   no error, 5,094,780
+                              2 buffered frames, 3 rate buffer words           states, 164 s
+forwarding_three_frames       as forwarding with 3 buffered frames and no      no error, 3,982,755
+                              own words                                        states, 133 s
+============================  ===============================================  =====================
+
+11.1 Rate-model pipeline
+------------------------
+
+The model runs the engine cycle by cycle, C1 to C5, with the bypass from
+C4 and C5 and an RM read that returns undefined data when it is sampled on
+the edge of a write to the same entry, since the macro has no conflict
+handling. Each cycle may bring an arrival, a drain tick on each entry and a
+software read request, within a budget of one event a cycle on average. It
+checks that every entry equals the count of its events once no update of
+it is in flight, that no pending drain is lost, that undefined read data is
+never used, and that pending drains and software reads always complete.
+The fault switch WRITE_AT_C5 restores the first plan's write at the end of
+C5 and fails with "undefined RM read data used".
+
+The model leaves out columns, watermarks, the raster timing, merged drains
+(each drain update takes one word) and the clear after reset. It gives
+drains priority over software reads, where the engine does the reverse,
+which the checks do not depend on because reads and drains take the same
+bypass.
+
+11.2 Forwarding
+---------------
+
+The model holds the link source, link_rx, the frame buffer with its
+pointer crossings, forward_tx, the rate buffer's commit and publication,
+and the TV bank switch done by software. A bad frame may carry any TV and
+DV bits, and a frame cut by a framing error is a bad frame with its later
+slots empty. It checks that committed own words come from good frames and
+stay in order, that each stream's words are forwarded in order, once, in
+slots of their own stream and never in a good frame after a failed one,
+that the arrival events equal the words that the next display accepts,
+that forward_tx reads only checked frames, that a word is freed only when
+sent, and that the link always drains.
+
+Writing the model settled three rules of the design, each kept as a fault
+switch that must fail:
+
+- A failed frame goes out with no words and drops the words still waiting
+  (SERVE_FAILED_FRAMES fails with "arrival events differ from words
+  accepted downstream").
+- A bank is in use while forward_tx holds a frame sorted with it, not only
+  while link_rx receives one (REWRITE_ON_RX_VERSION fails with "stream
+  pointer on a frame without a word of its stream").
+- A frame that fills the buffer while older frames still hold unsent words
+  goes out failed (SERVE_AT_FULL_BUFFER fails with a deadlock).
+
+The model leaves out the CRC itself (a frame is good or bad by choice),
+idle words and clock ratios, picture starts, resets in mid-run and the
+decoder beyond its reading of the rate buffer. The run with three buffered
+frames leaves out own words to stay within its time limit. The bench runs
+forward and ratemodel repeat the counterexamples on the RTL.
+
+12. Figures
 ===========
 
 The decoder throughput is printed by the testbench's workload run as

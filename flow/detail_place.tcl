@@ -17,8 +17,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 detailed_placement
 optimize_mirroring
 
+# Setup repair is capped in moves, because paths that miss by whole periods
+# need RTL changes and further moves on them only add area.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_iterations 3000
 detailed_placement
 
 check_placement

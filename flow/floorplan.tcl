@@ -172,8 +172,15 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
-# Rows under the macros and their halos are removed, so no cell lands there.
+# Rows under the macros and their halos are removed, and the halos are
+# blocked, so that global placement keeps out of them too.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+foreach inst $macros {
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {double([$box xMin]) / $units - $halo}] [expr {double([$box yMin]) / $units - $halo}] \
+    [expr {double([$box xMax]) / $units + $halo}] [expr {double([$box yMax]) / $units + $halo}]]
+}
 
 # ----------------------------------------------------------------------------
 # Pins

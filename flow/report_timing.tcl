@@ -45,7 +45,11 @@ close $report
 # Worst paths
 # ----------------------------------------------------------------------------
 
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -format full_clock > $reports_dir/3_3_timing_${mode}_paths.txt
+set paths_file $reports_dir/3_3_timing_${mode}_paths.txt
+file delete $paths_file
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+  report_checks -path_delay max -corner slow -path_group $clock -group_path_count 3 \
+    -endpoint_path_count 1 -fields {fanout capacitance slew} -format full_clock >> $paths_file
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports_dir/3_3_timing_${mode}_electrical.txt

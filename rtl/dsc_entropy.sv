@@ -15,6 +15,7 @@ module dsc_entropy
   input  logic                  init,
   input  logic                  advance,
   input  logic                  parsing,
+  input  logic                  busy,
   input  logic                  restart,
   input  logic                  last_of_picture,
   input  logic [1:0]            group_phase,
@@ -49,7 +50,8 @@ module dsc_entropy
   output logic [3:0]            luma_pred_size,
   output logic [3:0]            chroma_pred_size,
   output logic                  first_flat_none,
-  output logic [3:0]            group_qp
+  output logic [3:0]            group_qp,
+  output logic                  stream_underrun
 );
 
   logic [3:0]        luma_level;
@@ -83,6 +85,7 @@ module dsc_entropy
   logic [FIELD_BITS-1:0] field [3];
   logic [4:0]        rc_size [3];
   logic [3:0]        pred_next [3];
+  logic [2:0]        underrun;
 
   logic [2:0]        wanted;
   logic [1:0]        wanted_count;
@@ -143,7 +146,8 @@ module dsc_entropy
       .size           (size[unit]),
       .field          (field[unit]),
       .rc_size        (rc_size[unit]),
-      .pred_size_next (pred_next[unit])
+      .pred_size_next (pred_next[unit]),
+      .underrun       (underrun[unit])
     );
   end
 
@@ -186,7 +190,7 @@ module dsc_entropy
   // Mux word routing, in the order the substreams ask for words
   assign wanted       = advance ? (last_of_picture ? 3'b000 : (restart ? 3'b111 : request)) : append;
   assign wanted_count = 2'(wanted[0]) + 2'(wanted[1]) + 2'(wanted[2]);
-  assign attempt      = advance ? (parsing && !last_of_picture) : (!pending_valid && !init);
+  assign attempt      = advance ? (parsing && !last_of_picture) : (busy && !pending_valid && !init);
   assign enough       = (available >= ({2'b00, wanted_count, 2'b00} + {3'b000, wanted_count, 1'b0}));
   assign load         = attempt && enough;
   assign load_count   = wanted_count;
@@ -218,6 +222,9 @@ module dsc_entropy
   assign mux_word[0] = word[0];
   assign mux_word[1] = word[1];
   assign mux_word[2] = word[2];
+
+  // A syntax element longer than the bits held means a damaged stream
+  assign stream_underrun = |underrun;
 
   // Parse results registered into the next stage
   always_ff @(posedge pipe_clk) begin

@@ -50,6 +50,7 @@ module dsc_history
   logic [1:0]            front_3;
   logic [ICH_ENTRIES-1:0] search [3];
   logic [ICH_ENTRIES-1:0] removed [3];
+  logic [ICH_ENTRIES-1:0] removed_ahead [3];
   logic [ICH_ENTRIES-1:0] removed_any;
   logic [1:0]            removed_before [ICH_ENTRIES];
   logic [1:0]            removals;
@@ -58,13 +59,14 @@ module dsc_history
   logic [5:0]            count_next;
   logic [5:0]            grown;
 
-  function automatic logic [ICH_ENTRIES-1:0] first_one(input logic [ICH_ENTRIES-1:0] vector);
-    logic [ICH_ENTRIES-1:0] seen;
-    seen = '0;
-    for (int slot = 1; slot < ICH_ENTRIES; slot++) begin
-      seen[slot] = seen[slot-1] | vector[slot-1];
+  // Bit i set when any bit below i is set, in five OR levels
+  function automatic logic [ICH_ENTRIES-1:0] any_below(input logic [ICH_ENTRIES-1:0] vector);
+    logic [ICH_ENTRIES-1:0] span;
+    span = vector << 1;
+    for (int level = 0; level < 5; level++) begin
+      span = span | (span << (1 << level));
     end
-    first_one = vector & ~seen;
+    any_below = span;
   endfunction
 
   // Entries in the search list, the valid ones inside the reserved part
@@ -102,17 +104,17 @@ module dsc_history
   assign search[0]  = (prev_ich ? equal[0] : '0) & in_list;
   assign search[1]  = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
   assign search[2]  = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
-  assign removed[0] = first_one(search[0]);
-  assign removed[1] = first_one(search[1]);
-  assign removed[2] = first_one(search[2]);
+  for (genvar step = 0; step < 3; step++) begin : g_step
+    assign removed_ahead[step] = any_below(removed[step]);
+    assign removed[step]       = search[step] & ~any_below(search[step]);
+  end
 
   assign removed_any = removed[0] | removed[1] | removed[2];
   assign removals    = 2'(|removed[0]) + 2'(|removed[1]) + 2'(|removed[2]);
 
   always_comb begin
-    removed_before[0] = 2'd0;
-    for (int slot = 1; slot < ICH_ENTRIES; slot++) begin
-      removed_before[slot] = removed_before[slot-1] + 2'(removed_any[slot-1]);
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      removed_before[slot] = 2'(removed_ahead[0][slot]) + 2'(removed_ahead[1][slot]) + 2'(removed_ahead[2][slot]);
     end
   end
 
@@ -120,7 +122,7 @@ module dsc_history
   // the front size less the entries removed ahead of it
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      logic [3:0] take_old;
+      logic [3:1] take_old;
       logic [1:0] shift;
       logic       moving;
       moving = insert && (6'(slot) < reserved);
@@ -128,7 +130,6 @@ module dsc_history
         take_old[back] = moving && (slot >= back) && !removed_any[(slot >= back) ? slot-back : 0]
                          && ({1'b0, removed_before[(slot >= back) ? slot-back : 0]} + 3'(back) == {1'b0, front_3});
       end
-      take_old[0] = 1'b0;
       shift = {take_old[3] | take_old[2], take_old[3] | take_old[1]};
       case (shift)
         2'd0:    entry[slot] = entry_q[slot];

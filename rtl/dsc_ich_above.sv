@@ -15,22 +15,20 @@ module dsc_ich_above
   output logic [PIXEL_BITS-1:0]       pixel [7]
 );
 
-  logic [2:0] first;
-
   // Window start in the 15 pixels from -6 to +8 around the group
   always_comb begin
-    if (line_start) begin
-      first = 3'd6;
-    end else if (remaining <= 3'd4) begin
-      first = remaining - 3'd1;
-    end else begin
-      first = 3'd4;
-    end
-  end
-
-  always_comb begin
     for (int entry = 0; entry < 7; entry++) begin
-      pixel[entry] = above[4'(first) + 4'(entry)];
+      if (line_start) begin
+        pixel[entry] = above[entry + 6];
+      end else begin
+        case (remaining)
+          3'd1:    pixel[entry] = above[entry];
+          3'd2:    pixel[entry] = above[entry + 1];
+          3'd3:    pixel[entry] = above[entry + 2];
+          3'd4:    pixel[entry] = above[entry + 3];
+          default: pixel[entry] = above[entry + 4];
+        endcase
+      end
     end
   end
 

@@ -69,6 +69,7 @@ module dsc_parameters
       next_params.rc.range_max_qp[index]     = {pps_byte[58 + 2*index][1:0], pps_byte[59 + 2*index][7:6]};
       next_params.rc.range_bpg_offset[index] = pps_byte[59 + 2*index][5:0];
     end
+    next_params.rc.rc_buffer_bits        = 20'(({10'd0, pps_byte[16][1:0], pps_byte[17]} + {4'd0, pps_byte[18], pps_byte[19]}) << 3);
     next_params.offset.second_line_bpg_offset   = pps_byte[89][4:0];
     next_params.offset.nsl_bpg_offset           = {pps_byte[90], pps_byte[91]};
     next_params.offset.second_line_offset_adj   = {pps_byte[92], pps_byte[93]};

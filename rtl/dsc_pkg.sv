@@ -55,6 +55,7 @@ package dsc_pkg;
     logic [14:0][3:0] range_min_qp;
     logic [14:0][3:0] range_max_qp;
     logic [14:0][5:0] range_bpg_offset;
+    logic [19:0]      rc_buffer_bits;
   } dsc_rc_params_t;
 
   // Picture parameters held for one picture
@@ -98,31 +99,21 @@ package dsc_pkg;
     endcase
   endfunction
 
-  // Bits needed for a signed residual
+  // Bits needed for a signed residual: one more than the highest bit that
+  // differs from the sign, and none for zero
   function automatic logic [3:0] residual_size(input logic signed [9:0] value);
-    logic [9:0] magnitude;
-    magnitude = value[9] ? ~value : value;
-    if (value == '0) begin
-      residual_size = 4'd0;
-    end else if (magnitude[9:8] != 2'b00) begin
-      residual_size = 4'd10;
-    end else if (magnitude[7]) begin
-      residual_size = 4'd9;
-    end else if (magnitude[6]) begin
-      residual_size = 4'd8;
-    end else if (magnitude[5]) begin
-      residual_size = 4'd7;
-    end else if (magnitude[4]) begin
-      residual_size = 4'd6;
-    end else if (magnitude[3]) begin
-      residual_size = 4'd5;
-    end else if (magnitude[2]) begin
-      residual_size = 4'd4;
-    end else if (magnitude[1]) begin
-      residual_size = 4'd3;
-    end else if (magnitude[0]) begin
-      residual_size = 4'd2;
-    end else begin
+    logic [8:0] magnitude;
+    logic [8:0] highest;
+    magnitude = value[9] ? ~value[8:0] : value[8:0];
+    highest   = magnitude;
+    for (int shift = 1; shift < 9; shift++) begin
+      highest = highest & ~(magnitude >> shift);
+    end
+    residual_size = '0;
+    for (int position = 0; position < 9; position++) begin
+      residual_size = residual_size | ({4{highest[position]}} & 4'(position + 2));
+    end
+    if (value == '1) begin
       residual_size = 4'd1;
     end
   endfunction

@@ -36,20 +36,30 @@ module dsc_predict #(
   logic [BITS-1:0]        max_bd;
 
   // Residual samples, MSB first, each size bits wide
+  function automatic logic signed [9:0] field_sample(input logic [26:0] bits, input int unit_bits, input int index);
+    for (int bit_index = 0; bit_index < 10; bit_index++) begin
+      if (bit_index < unit_bits) begin
+        field_sample[bit_index] = bits[26 - index*unit_bits - (unit_bits-1-bit_index)];
+      end else begin
+        field_sample[bit_index] = bits[26 - index*unit_bits];
+      end
+    end
+  endfunction
+
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      sample[index] = '0;
-      for (int unit_bits = 1; unit_bits <= 9; unit_bits++) begin
-        if (size == 4'(unit_bits)) begin
-          for (int bit_index = 0; bit_index < 10; bit_index++) begin
-            if (bit_index < unit_bits) begin
-              sample[index][bit_index] = field[26 - index*unit_bits - (unit_bits-1-bit_index)];
-            end else begin
-              sample[index][bit_index] = field[26 - index*unit_bits];
-            end
-          end
-        end
-      end
+      case (size)
+        4'd1:    sample[index] = field_sample(field, 1, index);
+        4'd2:    sample[index] = field_sample(field, 2, index);
+        4'd3:    sample[index] = field_sample(field, 3, index);
+        4'd4:    sample[index] = field_sample(field, 4, index);
+        4'd5:    sample[index] = field_sample(field, 5, index);
+        4'd6:    sample[index] = field_sample(field, 6, index);
+        4'd7:    sample[index] = field_sample(field, 7, index);
+        4'd8:    sample[index] = field_sample(field, 8, index);
+        4'd9:    sample[index] = field_sample(field, 9, index);
+        default: sample[index] = '0;
+      endcase
     end
   end
 

@@ -35,7 +35,8 @@ module dsc_rate_control
   input  logic               flat_apply,
   input  logic               flat_very,
   output logic [3:0]         qp,
-  output logic [3:0]         qp_prev
+  output logic [3:0]         qp_prev,
+  output logic               model_error
 );
 
   logic signed [17:0] fullness_q;
@@ -53,6 +54,7 @@ module dsc_rate_control
   logic [1:0]         mpp_state_prev;
 
   logic signed [17:0] fullness;
+  logic signed [17:0] filled;
   logic signed [18:0] model_in;
   logic signed [25:0] model_scaled;
   logic signed [25:0] model_fullness;
@@ -77,6 +79,12 @@ module dsc_rate_control
   logic [3:0]         flat_qp;
   logic [3:0]         flat_prev_qp;
 
+  // The buffer model over or under its limits, or the range model above the
+  // top threshold, means a damaged stream
+  assign filled      = fullness_prev + $signed({11'd0, coded_bits});
+  assign model_error = fullness[17] || (model_fullness > 0)
+                     || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
+
   // Previous state, or its start value at the first group of a slice
   assign fullness_prev  = slice_first ? '0 : fullness_q;
   assign range_prev     = slice_first ? '0 : range_q;
@@ -85,7 +93,7 @@ module dsc_rate_control
   assign mpp_state_prev = slice_first ? '0 : mpp_state_q;
 
   // Buffer model
-  assign fullness = fullness_prev + $signed({11'd0, coded_bits}) - $signed({13'd0, drain_bits});
+  assign fullness = filled - $signed({13'd0, drain_bits});
   assign model_in = fullness + xform_offset - $signed({3'b000, params.rc_model_size});
 
   assign model_scaled   = $signed({20'd0, scale}) * 26'(model_in);
@@ -96,11 +104,20 @@ module dsc_rate_control
   assign model_level = 20'((model_fullness + $signed({10'd0, params.rc_model_size}) - 26'sd1) >>> 6);
 
   always_comb begin
+    logic [14:1] above_threshold;
+    logic [14:1] highest;
+    for (int index = 1; index < 15; index++) begin
+      above_threshold[index] = !model_level[19]
+                             && ((model_level[18:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]));
+    end
+    highest    = above_threshold & ~(above_threshold >> 1) & ~(above_threshold >> 2) & ~(above_threshold >> 3)
+               & ~(above_threshold >> 4) & ~(above_threshold >> 5) & ~(above_threshold >> 6)
+               & ~(above_threshold >> 7) & ~(above_threshold >> 8) & ~(above_threshold >> 9)
+               & ~(above_threshold >> 10) & ~(above_threshold >> 11) & ~(above_threshold >> 12)
+               & ~(above_threshold >> 13);
     range_next = 4'd0;
     for (int index = 1; index < 15; index++) begin
-      if (!model_level[19] && ((model_level[18:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]))) begin
-        range_next = 4'(index);
-      end
+      range_next = range_next | ({4{highest[index]}} & 4'(index));
     end
   end
 

@@ -29,7 +29,8 @@ module dsc_substream
   output logic [3:0]            size,
   output logic [FIELD_BITS-1:0] field,
   output logic [4:0]            rc_size,
-  output logic [3:0]            pred_size_next
+  output logic [3:0]            pred_size_next,
+  output logic                  underrun
 );
 
   localparam int WIDTH = SHIFTER_BITS;
@@ -71,13 +72,16 @@ module dsc_substream
   assign head_top   = head[WIDTH-1 -: 3];
   assign after_flat = LUMA ? (head << flat_bits) : head;
 
-  // Unary prefix
+  // Unary prefix: leading zeros, at most ten counted
   always_comb begin
-    zeros = 4'd10;
-    for (int index = 9; index >= 0; index--) begin
-      if (after_flat[WIDTH-1-index]) begin
-        zeros = 4'(index);
-      end
+    logic [9:0] window;
+    logic [9:0] first;
+    window = after_flat[WIDTH-1 -: 10];
+    first  = window & ~(window >> 1) & ~(window >> 2) & ~(window >> 3) & ~(window >> 4)
+           & ~(window >> 5) & ~(window >> 6) & ~(window >> 7) & ~(window >> 8) & ~(window >> 9);
+    zeros  = (window == '0) ? 4'd10 : 4'd0;
+    for (int index = 0; index < 10; index++) begin
+      zeros = zeros | ({4{first[9-index]}} & 4'(index));
     end
   end
 
@@ -178,7 +182,8 @@ module dsc_substream
   end
 
   assign total_fill = fill_q + (append_q ? 7'd48 : 7'd0);
-  assign fill_after = (total_fill > {1'b0, consumed}) ? (total_fill - {1'b0, consumed}) : 7'd0;
+  assign underrun   = (total_fill < {1'b0, consumed});
+  assign fill_after = underrun ? 7'd0 : (total_fill - {1'b0, consumed});
   assign request    = (fill_after < 7'(MAX_SE_BITS));
   assign bits_next  = head << consumed;
   assign append     = append_q;

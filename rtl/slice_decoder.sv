@@ -62,6 +62,10 @@ module slice_decoder
   logic        r1_valid_next;
   logic        w1_valid_next;
   logic        abort;
+  logic        stream_underrun;
+  logic        model_error;
+  logic        stream_error;
+  logic        error_reported;
   logic        drained;
 
   // Gated clocks
@@ -381,6 +385,7 @@ module slice_decoder
     .init             (init_q),
     .advance          (advance),
     .parsing          (parse),
+    .busy             (e1_busy),
     .restart          (e1_restart),
     .last_of_picture  (e1_last_of_picture),
     .group_phase      (e1_phase),
@@ -407,7 +412,8 @@ module slice_decoder
     .luma_pred_size   (e2_luma_pred_size),
     .chroma_pred_size (e2_chroma_pred_size),
     .first_flat_none  (e2_first_flat_none),
-    .group_qp         (e2_qp)
+    .group_qp         (e2_qp),
+    .stream_underrun  (stream_underrun)
   );
 
   dsc_rc_offset u_rc_offset (
@@ -464,7 +470,8 @@ module slice_decoder
     .flat_apply        (flat_apply),
     .flat_very         (flat_very),
     .qp                (qp),
-    .qp_prev           (qp_prev)
+    .qp_prev           (qp_prev),
+    .model_error       (model_error)
   );
 
   // ==========================================================================
@@ -706,6 +713,9 @@ module slice_decoder
   // Status and performance
   // ==========================================================================
 
+  // One decoder_error for the first damage seen in a picture
+  assign stream_error = (parse && stream_underrun) || (advance && e2_valid && model_error);
+
   assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
   assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
                                                         : (pixel_count + (group_valid ? {30'd0, out_pixels} : 32'd0));
@@ -720,6 +730,7 @@ module slice_decoder
       picture_count        <= '0;
       picture_done_toggle  <= 1'b0;
       decoder_error_toggle <= 1'b0;
+      error_reported       <= 1'b0;
     end else begin
       if (group_valid && group_first) begin
         measuring <= !out_last;
@@ -736,8 +747,13 @@ module slice_decoder
         picture_count       <= picture_count + 32'd1;
         picture_done_toggle <= !picture_done_toggle;
       end
-      if (abort || (start_dropped && decoder_enable)) begin
+      if (abort || (start_dropped && decoder_enable) || (stream_error && !error_reported)) begin
         decoder_error_toggle <= !decoder_error_toggle;
+      end
+      if (start_q) begin
+        error_reported <= 1'b0;
+      end else if (stream_error) begin
+        error_reported <= 1'b1;
       end
     end
   end

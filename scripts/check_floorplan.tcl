@@ -141,6 +141,9 @@ proc run_check {} {
   # Keep-outs
   # --------------------------------------------------------------------------
 
+  # Rows and blockages keep every stage out of the halos. Cells are judged
+  # once placement is legal, since global placement may still overlap them.
+  set legal [expr {![catch {check_placement} message]}]
   set intruders {}
   foreach inst $macros {
     lassign [box [$inst getBBox]] x0 y0 x1 y1
@@ -150,6 +153,18 @@ proc run_check {} {
         lappend intruders "row [$row getName] in the halo of [$inst getName]"
       }
     }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      lassign [box [$blockage getBBox]] bx0 by0 bx1 by1
+      if {$bx0 <= [lindex $keepout 0] && $by0 <= [lindex $keepout 1] &&
+          $bx1 >= [lindex $keepout 2] && $by1 >= [lindex $keepout 3] && ![$blockage isSoft]} {
+        set covered 1
+      }
+    }
+    if {!$covered} {
+      lappend intruders "no placement blockage over the halo of [$inst getName]"
+    }
+    if {!$legal} continue
     foreach cell $cells {
       if {[overlap $keepout [box [$cell getBBox]]] > 0} {
         lappend intruders "[$cell getName] in the halo of [$inst getName]"
@@ -157,9 +172,11 @@ proc run_check {} {
     }
   }
   if {[llength $intruders]} {
-    fail "[llength $intruders] rows or cells inside the 10 um macro halos, first [lindex $intruders 0]"
+    fail "[llength $intruders] keep-out faults, first [lindex $intruders 0]"
+  } elseif {$legal} {
+    pass "no row or cell within 10 um of a macro, and every halo blocked"
   } else {
-    pass "no row or cell within 10 um of a macro"
+    pass "no row within 10 um of a macro, and every halo blocked (cells not judged before legalization)"
   }
 
   # --------------------------------------------------------------------------

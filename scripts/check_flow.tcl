@@ -69,6 +69,7 @@ proc run_check {} {
   # Macros
   # --------------------------------------------------------------------------
 
+  set faults [llength $::failures]
   set core [$block getCoreArea]
   set halo [expr {10 * $units}]
   set grid [expr {int(round([[ord::get_db_tech] getManufacturingGrid]))}]
@@ -106,7 +107,7 @@ proc run_check {} {
   }
   if {[llength $macros] != 9} {
     fail "[llength $macros] macros placed, expected 9"
-  } else {
+  } elseif {[llength $::failures] == $faults} {
     pass "9 macros fixed in the core, upright or mirrored, apart by their halos"
   }
 

@@ -9,6 +9,7 @@ set mode    $::env(CHECK_MODE)
 set odb     $::env(CHECK_ODB)
 set spef    $::env(CHECK_SPEF)
 set repo    [file normalize [file join [file dirname [info script]] ..]]
+set schedule [expr {[info exists ::env(CHECK_SCHEDULE)] ? $::env(CHECK_SCHEDULE) : "$repo/flow/skew_schedule.tcl"}]
 
 set platform_dir /opt/orfs/flow/platforms/ihp-sg13g2
 set sram_dir     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -42,7 +43,7 @@ if {![dict exists $corner_libs $corner]} {
   puts "FAIL clock_report: unknown corner $corner"
   exit 1
 }
-foreach path [list $odb $spef $repo/constraints/$mode.sdc $repo/flow/skew_schedule.tcl] {
+foreach path [list $odb $spef $repo/constraints/$mode.sdc $schedule] {
   if {![file exists $path]} {
     puts "FAIL clock_report: $path not found"
     exit 1
@@ -58,7 +59,7 @@ read_db $odb
 read_spef $spef
 set ::clock_tree_built 1
 read_sdc $repo/constraints/$mode.sdc
-source $repo/flow/skew_schedule.tcl
+source $schedule
 
 set clocks {core_clk axi_clk rx_word_clk tx_word_clk pix_clk}
 set insertion_limit 2.7
@@ -219,6 +220,7 @@ foreach clock $clocks {
     }
   }
   figure clock_slew_${clock}_ns [format %.3f $worst]
+  figure clock_slew_${clock}_pin $worst_pin
   if {$slew_limit ne "" && $worst > $slew_limit} {
     fail [format "%s slew %.3f ns at %s over the %s ns limit" $clock $worst $worst_pin $slew_limit]
   }

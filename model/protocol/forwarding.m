@@ -14,9 +14,9 @@ const
   -- them off to stay within its time limit.
   OWN_WORDS   : true;
 
-  -- Slot table codes
+  -- Slot table code of the own stream, as in the table registers. Code 15
+  -- is unused.
   OWN         : 8;
-  UNUSED      : 15;
 
   -- Slot tables, four bits a slot with slot 0 in bits [3:0]. Bank b of
   -- generation g is the table that software writes for version b the g-th

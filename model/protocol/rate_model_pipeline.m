@@ -6,7 +6,6 @@
 const
   ENTRIES      : 2;
   BUFFER_WORDS : 2;
-  FULL_MAX     : 3;
   PENDING_MAX  : 3;
   CREDIT_MAX   : 2;
 
@@ -16,7 +15,7 @@ const
 
 type
   entry_t   : 0..ENTRIES-1;
-  full_t    : 0..FULL_MAX;
+  full_t    : 0..BUFFER_WORDS;
   pending_t : 0..PENDING_MAX;
   credit_t  : 0..CREDIT_MAX;
   kind_t    : enum { ARRIVAL, DRAIN, READ };
@@ -33,6 +32,7 @@ type
     valid    : boolean;
     entry    : entry_t;
     kind     : kind_t;
+    amount   : pending_t;
     expected : value_t;
   end;
 
@@ -50,6 +50,7 @@ var
   -- arbiter, and the ticks that it still owes each entry
   pending    : array [entry_t] of pending_t;
   owed       : array [entry_t] of pending_t;
+  drain_next : entry_t;
   credit     : credit_t;
 
   -- pipeline registers
@@ -68,21 +69,24 @@ var
 -- Entry update
 -- ============================================================================
 
-function apply(value : value_t; kind : kind_t) : value_t;
+-- An arrival into a full buffer and a drain past empty both saturate
+function apply(value : value_t; kind : kind_t; amount : pending_t) : value_t;
 var
   result : value_t;
 begin
   result := value;
   if kind = ARRIVAL then
-    result.full := value.full + 1;
-    if result.full > BUFFER_WORDS then
+    if value.full = BUFFER_WORDS then
       result.over := true;
+    else
+      result.full := value.full + 1;
     end;
   elsif kind = DRAIN then
-    if value.full = 0 then
+    if value.full < amount then
+      result.full := 0;
       result.under := true;
     else
-      result.full := value.full - 1;
+      result.full := value.full - amount;
     end;
   end;
   return result;
@@ -103,9 +107,10 @@ begin
   return ((ticks >> entry) & 1) = 1;
 end;
 
-function event_count(arrival : 0..ENTRIES; ticks : 0..3) : 0..3;
+-- A software read takes one pipeline slot, so it counts as an event
+function event_count(arrival : 0..ENTRIES; ticks : 0..3; request : 0..ENTRIES) : 0..4;
 begin
-  return (arrival < ENTRIES ? 1 : 0) + (ticks & 1) + (ticks >> 1);
+  return (arrival < ENTRIES ? 1 : 0) + (ticks & 1) + (ticks >> 1) + (request < ENTRIES ? 1 : 0);
 end;
 
 -- Read address and write address meet on one clock edge
@@ -133,10 +138,9 @@ ruleset ticks : 0..3 do
 ruleset request : 0..ENTRIES do
 ruleset junk : full_t do
 rule "cycle"
-  (arrival = ENTRIES | reference[arrival].full < FULL_MAX)
-  & (request = ENTRIES | (request = 0 & read_state = READ_IDLE))
+  (request = ENTRIES | (request = 0 & read_state = READ_IDLE))
   & (junk = 0 | read_collides())
-  & event_count(arrival, ticks) <= credit
+  & event_count(arrival, ticks, request) <= credit
 ==>
 var
   operand    : value_t;
@@ -146,8 +150,8 @@ var
   next_write : write_t;
   issue      : event_t;
   total      : 0..PENDING_MAX + 1;
-  drained    : boolean;
-  used       : 0..3;
+  drain      : entry_t;
+  used       : 0..4;
 begin
   -- C3 bypass, newest first
   if stage3.valid then
@@ -159,7 +163,7 @@ begin
       assert !read_junk "undefined RM read data used";
       operand := read_data;
     end;
-    result := apply(operand, stage3.kind);
+    result := apply(operand, stage3.kind, stage3.amount);
     assert result = stage3.expected "entry differs from its event count";
   end;
 
@@ -212,32 +216,38 @@ begin
     undefine read_junk;
   end;
 
-  -- C1 arbitration: an arrival wins, then the lowest entry with a tick
+  -- C1 arbitration: an arrival, then a software read, then the drain of
+  -- every pending tick of one entry in turn
   undefine issue;
   issue.valid := false;
-  drained := false;
-  for e : entry_t do
-    total := pending[e] + (tick_set(ticks, e) ? 1 : 0);
-    if arrival = ENTRIES & !drained & total > 0 then
-      issue.valid := true;
-      issue.entry := e;
-      issue.kind := DRAIN;
-      total := total - 1;
-      drained := true;
-    end;
-    assert total <= PENDING_MAX "pending count overflow";
-    pending[e] := total;
-  end;
   if arrival < ENTRIES then
     issue.valid := true;
     issue.entry := arrival;
     issue.kind := ARRIVAL;
-  end;
-  if !issue.valid & read_state = READ_WAIT then
+  elsif read_state = READ_WAIT then
     issue.valid := true;
     issue.entry := read_entry;
     issue.kind := READ;
     read_state := READ_FLIGHT;
+  else
+    for step : entry_t do
+      drain := (drain_next + step) % ENTRIES;
+      if !issue.valid & pending[drain] > 0 then
+        issue.valid := true;
+        issue.entry := drain;
+        issue.kind := DRAIN;
+        issue.amount := pending[drain];
+      end;
+    end;
+  end;
+  if issue.valid & issue.kind = DRAIN then
+    pending[issue.entry] := 0;
+    drain_next := (issue.entry + 1) % ENTRIES;
+  end;
+  for e : entry_t do
+    total := pending[e] + (tick_set(ticks, e) ? 1 : 0);
+    assert total <= PENDING_MAX "pending count overflow";
+    pending[e] := total;
   end;
   stage2 := issue;
 
@@ -245,18 +255,18 @@ begin
   if arrival < ENTRIES then
     assert issue.valid & issue.kind = ARRIVAL & issue.entry = arrival "arrival lost";
   end;
+  if issue.valid & issue.kind = DRAIN then
+    assert issue.amount <= owed[issue.entry] "drain without a tick";
+    owed[issue.entry] := owed[issue.entry] - issue.amount;
+  end;
   for e : entry_t do
     if tick_set(ticks, e) then
       assert owed[e] < PENDING_MAX "drain tick lost";
       owed[e] := owed[e] + 1;
     end;
   end;
-  if issue.valid & issue.kind = DRAIN then
-    assert owed[issue.entry] > 0 "drain without a tick";
-    owed[issue.entry] := owed[issue.entry] - 1;
-  end;
   if issue.valid then
-    stage2.expected := apply(reference[issue.entry], issue.kind);
+    stage2.expected := apply(reference[issue.entry], issue.kind, issue.amount);
     reference[issue.entry] := stage2.expected;
   end;
 
@@ -267,7 +277,7 @@ begin
   end;
 
   -- event budget
-  used := event_count(arrival, ticks);
+  used := event_count(arrival, ticks, request);
   if credit - used + 1 > CREDIT_MAX then
     credit := CREDIT_MAX;
   else
@@ -293,6 +303,7 @@ begin
     owed[e] := 0;
   end;
   reference := memory;
+  drain_next := 0;
   credit := CREDIT_MAX;
 
   undefine stage2;
