@@ -48,3 +48,20 @@ ci: model-test selftest-checks
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
 	$(MAKE) flow-check
 	$(MAKE) early
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS := $(FLOW_DIR)/views
+
+.PHONY: views
+views: $(RESULTS)/final.gds
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) openroad -no_init -exit \
+	    -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(RESULTS)/final.gds $(RESULTS)/final.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc constraints/repeater_core.sdc $(VIEWS)/
+	cp flow/skew_schedule.tcl $(VIEWS)/

@@ -153,8 +153,8 @@ by side for more than 50 um (the kit's rule TM2.bR).
 8. Views
 ========
 
-The hand-off views are listed below, and the Makefile builds each of them
-from a clean checkout.
+The hand-off views are listed below. Each is built by make from a clean
+checkout.
 
 ================================  ===================================================
 View                              Use

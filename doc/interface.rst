@@ -161,7 +161,10 @@ both clear every table write is taken, because own words and forwarded
 frames are then discarded. Software therefore sets up the tables with both
 enables clear, then sets them, and changes tables in service only through
 the TV bank scheme. Between frames, and on an idle link, no bank is in
-use.
+use. In a chain, software writes the new bank in every display, starting
+from the one nearest the source, and changes the source's TV only after
+every write has been accepted, because each display's interlock covers
+only the frames that it holds.
 
 3.4 Reception
 -------------
@@ -189,7 +192,9 @@ Own-stream words enter the rate buffer (512 words) in slot order, and the
 decoder sees them only after their frame has been checked good. A word
 finds no room when the buffer holds 512 words, or when it starts a picture
 and four picture starts are already buffered. Such a word is dropped and
-sets rate_buffer_overflow. After a failed frame, an overflow or a reset of
+sets rate_buffer_overflow at once. A corrupted frame can mark more own
+slots than the source sent, so rate_buffer_overflow can also be set by a
+frame that then fails its CRC. After a failed frame, an overflow or a reset of
 the rx_word_clk or core_clk domain, own words are dropped up to the next
 picture start. A frame that starts while the frame buffer already
 holds four frames is not forwarded, and the next frame that is buffered is

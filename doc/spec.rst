@@ -575,74 +575,94 @@ has the other 1.5%.
 ===================
 
 The forwarding rules and the rate-model pipeline were checked with two
-Murphi models before their RTL was written. make model builds them with
-rumur, compiles them with -O2 -mcx16, runs each for at most 300 s, and
-also runs each fault switch, which must make its model fail with the
-stated error. The runs are listed below, with the state counts of a run
-on one thread.
+Murphi models before their RTL was written, and the models were brought in
+line with the RTL as built. make model builds them with rumur, compiles
+them with -O2 -mcx16 and runs each for at most 300 s. Three runs must end
+without an error, and four fault switches, each restoring a rule that was
+rejected, must each fail with a stated error. The runs are listed below
+(four threads for the clean runs, one for the faults).
 
-============================  ===============================================  =====================
-Run                           Size                                             Result
-============================  ===============================================  =====================
-rate_model_pipeline           2 entries, BUFFER_WORDS 2, up to 3 pending       no error, 562,708
-                              drains, one software read                        states, 146 s
-forwarding                    2 streams and the own stream, 3 slots a frame,   no error, 5,094,780
-                              2 buffered frames, 3 rate buffer words           states, 164 s
-forwarding_three_frames       as forwarding with 3 buffered frames and no      no error, 3,982,755
-                              own words                                        states, 133 s
-============================  ===============================================  =====================
+============================  ======================================================  ==========  ===========
+Run                           Size                                                    States      Time
+============================  ======================================================  ==========  ===========
+forwarding                    2 downstream streams and the own stream, 3 slots a      5,094,780   98 to 120 s
+                              frame, 2 buffered frames, 3 rate buffer words, 2
+                              words a stream in flight, 2 table generations a bank
+forwarding, 3 frames          as above with 3 buffered frames and no own words        3,982,755   78 to 90 s
+rate_model_pipeline           2 entries, BUFFER_WORDS 2, pending up to 3, at most     1,616,640   167 to 177 s
+                              2 events in a cycle and 1 a cycle on average, a
+                              software read of entry 0
+fault runs                    SERVE_FAILED_FRAMES, REWRITE_ON_RX_VERSION,             10,447 to   0 to 40 s
+                              SERVE_AT_FULL_BUFFER, WRITE_AT_C5                       3,269,460
+============================  ======================================================  ==========  ===========
 
-11.1 Rate-model pipeline
-------------------------
+11.1 Findings
+-------------
 
-The model runs the engine cycle by cycle, C1 to C5, with the bypass from
-C4 and C5 and an RM read that returns undefined data when it is sampled on
-the edge of a write to the same entry, since the macro has no conflict
-handling. Each cycle may bring an arrival, a drain tick on each entry and a
-software read request, within a budget of one event a cycle on average. It
-checks that every entry equals the count of its events once no update of
-it is in flight, that no pending drain is lost, that undefined read data is
-never used, and that pending drains and software reads always complete.
-The fault switch WRITE_AT_C5 restores the first plan's write at the end of
-C5 and fails with "undefined RM read data used".
+Each finding below is repeated on the RTL by a bench run.
 
-The model leaves out columns, watermarks, the raster timing, merged drains
-(each drain update takes one word) and the clear after reset. It gives
-drains priority over software reads, where the engine does the reverse,
-which the checks do not depend on because reads and drains take the same
-bypass.
+- Writing the rate models at the end of C5 (WRITE_AT_C5) fails with
+  "undefined RM read data used". In the shortest trace entry 0 gets
+  arrivals in cycles 1 and 4 and entry 1 in cycles 2 and 3, and the read of
+  entry 0 meets its own write on one edge with no bypass behind it. With
+  the write at the end of C4, events on one entry one cycle apart take the
+  C4 result, two cycles apart the C5 register, and three or more read the
+  macro.
+- A failed frame must go out with no words and produce no events
+  (SERVE_FAILED_FRAMES). Forwarding its words under an inverted CRC, with
+  events, makes the rate model count words that the next display drops.
+- A bank stays in use while forward_tx holds any frame sorted with it,
+  including a frame already sent that still holds leftover words
+  (REWRITE_ON_RX_VERSION). Software that waits only for the table version in
+  STATUS can otherwise rewrite a bank under a held word, which is then
+  sorted with the new table.
+- Without the backlog rule the frame buffer can stall for good
+  (SERVE_AT_FULL_BUFFER fails with a deadlock). A stream with fewer
+  outgoing than incoming slots, followed by a bank that gives it none,
+  leaves a word in the oldest frame, and the buffer can then neither free
+  nor store a frame. The frame that fills the buffer goes out failed and
+  drops the held words, which are always the oldest of their stream.
+- A corrupted frame can mark more own words than the source sent, because
+  a flipped TV or DV bit changes the sorting. Its own words never reach the
+  decoder, but they can fill the rate buffer, so rate_buffer_overflow can
+  rise for a frame that then fails its CRC.
 
-11.2 Forwarding
----------------
+11.2 Rules settled by the models
+--------------------------------
 
-The model holds the link source, link_rx, the frame buffer with its
-pointer crossings, forward_tx, the rate buffer's commit and publication,
-and the TV bank switch done by software. A bad frame may carry any TV and
-DV bits, and a frame cut by a framing error is a bad frame with its later
-slots empty. It checks that committed own words come from good frames and
-stay in order, that each stream's words are forwarded in order, once, in
-slots of their own stream and never in a good frame after a failed one,
-that the arrival events equal the words that the next display accepts,
-that forward_tx reads only checked frames, that a word is freed only when
-sent, and that the link always drains.
+A frame is sorted throughout with the bank of its received TV, own words
+and buffered slots alike. A single flipped bit always fails the CRC, so
+such a frame is rewound, forwarded with no words and the received TV, and
+produces no events, while STATUS keeps the TV of the last good frame. A
+frame cut by an FS is a bad frame whose later slots are empty. Words of a
+good frame that find no outgoing slot are carried into later outgoing
+frames, and they leave only in a good frame, in order and once, or are
+dropped at a failed frame. A loss is therefore always followed at once by
+a failed frame at the next display.
 
-Writing the model settled three rules of the design, each kept as a fault
-switch that must fail:
+In a chain, software writes the new bank in every display, starting from
+the one nearest the source, and switches the source's TV only after the
+writes are applied, because each display's interlock covers only the
+frames that it holds. In the rate models, fullness floors at 0 in the order
+in which events leave the arbiter, so a drain tick that loses to an
+arrival is applied after it.
 
-- A failed frame goes out with no words and drops the words still waiting
-  (SERVE_FAILED_FRAMES fails with "arrival events differ from words
-  accepted downstream").
-- A bank is in use while forward_tx holds a frame sorted with it, not only
-  while link_rx receives one (REWRITE_ON_RX_VERSION fails with "stream
-  pointer on a frame without a word of its stream").
-- A frame that fills the buffer while older frames still hold unsent words
-  goes out failed (SERVE_AT_FULL_BUFFER fails with a deadlock).
+11.3 What the models leave out
+------------------------------
 
-The model leaves out the CRC itself (a frame is good or bad by choice),
-idle words and clock ratios, picture starts, resets in mid-run and the
-decoder beyond its reading of the rate buffer. The run with three buffered
-frames leaves out own words to stay within its time limit. The bench runs
-forward and ratemodel repeat the counterexamples on the RTL.
+The forwarding model leaves out a frame that finds the buffer full (its
+source waits instead), overflow of good frames, picture starts and the
+resynchronization that follows them, resets and clears, forward_enable,
+idle words, the CRC arithmetic, loss of an FS and the depth of the event
+FIFO. It models Gray pointers as counts that the far side sees after any
+lag, the buffers as queues without ring addressing, and the bank interlock
+without its synchronizer delay, which only lengthens it. The run with
+three buffered frames also leaves out own words to stay within its time
+limit. The pipeline model leaves out columns and the split of a drain at a
+chunk end, watermarks, raster timing, restarts at picture starts, the
+clear after reset and the 8-bit saturation of the pending count. It
+updates the entry in C3 and registers it in C4, where the RTL captures in
+C3 and updates in C4, with the same read, write and bypass edges.
 
 12. Figures
 ===========

@@ -3,7 +3,7 @@
 # Clock tree, routing, GDS and own checks
 # ============================================================================
 
-.PHONY: cts global_route route finish checks signoff
+.PHONY: cts global_route route finish checks check-cases signoff
 
 cts:          $(RESULTS)/4_1_cts.odb
 global_route: $(RESULTS)/5_1_global_route.odb
@@ -68,3 +68,28 @@ checks: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
 
 signoff: checks
 	signoff run signoff/repeater_core.toml
+
+# ----------------------------------------------------------------------------
+# Failing inputs of the own checks
+# ----------------------------------------------------------------------------
+
+# Each check must fail on its bad input. The target fails if one passes.
+CASES := tests/cases/checks
+
+check-cases: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
+	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
+	@! scripts/scan_flush $(CASES)/scan_chains_held_reset.v $(CHECKS)/cases/scan_flush
+	@! scripts/reset_sim $(CASES)/reset_unknown_output.v $(CHECKS)/cases/reset_sim
+	@! $(CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_SCHEDULE=$(CASES)/skew_schedule_off_target.tcl \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS)/cases/clock_report.txt
+	@$(CHECK_ENV) CHECK_BAD_ODB=$(abspath $(CHECKS)/cases/hold_over_budget.odb) \
+	  openroad -no_init -exit $(CASES)/hold_over_budget.tcl > /dev/null
+	@! CHECK_ODB=$(abspath $(CHECKS)/cases/hold_over_budget.odb) openroad -no_init -exit \
+	  scripts/hold_buffers.tcl > $(CHECKS)/cases/hold_buffers.txt
+	@$(CHECK_ENV) CHECK_BAD_ODB=$(abspath $(CHECKS)/cases/dense_window.odb) \
+	  openroad -no_init -exit $(CASES)/dense_window.tcl > /dev/null
+	@! CHECK_ODB=$(abspath $(CHECKS)/cases/dense_window.odb) CHECK_START_ODB=$(abspath $(RESULTS)/2_1_floorplan.odb) \
+	  openroad -no_init -exit scripts/utilization.tcl > $(CHECKS)/cases/utilization.txt
+	@python3 $(CASES)/tm2_bad_layout.py $(CHECKS)/cases/tm2_bad.gds
+	@! python3 scripts/tm2_spacing.py $(CHECKS)/cases/tm2_bad.gds > $(CHECKS)/cases/tm2_spacing.txt
+	@echo "PASS check-cases: every check failed on its bad input"

@@ -93,7 +93,18 @@ dict for {group entry} $skew_schedule {
 # most 8 sinks and the root is buffered every 100 um.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -balance_levels -repair_clock_nets
+  -distance_between_buffers 100 -repair_clock_nets
+
+# Each clock port drives one strong buffer at its pin. The tree's root
+# buffer may stand far from the pin, and the port's own driver would
+# otherwise carry that wire.
+foreach clock $clocks {
+  set bterm [$block findBTerm $clock]
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name ${clock}_port -net_name ${clock}_port
+}
 
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

@@ -21,9 +21,13 @@ write_verilog $results_dir/final.v
 # Parasitics
 # ----------------------------------------------------------------------------
 
+file delete $results_dir/final.spef
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
+if {![file exists $results_dir/final.spef]} {
+  error "extraction wrote no parasitics"
+}
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -46,8 +50,8 @@ exec python3 $orfs_util/generate_klayout_tech.py \
   --template $platform_dir/sg13g2.lyt --output $gds_dir/repeater_core.lyt \
   --lef-files {*}$lefs --reference-dir $gds_dir --map-files $platform_dir/sg13g2.map
 
-# The SRAM views hold empty bit-cell kit cells on purpose
-set allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+# The SRAM LEFs name bit-cell kit cells that their GDS leaves empty on purpose
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 
 exec klayout -zz -rd design_name=repeater_core \
   -rd in_def=$results_dir/final.def \
@@ -56,5 +60,4 @@ exec klayout -zz -rd design_name=repeater_core \
   -rd out_file=$results_dir/final.gds \
   -rd tech_file=$gds_dir/repeater_core.lyt \
   -rd layer_map=$platform_dir/sg13g2.map \
-  -rd allow_empty=$allow_empty \
   -r $orfs_util/def2stream.py >@ stdout 2>@ stderr

@@ -143,6 +143,7 @@ dict for {clock chains} $chain_clocks {
       set moved [lindex $members $swap]
       set members [lreplace $members $swap $swap [lindex $members $last]]
       set members [lreplace $members $last $last $moved]
+      puts "scan chain $chain ends on [$moved getName] in place of a first stage"
     }
 
     set previous [scan_port_net $block "scan_in\[$chain\]"]

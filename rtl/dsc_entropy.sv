@@ -21,16 +21,15 @@ module dsc_entropy
   input  logic [1:0]            group_phase,
   input  logic                  line_end,
 
-  // QP of this group and the one before
-  input  logic [3:0]            qp,
-  input  logic [3:0]            qp_prev,
+  // QP of the next group, from the rate control
+  input  logic [3:0]            qp_next,
   input  logic [3:0]            flatness_min_qp,
   input  logic [3:0]            flatness_max_qp,
   input  logic [3:0]            top_max_qp,
 
   // Front end read port
   input  logic [143:0]          words,
-  input  logic [5:0]            available,
+  input  logic [3:0]            enough_for,
   output logic                  load,
   output logic [1:0]            load_count,
   output logic                  words_ready,
@@ -51,24 +50,34 @@ module dsc_entropy
   output logic [3:0]            chroma_pred_size,
   output logic                  first_flat_none,
   output logic [3:0]            group_qp,
+  output logic [3:0]            qp,
   output logic                  stream_underrun
 );
 
-  logic [3:0]        luma_level;
-  logic [3:0]        chroma_level;
-  logic [3:0]        luma_level_prev;
-  logic [3:0]        chroma_level_prev;
+  // QP dependent values of the group being parsed, set up a cycle ahead
+  logic [3:0]        qp_q;
+  logic [3:0]        luma_level_q;
+  logic [3:0]        chroma_level_q;
   logic [3:0]        max_size [3];
-  logic signed [4:0] delta_qlevel [3];
-  logic              flat_sent;
-  logic              somewhat_flat_qp;
-  logic [1:0]        flat_bits;
+  logic signed [4:0] delta_q [3];
+  logic              flat_sent_q;
+  logic              somewhat_flat_q;
+  logic              below_top_q;
+  logic [1:0]        flat_bits_q;
+
+  logic [3:0]        luma_level_next;
+  logic [3:0]        chroma_level_next;
+  logic              flat_sent_next;
+  logic              somewhat_flat_next;
+  logic [1:0]        phase_next;
+  logic              prev_first_flat_next;
+
+  // Flatness and ICH state
   logic              prev_ich;
   logic              prev_first_flat;
   logic              first_flat_valid;
   logic [1:0]        first_flat;
   logic              flat_type;
-  logic              flat_field_read;
   logic              first_flat_valid_new;
   logic [1:0]        first_flat_new;
   logic              flat_type_new;
@@ -90,39 +99,49 @@ module dsc_entropy
   logic [2:0]        wanted;
   logic [1:0]        wanted_count;
   logic              attempt;
-  logic              enough;
   logic              pending_valid;
   logic [MUX_WORD_BITS-1:0] word [3];
   logic [1:0]        cg_slot;
 
-  // Quantization levels
-  assign luma_level        = luma_qlevel(qp);
-  assign chroma_level      = chroma_qlevel(qp);
-  assign luma_level_prev   = luma_qlevel(qp_prev);
-  assign chroma_level_prev = chroma_qlevel(qp_prev);
-  assign max_size[0]       = 4'd8 - luma_level;
-  assign max_size[1]       = 4'd9 - chroma_level;
-  assign max_size[2]       = 4'd9 - chroma_level;
-  assign delta_qlevel[0]   = $signed({1'b0, luma_level_prev}) - $signed({1'b0, luma_level});
-  assign delta_qlevel[1]   = $signed({1'b0, chroma_level_prev}) - $signed({1'b0, chroma_level});
-  assign delta_qlevel[2]   = $signed({1'b0, chroma_level_prev}) - $signed({1'b0, chroma_level});
+  // ==========================================================================
+  // QP of the next group
+  // ==========================================================================
 
-  // Flatness fields at the head of the luma substream
-  assign flat_sent        = (qp >= flatness_min_qp) && (qp <= flatness_max_qp);
-  assign somewhat_flat_qp = (qp >= SOMEWHAT_FLAT_QP);
-  assign flat_field_read  = (group_phase == 2'd0) && prev_first_flat;
+  assign luma_level_next      = restart ? 4'd0 : luma_qlevel(qp_next);
+  assign chroma_level_next    = restart ? 4'd0 : chroma_qlevel(qp_next);
+  assign flat_sent_next       = (qp_next >= flatness_min_qp) && (qp_next <= flatness_max_qp) && !restart;
+  assign somewhat_flat_next   = (qp_next >= SOMEWHAT_FLAT_QP) && !restart;
+  assign phase_next           = restart ? 2'd0 : (group_phase + 2'd1);
+  assign prev_first_flat_next = !restart && ((group_phase == 2'd3) ? (flat_sent_q && head_top[0][2]) : prev_first_flat);
 
-  always_comb begin
-    if ((group_phase == 2'd3) && flat_sent) begin
-      flat_bits = 2'd1;
-    end else if (flat_field_read) begin
-      flat_bits = somewhat_flat_qp ? 2'd3 : 2'd2;
+  always_ff @(posedge step_clk) begin
+    qp_q            <= restart ? 4'd0 : qp_next;
+    luma_level_q    <= luma_level_next;
+    chroma_level_q  <= chroma_level_next;
+    delta_q[0]      <= $signed({1'b0, restart ? 4'd0 : luma_level_q}) - $signed({1'b0, luma_level_next});
+    delta_q[1]      <= $signed({1'b0, restart ? 4'd0 : chroma_level_q}) - $signed({1'b0, chroma_level_next});
+    delta_q[2]      <= $signed({1'b0, restart ? 4'd0 : chroma_level_q}) - $signed({1'b0, chroma_level_next});
+    flat_sent_q     <= flat_sent_next;
+    somewhat_flat_q <= somewhat_flat_next;
+    below_top_q     <= restart || (qp_next < top_max_qp);
+    if ((phase_next == 2'd3) && flat_sent_next) begin
+      flat_bits_q <= 2'd1;
+    end else if ((phase_next == 2'd0) && prev_first_flat_next) begin
+      flat_bits_q <= somewhat_flat_next ? 2'd3 : 2'd2;
     end else begin
-      flat_bits = 2'd0;
+      flat_bits_q <= 2'd0;
     end
   end
 
+  assign qp          = qp_q;
+  assign max_size[0] = 4'd8 - luma_level_q;
+  assign max_size[1] = 4'd9 - chroma_level_q;
+  assign max_size[2] = 4'd9 - chroma_level_q;
+
+  // ==========================================================================
   // Substreams, the luma escape passed on to the chroma units
+  // ==========================================================================
+
   assign ich[0] = 1'b0;
 
   for (genvar unit = 0; unit < 3; unit++) begin : g_unit
@@ -133,8 +152,8 @@ module dsc_entropy
       .restart        (restart),
       .mux_word       (mux_word[unit]),
       .max_size       (max_size[unit]),
-      .delta_qlevel   (delta_qlevel[unit]),
-      .flat_bits      (flat_bits),
+      .delta_qlevel   (delta_q[unit]),
+      .flat_bits      (flat_bits_q),
       .prev_ich       (prev_ich),
       .ich_in         (ich[unit]),
       .append         (append[unit]),
@@ -151,7 +170,10 @@ module dsc_entropy
     );
   end
 
-  // Flatness state after this group
+  // ==========================================================================
+  // Flatness
+  // ==========================================================================
+
   always_comb begin
     first_flat_valid_new = first_flat_valid;
     first_flat_new       = first_flat;
@@ -159,21 +181,20 @@ module dsc_entropy
     if (group_phase == 2'd0) begin
       first_flat_valid_new = prev_first_flat;
       if (prev_first_flat) begin
-        flat_type_new  = somewhat_flat_qp && head_top[0][2];
-        first_flat_new = somewhat_flat_qp ? head_top[0][1:0] : head_top[0][2:1];
+        flat_type_new  = somewhat_flat_q && head_top[0][2];
+        first_flat_new = somewhat_flat_q ? head_top[0][1:0] : head_top[0][2:1];
       end
     end
   end
 
   // The last group of a line is always treated as very flat
   assign orig_flat  = (first_flat_valid_new && (group_phase == first_flat_new)) || line_end;
-  assign flat_apply = orig_flat && (qp < top_max_qp);
-  assign flat_very  = (flat_type_new || line_end) && somewhat_flat_qp;
+  assign flat_apply = orig_flat && below_top_q;
+  assign flat_very  = (flat_type_new || line_end) && somewhat_flat_q;
 
   always_ff @(posedge step_clk) begin
     if (restart) begin
       prev_ich         <= 1'b0;
-      prev_first_flat  <= 1'b0;
       first_flat_valid <= 1'b0;
       flat_type        <= 1'b0;
     end else begin
@@ -181,18 +202,18 @@ module dsc_entropy
       first_flat_valid <= first_flat_valid_new;
       first_flat       <= first_flat_new;
       flat_type        <= flat_type_new || line_end;
-      if (group_phase == 2'd3) begin
-        prev_first_flat <= flat_sent && head_top[0][2];
-      end
     end
+    prev_first_flat <= prev_first_flat_next;
   end
 
+  // ==========================================================================
   // Mux word routing, in the order the substreams ask for words
+  // ==========================================================================
+
   assign wanted       = advance ? (last_of_picture ? 3'b000 : (restart ? 3'b111 : request)) : append;
   assign wanted_count = 2'(wanted[0]) + 2'(wanted[1]) + 2'(wanted[2]);
   assign attempt      = advance ? (parsing && !last_of_picture) : (busy && !pending_valid && !init);
-  assign enough       = (available >= ({2'b00, wanted_count, 2'b00} + {3'b000, wanted_count, 1'b0}));
-  assign load         = attempt && enough;
+  assign load         = attempt && enough_for[wanted_count];
   assign load_count   = wanted_count;
   assign words_ready  = load || (pending_valid && !advance && !init);
   assign cg_slot      = 2'(wanted[0]) + 2'(wanted[1]);
@@ -223,10 +244,13 @@ module dsc_entropy
   assign mux_word[1] = word[1];
   assign mux_word[2] = word[2];
 
+  // ==========================================================================
+  // Parse results registered into the next stage
+  // ==========================================================================
+
   // A syntax element longer than the bits held means a damaged stream
   assign stream_underrun = |underrun;
 
-  // Parse results registered into the next stage
   always_ff @(posedge pipe_clk) begin
     unit_mpp         <= mpp;
     group_ich        <= ich[3];
@@ -236,7 +260,7 @@ module dsc_entropy
     luma_pred_size   <= pred_next[0];
     chroma_pred_size <= (pred_next[1] > pred_next[2]) ? pred_next[1] : pred_next[2];
     first_flat_none  <= !first_flat_valid_new;
-    group_qp         <= qp;
+    group_qp         <= qp_q;
     for (int unit = 0; unit < 3; unit++) begin
       unit_size[unit]  <= size[unit];
       unit_field[unit] <= field[unit];

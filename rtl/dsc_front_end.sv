@@ -32,7 +32,7 @@ module dsc_front_end (
   input  logic [22:0]  jump_position,
   input  logic         load,
   input  logic [1:0]   load_count,
-  output logic [5:0]   available,
+  output logic [3:0]   enough_for,
   output logic [143:0] words
 );
 
@@ -44,7 +44,10 @@ module dsc_front_end (
   logic [22:0]  fill;
   logic [22:0]  lead;
   logic [22:0]  start_position;
-  logic [22:0]  load_bytes;
+  logic [22:0]  step_6;
+  logic [22:0]  step_12;
+  logic [22:0]  step_18;
+  logic [5:0]   available;
   logic         active;
   logic         held;
   logic         take;
@@ -119,7 +122,9 @@ module dsc_front_end (
 
   // Read position
   assign position   = jump ? jump_position : read_position;
-  assign load_bytes = {19'd0, load_count, 2'b00} + {20'd0, load_count, 1'b0};
+  assign step_6     = position + 23'd6;
+  assign step_12    = position + 23'd12;
+  assign step_18    = position + 23'd18;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -127,15 +132,21 @@ module dsc_front_end (
     end else if (picture_begin) begin
       read_position <= start_position;
     end else if (load) begin
-      read_position <= position + load_bytes;
+      case (load_count)
+        2'd0:    read_position <= position;
+        2'd1:    read_position <= step_6;
+        2'd2:    read_position <= step_12;
+        default: read_position <= step_18;
+      endcase
     end else if (jump) begin
       read_position <= jump_position;
     end
   end
 
   // Three mux words from the read position
-  assign fill      = write_position - position;
-  assign available = fill[22] ? 6'd0 : ((fill[21:6] != '0) ? 6'd32 : fill[5:0]);
+  assign fill       = write_position - position;
+  assign available  = fill[22] ? 6'd0 : ((fill[21:6] != '0) ? 6'd32 : fill[5:0]);
+  assign enough_for = {available >= 6'd18, available >= 6'd12, available >= 6'd6, 1'b1};
   assign doubled   = {buffer, buffer};
   assign words     = doubled[511 - 8*position[4:0] -: 144];
 

@@ -104,9 +104,10 @@ module dsc_history
   assign search[0]  = (prev_ich ? equal[0] : '0) & in_list;
   assign search[1]  = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
   assign search[2]  = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
+  // Any search hit below a slot means a removal below it
   for (genvar step = 0; step < 3; step++) begin : g_step
-    assign removed_ahead[step] = any_below(removed[step]);
-    assign removed[step]       = search[step] & ~any_below(search[step]);
+    assign removed_ahead[step] = any_below(search[step]);
+    assign removed[step]       = search[step] & ~removed_ahead[step];
   end
 
   assign removed_any = removed[0] | removed[1] | removed[2];

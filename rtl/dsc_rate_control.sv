@@ -30,12 +30,11 @@ module dsc_rate_control
   input  logic [1:0]         group_size,
 
   // Group in the parse stage
-  input  logic               restart,
   input  logic               parse_slice_first,
+  input  logic [3:0]         qp,
   input  logic               flat_apply,
   input  logic               flat_very,
-  output logic [3:0]         qp,
-  output logic [3:0]         qp_prev,
+  output logic [3:0]         qp_next,
   output logic               model_error
 );
 
@@ -226,16 +225,11 @@ module dsc_rate_control
     end
   end
 
+  assign qp_next = flat_qp;
+
   always_ff @(posedge parse_clk) begin
     stage_qp_q <= flat_qp;
     prev2_qp_q <= flat_prev_qp;
-    if (restart) begin
-      qp      <= 4'd0;
-      qp_prev <= 4'd0;
-    end else begin
-      qp      <= flat_qp;
-      qp_prev <= qp;
-    end
   end
 
 endmodule

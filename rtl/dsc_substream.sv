@@ -3,37 +3,42 @@
 // Funnel shifter and DSU-VLC unit parse of one substream
 // ============================================================================
 
+// The parse is a single-cycle loop, so every outcome that depends on the
+// prefix length is worked out for each of the eleven possible lengths from
+// registered state alone, and the leading-zero count of the head only
+// selects among them.
 module dsc_substream
   import dsc_pkg::*;
 #(
   parameter bit LUMA = 1'b0
 ) (
-  input  logic                  step_clk,
-  input  logic                  restart,
+  input  logic                     step_clk,
+  input  logic                     restart,
 
-  // Unit coding state of this group
+  // Unit coding state of this group, all registered
   input  logic [MUX_WORD_BITS-1:0] mux_word,
-  input  logic [3:0]            max_size,
-  input  logic signed [4:0]     delta_qlevel,
-  input  logic [1:0]            flat_bits,
-  input  logic                  prev_ich,
-  input  logic                  ich_in,
+  input  logic [3:0]               max_size,
+  input  logic signed [4:0]        delta_qlevel,
+  input  logic [1:0]               flat_bits,
+  input  logic                     prev_ich,
+  input  logic                     ich_in,
 
   // Parse results
-  output logic                  append,
-  output logic                  request,
-  output logic [5:0]            consumed,
-  output logic                  ich_out,
-  output logic [2:0]            head_top,
-  output logic                  mpp,
-  output logic [3:0]            size,
-  output logic [FIELD_BITS-1:0] field,
-  output logic [4:0]            rc_size,
-  output logic [3:0]            pred_size_next,
-  output logic                  underrun
+  output logic                     append,
+  output logic                     request,
+  output logic [5:0]               consumed,
+  output logic                     ich_out,
+  output logic [2:0]               head_top,
+  output logic                     mpp,
+  output logic [3:0]               size,
+  output logic [FIELD_BITS-1:0]    field,
+  output logic [4:0]               rc_size,
+  output logic [3:0]               pred_size_next,
+  output logic                     underrun
 );
 
-  localparam int WIDTH = SHIFTER_BITS;
+  localparam int WIDTH   = SHIFTER_BITS;
+  localparam int LENGTHS = 11;
 
   logic [WIDTH-1:0] bits_q;
   logic [6:0]       fill_q;
@@ -44,25 +49,35 @@ module dsc_substream
   logic [WIDTH-1:0] keep;
   logic [WIDTH-1:0] head;
   logic [WIDTH-1:0] after_flat;
-  logic [WIDTH-1:0] body;
-  logic [3:0]       zeros;
+  logic [LENGTHS-1:0] zeros;
+  logic [6:0]       total_fill;
+
+  // Outcome for each prefix length
   logic signed [5:0] adjusted;
   logic [3:0]       adj_size;
   logic [3:0]       max_prefix;
-  logic             terminated;
-  logic [3:0]       prefix;
+  logic [3:0]       length_bits [LENGTHS];
+  logic [3:0]       length_size [LENGTHS];
+  logic             length_ich [LENGTHS];
+  logic             length_mpp [LENGTHS];
+  logic [5:0]       length_consumed [LENGTHS];
+  logic             length_underrun [LENGTHS];
+  logic             length_request [LENGTHS];
+
   logic [3:0]       prefix_bits;
-  logic [3:0]       unit_size;
   logic             unit_ich;
+  logic             unit_mpp;
+  logic             ich_consumes;
+  logic             ich_underrun;
+  logic             ich_request;
+  logic [26:0]      body_normal;
+  logic [FIELD_BITS-1:0] body;
   logic [3:0]       pred_normal [10];
   logic [3:0]       max_residual [10];
   logic [3:0]       sample_size [10][3];
-  logic signed [9:0] sample;
-  logic [5:0]       size_sum;
-  logic [4:0]       body_bits;
-  logic [6:0]       total_fill;
-  logic [6:0]       fill_after;
+  logic [5:0]       size_sum [10];
   logic [WIDTH-1:0] bits_next;
+  logic [6:0]       fill_next;
 
   // Requested word lands behind the bits still held
   assign placed = {mux_word, {(WIDTH-MUX_WORD_BITS){1'b0}}} >> fill_q;
@@ -71,18 +86,16 @@ module dsc_substream
 
   assign head_top   = head[WIDTH-1 -: 3];
   assign after_flat = LUMA ? (head << flat_bits) : head;
+  assign total_fill = fill_q + (append_q ? 7'd48 : 7'd0);
 
-  // Unary prefix: leading zeros, at most ten counted
+  // Leading zeros as a one-hot code, the last code for ten or more
   always_comb begin
     logic [9:0] window;
-    logic [9:0] first;
     window = after_flat[WIDTH-1 -: 10];
-    first  = window & ~(window >> 1) & ~(window >> 2) & ~(window >> 3) & ~(window >> 4)
-           & ~(window >> 5) & ~(window >> 6) & ~(window >> 7) & ~(window >> 8) & ~(window >> 9);
-    zeros  = (window == '0) ? 4'd10 : 4'd0;
-    for (int index = 0; index < 10; index++) begin
-      zeros = zeros | ({4{first[9-index]}} & 4'(index));
+    for (int length = 0; length < 10; length++) begin
+      zeros[length] = window[9-length] && ((window >> (10 - length)) == '0);
     end
+    zeros[10] = (window == '0);
   end
 
   // Size prediction adjusted for the QP change
@@ -98,50 +111,94 @@ module dsc_substream
     end
   end
 
-  assign max_prefix  = max_size + 4'(LUMA) - adj_size;
-  assign terminated  = (zeros < max_prefix);
-  assign prefix      = terminated ? zeros : max_prefix;
-  assign prefix_bits = prefix + 4'(terminated);
+  assign max_prefix = max_size + 4'(LUMA) - adj_size;
 
-  // Luma carries the ICH escape: a full prefix, or a leading one after an ICH group
+  // Luma carries the ICH escape: the longest prefix, or a leading one after
+  // an ICH group. A prefix shorter than the longest ends with a one.
   always_comb begin
-    if (LUMA) begin
-      unit_size = adj_size + prefix - 4'(prev_ich);
-      unit_ich  = prev_ich ? (prefix == 4'd0) : !terminated;
-    end else begin
-      unit_size = adj_size + prefix;
-      unit_ich  = ich_in;
+    for (int length = 0; length < LENGTHS; length++) begin
+      logic       ended;
+      logic [3:0] prefix;
+      logic [5:0] body_bits;
+      ended   = (4'(length) < max_prefix);
+      prefix  = ended ? 4'(length) : max_prefix;
+      length_bits[length] = prefix + 4'(ended);
+      if (LUMA) begin
+        length_size[length] = adj_size + prefix - 4'(prev_ich);
+        length_ich[length]  = prev_ich ? (length == 0) : !ended;
+      end else begin
+        length_size[length] = adj_size + prefix;
+        length_ich[length]  = 1'b0;
+      end
+      length_mpp[length] = !length_ich[length] && (length_size[length] == max_size);
+      body_bits = length_ich[length] ? 6'd5 : ({1'b0, length_size[length], 1'b0} + {2'b00, length_size[length]});
+      length_consumed[length] = (LUMA ? {4'd0, flat_bits} : 6'd0) + {2'b00, length_bits[length]} + body_bits;
+      length_underrun[length] = (total_fill < {1'b0, length_consumed[length]});
+      length_request[length]  = length_underrun[length] || ((total_fill - {1'b0, length_consumed[length]}) < 7'(MAX_SE_BITS));
     end
   end
 
-  assign ich_out = unit_ich;
-  assign size = unit_size;
-  assign mpp  = !unit_ich && (unit_size == max_size);
-  assign body = after_flat << prefix_bits;
+  // A chroma unit of an ICH group holds only its five-bit index
+  assign ich_consumes = !LUMA && ich_in;
+  assign ich_underrun = (total_fill < 7'd5);
+  assign ich_request  = ich_underrun || ((total_fill - 7'd5) < 7'(MAX_SE_BITS));
+
+  always_comb begin
+    prefix_bits = '0;
+    size        = '0;
+    unit_ich    = 1'b0;
+    unit_mpp    = 1'b0;
+    consumed    = '0;
+    underrun    = 1'b0;
+    request     = 1'b0;
+    for (int length = 0; length < LENGTHS; length++) begin
+      prefix_bits = prefix_bits | ({4{zeros[length]}} & length_bits[length]);
+      size        = size        | ({4{zeros[length]}} & length_size[length]);
+      unit_ich    = unit_ich    | (zeros[length] && length_ich[length]);
+      unit_mpp    = unit_mpp    | (zeros[length] && length_mpp[length]);
+      consumed    = consumed    | ({6{zeros[length]}} & length_consumed[length]);
+      underrun    = underrun    | (zeros[length] && length_underrun[length]);
+      request     = request     | (zeros[length] && length_request[length]);
+    end
+    if (ich_consumes) begin
+      unit_ich = 1'b1;
+      unit_mpp = 1'b0;
+      consumed = 6'd5;
+      underrun = ich_underrun;
+      request  = ich_request;
+    end
+  end
+
+  assign ich_out = LUMA ? unit_ich : ich_in;
+  assign mpp     = unit_mpp;
+
+  // Residual fields after a prefix that ends with a one
+  always_comb begin
+    body_normal = '0;
+    for (int length = 0; length < 10; length++) begin
+      body_normal = body_normal | ({27{zeros[length]}} & after_flat[WIDTH-2-length -: 27]);
+    end
+  end
 
   // Residual sizes for every possible unit size, selected once the size is known
   always_comb begin
-    pred_normal[0]  = 4'd0;
-    max_residual[0] = 4'd0;
-    sample          = '0;
-    size_sum        = '0;
-    for (int sample_index = 0; sample_index < 3; sample_index++) begin
-      sample_size[0][sample_index] = 4'd0;
-    end
-    for (int unit_bits = 1; unit_bits <= 9; unit_bits++) begin
+    for (int unit_bits = 0; unit_bits < 10; unit_bits++) begin
       for (int sample_index = 0; sample_index < 3; sample_index++) begin
+        logic signed [9:0] sample;
         for (int bit_index = 0; bit_index < 10; bit_index++) begin
-          if (bit_index < unit_bits) begin
-            sample[bit_index] = body[WIDTH-1 - sample_index*unit_bits - (unit_bits-1-bit_index)];
+          if (unit_bits == 0) begin
+            sample[bit_index] = 1'b0;
+          end else if (bit_index < unit_bits) begin
+            sample[bit_index] = body_normal[26 - sample_index*unit_bits - (unit_bits-1-bit_index)];
           end else begin
-            sample[bit_index] = body[WIDTH-1 - sample_index*unit_bits];
+            sample[bit_index] = body_normal[26 - sample_index*unit_bits];
           end
         end
         sample_size[unit_bits][sample_index] = residual_size(sample);
       end
-      size_sum = 6'd2 + {2'b00, sample_size[unit_bits][0]} + {2'b00, sample_size[unit_bits][1]}
-               + {1'b0, sample_size[unit_bits][2], 1'b0};
-      pred_normal[unit_bits]  = 4'(size_sum >> 2);
+      size_sum[unit_bits] = 6'd2 + {2'b00, sample_size[unit_bits][0]} + {2'b00, sample_size[unit_bits][1]}
+                          + {1'b0, sample_size[unit_bits][2], 1'b0};
+      pred_normal[unit_bits]  = 4'(size_sum[unit_bits] >> 2);
       max_residual[unit_bits] = sample_size[unit_bits][0];
       if (sample_size[unit_bits][1] > max_residual[unit_bits]) begin
         max_residual[unit_bits] = sample_size[unit_bits][1];
@@ -156,37 +213,23 @@ module dsc_substream
     if (unit_ich) begin
       pred_size_next = pred_q;
       rc_size        = LUMA ? 5'd16 : 5'd0;
-    end else if (mpp) begin
-      pred_size_next = unit_size;
-      rc_size        = {unit_size, 1'b0} + {1'b0, unit_size} + 5'd1;
+    end else if (unit_mpp) begin
+      pred_size_next = size;
+      rc_size        = {size, 1'b0} + {1'b0, size} + 5'd1;
     end else begin
-      pred_size_next = pred_normal[unit_size];
-      rc_size        = {max_residual[unit_size], 1'b0} + {1'b0, max_residual[unit_size]} + 5'd1;
+      pred_size_next = pred_normal[size];
+      rc_size        = {max_residual[size], 1'b0} + {1'b0, max_residual[size]} + 5'd1;
     end
   end
 
-  // ICH indices sit after the escape in luma and at the head in chroma
-  assign field = (!LUMA && unit_ich) ? head[WIDTH-1 -: FIELD_BITS] : body[WIDTH-1 -: FIELD_BITS];
+  // Residuals, or the ICH index after the luma escape or at the chroma head
+  assign body  = FIELD_BITS'(after_flat[WIDTH-1 -: FIELD_BITS+10] >> (4'd10 - prefix_bits));
+  assign field = ich_consumes ? head[WIDTH-1 -: FIELD_BITS] : body;
 
-  // Bits taken by this group
-  assign body_bits = unit_ich ? 5'd5 : ({unit_size, 1'b0} + {1'b0, unit_size});
-
-  always_comb begin
-    if (LUMA) begin
-      consumed = {4'd0, flat_bits} + {2'b00, prefix_bits} + {1'b0, body_bits};
-    end else if (unit_ich) begin
-      consumed = 6'd5;
-    end else begin
-      consumed = {2'b00, prefix_bits} + {1'b0, body_bits};
-    end
-  end
-
-  assign total_fill = fill_q + (append_q ? 7'd48 : 7'd0);
-  assign underrun   = (total_fill < {1'b0, consumed});
-  assign fill_after = underrun ? 7'd0 : (total_fill - {1'b0, consumed});
-  assign request    = (fill_after < 7'(MAX_SE_BITS));
-  assign bits_next  = head << consumed;
-  assign append     = append_q;
+  // Next state
+  assign bits_next = head << consumed;
+  assign fill_next = underrun ? 7'd0 : (total_fill - {1'b0, consumed});
+  assign append    = append_q;
 
   // Substream state, restarted empty at each slice
   always_ff @(posedge step_clk) begin
@@ -196,7 +239,7 @@ module dsc_substream
       append_q <= 1'b1;
     end else begin
       bits_q   <= bits_next;
-      fill_q   <= fill_after;
+      fill_q   <= fill_next;
       pred_q   <= pred_size_next;
       append_q <= request;
     end

@@ -82,7 +82,7 @@ module slice_decoder
   logic        fe_jump;
   logic        fe_load;
   logic [1:0]  fe_load_count;
-  logic [5:0]  fe_available;
+  logic [3:0]  fe_enough;
   logic [143:0] fe_words;
   logic        words_ready;
 
@@ -103,8 +103,8 @@ module slice_decoder
   logic        e1_restart;
 
   // Parse stage results
-  logic [3:0]  qp;
-  logic [3:0]  qp_prev;
+  logic [3:0]  qp_next;
+  logic [3:0]  e1_qp;
   logic        flat_apply;
   logic        flat_very;
   logic [2:0]  e2_mpp;
@@ -332,7 +332,7 @@ module slice_decoder
     .jump_position    (e1_chunk_end),
     .load             (fe_load),
     .load_count       (fe_load_count),
-    .available        (fe_available),
+    .enough_for       (fe_enough),
     .words            (fe_words)
   );
 
@@ -390,13 +390,12 @@ module slice_decoder
     .last_of_picture  (e1_last_of_picture),
     .group_phase      (e1_phase),
     .line_end         (e1_line_end),
-    .qp               (qp),
-    .qp_prev          (qp_prev),
+    .qp_next          (qp_next),
     .flatness_min_qp  (params.flatness_min_qp),
     .flatness_max_qp  (params.flatness_max_qp),
     .top_max_qp       (params.rc.range_max_qp[14]),
     .words            (fe_words),
-    .available        (fe_available),
+    .enough_for       (fe_enough),
     .load             (fe_load),
     .load_count       (fe_load_count),
     .words_ready      (words_ready),
@@ -413,6 +412,7 @@ module slice_decoder
     .chroma_pred_size (e2_chroma_pred_size),
     .first_flat_none  (e2_first_flat_none),
     .group_qp         (e2_qp),
+    .qp               (e1_qp),
     .stream_underrun  (stream_underrun)
   );
 
@@ -465,12 +465,11 @@ module slice_decoder
     .xform_offset      (e2_xform_offset),
     .drain_bits        (e2_drain_bits),
     .group_size        (e2_drain_group_size),
-    .restart           (e1_restart),
     .parse_slice_first (e1_slice_first),
+    .qp                (e1_qp),
     .flat_apply        (flat_apply),
     .flat_very         (flat_very),
-    .qp                (qp),
-    .qp_prev           (qp_prev),
+    .qp_next           (qp_next),
     .model_error       (model_error)
   );
 
