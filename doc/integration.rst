@@ -37,10 +37,8 @@ direction. At the fast corner one sg13g2_dlygate4sd3_1 (16.3 um2) adds
 about 0.24 ns, so a phase error of up to 0.10 ns costs at most one such
 cell on each of those endpoints, 16,300 um2. That is a third of the 8%
 hold-buffer budget (about 48,000 um2 for 0.60 mm2 of cells), and the rest
-is needed for the link output hold and the SRAM input hold. The block is
-closed with 0.10 ns added to the hold uncertainty between core_clk and
-axi_clk in both directions, so the chip must hold the phase error within
-0.10 ns at both corners.
+is needed for the link output hold and the SRAM input hold. The chip must
+therefore hold the phase error within 0.10 ns at both corners.
 
 3. Resets
 =========
@@ -63,8 +61,8 @@ pix_rst_n   160 ns
 
 Each reset may be applied alone. The register file keeps its contents
 through every reset but axi_rst_n, and sends the panel timing again when
-the pix_clk domain leaves reset. *repeater_core ports and registers*, section
-8, gives what each reset alone does.
+the pix_clk domain leaves reset. *repeater_core ports and registers*,
+section 8, gives what each reset alone does.
 
 4. Test
 =======
@@ -153,20 +151,27 @@ by side for more than 50 um (the kit's rule TM2.bR).
 8. Views
 ========
 
-The hand-off views are listed below. Each is built by make from a clean
-checkout.
+make views builds the hand-off views from a clean checkout into
+build/flow/views, as listed below.
 
-================================  ===================================================
-View                              Use
-================================  ===================================================
-GDS                               the block's layout
-LEF                               abstract with pins, obstructions and supply pins
-Liberty, slow and fast            timing models at 1.08 V, 125 C and 1.32 V, -40 C
-Verilog netlist                   the final netlist, with scan
-SPEF                              parasitics at both corners
-SDC, func and shift               the block's constraints for each mode
-Skew schedule                     the scheduled clock arrivals inside the block
-================================  ===================================================
+===================================  ===============================================
+File                                 View
+===================================  ===============================================
+final.gds                            the block's layout
+repeater_core.lef                    abstract with pins, obstructions and supply pins
+repeater_core_slow.lib               timing model at 1.08 V, 125 C
+repeater_core_fast.lib               timing model at 1.32 V, -40 C
+repeater_core.v                      the final netlist, with scan
+final.spef                           parasitics extracted from the final layout
+func.sdc, shift.sdc                  the constraints of each mode
+repeater_core.sdc                    clocks, interfaces and crossings, read by both
+skew_schedule.tcl                    the scheduled clock arrivals inside the block
+===================================  ===============================================
+
+The timing models are written with the functional constraints, which set
+a sg13g2_buf_4 as the driver of every input, so their input timing
+includes that driver. A chip that drives the pins differently must allow
+for it.
 
 The fast corner's SRAM timing comes from the kit's -55 C view, the nearest
 that it ships to -40 C. The skew schedule lists each offset group, its

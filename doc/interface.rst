@@ -172,8 +172,8 @@ only the frames that it holds.
 A frame starts at a word with FS. The receiver counts 64 slots and takes
 the 65th word as the CRC word. Words outside a frame that do not carry FS
 are ignored. An FS on any later word of a frame, the CRC word included, is
-a framing error. The partial frame is then dropped and a new frame starts
-at that word.
+a framing error. The partial frame then ends as failed, and a new frame
+starts at that word.
 
 Each received frame leads to one of three outcomes, listed below.
 
@@ -194,9 +194,9 @@ finds no room when the buffer holds 512 words, or when it starts a picture
 and four picture starts are already buffered. Such a word is dropped and
 sets rate_buffer_overflow at once. A corrupted frame can mark more own
 slots than the source sent, so rate_buffer_overflow can also be set by a
-frame that then fails its CRC. After a failed frame, an overflow or a reset of
-the rx_word_clk or core_clk domain, own words are dropped up to the next
-picture start. A frame that starts while the frame buffer already
+frame that then fails its CRC. After a failed frame, an overflow or a
+reset of the rx_word_clk or core_clk domain, own words are dropped up to
+the next picture start. A frame that starts while the frame buffer already
 holds four frames is not forwarded, and the next frame that is buffered is
 forwarded as failed, so that the displays downstream resynchronize.
 
@@ -472,12 +472,12 @@ APPLY bit 2.
 
 PERF_PIXELS and PERF_CYCLES are written together when a picture is
 complete. PERF_PIXELS is the number of pixels that the picture wrote to
-the pixel FIFO, which is the picture's width times its height. PERF_CYCLES counts the core cycles from the picture's first
-group written to its last, both included, less the cycles in which the
-decoder was starved (no rate buffer word when the front end needed one) or
-back-pressured (pixel FIFO almost full). The decoder throughput is
-PERF_PIXELS x 115 / PERF_CYCLES in Mpixel/s, and one group a cycle gives
-345.0.
+the pixel FIFO, which is the picture's width times its height. PERF_CYCLES
+counts the core cycles from the picture's first group written to its last,
+both included, less the cycles in which the decoder was starved (no rate
+buffer word when the front end needed one) or back-pressured (pixel FIFO
+almost full). The decoder throughput is PERF_PIXELS x 115 / PERF_CYCLES in
+Mpixel/s, and one group a cycle gives 345.0.
 
 Every write to RM_READ_ADDR, whatever its strobes, clears
 RM_READ_STATUS.done and starts a read of the entry that the register then
@@ -520,8 +520,9 @@ and CONTROL) are not staged. They are copied at picture starts.
 -----------
 
 The rate models hold 256 entries of 64 bits, addressed by {stream[2:0],
-column[4:0]}, of which the 128 of streams 0 to 3 are used. Each entry models the rate buffer of one slice column of one
-downstream display. The entry fields are listed below.
+column[4:0]}, of which the 128 of streams 0 to 3 are used. Each entry
+models the rate buffer of one slice column of one downstream display. The
+entry fields are listed below.
 
 =======  ===================  ====================================================
 Bits     Field                Meaning
@@ -590,11 +591,11 @@ end of the fourth cycle, counting the cycle of acceptance. Arrivals have
 priority, then software reads, then drains. A drain that is not served
 waits in a pending count of its stream, which holds up to 255 drains. A
 drain update applies all of one stream's pending drains that fall in the
-same column, so drains need no more than
-the cycles that arrivals leave free. Streams with pending drains are served
-in turn. Arrivals reach the engine at no more than 100 x 64 / 65 = 98.5
-million a second against 115 million cycles, so at least one cycle in seven
-is free for reads and drains.
+same column, so drains need no more than the cycles that arrivals leave
+free. Streams with pending drains are served in turn. Arrivals reach the
+engine at no more than 100 x 64 / 65 = 98.5 million a second against 115
+million cycles, so at least one cycle in seven is free for reads and
+drains.
 
 The fullness after any mix of events is that of the events applied one at
 a time in the order that they enter the engine. Only the clamps at 0 and
@@ -624,19 +625,20 @@ core_rst_n  The decoder, its parameter copies and the rate-model engine are clea
             (counted as underrun) for the rest of the picture. After release the rate
             models are cleared (section 7.1) and the decoder waits for a picture start.
 axi_rst_n   Every register but the slot tables takes its reset value, and irq falls. The
-            tables keep their contents, so reception and forwarding run on. A timing
-            apply that was outstanding is withdrawn and may or may not have reached the
-            raster, which keeps the timing it holds.
-            The decoder and rate models use the reset PPS and RM_STREAM values from their
-            next picture start.
-rx_rst_n    Frame alignment, the received tables and the rate buffer are cleared, and the
-            frame buffer's pointers are cleared on both sides. The transmitter completes
+            tables keep their contents, so the picture in progress is received and
+            decoded whole. CONTROL returns to 0, so the decoder takes no further picture,
+            the transmitter stops at its next outgoing frame and the rate models stop at
+            once, until software sets CONTROL again. A timing apply that was outstanding
+            is withdrawn and may or may not have reached the raster, which keeps the
+            timing it holds and runs to the end of the frame.
+rx_rst_n    Frame alignment and the rate buffer are cleared, and the frame buffer's
+            pointers are cleared on both sides. The transmitter completes
             an outgoing frame in progress with DV at 0 and an inverted CRC, then sends idle
             words, and the first frame buffered after the reset is forwarded as failed.
             The decoder discards words up to the next picture start, and the rest of the
             picture in progress is sent as black.
-tx_rst_n    The transmitter and its tables are cleared and the frame buffer's pointers are
-            cleared on both sides, so buffered frames are lost. Frames that arrive during
+tx_rst_n    The transmitter is cleared and the frame buffer's pointers are cleared on
+            both sides, so buffered frames are lost. Frames that arrive during
             the reset are not buffered, but own words are still decoded, and the first
             frame buffered after the reset is forwarded as failed. Pending events are
             lost.

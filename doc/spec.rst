@@ -6,30 +6,30 @@ repeater_core specification
 =========
 
 repeater_core is the compressed-stream repeater of an automotive display
-deserializer on IHP SG13G2. Each display in a daisy chain holds one. The core takes its own panel's stream off a 100 MHz slot link,
-decodes it as VESA DSC 1.2 at one 3-pixel group per core_clk cycle,
-rasterizes it onto the panel bus, and forwards the other streams to the
-next display after repacking them into the outgoing slot table. A
-rate-model engine tracks the decoder rate buffer of every downstream
-display and flags slot allocations that would underflow or overflow one.
+deserializer on IHP SG13G2. Each display in a daisy chain holds one. The
+core takes its own panel's stream off a 100 MHz slot link, decodes it as
+VESA DSC 1.2 at one 3-pixel group per core_clk cycle, rasterizes it onto
+the panel bus, and forwards the other streams to the next display after
+repacking them into the outgoing slot table. A rate-model engine tracks
+the decoder rate buffer of every downstream display and flags slot
+allocations that would underflow or overflow one.
 
 The block runs at a 115 MHz core clock with nine SRAM macros. It was
 planned at about 32,000 standard cells, and the first full synthesis gives
-about 91,000, two thirds of them in the slice decoder. It is implemented flat, as one level named
-repeater_core. A partition would split the 3% IR-drop budget, add abstract
-views whose hold figures differ from flat timing and add antenna hazards
-at its edge, with no gain in run time at this size. Synthesis runs in
-OpenROAD-flow-scripts, and floorplan, power grid, placement, scan
-stitching, clock tree, routing, ECO and GDS are the project's own Tcl
-stages.
+about 91,000, two thirds of them in the slice decoder. It is implemented
+flat, as one level named repeater_core. A partition would split the 3%
+IR-drop budget, add abstract views whose hold figures differ from flat
+timing and add antenna hazards at its edge, with no gain in run time at
+this size. Synthesis runs in OpenROAD-flow-scripts, and floorplan, power
+grid, placement, scan stitching, clock tree, routing, ECO and GDS are the
+project's own Tcl stages.
 
 The RTL parameter NUM_STREAMS (4 to 8) sets the number of forwarded
 streams, and so the chain length of NUM_STREAMS + 1 displays. It was set
-from the first full synthesis, which gave about 96,000 logic cells at 8
-streams, to 4, the setting nearest the planned 32,000 cells, so a chain
-holds up to five displays. The
-ports, link format, registers and reset behaviour are specified in
-*repeater_core ports and registers*, which this document does not repeat.
+to 4 after the first full synthesis, the setting nearest the planned cell
+count, so a chain holds up to five displays. The ports, link format,
+registers and reset behaviour are specified in *repeater_core ports and
+registers*, which this document does not repeat.
 
 2. Units
 ========
@@ -225,12 +225,12 @@ as the stream needs.
 -----------------
 
 axi_regs holds the picture parameters, the slot tables, the stream
-parameters, the staged panel timing, status and interrupts. axi_clk is core_clk divided by two from
-the same PLL with rising edges aligned, so paths between axi_regs and the
-core_clk units are timed as synchronous 2:1 paths. The core_clk units
-read PPS and the stream parameters directly and copy them at picture
-starts. The panel timing is staged and sent to pix_clk by a toggle
-request and acknowledge.
+parameters, the staged panel timing, status and interrupts. axi_clk is
+core_clk divided by two from the same PLL with rising edges aligned, so
+paths between axi_regs and the core_clk units are timed as synchronous 2:1
+paths. The core_clk units read PPS and the stream parameters directly and
+copy them at picture starts. The panel timing is staged and sent to
+pix_clk by a toggle request and acknowledge.
 
 link_rx and forward_tx read both slot tables straight from the axi_regs
 flops, which saves a copy of 1,024 bits in each domain. The tables are
@@ -238,10 +238,10 @@ static while they are read, because a write to a bank that either side is
 using is refused (SLVERR) while decoding or forwarding is enabled, and the
 source changes TV only after software has written the other bank. With
 both enables clear the block discards what it receives, so every table
-write is taken, which is how the tables are set up after a reset. Each side reports the banks in use as levels,
-synchronized into axi_clk, and a bank counts as in use for four axi_clk
-cycles more, which covers the two-flop synchronizer and the write
-pipeline.
+write is taken, which is how the tables are set up after a reset. Each
+side reports the banks in use as levels, synchronized into axi_clk, and a
+bank counts as in use for four axi_clk cycles more, which covers the
+two-flop synchronizer and the write pipeline.
 
 4. Memories
 ===========

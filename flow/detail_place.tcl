@@ -20,7 +20,7 @@ optimize_mirroring
 # Setup repair is capped in moves, because paths that miss by whole periods
 # need RTL changes and further moves on them only add area.
 estimate_parasitics -placement
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_iterations 3000
+repair_timing -setup -sequence "sizeup,swap,buffer" -max_iterations 3000
 detailed_placement
 
 check_placement

@@ -42,7 +42,9 @@ module dsc_front_end (
   logic [22:0]  read_position;
   logic [22:0]  position;
   logic [22:0]  fill;
-  logic [22:0]  lead;
+  logic [22:0]  lead [4];
+  logic [3:0]   room;
+  logic         space_next;
   logic [22:0]  start_position;
   logic [22:0]  step_6;
   logic [22:0]  step_12;
@@ -59,11 +61,19 @@ module dsc_front_end (
   logic         held_drop;
 
   // Flow control, from flops so that the rate buffer sees a short path. The
-  // space is judged against the read position of the cycle before, which only
-  // errs towards waiting.
+  // room for the next word is worked out for each possible read step and
+  // picked once the step is known.
   assign write_next = write_position + (stored ? 23'd8 : 23'd0);
-  assign lead       = write_next - read_position;
   assign rb_ready   = active ? (space && !held) : (drained && !held);
+
+  always_comb begin
+    for (int step = 0; step < 4; step++) begin
+      lead[step] = write_next - position - 23'(6 * step);
+      room[step] = lead[step][22] || (lead[step] <= 23'd24);
+    end
+  end
+
+  assign space_next = load ? room[load_count] : room[0];
   assign take      = rb_valid && rb_ready;
   assign idle_take = take && !active;
 
@@ -105,7 +115,7 @@ module dsc_front_end (
       space          <= 1'b0;
     end else begin
       write_position <= write_next;
-      space          <= lead[22] || (lead <= 23'd24);
+      space          <= space_next;
     end
   end
 
