@@ -89,15 +89,9 @@ dict for {group entry} $skew_schedule {
 # Register trees
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
-# most 8 sinks and the root is buffered every 100 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 100 -repair_clock_nets
-
-# Each clock port drives one strong buffer at its pin. The tree's root
-# buffer may stand far from the pin, and the port's own driver would
-# otherwise carry that wire.
+# Each clock port drives one strong buffer at its pin, and the tree is built
+# from that buffer's net. The tree's root may stand a millimetre from the
+# pin, and the port's own driver would otherwise carry that wire.
 foreach clock $clocks {
   set bterm [$block findBTerm $clock]
   lassign [$bterm getFirstPinLocation] found x y
@@ -105,6 +99,13 @@ foreach clock $clocks {
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name ${clock}_port -net_name ${clock}_port
 }
+
+# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
+# most 8 sinks. Trunks are buffered every 200 um, since at 100 um the
+# repeaters alone took core_clk past its 2.7 ns insertion limit.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 200 -repair_clock_nets
 
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

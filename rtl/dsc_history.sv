@@ -11,7 +11,8 @@
 // three places further back, so each slot selects one of four old entries.
 // Outside the first line of a slice entries 25 to 31 are never searched, so
 // those slots hold the seven pixels above the group instead, loaded with the
-// group, and one lookup serves both kinds of entry.
+// group, and one lookup serves both kinds of entry. The lookup reads the
+// flops, for the group that was updated last.
 module dsc_history
   import dsc_pkg::*;
 (
@@ -24,40 +25,38 @@ module dsc_history
   input  logic                    prev_ich,
   input  logic [PIXEL_BITS-1:0]   prev_pixel [3],
 
-  // Lookup for this group
-  input  logic [4:0]              index [3],
-  output logic [PIXEL_BITS-1:0]   pixel [3],
+  // Pixels above this group
+  input  logic                    above_used,
+  input  logic [PIXEL_BITS-1:0]   above [7],
 
-  // Pixels above the next group
-  input  logic                    next_above_used,
-  input  logic [PIXEL_BITS-1:0]   next_above [7]
+  // Lookup for the group of the last update
+  input  logic [4:0]              index [3],
+  output logic [PIXEL_BITS-1:0]   pixel [3]
 );
 
-  logic [PIXEL_BITS-1:0] entry_q [ICH_ENTRIES];
-  logic [5:0]            count_q;
+  logic [PIXEL_BITS-1:0]  entry_q [ICH_ENTRIES];
+  logic [ICH_ENTRIES-1:0] valid_q;
 
-  logic [5:0]            reserved;
-  logic [5:0]            count;
-  logic [5:0]            listed;
+  logic [ICH_ENTRIES-1:0] reserved;
   logic [ICH_ENTRIES-1:0] in_list;
   logic [ICH_ENTRIES-1:0] equal [3];
-  logic                  same_10;
-  logic                  same_20;
-  logic                  same_21;
-  logic                  merged_1;
-  logic                  merged_2;
-  logic [1:0]            front_2;
-  logic [1:0]            front_3;
+  logic                   same_10;
+  logic                   same_20;
+  logic                   same_21;
+  logic                   merged_1;
+  logic                   merged_2;
+  logic [1:0]             front_2;
+  logic [1:0]             front_3;
+  logic [PIXEL_BITS-1:0]  front [3];
   logic [ICH_ENTRIES-1:0] search [3];
+  logic [ICH_ENTRIES-1:0] found_below [3];
   logic [ICH_ENTRIES-1:0] removed [3];
-  logic [ICH_ENTRIES-1:0] removed_ahead [3];
   logic [ICH_ENTRIES-1:0] removed_any;
-  logic [1:0]            removed_before [ICH_ENTRIES];
-  logic [1:0]            removals;
-  logic [PIXEL_BITS-1:0] front [3];
-  logic [PIXEL_BITS-1:0] entry [ICH_ENTRIES];
-  logic [5:0]            count_next;
-  logic [5:0]            grown;
+  logic [1:0]             removed_before [ICH_ENTRIES];
+  logic [1:0]             shift [ICH_ENTRIES];
+  logic [ICH_ENTRIES-1:0] use_front;
+  logic [PIXEL_BITS-1:0]  entry [ICH_ENTRIES];
+  logic [ICH_ENTRIES-1:0] valid;
 
   // Bit i set when any bit below i is set, in five OR levels
   function automatic logic [ICH_ENTRIES-1:0] any_below(input logic [ICH_ENTRIES-1:0] vector);
@@ -69,14 +68,13 @@ module dsc_history
     any_below = span;
   endfunction
 
-  // Entries in the search list, the valid ones inside the reserved part
-  assign reserved = first_line ? 6'd32 : 6'(ICH_ABOVE);
-  assign count    = slice_first ? 6'd0 : count_q;
-  assign listed   = (count < reserved) ? count : reserved;
+  // Valid entries inside the reserved part. Each entry carries its own valid
+  // flag, which moves with it, so the search list needs no count compare.
+  assign reserved = first_line ? '1 : ICH_ENTRIES'((1 << ICH_ABOVE) - 1);
+  assign in_list  = slice_first ? '0 : (valid_q & reserved);
 
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      in_list[slot] = (6'(slot) < listed);
       for (int step = 0; step < 3; step++) begin
         equal[step][slot] = (entry_q[slot] == prev_pixel[step]);
       end
@@ -101,21 +99,20 @@ module dsc_history
   // three searches are independent. An entry that an earlier insertion has
   // already pushed past the reserved part may still be found, which gives the
   // same list because that entry is dropped either way.
-  assign search[0]  = (prev_ich ? equal[0] : '0) & in_list;
-  assign search[1]  = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
-  assign search[2]  = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
-  // Any search hit below a slot means a removal below it
+  assign search[0] = (prev_ich ? equal[0] : '0) & in_list;
+  assign search[1] = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
+  assign search[2] = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
+
   for (genvar step = 0; step < 3; step++) begin : g_step
-    assign removed_ahead[step] = any_below(search[step]);
-    assign removed[step]       = search[step] & ~removed_ahead[step];
+    assign found_below[step] = any_below(search[step]);
+    assign removed[step]     = search[step] & ~found_below[step];
   end
 
   assign removed_any = removed[0] | removed[1] | removed[2];
-  assign removals    = 2'(|removed[0]) + 2'(|removed[1]) + 2'(|removed[2]);
 
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      removed_before[slot] = 2'(removed_ahead[0][slot]) + 2'(removed_ahead[1][slot]) + 2'(removed_ahead[2][slot]);
+      removed_before[slot] = 2'(found_below[0][slot]) + 2'(found_below[1][slot]) + 2'(found_below[2][slot]);
     end
   end
 
@@ -124,47 +121,60 @@ module dsc_history
   always_comb begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
       logic [3:1] take_old;
-      logic [1:0] shift;
       logic       moving;
-      moving = insert && (6'(slot) < reserved);
+      moving = insert && reserved[slot];
       for (int back = 1; back <= 3; back++) begin
         take_old[back] = moving && (slot >= back) && !removed_any[(slot >= back) ? slot-back : 0]
                          && ({1'b0, removed_before[(slot >= back) ? slot-back : 0]} + 3'(back) == {1'b0, front_3});
       end
-      shift = {take_old[3] | take_old[2], take_old[3] | take_old[1]};
-      case (shift)
-        2'd0:    entry[slot] = entry_q[slot];
-        2'd1:    entry[slot] = entry_q[(slot >= 1) ? slot-1 : 0];
-        2'd2:    entry[slot] = entry_q[(slot >= 2) ? slot-2 : 0];
-        default: entry[slot] = entry_q[(slot >= 3) ? slot-3 : 0];
+      shift[slot]     = {take_old[3] | take_old[2], take_old[3] | take_old[1]};
+      use_front[slot] = moving && (slot < 3) && (2'(slot) < front_3);
+    end
+  end
+
+  always_comb begin
+    for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
+      case (shift[slot])
+        2'd0: begin
+          entry[slot] = entry_q[slot];
+          valid[slot] = in_list[slot];
+        end
+        2'd1: begin
+          entry[slot] = entry_q[(slot >= 1) ? slot-1 : 0];
+          valid[slot] = in_list[(slot >= 1) ? slot-1 : 0];
+        end
+        2'd2: begin
+          entry[slot] = entry_q[(slot >= 2) ? slot-2 : 0];
+          valid[slot] = in_list[(slot >= 2) ? slot-2 : 0];
+        end
+        default: begin
+          entry[slot] = entry_q[(slot >= 3) ? slot-3 : 0];
+          valid[slot] = in_list[(slot >= 3) ? slot-3 : 0];
+        end
       endcase
-      if (moving && slot < 3 && (2'(slot) < front_3)) begin
+      if (use_front[slot]) begin
         entry[slot] = front[(slot < 3) ? slot : 0];
+        valid[slot] = 1'b1;
       end
     end
   end
 
-  assign grown      = listed + 6'(front_3) - 6'(removals);
-  assign count_next = !insert ? count
-                    : (count > reserved) ? count
-                    : (grown > reserved) ? reserved : grown;
-
   // Lookup
   always_comb begin
     for (int slot = 0; slot < 3; slot++) begin
-      pixel[slot] = entry[index[slot]];
+      pixel[slot] = entry_q[index[slot]];
     end
   end
 
   always_ff @(posedge step_clk) begin
     for (int slot = 0; slot < ICH_ENTRIES; slot++) begin
-      if (next_above_used && slot >= ICH_ABOVE) begin
-        entry_q[slot] <= next_above[slot - ICH_ABOVE];
+      if (above_used && slot >= ICH_ABOVE) begin
+        entry_q[slot] <= above[slot - ICH_ABOVE];
       end else begin
         entry_q[slot] <= entry[slot];
       end
     end
-    count_q <= count_next;
+    valid_q <= valid;
   end
 
 endmodule

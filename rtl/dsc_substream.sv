@@ -65,6 +65,14 @@ module dsc_substream
   logic             length_request [LENGTHS];
 
   logic [3:0]       prefix_bits;
+  logic             escape_after_ich;
+  logic [5:0]       flat_count;
+  logic [3:0]       size_base;
+  logic [5:0]       consumed_base;
+  logic             longest_ich;
+  logic [3:0]       longest_size;
+  logic [5:0]       longest_consumed;
+  logic [6:0]       request_limit;
   logic             unit_ich;
   logic             unit_mpp;
   logic             ich_consumes;
@@ -114,27 +122,44 @@ module dsc_substream
   assign max_prefix = max_size + 4'(LUMA) - adj_size;
 
   // Luma carries the ICH escape: the longest prefix, or a leading one after
-  // an ICH group. A prefix shorter than the longest ends with a one.
+  // an ICH group. A prefix shorter than the longest ends with a one and is
+  // followed by three residuals of adj_size + length bits, so its bit count
+  // is a common base plus four per zero. The longest prefix carries either
+  // the ICH index or three midpoint residuals of the largest size.
+  assign escape_after_ich = LUMA && prev_ich;
+  assign flat_count       = LUMA ? {4'd0, flat_bits} : 6'd0;
+  assign size_base        = adj_size - 4'(escape_after_ich);
+  assign consumed_base    = flat_count + 6'd1 + {1'b0, adj_size, 1'b0} + {2'b00, adj_size}
+                          - (escape_after_ich ? 6'd3 : 6'd0);
+  assign longest_ich      = LUMA && !prev_ich;
+  assign longest_size     = max_size + 4'(LUMA) - 4'(escape_after_ich);
+  assign longest_consumed = flat_count + {2'b00, max_prefix}
+                          + (longest_ich ? 6'd5 : ({1'b0, longest_size, 1'b0} + {2'b00, longest_size}));
+  assign request_limit    = total_fill - 7'(MAX_SE_BITS);
+
   always_comb begin
     for (int length = 0; length < LENGTHS; length++) begin
-      logic       ended;
-      logic [3:0] prefix;
-      logic [5:0] body_bits;
-      ended   = (4'(length) < max_prefix);
-      prefix  = ended ? 4'(length) : max_prefix;
-      length_bits[length] = prefix + 4'(ended);
-      if (LUMA) begin
-        length_size[length] = adj_size + prefix - 4'(prev_ich);
-        length_ich[length]  = prev_ich ? (length == 0) : !ended;
+      logic ended;
+      ended = (4'(length) < max_prefix);
+      if (escape_after_ich && length == 0) begin
+        length_bits[length]     = 4'd1;
+        length_size[length]     = size_base;
+        length_ich[length]      = 1'b1;
+        length_consumed[length] = flat_count + 6'd6;
+      end else if (ended) begin
+        length_bits[length]     = 4'(length + 1);
+        length_size[length]     = size_base + 4'(length);
+        length_ich[length]      = 1'b0;
+        length_consumed[length] = consumed_base + 6'(4 * length);
       end else begin
-        length_size[length] = adj_size + prefix;
-        length_ich[length]  = 1'b0;
+        length_bits[length]     = max_prefix;
+        length_size[length]     = longest_size;
+        length_ich[length]      = longest_ich;
+        length_consumed[length] = longest_consumed;
       end
-      length_mpp[length] = !length_ich[length] && (length_size[length] == max_size);
-      body_bits = length_ich[length] ? 6'd5 : ({1'b0, length_size[length], 1'b0} + {2'b00, length_size[length]});
-      length_consumed[length] = (LUMA ? {4'd0, flat_bits} : 6'd0) + {2'b00, length_bits[length]} + body_bits;
-      length_underrun[length] = (total_fill < {1'b0, length_consumed[length]});
-      length_request[length]  = length_underrun[length] || ((total_fill - {1'b0, length_consumed[length]}) < 7'(MAX_SE_BITS));
+      length_mpp[length]      = !length_ich[length] && (length_size[length] == max_size);
+      length_underrun[length] = ({1'b0, length_consumed[length]} > total_fill);
+      length_request[length]  = length_underrun[length] || ({1'b0, length_consumed[length]} > request_limit);
     end
   end
 

@@ -190,8 +190,8 @@ module slice_decoder
   logic [7:0]  left_luma;
   logic [8:0]  left_co;
   logic [8:0]  left_cg;
-  logic [PIXEL_BITS-1:0] left_recon_q;
   logic [PIXEL_BITS-1:0] left_recon;
+  logic [PIXEL_BITS-1:0] r1_above [7];
   logic [7:0]  luma_recon [3];
   logic [8:0]  co_recon [3];
   logic [8:0]  cg_recon [3];
@@ -199,8 +199,11 @@ module slice_decoder
   logic [PIXEL_BITS-1:0] r1_pixel [3];
 
   // Output stage
+  logic [PIXEL_BITS-1:0] w1_recon [3];
   logic [PIXEL_BITS-1:0] w1_pixel [3];
   logic        w1_ich;
+  logic [4:0]  w1_index [3];
+  logic [2:0]  w1_remaining;
   logic [1:0]  w1_group_size;
   logic        w1_output;
   logic        w1_picture_first;
@@ -572,6 +575,7 @@ module slice_decoder
     r1_mpp             <= e2_mpp;
     r1_qlevel          <= e2_qlevel;
     r1_index           <= e2_index;
+    r1_above           <= above_pixel;
     r1_luma_residual   <= luma_residual;
     r1_luma_term       <= luma_term;
     r1_luma_low        <= luma_low;
@@ -593,11 +597,23 @@ module slice_decoder
   // R1: reconstruction and history
   // ==========================================================================
 
-  // The left neighbour is the midpoint at every line start
+  // The left neighbour is the midpoint at every line start, and the midpoint
+  // predictor takes the last pixel inside the line of the group before
   assign left_luma  = r1_line_start ? 8'h80  : w1_pixel[2][25:18];
   assign left_co    = r1_line_start ? 9'h100 : w1_pixel[2][17:9];
   assign left_cg    = r1_line_start ? 9'h100 : w1_pixel[2][8:0];
-  assign left_recon = r1_slice_first ? '0 : left_recon_q;
+
+  always_comb begin
+    if (r1_slice_first) begin
+      left_recon = '0;
+    end else if (w1_remaining == 3'd1) begin
+      left_recon = w1_pixel[0];
+    end else if (w1_remaining == 3'd2) begin
+      left_recon = w1_pixel[1];
+    end else begin
+      left_recon = w1_pixel[2];
+    end
+  end
 
   dsc_reconstruct #(.BITS(8)) u_reconstruct_luma (
     .left       (left_luma),
@@ -638,6 +654,8 @@ module slice_decoder
     .recon      (cg_recon)
   );
 
+  // The history of a group is looked up at the start of the next cycle, from
+  // flops, so that the lookup is not behind the history update in the loop.
   dsc_history u_history (
     .step_clk    (r1_clk),
     .slice_first (r1_slice_first),
@@ -645,36 +663,28 @@ module slice_decoder
     .first_line  (r1_first_line),
     .prev_ich    (w1_ich),
     .prev_pixel  (w1_pixel),
-    .index           (r1_index),
-    .pixel           (ich_pixel),
-    .next_above_used (!e2_first_line),
-    .next_above      (above_pixel)
+    .index       (w1_index),
+    .pixel       (ich_pixel),
+    .above_used  (!r1_first_line),
+    .above       (r1_above)
   );
 
   always_comb begin
     for (int index = 0; index < 3; index++) begin
-      r1_pixel[index] = r1_ich ? ich_pixel[index] : {luma_recon[index], co_recon[index], cg_recon[index]};
-    end
-  end
-
-  // Last pixel inside the line, for the midpoint predictor of the next group
-  always_ff @(posedge r1_clk) begin
-    if (r1_remaining == 3'd1) begin
-      left_recon_q <= r1_pixel[0];
-    end else if (r1_remaining == 3'd2) begin
-      left_recon_q <= r1_pixel[1];
-    end else begin
-      left_recon_q <= r1_pixel[2];
+      r1_pixel[index] = {luma_recon[index], co_recon[index], cg_recon[index]};
+      w1_pixel[index] = w1_ich ? ich_pixel[index] : w1_recon[index];
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    w1_pixel           <= r1_pixel;
-    w1_ich             <= r1_ich;
-    w1_group_size      <= r1_group_size;
-    w1_output          <= r1_output;
-    w1_picture_first   <= r1_picture_first;
-    w1_last_output <= r1_last_output;
+    w1_recon         <= r1_pixel;
+    w1_ich           <= r1_ich;
+    w1_index         <= r1_index;
+    w1_remaining     <= r1_remaining;
+    w1_group_size    <= r1_group_size;
+    w1_output        <= r1_output;
+    w1_picture_first <= r1_picture_first;
+    w1_last_output   <= r1_last_output;
   end
 
   // ==========================================================================
