@@ -89,9 +89,16 @@ dict for {group entry} $skew_schedule {
 # Register trees
 # ----------------------------------------------------------------------------
 
-# Each clock port drives one strong buffer at its pin, and the tree is built
-# from that buffer's net. The tree's root may stand a millimetre from the
-# pin, and the port's own driver would otherwise carry that wire.
+# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
+# most 8 sinks and trunks are buffered every 100 um.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 100 -repair_clock_nets
+
+# Each clock port drives one strong buffer at its pin, added after the tree
+# because the tree builder skips a net that has a buffer already. The wire
+# from it to the tree's root, up to a millimetre, gets repeaters at the
+# resizer's own spacing. A 300 um spacing put 174 repeaters into the tree.
 foreach clock $clocks {
   set bterm [$block findBTerm $clock]
   lassign [$bterm getFirstPinLocation] found x y
@@ -99,13 +106,7 @@ foreach clock $clocks {
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
     -buffer_name ${clock}_port -net_name ${clock}_port
 }
-
-# The kit's fanout limit of 8 binds the clock nets too, so clusters hold at
-# most 8 sinks. Trunks are buffered every 200 um, since at 100 um the
-# repeaters alone took core_clk past its 2.7 ns insertion limit.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 -repair_clock_nets
+repair_clock_nets
 
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
@@ -235,13 +236,13 @@ dict for {group entry} $skew_schedule {
       -location $best_location -buffer_name schedule_${group}_launch -net_name schedule_${group}_launch]
     set input [get_pins [get_full_name $launch]/A]
   }
-  dict set group_inputs $group [get_pins [get_full_name $driver]/A]
+  dict set group_inputs $group $input
   puts [format "schedule %-20s tap %s, %.0f um" $group [$best getName] $best_distance]
 }
 estimate_parasitics -placement
 
-# Delay cells go ahead of each group's buffer until the next one would pass
-# the target.
+# Delay cells go ahead of each group's first buffer, at the tap, until the
+# next one would pass the target.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.60
   sg13g2_dlygate4sd1_1 0.30

@@ -27,7 +27,7 @@ repair_tie_fanout sg13g2_stdcell_slow_1p08V_125C/sg13g2_tiehi/L_HI
 # Placement
 # ----------------------------------------------------------------------------
 
-set density 0.60
+set density 0.55
 
 # A first pass without pins gives the cell positions that the scan chains
 # and the pins follow.
@@ -51,6 +51,11 @@ global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
+# Case analysis makes the scan enable and test mode nets constant, and repair
+# would then leave their fanout of thousands unbuffered. It is lifted for the
+# rest of this session.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 
 # New buffers and tie cells join the supply nets

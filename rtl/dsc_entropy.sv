@@ -65,8 +65,10 @@ module dsc_entropy
   logic              below_top_q;
   logic [1:0]        flat_bits_q;
 
-  logic [3:0]        luma_level_next;
-  logic [3:0]        chroma_level_next;
+  logic signed [4:0] luma_delta [16];
+  logic signed [4:0] chroma_delta [16];
+  logic [15:0]       flat_sent_by_qp;
+  logic [15:0]       below_top_by_qp;
   logic              flat_sent_next;
   logic              somewhat_flat_next;
   logic [1:0]        phase_next;
@@ -107,23 +109,41 @@ module dsc_entropy
   // QP of the next group
   // ==========================================================================
 
-  assign luma_level_next      = restart ? 4'd0 : luma_qlevel(qp_next);
-  assign chroma_level_next    = restart ? 4'd0 : chroma_qlevel(qp_next);
-  assign flat_sent_next       = (qp_next >= flatness_min_qp) && (qp_next <= flatness_max_qp) && !restart;
-  assign somewhat_flat_next   = (qp_next >= SOMEWHAT_FLAT_QP) && !restart;
+  // The new QP arrives late in the cycle, so every value derived from it is
+  // formed for all sixteen QPs beforehand and the QP only selects
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      luma_delta[value]   = $signed({1'b0, luma_level_q}) - $signed({1'b0, luma_qlevel(4'(value))});
+      chroma_delta[value] = $signed({1'b0, chroma_level_q}) - $signed({1'b0, chroma_qlevel(4'(value))});
+      flat_sent_by_qp[value] = (4'(value) >= flatness_min_qp) && (4'(value) <= flatness_max_qp);
+      below_top_by_qp[value] = (4'(value) < top_max_qp);
+    end
+  end
+
+  assign flat_sent_next       = !restart && flat_sent_by_qp[qp_next];
+  assign somewhat_flat_next   = !restart && (qp_next >= SOMEWHAT_FLAT_QP);
   assign phase_next           = restart ? 2'd0 : (group_phase + 2'd1);
   assign prev_first_flat_next = !restart && ((group_phase == 2'd3) ? (flat_sent_q && head_top[0][2]) : prev_first_flat);
 
   always_ff @(posedge step_clk) begin
-    qp_q            <= restart ? 4'd0 : qp_next;
-    luma_level_q    <= luma_level_next;
-    chroma_level_q  <= chroma_level_next;
-    delta_q[0]      <= $signed({1'b0, restart ? 4'd0 : luma_level_q}) - $signed({1'b0, luma_level_next});
-    delta_q[1]      <= $signed({1'b0, restart ? 4'd0 : chroma_level_q}) - $signed({1'b0, chroma_level_next});
-    delta_q[2]      <= $signed({1'b0, restart ? 4'd0 : chroma_level_q}) - $signed({1'b0, chroma_level_next});
+    if (restart) begin
+      qp_q           <= '0;
+      luma_level_q   <= '0;
+      chroma_level_q <= '0;
+      delta_q[0]     <= '0;
+      delta_q[1]     <= '0;
+      delta_q[2]     <= '0;
+    end else begin
+      qp_q           <= qp_next;
+      luma_level_q   <= luma_qlevel(qp_next);
+      chroma_level_q <= chroma_qlevel(qp_next);
+      delta_q[0]     <= luma_delta[qp_next];
+      delta_q[1]     <= chroma_delta[qp_next];
+      delta_q[2]     <= chroma_delta[qp_next];
+    end
     flat_sent_q     <= flat_sent_next;
     somewhat_flat_q <= somewhat_flat_next;
-    below_top_q     <= restart || (qp_next < top_max_qp);
+    below_top_q     <= restart || below_top_by_qp[qp_next];
     if ((phase_next == 2'd3) && flat_sent_next) begin
       flat_bits_q <= 2'd1;
     end else if ((phase_next == 2'd0) && prev_first_flat_next) begin

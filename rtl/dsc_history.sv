@@ -48,7 +48,9 @@ module dsc_history
   logic [1:0]             front_2;
   logic [1:0]             front_3;
   logic [PIXEL_BITS-1:0]  front [3];
+  logic [2:0]             searching;
   logic [ICH_ENTRIES-1:0] search [3];
+  logic [ICH_ENTRIES-1:0] found_ahead [3];
   logic [ICH_ENTRIES-1:0] found_below [3];
   logic [ICH_ENTRIES-1:0] removed [3];
   logic [ICH_ENTRIES-1:0] removed_any;
@@ -94,18 +96,22 @@ module dsc_history
   assign front[1] = (!merged_1 && prev_ich && same_21) ? prev_pixel[0] : prev_pixel[1];
   assign front[2] = prev_pixel[0];
 
+  // Merge enables. They gate the prefix results rather than its inputs, so
+  // the compares among the group's own pixels stay off the prefix path.
+  assign searching[0] = prev_ich;
+  assign searching[1] = prev_ich && !merged_1;
+  assign searching[2] = prev_ich && !merged_2;
+
   // Entry taken out by each insertion: the first equal valid one. A pixel
   // that is not merged at the front differs from the earlier pixels, so the
   // three searches are independent. An entry that an earlier insertion has
   // already pushed past the reserved part may still be found, which gives the
   // same list because that entry is dropped either way.
-  assign search[0] = (prev_ich ? equal[0] : '0) & in_list;
-  assign search[1] = ((prev_ich && !merged_1) ? equal[1] : '0) & in_list;
-  assign search[2] = ((prev_ich && !merged_2) ? equal[2] : '0) & in_list;
-
   for (genvar step = 0; step < 3; step++) begin : g_step
-    assign found_below[step] = any_below(search[step]);
-    assign removed[step]     = search[step] & ~found_below[step];
+    assign search[step]      = equal[step] & in_list;
+    assign found_ahead[step] = any_below(search[step]);
+    assign found_below[step] = searching[step] ? found_ahead[step] : '0;
+    assign removed[step]     = searching[step] ? (search[step] & ~found_ahead[step]) : '0;
   end
 
   assign removed_any = removed[0] | removed[1] | removed[2];

@@ -24,10 +24,9 @@ module dsc_rate_control
   input  logic [3:0]         chroma_pred_size,
   input  logic               first_flat_none,
   input  logic [5:0]         scale,
-  input  logic signed [7:0]  bpg_offset,
-  input  logic signed [17:0] xform_offset,
+  input  logic signed [9:0]  target_base,
+  input  logic signed [19:0] throttle,
   input  logic [4:0]         drain_bits,
-  input  logic [1:0]         group_size,
 
   // Group in the parse stage
   input  logic               parse_slice_first,
@@ -38,99 +37,149 @@ module dsc_rate_control
   output logic               model_error
 );
 
+  localparam int RANGES = 15;
+
   logic signed [17:0] fullness_q;
-  logic [3:0]         range_q;
-  logic [6:0]         size_prev_q;
+  logic [14:1]        above_q;
+  logic [10:0]        edge_limit_q;
   logic [1:0]         bit_save_q;
   logic [1:0]         mpp_state_q;
   logic [3:0]         stage_qp_q;
   logic [3:0]         prev2_qp_q;
 
   logic signed [17:0] fullness_prev;
-  logic [3:0]         range_prev;
-  logic [6:0]         size_prev;
+  logic [14:1]        above_prev;
+  logic [10:0]        edge_limit_prev;
   logic [1:0]         bit_save_prev;
   logic [1:0]         mpp_state_prev;
 
   logic signed [17:0] fullness;
   logic signed [17:0] filled;
-  logic signed [18:0] model_in;
-  logic signed [25:0] model_scaled;
-  logic signed [25:0] model_fullness;
-  logic signed [19:0] model_level;
-  logic [3:0]         range_next;
+  logic signed [20:0] model_in;
+  logic signed [27:0] model_scaled;
+  logic signed [27:0] model_ceiling;
+  logic signed [18:0] model_level;
+  logic [14:1]        above;
   logic               overflow_avoid;
-  logic signed [8:0]  target_raw;
-  logic [7:0]         target;
-  logic [7:0]         target_minus;
-  logic [7:0]         target_plus;
-  logic signed [8:0]  increase;
+  logic               low_fullness;
+  logic               edge_fullness;
+
+  logic [RANGES-1:0]  range_hot;
+  logic signed [5:0]  range_offset;
+  logic [3:0]         min_qp;
+  logic [3:0]         max_qp;
+  logic signed [10:0] low_margin;
+  logic signed [10:0] high_margin;
+  logic signed [10:0] coded_margin;
+  logic signed [10:0] excess;
+  logic               target_positive;
+  logic               under_target;
+  logic               over_target;
+  logic signed [9:0]  increase;
+
   logic [5:0]         activity;
   logic [1:0]         bit_save;
   logic [1:0]         mpp_state;
-  logic signed [6:0]  qp_low;
-  logic signed [6:0]  qp_high;
-  logic signed [6:0]  current_qp;
-  logic signed [9:0]  new_qp;
+  logic [3:0]         current_qp;
   logic               edge_growth;
+  logic               edge_raise;
+  logic signed [10:0] raised_qp;
+  logic [3:0]         save_high;
+  logic [3:0]         save_qp;
+  logic [3:0]         size_low;
+  logic [3:0]         lower_qp;
+  logic [3:0]         size_qp;
+  logic [3:0]         edge_qp;
+  logic [3:0]         hold_qp;
   logic [3:0]         stage_qp;
   logic [3:0]         flat_source;
   logic [3:0]         flat_qp;
   logic [3:0]         flat_prev_qp;
 
-  // The buffer model over or under its limits, or the range model above the
-  // top threshold, means a damaged stream
-  assign filled      = fullness_prev + $signed({11'd0, coded_bits});
-  assign model_error = fullness[17] || (model_fullness > 0)
-                     || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
-
   // Previous state, or its start value at the first group of a slice
-  assign fullness_prev  = slice_first ? '0 : fullness_q;
-  assign range_prev     = slice_first ? '0 : range_q;
-  assign size_prev      = slice_first ? '0 : size_prev_q;
-  assign bit_save_prev  = slice_first ? '0 : bit_save_q;
-  assign mpp_state_prev = slice_first ? '0 : mpp_state_q;
+  assign fullness_prev   = slice_first ? '0 : fullness_q;
+  assign above_prev      = slice_first ? '0 : above_q;
+  assign edge_limit_prev = slice_first ? '0 : edge_limit_q;
+  assign bit_save_prev   = slice_first ? '0 : bit_save_q;
+  assign mpp_state_prev  = slice_first ? '0 : mpp_state_q;
 
-  // Buffer model
-  assign fullness = filled - $signed({13'd0, drain_bits});
-  assign model_in = fullness + xform_offset - $signed({3'b000, params.rc_model_size});
+  // ==========================================================================
+  // Buffer model and range of the next group
+  // ==========================================================================
 
-  assign model_scaled   = $signed({20'd0, scale}) * 26'(model_in);
-  assign model_fullness = model_scaled >>> 3;
+  assign filled   = fullness_prev + $signed({11'd0, coded_bits});
+  assign fullness = fullness_prev + $signed({11'd0, coded_bits}) - $signed({13'd0, drain_bits});
+  assign model_in = 21'(fullness_prev) + $signed({14'd0, coded_bits}) + 21'(throttle);
 
-  // Range for the next group: model > threshold x 64 - model size, compared
-  // as (model + model size - 1) / 64 >= threshold
-  assign model_level = 20'((model_fullness + $signed({10'd0, params.rc_model_size}) - 26'sd1) >>> 6);
+  assign overflow_avoid = (model_in > 21'(OVERFLOW_AVOID));
+  assign low_fullness   = (fullness < 18'(RC_LOW_FULL));
+  assign edge_fullness  = (fullness >= 18'(RC_EDGE_FULL));
+
+  // The range test model / 8 > threshold x 64 - model size is taken as
+  // (scale x model + 8 x model size - 8) / 512 >= threshold, and the scale is
+  // spread over the three terms of the model so that one adder tree does it.
+  assign model_scaled = $signed({22'd0, scale}) * 28'(fullness_prev)
+                      + $signed({22'd0, scale}) * $signed({21'd0, coded_bits})
+                      + $signed({22'd0, scale}) * 28'(throttle)
+                      + $signed({9'd0, params.rc_model_size, 3'b000}) - 28'sd8;
+  assign model_level  = 19'(model_scaled >>> 9);
 
   always_comb begin
-    logic [14:1] above_threshold;
-    logic [14:1] highest;
-    for (int index = 1; index < 15; index++) begin
-      above_threshold[index] = !model_level[19]
-                             && ((model_level[18:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]));
-    end
-    highest    = above_threshold & ~(above_threshold >> 1) & ~(above_threshold >> 2) & ~(above_threshold >> 3)
-               & ~(above_threshold >> 4) & ~(above_threshold >> 5) & ~(above_threshold >> 6)
-               & ~(above_threshold >> 7) & ~(above_threshold >> 8) & ~(above_threshold >> 9)
-               & ~(above_threshold >> 10) & ~(above_threshold >> 11) & ~(above_threshold >> 12)
-               & ~(above_threshold >> 13);
-    range_next = 4'd0;
-    for (int index = 1; index < 15; index++) begin
-      range_next = range_next | ({4{highest[index]}} & 4'(index));
+    for (int index = 1; index < RANGES; index++) begin
+      above[index] = !model_level[18]
+                   && ((model_level[17:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]));
     end
   end
 
-  assign overflow_avoid = (model_in > 19'(OVERFLOW_AVOID));
+  // The buffer model over or under its limits, or the range model above the
+  // top threshold, means a damaged stream
+  assign model_ceiling = $signed({9'd0, params.rc_model_size, 3'b000});
+  assign model_error   = fullness[17] || (model_scaled >= model_ceiling)
+                       || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
 
-  // Bits per group target for the range chosen one group earlier
-  assign target_raw   = $signed({4'd0, group_size, 3'd0}) + $signed({{3{params.range_bpg_offset[range_prev][5]}}, params.range_bpg_offset[range_prev]})
-                      + $signed({bpg_offset[7], bpg_offset});
-  assign target       = target_raw[8] ? 8'd0 : target_raw[7:0];
-  assign target_minus = (target > {4'd0, params.rc_tgt_offset_lo}) ? (target - {4'd0, params.rc_tgt_offset_lo}) : 8'd0;
-  assign target_plus  = target + {4'd0, params.rc_tgt_offset_hi};
-  assign increase     = ($signed({2'b00, coded_bits}) - $signed({1'b0, target})) >>> 1;
+  // ==========================================================================
+  // Range chosen one group earlier
+  // ==========================================================================
 
+  // The highest threshold passed selects the range
+  always_comb begin
+    range_hot[0] = (above_prev == '0);
+    for (int index = 1; index < RANGES; index++) begin
+      range_hot[index] = above_prev[index] && ((above_prev >> index) == '0);
+    end
+  end
+
+  always_comb begin
+    range_offset = '0;
+    min_qp       = '0;
+    max_qp       = '0;
+    for (int index = 0; index < RANGES; index++) begin
+      range_offset = range_offset | ({6{range_hot[index]}} & params.range_bpg_offset[index]);
+      min_qp       = min_qp       | ({4{range_hot[index]}} & params.range_min_qp[index]);
+      max_qp       = max_qp       | ({4{range_hot[index]}} & params.range_max_qp[index]);
+    end
+  end
+
+  // ==========================================================================
+  // Bits per group target
+  // ==========================================================================
+
+  // The target is max(0, base + range offset). Each test against it is made
+  // against the range offset alone, with the rest taken beforehand.
+  assign low_margin   = $signed({4'd0, rc_size_group}) + $signed({7'd0, params.rc_tgt_offset_lo}) - 11'(target_base);
+  assign high_margin  = $signed({4'd0, coded_bits}) - $signed({7'd0, params.rc_tgt_offset_hi}) - 11'(target_base);
+  assign coded_margin = $signed({4'd0, coded_bits}) - 11'(target_base);
+
+  assign target_positive = (11'(range_offset) > -11'(target_base));
+  assign under_target    = (low_margin < 11'(range_offset));
+  assign over_target     = (coded_bits > {3'd0, params.rc_tgt_offset_hi}) && (high_margin > 11'(range_offset));
+  assign excess          = target_positive ? (coded_margin - 11'(range_offset)) : $signed({4'd0, coded_bits});
+  assign increase        = 10'(excess >>> 1);
+
+  // ==========================================================================
   // Bit saving mode after runs of midpoint coded groups
+  // ==========================================================================
+
   assign activity = {2'b00, prev2_qp_q} + {2'b00, luma_pred_size} + {2'b00, chroma_pred_size};
 
   always_comb begin
@@ -156,59 +205,75 @@ module dsc_rate_control
     end
   end
 
+  // ==========================================================================
   // Short term QP adjustment
-  assign current_qp  = ($signed({3'b000, stage_qp_q}) > $signed({3'b000, params.range_min_qp[range_prev]}))
-                     ? $signed({3'b000, stage_qp_q}) : $signed({3'b000, params.range_min_qp[range_prev]});
-  assign edge_growth = ({3'd0, rc_size_group, 1'b0} < ({4'd0, size_prev} * {7'd0, params.rc_edge_factor}));
+  // ==========================================================================
+
+  // Every case is clamped on its own and the case is picked last
+  function automatic logic [3:0] clamp_qp(input logic signed [10:0] value, input logic [3:0] low,
+                                          input logic [3:0] high);
+    if (value < $signed({7'd0, low})) begin
+      clamp_qp = low;
+    end else if (value > $signed({7'd0, high})) begin
+      clamp_qp = high;
+    end else begin
+      clamp_qp = value[3:0];
+    end
+  endfunction
+
+  assign current_qp  = (stage_qp_q > min_qp) ? stage_qp_q : min_qp;
+  assign edge_growth = ({3'd0, rc_size_group, 1'b0} < edge_limit_prev);
 
   always_comb begin
-    qp_low  = $signed({3'b000, params.range_min_qp[range_prev]});
-    qp_high = $signed({3'b000, params.range_max_qp[range_prev]});
-    if (fullness < 18'(RC_LOW_FULL)) begin
-      new_qp = 10'(qp_low);
-    end else if (bit_save != 2'd0) begin
-      qp_high = (qp_high == 7'sd15) ? 7'sd15 : (qp_high + 7'sd1);
-      new_qp  = (bit_save == 2'd1) ? $signed({6'd0, stage_qp_q}) : ($signed({6'd0, stage_qp_q}) + 10'sd2);
-    end else if (rc_size_group == 7'd3) begin
-      qp_low = (qp_low > 7'sd4) ? (qp_low - 7'sd4) : 7'sd0;
-      new_qp = $signed({6'd0, stage_qp_q}) - 10'sd1;
-    end else if ({1'b0, rc_size_group} < target_minus) begin
-      new_qp = $signed({6'd0, stage_qp_q}) - 10'sd1;
-    end else if ((fullness >= 18'(RC_EDGE_FULL)) && ({1'b0, coded_bits} > target_plus)) begin
-      if ($signed({3'b000, prev2_qp_q}) == current_qp) begin
-        new_qp = edge_growth ? (10'(current_qp) + 10'(increase)) : 10'(current_qp);
-      end else if ($signed({3'b000, prev2_qp_q}) < current_qp) begin
-        new_qp = (edge_growth && (current_qp < $signed({2'b00, params.rc_quant_incr_limit0})))
-               ? (10'(current_qp) + 10'(increase)) : 10'(current_qp);
-      end else if (current_qp < $signed({2'b00, params.rc_quant_incr_limit1})) begin
-        new_qp = 10'(current_qp) + 10'(increase);
-      end else begin
-        new_qp = 10'(current_qp);
-      end
+    if (prev2_qp_q == current_qp) begin
+      edge_raise = edge_growth;
+    end else if (prev2_qp_q < current_qp) begin
+      edge_raise = edge_growth && ({1'b0, current_qp} < params.rc_quant_incr_limit0);
     end else begin
-      new_qp = $signed({6'd0, stage_qp_q});
+      edge_raise = ({1'b0, current_qp} < params.rc_quant_incr_limit1);
     end
+  end
 
+  assign raised_qp = $signed({7'd0, current_qp}) + 11'(increase);
+  assign save_high = (max_qp == 4'd15) ? 4'd15 : (max_qp + 4'd1);
+  assign size_low  = (min_qp > 4'd4) ? (min_qp - 4'd4) : 4'd0;
+
+  assign save_qp  = clamp_qp($signed({7'd0, stage_qp_q}) + ((bit_save == 2'd2) ? 11'sd2 : 11'sd0), min_qp, save_high);
+  assign lower_qp = clamp_qp($signed({7'd0, stage_qp_q}) - 11'sd1, min_qp, max_qp);
+  assign size_qp  = clamp_qp($signed({7'd0, stage_qp_q}) - 11'sd1, size_low, max_qp);
+  assign edge_qp  = clamp_qp(edge_raise ? raised_qp : $signed({7'd0, current_qp}), min_qp, max_qp);
+  assign hold_qp  = clamp_qp($signed({7'd0, stage_qp_q}), min_qp, max_qp);
+
+  always_comb begin
     if (overflow_avoid) begin
-      stage_qp = params.range_max_qp[14];
-    end else if (new_qp < 10'(qp_low)) begin
-      stage_qp = qp_low[3:0];
-    end else if (new_qp > 10'(qp_high)) begin
-      stage_qp = qp_high[3:0];
+      stage_qp = params.range_max_qp[RANGES-1];
+    end else if (low_fullness) begin
+      stage_qp = clamp_qp($signed({7'd0, min_qp}), min_qp, max_qp);
+    end else if (bit_save != 2'd0) begin
+      stage_qp = save_qp;
+    end else if (rc_size_group == 7'd3) begin
+      stage_qp = size_qp;
+    end else if (under_target) begin
+      stage_qp = lower_qp;
+    end else if (edge_fullness && over_target) begin
+      stage_qp = edge_qp;
     end else begin
-      stage_qp = new_qp[3:0];
+      stage_qp = hold_qp;
     end
   end
 
   always_ff @(posedge step_clk) begin
-    fullness_q  <= fullness;
-    range_q     <= range_next;
-    size_prev_q <= rc_size_group;
-    bit_save_q  <= bit_save;
-    mpp_state_q <= mpp_state;
+    fullness_q   <= fullness;
+    above_q      <= above;
+    edge_limit_q <= {4'd0, rc_size_group} * {7'd0, params.rc_edge_factor};
+    bit_save_q   <= bit_save;
+    mpp_state_q  <= mpp_state;
   end
 
-  // Flatness override of the group being parsed, applied to the new QP
+  // ==========================================================================
+  // Flatness override of the group being parsed
+  // ==========================================================================
+
   assign flat_source = parse_slice_first ? 4'd0 : stage_qp;
 
   always_comb begin

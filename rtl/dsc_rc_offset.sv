@@ -12,19 +12,20 @@ module dsc_rc_offset
   input  logic               pipe_clk,
   input  logic               restart,
   input  dsc_offset_params_t params,
+  input  logic [15:0]        model_size,
 
   // Position of the group being parsed
   input  logic               first_group,
   input  logic               first_line,
   input  logic               second_line,
+  input  logic               line_end,
   input  logic [1:0]         group_size,
 
   // Values for the rate control of this group
   output logic [5:0]         scale,
-  output logic signed [7:0]  bpg_offset,
-  output logic signed [17:0] xform_offset,
-  output logic [4:0]         drain_bits,
-  output logic [1:0]         drain_group_size
+  output logic signed [9:0]  target_base,
+  output logic signed [19:0] throttle,
+  output logic [4:0]         drain_bits
 );
 
   logic [5:0]         scale_q;
@@ -35,45 +36,93 @@ module dsc_rc_offset
   logic signed [17:0] offset_q;
   logic [10:0]        fraction_q;
   logic [10:0]        pixel_count_q;
+  logic               in_delay_q;
+  logic [10:0]        delay_left_q;
   logic [1:0]         prev_size_q;
+  logic signed [7:0]  target_q;
+  logic signed [18:0] increment_q;
 
   logic [5:0]         scale_next;
   logic [15:0]        counter_next;
   logic               increment_started_next;
   logic [15:0]        counter_plus;
-  logic signed [7:0]  target;
-  logic signed [18:0] increment;
+  logic               first_line_next;
+  logic               second_line_next;
+  logic signed [7:0]  target_next;
+  logic signed [18:0] increment_next;
+  logic [11:0]        fraction_sum;
+  logic signed [17:0] second_adjust;
+  logic signed [17:0] delay_adjust;
   logic signed [17:0] offset_base;
-  logic signed [18:0] fraction_sum;
   logic signed [17:0] offset_sum;
   logic signed [17:0] final_offset;
   logic               clamp_enabled_next;
   logic signed [17:0] offset_next;
-  logic               in_delay;
-  logic [10:0]        delay_left;
+  logic               offset_clamped;
+  logic [4:0]         drain;
+  logic signed [19:0] sum_throttle;
+  logic signed [19:0] final_throttle;
+  logic signed [19:0] throttle_next;
+  logic [1:0]         previous;
   logic [1:0]         delay_pixels;
   logic [10:0]        count_after;
+  logic [10:0]        pixel_count_next;
   logic [10:0]        delay;
   logic [1:0]         drained_pixels;
 
   assign delay        = {1'b0, params.initial_xmit_delay};
   assign counter_plus = counter_q + 16'd1;
-  assign in_delay     = (pixel_count_q < delay);
-  assign delay_left   = delay - pixel_count_q;
   assign final_offset = $signed({2'b00, params.final_offset});
 
-  // Pixels of the previous group still inside the initial transmit delay
+  // ==========================================================================
+  // Line class of the next group and its offset step
+  // ==========================================================================
+
+  assign first_line_next  = restart || (first_line && !line_end);
+  assign second_line_next = !restart && (line_end ? first_line : second_line);
+
   always_comb begin
-    logic [1:0] previous;
-    previous = first_group ? 2'd3 : prev_size_q;
-    if (delay_left < {9'd0, previous}) begin
-      delay_pixels = delay_left[1:0];
+    target_next    = first_line_next ? $signed({3'b000, params.first_line_bpg_offset})
+                                     : -$signed({3'b000, params.nfl_bpg_offset[15:11]});
+    increment_next = first_line_next ? -$signed({3'b000, params.first_line_bpg_offset, 11'd0})
+                                     : $signed({3'b000, params.nfl_bpg_offset});
+    if (second_line_next) begin
+      target_next    = target_next + $signed({3'b000, params.second_line_bpg_offset});
+      increment_next = increment_next - $signed({3'b000, params.second_line_bpg_offset, 11'd0});
     end else begin
-      delay_pixels = previous;
+      target_next    = target_next - $signed({3'b000, params.nsl_bpg_offset[15:11]});
+      increment_next = increment_next + $signed({3'b000, params.nsl_bpg_offset});
+    end
+    target_next    = target_next - $signed({3'b000, params.slice_bpg_offset[15:11]});
+    increment_next = increment_next + $signed({3'b000, params.slice_bpg_offset});
+  end
+
+  // ==========================================================================
+  // Initial transmit delay
+  // ==========================================================================
+
+  // Pixels of the previous group still inside the delay
+  assign previous     = first_group ? 2'd3 : prev_size_q;
+  assign delay_pixels = ((delay_left_q[10:2] == '0) && (delay_left_q[1:0] < previous)) ? delay_left_q[1:0] : previous;
+
+  assign count_after      = pixel_count_q + {9'd0, group_size};
+  assign pixel_count_next = count_after[10] ? 11'd1024 : count_after;
+
+  // Buffer drain of this group, one pixel's bits per pixel past the delay
+  always_comb begin
+    if (pixel_count_q + 11'd1 >= delay) begin
+      drained_pixels = group_size;
+    end else if (count_after >= delay) begin
+      drained_pixels = 2'(count_after - delay + 11'd1);
+    end else begin
+      drained_pixels = 2'd0;
     end
   end
 
+  // ==========================================================================
   // Scale adjustment
+  // ==========================================================================
+
   always_comb begin
     scale_next             = scale_q;
     counter_next           = counter_q;
@@ -96,7 +145,7 @@ module dsc_rc_offset
         counter_next = counter_plus;
       end
     end
-    if (!in_delay && (params.scale_increment_interval != 16'd0) && !increment_started_q
+    if (!in_delay_q && (params.scale_increment_interval != 16'd0) && !increment_started_q
         && !first_line && (offset_base > 0)) begin
       scale_next             = 6'd9;
       counter_next           = 16'd0;
@@ -104,46 +153,33 @@ module dsc_rc_offset
     end
   end
 
-  // Target offset and offset increment, 11 fractional bits
-  always_comb begin
-    target    = first_line ? $signed({3'b000, params.first_line_bpg_offset})
-                           : -$signed({3'b000, params.nfl_bpg_offset[15:11]});
-    increment = first_line ? -$signed({3'b000, params.first_line_bpg_offset, 11'd0})
-                           : $signed({3'b000, params.nfl_bpg_offset});
-    if (second_line) begin
-      target    = target + $signed({3'b000, params.second_line_bpg_offset});
-      increment = increment - $signed({3'b000, params.second_line_bpg_offset, 11'd0});
-    end else begin
-      target    = target - $signed({3'b000, params.nsl_bpg_offset[15:11]});
-      increment = increment + $signed({3'b000, params.nsl_bpg_offset});
-    end
-    if (in_delay) begin
-      increment = increment - $signed({3'b000, delay_pixels, 14'd0});
-    end
-    target    = target - $signed({3'b000, params.slice_bpg_offset[15:11]});
-    increment = increment + $signed({3'b000, params.slice_bpg_offset});
-  end
+  // ==========================================================================
+  // Transform offset
+  // ==========================================================================
 
-  assign offset_base  = (second_line && !second_applied_q)
-                      ? (offset_q - $signed({2'b00, params.second_line_offset_adj})) : offset_q;
-  assign fraction_sum = $signed({8'd0, fraction_q}) + increment;
-  assign offset_sum   = offset_base + 18'(fraction_sum >>> 11);
+  // The step has 11 fractional bits. Only the fraction is added to the carried
+  // fraction, and its carry joins the integer terms in one sum.
+  assign second_adjust = (second_line && !second_applied_q) ? $signed({2'b00, params.second_line_offset_adj}) : 18'sd0;
+  assign delay_adjust  = in_delay_q ? $signed({13'd0, delay_pixels, 3'b000}) : 18'sd0;
+  assign offset_base   = offset_q - second_adjust;
+  assign fraction_sum  = {1'b0, fraction_q} + {1'b0, increment_q[10:0]};
+  assign offset_sum    = offset_q + 18'(increment_q >>> 11) + {17'd0, fraction_sum[11]} - second_adjust - delay_adjust;
 
   assign clamp_enabled_next = clamp_enabled_q || (offset_sum < final_offset);
-  assign offset_next        = (clamp_enabled_next && (offset_sum > final_offset)) ? final_offset : offset_sum;
+  assign offset_clamped     = clamp_enabled_next && (offset_sum > final_offset);
+  assign offset_next        = offset_clamped ? final_offset : offset_sum;
 
-  // Buffer drain of this group, one pixel's bits per pixel past the delay
-  assign count_after = pixel_count_q + {9'd0, group_size};
+  // The rate control takes the offset less the drain and the model size, and
+  // that sum is formed beside the offset rather than after it
+  assign drain          = {drained_pixels, 3'b000};
+  assign sum_throttle   = 20'(offset_q) + 20'(increment_q >>> 11) + {19'd0, fraction_sum[11]} - 20'(second_adjust)
+                        - 20'(delay_adjust) - $signed({15'd0, drain}) - $signed({4'd0, model_size});
+  assign final_throttle = 20'(final_offset) - $signed({15'd0, drain}) - $signed({4'd0, model_size});
+  assign throttle_next  = offset_clamped ? final_throttle : sum_throttle;
 
-  always_comb begin
-    if (pixel_count_q + 11'd1 >= delay) begin
-      drained_pixels = group_size;
-    end else if (count_after >= delay) begin
-      drained_pixels = 2'(count_after - delay + 11'd1);
-    end else begin
-      drained_pixels = 2'd0;
-    end
-  end
+  // ==========================================================================
+  // State
+  // ==========================================================================
 
   always_ff @(posedge step_clk) begin
     if (restart) begin
@@ -153,6 +189,8 @@ module dsc_rc_offset
       offset_q            <= $signed({2'b00, params.initial_offset}) + $signed({2'b00, params.second_line_offset_adj});
       fraction_q          <= '0;
       pixel_count_q       <= '0;
+      in_delay_q          <= (delay != 11'd0);
+      delay_left_q        <= delay;
     end else begin
       scale_q             <= scale_next;
       counter_q           <= counter_next;
@@ -161,17 +199,20 @@ module dsc_rc_offset
       clamp_enabled_q     <= clamp_enabled_next;
       offset_q            <= offset_next;
       fraction_q          <= fraction_sum[10:0];
-      pixel_count_q       <= count_after[10] ? 11'd1024 : count_after;
+      pixel_count_q       <= pixel_count_next;
+      in_delay_q          <= (pixel_count_next < delay);
+      delay_left_q        <= delay - pixel_count_next;
       prev_size_q         <= group_size;
     end
+    target_q    <= target_next;
+    increment_q <= increment_next;
   end
 
   always_ff @(posedge pipe_clk) begin
-    scale            <= scale_next;
-    bpg_offset       <= target;
-    xform_offset     <= offset_next;
-    drain_bits       <= {drained_pixels, 3'b000};
-    drain_group_size <= group_size;
+    scale       <= scale_next;
+    target_base <= 10'(target_q) + $signed({5'd0, group_size, 3'b000});
+    throttle    <= throttle_next;
+    drain_bits  <= drain;
   end
 
 endmodule

@@ -72,7 +72,12 @@ module dsc_substream
   logic             longest_ich;
   logic [3:0]       longest_size;
   logic [5:0]       longest_consumed;
-  logic [6:0]       request_limit;
+  logic signed [8:0] fill_signed;
+  logic signed [8:0] size_signed;
+  logic signed [8:0] triple_size;
+  logic signed [8:0] longest_fixed;
+  logic             longest_under;
+  logic             longest_request;
   logic             unit_ich;
   logic             unit_mpp;
   logic             ich_consumes;
@@ -135,31 +140,47 @@ module dsc_substream
   assign longest_size     = max_size + 4'(LUMA) - 4'(escape_after_ich);
   assign longest_consumed = flat_count + {2'b00, max_prefix}
                           + (longest_ich ? 6'd5 : ({1'b0, longest_size, 1'b0} + {2'b00, longest_size}));
-  assign request_limit    = total_fill - 7'(MAX_SE_BITS);
+
+  // The word request is on the loop, so each bit count test is made against
+  // the adjusted size alone, with the rest taken from registers beforehand
+  assign fill_signed     = $signed({2'b00, total_fill});
+  assign size_signed     = $signed({5'd0, adj_size});
+  assign triple_size     = $signed({3'd0, adj_size, 1'b0}) + size_signed;
+  assign longest_fixed   = $signed({3'd0, flat_count}) + $signed({5'd0, max_size}) + 9'(LUMA)
+                         + (longest_ich ? 9'sd5 : ($signed({4'd0, longest_size, 1'b0}) + $signed({5'd0, longest_size})));
+  assign longest_under   = (size_signed < (longest_fixed - fill_signed));
+  assign longest_request = (size_signed < (longest_fixed - fill_signed + 9'sd36));
 
   always_comb begin
     for (int length = 0; length < LENGTHS; length++) begin
-      logic ended;
-      ended = (4'(length) < max_prefix);
+      logic signed [8:0] spare;
+      logic              ended;
+      spare = fill_signed - $signed({3'd0, flat_count}) - 9'sd1 - 9'(4 * length)
+            + (escape_after_ich ? 9'sd3 : 9'sd0);
+      ended = (size_signed < ($signed({5'd0, max_size}) + 9'(LUMA) - 9'(length)));
       if (escape_after_ich && length == 0) begin
         length_bits[length]     = 4'd1;
         length_size[length]     = size_base;
         length_ich[length]      = 1'b1;
         length_consumed[length] = flat_count + 6'd6;
+        length_underrun[length] = ({1'b0, flat_count} + 7'd6 > total_fill);
+        length_request[length]  = ({1'b0, flat_count} + 7'd6 + 7'(MAX_SE_BITS) > total_fill);
       end else if (ended) begin
         length_bits[length]     = 4'(length + 1);
         length_size[length]     = size_base + 4'(length);
         length_ich[length]      = 1'b0;
         length_consumed[length] = consumed_base + 6'(4 * length);
+        length_underrun[length] = (triple_size > spare);
+        length_request[length]  = (triple_size > (spare - 9'sd36));
       end else begin
         length_bits[length]     = max_prefix;
         length_size[length]     = longest_size;
         length_ich[length]      = longest_ich;
         length_consumed[length] = longest_consumed;
+        length_underrun[length] = longest_under;
+        length_request[length]  = longest_request;
       end
-      length_mpp[length]      = !length_ich[length] && (length_size[length] == max_size);
-      length_underrun[length] = ({1'b0, length_consumed[length]} > total_fill);
-      length_request[length]  = length_underrun[length] || ({1'b0, length_consumed[length]} > request_limit);
+      length_mpp[length] = !length_ich[length] && (length_size[length] == max_size);
     end
   end
 

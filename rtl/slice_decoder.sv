@@ -64,6 +64,7 @@ module slice_decoder
   logic        abort;
   logic        stream_underrun;
   logic        model_error;
+  logic        model_error_q;
   logic        stream_error;
   logic        error_reported;
   logic        drained;
@@ -97,6 +98,10 @@ module slice_decoder
   logic        e1_first_line;
   logic        e1_second_line;
   logic        e1_line_end;
+  logic        e1_slice_last_line;
+  logic        e1_picture_last_line;
+  logic        e1_output_line;
+  logic        e1_output_last_line;
   logic [1:0]  e1_group_size;
   logic        e1_last_of_slice;
   logic        e1_last_of_picture;
@@ -119,10 +124,9 @@ module slice_decoder
   logic        e2_first_flat_none;
   logic [3:0]  e2_qp;
   logic [5:0]  e2_scale;
-  logic signed [7:0]  e2_bpg_offset;
-  logic signed [17:0] e2_xform_offset;
+  logic signed [9:0]  e2_target_base;
+  logic signed [19:0] e2_throttle;
   logic [4:0]  e2_drain_bits;
-  logic [1:0]  e2_drain_group_size;
 
   // Prediction stage
   logic        e2_slice_first;
@@ -343,35 +347,50 @@ module slice_decoder
   // E1: parse position
   // ==========================================================================
 
-  assign e1_first_line      = (e1_line_in_slice == 16'd0);
-  assign e1_second_line     = (e1_line_in_slice == 16'd1);
-  assign e1_line_end        = (e1_remaining <= 11'd3);
+  // Line flags are kept in flops, so that the slice restart reaches the parse
+  // units straight from a register
   assign e1_group_size      = e1_line_end ? e1_remaining[1:0] : 2'd3;
-  assign e1_last_of_slice   = e1_line_end && ((e1_line_in_slice + 16'd1) == params.slice_height);
-  assign e1_last_of_picture = e1_last_of_slice && ((e1_line + 16'd1) >= params.pic_height);
+  assign e1_last_of_slice   = e1_line_end && e1_slice_last_line;
+  assign e1_last_of_picture = e1_last_of_slice && e1_picture_last_line;
   assign e1_restart         = init_q || e1_last_of_slice;
 
   always_ff @(posedge e1_clk) begin
     if (init_q) begin
-      e1_line_start    <= 1'b1;
-      e1_remaining     <= params.pic_width;
-      e1_line_in_slice <= '0;
-      e1_line          <= '0;
-      e1_phase         <= '0;
-      e1_slice_first   <= 1'b1;
-      e1_chunk_end     <= picture_base + {12'd0, params.pic_width};
+      e1_line_start        <= 1'b1;
+      e1_remaining         <= params.pic_width;
+      e1_line_end          <= (params.pic_width <= 11'd3);
+      e1_line_in_slice     <= '0;
+      e1_line              <= '0;
+      e1_first_line        <= 1'b1;
+      e1_second_line       <= 1'b0;
+      e1_slice_last_line   <= (params.slice_height == 16'd1);
+      e1_picture_last_line <= (params.pic_height <= 16'd1);
+      e1_output_line       <= (params.pic_height != 16'd0);
+      e1_output_last_line  <= (params.pic_height == 16'd1);
+      e1_phase             <= '0;
+      e1_slice_first       <= 1'b1;
+      e1_chunk_end         <= picture_base + {12'd0, params.pic_width};
     end else begin
       e1_phase       <= e1_last_of_slice ? 2'd0 : (e1_phase + 2'd1);
       e1_slice_first <= e1_last_of_slice;
       if (e1_line_end) begin
-        e1_line_start    <= 1'b1;
-        e1_remaining     <= params.pic_width;
-        e1_line_in_slice <= e1_last_of_slice ? 16'd0 : (e1_line_in_slice + 16'd1);
-        e1_line          <= e1_line + 16'd1;
-        e1_chunk_end     <= e1_chunk_end + {12'd0, params.pic_width};
+        e1_line_start        <= 1'b1;
+        e1_remaining         <= params.pic_width;
+        e1_line_end          <= (params.pic_width <= 11'd3);
+        e1_line_in_slice     <= e1_last_of_slice ? 16'd0 : (e1_line_in_slice + 16'd1);
+        e1_line              <= e1_line + 16'd1;
+        e1_first_line        <= e1_last_of_slice;
+        e1_second_line       <= e1_first_line && !e1_last_of_slice;
+        e1_slice_last_line   <= e1_last_of_slice ? (params.slice_height == 16'd1)
+                                                 : ((e1_line_in_slice + 16'd2) == params.slice_height);
+        e1_picture_last_line <= ((e1_line + 16'd2) >= params.pic_height);
+        e1_output_line       <= ((e1_line + 16'd1) < params.pic_height);
+        e1_output_last_line  <= ((e1_line + 16'd2) == params.pic_height);
+        e1_chunk_end         <= e1_chunk_end + {12'd0, params.pic_width};
       end else begin
         e1_line_start <= 1'b0;
         e1_remaining  <= e1_remaining - 11'd3;
+        e1_line_end   <= (e1_remaining <= 11'd6);
       end
     end
   end
@@ -424,15 +443,16 @@ module slice_decoder
     .pipe_clk         (pipe_clk),
     .restart          (e1_restart),
     .params           (params.offset),
+    .model_size       (params.rc.rc_model_size),
     .first_group      (e1_slice_first),
     .first_line       (e1_first_line),
     .second_line      (e1_second_line),
+    .line_end         (e1_line_end),
     .group_size       (e1_group_size),
     .scale            (e2_scale),
-    .bpg_offset       (e2_bpg_offset),
-    .xform_offset     (e2_xform_offset),
-    .drain_bits       (e2_drain_bits),
-    .drain_group_size (e2_drain_group_size)
+    .target_base      (e2_target_base),
+    .throttle         (e2_throttle),
+    .drain_bits       (e2_drain_bits)
   );
 
   always_ff @(posedge pipe_clk) begin
@@ -441,9 +461,9 @@ module slice_decoder
     e2_line_start      <= e1_line_start;
     e2_remaining       <= (e1_remaining > 11'd7) ? 3'd7 : e1_remaining[2:0];
     e2_group_size      <= e1_group_size;
-    e2_output          <= (e1_line < params.pic_height);
+    e2_output          <= e1_output_line;
     e2_picture_first   <= e1_slice_first && (e1_line == 16'd0);
-    e2_last_output <= e1_line_end && ((e1_line + 16'd1) == params.pic_height);
+    e2_last_output     <= e1_line_end && e1_output_last_line;
   end
 
   // ==========================================================================
@@ -464,10 +484,9 @@ module slice_decoder
     .chroma_pred_size  (e2_chroma_pred_size),
     .first_flat_none   (e2_first_flat_none),
     .scale             (e2_scale),
-    .bpg_offset        (e2_bpg_offset),
-    .xform_offset      (e2_xform_offset),
+    .target_base       (e2_target_base),
+    .throttle          (e2_throttle),
     .drain_bits        (e2_drain_bits),
-    .group_size        (e2_drain_group_size),
     .parse_slice_first (e1_slice_first),
     .qp                (e1_qp),
     .flat_apply        (flat_apply),
@@ -722,8 +741,9 @@ module slice_decoder
   // Status and performance
   // ==========================================================================
 
-  // One decoder_error for the first damage seen in a picture
-  assign stream_error = (parse && stream_underrun) || (advance && e2_valid && model_error);
+  // One decoder_error for the first damage seen in a picture. The buffer model
+  // check ends a long rate control path, so it is reported a cycle late.
+  assign stream_error = (parse && stream_underrun) || model_error_q;
 
   assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
   assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
@@ -740,7 +760,9 @@ module slice_decoder
       picture_done_toggle  <= 1'b0;
       decoder_error_toggle <= 1'b0;
       error_reported       <= 1'b0;
+      model_error_q        <= 1'b0;
     end else begin
+      model_error_q <= advance && e2_valid && model_error;
       if (group_valid && group_first) begin
         measuring <= !out_last;
       end else if (group_valid && out_last) begin

@@ -65,6 +65,32 @@ proc run_check {} {
     pass "check_setup in $mode finds no unconstrained endpoint, unclocked register or missing delay"
   }
 
+  # OpenSTA does not count an output without an output delay as an
+  # unconstrained endpoint, so every port is looked up in the constraints as
+  # written back.
+  set written [file join $reports_dir check_flow_$mode.sdc]
+  write_sdc $written
+  set stream [open $written]
+  set constrained {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(set_input_delay|set_output_delay|create_clock|set_case_analysis) .*\[get_ports \{([^\}]+)\}\]} $line -> command port]} {
+      dict set constrained $port 1
+    }
+  }
+  close $stream
+  set loose {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $constrained [$bterm getName]]} {
+      lappend loose [$bterm getName]
+    }
+  }
+  if {[llength $loose]} {
+    fail "[llength $loose] ports in $mode have no delay, clock or case analysis, first [lindex $loose 0]"
+  } else {
+    pass "every port in $mode has a delay, a clock or case analysis"
+  }
+
   # --------------------------------------------------------------------------
   # Macros
   # --------------------------------------------------------------------------

@@ -1,4 +1,8 @@
-// panel_de from a flop that no reset reaches
+// ============================================================================
+// reset_unknown_output.v
+// Netlist whose panel_de no reset reaches
+// ============================================================================
+
 module repeater_core (core_clk, axi_clk, rx_word_clk, tx_word_clk, pix_clk, core_rst_n, axi_rst_n, rx_rst_n, tx_rst_n, pix_rst_n, scan_en, test_mode, scan_in, scan_out, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, irq, panel_hs, panel_vs, panel_de, link_tx_flags);
   input core_clk;
   input axi_clk;

@@ -1,4 +1,8 @@
-// Twelve chains of two flops, each one wired as the stitcher wires them
+// ============================================================================
+// scan_chains_good.v
+// Twelve two-flop scan chains, correctly stitched
+// ============================================================================
+
 module repeater_core (core_clk, axi_clk, rx_word_clk, tx_word_clk, pix_clk, core_rst_n, axi_rst_n, rx_rst_n, tx_rst_n, pix_rst_n, scan_en, test_mode, scan_in, scan_out, s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp, irq, panel_hs, panel_vs, panel_de, link_tx_flags);
   input core_clk;
   input axi_clk;
