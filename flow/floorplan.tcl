@@ -172,6 +172,23 @@ foreach inst $macros {
   $inst setPlacementStatus FIRM
 }
 
+# The gaps between pairs carry the east-west routes past the macro columns,
+# and placement there is held to 30% to leave them room.
+foreach column [list $west_column $east_column] {
+  set below ""
+  foreach {pattern orientation space} $column {
+    set box [[$block findInst [find_macro $macros $pattern]] getBBox]
+    if {$orientation eq "MX" && $below ne ""} {
+      create_blockage -max_density 30 -region [list \
+        [expr {double(min([$box xMin], [$below xMin])) / $units - $halo}] \
+        [expr {double([$below yMax]) / $units + $halo}] \
+        [expr {double(max([$box xMax], [$below xMax])) / $units + $halo}] \
+        [expr {double([$box yMin]) / $units - $halo}]]
+    }
+    set below $box
+  }
+}
+
 # Rows under the macros and their halos are removed, and the halos are
 # blocked, so that global placement keeps out of them too.
 cut_rows -halo_width_x $halo -halo_width_y $halo

@@ -39,6 +39,7 @@ module dsc_substream
 
   localparam int WIDTH   = SHIFTER_BITS;
   localparam int LENGTHS = 11;
+  localparam logic signed [8:0] LUMA_BIT = LUMA ? 9'sd1 : 9'sd0;
 
   logic [WIDTH-1:0] bits_q;
   logic [6:0]       fill_q;
@@ -146,7 +147,7 @@ module dsc_substream
   assign fill_signed     = $signed({2'b00, total_fill});
   assign size_signed     = $signed({5'd0, adj_size});
   assign triple_size     = $signed({3'd0, adj_size, 1'b0}) + size_signed;
-  assign longest_fixed   = $signed({3'd0, flat_count}) + $signed({5'd0, max_size}) + 9'(LUMA)
+  assign longest_fixed   = $signed({3'd0, flat_count}) + $signed({5'd0, max_size}) + LUMA_BIT
                          + (longest_ich ? 9'sd5 : ($signed({4'd0, longest_size, 1'b0}) + $signed({5'd0, longest_size})));
   assign longest_under   = (size_signed < (longest_fixed - fill_signed));
   assign longest_request = (size_signed < (longest_fixed - fill_signed + 9'sd36));
@@ -157,7 +158,7 @@ module dsc_substream
       logic              ended;
       spare = fill_signed - $signed({3'd0, flat_count}) - 9'sd1 - 9'(4 * length)
             + (escape_after_ich ? 9'sd3 : 9'sd0);
-      ended = (size_signed < ($signed({5'd0, max_size}) + 9'(LUMA) - 9'(length)));
+      ended = (size_signed < ($signed({5'd0, max_size}) + LUMA_BIT - 9'(length)));
       if (escape_after_ich && length == 0) begin
         length_bits[length]     = 4'd1;
         length_size[length]     = size_base;

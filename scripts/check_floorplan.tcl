@@ -157,7 +157,7 @@ proc run_check {} {
     foreach blockage [$block getBlockages] {
       lassign [box [$blockage getBBox]] bx0 by0 bx1 by1
       if {$bx0 <= [lindex $keepout 0] && $by0 <= [lindex $keepout 1] &&
-          $bx1 >= [lindex $keepout 2] && $by1 >= [lindex $keepout 3] && ![$blockage isSoft]} {
+          $bx1 >= [lindex $keepout 2] && $by1 >= [lindex $keepout 3] && ![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
         set covered 1
       }
     }
