@@ -6,6 +6,7 @@
 .PHONY: lint model-test cases ci early signoff selftest-checks
 
 SIGNOFF_CONFIG := signoff/repeater_core.toml
+PYTHON         ?= $(or $(PYTHON_EXE),python3)
 DESIGN_FILES    = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # ----------------------------------------------------------------------------
@@ -34,8 +35,8 @@ cases:
 
 selftest-checks:
 	mkdir -p build/selftest
-	$(PYTHON_EXE) tests/cases/checks/tm2_bad_layout.py build/selftest/tm2_bad.gds
-	! $(PYTHON_EXE) scripts/tm2_spacing.py build/selftest/tm2_bad.gds
+	$(PYTHON) tests/cases/checks/tm2_bad_layout.py build/selftest/tm2_bad.gds
+	! $(PYTHON) scripts/tm2_spacing.py build/selftest/tm2_bad.gds
 
 # ----------------------------------------------------------------------------
 # Continuous integration
