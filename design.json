@@ -3,6 +3,7 @@
   "files": [
     "rtl/repeater_pkg.sv",
     "rtl/dsc_pkg.sv",
+    "rtl/dsc_register_bank.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/crossing_reset.sv",

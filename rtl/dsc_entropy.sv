@@ -8,10 +8,10 @@ module dsc_entropy
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  step_clk,
-  input  logic                  pipe_clk,
+  input  logic                  scan_en,
 
   // Stage control
+  input  logic                  step,
   input  logic                  init,
   input  logic                  advance,
   input  logic                  parsing,
@@ -70,6 +70,20 @@ module dsc_entropy
   logic [15:0]       flat_sent_by_qp;
   logic [15:0]       below_top_by_qp;
   logic              flat_sent_next;
+  logic              below_top_next;
+  logic [1:0]        flat_bits_next;
+  logic [3:0]        qp_start;
+  logic [3:0]        luma_level_start;
+  logic [3:0]        chroma_level_start;
+  logic signed [4:0] luma_delta_start;
+  logic signed [4:0] chroma_delta_start;
+  logic              prev_ich_start;
+  logic              first_valid_start;
+  logic              flat_type_start;
+  logic [6:0]        coded_sum;
+  logic [6:0]        rc_size_sum;
+  logic [1:0]        mpp_sum;
+  logic [3:0]        chroma_pred_max;
   logic              somewhat_flat_next;
   logic [1:0]        phase_next;
   logic              prev_first_flat_next;
@@ -102,8 +116,10 @@ module dsc_entropy
   logic [1:0]        wanted_count;
   logic              attempt;
   logic              pending_valid;
-  logic [MUX_WORD_BITS-1:0] word [3];
-  logic [1:0]        cg_slot;
+  logic [143:0]      word;
+  logic [1:0]        wanted_q;
+  logic [1:0]        slot_q;
+  logic              capture;
 
   // ==========================================================================
   // QP of the next group
@@ -125,33 +141,22 @@ module dsc_entropy
   assign phase_next           = restart ? 2'd0 : (group_phase + 2'd1);
   assign prev_first_flat_next = !restart && ((group_phase == 2'd3) ? (flat_sent_q && head_top[0][2]) : prev_first_flat);
 
-  always_ff @(posedge step_clk) begin
-    if (restart) begin
-      qp_q           <= '0;
-      luma_level_q   <= '0;
-      chroma_level_q <= '0;
-      delta_q[0]     <= '0;
-      delta_q[1]     <= '0;
-      delta_q[2]     <= '0;
-    end else begin
-      qp_q           <= qp_next;
-      luma_level_q   <= luma_qlevel(qp_next);
-      chroma_level_q <= chroma_qlevel(qp_next);
-      delta_q[0]     <= luma_delta[qp_next];
-      delta_q[1]     <= chroma_delta[qp_next];
-      delta_q[2]     <= chroma_delta[qp_next];
-    end
-    flat_sent_q     <= flat_sent_next;
-    somewhat_flat_q <= somewhat_flat_next;
-    below_top_q     <= restart || below_top_by_qp[qp_next];
+  always_comb begin
     if ((phase_next == 2'd3) && flat_sent_next) begin
-      flat_bits_q <= 2'd1;
+      flat_bits_next = 2'd1;
     end else if ((phase_next == 2'd0) && prev_first_flat_next) begin
-      flat_bits_q <= somewhat_flat_next ? 2'd3 : 2'd2;
+      flat_bits_next = somewhat_flat_next ? 2'd3 : 2'd2;
     end else begin
-      flat_bits_q <= 2'd0;
+      flat_bits_next = 2'd0;
     end
   end
+
+  assign qp_start           = restart ? 4'd0 : qp_next;
+  assign luma_level_start   = restart ? 4'd0 : luma_qlevel(qp_next);
+  assign chroma_level_start = restart ? 4'd0 : chroma_qlevel(qp_next);
+  assign luma_delta_start   = restart ? 5'sd0 : luma_delta[qp_next];
+  assign chroma_delta_start = restart ? 5'sd0 : chroma_delta[qp_next];
+  assign below_top_next     = restart || below_top_by_qp[qp_next];
 
   assign qp          = qp_q;
   assign max_size[0] = 4'd8 - luma_level_q;
@@ -168,7 +173,9 @@ module dsc_entropy
     dsc_substream #(
       .LUMA (unit == 0)
     ) u_substream (
-      .step_clk       (step_clk),
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .step           (step),
       .restart        (restart),
       .mux_word       (mux_word[unit]),
       .max_size       (max_size[unit]),
@@ -212,19 +219,24 @@ module dsc_entropy
   assign flat_apply = orig_flat && below_top_q;
   assign flat_very  = (flat_type_new || line_end) && somewhat_flat_q;
 
-  always_ff @(posedge step_clk) begin
-    if (restart) begin
-      prev_ich         <= 1'b0;
-      first_flat_valid <= 1'b0;
-      flat_type        <= 1'b0;
-    end else begin
-      prev_ich         <= ich[1];
-      first_flat_valid <= first_flat_valid_new;
-      first_flat       <= first_flat_new;
-      flat_type        <= flat_type_new || line_end;
-    end
-    prev_first_flat <= prev_first_flat_next;
-  end
+  assign prev_ich_start   = !restart && ich[1];
+  assign first_valid_start = !restart && first_flat_valid_new;
+  assign flat_type_start  = !restart && (flat_type_new || line_end);
+
+  // Parse state of the next group
+  dsc_register_bank #(
+    .WIDTH (38)
+  ) u_state (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .d       ({qp_start, luma_level_start, chroma_level_start, luma_delta_start, chroma_delta_start,
+               chroma_delta_start, flat_sent_next, somewhat_flat_next, below_top_next, flat_bits_next,
+               prev_ich_start, first_valid_start, first_flat_new, flat_type_start, prev_first_flat_next}),
+    .q       ({qp_q, luma_level_q, chroma_level_q, delta_q[0], delta_q[1],
+               delta_q[2], flat_sent_q, somewhat_flat_q, below_top_q, flat_bits_q,
+               prev_ich, first_flat_valid, first_flat, flat_type, prev_first_flat})
+  );
 
   // ==========================================================================
   // Mux word routing, in the order the substreams ask for words
@@ -236,7 +248,6 @@ module dsc_entropy
   assign load         = attempt && enough_for[wanted_count];
   assign load_count   = wanted_count;
   assign words_ready  = load || (pending_valid && !advance && !init);
-  assign cg_slot      = 2'(wanted[0]) + 2'(wanted[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -248,21 +259,29 @@ module dsc_entropy
     end
   end
 
+  // The three words at the read position are taken whenever a load can
+  // happen, and routed to the substreams in the next cycle, so that the word
+  // registers do not wait for the outcome of the parse
+  assign capture = advance || !pending_valid;
+
   always_ff @(posedge clk) begin
-    if (load) begin
-      word[0] <= words[143 -: 48];
-      word[1] <= wanted[0] ? words[95 -: 48] : words[143 -: 48];
-      case (cg_slot)
-        2'd0:    word[2] <= words[143 -: 48];
-        2'd1:    word[2] <= words[95 -: 48];
-        default: word[2] <= words[47 -: 48];
-      endcase
+    if (capture) begin
+      word     <= words;
+      wanted_q <= wanted[1:0];
     end
   end
 
-  assign mux_word[0] = word[0];
-  assign mux_word[1] = word[1];
-  assign mux_word[2] = word[2];
+  assign slot_q      = 2'(wanted_q[0]) + 2'(wanted_q[1]);
+  assign mux_word[0] = word[143 -: 48];
+  assign mux_word[1] = wanted_q[0] ? word[95 -: 48] : word[143 -: 48];
+
+  always_comb begin
+    case (slot_q)
+      2'd0:    mux_word[2] = word[143 -: 48];
+      2'd1:    mux_word[2] = word[95 -: 48];
+      default: mux_word[2] = word[47 -: 48];
+    endcase
+  end
 
   // ==========================================================================
   // Parse results registered into the next stage
@@ -271,20 +290,22 @@ module dsc_entropy
   // A syntax element longer than the bits held means a damaged stream
   assign stream_underrun = |underrun;
 
-  always_ff @(posedge pipe_clk) begin
-    unit_mpp         <= mpp;
-    group_ich        <= ich[3];
-    coded_bits       <= 7'(consumed[0]) + 7'(consumed[1]) + 7'(consumed[2]);
-    rc_size_group    <= 7'(rc_size[0]) + 7'(rc_size[1]) + 7'(rc_size[2]);
-    mpp_count        <= 2'(mpp[0]) + 2'(mpp[1]) + 2'(mpp[2]);
-    luma_pred_size   <= pred_next[0];
-    chroma_pred_size <= (pred_next[1] > pred_next[2]) ? pred_next[1] : pred_next[2];
-    first_flat_none  <= !first_flat_valid_new;
-    group_qp         <= qp_q;
-    for (int unit = 0; unit < 3; unit++) begin
-      unit_size[unit]  <= size[unit];
-      unit_field[unit] <= field[unit];
-    end
-  end
+  assign coded_sum       = 7'(consumed[0]) + 7'(consumed[1]) + 7'(consumed[2]);
+  assign rc_size_sum     = 7'(rc_size[0]) + 7'(rc_size[1]) + 7'(rc_size[2]);
+  assign mpp_sum         = 2'(mpp[0]) + 2'(mpp[1]) + 2'(mpp[2]);
+  assign chroma_pred_max = (pred_next[1] > pred_next[2]) ? pred_next[1] : pred_next[2];
+
+  dsc_register_bank #(
+    .WIDTH (126)
+  ) u_results (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({mpp, ich[3], coded_sum, rc_size_sum, mpp_sum, pred_next[0], chroma_pred_max,
+               !first_flat_valid_new, qp_q, size[0], size[1], size[2], field[0], field[1], field[2]}),
+    .q       ({unit_mpp, group_ich, coded_bits, rc_size_group, mpp_count, luma_pred_size, chroma_pred_size,
+               first_flat_none, group_qp, unit_size[0], unit_size[1], unit_size[2],
+               unit_field[0], unit_field[1], unit_field[2]})
+  );
 
 endmodule

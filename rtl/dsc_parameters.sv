@@ -7,7 +7,6 @@ module dsc_parameters
   import dsc_pkg::*;
 (
   input  logic          clk,
-  input  logic          rst_n,
   input  logic          scan_en,
   input  logic          load,
   input  logic [1023:0] pps,
@@ -23,7 +22,10 @@ module dsc_parameters
   logic [9:0]  bits_per_pixel;
   logic [21:0] width_by_three;
   logic        qp_fields_valid;
-  logic        shadow_clk;
+  logic [13:0][7:0] buf_thresh;
+  logic [14:0][3:0] min_qp;
+  logic [14:0][3:0] max_qp;
+  logic [14:0][5:0] bpg_offset;
 
   for (genvar index = 0; index < 128; index++) begin : g_byte
     assign pps_byte[index] = pps[8*index +: 8];
@@ -38,42 +40,54 @@ module dsc_parameters
   // Groups per line is (width + 2) / 3, exact up to 1922 with this reciprocal
   assign width_by_three = ({11'd0, pic_width[10:0]} + 22'd2) * 22'd683;
 
-  always_comb begin
-    next_params.pic_height               = {pps_byte[6], pps_byte[7]};
-    next_params.pic_width                = pic_width[10:0];
-    next_params.groups_per_line          = 10'(width_by_three >> 11);
-    next_params.slice_height             = {pps_byte[10], pps_byte[11]};
-    next_params.linebuf_round            = (pps_byte[3][3:0] == 4'd8);
-    next_params.offset.initial_xmit_delay       = {pps_byte[16][1:0], pps_byte[17]};
-    next_params.offset.initial_scale_value      = pps_byte[21][5:0];
-    next_params.offset.scale_increment_interval = {pps_byte[22], pps_byte[23]};
-    next_params.offset.scale_decrement_interval = {pps_byte[24][3:0], pps_byte[25]};
-    next_params.offset.first_line_bpg_offset    = pps_byte[27][4:0];
-    next_params.offset.nfl_bpg_offset           = {pps_byte[28], pps_byte[29]};
-    next_params.offset.slice_bpg_offset         = {pps_byte[30], pps_byte[31]};
-    next_params.offset.initial_offset           = {pps_byte[32], pps_byte[33]};
-    next_params.offset.final_offset             = {pps_byte[34], pps_byte[35]};
-    next_params.flatness_min_qp          = pps_byte[36][3:0];
-    next_params.flatness_max_qp          = pps_byte[37][3:0];
-    next_params.rc.rc_model_size            = {pps_byte[38], pps_byte[39]};
-    next_params.rc.rc_edge_factor           = pps_byte[40][3:0];
-    next_params.rc.rc_quant_incr_limit0     = pps_byte[41][4:0];
-    next_params.rc.rc_quant_incr_limit1     = pps_byte[42][4:0];
-    next_params.rc.rc_tgt_offset_hi         = pps_byte[43][7:4];
-    next_params.rc.rc_tgt_offset_lo         = pps_byte[43][3:0];
-    for (int index = 0; index < 14; index++) begin
-      next_params.rc.rc_buf_thresh[index] = pps_byte[44 + index];
-    end
-    for (int index = 0; index < 15; index++) begin
-      next_params.rc.range_min_qp[index]     = pps_byte[58 + 2*index][6:3];
-      next_params.rc.range_max_qp[index]     = {pps_byte[58 + 2*index][1:0], pps_byte[59 + 2*index][7:6]};
-      next_params.rc.range_bpg_offset[index] = pps_byte[59 + 2*index][5:0];
-    end
-    next_params.rc.rc_buffer_bits        = 20'(({10'd0, pps_byte[16][1:0], pps_byte[17]} + {4'd0, pps_byte[18], pps_byte[19]}) << 3);
-    next_params.offset.second_line_bpg_offset   = pps_byte[89][4:0];
-    next_params.offset.nsl_bpg_offset           = {pps_byte[90], pps_byte[91]};
-    next_params.offset.second_line_offset_adj   = {pps_byte[92], pps_byte[93]};
+  for (genvar index = 0; index < 14; index++) begin : g_threshold
+    assign buf_thresh[index] = pps_byte[44 + index];
   end
+
+  for (genvar index = 0; index < 15; index++) begin : g_range
+    assign min_qp[index]     = pps_byte[58 + 2*index][6:3];
+    assign max_qp[index]     = {pps_byte[58 + 2*index][1:0], pps_byte[59 + 2*index][7:6]};
+    assign bpg_offset[index] = pps_byte[59 + 2*index][5:0];
+  end
+
+  // The record is written whole, because a simulator was seen to corrupt a
+  // field written on its own into this wide packed structure
+  assign next_params = '{
+    pic_height:      {pps_byte[6], pps_byte[7]},
+    pic_width:       pic_width[10:0],
+    groups_per_line: 10'(width_by_three >> 11),
+    slice_height:    {pps_byte[10], pps_byte[11]},
+    linebuf_round:   (pps_byte[3][3:0] == 4'd8),
+    flatness_min_qp: pps_byte[36][3:0],
+    flatness_max_qp: pps_byte[37][3:0],
+    offset: '{
+      initial_xmit_delay:       {pps_byte[16][1:0], pps_byte[17]},
+      initial_scale_value:      pps_byte[21][5:0],
+      scale_increment_interval: {pps_byte[22], pps_byte[23]},
+      scale_decrement_interval: {pps_byte[24][3:0], pps_byte[25]},
+      first_line_bpg_offset:    pps_byte[27][4:0],
+      nfl_bpg_offset:           {pps_byte[28], pps_byte[29]},
+      slice_bpg_offset:         {pps_byte[30], pps_byte[31]},
+      initial_offset:           {pps_byte[32], pps_byte[33]},
+      final_offset:             {pps_byte[34], pps_byte[35]},
+      second_line_bpg_offset:   pps_byte[89][4:0],
+      nsl_bpg_offset:           {pps_byte[90], pps_byte[91]},
+      second_line_offset_adj:   {pps_byte[92], pps_byte[93]}
+    },
+    rc: '{
+      rc_model_size:        {pps_byte[38], pps_byte[39]},
+      rc_edge_factor:       pps_byte[40][3:0],
+      rc_quant_incr_limit0: pps_byte[41][4:0],
+      rc_quant_incr_limit1: pps_byte[42][4:0],
+      rc_tgt_offset_hi:     pps_byte[43][7:4],
+      rc_tgt_offset_lo:     pps_byte[43][3:0],
+      rc_buf_thresh:        buf_thresh,
+      range_min_qp:         min_qp,
+      range_max_qp:         max_qp,
+      range_bpg_offset:     bpg_offset,
+      rc_buffer_bits:       20'(({10'd0, pps_byte[16][1:0], pps_byte[17]} + {4'd0, pps_byte[18], pps_byte[19]}) << 3)
+    }
+  };
 
   // QP fields above 15 are outside the 8-bit component range
   always_comb begin
@@ -101,19 +115,14 @@ module dsc_parameters
                    && qp_fields_valid;
 
   // Shadow registers
-  clock_gate u_shadow_gate (
-    .clk       (clk),
-    .enable    (load),
-    .scan_en   (scan_en),
-    .gated_clk (shadow_clk)
+  dsc_register_bank #(
+    .WIDTH ($bits(dsc_params_t))
+  ) u_shadow (
+    .clk     (clk),
+    .enable  (load),
+    .scan_en (scan_en),
+    .d       (next_params),
+    .q       (params)
   );
-
-  always_ff @(posedge shadow_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      params <= '0;
-    end else begin
-      params <= next_params;
-    end
-  end
 
 endmodule

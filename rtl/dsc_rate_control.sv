@@ -9,8 +9,10 @@
 module dsc_rate_control
   import dsc_pkg::*;
 (
-  input  logic               step_clk,
-  input  logic               parse_clk,
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic               step,
+  input  logic               parse_step,
   input  dsc_rc_params_t     params,
 
   // Group in this stage
@@ -50,6 +52,7 @@ module dsc_rate_control
   logic signed [17:0] fullness_prev;
   logic [14:1]        above_prev;
   logic [10:0]        edge_limit_prev;
+  logic [10:0]        edge_limit;
   logic [1:0]         bit_save_prev;
   logic [1:0]         mpp_state_prev;
 
@@ -262,13 +265,17 @@ module dsc_rate_control
     end
   end
 
-  always_ff @(posedge step_clk) begin
-    fullness_q   <= fullness;
-    above_q      <= above;
-    edge_limit_q <= {4'd0, rc_size_group} * {7'd0, params.rc_edge_factor};
-    bit_save_q   <= bit_save;
-    mpp_state_q  <= mpp_state;
-  end
+  assign edge_limit = {4'd0, rc_size_group} * {7'd0, params.rc_edge_factor};
+
+  dsc_register_bank #(
+    .WIDTH (47)
+  ) u_state (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .d       ({fullness, above, edge_limit, bit_save, mpp_state}),
+    .q       ({fullness_q, above_q, edge_limit_q, bit_save_q, mpp_state_q})
+  );
 
   // ==========================================================================
   // Flatness override of the group being parsed
@@ -292,9 +299,14 @@ module dsc_rate_control
 
   assign qp_next = flat_qp;
 
-  always_ff @(posedge parse_clk) begin
-    stage_qp_q <= flat_qp;
-    prev2_qp_q <= flat_prev_qp;
-  end
+  dsc_register_bank #(
+    .WIDTH (8)
+  ) u_qp (
+    .clk     (clk),
+    .enable  (parse_step),
+    .scan_en (scan_en),
+    .d       ({flat_qp, flat_prev_qp}),
+    .q       ({stage_qp_q, prev2_qp_q})
+  );
 
 endmodule

@@ -8,8 +8,10 @@
 module dsc_rc_offset
   import dsc_pkg::*;
 (
-  input  logic               step_clk,
-  input  logic               pipe_clk,
+  input  logic               clk,
+  input  logic               scan_en,
+  input  logic               step,
+  input  logic               advance,
   input  logic               restart,
   input  dsc_offset_params_t params,
   input  logic [15:0]        model_size,
@@ -28,6 +30,24 @@ module dsc_rc_offset
   output logic [4:0]         drain_bits
 );
 
+  typedef struct packed {
+    logic [5:0]         scale;
+    logic [15:0]        counter;
+    logic               increment_started;
+    logic               second_applied;
+    logic               clamp_enabled;
+    logic signed [17:0] offset;
+    logic [10:0]        fraction;
+    logic [10:0]        pixel_count;
+    logic               in_delay;
+    logic [10:0]        delay_left;
+    logic [1:0]         prev_size;
+    logic signed [7:0]  target;
+    logic signed [18:0] increment;
+  } offset_state_t;
+
+  offset_state_t      state_start;
+  offset_state_t      state_q;
   logic [5:0]         scale_q;
   logic [15:0]        counter_q;
   logic               increment_started_q;
@@ -181,38 +201,64 @@ module dsc_rc_offset
   // State
   // ==========================================================================
 
-  always_ff @(posedge step_clk) begin
+  always_comb begin
+    state_start.scale             = scale_next;
+    state_start.counter           = counter_next;
+    state_start.increment_started = increment_started_next;
+    state_start.second_applied    = second_applied_q || second_line;
+    state_start.clamp_enabled     = clamp_enabled_next;
+    state_start.offset            = offset_next;
+    state_start.fraction          = fraction_sum[10:0];
+    state_start.pixel_count       = pixel_count_next;
+    state_start.in_delay          = (pixel_count_next < delay);
+    state_start.delay_left        = delay - pixel_count_next;
+    state_start.prev_size         = group_size;
+    state_start.target            = target_next;
+    state_start.increment         = increment_next;
     if (restart) begin
-      increment_started_q <= 1'b0;
-      second_applied_q    <= 1'b0;
-      clamp_enabled_q     <= 1'b0;
-      offset_q            <= $signed({2'b00, params.initial_offset}) + $signed({2'b00, params.second_line_offset_adj});
-      fraction_q          <= '0;
-      pixel_count_q       <= '0;
-      in_delay_q          <= (delay != 11'd0);
-      delay_left_q        <= delay;
-    end else begin
-      scale_q             <= scale_next;
-      counter_q           <= counter_next;
-      increment_started_q <= increment_started_next;
-      second_applied_q    <= second_applied_q || second_line;
-      clamp_enabled_q     <= clamp_enabled_next;
-      offset_q            <= offset_next;
-      fraction_q          <= fraction_sum[10:0];
-      pixel_count_q       <= pixel_count_next;
-      in_delay_q          <= (pixel_count_next < delay);
-      delay_left_q        <= delay - pixel_count_next;
-      prev_size_q         <= group_size;
+      state_start.increment_started = 1'b0;
+      state_start.second_applied    = 1'b0;
+      state_start.clamp_enabled     = 1'b0;
+      state_start.offset            = $signed({2'b00, params.initial_offset}) + $signed({2'b00, params.second_line_offset_adj});
+      state_start.fraction          = '0;
+      state_start.pixel_count       = '0;
+      state_start.in_delay          = (delay != 11'd0);
+      state_start.delay_left        = delay;
     end
-    target_q    <= target_next;
-    increment_q <= increment_next;
   end
 
-  always_ff @(posedge pipe_clk) begin
-    scale       <= scale_next;
-    target_base <= 10'(target_q) + $signed({5'd0, group_size, 3'b000});
-    throttle    <= throttle_next;
-    drain_bits  <= drain;
-  end
+  dsc_register_bank #(
+    .WIDTH ($bits(offset_state_t))
+  ) u_state (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .d       (state_start),
+    .q       (state_q)
+  );
+
+  assign scale_q             = state_q.scale;
+  assign counter_q           = state_q.counter;
+  assign increment_started_q = state_q.increment_started;
+  assign second_applied_q    = state_q.second_applied;
+  assign clamp_enabled_q     = state_q.clamp_enabled;
+  assign offset_q            = state_q.offset;
+  assign fraction_q          = state_q.fraction;
+  assign pixel_count_q       = state_q.pixel_count;
+  assign in_delay_q          = state_q.in_delay;
+  assign delay_left_q        = state_q.delay_left;
+  assign prev_size_q         = state_q.prev_size;
+  assign target_q            = state_q.target;
+  assign increment_q         = state_q.increment;
+
+  dsc_register_bank #(
+    .WIDTH (41)
+  ) u_results (
+    .clk     (clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({scale_next, 10'(target_q) + $signed({5'd0, group_size, 3'b000}), throttle_next, drain}),
+    .q       ({scale, target_base, throttle, drain_bits})
+  );
 
 endmodule

@@ -12,7 +12,9 @@ module dsc_substream
 #(
   parameter bit LUMA = 1'b0
 ) (
-  input  logic                     step_clk,
+  input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     step,
   input  logic                     restart,
 
   // Unit coding state of this group, all registered
@@ -92,6 +94,9 @@ module dsc_substream
   logic [5:0]       size_sum [10];
   logic [WIDTH-1:0] bits_next;
   logic [6:0]       fill_next;
+  logic [6:0]       fill_start;
+  logic [3:0]       pred_start;
+  logic             append_start;
 
   // Requested word lands behind the bits still held
   assign placed = {mux_word, {(WIDTH-MUX_WORD_BITS){1'b0}}} >> fill_q;
@@ -279,17 +284,18 @@ module dsc_substream
   assign append    = append_q;
 
   // Substream state, restarted empty at each slice
-  always_ff @(posedge step_clk) begin
-    if (restart) begin
-      fill_q   <= '0;
-      pred_q   <= '0;
-      append_q <= 1'b1;
-    end else begin
-      bits_q   <= bits_next;
-      fill_q   <= fill_next;
-      pred_q   <= pred_size_next;
-      append_q <= request;
-    end
-  end
+  assign fill_start   = restart ? 7'd0 : fill_next;
+  assign pred_start   = restart ? 4'd0 : pred_size_next;
+  assign append_start = restart || request;
+
+  dsc_register_bank #(
+    .WIDTH (WIDTH + 12)
+  ) u_state (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .d       ({bits_next, fill_start, pred_start, append_start}),
+    .q       ({bits_q, fill_q, pred_q, append_q})
+  );
 
 endmodule

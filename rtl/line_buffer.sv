@@ -46,8 +46,9 @@ module line_buffer
   logic [63:0] capture [3];
   logic        read_issued;
   logic        read_returning;
-  logic        capture_clk;
-  logic        write_clk;
+  logic [47:0] pair_luma;
+  logic [53:0] pair_co;
+  logic [53:0] pair_cg;
 
   // Stream state
   logic [8:0]            read_word;
@@ -97,20 +98,23 @@ module line_buffer
     end
   end
 
-  clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (store && store_odd),
-    .scan_en   (scan_en),
-    .gated_clk (write_clk)
-  );
-
-  always_ff @(posedge write_clk) begin
+  always_comb begin
     for (int pixel = 0; pixel < 6; pixel++) begin
-      write_luma[47 - 8*pixel -: 8]  <= pair[WORD_BITS-1 - pixel*PIXEL_BITS -: 8];
-      write_co[53 - 9*pixel -: 9]    <= pair[WORD_BITS-9 - pixel*PIXEL_BITS -: 9];
-      write_cg[53 - 9*pixel -: 9]    <= pair[WORD_BITS-18 - pixel*PIXEL_BITS -: 9];
+      pair_luma[47 - 8*pixel -: 8] = pair[WORD_BITS-1 - pixel*PIXEL_BITS -: 8];
+      pair_co[53 - 9*pixel -: 9]   = pair[WORD_BITS-9 - pixel*PIXEL_BITS -: 9];
+      pair_cg[53 - 9*pixel -: 9]   = pair[WORD_BITS-18 - pixel*PIXEL_BITS -: 9];
     end
   end
+
+  dsc_register_bank #(
+    .WIDTH (156)
+  ) u_write_data (
+    .clk     (clk),
+    .enable  (store && store_odd),
+    .scan_en (scan_en),
+    .d       ({pair_luma, pair_co, pair_cg}),
+    .q       ({write_luma, write_co, write_cg})
+  );
 
   assign pair          = {even_group, stored};
   assign write_data[0] = {16'd0, write_luma};
@@ -197,18 +201,15 @@ module line_buffer
   );
 
   // Read data is captured at the macros with nothing in front of the flops
-  clock_gate u_capture_gate (
-    .clk       (clk),
-    .enable    (read_returning),
-    .scan_en   (scan_en),
-    .gated_clk (capture_clk)
+  dsc_register_bank #(
+    .WIDTH (192)
+  ) u_capture (
+    .clk     (clk),
+    .enable  (read_returning),
+    .scan_en (scan_en),
+    .d       ({read_data[0], read_data[1], read_data[2]}),
+    .q       ({capture[0], capture[1], capture[2]})
   );
-
-  always_ff @(posedge capture_clk) begin
-    capture[0] <= read_data[0];
-    capture[1] <= read_data[1];
-    capture[2] <= read_data[2];
-  end
 
   always_comb begin
     for (int pixel = 0; pixel < 6; pixel++) begin

@@ -70,9 +70,6 @@ module slice_decoder
   logic        drained;
 
   // Gated clocks
-  logic        pipe_clk;
-  logic        e1_clk;
-  logic        e2_clk;
   logic        r1_clk;
 
   // Front end
@@ -88,6 +85,25 @@ module slice_decoder
   logic        words_ready;
 
   // Parse stage position
+  typedef struct packed {
+    logic        line_start;
+    logic [10:0] remaining;
+    logic        line_end;
+    logic [15:0] line_in_slice;
+    logic [15:0] line;
+    logic        first_line;
+    logic        second_line;
+    logic        slice_last_line;
+    logic        picture_last_line;
+    logic        output_line;
+    logic        output_last_line;
+    logic [1:0]  phase;
+    logic        slice_first;
+    logic [22:0] chunk_end;
+  } position_t;
+
+  position_t   position_start;
+  position_t   position_q;
   logic        e1_line_start;
   logic [10:0] e1_remaining;
   logic [15:0] e1_line_in_slice;
@@ -230,7 +246,6 @@ module slice_decoder
 
   dsc_parameters u_parameters (
     .clk       (core_clk),
-    .rst_n     (rst_n),
     .scan_en   (scan_en),
     .load      (start_q),
     .pps       (pps),
@@ -286,27 +301,6 @@ module slice_decoder
     end
   end
 
-  clock_gate u_pipe_gate (
-    .clk       (core_clk),
-    .enable    (advance),
-    .scan_en   (scan_en),
-    .gated_clk (pipe_clk)
-  );
-
-  clock_gate u_parse_gate (
-    .clk       (core_clk),
-    .enable    (e1_step),
-    .scan_en   (scan_en),
-    .gated_clk (e1_clk)
-  );
-
-  clock_gate u_rate_gate (
-    .clk       (core_clk),
-    .enable    (e2_step),
-    .scan_en   (scan_en),
-    .gated_clk (e2_clk)
-  );
-
   clock_gate u_history_gate (
     .clk       (core_clk),
     .enable    (r1_step),
@@ -354,46 +348,72 @@ module slice_decoder
   assign e1_last_of_picture = e1_last_of_slice && e1_picture_last_line;
   assign e1_restart         = init_q || e1_last_of_slice;
 
-  always_ff @(posedge e1_clk) begin
+  always_comb begin
+    position_start = position_q;
     if (init_q) begin
-      e1_line_start        <= 1'b1;
-      e1_remaining         <= params.pic_width;
-      e1_line_end          <= (params.pic_width <= 11'd3);
-      e1_line_in_slice     <= '0;
-      e1_line              <= '0;
-      e1_first_line        <= 1'b1;
-      e1_second_line       <= 1'b0;
-      e1_slice_last_line   <= (params.slice_height == 16'd1);
-      e1_picture_last_line <= (params.pic_height <= 16'd1);
-      e1_output_line       <= (params.pic_height != 16'd0);
-      e1_output_last_line  <= (params.pic_height == 16'd1);
-      e1_phase             <= '0;
-      e1_slice_first       <= 1'b1;
-      e1_chunk_end         <= picture_base + {12'd0, params.pic_width};
+      position_start.line_start        = 1'b1;
+      position_start.remaining         = params.pic_width;
+      position_start.line_end          = (params.pic_width <= 11'd3);
+      position_start.line_in_slice     = '0;
+      position_start.line              = '0;
+      position_start.first_line        = 1'b1;
+      position_start.second_line       = 1'b0;
+      position_start.slice_last_line   = (params.slice_height == 16'd1);
+      position_start.picture_last_line = (params.pic_height <= 16'd1);
+      position_start.output_line       = (params.pic_height != 16'd0);
+      position_start.output_last_line  = (params.pic_height == 16'd1);
+      position_start.phase             = '0;
+      position_start.slice_first       = 1'b1;
+      position_start.chunk_end         = picture_base + {12'd0, params.pic_width};
     end else begin
-      e1_phase       <= e1_last_of_slice ? 2'd0 : (e1_phase + 2'd1);
-      e1_slice_first <= e1_last_of_slice;
+      position_start.phase       = e1_last_of_slice ? 2'd0 : (e1_phase + 2'd1);
+      position_start.slice_first = e1_last_of_slice;
       if (e1_line_end) begin
-        e1_line_start        <= 1'b1;
-        e1_remaining         <= params.pic_width;
-        e1_line_end          <= (params.pic_width <= 11'd3);
-        e1_line_in_slice     <= e1_last_of_slice ? 16'd0 : (e1_line_in_slice + 16'd1);
-        e1_line              <= e1_line + 16'd1;
-        e1_first_line        <= e1_last_of_slice;
-        e1_second_line       <= e1_first_line && !e1_last_of_slice;
-        e1_slice_last_line   <= e1_last_of_slice ? (params.slice_height == 16'd1)
-                                                 : ((e1_line_in_slice + 16'd2) == params.slice_height);
-        e1_picture_last_line <= ((e1_line + 16'd2) >= params.pic_height);
-        e1_output_line       <= ((e1_line + 16'd1) < params.pic_height);
-        e1_output_last_line  <= ((e1_line + 16'd2) == params.pic_height);
-        e1_chunk_end         <= e1_chunk_end + {12'd0, params.pic_width};
+        position_start.line_start        = 1'b1;
+        position_start.remaining         = params.pic_width;
+        position_start.line_end          = (params.pic_width <= 11'd3);
+        position_start.line_in_slice     = e1_last_of_slice ? 16'd0 : (e1_line_in_slice + 16'd1);
+        position_start.line              = e1_line + 16'd1;
+        position_start.first_line        = e1_last_of_slice;
+        position_start.second_line       = e1_first_line && !e1_last_of_slice;
+        position_start.slice_last_line   = e1_last_of_slice ? (params.slice_height == 16'd1)
+                                                            : ((e1_line_in_slice + 16'd2) == params.slice_height);
+        position_start.picture_last_line = ((e1_line + 16'd2) >= params.pic_height);
+        position_start.output_line       = ((e1_line + 16'd1) < params.pic_height);
+        position_start.output_last_line  = ((e1_line + 16'd2) == params.pic_height);
+        position_start.chunk_end         = e1_chunk_end + {12'd0, params.pic_width};
       end else begin
-        e1_line_start <= 1'b0;
-        e1_remaining  <= e1_remaining - 11'd3;
-        e1_line_end   <= (e1_remaining <= 11'd6);
+        position_start.line_start = 1'b0;
+        position_start.remaining  = e1_remaining - 11'd3;
+        position_start.line_end   = (e1_remaining <= 11'd6);
       end
     end
   end
+
+  dsc_register_bank #(
+    .WIDTH ($bits(position_t))
+  ) u_position (
+    .clk     (core_clk),
+    .enable  (e1_step),
+    .scan_en (scan_en),
+    .d       (position_start),
+    .q       (position_q)
+  );
+
+  assign e1_line_start        = position_q.line_start;
+  assign e1_remaining         = position_q.remaining;
+  assign e1_line_end          = position_q.line_end;
+  assign e1_line_in_slice     = position_q.line_in_slice;
+  assign e1_line              = position_q.line;
+  assign e1_first_line        = position_q.first_line;
+  assign e1_second_line       = position_q.second_line;
+  assign e1_slice_last_line   = position_q.slice_last_line;
+  assign e1_picture_last_line = position_q.picture_last_line;
+  assign e1_output_line       = position_q.output_line;
+  assign e1_output_last_line  = position_q.output_last_line;
+  assign e1_phase             = position_q.phase;
+  assign e1_slice_first       = position_q.slice_first;
+  assign e1_chunk_end         = position_q.chunk_end;
 
   // ==========================================================================
   // E1: entropy decoding and rate control offsets
@@ -402,8 +422,8 @@ module slice_decoder
   dsc_entropy u_entropy (
     .clk              (core_clk),
     .rst_n            (rst_n),
-    .step_clk         (e1_clk),
-    .pipe_clk         (pipe_clk),
+    .scan_en          (scan_en),
+    .step             (e1_step),
     .init             (init_q),
     .advance          (advance),
     .parsing          (parse),
@@ -439,8 +459,10 @@ module slice_decoder
   );
 
   dsc_rc_offset u_rc_offset (
-    .step_clk         (e1_clk),
-    .pipe_clk         (pipe_clk),
+    .clk              (core_clk),
+    .scan_en          (scan_en),
+    .step             (e1_step),
+    .advance          (advance),
     .restart          (e1_restart),
     .params           (params.offset),
     .model_size       (params.rc.rc_model_size),
@@ -455,24 +477,27 @@ module slice_decoder
     .drain_bits       (e2_drain_bits)
   );
 
-  always_ff @(posedge pipe_clk) begin
-    e2_slice_first     <= e1_slice_first;
-    e2_first_line      <= e1_first_line;
-    e2_line_start      <= e1_line_start;
-    e2_remaining       <= (e1_remaining > 11'd7) ? 3'd7 : e1_remaining[2:0];
-    e2_group_size      <= e1_group_size;
-    e2_output          <= e1_output_line;
-    e2_picture_first   <= e1_slice_first && (e1_line == 16'd0);
-    e2_last_output     <= e1_line_end && e1_output_last_line;
-  end
+  dsc_register_bank #(
+    .WIDTH (11)
+  ) u_e2_position (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({e1_slice_first, e1_first_line, e1_line_start, (e1_remaining > 11'd7) ? 3'd7 : e1_remaining[2:0],
+               e1_group_size, e1_output_line, e1_slice_first && (e1_line == 16'd0), e1_line_end && e1_output_last_line}),
+    .q       ({e2_slice_first, e2_first_line, e2_line_start, e2_remaining,
+               e2_group_size, e2_output, e2_picture_first, e2_last_output})
+  );
 
   // ==========================================================================
   // E2: rate control
   // ==========================================================================
 
   dsc_rate_control u_rate_control (
-    .step_clk          (e2_clk),
-    .parse_clk         (e1_clk),
+    .clk               (core_clk),
+    .scan_en           (scan_en),
+    .step              (e2_step),
+    .parse_step        (e1_step),
     .params            (params.rc),
     .slice_first       (e2_slice_first),
     .first_line        (e2_first_line),
@@ -581,36 +606,69 @@ module slice_decoder
     .pixel      (above_pixel)
   );
 
-  always_ff @(posedge pipe_clk) begin
-    r1_slice_first     <= e2_slice_first;
-    r1_first_line      <= e2_first_line;
-    r1_line_start      <= e2_line_start;
-    r1_remaining       <= e2_remaining;
-    r1_group_size      <= e2_group_size;
-    r1_output          <= e2_output;
-    r1_picture_first   <= e2_picture_first;
-    r1_last_output <= e2_last_output;
-    r1_ich             <= e2_ich;
-    r1_mpp             <= e2_mpp;
-    r1_qlevel          <= e2_qlevel;
-    r1_index           <= e2_index;
-    r1_above           <= above_pixel;
-    r1_luma_residual   <= luma_residual;
-    r1_luma_term       <= luma_term;
-    r1_luma_low        <= luma_low;
-    r1_luma_high       <= luma_high;
-    r1_luma_use_left   <= luma_use_left;
-    r1_co_residual     <= co_residual;
-    r1_co_term         <= co_term;
-    r1_co_low          <= co_low;
-    r1_co_high         <= co_high;
-    r1_co_use_left     <= co_use_left;
-    r1_cg_residual     <= cg_residual;
-    r1_cg_term         <= cg_term;
-    r1_cg_low          <= cg_low;
-    r1_cg_high         <= cg_high;
-    r1_cg_use_left     <= cg_use_left;
-  end
+  dsc_register_bank #(
+    .WIDTH (42)
+  ) u_r1_control (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({e2_slice_first, e2_first_line, e2_line_start, e2_remaining, e2_group_size, e2_output,
+               e2_picture_first, e2_last_output, e2_ich, e2_mpp, e2_qlevel[0], e2_qlevel[1], e2_qlevel[2],
+               e2_index[0], e2_index[1], e2_index[2]}),
+    .q       ({r1_slice_first, r1_first_line, r1_line_start, r1_remaining, r1_group_size, r1_output,
+               r1_picture_first, r1_last_output, r1_ich, r1_mpp, r1_qlevel[0], r1_qlevel[1], r1_qlevel[2],
+               r1_index[0], r1_index[1], r1_index[2]})
+  );
+
+  dsc_register_bank #(
+    .WIDTH (7 * PIXEL_BITS)
+  ) u_r1_above (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({above_pixel[0], above_pixel[1], above_pixel[2], above_pixel[3], above_pixel[4], above_pixel[5],
+               above_pixel[6]}),
+    .q       ({r1_above[0], r1_above[1], r1_above[2], r1_above[3], r1_above[4], r1_above[5], r1_above[6]})
+  );
+
+  dsc_register_bank #(
+    .WIDTH (109)
+  ) u_r1_luma (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({luma_residual[0], luma_residual[1], luma_residual[2], luma_term[0], luma_term[1], luma_term[2],
+               luma_low[0], luma_low[1], luma_low[2], luma_high[0], luma_high[1], luma_high[2], luma_use_left}),
+    .q       ({r1_luma_residual[0], r1_luma_residual[1], r1_luma_residual[2], r1_luma_term[0], r1_luma_term[1],
+               r1_luma_term[2], r1_luma_low[0], r1_luma_low[1], r1_luma_low[2], r1_luma_high[0], r1_luma_high[1],
+               r1_luma_high[2], r1_luma_use_left})
+  );
+
+  dsc_register_bank #(
+    .WIDTH (121)
+  ) u_r1_co (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({co_residual[0], co_residual[1], co_residual[2], co_term[0], co_term[1], co_term[2],
+               co_low[0], co_low[1], co_low[2], co_high[0], co_high[1], co_high[2], co_use_left}),
+    .q       ({r1_co_residual[0], r1_co_residual[1], r1_co_residual[2], r1_co_term[0], r1_co_term[1],
+               r1_co_term[2], r1_co_low[0], r1_co_low[1], r1_co_low[2], r1_co_high[0], r1_co_high[1],
+               r1_co_high[2], r1_co_use_left})
+  );
+
+  dsc_register_bank #(
+    .WIDTH (121)
+  ) u_r1_cg (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({cg_residual[0], cg_residual[1], cg_residual[2], cg_term[0], cg_term[1], cg_term[2],
+               cg_low[0], cg_low[1], cg_low[2], cg_high[0], cg_high[1], cg_high[2], cg_use_left}),
+    .q       ({r1_cg_residual[0], r1_cg_residual[1], r1_cg_residual[2], r1_cg_term[0], r1_cg_term[1],
+               r1_cg_term[2], r1_cg_low[0], r1_cg_low[1], r1_cg_low[2], r1_cg_high[0], r1_cg_high[1],
+               r1_cg_high[2], r1_cg_use_left})
+  );
 
   // ==========================================================================
   // R1: reconstruction and history
@@ -695,16 +753,17 @@ module slice_decoder
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
-    w1_recon         <= r1_pixel;
-    w1_ich           <= r1_ich;
-    w1_index         <= r1_index;
-    w1_remaining     <= r1_remaining;
-    w1_group_size    <= r1_group_size;
-    w1_output        <= r1_output;
-    w1_picture_first <= r1_picture_first;
-    w1_last_output   <= r1_last_output;
-  end
+  dsc_register_bank #(
+    .WIDTH (3 * PIXEL_BITS + 24)
+  ) u_w1 (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({r1_pixel[0], r1_pixel[1], r1_pixel[2], r1_ich, r1_index[0], r1_index[1], r1_index[2],
+               r1_remaining, r1_group_size, r1_output, r1_picture_first, r1_last_output}),
+    .q       ({w1_recon[0], w1_recon[1], w1_recon[2], w1_ich, w1_index[0], w1_index[1], w1_index[2],
+               w1_remaining, w1_group_size, w1_output, w1_picture_first, w1_last_output})
+  );
 
   // ==========================================================================
   // W1: colour conversion and pixel FIFO write
@@ -720,14 +779,16 @@ module slice_decoder
   assign middle_rgb = (w1_group_size == 2'd1) ? w1_rgb[0] : w1_rgb[1];
 
   // Pixels past the end of a partial last group repeat the last pixel
-  always_ff @(posedge pipe_clk) begin
-    group_rgb[71:48] <= w1_rgb[0];
-    group_rgb[47:24] <= middle_rgb;
-    group_rgb[23:0]  <= (w1_group_size == 2'd3) ? w1_rgb[2] : middle_rgb;
-    group_first      <= w1_picture_first;
-    out_last         <= w1_last_output;
-    out_pixels       <= w1_group_size;
-  end
+  dsc_register_bank #(
+    .WIDTH (76)
+  ) u_output (
+    .clk     (core_clk),
+    .enable  (advance),
+    .scan_en (scan_en),
+    .d       ({w1_rgb[0], middle_rgb, (w1_group_size == 2'd3) ? w1_rgb[2] : middle_rgb, w1_picture_first,
+               w1_last_output, w1_group_size}),
+    .q       ({group_rgb, group_first, out_last, out_pixels})
+  );
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
