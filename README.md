@@ -26,7 +26,7 @@ doc/integration.rst.
 The design is **not signed off**. The RTL, its reference model, the testbench,
 the constraints and the flow exist at full size, and the design has been placed.
 No clock tree has been met, nothing has been routed, and no whole sign-off run has
-been made. The figures below come from commit fcae964 (bench) and from the runs
+been made. The figures below come from commit 5ea541d (bench) and from the runs
 named in the table, whose records are in runs/.
 
 Closed:
@@ -37,8 +37,8 @@ Closed:
   check passes).
 - Constraints: `signoff --early` passes sdc, constrained and exceptions in both
   modes on the placed database.
-- Seven of the nine bench runs pass (workload, ratemodel, resets, sweep, axi,
-  pixslow, overflow).
+- Eight of the nine bench runs pass (workload, ratemodel, resets, sweep, axi,
+  pixslow, hold, overflow).
 
 Open (each stands in signoff/pending or below with its figure):
 
@@ -52,9 +52,11 @@ Open (each stands in signoff/pending or below with its figure):
   tx_word_clk misses by 0.60 ns in forward_tx's table lookup.
 - Clock tree: core_clk insertion delay 3.84 ns against 2.7 ns and skew 1.11 ns
   against 0.6 ns at the slow corner, caused by second-level trees under the
-  decoder's wide stage clock gates. The skew schedule is written
+  decoder's wide stage clock gates. Those gates are now split into 32-flop banks
+  (commit 5ea541d), which no tree has been built on yet. The skew schedule is written
   (flow/skew_schedule.tcl) but not met.
-- Bench runs forward and hold fail (signoff/pending).
+- Bench run forward fails at a slice boundary of a 96-pixel-wide picture, where
+  the decoder's read of the slice padding leaves the panel short (signoff/pending).
 - Not run yet: routing, GDS, DRC, LVS, IR drop, power, gate-level simulation,
   coverage, mutants, equivalence, the hold-buffer budget, the schedule match, the
   scan flush and reset simulations on the final netlist, and TopMetal2 spacing on a
@@ -68,7 +70,7 @@ figure and the run it comes from.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | bench workload, commit fcae964 |
+| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | bench workload, commit 5ea541d |
 | Standard cells | about 32,000 (ceiling 64,050) | 92,278 logic cells | placed_2326 |
 | Starting utilization | 54%, 3:2 | 53.9%, 2,611.7 x 1,742.6 um core | placed_2326 |
 | Die | fixed at RTL freeze | 2,631.8 x 1,765.3 um (RTL not frozen) | placed_2326 |
@@ -83,7 +85,7 @@ figure and the run it comes from.
 | Static IR drop | at most 3% | not run | |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
 | TopMetal2 | left to the chip | no grid on TopMetal2; spacing check not run on a GDS | |
-| Bench | every run passes | 7 of 9 | commit fcae964 |
+| Bench | every run passes | 8 of 9 | commit 5ea541d |
 
 ## Tools
 
