@@ -50,8 +50,8 @@ repository follows the word "open".
      - PS flag on the link, picture-start marks beside the rate buffer, a
        write pointer committed at the CRC word and rewound on failure, and
        a decoder that skips to the next picture start.
-     - open: bench runs forward (corrupted frame) and resets (rx_rst_n in
-       mid-picture)
+     - bench runs resets and sweep (rx_rst_n and core_rst_n in
+       mid-picture); open: bench run forward (corrupted frame)
    * - R4
      - Own-stream words arrived at a constant rate while the decoder drained
        only in active lines, so the rate buffer overflowed about two lines
@@ -96,8 +96,8 @@ repository follows the word "open".
      - high
      - Only the RM interface registers in the channel, the rest north-west
        of the pair, density under 65% in every region.
-     - open: CI floorplan check (region density, keep-outs), placed
-       congestion map
+     - CI floorplan check (region density under 65%, keep-outs) on the
+       placed database; open: placed congestion map
    * - R9
      - The decoder and rate models read the registers directly, so an AXI
        write or axi_rst_n alone changed picture width or drain timers in
@@ -113,7 +113,7 @@ repository follows the word "open".
      - medium
      - A far reset clears only handshake state, registers stay on
        axi_rst_n, settings are sent again after the far reset.
-     - open: bench run resets (rx_rst_n and pix_rst_n alone during AXI
+     - bench run resets (rx_rst_n and pix_rst_n alone during AXI
        traffic)
    * - R11
      - axi_clk's tree (about 1.0 ns) against core_clk's (1.9 ns) left about
@@ -131,7 +131,8 @@ repository follows the word "open".
      - Macros placed from their LEF sizes with halos, east column at the
        core width less 794.5 um, minimum core stated, FB and RB channels
        cut to 60 um.
-     - open: CI placement of the floorplan, CI floorplan check
+     - CI placement of the floorplan and CI floorplan check (macros legal,
+       in facing pairs, inside the core)
    * - R13
      - The 8.43 ns register budget left out the scan flop's setup and the 5%
        late derate.
@@ -139,7 +140,8 @@ repository follows the word "open".
      - 7.65 ns of underated logic between scan flops, used to size E1, R1
        and the C3 stage.
      - open: placed timing at the slow corner with scan flops, OCV and
-       uncertainty
+       uncertainty reads core_clk -5.63 ns (run record on the full-size
+       placement), all in the decoder
    * - R14
      - The pixel FIFO fills within about 23 groups at a 100 MHz pix_clk,
        so a figure that required the FIFO never to be full could read at
@@ -147,7 +149,8 @@ repository follows the word "open".
      - medium
      - The figure counts pixels over the cycles in which the decoder was
        neither starved nor back-pressured, line and slice starts included.
-     - open: bench run workload, FIGURE line against the goal of 345.0
+     - bench run workload, FIGURE decoder_mpixel_per_s 345.03 against the
+       goal of 345.0
    * - S1
      - The rate buffer's committed pointer was published once per frame and
        jumped up to 64 words, several Gray steps at once, so core_clk could
@@ -197,4 +200,4 @@ repository follows the word "open".
      - medium
      - crossing_reset synchronizes the assertion of the far reset as well as
        its release.
-     - open: bench run resets, sign-off crossings check
+     - bench runs resets and sweep; open: sign-off crossings check
