@@ -66,8 +66,13 @@ checks: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-signoff: checks
-	signoff run signoff/repeater_core.toml
+# The own checks and the sign-off command both run, whatever the other finds,
+# and the target fails if either failed. A miss that stands in
+# signoff/pending leaves the command's verdict OPEN, which exits 0.
+signoff: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
+	@$(MAKE) --no-print-directory checks; checks=$$?; \
+	  signoff run signoff/repeater_core.toml; verdict=$$?; \
+	  test $$checks -eq 0 -a $$verdict -eq 0
 
 # ----------------------------------------------------------------------------
 # Failing inputs of the own checks
