@@ -117,20 +117,21 @@ if {$step eq "global"} {
   set_global_routing_layer_adjustment Metal4 0.15
   set_global_routing_layer_adjustment Metal5 0.15
 
+  # Clock leaves first, on placement wires, so that the router and the data
+  # repair see their final edges. Global routing's incremental mode stopped
+  # on stale parasitics after these database edits.
+  estimate_parasitics -placement
+  for {set round 0} {$round < 3} {incr round} {
+    set count [repair_clock_leaves 0.15]
+    detailed_placement
+    estimate_parasitics -placement
+    if {$count == 0} break
+  }
+
   global_route -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
   estimate_parasitics -global_routing
   report_stage "global route, before repair"
-
-  # Clock leaves first, so that the data repair sees their final edges
-  for {set round 0} {$round < 3} {incr round} {
-    global_route -start_incremental
-    set count [repair_clock_leaves 0.15]
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_clock_leaves.rpt
-    estimate_parasitics -global_routing
-    if {$count == 0} break
-  }
 
   # Routed wires are longer than the placement estimate: nets of the line
   # buffer's wide registers reached 6 ns slews and 620 fF in run pass1, where
