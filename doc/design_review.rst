@@ -101,10 +101,10 @@ repository follows the word "open".
      - Only the RM interface registers in the channel, the rest north-west
        of the pair, density under 65% in every region.
      - CI floorplan check (region density under 65%, keep-outs) on the
-       placed database, global route of placements place-3 and place-4
-       with no overflow (run record on the placement of the full design);
-       open: place-4 failed the density check in the RB channel at 66.2%,
-       and no run of its fix is recorded
+       placed database: place-4 failed it in the RB channel at 66.2%, and
+       place-9, with the channel blockage, passes with every region under
+       65% (run record of the second placement session); global route of
+       place-9 with no overflow (run pass3)
    * - R9
      - The decoder and rate models read the registers directly, so an AXI
        write or axi_rst_n alone changed picture width or drain timers in

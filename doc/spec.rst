@@ -635,6 +635,21 @@ The die adds 21 sites (10.08 um) east and west and three rows (11.34 um)
 north and south. The outline follows each synthesis until RTL freeze, when
 it is fixed.
 
+The RTL is frozen at commit 2e63289, the RTL of the routed run pass3. Its
+synthesis gives 104,443 logic cells at NUM_STREAMS 4, and the outline at
+53.9% and 3:2 is fixed as follows.
+
+=====  ========================  ==========
+Area   Width x height (um)       Area (mm2)
+=====  ========================  ==========
+Core   2,665.44 x 1,780.38       4.746
+Die    2,685.60 x 1,803.06       4.842
+=====  ========================  ==========
+
+A later RTL change needs a reason from a timing or sign-off report, a
+review finding or a failing test, and the commit that makes it names that
+reason.
+
 The macros stand in two columns. From the south, the west column holds
 the FB pair (2 x 136.97 + 60 = 334 um), the RB pair (2 x 219.77 + 60 = 500
 um) and the RM pair (2 x 136.97 + 80 = 354 um). On the plan's 1,464 um

@@ -16,3 +16,6 @@ place-9,detailed placement (RTL 2e63289),-2.435,-1049.0,-0.682,,,,placement_sess
 pass2-cts,clock tree and repair on place-9 (400 um trunks),-2.534,-647.0,0.050,,,,placement_session2.rst
 pass2-groute,global route of pass2-cts,-4.12,-1973.05,-0.83,0,,,placement_session2.rst
 pass1-route,detailed route and GDS of pass1-groute (signoff checks in four groups),-9.478,,-0.326,0,0,2059729,full_pass_1.rst
+pass3-cts,clock tree and repair on place-9 (same as pass2-cts),-2.534,-647.0,0.050,,,,full_pass_3.rst
+pass3-groute,global route with clock-leaf and timing repair,-4.02,-1084.46,0.05,0,,,full_pass_3.rst
+place-10,global and detailed placement of the QP-loop candidate (not in rtl/),-1.482,-441.156,-0.685,,,,placement_qp_candidate.rst
