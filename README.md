@@ -13,7 +13,8 @@ NUM_STREAMS is 4, so a chain holds up to five displays.
 
 ![Routed layout, run pass1](runs/routed_pass1.png)
 
-The picture shows the routed layout of run pass1 (see runs/full_pass_1.rst): the
+The picture shows the routed layout of run pass1 (RTL of commit 2bd715e, see
+runs/full_pass_1.rst): the
 frame, rate and rate-model buffers stacked on the west side, the three line
 buffers on the east side, and the standard cells and their wiring between them,
 under the Metal5 and TopMetal1 grid.
@@ -24,36 +25,41 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. Two back-end runs
-stand behind the figures below, and their records are in runs/:
+The design is **not signed off**. The RTL is frozen at commit 2e63289 (the
+RTL in rtl/, see doc/spec.rst section 9.1), and every figure below comes from
+runs of that RTL unless the table says otherwise. Run records are in runs/.
 
-- pass1 took the RTL of commit 2bd715e from placement through clock trees,
-  routing with no router violation, GDS, the sign-off command's checks (run in
-  four groups on the routed database) and the project's own checks.
-- place-9 and pass2 took the current RTL (commit 2e63289, unchanged in rtl/
-  since) through placement, clock trees and global routing with no overflow. It
-  was not routed in detail.
+- place-9 placed the frozen RTL at full size (runs/placement_session2.rst).
+- pass3 takes that database through the clock trees, clock-leaf repair,
+  global routing with repair, detailed routing, fill and GDS, then through
+  the project's own checks and the sign-off command (runs/full_pass_3.rst).
+  It has reached detailed routing; see Open below.
+- A fresh clone of the repository running `make signoff` rebuilt the
+  synthesized netlist and the detail-placed, clock-tree and global-route
+  databases byte for byte equal to pass3's. It was stopped before detailed
+  routing to give the machine to pass3, so `make signoff` from a clean
+  checkout has not yet run to its end.
 
 Closed:
 
 - Bench: all ten runs pass (workload, forward, ratemodel, resets, sweep, axi,
   pixslow, hold, overflow, errors), and the workload run measures 345.03
   Mpixel/s against 345.0.
-- Coverage and mutants, by the sign-off command on the current RTL: coverage
+- Coverage and mutants, by the sign-off command on the frozen RTL: coverage
   passes (90% bar on lines and branches) and mutants pass (26 of 30 and 14 of 20
   bars), with six survivors listed in its report.
-- On the routed pass1 database: placement, macros, grid, structure, equivalence
-  with the synthesized netlist, crossings, corners, sdc, constrained,
-  exceptions, parasitics and power (about 60 mW on the workload) pass;
-  gate-level simulation passes every run but forward (the slice padding fault
-  of that RTL) on the synthesized and final netlists; the scan flush
-  passes through all twelve chains (11,668 flops); the reset simulation finds no
-  unknown control output; hold buffers take 1.22% of cell area; TopMetal2 carries
-  no wire.
 - Floorplan: 53.9% starting utilization on a 3:2 core, macros in facing pairs,
   pins on their edges, every region under 65% standard-cell density after
   placement, twelve scan chains within their clock domains (CI floorplan check
   passes on place-9).
+- Global routing of pass3 with no overflow, after clock-leaf repair and a
+  repair of slew, capacitance, setup and hold on the router's wires; hold met
+  at both corners in both modes on those wires (+0.05 ns).
+- On the routed pass1 database (older RTL of commit 2bd715e, same flow up to
+  the changes listed in runs/full_pass_3.rst): DRC with the kit's deck finds
+  nothing, LVS passes, static IR drop is 0.08% of the supply at 60 mW, and
+  placement, macros, grid, structure, equivalence, crossings, corners, sdc,
+  constrained, exceptions, parasitics and power pass.
 
 Open (each stands in signoff/pending with its figure):
 
@@ -62,23 +68,25 @@ Open (each stands in signoff/pending with its figure):
   indexed colour history with three move-to-front inserts a cycle and the three
   speculative substream parsers that one group a cycle needs. NUM_STREAMS is 4, the
   setting nearest the plan; no function was cut.
-- core_clk setup: -2.435 ns after placement and -2.534 ns after the clock tree on
-  the current RTL (the placement target is -0.43 ns), in the decoder's QP loop,
-  which needs a parse that looks two groups ahead. Routed pass1 reads -9.48 ns,
-  because no repair runs after global routing and routing lengthened the line
-  buffer's wide nets (6 ns slews); the same cause gives the slew, capacitance and
-  clock-slew misses there.
-- Clock tree: core_clk insertion 2.75 ns against 2.7 ns and skew 0.68 ns against
-  0.6 ns on the pass2 tree (placement parasitics); axi_clk sits 0.31 ns behind
-  core_clk against 0.15 ns. Routed pass1, built on the older 100 um trunk spacing,
-  reads 4.04 ns and 1.02 ns.
-- Hold: routed pass1 misses by 0.33 ns on 225 line-buffer scan paths at the fast
-  corner.
-- Antennas: 40 nets over the ratio after detailed routing, since antenna repair
-  runs only after global routing.
-- Not judged yet: DRC, LVS and IR drop (their pass1 runs did not finish
-  within the session), gate-level simulation of the current RTL, and the RTL
-  check, which fails on pass1 because its layout predates the current RTL.
+- core_clk setup: -2.435 ns placed (target -0.43 ns), -2.534 ns after the clock
+  tree and -4.02 ns on global-route wires, all in the decoder's QP and parse
+  loops. A lookahead candidate for those loops placed at -1.482 ns (place-10,
+  runs/placement_qp_candidate.rst); it is not applied.
+- ECO on the routed database: a scripted stage was tried and did not land; the
+  router's pin access and whole-die iterations made it slower than a fresh
+  route (runs/full_pass_3.rst, section 6).
+- Routing of the frozen RTL: pass3's detailed routing was in its 35th
+  iteration with two violations left when these figures were written, so no
+  routed database, GDS, own-check figure or sign-off run of the frozen RTL has
+  landed. The routed figures below are pass1's, of the older RTL.
+- Routed pass1 (older RTL): setup -9.478 ns at slow and hold -0.326 ns at
+  fast, 203 slew and 96 capacitance pins over their limits, clock-pin slew 637
+  ps at typical on 40 registers, 40 antenna nets, and the clock-tree figures
+  in the table. pass3 adds the repairs that these misses call for (clock
+  leaves, repair on global-route wires, antenna rounds after detailed
+  routing); their routed effect is not measured yet.
+- `make signoff` from a clean checkout: rebuilt to global route, not yet to
+  the end.
 
 ## Targets and measured results
 
@@ -89,19 +97,24 @@ figure and the run it comes from.
 |---|---|---|---|
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 | bench workload, commit 2e63289 |
 | Standard cells | about 32,000 (ceiling 64,050) | 104,443 logic cells | place-9 |
-| Starting utilization | 54%, 3:2 | 53.9%, 2,665.4 x 1,780.4 um core | place-9 |
-| Die | fixed at RTL freeze | 2,686.1 x 1,803.1 um (RTL not frozen) | place-9 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -2.435 placed, -2.534 after the tree | place-9, pass2-cts |
+| Starting utilization | 54%, 3:2 | 53.9% | place-9 |
+| Core, fixed at RTL freeze | | 2,665.44 x 1,780.38 um (4.746 mm2) | place-9, pass3 |
+| Die, fixed at RTL freeze | | 2,685.60 x 1,803.06 um (4.842 mm2) | place-9, pass3 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -2.435 placed, -2.534 after the tree, -4.02 on global-route wires | place-9, pass3 |
 | axi_clk, rx_word_clk, pix_clk setup, slow | 0 ns | 1.464, 2.364, 1.558 ns placed | place-9 |
 | tx_word_clk setup, slow | 0 ns | -0.283 ns placed | place-9 |
-| Setup and hold, routed | 0 ns | setup -9.478 (slow), hold -0.326 (fast) | pass1 |
-| core_clk insertion delay | at most 2.7 ns | 2.746 ns (placement parasitics); 4.038 routed on 100 um trunks | pass2-cts, pass1 |
-| Skew outside scheduled groups | at most 0.6 ns | core 0.679, rx 0.603 ns; 1.019 and 0.481 routed | pass2-cts, pass1 |
-| Scheduled arrivals against the schedule | within 150 ps | within 152 ps (placement parasitics); 0.23 to 0.35 ns early routed | pass2-cts, pass1 |
+| Hold, both corners and modes | 0 ns | +0.05 ns on global-route wires | pass3 |
+| Setup and hold, routed | 0 ns | setup -9.478 (slow), hold -0.326 (fast) | pass1 (older RTL) |
+| core_clk insertion delay | at most 2.7 ns | 2.746 ns on placement parasitics; 4.038 routed on 100 um trunks | pass2-cts (same tree as pass3), pass1 |
+| Skew outside scheduled groups | at most 0.6 ns | core 0.679, rx 0.603 ns on placement parasitics; 1.019 and 0.481 routed | pass2-cts, pass1 |
+| axi_clk mean arrival against core_clk | within 0.15 ns | +0.312 ns on placement parasitics; +0.423 routed | pass2-cts, pass1 |
+| Scheduled arrivals against the schedule | within 150 ps | within 152 ps on placement parasitics; 0.23 to 0.35 ns early routed | pass2-cts, pass1 |
+| Clock-pin slew, typical | at most 150 ps | 637 ps routed (pass1); 150 ps at slow on placement wires after the leaf repair | pass1, pass3 |
 | Hold buffers | under 8% of cell area | 1.22% (25,131 um2, 1,539 buffers) | pass1 |
-| Static IR drop | at most 3% | not judged | |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
+| Static IR drop | at most 3% | 0.08% at 60 mW | pass1 (older RTL) |
+| DRC, LVS | clean | clean, pass | pass1 (older RTL) |
 | TopMetal2 | left to the chip | no wire on TopMetal2; spacing check passes | pass1 |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
 | Bench | every run passes | 10 of 10 | commit 2e63289 |
 
 ## Tools
