@@ -14,10 +14,9 @@ NUM_STREAMS is 4, so a chain holds up to five displays.
 ![Routed layout, run pass1](runs/routed_pass1.png)
 
 The picture shows the routed layout of run pass1 (RTL of commit 2bd715e, see
-runs/full_pass_1.rst): the
-frame, rate and rate-model buffers stacked on the west side, the three line
-buffers on the east side, and the standard cells and their wiring between them,
-under the Metal5 and TopMetal1 grid.
+runs/full_pass_1.rst): the frame, rate and rate-model buffers stacked on the
+west side, the three line buffers on the east side, and the standard cells
+and their wiring between them, under the Metal5 and TopMetal1 grid.
 
 The specification is doc/spec.rst, the ports and registers doc/interface.rst,
 the review table doc/design_review.rst and the integration notes
