@@ -86,8 +86,16 @@ per iteration ran as follows::
 
 The first three iterations took 38, 28 and 28 minutes, as in pass1. Unlike pass1, which reached zero at
 its fifteenth iteration, two violations stayed through the stubborn-tile iterations, each of one to
-five minutes. At 14:36 UTC, 3 hours 15 minutes in, the router was in its 35th iteration with two violations left, and
-the antenna rounds, fill and database write of the stage had not started.
+five minutes. The count reached zero in the 41st iteration, at about 15:05 UTC, 3 hours 45 minutes after
+the start, with 10.11 m of signal wire and 1,095,036 vias. The check that follows found 85 nets over the
+antenna ratio, twice pass1's 40::
+
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 85 net violations.
+   [INFO ANT-0001] Found 91 pin violations.
+
+The first antenna round (diodes beside the failing pins, then the router again on the changed nets) was
+running when this record was written (15:20 UTC), with 1,501 violations at 60% of its first iteration.
 
 5. Finish and sign-off
 ----------------------
