@@ -94,8 +94,15 @@ antenna ratio, twice pass1's 40::
    [INFO ANT-0002] Found 85 net violations.
    [INFO ANT-0001] Found 91 pin violations.
 
-The first antenna round (diodes beside the failing pins, then the router again on the changed nets) was
-running when this record was written (15:20 UTC), with 1,501 violations at 60% of its first iteration.
+The first antenna round (diodes beside the failing pins, then the router again) ran pin access over the
+whole design again and took about 35 minutes; its first iteration left 3,288 violations around the new
+diodes, which the router cleared, and it brought the antenna check down to one net::
+
+   [INFO ANT-0002] Found 1 net violations.
+   antenna repair after detailed routing, round 2
+
+The second round was still running when this record was written (16:00 UTC, 12 violations at 60% of its
+first iteration).
 
 5. Finish and sign-off
 ----------------------

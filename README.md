@@ -75,9 +75,9 @@ Open (each stands in signoff/pending with its figure):
   router's pin access and whole-die iterations made it slower than a fresh
   route (runs/full_pass_3.rst, section 6).
 - Routing of the frozen RTL: pass3's detailed routing reached zero
-  violations in its 41st iteration (3 hours 45 minutes), and 85 nets over the
-  antenna ratio then started the stage's antenna rounds, which were running
-  when these figures were written. No routed database, GDS, own-check figure
+  violations in its 41st iteration (3 hours 45 minutes). 85 nets over the
+  antenna ratio then started the stage's antenna rounds: the first left one
+  net, and the second was running when these figures were written. No routed database, GDS, own-check figure
   or sign-off run of the frozen RTL has landed yet; the routed figures below
   are pass1's, of the older RTL.
 - Routed pass1 (older RTL): setup -9.478 ns at slow and hold -0.326 ns at
@@ -105,7 +105,7 @@ figure and the run it comes from.
 | axi_clk, rx_word_clk, pix_clk setup, slow | 0 ns | 1.464, 2.364, 1.558 ns placed | place-9 |
 | tx_word_clk setup, slow | 0 ns | -0.283 ns placed | place-9 |
 | Hold, both corners and modes | 0 ns | +0.05 ns on global-route wires | pass3 |
-| Detailed routing | no violation | 0 after 41 iterations, 85 antenna nets then repaired in rounds | pass3 |
+| Detailed routing | no violation | 0 after 41 iterations; antenna nets 85, then 1 after the first repair round | pass3 |
 | Setup and hold, routed | 0 ns | setup -9.478 (slow), hold -0.326 (fast) | pass1 (older RTL) |
 | core_clk insertion delay | at most 2.7 ns | 2.746 ns on placement parasitics; 4.038 routed on 100 um trunks | pass2-cts (same tree as pass3), pass1 |
 | Skew outside scheduled groups | at most 0.6 ns | core 0.679, rx 0.603 ns on placement parasitics; 1.019 and 0.481 routed | pass2-cts, pass1 |
