@@ -101,8 +101,9 @@ diodes, which the router cleared, and it brought the antenna check down to one n
    [INFO ANT-0002] Found 1 net violations.
    antenna repair after detailed routing, round 2
 
-The second round was still running when this record was written (16:00 UTC, 12 violations at 60% of its
-first iteration).
+The second round was still running when this record was written (16:11 UTC: 21 violations after its
+first iteration, 9 at 80% of the second), so the stage had not written its database, and finishing,
+GDS, the own checks and the whole sign-off run of pass3 did not start within the session.
 
 5. Finish and sign-off
 ----------------------
