@@ -4,7 +4,8 @@
 # ============================================================================
 
 SHELL     := /bin/bash
-NUM_CORES := 8
+NUM_CORES   := 8
+ROUTE_CORES := 14
 
 # ----------------------------------------------------------------------------
 # Flow: synthesis to detailed placement
@@ -23,7 +24,8 @@ export FLOW_RESULTS     := $(abspath $(RESULTS))
 export FLOW_REPORTS     := $(abspath $(REPORTS))
 export FLOW_CONSTRAINTS := $(abspath constraints)
 
-OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD       := openroad -no_init -exit -threads $(NUM_CORES)
+OPENROAD_ROUTE := openroad -no_init -exit -threads $(ROUTE_CORES)
 RTL      := $(sort $(wildcard rtl/*.sv))
 SDC      := $(wildcard constraints/*.sdc)
 SETUP    := flow/setup.tcl

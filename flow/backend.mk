@@ -7,7 +7,7 @@
 
 cts:          $(RESULTS)/4_1_cts.odb
 global_route: $(RESULTS)/5_1_global_route.odb
-route:        $(RESULTS)/5_2_route.odb
+route:        $(RESULTS)/5_3_fill.odb
 finish:       $(RESULTS)/final.gds
 
 CHECKS  := $(FLOW_DIR)/checks
@@ -19,17 +19,23 @@ SCHEDULE := flow/skew_schedule.tcl
 
 $(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/cts.tcl $(SCHEDULE) $(SDC)
 $(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl $(SDC)
-$(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/route.tcl
-$(STAMPS)/6_finish.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/finish.tcl
+$(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
+$(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
+$(STAMPS)/6_finish.sum:         $(RESULTS)/5_3_fill.odb $(SETUP) flow/finish.tcl
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
 
 $(RESULTS)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
-	ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/route.tcl
+	$(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/route.tcl
 
+# The detailed router runs on ROUTE_CORES threads; its result is the same at
+# a fixed thread count.
 $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
-	ROUTE_STEP=detail $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
+
+$(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_3_fill.log flow/antenna.tcl
 
 $(RESULTS)/final.gds: $(STAMPS)/6_finish.sum
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
