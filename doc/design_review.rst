@@ -83,7 +83,8 @@ repository follows the word "open".
      - high
      - Hold delay cells allowed between the output flop and the port
        buffer, about one sg13g2_dlygate4sd3_1 inside the 3.2 ns budget.
-     - open: sign-off timing, output hold in func mode at both corners
+     - open: output hold passes at slow and misses by 18 ps on three
+       link_tx_data outputs at fast in the sign-off run of routed run pass3
    * - R7
      - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one, so repair at the fast corner alone left the 128 FB and RB
@@ -91,8 +92,10 @@ repository follows the word "open".
      - high
      - Every macro clock pin scheduled early, hold repaired at both
        corners.
-     - open: sign-off timing at both corners, hold-buffer report per
-       domain
+     - sign-off run of routed run pass3: hold met on every SRAM input at
+       both corners in both modes (the one fast-corner miss, 6 ps, is on a
+       scan data input of a register); own hold-buffer report per domain
+       (1.19% of cell area)
    * - R8
      - The rate-model engine (about 88,000 um2 with scan and clock tree)
        did not fit the 70,300 um2 RM channel, and the RM pair blocked
@@ -129,10 +132,10 @@ repository follows the word "open".
      - medium
      - axi_clk's mean register arrival within 0.15 ns of core_clk's, and a
        stated phase error allowed between the two ports.
-     - open: clock report (mean arrival per domain at both corners) on a
-       routed tree, hold-buffer report per domain. The last recorded tree
-       (tree-400) left axi_clk 0.305 ns behind core_clk at the slow corner,
-       before the balance was moved after the scheduled groups.
+     - open: the clock report on the routed tree of run pass3 puts
+       axi_clk's mean register arrival 0.404 ns after core_clk's at the
+       slow corner and 0.093 ns after at the fast one; the hold-buffer
+       report per domain passes (1.19% of cell area)
    * - R12
      - At x = 1,415 um the 784.48 um line buffer macros ended 2.5 um outside
        a 2,197 um core.
@@ -149,8 +152,8 @@ repository follows the word "open".
      - 7.65 ns of underated logic between scan flops, used to size E1, R1
        and the C3 stage.
      - open: placed timing at the slow corner with scan flops, OCV and
-       uncertainty reads core_clk -4.93 ns on place-4 (run record on the
-       placement of the full design), all in the decoder
+       uncertainty reads core_clk -2.435 ns on place-9 of the frozen RTL
+       and -3.788 ns routed (run pass3), all in the decoder
    * - R14
      - The pixel FIFO fills within about 23 groups at a 100 MHz pix_clk,
        so a figure that required the FIFO never to be full could read at
@@ -177,7 +180,7 @@ repository follows the word "open".
        only registered QPs plus its own flatness override, and E1 and E2
        stay separate stages.
      - bench runs workload and axi (exact pictures); open: sign-off setup
-       timing of E1 and E2
+       timing of E1 and E2, -3.788 ns at slow in routed run pass3
    * - S3
      - With the raster held in the vertical front porch, vertical sync and
        back porch still ran after the release while the decoder stalled on
@@ -209,4 +212,5 @@ repository follows the word "open".
      - medium
      - crossing_reset synchronizes the assertion of the far reset as well as
        its release.
-     - bench runs resets and sweep; open: sign-off crossings check
+     - bench runs resets and sweep; sign-off crossings check on routed
+       run pass3 (8 of 8 items)

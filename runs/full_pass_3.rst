@@ -2,10 +2,11 @@ Full pass 3: the frozen RTL from placement to sign-off
 ======================================================
 
 Run pass3 took the place-9 database (RTL of commit 2e63289, 104,443 logic cells, NUM_STREAMS 4) through
-the committed stages from the clock tree on, with ``make finish`` on 8 threads in build/flow: flow/cts.tcl,
-flow/route.tcl as of commit b952c55 and flow/finish.tcl. It is the first routing of the RTL that stands in
-rtl/, and the run behind the RTL freeze. A second ``make signoff`` in a fresh clone of the repository
-(section 7) ran beside it as a check that the committed files rebuild the same result.
+the committed stages from the clock tree on, with ``make finish`` in build/flow: flow/cts.tcl and
+flow/route.tcl as of commit b952c55 on 8 threads, then flow/detail_route.tcl, flow/antenna.tcl (both on 14
+threads) and flow/finish.tcl as of commit 51a0eda. It is the first routing of the RTL that stands in rtl/,
+and the run behind the RTL freeze. A second ``make signoff`` in a fresh clone of the repository (section
+7) ran beside it up to global routing, as a check that the committed files rebuild the same result.
 
 1. Clock tree and repair
 ------------------------
@@ -101,15 +102,137 @@ diodes, which the router cleared, and it brought the antenna check down to one n
    [INFO ANT-0002] Found 1 net violations.
    antenna repair after detailed routing, round 2
 
-The second round was still running when this record was written (16:11 UTC: 21 violations after its
-first iteration, 9 at 80% of the second), so the stage had not written its database, and finishing,
-GDS, the own checks and the whole sign-off run of pass3 did not start within the session.
+The second round was still running at the end of that session (21 violations after its first
+iteration), and the stage, which wrote its database only after the antenna rounds and fill, lost all of
+it. The stage was then split in two: detailed routing writes 5_2_route.odb as soon as the router ends,
+and the antenna rounds (two at most) and the fill cells form a stage of their own (5_3_fill.odb). Both
+run on 14 threads. Global routing's script lost only its detailed-route branch in the split, so its
+database was kept.
 
-5. Finish and sign-off
-----------------------
+Detailed routing ran again from the same global-route database at 14 threads. Its violation counts were
+the same at every iteration, and it ended with the same 10.11 m of signal wire and 1,095,036 vias and the
+same 85 antenna nets, in 2 hours 35 minutes (pin access 7 minutes, iterations 2 hours 28 minutes) against
+3 hours 45 minutes at 8 threads. The first three iterations gained most (23 minutes each against 28 to
+38); the stubborn-tile iterations of the tail gained less. Wire per layer::
 
-Not reached when this record was written: finishing, GDS, the own checks and the whole sign-off run
-wait for the detailed route stage.
+   Metal2  2,059,085 um    Metal3  3,785,577 um    Metal4  1,956,200 um    Metal5  2,311,092 um
+
+5. Antenna repair, finish and sign-off
+--------------------------------------
+
+The antenna stage read the routed database, put 141 diodes and 4 jumpers beside the 85 failing nets and
+ran the router again (pin access 6 minutes, then 5,177, 2,681, 2,640, 45, 6, 4, 4 and 0 violations in 23
+minutes). One net was still over the ratio, and the second round (one diode, 42, 6, 7 and 0 violations in
+23 minutes) left none::
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO DPL-0001] Placed 159210 filler instances.
+
+Finishing wrote the final database, netlist, parasitics and GDS at 20:28 UTC. The sign-off command
+(``signoff run signoff/repeater_core.toml --record -j 12``, version 1.6d) and ``make checks`` then ran
+on the result. The picture is runs/routed_pass3.png.
+
+5.1 Timing at sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of each clock, read from the command's setup and hold reports (ns):
+
+.. table:: pass3, worst slack per clock, func mode.
+
+   ===========  ==========  ==========  =========  =========
+   Clock        Setup slow  Setup fast  Hold slow  Hold fast
+   ===========  ==========  ==========  =========  =========
+   core_clk     -3.788      +3.554      +0.151     -0.006
+   axi_clk      +0.047      +6.432      +0.152     +0.031
+   rx_word_clk  +1.886      +2.890      +0.205     +0.052
+   tx_word_clk  -0.598      +2.271      +0.374     -0.018
+   pix_clk      -0.943      +4.029      +0.215     +0.049
+   ===========  ==========  ==========  =========  =========
+
+Shift mode meets setup by more than 21 ns on every clock, and its hold figures are within 1 ps of func
+mode's. The
+setup misses at slow:
+
+- core_clk, 1,804 of 25,292 endpoints, 1,839 ns in all: the decoder's QP loop
+  (u_rate_control/u_state to u_entropy/u_state), as at placement (-2.435 ns) and global route (-4.02 ns).
+- pix_clk, -0.943 ns: pixel FIFO read pointer to the panel_rgb output flops
+  (u_pixel_out/u_pixel_fifo/rd_binary[1] to u_pixel_out/panel_rgb[15]).
+- tx_word_clk, -0.598 ns: slot table entry to the stream slot register
+  (u_forward_tx/t1_entry[0] to u_forward_tx/stream_slot[23]).
+
+Hold misses by 6 ps on one endpoint (pixel FIFO to a scan data input of the decoder's output group) and
+by 18 ps on three link_tx_data outputs at fast; both are small enough for an ECO. The one pulse-width
+miss (-1.197 ns at slow) is the clock pin of u_capture.g_group[5].bits[13], the register with the 2.98 ns
+clock slew below.
+
+5.2 Clock tree and electrical figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own clock report, on the finish stage's extracted parasitics:
+
+.. table:: pass3, own clock checks (ns).
+
+   ======================================  ======  ======  ======
+   Figure                                  Slow    Fast    Target
+   ======================================  ======  ======  ======
+   core_clk insertion delay                4.005   2.749   2.7
+   core_clk skew outside scheduled groups  2.118   1.867   0.6
+   axi_clk skew                            0.254   0.142   0.6
+   rx_word_clk skew                        0.451   0.227   0.6
+   tx_word_clk skew                        0.183   0.118   0.6
+   pix_clk skew                            0.438   0.249   0.6
+   axi_clk mean less core_clk mean         +0.404  +0.093  0.15
+   worst clock pin slew, core_clk          2.984   2.860
+   ======================================  ======  ======  ======
+
+Five of the seven scheduled groups land early at slow, by 0.17 to 0.36 ns (line buffer Y/Co and Cg,
+rate buffer read and write, rate model); the two frame buffer groups are within 0.09 ns.
+
+One register sets the core_clk figures. Its clock leaf, driven from a buf_16 in the 60 um channel between
+the line buffers u_lb1 and u_lb2, also serves registers on the far side of u_lb2, and the channel is
+closed at its east end by the core edge. The router had to leave the channel westward and come back
+round the macro: the leaf net carries 6,234 um of wire for five pins::
+
+   clknet_2_2__leaf_..._u_capture.g_group[5].gated_clk   wire 6,234 um
+     clkbuf_2_2__f_... (buf_16)  at (2437, 614)
+     u_capture.g_group[5].bits[13]  at (2473, 864)     slew 2.98 ns at slow
+     bits[4], [10], [12]         at y = 305 to 330      slew 0.84 ns
+
+Six more leaves of the same two gated clocks (u_capture.g_group[4] and [5], u_write_data.g_group[1])
+have their buffers in that channel and their registers above u_lb2, with 1.0 to 1.6 mm of wire for four
+or five pins and slews of 0.32 to 0.85 ns. These leaves hold 30 of the 31 clock pins over 0.3 ns at
+slow; the command counts 40 pins over its 150 ps limit at typical. The electrical check counts 54 pins over the slew limit and 50 over the capacitance limit at
+slow, the worst on line-buffer data nets from the same registers (place79149/X 757.5 fF,
+u_capture.g_group[5].bits[4]/Q 475.6 fF): the same dead-end channels hold registers whose loads lie
+round a macro. The clock-leaf repair before global routing could not see this, since placement wires
+run straight through the macros.
+
+The cause is the floorplan: the three line buffers reach the east core edge, so the channels between
+them are open only to the west, and the placer and the tree builder both put cells there. The fix
+is a placement blockage over each closed channel beyond the macros' pin side, or line buffers set off
+the core edge so that every channel has two ends.
+
+5.3 Other own checks
+~~~~~~~~~~~~~~~~~~~~
+
+.. table:: pass3, own checks other than the clock report.
+
+   ============  ============================================================  ======
+   Check         Figure                                                        Result
+   ============  ============================================================  ======
+   hold_buffers  1,563 buffers, 25,523 um2, 1.19% of 2,153,484 um2             pass
+   utilization   53.89% at start, 69.33% final, densest 300 um window 102.3%   fail
+                 at (900, 500) um, beside the rate buffer u_rb0
+   scan_flush    11,891 scan flops in twelve chains, 0 mismatches              pass
+   reset_sim     12 control outputs, 200 samples, 0 unknown                    pass
+   tm2_spacing   no TopMetal2 polygon                                          pass
+   ============  ============================================================  ======
+
+5.4 Sign-off run
+~~~~~~~~~~~~~~~~
+
+The whole run started at 20:28 UTC. When this section was written every check but the design rule
+check had ended; its result is added below when the run ends.
 
 6. ECO on the routed database (attempt eco-1)
 ---------------------------------------------
@@ -164,14 +287,18 @@ sign-off command.
 8. Next
 -------
 
-- Close the core_clk gap in the decoder: the lookahead candidate (place-10) closes about 0.95 ns of 2 ns
-  placed; the advance flag's fan-out into the buffer model is the next cut, then the skew schedule's
-  decoder groups (late u_entropy/u_results, early u_e2_position and u_rc_offset/u_results).
-- Move the clock-leaf repair into the clock tree stage and split a leaf by pin location rather than behind
-  one buffer at the centroid of its late pins: a gated line-buffer leaf (u_capture.g_group[5], pins 550 um
-  apart from y = 302 to 861 um) read 3.57 ns of clock slew on global-route wires after the repair.
-- Put repeaters on the long wires from the core_clk port buffer to the scheduled groups (up to 1,798 um to
-  the rate model's group), which set the groups' slews.
-- Find what keeps the router at two violations past its fifteenth iteration, and save the database before
-  the antenna rounds, so that a long tail does not hold the whole stage.
-- Land an ECO stage (section 6).
+The next fixes, in order of the misses that they remove:
+
+- Floorplan of the line buffers: a hard placement blockage over the 60 um channel between u_lb1 and
+  u_lb2, which has no pins on either side, and a way out at the east end of the channel between u_lb0
+  and u_lb1 (line buffers set off the core edge). This removes the detoured clock leaves and data nets
+  behind the core_clk insertion, skew, clock slew and pulse-width misses and most of the electrical
+  ones. It needs a new placement and clock tree, judged at global route.
+- Close the core_clk gap in the decoder: the parse-loop lookahead and the decoder's schedule groups, since
+  the QP-loop candidate and its second round (runs/placement_qp_candidate.rst) stop at -1.4 to -1.7 ns
+  placed.
+- pix_clk (-0.943 ns, pixel FIFO read pointer to panel_rgb) and tx_word_clk (-0.598 ns, slot table entry
+  to stream slot): one register stage or a local cut each, after reading the paths at placement.
+- Balance axi_clk against core_clk (+0.404 ns at slow) and land the scheduled groups on their targets
+  (0.17 to 0.36 ns early), with repeaters on the long wires from the core_clk port buffer to the groups.
+- The remaining hold misses (6 ps and 18 ps at fast) by an ECO stage on the routed database (section 6).

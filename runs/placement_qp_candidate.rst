@@ -57,3 +57,38 @@ followed by the parse results into the rate-control state (u_entropy/u_results t
 cut is the advance flag's fan-out into the buffer model's adder and compare chain.
 Placements of one RTL differ by about 0.5 ns on these loops, so a second placement is needed before the
 candidate's figure is taken as its own.
+
+3. Second round: parameter shadow and rate-control cuts
+-------------------------------------------------------
+
+The paths of place-10 showed the rate control and its offsets 1.2 to 1.5 mm from the parse stage. They
+share 546 static nets with the parameter shadow, against 56 with the parse stage, and the shadow shares
+679 with the register file, so the placer drew the group towards the register file. The worst paths
+crossed that gap once or twice (2.9 to 3.6 mm, 3.0 to 4.6 ns of buffers, 0.3 to 0.4 ns of wire RC),
+and their logic alone was 23 to 57 levels (4.5 to 8.2 ns). Four more placements (place-11a to place-11d,
+``make place`` on one thread in the clone) tried two fixes: the shadow's cells held in a box beside the
+parse stage through global placement, and three rate-control cuts on top of the candidate (the coded
+bits less the drain scaled apart from the held sum, the range thresholds split on one carry, and the
+slice start folded into the one-hot range select). Every RTL change passed the unit harness (28 runs
+bit-exact), lint and the team bench (17 of 17 items, FIGURE 345.03).
+
+.. table:: Placed timing of the second round, slow corner, func mode, ns.
+
+   =========  ==================================  ======  ======  =======  ========
+   Run        Change against place-10             WNS     TNS     Failing  Other
+   =========  ==================================  ======  ======  =======  ========
+   place-10   (candidate)                         -1.482  -441.2  1,377    tx -0.100
+   place-11a  shadow held                         -1.420  -412.9  1,303    tx -0.294
+   place-11b  shadow held, first cuts             -1.689  -172.4  474      all met
+   place-11c  as 11b, local enable copies         -2.523  -321.6  764      all met
+   place-11d  shadow held, final cuts             -1.639  -456.8  1,291    axi -0.075
+   =========  ==================================  ======  ======  =======  ========
+
+None reaches -0.43 ns. Placements of nearly equal RTL differ as much as the changes gain (place-11b and
+place-11d differ only in how one sum is written), and holding the shadow moves the rest of the floorplan,
+which costs the rate model, the rate buffer capture and axi_clk elsewhere. With the wire gone, the loop
+paths keep 30 to 50 levels of logic, and the parse loop (-0.6 to -1.1 ns) and the history loop (-0.4 to
+-0.9 ns) stay, so the target needs the parse-loop lookahead and the decoder's schedule groups, not
+placement alone. Repair at detailed placement also leaves chains of 20 to 23 buf_1 cells on one worst path
+in every run; taking them out of place-11a's database made WNS worse (-1.47 ns) and TNS better (-330 ns).
+None of the second round is applied.

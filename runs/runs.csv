@@ -19,3 +19,8 @@ pass1-route,detailed route and GDS of pass1-groute (signoff checks in four group
 pass3-cts,clock tree and repair on place-9 (same as pass2-cts),-2.534,-647.0,0.050,,,,full_pass_3.rst
 pass3-groute,global route with clock-leaf and timing repair,-4.02,-1084.46,0.05,0,,,full_pass_3.rst
 place-10,global and detailed placement of the QP-loop candidate (not in rtl/),-1.482,-441.156,-0.685,,,,placement_qp_candidate.rst
+place-11a,placement of the QP-loop candidate with the parameter shadow held (not in rtl/ or flow/),-1.420,-412.9,,,,,placement_qp_candidate.rst
+place-11b,placement of place-11a with first rate-control cuts (not in rtl/ or flow/),-1.689,-172.4,,,,,placement_qp_candidate.rst
+place-11c,placement of place-11b with local enable copies (not in rtl/ or flow/),-2.523,-321.6,,,,,placement_qp_candidate.rst
+place-11d,placement of place-11a with final rate-control cuts (not in rtl/ or flow/),-1.639,-456.8,,,,,placement_qp_candidate.rst
+pass3-route,detailed route and antenna rounds of pass3-groute,,,,0,0,,full_pass_3.rst

@@ -11,10 +11,10 @@ rate-model engine tracks the decoder rate buffer of every downstream display,
 and an AXI4-Lite port holds the picture parameters and slot tables.
 NUM_STREAMS is 4, so a chain holds up to five displays.
 
-![Routed layout, run pass1](runs/routed_pass1.png)
+![Routed layout, run pass3](runs/routed_pass3.png)
 
-The picture shows the routed layout of run pass1 (RTL of commit 2bd715e, see
-runs/full_pass_1.rst): the frame, rate and rate-model buffers stacked on the
+The picture shows the routed layout of run pass3 (the frozen RTL, see
+runs/full_pass_3.rst): the frame, rate and rate-model buffers stacked on the
 west side, the three line buffers on the east side, and the standard cells
 and their wiring between them, under the Metal5 and TopMetal1 grid.
 
@@ -25,40 +25,30 @@ doc/integration.rst.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 2e63289 (the
-RTL in rtl/, see doc/spec.rst section 9.1), and every figure below comes from
-runs of that RTL unless the table says otherwise. Run records are in runs/.
+RTL in rtl/, see doc/spec.rst section 9.1). Run pass3 takes that RTL through
+placement (place-9), clock trees, global and detailed routing, antenna repair,
+fill and GDS, and the whole sign-off run and the project's own checks ran on
+its result (runs/full_pass_3.rst). Unless the table says otherwise, every
+figure below comes from pass3, with the flow of commit 51a0eda and the
+sign-off command at version 1.6d.
 
-- place-9 placed the frozen RTL at full size (runs/placement_session2.rst).
-- pass3 takes that database through the clock trees, clock-leaf repair,
-  global routing with repair, detailed routing, fill and GDS, then through
-  the project's own checks and the sign-off command (runs/full_pass_3.rst).
-  It has reached the antenna rounds after detailed routing; see Open below.
-- A fresh clone of the repository running `make signoff` rebuilt the
-  synthesized netlist and the detail-placed, clock-tree and global-route
-  databases byte for byte equal to pass3's. It was stopped before detailed
-  routing to give the machine to pass3, so `make signoff` from a clean
-  checkout has not yet run to its end.
+Sign-off verdict of pass3: the design rule check was still running when these figures were written; every other check had ended (see Open).
 
 Closed:
 
-- Bench: all ten runs pass (workload, forward, ratemodel, resets, sweep, axi,
-  pixslow, hold, overflow, errors), and the workload run measures 345.03
-  Mpixel/s against 345.0.
-- Coverage and mutants, by the sign-off command on the frozen RTL: coverage
-  passes (90% bar on lines and branches) and mutants pass (26 of 30 and 14 of 20
-  bars), with six survivors listed in its report.
+- Bench: all ten runs pass (17 of 17 items), and the workload run measures
+  345.03 Mpixel/s against 345.0.
+- Coverage and mutants pass the command's bars (90% of lines and branches;
+  mutants 26 of 30 and 14 of 20), with six survivors listed in its report.
 - Floorplan: 53.9% starting utilization on a 3:2 core, macros in facing pairs,
-  pins on their edges, every region under 65% standard-cell density after
-  placement, twelve scan chains within their clock domains (CI floorplan check
-  passes on place-9).
-- Global routing of pass3 with no overflow, after clock-leaf repair and a
-  repair of slew, capacitance, setup and hold on the router's wires; hold met
-  at both corners in both modes on those wires (+0.05 ns).
-- On the routed pass1 database (older RTL of commit 2bd715e, same flow up to
-  the changes listed in runs/full_pass_3.rst): DRC with the kit's deck finds
-  nothing, LVS passes, static IR drop is 0.08% of the supply at 60 mW, and
-  placement, macros, grid, structure, equivalence, crossings, corners, sdc,
-  constrained, exceptions, parasitics and power pass.
+  pins on their edges, twelve scan chains within their clock domains.
+- Routing: global route without overflow, detailed route with no violation,
+  and no antenna violation after two repair rounds.
+- On the routed pass3 design: placement, macros, grid, structure, equivalence,
+  crossings, corners, sdc, constrained, exceptions, parasitics, power, IR
+  drop, antenna and gate-level simulation pass in the sign-off run
+ . Own checks: scan flush through all twelve chains, the
+  four-state reset simulation, hold-buffer area and TopMetal2 spacing pass.
 
 Open (each stands in signoff/pending with its figure):
 
@@ -67,57 +57,71 @@ Open (each stands in signoff/pending with its figure):
   indexed colour history with three move-to-front inserts a cycle and the three
   speculative substream parsers that one group a cycle needs. NUM_STREAMS is 4, the
   setting nearest the plan; no function was cut.
-- core_clk setup: -2.435 ns placed (target -0.43 ns), -2.534 ns after the clock
-  tree and -4.02 ns on global-route wires, all in the decoder's QP and parse
-  loops. A lookahead candidate for those loops placed at -1.482 ns (place-10,
-  runs/placement_qp_candidate.rst); it is not applied.
-- ECO on the routed database: a scripted stage was tried and did not land; the
-  router's pin access and whole-die iterations made it slower than a fresh
-  route (runs/full_pass_3.rst, section 6).
-- Routing of the frozen RTL: pass3's detailed routing reached zero
-  violations in its 41st iteration (3 hours 45 minutes). 85 nets over the
-  antenna ratio then started the stage's antenna rounds: the first left one
-  net, and the second was running when these figures were written. No routed database, GDS, own-check figure
-  or sign-off run of the frozen RTL has landed yet; the routed figures below
-  are pass1's, of the older RTL.
-- Routed pass1 (older RTL): setup -9.478 ns at slow and hold -0.326 ns at
-  fast, 203 slew and 96 capacitance pins over their limits, clock-pin slew 637
-  ps at typical on 40 registers, 40 antenna nets, and the clock-tree figures
-  in the table. pass3 adds the repairs that these misses call for (clock
-  leaves, repair on global-route wires, antenna rounds after detailed
-  routing); their routed effect is not measured yet.
-- `make signoff` from a clean checkout: rebuilt to global route, not yet to
-  the end.
+- core_clk setup: -3.788 ns at slow on the routed design (1,804 endpoints),
+  -2.435 ns placed (target -0.43 ns), in the decoder's QP and parse loops. A
+  lookahead candidate placed at -1.482 ns (place-10), and a later round of
+  cuts and a held parameter shadow at -1.42 to -1.69 ns
+  (runs/placement_qp_candidate.rst); neither is applied.
+- pix_clk setup -0.943 ns (pixel FIFO to panel_rgb) and tx_word_clk setup
+  -0.598 ns (slot table to stream slot) at slow; hold -6 ps on one scan data
+  input and -18 ps on three link_tx_data outputs at fast.
+- Line-buffer channels: the three line buffers reach the east core edge, so
+  the channels between them are closed at one end. Clock leaves and data
+  registers placed there reach their loads only round a macro: one leaf net
+  carries 6,234 um of wire for five pins. This sets the core_clk clock
+  figures (insertion 4.005 ns, skew 2.118 ns, clock pin slew 2.98 ns at slow,
+  40 clock pins over 150 ps at typical, one pulse-width miss) and most of the
+  54 slew and 50 capacitance misses. Fix: blockages over the closed channels
+  or line buffers set off the core edge, which needs a new placement.
+- Clock schedule and balance: five of seven scheduled groups land 0.17 to
+  0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
+  (limit 0.15).
+- Utilization: a 300 um window beside the rate buffer u_rb0 is 102.3% dense
+  against 65%.
+- ECO on the routed database: a second scripted stage (flow/eco.tcl) repaired hold, slew and capacitance on pass3 and was still in its detailed route when these figures were written (runs/full_pass_3.rst, section 6); it is not part of the flow.
+- `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
+  and global-route databases byte for byte equal to pass3's, and has not run
+  to its end.
+- Six mutants survive in the mutants check (which passes its bars); each still
+  needs a better test.
+- The bench took 42 s in the sign-off run, on a loaded machine, against the
+  40 s that the bench is meant to stay under.
 
 ## Targets and measured results
 
-The table lists every target of the specification with the best measured
-figure and the run it comes from.
+The table lists every target of the specification with the measured figure
+and the run it comes from. pass3 figures are from the sign-off run of pass3
+(command version 1.6d) or, for the clock tree, utilization and hold-buffer
+rows, from `make checks` on the same database.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | bench workload, commit 2e63289 |
-| Standard cells | about 32,000 (ceiling 64,050) | 104,443 logic cells | place-9 |
-| Starting utilization | 54%, 3:2 | 53.9% | place-9 |
+| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass3 sign-off, bench workload |
+| Standard cells | about 32,000 (ceiling 64,050) | 104,443 logic cells | place-9, pass3 sign-off |
+| Starting utilization | 54%, 3:2 | 53.9% (69.3% final) | place-9, pass3 |
 | Core, fixed at RTL freeze | | 2,665.44 x 1,780.38 um (4.746 mm2) | place-9, pass3 |
 | Die, fixed at RTL freeze | | 2,685.60 x 1,803.06 um (4.842 mm2) | place-9, pass3 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -2.435 placed, -2.534 after the tree, -4.02 on global-route wires | place-9, pass3 |
-| axi_clk, rx_word_clk, pix_clk setup, slow | 0 ns | 1.464, 2.364, 1.558 ns placed | place-9 |
-| tx_word_clk setup, slow | 0 ns | -0.283 ns placed | place-9 |
-| Hold, both corners and modes | 0 ns | +0.05 ns on global-route wires | pass3 |
-| Detailed routing | no violation | 0 after 41 iterations; antenna nets 85, then 1 after the first repair round | pass3 |
-| Setup and hold, routed | 0 ns | setup -9.478 (slow), hold -0.326 (fast) | pass1 (older RTL) |
-| core_clk insertion delay | at most 2.7 ns | 2.746 ns on placement parasitics; 4.038 routed on 100 um trunks | pass2-cts (same tree as pass3), pass1 |
-| Skew outside scheduled groups | at most 0.6 ns | core 0.679, rx 0.603 ns on placement parasitics; 1.019 and 0.481 routed | pass2-cts, pass1 |
-| axi_clk mean arrival against core_clk | within 0.15 ns | +0.312 ns on placement parasitics; +0.423 routed | pass2-cts, pass1 |
-| Scheduled arrivals against the schedule | within 150 ps | within 152 ps on placement parasitics; 0.23 to 0.35 ns early routed | pass2-cts, pass1 |
-| Clock-pin slew, typical | at most 150 ps | 637 ps routed (pass1); 150 ps at slow on placement wires after the leaf repair | pass1, pass3 |
-| Hold buffers | under 8% of cell area | 1.22% (25,131 um2, 1,539 buffers) | pass1 |
-| Static IR drop | at most 3% | 0.08% at 60 mW | pass1 (older RTL) |
-| DRC, LVS | clean | clean, pass | pass1 (older RTL) |
-| TopMetal2 | left to the chip | no wire on TopMetal2; spacing check passes | pass1 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -3.788 routed (1,804 endpoints); -2.435 placed | pass3, place-9 |
+| axi_clk, rx_word_clk setup, slow | 0 ns | +0.047, +1.886 ns | pass3 |
+| tx_word_clk, pix_clk setup, slow | 0 ns | -0.598, -0.943 ns | pass3 |
+| Hold, both corners and modes | 0 ns | -0.006 ns on one register, -0.018 ns on three link_tx_data outputs (fast); +0.151 ns at slow | pass3 |
+| Slew and capacitance | Liberty limits | 54 and 50 pins over at slow | pass3 |
+| Global and detailed routing | no overflow, no violation | none, none; antenna nets 85 before repair, 0 after two rounds | pass3 |
+| core_clk insertion delay | at most 2.7 ns | 4.005 ns slow, 2.749 ns fast | pass3 |
+| Skew outside scheduled groups | at most 0.6 ns | core 2.118, axi 0.254, rx 0.451, tx 0.183, pix 0.438 ns (slow) | pass3 |
+| axi_clk mean arrival against core_clk | within 0.15 ns | +0.404 ns slow, +0.093 ns fast | pass3 |
+| Scheduled arrivals against the schedule | within 150 ps | frame buffer groups within 90 ps; five groups 167 to 363 ps early | pass3 |
+| Clock-pin slew, typical | at most 150 ps | 2,908 ps worst, 40 of 11,891 pins over | pass3 |
+| Hold buffers | under 8% of cell area | 1.19% (25,523 um2, 1,563 buffers) | pass3 |
+| Standard-cell density, 300 um windows | under 65% | 102.3% worst, beside u_rb0 | pass3 |
+| Static IR drop | at most 3% | 0.07% at 58.6 mW (VSS; VDD 0.06%) | pass3 |
+| DRC | clean | running when written | pass3 |
+| LVS | pass | pass | pass3 |
+| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass3 |
+| Scan | twelve chains, each flushes | 11,891 flops, 0 mismatches | pass3 |
+| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass3 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 10 of 10 | commit 2e63289 |
+| Bench | every run passes | 10 of 10 runs, 17 of 17 items | pass3 sign-off |
 
 ## Tools
 
@@ -142,7 +146,7 @@ database.
 | `make model-test`, `make cases` | reference model tests, bench cases regenerated |
 | `make model` | Murphi models of forwarding and the rate-model pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
-| `make cts`, `make route`, `make finish` | clock trees and skew schedule, routing, fill and GDS |
+| `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, GDS |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
