@@ -221,12 +221,16 @@ the core edge so that every channel has two ends.
    Check         Figure                                                        Result
    ============  ============================================================  ======
    hold_buffers  1,563 buffers, 25,523 um2, 1.19% of 2,153,484 um2             pass
-   utilization   53.89% at start, 69.33% final, densest 300 um window 102.3%   fail
+   utilization   53.89% at start, 69.33% final, densest 100 um window 102.3%   fail
                  at (900, 500) um, beside the rate buffer u_rb0
    scan_flush    11,891 scan flops in twelve chains, 0 mismatches              pass
    reset_sim     12 control outputs, 200 samples, 0 unknown                    pass
    tm2_spacing   no TopMetal2 polygon                                          pass
    ============  ============================================================  ======
+
+The utilization check counts each cell in the window that holds its centre, so a full window can read a
+little over 100%. The window lies just east of u_rb0's halo, at the mouth of the channel between the
+rate buffers, where the rate buffer's interface registers and their repair buffers gather.
 
 5.4 Sign-off run
 ~~~~~~~~~~~~~~~~

@@ -76,7 +76,7 @@ Open (each stands in signoff/pending with its figure):
 - Clock schedule and balance: five of seven scheduled groups land 0.17 to
   0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
   (limit 0.15).
-- Utilization: a 300 um window beside the rate buffer u_rb0 is 102.3% dense
+- Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
   against 65%.
 - ECO on the routed database: a second scripted stage (flow/eco.tcl) repaired hold, slew and capacitance on pass3 and was still in its detailed route when these figures were written (runs/full_pass_3.rst, section 6); it is not part of the flow.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
@@ -113,7 +113,7 @@ rows, from `make checks` on the same database.
 | Scheduled arrivals against the schedule | within 150 ps | frame buffer groups within 90 ps; five groups 167 to 363 ps early | pass3 |
 | Clock-pin slew, typical | at most 150 ps | 2,908 ps worst, 40 of 11,891 pins over | pass3 |
 | Hold buffers | under 8% of cell area | 1.19% (25,523 um2, 1,563 buffers) | pass3 |
-| Standard-cell density, 300 um windows | under 65% | 102.3% worst, beside u_rb0 | pass3 |
+| Standard-cell density, 100 um windows | under 65% | 102.3% worst, beside u_rb0 | pass3 |
 | Static IR drop | at most 3% | 0.07% at 58.6 mW (VSS; VDD 0.06%) | pass3 |
 | DRC | clean | running when written | pass3 |
 | LVS | pass | pass | pass3 |
