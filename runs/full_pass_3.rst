@@ -229,8 +229,7 @@ the core edge so that every channel has two ends.
    ============  ============================================================  ======
 
 The utilization check counts each cell in the window that holds its centre, so a full window can read a
-little over 100%. The window lies just east of u_rb0's halo, at the mouth of the channel between the
-rate buffers, where the rate buffer's interface registers and their repair buffers gather.
+little over 100%. The window lies just east of u_rb0's halo; which cells fill it was not read.
 
 5.4 Sign-off run
 ~~~~~~~~~~~~~~~~
