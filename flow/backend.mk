@@ -3,11 +3,12 @@
 # Clock tree, routing, GDS and own checks
 # ============================================================================
 
-.PHONY: cts global_route route finish checks check-cases signoff
+.PHONY: cts global_route route eco finish checks check-cases signoff
 
 cts:          $(RESULTS)/4_1_cts.odb
 global_route: $(RESULTS)/5_1_global_route.odb
 route:        $(RESULTS)/5_3_fill.odb
+eco:          $(RESULTS)/5_4_eco.odb
 finish:       $(RESULTS)/final.gds
 
 CHECKS  := $(FLOW_DIR)/checks
@@ -21,6 +22,7 @@ $(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/ct
 $(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl $(SDC)
 $(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
 $(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
+$(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco.tcl $(SDC)
 $(STAMPS)/6_finish.sum:         $(RESULTS)/5_3_fill.odb $(SETUP) flow/finish.tcl
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
@@ -36,6 +38,11 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_3_fill.log flow/antenna.tcl
+
+# The ECO stage is on trial and outside the chain to finish: it has not yet
+# been seen to route to the end on the full design.
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 
 $(RESULTS)/final.gds: $(STAMPS)/6_finish.sum
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl

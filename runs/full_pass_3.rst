@@ -271,6 +271,20 @@ The stage did not land in the flow. The next attempt keeps the ECO to sizing and
 sites, reuses the stored pin access (``detailed_route -no_pin_access``, untried), and is judged on pass3's
 routed database.
 
+Attempt eco-2 ran on pass3's filled database (5_3_fill.odb) with a new script, flow/eco.tcl. It extracts
+the wires in a session of its own with the via resistance of the technology LEF and the kit's maximum and
+minimum capacitance factors. Its worst slacks before repair were within 2 ps of the sign-off command's on
+pass1 and equal to them on pass3 (func slow setup -3.788 ns, TNS -1,839.1; fast hold -0.018 ns; 54 slew and 50 capacitance pins at
+slow). It then follows the recipe of the command's closing notes: fill cells out, incremental global
+routing, repair_design on Steiner estimates (RSZ-0074 no longer stops it), a buf_8 beside the driver of
+each net still over its limit, setup by sizing on the worst path only, hold in both modes, legalization
+with every unchanged cell locked, the wires of every touched net destroyed, and the router on the rest. On
+pass3 it changed 184 cells (8 resized and 92 buffers from repair_design, 42 driver buffers, 8 setup
+resizes, 36 hold buffers) and sent 347 nets back to the router. The router's pin access again covered
+the whole design (15.5 minutes on 6 threads), and its first iteration left 7,256 violations after 17
+minutes. The run was still in its router iterations when this record was written, so its after-repair
+figures are not known, and the stage is not part of the flow.
+
 7. Rebuild from a clean checkout
 --------------------------------
 

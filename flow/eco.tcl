@@ -1,0 +1,306 @@
+# ============================================================================
+# eco.tcl
+# Timing and design-rule ECO on the routed database
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+# Parasitics of a database file, one SPEF per corner, read into this
+# session. Extraction runs in a session of its own, because it rewrites the
+# wires of the database that it runs on and drops the router's patches. Vias
+# get the resistance of the technology LEF, since the platform's wire model
+# leaves a tenth of it in the database, and the capacitance is scaled to the
+# kit's maximum and minimum RC sets as in the sign-off extraction.
+proc read_extracted {odb label} {
+  global platform_dir reports_dir
+
+  set script [list "read_db $odb"]
+  set lef [open $platform_dir/lef/sg13g2_tech.lef]
+  set layer ""
+  while {[gets $lef line] >= 0} {
+    if {[regexp {^LAYER (\S+)} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([\d.]+)} $line -> ohms]} {
+      lappend script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    } elseif {[regexp "^END $layer\\s*$" $line]} {
+      set layer ""
+    }
+  }
+  close $lef
+
+  set raw $reports_dir/5_4_eco_$label.spef
+  file delete $raw
+  lappend script "define_process_corner -ext_model_index 0 X" \
+    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
+    "write_spef $raw"
+  set channel [open $reports_dir/5_4_eco_extract_$label.tcl w]
+  puts $channel [join $script "\n"]
+  close $channel
+  exec openroad -no_init -exit -threads [ord::thread_count] \
+    $reports_dir/5_4_eco_extract_$label.tcl >& $reports_dir/5_4_eco_extract_$label.log
+
+  set text ""
+  if {[file exists $raw]} {
+    set channel [open $raw]
+    set text [read $channel]
+    close $channel
+    file delete $raw
+  }
+  if {[string first "*D_NET" $text] < 0} {
+    error "eco: extraction of $odb found no routed net, see $reports_dir/5_4_eco_extract_$label.log"
+  }
+
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set spef $reports_dir/5_4_eco_${label}_$corner.spef
+    set channel [open $spef w]
+    puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $channel
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+  report_parasitic_annotation
+}
+
+# Worst slack, total negative slack and the pins over their slew,
+# capacitance and fanout limits at each corner, under the constraints of one
+# mode
+proc report_figures {label mode} {
+  global reports_dir figures
+  foreach corner {slow fast} {
+    set row [list [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
+      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
+    foreach check {max_slew max_capacitance max_fanout} {
+      set file $reports_dir/5_4_eco_${label}_${mode}_${corner}_$check.rpt
+      report_check_types -scenes $corner -$check -violators -digits 3 > $file
+      set channel [open $file]
+      lappend row [regexp -all {\(VIOLATED\)} [read $channel]]
+      close $channel
+    }
+    dict set figures $label $mode $corner $row
+    puts [format "eco: %-6s %-5s %-5s setup %8.3f %10.3f  hold %8.3f %10.3f  slew %4d  cap %4d  fanout %4d" \
+      $label $mode $corner {*}$row]
+  }
+}
+
+proc report_summary {} {
+  global figures reports_dir
+  set lines [list [format "%-7s %-6s %-6s %9s %11s %9s %11s %6s %6s %6s" \
+    stage mode corner setup_wns setup_tns hold_wns hold_tns slew cap fanout]]
+  dict for {label modes} $figures {
+    dict for {mode corners} $modes {
+      dict for {corner row} $corners {
+        lappend lines [format "%-7s %-6s %-6s %9.3f %11.3f %9.3f %11.3f %6d %6d %6d" $label $mode $corner {*}$row]
+      }
+    }
+  }
+  set channel [open $reports_dir/5_4_eco.txt w]
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+}
+
+# Master, location and orientation of every cell, by name
+proc placement {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+set input  $results_dir/5_3_fill.odb
+set output $results_dir/5_4_eco.odb
+
+read_db $input
+source $platform_dir/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+read_extracted $input before
+foreach mode {shift func} {
+  read_sdc $sdc_dir/$mode.sdc
+  report_figures before $mode
+}
+set antennas [check_antennas]
+
+set failing 0
+dict for {mode corners} [dict get $figures before] {
+  dict for {corner row} $corners {
+    lassign $row setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
+    if {$setup_wns < 0 || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
+      incr failing
+    }
+  }
+}
+if {$failing == 0} {
+  puts "eco: nothing to repair, [file tail $output] is a copy of [file tail $input]"
+  file copy -force $input $output
+  report_summary
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Routing layers and capacity as in the routing stage, for the nets that the
+# repair changes
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.50
+set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# New and resized cells need the rows that fill cells hold
+remove_fillers
+set placed [placement]
+global_route -start_incremental
+
+# Slew, capacitance and fanout, with the nets that the repair changes
+# estimated from their Steiner trees. Estimates from the stored guides fail
+# on nets that gained an antenna diode after global routing (RSZ-0074, a
+# route to 5 of 6 pins, in run pass1).
+est::set_parasitics_src placement
+repair_design -slew_margin 5 -cap_margin 5
+
+# A net that still breaks a limit is routed around a macro, further than
+# its Steiner tree reaches, so the repair above sees no need. It gets a
+# buf_8 beside its driver, which takes over the routed wire. The names are
+# given because insert_buffer crashes without them (signal 11 in
+# makeNewInstName).
+set remaining {}
+foreach check {max_slew max_capacitance} {
+  report_check_types -$check -violators > $reports_dir/5_4_eco_remaining_$check.rpt
+  set channel [open $reports_dir/5_4_eco_remaining_$check.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {![regexp {^(\S+) .*\(VIOLATED\)$} $line -> name]} continue
+    set net [get_nets -of_objects [sta::find_pin $name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    dict set remaining [get_full_name $net] [list $net $driver]
+  }
+  close $channel
+}
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+dict for {name objects} $remaining {
+  lassign $objects net driver
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_buffer -net_name eco_net \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts "eco: [dict size $remaining] nets buffered at their drivers"
+
+# Setup by sizing alone, on the worst path, then hold at both corners in
+# each mode. The functional constraints are still loaded.
+repair_timing -setup -sequence sizeup -skip_last_gasp -repair_tns 0
+repair_timing -hold -hold_margin 0.05
+read_sdc $sdc_dir/shift.sdc
+repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells are legalized: every other cell is locked for
+# the placer and given back its status after.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Every signal net on a cell that is new, resized or moved loses its
+# detailed wires, so that the router takes it up again. Nets on cells that
+# stayed keep theirs.
+set changed 0
+set nets [dict create]
+dict for {name cell} [placement] {
+  if {[dict exists $placed $name] && [dict get $placed $name] eq $cell} continue
+  incr changed
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+
+if {$changed == 0} {
+  puts "eco: no cell changed, [file tail $output] is a copy of [file tail $input]"
+  file copy -force $input $output
+  report_summary
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Route the changed nets
+# ----------------------------------------------------------------------------
+
+global_route -end_incremental -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
+
+# The router keeps every net that still has wires and routes the rest
+detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -verbose 1
+
+# Rerouted nets can break antenna rules that held before. Diodes go in
+# beside the failing pins and their nets are routed again, two rounds at
+# most, as after the first detailed route.
+set round 0
+set antennas_after [check_antennas -report_file $reports_dir/5_4_eco_antenna.rpt]
+while {$antennas_after > $antennas && $round < 2} {
+  incr round
+  puts "eco: antenna repair, round $round"
+  repair_antennas sg13g2_antennanp -iterations 5
+  detailed_route -output_drc $reports_dir/5_4_eco_antenna_drc_$round.rpt -verbose 1
+  set antennas_after [check_antennas -report_file $reports_dir/5_4_eco_antenna.rpt]
+}
+if {$antennas_after > $antennas} {
+  error "eco: $antennas_after nets break antenna rules against $antennas before"
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  error "eco: detailed routing left $violations violations, see $reports_dir/5_4_eco_drc.rpt"
+}
+
+# Fill cells only: the kit's decap cells break M1.b beside some cells
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+
+# Repair cells, diodes and fill cells join the supply nets
+global_connect
+
+write_db $output
+
+# ----------------------------------------------------------------------------
+# Timing after repair
+# ----------------------------------------------------------------------------
+
+read_extracted $output after
+foreach mode {shift func} {
+  read_sdc $sdc_dir/$mode.sdc
+  report_figures after $mode
+}
+report_summary

@@ -78,7 +78,11 @@ Open (each stands in signoff/pending with its figure):
   (limit 0.15).
 - Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
   against 65%.
-- ECO on the routed database: a second scripted stage (flow/eco.tcl) repaired hold, slew and capacitance on pass3 and was still in its detailed route when these figures were written (runs/full_pass_3.rst, section 6); it is not part of the flow.
+- ECO on the routed database: a scripted stage (flow/eco.tcl, `make eco`)
+  matches the sign-off command's slacks on pass3 and repairs hold, slew and
+  capacitance there (184 cells, 347 nets), but its router had not finished
+  when these figures were written (runs/full_pass_3.rst, section 6). It is
+  on trial and outside the chain to `make finish`.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
   and global-route databases byte for byte equal to pass3's, and has not run
   to its end.
@@ -147,6 +151,7 @@ database.
 | `make model` | Murphi models of forwarding and the rate-model pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, GDS |
+| `make eco` | ECO stage on the filled database (on trial, outside the chain to `make finish`) |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
