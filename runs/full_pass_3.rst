@@ -306,11 +306,16 @@ sign-off command.
 
 The next fixes, in order of the misses that they remove:
 
-- Floorplan of the line buffers: a hard placement blockage over the 60 um channel between u_lb1 and
-  u_lb2, which has no pins on either side, and a way out at the east end of the channel between u_lb0
-  and u_lb1 (line buffers set off the core edge). This removes the detoured clock leaves and data nets
-  behind the core_clk insertion, skew, clock slew and pulse-width misses and most of the electrical
-  ones. It needs a new placement and clock tree, judged at global route.
+- Floorplan of the line buffers: keep every cell out of the 60 um channel between u_lb1 and u_lb2, which
+  has no pins on either side, and give the channel between u_lb0 and u_lb1 a way out at its east end
+  (line buffers set off the core edge). This removes the detoured clock leaves and data nets behind the
+  core_clk insertion, skew, clock slew and pulse-width misses and most of the electrical ones. A trial
+  placement (place-12, a clone of commit 0be3709 with a hard placement blockage over the channel, on 4
+  threads, through the clock tree) shows that a blockage is not enough: global placement kept out, but
+  the detailed placer legalizes repair and clock buffers into the rows that the blockage covers, so the
+  clock tree still had 48 drivers in the channel (29 in pass3) and 46 clock nets with pins on both sides
+  of a line buffer (27 in pass3). The rows themselves must be cut over the channel. place-12 placed at
+  core_clk -2.836 ns (TNS -403.1), tx_word_clk +0.298, pix_clk +0.360 ns.
 - Close the core_clk gap in the decoder: the parse-loop lookahead and the decoder's schedule groups, since
   the QP-loop candidate and its second round (runs/placement_qp_candidate.rst) stop at -1.4 to -1.7 ns
   placed.

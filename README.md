@@ -71,8 +71,10 @@ Open (each stands in signoff/pending with its figure):
   carries 6,234 um of wire for five pins. This sets the core_clk clock
   figures (insertion 4.005 ns, skew 2.118 ns, clock pin slew 2.98 ns at slow,
   40 clock pins over 150 ps at typical, one pulse-width miss) and most of the
-  54 slew and 50 capacitance misses. Fix: blockages over the closed channels
-  or line buffers set off the core edge, which needs a new placement.
+  54 slew and 50 capacitance misses. Fix: rows cut over the closed channel
+  and line buffers set off the core edge, which needs a new placement. A
+  trial with a placement blockage alone (place-12) still had 48 clock
+  buffers in the channel, since the detailed placer legalizes into any row.
 - Clock schedule and balance: five of seven scheduled groups land 0.17 to
   0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
   (limit 0.15).
