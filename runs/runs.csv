@@ -25,3 +25,4 @@ place-11c,placement of place-11b with local enable copies (not in rtl/ or flow/)
 place-11d,placement of place-11a with final rate-control cuts (not in rtl/ or flow/),-1.639,-456.8,,,,,placement_qp_candidate.rst
 pass3-route,detailed route and antenna rounds of pass3-groute,,,,0,0,,full_pass_3.rst
 place-12,placement and clock tree with a hard blockage over the u_lb1-u_lb2 channel (trial clone; not in flow/),-2.836,-403.103,-0.658,,,,full_pass_3.rst
+pass3,routed and filled design of the frozen RTL (whole sign-off run with --record),-3.788,-1839.137,-0.018,0,0,2156950,full_pass_3.rst

@@ -32,22 +32,29 @@ its result (runs/full_pass_3.rst). Unless the table says otherwise, every
 figure below comes from pass3, with the flow of commit 51a0eda and the
 sign-off command at version 1.6d.
 
-Sign-off verdict of pass3: the design rule check was still running when these figures were written; every other check had ended (see Open).
+The sign-off run of pass3 ended SIGNOFF FAIL. Every check ran. Six checks
+(gatesim, rtl, antenna, ir, drc, lvs) failed only because their pending rows,
+written for an older design, no longer had anything to cover; those rows
+are gone. The other misses (size, slack, clocks, electrical) stand in
+signoff/pending. The run's main figures are in runs/signoff.csv.
 
 Closed:
 
 - Bench: all ten runs pass (17 of 17 items), and the workload run measures
   345.03 Mpixel/s against 345.0.
-- Coverage and mutants pass the command's bars (90% of lines and branches;
-  mutants 26 of 30 and 14 of 20), with six survivors listed in its report.
+- Coverage (99.2% of lines, 97.8% of branches, against 90%) and mutants (27
+  of 30 caught, bar 85%; 17 of 20 control mutants, bar 70%) pass in the
+  pass3 sign-off run; the survivors are listed in its report.
 - Floorplan: 53.9% starting utilization on a 3:2 core, macros in facing pairs,
   pins on their edges, twelve scan chains within their clock domains.
 - Routing: global route without overflow, detailed route with no violation,
   and no antenna violation after two repair rounds.
-- On the routed pass3 design: placement, macros, grid, structure, equivalence,
-  crossings, corners, sdc, constrained, exceptions, parasitics, power, IR
-  drop, antenna and gate-level simulation pass in the sign-off run
- . Own checks: scan flush through all twelve chains, the
+- On the routed pass3 design, in the sign-off run: DRC with the kit's deck
+  (862 rules, no marker; the command does not check density), LVS, RTL
+  against the final netlist, gate-level simulation of every bench run on both
+  netlists, antenna, IR drop, power, placement, macros, grid, structure,
+  equivalence, crossings, corners, sdc, constrained, exceptions and
+  parasitics pass. Own checks: scan flush through all twelve chains, the
   four-state reset simulation, hold-buffer area and TopMetal2 spacing pass.
 
 Open (each stands in signoff/pending with its figure):
@@ -88,8 +95,10 @@ Open (each stands in signoff/pending with its figure):
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
   and global-route databases byte for byte equal to pass3's, and has not run
   to its end.
-- Six mutants survive in the mutants check (which passes its bars); each still
-  needs a better test.
+- Mutants that survive in the mutants check (which passes its bars) each
+  still need a better test.
+- Metal density: the command's design rule check leaves it out, and no own
+  check measures it.
 - The bench took 42 s in the sign-off run, on a loaded machine, against the
   40 s that the bench is meant to stay under.
 
@@ -121,7 +130,7 @@ rows, from `make checks` on the same database.
 | Hold buffers | under 8% of cell area | 1.19% (25,523 um2, 1,563 buffers) | pass3 |
 | Standard-cell density, 100 um windows | under 65% | 102.3% worst, beside u_rb0 | pass3 |
 | Static IR drop | at most 3% | 0.07% at 58.6 mW (VSS; VDD 0.06%) | pass3 |
-| DRC | clean | running when written | pass3 |
+| DRC | clean | no marker from 862 rules (density not checked) | pass3 |
 | LVS | pass | pass | pass3 |
 | TopMetal2 | left to the chip | no polygon on TopMetal2 | pass3 |
 | Scan | twelve chains, each flushes | 11,891 flops, 0 mismatches | pass3 |
