@@ -295,8 +295,8 @@ checks that passed:
 - ir: static drop 0.065% on VSS and 0.064% on VDD, at 58.6 mW; power 58.6 mW.
 - antenna: no net breaks a rule.
 
-The bench took 42 s in this run (the machine was loaded with the ECO trial and the placement of
-place-12), against the 40 s that it is meant to stay under.
+The bench's runs took 42 s in all in this run, and 42 s again in a later run of the bench alone,
+against the 40 s that they must stay under.
 
 6. ECO on the routed database (attempt eco-1)
 ---------------------------------------------

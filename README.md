@@ -99,8 +99,8 @@ Open (each stands in signoff/pending with its figure):
   still need a better test.
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
-- The bench took 42 s in the sign-off run, on a loaded machine, against the
-  40 s that the bench is meant to stay under.
+- The bench's ten runs took 42 s in all, in the pass3 sign-off run and in a
+  later run of the bench alone, against the 40 s that they must stay under.
 
 ## Targets and measured results
 
