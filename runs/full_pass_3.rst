@@ -343,8 +343,13 @@ with every unchanged cell locked, the wires of every touched net destroyed, and 
 pass3 it changed 184 cells (8 resized and 92 buffers from repair_design, 42 driver buffers, 8 setup
 resizes, 36 hold buffers) and sent 347 nets back to the router. The router's pin access again covered
 the whole design (15.5 minutes on 6 threads), and its first iteration left 7,256 violations after 17
-minutes. The run was still in its router iterations when this record was written, so its after-repair
-figures are not known, and the stage is not part of the flow.
+minutes. The router then reached 0 violations in its seventh iteration (7,256, 2,285, 2,230, 43, 4, 4, 0),
+about 1 hour 20 minutes after the stage started. The rerouted nets broke the antenna rule on 18 nets,
+where the input had none; the stage's first antenna round (diodes, pin access and routing again) left one
+net and the router again at 0 violations (1,814, 106, 50, 0), and the second round was running when this
+record was written. The after-repair figures are therefore not known, and the stage stays outside the
+chain to ``make finish``. Each antenna round costs another pass of pin access over the whole design,
+so the next attempt should add the diodes of the touched nets before the router runs.
 
 7. Rebuild from a clean checkout
 --------------------------------

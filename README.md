@@ -89,9 +89,11 @@ Open (each stands in signoff/pending with its figure):
   against 65%.
 - ECO on the routed database: a scripted stage (flow/eco.tcl, `make eco`)
   matches the sign-off command's slacks on pass3 and repairs hold, slew and
-  capacitance there (184 cells, 347 nets), but its router had not finished
-  when these figures were written (runs/full_pass_3.rst, section 6). It is
-  on trial and outside the chain to `make finish`.
+  capacitance there (184 cells, 347 nets). Its router reached no violation,
+  but the rerouted nets broke the antenna rule on 18 nets, and the second
+  antenna round was running when these figures were written, so its
+  after-repair figures are not known (runs/full_pass_3.rst, section 6). It
+  is on trial and outside the chain to `make finish`.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
   and global-route databases byte for byte equal to pass3's, and has not run
   to its end.
