@@ -195,6 +195,55 @@ foreach column [list $west_column $east_column] {
 # Rows under the macros and their halos are removed, and the halos are
 # blocked, so that global placement keeps out of them too.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The east column stands against the core's east edge, so a gap in it that
+# no macro's pins face is a dead end: a cell there reaches the rest of the
+# design only round the macros' west ends. In pass3 the clock tree put leaf
+# buffers into such a gap, and one leaf net carried 6,234 um of wire for five
+# pins. A blockage alone does not keep the detailed placer out, so the rows
+# in these gaps end at the column's west halo, and a blockage keeps global
+# placement out. A mirrored macro has its pins on top, an upright one below.
+proc trim_rows {block x_cut y_low y_high} {
+  set trimmed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y_low || [$box yMin] >= $y_high || [$box xMax] <= $x_cut} continue
+    lassign [$row getOrigin] x y
+    set name    [$row getName]
+    set site    [$row getSite]
+    set orient  [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites   [expr {($x_cut - $x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $sites $spacing
+    }
+    incr trimmed
+  }
+  return $trimmed
+}
+
+set core      [$block getCoreArea]
+set halo_dbu  [expr {round($halo * $units)}]
+set edge_low  [$core yMin]
+set pins_low  0
+set east_x    [$core xMax]
+foreach {pattern orientation space} $east_column {
+  set box [[$block findInst [find_macro $macros $pattern]] getBBox]
+  set east_x [expr {min($east_x, [$box xMin] - $halo_dbu)}]
+}
+foreach {pattern orientation space} $east_column {
+  set box [[$block findInst [find_macro $macros $pattern]] getBBox]
+  set pins_high [expr {$orientation eq "R0"}]
+  if {!$pins_low && !$pins_high && [$box yMin] > $edge_low} {
+    set trimmed [trim_rows $block $east_x $edge_low [$box yMin]]
+    create_blockage -region [list [expr {double($east_x) / $units}] [expr {double($edge_low) / $units}] \
+      [expr {double([$core xMax]) / $units}] [expr {double([$box yMin]) / $units}]]
+    puts [format "dead-end gap below %s: %d rows end at x %.2f um" $pattern $trimmed [expr {double($east_x) / $units}]]
+  }
+  set edge_low [$box yMax]
+  set pins_low [expr {$orientation eq "MX"}]
+}
 foreach inst $macros {
   set box [$inst getBBox]
   create_blockage -region [list \

@@ -128,6 +128,192 @@ for {set round 0} {$round < 3} {incr round} {
 
 global_route -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
+# ----------------------------------------------------------------------------
+# Clock arrivals on routed wires
+# ----------------------------------------------------------------------------
+
+# The tree stage times its wires with one clock wire model, whose resistance
+# is four times that of Metal4 and Metal5, where the router takes the long
+# clock wires. In pass3 the routed core_clk tree came out 0.4 ns earlier
+# against axi_clk than the tree stage had set it, and the scheduled groups,
+# hung on long taps, 0.05 to 0.43 ns earlier than their targets. Both are set
+# again here on the global router's wires, whose layers are known.
+source [file join [file dirname [info script]] skew_schedule.tcl]
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc arrival {pin corner} {
+  set value [get_property $pin [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}]]
+  if {![string is double -strict $value]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+proc register_mean {clock corner} {
+  set values {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
+    lappend values [arrival $pin $corner]
+  }
+  return [mean $values]
+}
+
+proc schedule_pins {entry} {
+  set pins {}
+  foreach pattern [dict get $entry pins] {
+    lappend pins {*}[get_pins $pattern]
+  }
+  return $pins
+}
+
+# First cell of a scheduled group's chain: its launch buffer, delay cells
+# and group buffer, all named after the group, walked up from the group's
+# pins in the database
+proc chain_head {group entry} {
+  set iterm [sta::sta_to_db_pin [lindex [schedule_pins $entry] 0]]
+  set inst ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set inst [$other getInst]
+    }
+  }
+  if {$inst eq "" || ![string match *schedule_${group}* [$inst getName]]} {
+    error "schedule group $group: its pins are not driven by its own buffer"
+  }
+  while {1} {
+    set upstream ""
+    foreach other [[[$inst findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set upstream [$other getInst]
+      }
+    }
+    if {$upstream eq "" || ![string match *schedule_${group}_* [$upstream getName]]} break
+    set inst $upstream
+  }
+  return [get_pins [$inst getName]/A]
+}
+
+proc pin_point {pin} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc report_clocks {label} {
+  global skew_schedule
+  puts [format "== clocks, %s: core_clk less axi_clk  slow %.3f  fast %.3f ns" $label \
+    [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}] \
+    [expr {[register_mean core_clk fast] - [register_mean axi_clk fast]}]]
+  dict for {group entry} $skew_schedule {
+    puts [format "schedule %-20s target %.3f  arrival %.3f ns" $group [dict get $entry target] \
+      [mean [lmap pin [schedule_pins $entry] {arrival $pin slow}]]]
+  }
+}
+
+estimate_parasitics -global_routing
+report_clocks "global route"
+
+# Root pads of a clock: the chain of clock_pad buffers from its port
+proc root_pads {clock} {
+  set pads {}
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match *clock_pad* [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    lappend pads [$next getName]
+    set net [[$next findITerm X] getNet]
+  }
+  return $pads
+}
+
+# axi_clk against core_clk: the tree stage padded the earlier tree at its
+# root, one sg13g2_buf_2 or sg13g2_buf_1 for each 0.1 ns or less of the
+# slow-corner gap. Pads come off the later tree first, and only when it has
+# none left does the earlier tree get new ones.
+set gap [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}]
+set late  [expr {$gap < 0 ? "axi_clk" : "core_clk"}]
+set early [expr {$gap < 0 ? "core_clk" : "axi_clk"}]
+set steps [expr {int(abs($gap) / 0.1 + 0.5)}]
+set removed 0
+foreach pad [lrange [root_pads $late] 0 [expr {$steps - 1}]] {
+  remove_buffers [get_cells $pad]
+  incr removed
+}
+set roots [lmap iterm [[[[ord::get_db_block] findBTerm $early] getNet] getITerms] {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
+for {set pad $removed} {$pad < $steps} {incr pad} {
+  lassign [pin_point [lindex $roots 0]] x y
+  set roots [list [get_pins [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $roots \
+    -location [list $x $y] -buffer_name clock_pad_route -net_name clock_pad_route]]/A]]
+}
+set pads [expr {$steps - $removed}]
+puts [format "core_clk less axi_clk %.3f ns: %d pads off %s, %d pads on %s" $gap $removed $late $pads $early]
+if {$steps > 0} {
+  legalize_and_reroute clock_pads
+  estimate_parasitics -global_routing
+  report_clocks "after pads"
+}
+
+# Scheduled groups: delay cells ahead of each group's chain, until the next
+# would pass the target, as in the tree stage
+set delay_cells {
+  sg13g2_dlygate4sd3_1 0.60
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.12
+  sg13g2_buf_1         0.08
+}
+set trims 0
+dict for {group entry} $skew_schedule {
+  set short [expr {[dict get $entry target] - [mean [lmap pin [schedule_pins $entry] {arrival $pin slow}]]}]
+
+  # A late group gives back delay cells of the tree stage that fit its lateness
+  set dropped {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *schedule_${group}_delay* [$inst getName]] || ![dict exists $delay_cells $master]} continue
+    set step [dict get $delay_cells $master]
+    if {-$short >= $step - 0.03} {
+      lappend dropped $master
+      remove_buffers [get_cells [$inst getName]]
+      set short [expr {$short + $step}]
+    }
+  }
+  if {[llength $dropped] > 0} {
+    puts [format "schedule %-20s %d delay cells removed: %s" $group [llength $dropped] $dropped]
+    incr trims [llength $dropped]
+  }
+
+  set cells {}
+  dict for {cell step} $delay_cells {
+    while {$short >= $step - 0.03} {
+      lappend cells $cell
+      set short [expr {$short - $step}]
+    }
+  }
+  foreach cell $cells {
+    set input [chain_head $group $entry]
+    lassign [pin_point $input] x y
+    insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
+      -buffer_name schedule_${group}_trim -net_name schedule_${group}_trim
+  }
+  puts [format "schedule %-20s %d trim cells: %s" $group [llength $cells] $cells]
+  incr trims [llength $cells]
+}
+if {$trims > 0} {
+  legalize_and_reroute clocks
+  estimate_parasitics -global_routing
+  report_clocks "after trim"
+}
+
 estimate_parasitics -global_routing
 report_stage "global route, before repair"
 
