@@ -261,8 +261,11 @@ if {$changed == 0} {
 
 global_route -end_incremental -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
 
-# The router keeps every net that still has wires and routes the rest
+# The router keeps every net that still has wires and routes the rest. Its
+# result is saved before the antenna rounds, which rerun pin access over the
+# whole design.
 detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -verbose 1
+write_db $results_dir/5_4_eco_route.odb
 
 # Rerouted nets can break antenna rules that held before. Diodes go in
 # beside the failing pins and their nets are routed again, two rounds at
