@@ -16,10 +16,16 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # The partial blockages held global placement's density in the channels and
 # gaps. The legalizer takes any blockage as a keep-out and failed on 1,780
-# cells inside them, so they are removed first.
+# cells inside them, so they are removed first. The hard ones, over the
+# macro halos and the rowless gaps, stay for the clock tree stage, whose
+# buffer placement avoids blockages and macros: in pass4's first tree, with
+# every blockage gone, a gated-clock buffer placed in the gap between u_lb1
+# and u_lb2 was legalized 600 um from its sinks (insertion 3.06 ns).
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
-  odb::dbBlockage_destroy $blockage
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
 }
 
 detailed_placement
