@@ -112,7 +112,8 @@
       "+test=pixslow",
       "+test=hold",
       "+test=overflow",
-      "+test=errors"
+      "+test=errors",
+      "+test=truncated"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3,7 +3,7 @@
 # Checks, sign-off and continuous integration targets
 # ============================================================================
 
-.PHONY: lint model-test cases ci early signoff selftest-checks
+.PHONY: lint model-test cases proofs ci early signoff selftest-checks
 
 SIGNOFF_CONFIG := signoff/repeater_core.toml
 PYTHON         ?= $(or $(PYTHON_EXE),python3)
@@ -29,6 +29,10 @@ model-test:
 cases:
 	python3 model/gen_cases.py
 
+# Mutants that the bench cannot catch, proved equivalent
+proofs:
+	tests/proofs/predict_min_bde.sh build/proofs/predict_min_bde
+
 # ----------------------------------------------------------------------------
 # Own checks seen failing on bad inputs
 # ----------------------------------------------------------------------------
@@ -45,7 +49,7 @@ selftest-checks:
 early: $(RESULTS)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out build/signoff/early
 
-ci: model-test selftest-checks
+ci: model-test selftest-checks proofs
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
 	$(MAKE) flow-check
 	$(MAKE) early

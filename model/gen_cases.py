@@ -8,7 +8,7 @@ import argparse
 import os
 import re
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -36,6 +36,21 @@ RATE_BUFFER_LIMIT  = 448
 
 # Drain patterns never repeat inside a run
 LONG_BLANK_LINES   = 4095
+
+# Start frame of the picture after each cut one, counted from the cut
+# picture's, and idle words ahead of that frame. They were found by tracing
+# the decoder's slice end and start-word take in the frozen RTL, and place
+# the two in one core_clk cycle.
+TRUNCATED_START_FRAME = (3, 3)
+TRUNCATED_START_IDLE  = (52, 61)
+
+# Held-back slice padding is committed from this time after the parse of the
+# slice's last group, in a frame with this many own words. The flow model
+# places that parse 0.5 to 1 us later than the decoder does, so the padding
+# is released ahead of the estimate: it then lands 0.6 to 1.1 us after the
+# decoder's slice end, inside the 1.4 us that the pixel FIFO covers at 25 MHz.
+PADDING_HOLD_NS    = -300.0
+PADDING_BURST      = 16
 
 
 def stream_count_of_build():
@@ -115,6 +130,9 @@ class CaseSpec:
     stream_params: list
     pix_periods: list
     rate_model_check: bool = False
+    pps_changes: dict = field(default_factory=dict)
+    padding_hold: bool = False
+    kept_words: dict = field(default_factory=dict)
 
 
 def stream_word(stream, serial):
@@ -128,6 +146,8 @@ class Case:
         self.spec = spec
         self.stream_count = stream_count
         self.params = dsc.profile_params(spec.width, spec.height, spec.slice_height)
+        for name, value in spec.pps_changes.items():
+            setattr(self.params, name, value)
 
         # Own pictures, encoded and decoded
         self.picture_words = []
@@ -141,6 +161,11 @@ class Case:
             self.picture_words.append(dsc.rate_buffer_words(data))
             self.recon.append(recon)
             self.byte_needs.append(needs)
+
+        # Own words (picture, index) held back to a frame number
+        self.holds = {}
+        if spec.padding_hold:
+            self.hold_padding()
 
         self.words = self.build_link(True)
         self.frames, self.own, self.downstream = link.parse_link(self.words, spec.in_tables, stream_count)
@@ -166,8 +191,8 @@ class Case:
                     raise SystemExit("%s: picture %d starts before the previous one is sent"
                                      % (spec.name, own_picture + 1))
                 own_picture += 1
-                words = self.picture_words[own_picture]
-                own_queue = [(word, 1 if index == 0 else 0) for index, word in enumerate(words)]
+                words = self.picture_words[own_picture][:spec.kept_words.get(own_picture)]
+                own_queue = [(word, 1 if index == 0 else 0, (own_picture, index)) for index, word in enumerate(words)]
             for stream in range(self.stream_count):
                 while bursts[stream] and bursts[stream][0].start_frame == number:
                     if stream_queues[stream]:
@@ -178,15 +203,17 @@ class Case:
                                                       burst.per_frame))
                         serials[stream] += 1
 
-            # Slots of the frame
+            # Slots of the frame. A held word stops the own stream until its frame.
             table = spec.in_tables[plan.version]
             contents = [None] * link.SLOTS
             own_sent = 0
+            own_limit = PADDING_BURST if number in self.holds.values() else spec.own_per_frame
             stream_sent = [0] * self.stream_count
             for slot in range(link.SLOTS):
                 code = table[slot]
-                if code == link.CODE_OWN and own_queue and own_sent < spec.own_per_frame:
-                    contents[slot] = own_queue.pop(0)
+                if (code == link.CODE_OWN and own_queue and own_sent < own_limit
+                        and self.holds.get(own_queue[0][2], 0) <= number):
+                    contents[slot] = own_queue.pop(0)[:2]
                     own_sent += 1
                 elif link.is_downstream(code, self.stream_count) and stream_queues[code]:
                     data, start, per_frame = stream_queues[code][0]
@@ -233,7 +260,8 @@ class Case:
 
     def own_flow(self):
         """Word and commit times of each own picture as the rate buffer sees them, with every
-        frame sent clean, since the flow is judged for the pictures that arrive whole."""
+        frame sent clean, since the flow is judged for the pictures that arrive whole. With the
+        padding held back, the front end holds no word past the bytes that it parses."""
         words = self.build_link(False)
         frames, own, _ = link.parse_link(words, self.spec.in_tables, self.stream_count)
         commit_of = {}
@@ -256,17 +284,25 @@ class Case:
             flows[picture][1].append(commit_of[position])
         result = []
         for index, (times, commits) in enumerate(flows):
-            words = raster.group_words_needed(self.byte_needs[index], len(self.picture_words[index]))
+            if index in self.spec.kept_words:
+                raise SystemExit("%s: no flow for a picture cut short" % self.spec.name)
+            if self.spec.padding_hold:
+                words = [min(len(self.picture_words[index]), -(-need // 8)) for need in self.byte_needs[index]]
+            else:
+                words = raster.group_words_needed(self.byte_needs[index], len(self.picture_words[index]))
             if len(times) != len(self.picture_words[index]):
                 raise SystemExit("%s: picture %d lost words on the link" % (self.spec.name, index))
             result.append(raster.OwnPicture(times, commits, words))
         return result
 
     def check_flow(self):
+        if not self.spec.pix_periods:
+            return []
         flows = self.own_flow()
         lines = []
         for period in self.spec.pix_periods:
-            margin, peak, holds = raster.worst_case(self.spec.panel, period, flows)
+            margin, peak, holds = raster.worst_case(self.spec.panel, period, flows,
+                                                    1 if self.spec.padding_hold else 8)
             lines.append("pix %.2f ns: underrun margin %.0f ns, rate buffer peak %d words, fewest hold lines %d"
                          % (period, margin, peak, holds))
             if margin < UNDERRUN_MARGIN_NS:
@@ -276,6 +312,34 @@ class Case:
             if len(flows) > 1 and holds < 1:
                 raise SystemExit("%s: raster does not hold every picture at pix %.2f ns" % (self.spec.name, period))
         return lines
+
+    def hold_padding(self):
+        """Hold back the padding of every slice but the last until the decoder has parsed the
+        slice's last group, so that its skip request asks for words not yet published. The
+        release comes from the flow model's decode times, which the link start on a raster
+        line boundary (meta.hex word 9) makes hold. The count is made even by sending one
+        padding word early where needed."""
+        spec = self.spec
+        params = self.params
+        if params.slice_bytes % 8:
+            raise SystemExit("%s: slices must fill whole words" % spec.name)
+        slice_words = params.slice_bytes // 8
+        slice_groups = params.groups_per_line * params.slice_height
+        picture_groups = slice_groups * (params.pic_height // params.slice_height)
+        period = spec.pix_periods[0]
+        for picture in range(len(spec.pictures)):
+            for number in range(params.pic_height // params.slice_height - 1):
+                last_group = (number + 1) * slice_groups - 1
+                result = raster.simulate(spec.panel, period, self.own_flow(), 0.0)
+                parsed = result.decode_times_ns[picture * picture_groups + last_group]
+                held = -(-self.byte_needs[picture][last_group] // 8)
+                if ((number + 1) * slice_words - held) % 2:
+                    held += 1
+                words = self.build_link(False)
+                frames, _, _ = link.parse_link(words, spec.in_tables, self.stream_count)
+                release = next(index for index, frame in enumerate(frames)
+                               if (frame.last + 1) * link.WORD_NS + raster.COMMIT_LATENCY_NS >= parsed + PADDING_HOLD_NS)
+                self.holds[(picture, held)] = release
 
     # ------------------------------------------------------------------------
     # Forwarding and rate models
@@ -329,8 +393,9 @@ class Case:
         pixels = [(red << 16) | (green << 8) | blue for rows in self.recon for row in rows for red, green, blue in row]
         forwarded = [(word.stream << 68) | (word.picture_start << 64) | word.data for word in sent]
         rm_lines = entries if self.spec.rate_model_check else []
+        cut = sum(1 << picture for picture in self.spec.kept_words)
         meta = [len(self.words), len(pixels), len(forwarded), len(writes), self.spec.width,
-                self.spec.height, len(self.spec.pictures), len(rm_lines), flags]
+                self.spec.height, len(self.spec.pictures), len(rm_lines), flags, int(self.spec.padding_hold), cut]
 
         os.makedirs(directory, exist_ok=True)
         _write_hex(directory, "meta.hex", meta, 8)
@@ -412,12 +477,12 @@ def workload_case(stream_count):
 def pictures_case(stream_count):
     """Forty small distinct pictures, each within its own picture period, with downstream traffic."""
     width, height = 48, 16
-    panel = raster.PanelTiming(width, 4, 4, 4, height, 1, 2, 10)
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 2, 3)
     own_slots = 24
     counts = [(link.CODE_OWN, own_slots)] + [(stream, 4) for stream in range(stream_count)]
     in_table = interleave(counts, 0.3)
     out_table = interleave(counts[1:], 0.9)
-    period = 29
+    period = 20
     count = 40
     frames = [FramePlan(idle_before=(number * 7) % 5) for number in range(count * period + 8)]
     bursts = {stream: [Burst(2 + stream + index * period, 48, 4) for index in range(count)]
@@ -428,10 +493,16 @@ def pictures_case(stream_count):
 
 
 def hold_case(stream_count):
-    """Three pictures sent far apart for a raster at 25 MHz, which then holds for over a picture."""
-    width, height = 48, 16
+    """Three pictures sent far apart for a raster at 25 MHz, which then holds for over a picture.
+
+    Each slice's padding arrives after the decoder has parsed the slice, and the rate-control
+    settings make the QP limit of range 10 and the upper target offset count."""
+    width, height = 48, 15
     panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 1, 1)
     own_slots = 24
+    own_per_frame = 3
+    range_max_qp = list(dsc.RC_MAX_QP)
+    range_max_qp[10] = 12
     counts = [(link.CODE_OWN, own_slots)] + [(stream, 2) for stream in range(stream_count)]
     in_table = interleave(counts, 0.5)
     out_table = interleave(counts[1:], 0.1)
@@ -439,11 +510,12 @@ def hold_case(stream_count):
     period = int(2.1 * raster_ns / FRAME_NS) + 1
     frames = [FramePlan() for _ in range(3 * period)]
     bursts = {stream: [Burst(3 + index * period, 16, 2) for index in range(3)] for stream in range(stream_count)}
-    return CaseSpec("hold", width, height, 8, panel,
+    return CaseSpec("hold", width, height, 5, panel,
                     [pictures.make_picture(kind, width, height, 21 + index)
-                     for index, kind in enumerate(("bars", "gradient", "text"))],
-                    [index * period for index in range(3)], own_slots, frames, [in_table, in_table],
-                    [out_table, out_table], bursts, quiet_streams(stream_count), [40.0])
+                     for index, kind in enumerate(("gradient", "text", "bars"))],
+                    [index * period for index in range(3)], own_per_frame, frames, [in_table, in_table],
+                    [out_table, out_table], bursts, quiet_streams(stream_count), [40.0],
+                    pps_changes={"rc_tgt_offset_hi": 10, "range_max_qp": range_max_qp}, padding_hold=True)
 
 
 def forward_case(stream_count):
@@ -552,12 +624,44 @@ def ratemodel_case(stream_count):
                     params, [10.0], rate_model_check=True)
 
 
+def truncated_case(stream_count):
+    """Pictures cut short after their first slice, each followed by a whole picture whose start
+    word reaches the decoder in the cycle in which it leaves the cut slice."""
+    width, height = 48, 10
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 1, 1)
+    own_slots = 24
+    counts = [(link.CODE_OWN, own_slots)] + [(stream, 2) for stream in range(stream_count)]
+    in_table = interleave(counts, 0.5)
+    out_table = interleave(counts[1:], 0.1)
+    params = dsc.profile_params(width, height, 5)
+    kinds = ("gradient", "text", "edges", "bars")
+    rows = [pictures.make_picture(kind, width, height, 51 + index) for index, kind in enumerate(kinds)]
+
+    # A cut picture keeps the words that its first slice parses, so its skip would reach
+    # into the next picture. The start frame of the next picture and the idle words ahead
+    # of it place that picture's start word on the decoder's slice end, as measured.
+    kept = {}
+    for picture in (0, 2):
+        needs = []
+        dsc.decode_picture(params, dsc.encode_picture(params, rows[picture])[0], needs)
+        kept[picture] = -(-needs[params.groups_per_line * params.slice_height - 1] // 8)
+    period = 24
+    starts = [0, TRUNCATED_START_FRAME[0], period, period + TRUNCATED_START_FRAME[1]]
+    frames = [FramePlan() for _ in range(2 * period + 8)]
+    for picture in (1, 3):
+        frames[starts[picture]].idle_before = TRUNCATED_START_IDLE[picture // 2]
+    return CaseSpec("truncated", width, height, 5, panel, rows, starts, own_slots, frames,
+                    [in_table, in_table], [out_table, out_table], {}, quiet_streams(stream_count), [],
+                    kept_words=kept)
+
+
 CASES = {
     "workload": workload_case,
     "forward": forward_case,
     "ratemodel": ratemodel_case,
     "pictures": pictures_case,
     "hold": hold_case,
+    "truncated": truncated_case,
 }
 
 

@@ -62,6 +62,7 @@ class FlowResult:
     underrun_margin_ns: float
     tightest_group: tuple
     rate_buffer_peak: int
+    decode_times_ns: list
 
 
 def group_words_needed(byte_needs, total_words):
@@ -131,7 +132,7 @@ def simulate(timing, pix_period_ns, pictures, line_phase_ns):
         check_time = display_start + (timing.v_active + blank_lines) * line_ns
 
     peak = _rate_buffer_peak(pictures, decode_times)
-    return FlowResult(display_starts, hold_lines, margin, tightest, peak)
+    return FlowResult(display_starts, hold_lines, margin, tightest, peak, decode_times)
 
 
 def _rate_buffer_peak(pictures, decode_times):

@@ -847,6 +847,7 @@ module repeater_core_tb;
 
   bit          axi_busy;
   bit          axi_refused;
+  realtime     axi_step_time;
   realtime     axi_address_taken;
   realtime     axi_data_taken;
 
@@ -874,15 +875,17 @@ module repeater_core_tb;
   task automatic axi_step();
     @(posedge axi_clk);
     #(AXI_DRIVE);
+    axi_step_time = $realtime;
   endtask
 
-  // Unless at_once is set, the access starts after the next edge
+  // Unless at_once is set, the access starts AXI_DRIVE after an edge, so
+  // one that follows another at once needs no further step.
   task automatic axi_lock(input bit at_once);
     while (axi_busy) begin
       axi_step();
     end
     axi_busy = 1'b1;
-    if (!at_once) begin
+    if (!at_once && $realtime != axi_step_time) begin
       axi_step();
     end
   endtask
@@ -2109,7 +2112,10 @@ module repeater_core_tb;
       report_error($sformatf("no picture start of stream %0d forwarded", stream));
       return;
     end
-    #((LONG_INTERVAL + 200) * core_period);
+    span = model_starts[stream][model_starts[stream].size() - 1] + LONG_INTERVAL + 200 - core_cycle;
+    if (span > 0) begin
+      #(span * core_period);
+    end
     drains = 0;
     foreach (model_starts[stream][i]) begin
       span = ((i + 1 < model_starts[stream].size()) ? model_starts[stream][i + 1] : core_cycle) - model_starts[stream][i];
@@ -2215,23 +2221,25 @@ module repeater_core_tb;
     logic [7:0]  entry;
     logic [31:0] flags;
     logic [31:0] status;
-    int          drain_cycles;
+    longint      drain_end;
 
     power_on_reset();
     configure();
     start_traffic();
     wait_traffic_done();
 
-    // Every model drained to its end
-    drain_cycles = 0;
+    // Every model drained to its end, counted from its last picture start
+    drain_end = core_cycle;
     for (int stream = 0; stream < stream_count; stream++) begin
-      drain_cycles = (drain_span[stream] > drain_cycles) ? drain_span[stream] : drain_cycles;
+      if (drain_span[stream] > 400000) begin
+        report_error($sformatf("case %s: stream %0d drains for %0d core cycles after its picture start", case_name, stream,
+                               drain_span[stream]));
+      end else if (model_starts[stream].size() > 0
+                   && model_starts[stream][model_starts[stream].size() - 1] + drain_span[stream] + 1000 > drain_end) begin
+        drain_end = model_starts[stream][model_starts[stream].size() - 1] + drain_span[stream] + 1000;
+      end
     end
-    if (drain_cycles > 400000) begin
-      report_error($sformatf("case %s: a stream drains for %0d core cycles after its picture start", case_name, drain_cycles));
-      drain_cycles = 400000;
-    end
-    #((drain_cycles + 1000) * core_period);
+    #((drain_end - core_cycle) * core_period);
 
     $display("same-entry event spacing in core cycles: 1: %0d, 2: %0d, 3: %0d, 4: %0d",
              spacing_seen[1], spacing_seen[2], spacing_seen[3], spacing_seen[4]);
@@ -2324,6 +2332,10 @@ module repeater_core_tb;
   localparam int      SWEEP_STEPS = 4;
   localparam realtime SWEEP_STEP  = 7.9;
 
+  // tx_rst_n leaves the panel alone, so its steps follow each other with
+  // checked frames between them
+  localparam int      SWEEP_TX_FRAMES = 10;
+
   task automatic run_sweep();
     int          target;
     int          order [4];
@@ -2338,14 +2350,16 @@ module repeater_core_tb;
     order = '{RX, TX, CORE, PIX};
     foreach (order[i]) begin
       for (int step = 0; step < SWEEP_STEPS; step++) begin
-        wait_display_fraction(1, 2);
+        if (order[i] != TX) begin
+          wait_display_fraction(1, 2);
+        end
         frame   = first_frame_after($realtime + 200.0);
         release_time = word_time(frame_last[frame]) + step * SWEEP_STEP;
         reset_pulse(5'(1 << order[i]), release_time, 1'b0, target);
         if (target >= 0) begin
           wait_picture_judged(target);
         end else begin
-          wait_picture_judged(display_next);
+          #(SWEEP_TX_FRAMES * FRAME_TIME);
         end
       end
     end
@@ -2700,6 +2714,23 @@ module repeater_core_tb;
   // Run: pixslow, hold
   // ==========================================================================
 
+  // A case that holds back its slice padding (meta.hex word 9) times it
+  // from link word 0 sampled on a raster line boundary. A line ends H_SYNC +
+  // H_BACK pixel clocks after the leading edge of HS, and link word 0 is
+  // sampled 1 to 2 rx_word_clk periods after the traffic starts.
+  task automatic align_to_line();
+    bit hs_on;
+    bit hs_before;
+    hs_on     = 1'b1;
+    hs_before = 1'b1;
+    while (!(hs_on && !hs_before)) begin
+      hs_before = hs_on;
+      @(posedge pix_clk);
+      hs_on = timing_hs_high ? panel_hs : !panel_hs;
+    end
+    #((timing_h_sync + timing_h_back) * pix_period - 1.5 * RX_PERIOD);
+  endtask
+
   // The raster runs slower than the source or far faster, and vertical
   // blanking takes up the difference in whole lines.
   task automatic run_blanking(input realtime period, input int least_growth, input int pictures);
@@ -2707,6 +2738,9 @@ module repeater_core_tb;
     power_on_reset();
     configure();
     pix_period = period;
+    if (meta_words[9] == 1) begin
+      align_to_line();
+    end
     start_traffic();
     end_traffic_after(pictures - 1);
     wait_traffic_done();
@@ -3125,6 +3159,39 @@ module repeater_core_tb;
   endtask
 
   // ==========================================================================
+  // Run: truncated
+  // ==========================================================================
+
+  // Pictures cut short after their first slice (meta.hex word 10) are shown
+  // exactly up to the loss and black from there, and are abandoned with
+  // decoder_error. The start word of the picture after each reaches the
+  // decoder as it leaves the cut slice, and that picture must come out whole.
+  task automatic run_truncated();
+    int decoded;
+    for (int picture = 0; picture < picture_total && picture < 32; picture++) begin
+      if (meta_words[10][picture]) begin
+        picture_damaged[picture] = 1'b1;
+        picture_cut[picture]     = 1'b1;
+      end
+    end
+
+    power_on_reset();
+    configure();
+    align_to_line();
+    start_traffic();
+    wait_traffic_done();
+
+    decoded = 0;
+    for (int picture = 0; picture < picture_limit; picture++) begin
+      decoded += int'(!picture_damaged[picture]);
+    end
+    expect_register(PICTURE_COUNT, decoded, '1, "PICTURE_COUNT");
+    check_receiver_status();
+    expect_decoder_error(1'b1, "after pictures cut short");
+    report_traffic();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3134,6 +3201,7 @@ module repeater_core_tb;
       "forward":   return "forward";
       "ratemodel": return "ratemodel";
       "hold":      return "hold";
+      "truncated": return "truncated";
       default:     return "pictures";
     endcase
   endfunction
@@ -3229,6 +3297,7 @@ module repeater_core_tb;
       "hold":      run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back, 2);
       "overflow":  run_overflow();
       "errors":    run_errors();
+      "truncated": run_truncated();
       default:     report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,146 @@
+=====================================
+Bench runtime and surviving mutants
+=====================================
+
+1. Runtime
+==========
+
+The whole sign-off run of pass3 reported the bench's ten runs at 41.62 s
+(``rtl_simulation_s``) with the note "the runs took 42 s in all; over 40 s
+makes gatesim and mutants slow". That run shared the machine with twelve
+sign-off jobs. The same command on one otherwise lightly loaded core gave
+27.13 s before any change, so most of the excess was load.
+
+Simulated time still had slack that checked nothing, and it was cut without
+dropping a check:
+
+- pictures case: picture period 29 to 20 frames, vertical back porch 10 to 3
+  lines, horizontal porches and sync 4 to 2 pixels. Every picture is still
+  held at pix_clk periods of 10.0, 10.1 and 10.3 ns in the model, and the
+  pix_clk 1% slow run now shows vertical blanking growing from 6 to 9 lines.
+- AXI master: an access that follows another starts at once instead of one
+  axi_clk cycle later.
+- workload and ratemodel: the final drain waits count from the last picture
+  start instead of the end of traffic.
+- sweep: the tx_rst_n steps are 10 frames apart instead of two pictures.
+
+A new run, truncated, was added for a surviving mutant (section 2). The
+table gives simulated time per run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Before (us)
+     - After (us)
+   * - workload
+     - 150
+     - 110
+   * - forward
+     - 190
+     - 188
+   * - ratemodel
+     - 180
+     - 142
+   * - resets
+     - 245
+     - 184
+   * - sweep
+     - 692
+     - 399
+   * - axi
+     - 452
+     - 327
+   * - pixslow
+     - 109
+     - 77
+   * - hold
+     - 185
+     - 176
+   * - overflow
+     - 265
+     - 186
+   * - errors
+     - 364
+     - 253
+   * - truncated
+     - 
+     - 48
+   * - total
+     - 2,832
+     - 2,092
+
+``signoff run signoff/repeater_core.toml --only lock,design,bench`` (version
+1.6d) on the eleven runs: 18 of 18 items pass, ``rtl_simulation_s`` 29.49 s on
+one core beside the flow's runs (load about 12), FIGURE decoder_mpixel_per_s
+345.03 as before. The coverage check on the eleven runs gave 99.34% of lines
+and 98.01% of branches (99.17% and 97.76% before); it reaches rate_buffer.sv
+lines 425 and 430 for the first time. The whole sign-off run has not been
+repeated on the new bench.
+
+2. Surviving mutants
+====================
+
+The mutants check of the pass3 sign-off run passed its bars (27 of 30, 17 of
+20 control mutants) and left six survivors. Each was applied by hand to a
+copy of the RTL and the bench run on it; with no mutant applied all eleven
+runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - New stimulus
+     - With the mutant
+   * - rate_buffer.sv:338, bit 0 of the jump excess stuck at 1
+     - hold case: 48 x 15 pictures in 5-line slices, each slice's padding
+       held back until just after the slice end, so that the skip asks for
+       4, 4, 8 and 2 words that have not arrived
+     - hold fails (picture 0, 480 pixels differ)
+   * - dsc_rate_control.sv:152, range_hot_q[10] stuck at 0 in max_qp
+     - hold case parameters set the range-10 QP limit to 12 (the default of
+       10 hid the mutant)
+     - hold fails (85 pixels differ)
+   * - dsc_predict.sv:139, '!b_below_d' stuck at 1 in min_bde
+     - none: equivalent, see below
+     - no run fails
+   * - dsc_front_end.sv:142, take stuck at 0 in skip_next
+     - new run truncated: pictures cut after their first slice, with the next
+       picture's start word taken in the slice-end cycle
+     - truncated fails (picture 1, 480 pixels differ)
+   * - pixel_out.sv:363, 'underrun_count != 0' stuck at 1
+     - first underrun timed to irq: 74.5 ns without, 91.9 ns with the mutant
+     - no run fails (open)
+   * - dsc_rate_control.sv:168, the upper target test stuck at 1
+     - hold case parameters raise the upper target offset to 10
+     - hold fails (602 pixels differ)
+
+The dsc_predict mutant is equivalent. The three order signs come from exact
+differences of the same three blended values, so when the first arm fails
+and b is below d, e is at most b and d_below_e is false. The middle arm's
+'!b_below_d' term therefore never changes the result. tests/proofs/
+predict_min_bde.sh (``make proofs``, run in CI) proves this with a SAT miter
+at 8 and 9 bits and proves that a control mutant on the same line
+('d_below_e' stuck at 1) differs; with the two swapped it fails.
+
+The pixel_out mutant stays open. It delays the moment an underrun count is
+sent to axi_clk, and so the interrupt, by at most one handshake (17 ns in the
+case measured), against the 1 us that the interface specification allows,
+while the design's own latency already varies by an axi_clk cycle with clock
+phase. A bench check tight enough to catch it would test the handshake, not
+the specification.
+
+3. Weaknesses
+=============
+
+- The truncated run's start-word timing was found on the frozen RTL. If the
+  decoder's latency changes, the run still passes but may no longer reach the
+  front-end mutant.
+- The hold case releases the held padding at the model's slice-end estimate
+  less 300 ns, which lands 0.6 to 1.1 us after the real slice end. A decoder
+  that ended slices about 0.5 us earlier would underrun, and the run would
+  fail and name the picture.
+- The model's PPS builder writes slice_bpg_offset into 16 bits without a
+  range check. A 48-pixel-wide picture with 4-line slices needs 75,136 and
+  wraps, so the RTL correctly decodes something other than the model. The
+  cases avoid that geometry; the profile check does not reject it.
