@@ -167,6 +167,25 @@ remove_fillers
 set placed [placement]
 global_route -start_incremental
 
+# Antenna diodes hang on the nets that they protect, and the resizer counts
+# them as loads. On pass3 every one of the 59 nets over the fanout limit of
+# 8 was over only with its diodes (u_axi_regs/place80389 drives 8 cells and
+# 8 diodes), and the sign-off command, which leaves diodes out, finds none.
+# In attempt eco-3 their fanout buffers, sg13g2_buf_1 on 0.25 pF, cost the
+# history loop 2.7 ns. The diodes leave their nets for the repair and
+# return after it.
+set block [ord::get_db_block]
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+  set iterm [$inst findITerm A]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} continue
+  lappend diodes $iterm [$net getName]
+  $iterm disconnect
+}
+puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repair"
+
 # Slew, capacitance and fanout, with the nets that the repair changes
 # estimated from their Steiner trees. Estimates from the stored guides fail
 # on nets that gained an antenna diode after global routing (RSZ-0074, a
@@ -208,9 +227,16 @@ repair_timing -hold -hold_margin 0.05
 read_sdc $sdc_dir/shift.sdc
 repair_timing -hold -hold_margin 0.05
 
+foreach {iterm name} $diodes {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name of antenna diode [[$iterm getInst] getName] is gone"
+  }
+  $iterm connect $net
+}
+
 # Only new and resized cells are legalized: every other cell is locked for
 # the placer and given back its status after.
-set block [ord::get_db_block]
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
