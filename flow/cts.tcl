@@ -86,6 +86,85 @@ dict for {group entry} $skew_schedule {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates split across macros
+# ----------------------------------------------------------------------------
+
+# A clock gate whose registers lie on both sides of a macro column gets a
+# tree whose leaves run round the column: in pass3 and pass4 the line
+# buffer's capture gates had registers below u_lb1 and above u_lb2, and one
+# leaf carried 12.6 ns of slew on global-route wires. Registers that a macro
+# separates from their gate move to a copy of the gate placed among them,
+# with the same clock, enable and scan enable, so that each side gets a tree
+# of its own.
+proc separated {macros x0 y0 x1 y1} {
+  foreach box $macros {
+    lassign $box left bottom right top
+    if {$x0 > $left && $x0 < $right && $x1 > $left && $x1 < $right &&
+        (($y0 < $bottom && $y1 > $top) || ($y1 < $bottom && $y0 > $top))} {
+      return 1
+    }
+    if {$y0 > $bottom && $y0 < $top && $y1 > $bottom && $y1 < $top &&
+        (($x0 < $left && $x1 > $right) || ($x1 < $left && $x0 > $right))} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set split_gates 0
+foreach gate [$block getInsts] {
+  if {[$gate getMaster] ne $gate_master} continue
+  set output [[$gate findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set far {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found && [separated $macro_boxes $gate_x $gate_y $x $y]} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set copy [odb::dbInst_create $block $gate_master [$gate getName]_far]
+  set net [odb::dbNet_create $block [$output getName]_far]
+  foreach pin {CLK GATE SCE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm GCLK] connect $net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_gates
+  puts "clock gate [$gate getName]: [llength $far] of [expr {[llength [$output getITerms]] + [llength $far] - 1}] registers to its copy"
+}
+puts "clock gates split across macros: $split_gates"
+if {$split_gates > 0} {
+  detailed_placement
+  global_connect
+}
+
+# ----------------------------------------------------------------------------
 # Register trees
 # ----------------------------------------------------------------------------
 
