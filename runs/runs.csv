@@ -26,3 +26,7 @@ place-11d,placement of place-11a with final rate-control cuts (not in rtl/ or fl
 pass3-route,detailed route and antenna rounds of pass3-groute,,,,0,0,,full_pass_3.rst
 place-12,placement and clock tree with a hard blockage over the u_lb1-u_lb2 channel (trial clone; not in flow/),-2.836,-403.103,-0.658,,,,full_pass_3.rst
 pass3,routed and filled design of the frozen RTL (whole sign-off run with --record),-3.788,-1839.137,-0.018,0,0,2156950,full_pass_3.rst
+place-13,placement with the east column's dead-end gaps rowless (pass4 and pass4b),-2.642,-646.621,-0.664,,,,full_pass_4.rst
+pass4,global route of place-13 (clean checkout; setup after repair and hold before it; stopped by GRT-0232 in the last incremental reroute),-3.924,,-8.751,1,,,full_pass_4.rst
+pass4b,global route of place-13 with hard blockages kept for the tree stage (before repair; stopped after global route),-4.83,,-1.95,0,,,full_pass_4.rst
+eco-3,ECO stage on routed pass3 (to the end; setup worse from fanout buffers on diode-counted nets),-4.254,-3981.378,0.045,0,0,,full_pass_4.rst

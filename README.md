@@ -30,7 +30,9 @@ placement (place-9), clock trees, global and detailed routing, antenna repair,
 fill and GDS, and the whole sign-off run and the project's own checks ran on
 its result (runs/full_pass_3.rst). Unless the table says otherwise, every
 figure below comes from pass3, with the flow of commit 51a0eda and the
-sign-off command at version 1.6d.
+sign-off command at version 1.6d. Run pass4 (runs/full_pass_4.rst) carries
+the line-buffer clock fixes of the later flow as far as global routing; it
+is not routed, and no figure in the table comes from it.
 
 The sign-off run of pass3 ended SIGNOFF FAIL. Every check ran. Six checks
 (gatesim, rtl, antenna, ir, drc, lvs) failed only because their pending rows,
@@ -40,11 +42,18 @@ signoff/pending. The run's main figures are in runs/signoff.csv.
 
 Closed:
 
-- Bench: all ten runs pass (17 of 17 items), and the workload run measures
-  345.03 Mpixel/s against 345.0.
+- Bench: all ten runs pass in the pass3 sign-off run (17 of 17 items), and
+  the workload run measures 345.03 Mpixel/s against 345.0. The bench has
+  since gained an eleventh run and lost a quarter of its simulated time
+  (runs/bench_mutants.rst): `signoff run --only lock,design,bench` at commit
+  577dc58 passes 18 of 18 items in 29.49 s against the 40 s bound, FIGURE
+  345.03. The whole sign-off run has not been repeated on it.
 - Coverage (99.2% of lines, 97.8% of branches, against 90%) and mutants (27
   of 30 caught, bar 85%; 17 of 20 control mutants, bar 70%) pass in the
-  pass3 sign-off run; the survivors are listed in its report.
+  pass3 sign-off run. Of its six survivors, four now have a bench check that
+  fails with the mutant in place, and one (dsc_predict min_bde) is proved
+  equivalent by tests/proofs/predict_min_bde.sh, which runs in CI. Coverage
+  on the eleven runs: 99.34% of lines, 98.01% of branches.
 - Floorplan: 53.9% starting utilization on a 3:2 core, macros in facing pairs,
   pins on their edges, twelve scan chains within their clock domains.
 - Routing: global route without overflow, detailed route with no violation,
@@ -78,31 +87,41 @@ Open (each stands in signoff/pending with its figure):
   carries 6,234 um of wire for five pins. This sets the core_clk clock
   figures (insertion 4.005 ns, skew 2.118 ns, clock pin slew 2.98 ns at slow,
   40 clock pins over 150 ps at typical, one pulse-width miss) and most of the
-  54 slew and 50 capacitance misses. Fix: rows cut over the closed channel
-  and line buffers set off the core edge, which needs a new placement. A
-  trial with a placement blockage alone (place-12) still had 48 clock
-  buffers in the channel, since the detailed placer legalizes into any row.
+  54 slew and 50 capacitance misses. Fixes in the flow since pass3, none
+  yet routed (runs/full_pass_4.rst): the gaps that no macro's pins face have
+  no rows (pass4), the tree stage sees the hard blockages (pass4b), and a
+  clock gate whose registers lie on both sides of a macro gets a copy on the
+  far side (pass4c). At the tree stage they take the clock nets with pins on
+  both sides of a macro from 46 to 31, but core_clk insertion there reads
+  3.08 ns (2.75 ns in pass3). With the gaps closed, global routing took two
+  to four times as long, and pass4's last reroute stopped with one gcell
+  over capacity. pass4c was in global routing when these figures were
+  written.
 - Clock schedule and balance: five of seven scheduled groups land 0.17 to
   0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
-  (limit 0.15).
+  (limit 0.15). The tree stage's clock wire model runs four times the
+  resistance of the upper layers, so global routing now sets the root pads
+  and the groups' delay cells again on its own wires (pass4b: gap -0.412 to
+  -0.094 ns); not yet routed.
 - Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
   against 65%.
 - ECO on the routed database: a scripted stage (flow/eco.tcl, `make eco`)
-  matches the sign-off command's slacks on pass3 and repairs hold, slew and
-  capacitance there (184 cells, 347 nets). Its router reached no violation,
-  but the rerouted nets broke the antenna rule on 18 nets, and the second
-  antenna round was running when these figures were written, so its
-  after-repair figures are not known (runs/full_pass_3.rst, section 6). It
-  is on trial and outside the chain to `make finish`.
+  matches the sign-off command's slacks on pass3. Attempt eco-3 ran to the
+  end (router and antenna clean): hold at fast from -0.018 to +0.045 ns,
+  slew misses 54 to 26, capacitance 50 to 13, but core_clk setup from
+  -3.788 to -4.254 ns, because fanout buffers went onto nets that were over
+  the limit only by their antenna diodes. The diodes now leave their nets
+  during the repair (attempt eco-4, routing when these figures were
+  written). The stage is outside the chain to `make finish`.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
-  and global-route databases byte for byte equal to pass3's, and has not run
-  to its end.
-- Mutants that survive in the mutants check (which passes its bars) each
-  still need a better test.
+  and global-route databases byte for byte equal to pass3's with the flow of
+  pass3, and the synthesized netlist again with the current flow (pass4);
+  it has not run to its end.
+- One surviving mutant has no test: pixel_out's underrun count sent one
+  handshake late, which delays the interrupt by at most 17 ns against the
+  1 us that the interface allows (runs/bench_mutants.rst).
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
-- The bench's ten runs took 42 s in all, in the pass3 sign-off run and in a
-  later run of the bench alone, against the 40 s that they must stay under.
 
 ## Targets and measured results
 
@@ -138,7 +157,8 @@ rows, from `make checks` on the same database.
 | Scan | twelve chains, each flushes | 11,891 flops, 0 mismatches | pass3 |
 | Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass3 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 10 of 10 runs, 17 of 17 items | pass3 sign-off |
+| Bench | every run passes | 10 of 10 runs, 17 of 17 items; 11 of 11 runs, 18 of 18 items after the bench changes | pass3 sign-off; `signoff run --only lock,design,bench` at 577dc58 |
+| Bench runtime | under 40 s | 41.62 s in the pass3 sign-off run (loaded machine); 29.49 s | pass3 sign-off; `signoff run --only lock,design,bench` at 577dc58 |
 
 ## Tools
 
@@ -152,7 +172,7 @@ only, rumur (Debian package) and a C compiler.
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests, the
-own checks on their failing inputs, `signoff run signoff/repeater_core.toml
+own checks on their failing inputs, the mutant proof, `signoff run signoff/repeater_core.toml
 --only lock,design,bench`, the flow through global placement with its
 constraint and floorplan checks, and `signoff run --early` on the placed
 database.
@@ -161,6 +181,7 @@ database.
 |---|---|
 | `make lint` | Verilator lint of the RTL |
 | `make model-test`, `make cases` | reference model tests, bench cases regenerated |
+| `make proofs` | equivalence proof of a mutant that no bench run can catch |
 | `make model` | Murphi models of forwarding and the rate-model pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, GDS |
