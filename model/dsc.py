@@ -186,6 +186,10 @@ def check_profile(params):
         (params.slice_height >= 1 and params.pic_height % params.slice_height == 0,
          "picture height a multiple of the slice height"),
         (params.chunk_size == _ceil_div(params.slice_width * params.bits_per_pixel, 128), "chunk size"),
+        (all(0 <= value < 1 << 16 for value in (
+            params.nfl_bpg_offset, params.slice_bpg_offset, params.nsl_bpg_offset,
+            params.scale_increment_interval, params.initial_dec_delay, params.final_offset)),
+         "derived offsets and intervals inside their 16-bit PPS fields"),
     ]
     for passed, rule in rules:
         if not passed:
@@ -193,6 +197,8 @@ def check_profile(params):
 
 
 def _put16(data, offset, value):
+    if not 0 <= value < 1 << 16:
+        raise DscError(f"PPS field at byte {offset} out of range: {value}")
     data[offset] = (value >> 8) & 0xFF
     data[offset + 1] = value & 0xFF
 

@@ -133,6 +133,11 @@ def test_pps_rejects_other_profiles():
     expect_raise(dsc.DscError, lambda: dsc.check_profile(dsc.parse_pps(bytes(data))))
     expect_raise(dsc.DscError, lambda: dsc.parse_pps(bytes(127)))
 
+    # A 48-pixel line in 4-line slices needs a slice_bpg_offset of 73,216
+    narrow = dsc.profile_params(48, 8, 4)
+    expect_raise(dsc.DscError, lambda: dsc.check_profile(narrow))
+    expect_raise(dsc.DscError, lambda: dsc.build_pps(narrow))
+
 
 def test_rate_control_derivation():
     # A 540x101 slice: 180 groups a line, rbs_min = 2048 + 4096 + 180 x 12 = 8304 bits

@@ -140,7 +140,9 @@ the specification.
   less 300 ns, which lands 0.6 to 1.1 us after the real slice end. A decoder
   that ended slices about 0.5 us earlier would underrun, and the run would
   fail and name the picture.
-- The model's PPS builder writes slice_bpg_offset into 16 bits without a
-  range check. A 48-pixel-wide picture with 4-line slices needs 75,136 and
-  wraps, so the RTL correctly decodes something other than the model. The
-  cases avoid that geometry; the profile check does not reject it.
+- The model's PPS builder wrote slice_bpg_offset into 16 bits without a
+  range check, so a picture whose derived offset did not fit (a 48-pixel
+  line in 4-line slices needs 73,216) gave the RTL a wrapped value, which it
+  correctly decoded as something other than the model's picture. The
+  profile check and the PPS builder now reject such fields, and a model
+  test covers the case.
