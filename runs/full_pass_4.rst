@@ -77,8 +77,26 @@ pins on both sides (bounding boxes 500 um tall). In pass4c such registers move t
 placed among them (four gates: 17, 6, 29 and 5 of 32 registers), which cut the clock nets with pins on
 both sides of a macro from 44 to 31. The rest are rx_word_clk and tx_word_clk leaves round the west
 column and core_clk leaves under u_fb0. The whole core_clk tree of pass4c came out 0.2 ns later than
-pass4b's, with the latest registers in the parameter shadow, far from the split gates; the cause is not
-known.
+pass4b's, with the latest registers in the parameter shadow, far from the split gates.
+
+The clock path to those registers shows how the tree builder sets the insertion delay. It balances every
+branch against the slowest gated tree, so the path to u_shadow.g_group[11] carries six buf_16 delay
+buffers (0.75 ns) ahead of its gate::
+
+   0.543    9.395 ^ clkbuf_0_core_clk/X (sg13g2_buf_16)
+   ...
+   0.191   10.118 ^ delaybuf_33_core_clk/X (sg13g2_buf_16)
+   ... five more delay buffers ...
+   0.195   11.131 ^ u_slice_decoder/u_parameters/u_shadow.g_group[11].u_gate.u_gate/GCLK (sg13g2_slgcp_1)
+   0.175   11.306 ^ clkbuf_0_u_slice_decoder/u_parameters/u_shadow.g_group[11].gated_clk/X (sg13g2_buf_16)
+   0.170   11.476 ^ clkbuf_3_3__f_u_slice_decoder/u_parameters/u_shadow.g_group[11].gated_clk/X (sg13g2_buf_16)
+
+The gated trees of 28 to 33 registers are 0.75 to 1.0 ns deep from their gate's clock pin to the
+registers (u_output.g_group[0] 1.004 ns in both builds), and the gates' clock pins sit 1.7 to 2.2 ns from
+the port, 0.54 ns of it in the root buffer's wire. The insertion delay is therefore the root path plus
+the deepest gated tree, whatever the gates' own placement, and the split gates moved the deepest branch
+(u_history/g_lookup[2] gate at 2.061 ns in pass4c against 1.817 ns in pass4b). Shallower gated trees
+(one buffer level under each gate for 32 registers) and a shorter root wire are the levers.
 
 3. Global route
 ---------------
