@@ -84,7 +84,9 @@ repository follows the word "open".
      - Hold delay cells allowed between the output flop and the port
        buffer, about one sg13g2_dlygate4sd3_1 inside the 3.2 ns budget.
      - open: output hold passes at slow and misses by 18 ps on three
-       link_tx_data outputs at fast in the sign-off run of routed run pass3
+       link_tx_data outputs at fast in the sign-off run of routed run pass3;
+       the ECO stage's attempt eco-3 on pass3 ends at +0.045 ns hold at fast
+       (runs/full_pass_4.rst), and the stage is not yet in the chain
    * - R7
      - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one, so repair at the fast corner alone left the 128 FB and RB
@@ -135,7 +137,9 @@ repository follows the word "open".
      - open: the clock report on the routed tree of run pass3 puts
        axi_clk's mean register arrival 0.404 ns after core_clk's at the
        slow corner and 0.093 ns after at the fast one; the hold-buffer
-       report per domain passes (1.19% of cell area)
+       report per domain passes (1.19% of cell area). The global route
+       stage now sets the root pads again on routed wires (pass4b: -0.412
+       to -0.094 ns), not yet carried to a routed run
    * - R12
      - At x = 1,415 um the 784.48 um line buffer macros ended 2.5 um outside
        a 2,197 um core.
