@@ -126,6 +126,15 @@ schedule delay cells on the router's wires:
 In pass4b the line buffer Cg group moved 0.22 ns earlier in the reroute that followed the trim, without a
 cell of its own changing, so a second measurement after the reroute is needed.
 
+pass4c's global route took 22 minutes (13.16 m of wire). Its clock step took five pads off axi_clk
+(-0.534 to +0.044 ns at slow, but -0.049 to +0.171 ns at fast, past the 0.15 ns limit; four pads would
+have left -0.086 and +0.123 ns) and gave back two of the rate-model group's delay cells, which moved it
+0.41 ns instead of the 0.20 ns that their nominal delays promise (1.696 to 1.282 ns against 1.40). The
+line buffer Cg and frame buffer write groups read 0.17 and 0.28 ns late on the router's wires with no
+delay cell to give back. In pass3 the same groups came out early after detailed routing, so the global
+router's wires are not yet a good guide for these groups either. Before repair pass4c read -4.97 ns setup
+and -2.35 ns hold, with data slews up to 6.2 ns on line-buffer nets.
+
 In pass4 the leaves of u_capture.g_group[2] reached 12.6 ns of input slew on global-route wires, and its
 registers' scan inputs failed hold by 8.75 ns::
 
