@@ -14,7 +14,8 @@ round. Three builds share its placement, each in a fresh clone of the repository
                      pads and schedule trim after global routing            GRT-0232 in its last reroute
    pass4b  0647b80   hard blockages kept for the tree stage                 global route (stopped before
                                                                             detailed routing)
-   pass4c  c11c76c   clock gates split across macros                        global route running
+   pass4c  c11c76c   clock gates split across macros                        global route (stopped before
+                                                                            detailed routing)
    ======  ========  =====================================================  ===========================
 
 pass4 was a clean checkout built with ``make finish`` from synthesis. pass4b and pass4c took the earlier
@@ -133,7 +134,17 @@ have left -0.086 and +0.123 ns) and gave back two of the rate-model group's dela
 line buffer Cg and frame buffer write groups read 0.17 and 0.28 ns late on the router's wires with no
 delay cell to give back. In pass3 the same groups came out early after detailed routing, so the global
 router's wires are not yet a good guide for these groups either. Before repair pass4c read -4.97 ns setup
-and -2.35 ns hold, with data slews up to 6.2 ns on line-buffer nets.
+and -2.35 ns hold, with data slews up to 6.2 ns on line-buffer nets. After repair it read -3.88 ns setup
+(TNS -2,146), -0.09 ns hold and no antenna violation on the guides, and it was stopped before detailed
+routing. Two new slew misses remain after repair::
+
+   u_slice_decoder/u_line_buffer/u_capture.g_group[2].u_gate.u_gate_far/SCE    2.507    6.304   -3.797 (VIOLATED)
+   clkbuf_0_pix_clk/A                      2.507    4.602   -2.094 (VIOLATED)
+
+The copies of the split clock gates took their scan enable from the original gate's net, across the
+column, and the stage's data repair runs under the functional constraints, whose case analysis holds
+scan_en constant, so it leaves the scan-enable nets alone (the placement stage lifts the case analysis for
+its repair, the route stage does not). The pix_clk root wire is a clock net, which the data repair skips.
 
 In pass4 the leaves of u_capture.g_group[2] reached 12.6 ns of input slew on global-route wires, and its
 registers' scan inputs failed hold by 8.75 ns::

@@ -30,3 +30,4 @@ place-13,placement with the east column's dead-end gaps rowless (pass4 and pass4
 pass4,global route of place-13 (clean checkout; setup after repair and hold before it; stopped by GRT-0232 in the last incremental reroute),-3.924,,-8.751,1,,,full_pass_4.rst
 pass4b,global route of place-13 with hard blockages kept for the tree stage (before repair; stopped after global route),-4.83,,-1.95,0,,,full_pass_4.rst
 eco-3,ECO stage on routed pass3 (to the end; setup worse from fanout buffers on diode-counted nets),-4.254,-3981.378,0.045,0,0,,full_pass_4.rst
+pass4c,global route of place-13 with clock gates split across macros (after repair; stopped before detailed routing),-3.88,-2146.04,-0.09,0,,,full_pass_4.rst
