@@ -23,7 +23,7 @@ $(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl $
 $(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
 $(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
 $(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco.tcl $(SDC)
-$(STAMPS)/6_finish.sum:         $(RESULTS)/5_3_fill.odb $(SETUP) flow/finish.tcl
+$(STAMPS)/6_finish.sum:         $(RESULTS)/5_4_eco.odb $(SETUP) flow/finish.tcl
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
 	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/cts.tcl
@@ -39,8 +39,8 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_3_fill.log flow/antenna.tcl
 
-# The ECO stage is on trial and outside the chain to finish: it has not yet
-# been seen to route to the end on the full design.
+# The ECO stage repairs hold, slew and capacitance on extracted wires and
+# routes only the nets that it changed.
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $results_dir/5_3_fill.odb
+read_db $results_dir/5_4_eco.odb
 
 # Every cell that a later stage added is tied to the supply nets, and a net
 # that carries the name of an instance (insert_buffer names both alike) is

@@ -188,15 +188,37 @@ history, through two fanout buffers that the repair had added::
 All 59 fanout violations that the stage saw were antenna diodes counted as loads (u_axi_regs/place80389
 drives 8 cells and 8 diodes); the sign-off command leaves diodes out and finds none. The stage now takes
 the diodes off their nets for the repair and puts them back before legalization (commit ddc8451).
-Attempt eco-4 with that change: 40 nets buffered at their drivers, 96 cells changed, 196 nets rerouted,
-1,085 hold buffers reported by the hold repair at the estimate; it was routing when this record was
-written.
+Attempt eco-4 with that change (6 threads, 2 hours 55 minutes in all) buffered 40 nets at their drivers,
+changed 96 cells and rerouted 196 nets. The router reached 0 violations in its sixth iteration (9,664,
+2,089, 1,918, 50, 4, 4, 0), and the two antenna rounds left no violation (851, 90, 70, 0 in the first).
+
+.. table:: eco-4 on pass3, extracted parasitics (ns, pins).
+
+   ======  ======  ======  =========  =========  ========  ========  ====  ===
+   Stage   Mode    Corner  Setup WNS  Setup TNS  Hold WNS  Hold TNS  Slew  Cap
+   ======  ======  ======  =========  =========  ========  ========  ====  ===
+   before  func    slow    -3.788     -1,839.1   +0.151    0         54    50
+   before  func    fast    +2.271     0          -0.018    -0.052    1     15
+   after   func    slow    -3.729     -1,842.5   +0.200    0         32    9
+   after   func    fast    +2.272     0          +0.049    0         6     2
+   after   shift   slow    +21.996    0          +0.200    0         32    9
+   after   shift   fast    +25.968    0          +0.049    0         6     2
+   ======  ======  ======  =========  =========  ========  ========  ====  ===
+
+Hold passes at both corners in both modes, capacitance misses fall from 50 to 9 and slew misses at slow
+from 54 to 32, and setup holds (-3.729 ns). Slew misses at fast rose from 1 to 6. The stage's fanout
+count stays at 59 because it counts the diodes again once they are back. With this result the stage
+joins the chain: finishing reads its database. The sign-off command has not run on
+eco-4's database.
 
 5. Next
 -------
 
-- pass4c: detailed routing, antenna rounds, the ECO stage once eco-4 is judged, finishing, ``make
-  checks`` and a whole sign-off run with --record.
+- pass4c: detailed routing, antenna rounds, the ECO stage, finishing, ``make checks`` and a whole
+  sign-off run with --record.
+- Route stage: lift the case analysis on scan_en and test_mode for its data repair, as the placement
+  stage does, so that the split gates' scan-enable nets are buffered; repair the pix_clk root wire; choose
+  the axi_clk pad count for both corners.
 - Routability west of the line buffers: global routing time went up two to four times with the gaps
   closed. The congestion map of pass4c's global route is to be read before detailed routing.
 - The tree stage: the 0.2 ns later core_clk tree of pass4c, and a second clock measurement after the

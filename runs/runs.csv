@@ -31,3 +31,4 @@ pass4,global route of place-13 (clean checkout; setup after repair and hold befo
 pass4b,global route of place-13 with hard blockages kept for the tree stage (before repair; stopped after global route),-4.83,,-1.95,0,,,full_pass_4.rst
 eco-3,ECO stage on routed pass3 (to the end; setup worse from fanout buffers on diode-counted nets),-4.254,-3981.378,0.045,0,0,,full_pass_4.rst
 pass4c,global route of place-13 with clock gates split across macros (after repair; stopped before detailed routing),-3.88,-2146.04,-0.09,0,,,full_pass_4.rst
+eco-4,ECO stage on routed pass3 with antenna diodes off their nets during repair (to the end),-3.729,-1842.490,0.049,0,0,,full_pass_4.rst

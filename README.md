@@ -105,14 +105,14 @@ Open (each stands in signoff/pending with its figure):
   -0.094 ns); not yet routed.
 - Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
   against 65%.
-- ECO on the routed database: a scripted stage (flow/eco.tcl, `make eco`)
-  matches the sign-off command's slacks on pass3. Attempt eco-3 ran to the
-  end (router and antenna clean): hold at fast from -0.018 to +0.045 ns,
-  slew misses 54 to 26, capacitance 50 to 13, but core_clk setup from
-  -3.788 to -4.254 ns, because fanout buffers went onto nets that were over
-  the limit only by their antenna diodes. The diodes now leave their nets
-  during the repair (attempt eco-4, routing when these figures were
-  written). The stage is outside the chain to `make finish`.
+- ECO on the routed database: the scripted stage (flow/eco.tcl) matches the
+  sign-off command's slacks and is now in the chain to `make finish`. On
+  pass3 (attempt eco-4, runs/full_pass_4.rst) it repaired hold at both
+  corners (fast -0.018 to +0.049 ns) and capacitance (50 to 9 pins at slow),
+  cut slew misses at slow from 54 to 32 (6 at fast, from 1), and kept setup
+  (-3.729 ns), with the router and antenna rounds clean. These are the
+  stage's own figures on extracted wires; the sign-off command has not run
+  on that database, and the table keeps pass3's.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
   and global-route databases byte for byte equal to pass3's with the flow of
   pass3, and the synthesized netlist again with the current flow (pass4);
@@ -184,8 +184,8 @@ database.
 | `make proofs` | equivalence proof of a mutant that no bench run can catch |
 | `make model` | Murphi models of forwarding and the rate-model pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
-| `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, GDS |
-| `make eco` | ECO stage on the filled database (on trial, outside the chain to `make finish`) |
+| `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, ECO and GDS |
+| `make eco` | ECO stage on the filled database, ahead of `make finish` |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
