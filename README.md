@@ -77,7 +77,9 @@ Open (each stands in signoff/pending with its figure):
   -2.435 ns placed (target -0.43 ns), in the decoder's QP and parse loops. A
   lookahead candidate placed at -1.482 ns (place-10), and a later round of
   cuts and a held parameter shadow at -1.42 to -1.69 ns
-  (runs/placement_qp_candidate.rst); neither is applied.
+  (runs/placement_qp_candidate.rst); neither is applied. The placed target
+  has been missed by every RTL round and both candidate rounds, and stays
+  open with this cause; place-13 (pass4's placement) reads -2.642 ns.
 - pix_clk setup -0.943 ns (pixel FIFO to panel_rgb) and tx_word_clk setup
   -0.598 ns (slot table to stream slot) at slow; hold -6 ps on one scan data
   input and -18 ps on three link_tx_data outputs at fast.
@@ -95,8 +97,10 @@ Open (each stands in signoff/pending with its figure):
   both sides of a macro from 46 to 31, but core_clk insertion there reads
   3.08 ns (2.75 ns in pass3). With the gaps closed, global routing took two
   to four times as long, and pass4's last reroute stopped with one gcell
-  over capacity. pass4c was in global routing when these figures were
-  written.
+  over capacity. pass4c's global route ended at -3.88 ns setup and -0.09 ns
+  hold after repair, with two new slew misses (the split gates' scan enable,
+  which the route stage's repair leaves alone under the functional case
+  analysis, and the pix_clk root wire); it has not been routed.
 - Clock schedule and balance: five of seven scheduled groups land 0.17 to
   0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
   (limit 0.15). The tree stage's clock wire model runs four times the
