@@ -213,6 +213,66 @@ proc report_clocks {label} {
   }
 }
 
+# Clock nets above the leaves on the router's wires. The tree stage sees
+# the wire from a repeater to the next buffer or clock gate as a Steiner
+# tree; the router can take it much further. In pass4c the pix_clk trunk
+# from its repeater to the root buffer, 1,400 um apart, took 5,900 um of
+# Metal2 and Metal3 round the busy middle of the die, and left a 4.6 ns edge
+# at the root. Such a pin gets a sg13g2_buf_16 halfway along the straight
+# path, so that each half is routed again and driven from its own end. The
+# bar is 0.8 ns: a buffer regenerates the edge, the sign-off bar of 150 ps
+# applies at the registers' clock pins, and a trunk of 450 to 720 um that
+# the router takes straight shows 0.4 to 0.6 ns on its buf_16 (attempt
+# pass4d, with a bar of 0.15 ns, split 14 such nets in its first round, each
+# branch then later by a buffer's delay; one net there had 3.3 ns).
+proc repair_clock_trunks {limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} continue
+    set input [$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+    set net [$input getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+    if {![sta::is_clock $pin]} continue
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} continue
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$input getAvgXY] found x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) < 200 * $units} continue
+    set index 0
+    while {[$block findInst clock_trunk_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] \
+      -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
+      -buffer_name clock_trunk_$index -net_name clock_trunk_${index}_net
+    puts [format "clock trunk %s: %.3f ns at %s, %.0f um from its driver" [$net getName] $slew \
+      [get_full_name $pin] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]]
+    incr count
+  }
+  return $count
+}
+
+# Trunks, then leaves, each round on the wires that the last reroute drew
+estimate_parasitics -global_routing
+for {set round 0} {$round < 2} {incr round} {
+  set count [repair_clock_trunks 0.8]
+  incr count [repair_clock_leaves 0.15]
+  if {$count == 0} break
+  legalize_and_reroute clock_nets_$round
+  estimate_parasitics -global_routing
+}
+
 estimate_parasitics -global_routing
 report_clocks "global route"
 
@@ -235,33 +295,73 @@ proc root_pads {clock} {
 }
 
 # axi_clk against core_clk: the tree stage padded the earlier tree at its
-# root, one sg13g2_buf_2 or sg13g2_buf_1 for each 0.1 ns or less of the
-# slow-corner gap. Pads come off the later tree first, and only when it has
-# none left does the earlier tree get new ones.
-set gap [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}]
-set late  [expr {$gap < 0 ? "axi_clk" : "core_clk"}]
-set early [expr {$gap < 0 ? "core_clk" : "axi_clk"}]
-set steps [expr {int(abs($gap) / 0.1 + 0.5)}]
-set removed 0
-foreach pad [lrange [root_pads $late] 0 [expr {$steps - 1}]] {
-  remove_buffers [get_cells $pad]
-  incr removed
+# root with sg13g2_buf_2 and sg13g2_buf_1 cells. A pad moves the slow corner
+# about 2.6 times as far as the fast one (pass4c: 0.112 and 0.043 ns), so
+# the count is chosen on both corners, as in the tree stage: one pad at a
+# time comes off the later tree, or, with none left there, goes onto the
+# earlier one, while the larger of the two gaps narrows. In pass4c, chosen on
+# the slow gap alone, the gaps came out +0.044 ns slow and +0.171 ns fast.
+# A pad's effect is read on placement wires, which model a pad and its short
+# net at the root as well as routed wires do, and is added to the gaps
+# measured on the router's wires; the trees are then routed again.
+proc balance_gaps {} {
+  return [list [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}] \
+               [expr {[register_mean core_clk fast] - [register_mean axi_clk fast]}]]
 }
-set roots [lmap iterm [[[[ord::get_db_block] findBTerm $early] getNet] getITerms] {
-  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-}]
-for {set pad $removed} {$pad < $steps} {incr pad} {
+
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
+}
+
+proc add_root_pad {clock master} {
+  set roots [lmap iterm [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }]
   lassign [pin_point [lindex $roots 0]] x y
-  set roots [list [get_pins [get_full_name [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $roots \
-    -location [list $x $y] -buffer_name clock_pad_route -net_name clock_pad_route]]/A]]
+  return [get_full_name [insert_buffer -buffer_cell $master -load_pins $roots -location [list $x $y] \
+    -buffer_name clock_pad_route -net_name clock_pad_route]]
 }
-set pads [expr {$steps - $removed}]
-puts [format "core_clk less axi_clk %.3f ns: %d pads off %s, %d pads on %s" $gap $removed $late $pads $early]
-if {$steps > 0} {
+
+set routed_gaps [balance_gaps]
+estimate_parasitics -placement
+set base_gaps [balance_gaps]
+set predicted $routed_gaps
+set pads_off 0
+set pads_on 0
+for {set step 0} {$step < 20} {incr step} {
+  lassign $predicted slow fast
+  set late  [expr {$slow + $fast > 0 ? "core_clk" : "axi_clk"}]
+  set early [expr {$slow + $fast > 0 ? "axi_clk" : "core_clk"}]
+  set pads [root_pads $late]
+  if {[llength $pads] > 0} {
+    set pad [lindex $pads 0]
+    set master [[[[ord::get_db_block] findInst $pad] getMaster] getName]
+    remove_buffers [get_cells $pad]
+    set undo [list add_root_pad $late $master]
+  } else {
+    set pad [add_root_pad $early [expr {abs($slow) > 0.2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}]]
+    set undo [list remove_buffers [get_cells $pad]]
+  }
+  estimate_parasitics -placement
+  set candidate [lmap routed $routed_gaps now [balance_gaps] base $base_gaps {expr {$routed + $now - $base}}]
+  if {[worst_gap $candidate] >= [worst_gap $predicted]} {
+    {*}$undo
+    break
+  }
+  if {[llength $pads] > 0} {
+    incr pads_off
+  } else {
+    incr pads_on
+  }
+  set predicted $candidate
+}
+puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns routed: %d pads off, %d pads on, expected slow %.3f  fast %.3f ns" \
+  {*}$routed_gaps $pads_off $pads_on {*}$predicted]
+if {$pads_off + $pads_on > 0} {
   legalize_and_reroute clock_pads
-  estimate_parasitics -global_routing
-  report_clocks "after pads"
 }
+estimate_parasitics -global_routing
+report_clocks "after pads"
 
 # Scheduled groups: delay cells ahead of each group's chain, until the next
 # would pass the target, as in the tree stage
@@ -321,7 +421,41 @@ report_stage "global route, before repair"
 # buffer's wide registers reached 6 ns slews and 620 fF in run pass1, where
 # nothing was repaired after global routing. The margins cover the step
 # from the router's estimate to extraction.
+# Case analysis is lifted for this repair, as in global placement: the scan
+# enable and test mode nets are constant under it, and the repair would pass
+# them over. In pass4c the copies of split clock gates left scan enable
+# nets with 6.3 ns edges. The functional constraints are read again below.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
+
+# A net that still breaks a limit runs round a macro, further than the
+# Steiner trees of the repair reach. It gets a buf_8 beside its driver, which
+# takes over the routed wire, as in the ECO stage.
+proc buffer_remaining {} {
+  global reports_dir
+  set remaining [dict create]
+  foreach check {max_slew max_capacitance} {
+    report_check_types -$check -violators > $reports_dir/5_1_remaining_$check.rpt
+    set channel [open $reports_dir/5_1_remaining_$check.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {![regexp {^(\S+) .*\(VIOLATED\)$} $line -> name]} continue
+      set net [get_nets -of_objects [sta::find_pin $name]]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+      dict set remaining [get_full_name $net] [list $net $driver]
+    }
+    close $channel
+  }
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  dict for {name objects} $remaining {
+    lassign $objects net driver
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name route_buffer -net_name route_net \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  puts "route: [dict size $remaining] nets buffered at their drivers"
+}
+buffer_remaining
 legalize_and_reroute repair_design
 
 # Setup and hold in func, then the scan shift paths' hold, then func hold
