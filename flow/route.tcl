@@ -211,6 +211,14 @@ proc report_clocks {label} {
     puts [format "schedule %-20s target %.3f  arrival %.3f ns" $group [dict get $entry target] \
       [mean [lmap pin [schedule_pins $entry] {arrival $pin slow}]]]
   }
+  foreach clock {core_clk axi_clk rx_word_clk tx_word_clk pix_clk} {
+    set values {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+      lappend values [arrival $pin slow]
+    }
+    puts [format "latest register clock pin of %-12s %.3f ns, mean %.3f ns, earliest %.3f ns (slow)" $clock \
+      [tcl::mathfunc::max {*}$values] [mean $values] [tcl::mathfunc::min {*}$values]]
+  }
 }
 
 # Clock nets above the leaves on the router's wires. The tree stage sees
