@@ -35,7 +35,14 @@ proc repair_mode {mode checks} {
 # figure serves at slow, because on a long leaf the wire sets the edge and
 # changes little between corners (0.70 ns at slow against 0.64 ns at typical
 # in run pass1).
-proc repair_clock_leaves {limit} {
+#
+# Before global routing the edits go straight to the database, since the
+# resizer's own commands stop on parasitics that the previous edit left
+# stale. After it, the buffer goes in by insert_buffer, whose nets the
+# router knows: a buffer made straight in the database there stopped the
+# next legalization with signal 11 in the router's dirty-net callback
+# (attempt pass4e).
+proc repair_clock_leaves {limit {routed 0}} {
   set late [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set slew [get_property $pin slew_max]
@@ -44,8 +51,6 @@ proc repair_clock_leaves {limit} {
     }
   }
 
-  # The edits go straight to the database: the resizer's own commands stop
-  # on parasitics that the previous edit left stale.
   set block  [ord::get_db_block]
   set units  [$block getDbUnitsPerMicron]
   set strong [[ord::get_db] findMaster sg13g2_buf_16]
@@ -70,6 +75,13 @@ proc repair_clock_leaves {limit} {
     set index 0
     while {[$block findInst clock_leaf_$index] ne "NULL"} {
       incr index
+    }
+    if {$routed} {
+      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
+        -location [list [expr {double($x) / [llength $pins] / $units}] [expr {double($y) / [llength $pins] / $units}]] \
+        -buffer_name clock_leaf_$index -net_name clock_leaf_${index}_net
+      puts "clock leaf $net: [llength $pins] pins behind clock_leaf_$index"
+      continue
     }
     set buffer [odb::dbInst_create $block $strong clock_leaf_$index]
     set leaf [odb::dbNet_create $block clock_leaf_${index}_net]
@@ -236,7 +248,10 @@ proc report_clocks {label} {
 proc repair_clock_trunks {limit} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set count 0
+
+  # Pins first, then the edits, so that no slew is read on a net that an
+  # edit has left without parasitics
+  set late {}
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match sg13g2_buf_* $master] && $master ne "sg13g2_slgcp_1"} continue
@@ -257,6 +272,11 @@ proc repair_clock_trunks {limit} {
     lassign [$driver getAvgXY] found x0 y0
     lassign [$input getAvgXY] found x1 y1
     if {abs($x1 - $x0) + abs($y1 - $y0) < 200 * $units} continue
+    lappend late [list $pin [$net getName] $slew $x0 $y0 $x1 $y1]
+  }
+
+  foreach entry $late {
+    lassign $entry pin name slew x0 y0 x1 y1
     set index 0
     while {[$block findInst clock_trunk_$index] ne "NULL"} {
       incr index
@@ -264,18 +284,17 @@ proc repair_clock_trunks {limit} {
     insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $pin] \
       -location [list [expr {($x0 + $x1) / 2.0 / $units}] [expr {($y0 + $y1) / 2.0 / $units}]] \
       -buffer_name clock_trunk_$index -net_name clock_trunk_${index}_net
-    puts [format "clock trunk %s: %.3f ns at %s, %.0f um from its driver" [$net getName] $slew \
+    puts [format "clock trunk %s: %.3f ns at %s, %.0f um from its driver" $name $slew \
       [get_full_name $pin] [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($units)}]]
-    incr count
   }
-  return $count
+  return [llength $late]
 }
 
 # Trunks, then leaves, each round on the wires that the last reroute drew
 estimate_parasitics -global_routing
 for {set round 0} {$round < 2} {incr round} {
   set count [repair_clock_trunks 0.8]
-  incr count [repair_clock_leaves 0.15]
+  incr count [repair_clock_leaves 0.15 1]
   if {$count == 0} break
   legalize_and_reroute clock_nets_$round
   estimate_parasitics -global_routing
