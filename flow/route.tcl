@@ -328,9 +328,10 @@ proc root_pads {clock} {
 # time comes off the later tree, or, with none left there, goes onto the
 # earlier one, while the larger of the two gaps narrows. In pass4c, chosen on
 # the slow gap alone, the gaps came out +0.044 ns slow and +0.171 ns fast.
-# A pad's effect is read on placement wires, which model a pad and its short
-# net at the root as well as routed wires do, and is added to the gaps
-# measured on the router's wires; the trees are then routed again.
+# Each step is legalized and routed before the gaps are read again: the
+# parasitics stay those of the router throughout, since a pad removed while
+# they came from placement left the router a deleted net, and the next
+# estimate stopped with signal 11 (pass5, first try).
 proc balance_gaps {} {
   return [list [expr {[register_mean core_clk slow] - [register_mean axi_clk slow]}] \
                [expr {[register_mean core_clk fast] - [register_mean axi_clk fast]}]]
@@ -349,14 +350,12 @@ proc add_root_pad {clock master} {
     -buffer_name clock_pad_route -net_name clock_pad_route]]
 }
 
-set routed_gaps [balance_gaps]
-estimate_parasitics -placement
-set base_gaps [balance_gaps]
-set predicted $routed_gaps
+set gaps [balance_gaps]
+set routed_gaps $gaps
 set pads_off 0
 set pads_on 0
-for {set step 0} {$step < 20} {incr step} {
-  lassign $predicted slow fast
+for {set step 0} {$step < 12} {incr step} {
+  lassign $gaps slow fast
   set late  [expr {$slow + $fast > 0 ? "core_clk" : "axi_clk"}]
   set early [expr {$slow + $fast > 0 ? "axi_clk" : "core_clk"}]
   set pads [root_pads $late]
@@ -369,10 +368,15 @@ for {set step 0} {$step < 20} {incr step} {
     set pad [add_root_pad $early [expr {abs($slow) > 0.2 ? "sg13g2_buf_2" : "sg13g2_buf_1"}]]
     set undo [list remove_buffers [get_cells $pad]]
   }
-  estimate_parasitics -placement
-  set candidate [lmap routed $routed_gaps now [balance_gaps] base $base_gaps {expr {$routed + $now - $base}}]
-  if {[worst_gap $candidate] >= [worst_gap $predicted]} {
+  legalize_and_reroute clock_pads
+  estimate_parasitics -global_routing
+  set candidate [balance_gaps]
+  puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns with a pad %s %s" {*}$candidate \
+    [expr {[llength $pads] > 0 ? "off" : "on"}] [expr {[llength $pads] > 0 ? $late : $early}]]
+  if {[worst_gap $candidate] >= [worst_gap $gaps]} {
     {*}$undo
+    legalize_and_reroute clock_pads
+    estimate_parasitics -global_routing
     break
   }
   if {[llength $pads] > 0} {
@@ -380,14 +384,10 @@ for {set step 0} {$step < 20} {incr step} {
   } else {
     incr pads_on
   }
-  set predicted $candidate
+  set gaps $candidate
 }
-puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns routed: %d pads off, %d pads on, expected slow %.3f  fast %.3f ns" \
-  {*}$routed_gaps $pads_off $pads_on {*}$predicted]
-if {$pads_off + $pads_on > 0} {
-  legalize_and_reroute clock_pads
-}
-estimate_parasitics -global_routing
+puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns routed: %d pads off, %d pads on" \
+  {*}$routed_gaps $pads_off $pads_on]
 report_clocks "after pads"
 
 # Scheduled groups: delay cells ahead of each group's chain, until the next
