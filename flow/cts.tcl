@@ -189,42 +189,6 @@ foreach clock $clocks {
 }
 repair_clock_nets
 
-# ----------------------------------------------------------------------------
-# Tree nets across macros
-# ----------------------------------------------------------------------------
-
-# The tree builder clusters sinks and places its buffers as if wires crossed
-# the macros. In pass4c and pass5, level-7 buffers of core_clk stood in the
-# channel above u_lb1 and drove leaf buffers in the channel below it: the
-# router took each such net 1,500 um round the column (5.7 to 7.4 mm of
-# guides a net) and left 0.9 to 3.3 ns edges at the leaf buffers. The loads
-# that a macro separates from their driver move to a buf_16 placed among
-# them, so that the wire round the macro has one load and the loads' own
-# wires stay short.
-set across 0
-foreach inst [$block getInsts] {
-  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  lassign [$output getAvgXY] found driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {$found && [separated $macro_boxes $driver_x $driver_y $x $y]} {
-      lappend far [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-  if {[llength $far] == 0} continue
-  set name [$net getName]
-  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $far -location [centroid $far] \
-    -buffer_name clock_across -net_name clock_across
-  incr across
-  puts "clock net $name: [llength $far] loads across a macro behind their own buffer"
-}
-puts "clock nets across macros: $across"
-
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
