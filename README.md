@@ -31,8 +31,17 @@ fill and GDS, and the whole sign-off run and the project's own checks ran on
 its result (runs/full_pass_3.rst). Unless the table says otherwise, every
 figure below comes from pass3, with the flow of commit 51a0eda and the
 sign-off command at version 1.6d. Run pass4 (runs/full_pass_4.rst) carries
-the line-buffer clock fixes of the later flow as far as global routing; it
-is not routed, and no figure in the table comes from it.
+the line-buffer clock fixes of the later flow as far as global routing.
+Its build pass4c has since been routed (runs/full_pass_5.rst): detailed
+routing and both antenna rounds ended clean, but before the ECO stage it
+read -4.760 ns setup at slow, -0.156 ns hold at fast, and 201 slew and 73
+capacitance misses, worse than pass3 on every count; its ECO stage brought
+that to -4.028 ns, -0.002 ns (one endpoint), 63 and 16 (pass3 after the
+same stage: -3.729 ns, +0.049 ns, 32 and 9). No figure in the table comes
+from it. The cause, read from its global router's wires, is
+clock nets that the router takes round a macro (section 2 of that record);
+the route and tree stages have been changed for it and tried at global
+route only.
 
 The sign-off run of pass3 ended SIGNOFF FAIL. Every check ran. Six checks
 (gatesim, rtl, antenna, ir, drc, lvs) failed only because their pending rows,
@@ -100,13 +109,28 @@ Open (each stands in signoff/pending with its figure):
   over capacity. pass4c's global route ended at -3.88 ns setup and -0.09 ns
   hold after repair, with two new slew misses (the split gates' scan enable,
   which the route stage's repair leaves alone under the functional case
-  analysis, and the pix_clk root wire); it has not been routed.
+  analysis, and the pix_clk root wire). Routed, pass4c came out worse than
+  pass3 (see Status). Its global router's guides show why: level-7 core_clk
+  buffers in the channel above u_lb1 drive leaf buffers in the channel
+  below it, and the router takes each such net 5.7 to 7.4 mm round the
+  column (3.3 ns at the leaf buffers), and the pix_clk trunk took 5.9 mm
+  of wire for 1.4 mm (4.6 ns). The route
+  stage now splits clock trunks over 0.8 ns, repairs leaves on the router's
+  wires and repairs the scan enables with the case analysis lifted, but a
+  net that the router takes round a macro is not mended by a buffer on
+  its straight path, and the tree stage's step that gave such loads a
+  buffer of their own left a 4.2 ns wire round the macro and a reroute
+  that ended in congestion (attempt pass4f, runs/full_pass_5.rst). The far
+  loads need a driver on their own side of the macro; not yet done.
 - Clock schedule and balance: five of seven scheduled groups land 0.17 to
   0.36 ns early at slow; axi_clk's mean arrival is +0.404 ns from core_clk's
   (limit 0.15). The tree stage's clock wire model runs four times the
   resistance of the upper layers, so global routing now sets the root pads
   and the groups' delay cells again on its own wires (pass4b: gap -0.412 to
-  -0.094 ns); not yet routed.
+  -0.094 ns). pass4c's routed clocks have not been measured by the own
+  checks yet. The pad count after global routing is now chosen on both
+  corners, one pad at a time (on pass4c's database, from +0.097 and +0.194
+  ns to -0.092 and +0.121 ns in a scratch trial); no routed run has it yet.
 - Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
   against 65%.
 - ECO on the routed database: the scripted stage (flow/eco.tcl) matches the
@@ -119,8 +143,13 @@ Open (each stands in signoff/pending with its figure):
   on that database, and the table keeps pass3's.
 - `make signoff` from a clean checkout: rebuilt the detail-placed, clock-tree
   and global-route databases byte for byte equal to pass3's with the flow of
-  pass3, and the synthesized netlist again with the current flow (pass4);
-  it has not run to its end.
+  pass3, and the synthesized netlist again with the current flow (pass4).
+  A clean clone of f8807d8 (pass5) rebuilt synthesis, placement and the tree
+  stage, its detail-placed and tree databases byte for byte equal to
+  pass4c's, and stopped in global route on a fault of the route stage's new
+  clock step, since mended (runs/full_pass_5.rst). The clone was then reset
+  to commit 07578e9 and `make global_route` started in it again; no result
+  of that start is reported here. It has not run to its end.
 - One surviving mutant has no test: pixel_out's underrun count sent one
   handshake late, which delays the interrupt by at most 17 ns against the
   1 us that the interface allows (runs/bench_mutants.rst).
