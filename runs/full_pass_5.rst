@@ -70,8 +70,32 @@ resized or moved and 405 nets routed again. The router reached no violation, and
 
 The stage took 0.73 ns off the worst setup path and most of the electrical misses, and left one hold
 endpoint 2 ps short at fast. It still ends worse than pass3 after its own ECO (attempt eco-4: -3.729 ns,
-32 slew and 9 capacitance misses). These are the stage's figures; finishing, the own checks and the
-sign-off command had not run on pass4c when this record was written.
+32 slew and 9 capacitance misses). These are the stage's figures.
+
+Finishing wrote pass4c's GDS, and ``make checks`` ran on its final database (build/flow/checks of the
+pass4c folder; the target fails, as in pass3):
+
+.. table:: Own checks on pass4c's final database against pass3's.
+
+   ====================================  ===================  ===================
+   Figure                                pass3                pass4c
+   ====================================  ===================  ===================
+   core_clk insertion, slow / fast (ns)  4.005 / 2.749        4.809 / 3.181
+   core_clk skew outside groups, slow    2.118                2.582
+   core_clk mean arrival, slow           2.217                2.594
+   pix_clk skew, slow                    0.438                1.841
+   worst clock-pin slew core / pix       2.98 / -             3.411 / 2.391
+   axi_clk less core_clk, slow / fast    +0.404 / +0.093      -0.066 / -0.144
+   scheduled groups off by over 150 ps   5 of 7 (early)       4 of 7 (0.19 to 0.64 early)
+   hold-buffer area                      1.19%                2.18% (2,892 buffers)
+   densest 100 um window                 102.3%               103.7% at (1200, 500) um
+   scan flush, reset simulation, TM2     pass                 pass (11,891 flops, 0 mismatches)
+   ====================================  ===================  ===================
+
+The axi_clk balance is met at both corners for the first time, from the root pads set on the router's
+wires. Every core_clk and pix_clk figure is worse, from the clock nets of section 2. The sign-off command
+was started on pass4c's final database with --only slack,clocks,electrical,routing,antenna,parasitics,
+placement,structure,equiv; its result is not in this record.
 
 2. What the global router does to the clock nets
 ------------------------------------------------
