@@ -127,8 +127,10 @@ Open (each stands in signoff/pending with its figure):
   (limit 0.15). The tree stage's clock wire model runs four times the
   resistance of the upper layers, so global routing now sets the root pads
   and the groups' delay cells again on its own wires (pass4b: gap -0.412 to
-  -0.094 ns). pass4c's routed clocks have not been measured by the own
-  checks yet. The pad count after global routing is now chosen on both
+  -0.094 ns). On pass4c's final database `make checks` reads axi_clk less
+  core_clk -0.066 ns slow and -0.144 ns fast, within the limit at both
+  corners, but core_clk insertion 4.809 ns, skew 2.582 ns and four groups
+  early (runs/full_pass_5.rst). The pad count after global routing is now chosen on both
   corners, one pad at a time (on pass4c's database, from +0.097 and +0.194
   ns to -0.092 and +0.121 ns in a scratch trial); no routed run has it yet.
 - Utilization: a 100 um window beside the rate buffer u_rb0 is 102.3% dense
