@@ -93,9 +93,35 @@ pass4c folder; the target fails, as in pass3):
    ====================================  ===================  ===================
 
 The axi_clk balance is met at both corners for the first time, from the root pads set on the router's
-wires. Every core_clk and pix_clk figure is worse, from the clock nets of section 2. The sign-off command
-was started on pass4c's final database with --only slack,clocks,electrical,routing,antenna,parasitics,
-placement,structure,equiv; its result is not in this record.
+wires. Every core_clk and pix_clk figure is worse, from the clock nets of section 2.
+
+The sign-off command (version 1.6d) ran on pass4c's final database with ``--only slack,clocks,electrical,
+routing,antenna,parasitics,placement,structure,equiv -j 12`` (folder build/signoff/pass4c_part of the
+pass4c build; not a sign-off run, since the other checks were left out, and not recorded in
+runs/signoff.csv). It ended SIGNOFF PARTIAL: placement, structure, equiv, antenna, parasitics and routing
+pass; slack, clocks and electrical stay open under their pending rows:
+
+.. table:: Sign-off command on pass4c's final database against the pass3 sign-off run.
+
+   ======================================  ===================================  ===================================
+   Item                                    pass3                                pass4c
+   ======================================  ===================================  ===================================
+   setup, func, slow                       -3.788 ns, 1,804 endpoints           -4.028 ns, 1,966 endpoints
+   hold, fast (func and shift)             -0.006 ns; outputs -0.018 ns         -0.002 ns, one endpoint; outputs
+                                                                                pass
+   recovery, func, slow                    pass                                 -1.674 ns, 48 endpoints (pix_clk
+                                                                                reset of u_pixel_out)
+   pulse width, slow                       -1.197 ns, one pin                   -1.616 ns, three pins
+   clock-pin slew, typical                 2,908 ps, 40 of 11,891 pins over     3,141 ps, 19 of 11,891 pins over
+   pix_clk port skew (slow, typ, fast)     pass                                 1.136, 0.883, 0.715 ns (limit 0.5),
+                                                                                all 28 port registers
+   slew / capacitance pins over, slow      54 / 50                              63 / 16
+   fanout                                  pass                                 clkbuf_0_axi_clk_regs drives 16
+   routing, antenna                        pass                                 pass
+   ======================================  ===================================  ===================================
+
+The setup figure equals the ECO stage's own (-4.028 ns). The pix_clk misses (recovery, port skew) follow
+from its tree's 1.84 ns skew, which the 4.6 ns trunk of section 2 sets.
 
 2. What the global router does to the clock nets
 ------------------------------------------------

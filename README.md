@@ -37,8 +37,12 @@ routing and both antenna rounds ended clean, but before the ECO stage it
 read -4.760 ns setup at slow, -0.156 ns hold at fast, and 201 slew and 73
 capacitance misses, worse than pass3 on every count; its ECO stage brought
 that to -4.028 ns, -0.002 ns (one endpoint), 63 and 16 (pass3 after the
-same stage: -3.729 ns, +0.049 ns, 32 and 9). No figure in the table comes
-from it. The cause, read from its global router's wires, is
+same stage: -3.729 ns, +0.049 ns, 32 and 9). The sign-off command, run on
+its final database with slack, clocks, electrical, routing, antenna,
+parasitics, placement, structure and equiv only, read -4.028 ns setup, 19
+clock pins over 150 ps (pass3: 40), new pix_clk recovery and port-skew
+misses, and routing and antenna clean. No figure in the table comes from
+it. The cause, read from its global router's wires, is
 clock nets that the router takes round a macro (section 2 of that record);
 the route and tree stages have been changed for it and tried at global
 route only.
