@@ -22,8 +22,8 @@ pass4c. No figure of the README's targets table comes from this round unless the
                        placement
    ======  ==========  ========================================================  ==============================
 
-The pass5 clone was afterwards reset to commit 07578e9 and ``make global_route`` started in it again; no
-result of that start is in this record.
+The pass5 clone was afterwards reset to commit 07578e9 and ``make global_route`` started in it again
+(section 3 gives its clock step; the stage had not ended when this record was written).
 
 pass5's detail-placed and tree databases came out byte for byte equal to pass4c's (``cmp``), so the
 flow from a clean clone repeats at a fixed thread count, and pass4d, pass4e and pass4f, which start from
@@ -188,6 +188,13 @@ Trials at global route, each on pass4c's tree database:
   with signal 11 in ``odb::dbNet::getNonDefaultRule`` from ``est::EstimateParasitics::estimateGlobalRouteRC``:
   a pad removed while the parasitics came from placement left the router holding a deleted net. The loop
   now stays on the router's parasitics and routes each step before reading the gaps (6ffe1aa).
+- pass5 again, at 07578e9 (its tree database once more equal to pass4c's): global routing 29 minutes,
+  the same two clock rounds, then the pad loop on the router's wires took four pads off axi_clk, one at a
+  time (core_clk less axi_clk, slow and fast: -0.548 and -0.061, then -0.441 and -0.020, -0.335 and
+  +0.021, -0.212 and +0.067, -0.090 and +0.114 ns); a pad on axi_clk would have made it -0.156 and
+  +0.088 ns and was taken off again. After the reroute of that undo: -0.043 ns slow, +0.130 ns fast,
+  within 0.15 ns at both corners. The schedule trim gave back one delay cell of the rate-model group;
+  the frame-buffer write and line-buffer Cg groups read 0.28 and 0.16 ns late with nothing to give back.
 
 4. Tree stage trial: nets across macros
 ---------------------------------------
