@@ -51,7 +51,7 @@ $(STAMPS)/2_2_scan.sum:         $(RESULTS)/2_1_floorplan.odb $(SETUP) flow/scan.
 $(STAMPS)/2_3_grid.sum:         $(RESULTS)/2_2_scan.odb $(SETUP) flow/power_grid.tcl
 $(STAMPS)/3_1_global_place.sum: $(RESULTS)/2_3_grid.odb $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl \
                                 flow/pins.tcl $(SDC)
-$(STAMPS)/3_2_detail_place.sum: $(RESULTS)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl $(SDC)
+$(STAMPS)/3_2_detail_place.sum: $(RESULTS)/3_1_global_place.odb $(SETUP) flow/detail_place.tcl flow/buffer_chains.tcl $(SDC)
 $(STAMPS)/3_3_timing_func.sum:  $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/report_timing.tcl $(SDC)
 $(STAMPS)/3_3_timing_shift.sum: $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/report_timing.tcl $(SDC)
 

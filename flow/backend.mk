@@ -18,8 +18,8 @@ SCHEDULE := flow/skew_schedule.tcl
 # Stages
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/cts.tcl $(SCHEDULE) $(SDC)
-$(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl $(SDC)
+$(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/cts.tcl flow/buffer_chains.tcl $(SCHEDULE) $(SDC)
+$(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl flow/buffer_chains.tcl $(SDC)
 $(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
 $(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
 $(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco.tcl $(SDC)

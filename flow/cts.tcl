@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] skew_schedule.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 read_db $results_dir/3_2_detail_place.odb
 read_sdc $sdc_dir/func.sdc
@@ -728,6 +729,7 @@ estimate_parasitics -placement
 # on this netlist at placement, and is capped as there, because the decoder
 # paths that miss by whole nanoseconds need RTL changes, not more moves.
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -max_iterations 3000
+remove_buffer_chains "tree stage"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 # Scan shift paths get their own hold repair under the shift constraints
@@ -738,6 +740,7 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 read_sdc $sdc_dir/func.sdc
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -max_iterations 3000
+remove_buffer_chains "tree stage, second round"
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 detailed_placement

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 read_db $results_dir/3_1_global_place.odb
 read_sdc $sdc_dir/func.sdc
@@ -35,6 +36,7 @@ optimize_mirroring
 # need RTL changes and further moves on them only add area.
 estimate_parasitics -placement
 repair_timing -setup -sequence "sizeup,swap,buffer" -max_iterations 3000
+remove_buffer_chains "detail place"
 detailed_placement
 
 check_placement

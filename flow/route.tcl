@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] buffer_chains.tcl]
 
 set ::clock_tree_built 1
 
@@ -23,6 +24,7 @@ proc repair_mode {mode checks} {
   estimate_parasitics -global_routing
   if {"setup" in $checks} {
     repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -max_iterations 1500
+    remove_buffer_chains "global route"
   }
   if {"hold" in $checks} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
