@@ -184,7 +184,10 @@ repository follows the word "open".
        only registered QPs plus its own flatness override, and E1 and E2
        stay separate stages.
      - bench runs workload and axi (exact pictures); open: sign-off setup
-       timing of E1 and E2, -3.788 ns at slow in routed run pass3
+       timing of E1 and E2, -3.788 ns at slow in routed run pass3 and
+       -3.649 ns after the ECO stage of pass6; with the rate control one
+       group ahead, -1.846 ns placed (place-15, against -2.642 ns for
+       the earlier RTL in place-13)
    * - S3
      - With the raster held in the vertical front porch, vertical sync and
        back porch still ran after the release while the decoder stalled on

@@ -282,6 +282,20 @@ QP update in E2, and the bit-pointer advance, the reconstruction and the
 colour history update remain the only single-cycle loops that set the
 core clock.
 
+Rate control works one group ahead wherever the standard allows it. The
+offsets that rc_model_size's position gives (the scale and the throttle)
+are formed for the group that the parse stage loads next, so the offsets
+of the group in E1 stand in flops. From them, E2 forms the next group's
+buffer model (fullness plus throttle) and its scaled form in registers as
+each term loads, and the group in E2 then adds only its own coded bits:
+each range threshold, the overflow test and the model-error test compare
+the coded bits, or their product with the scale, against registered
+values. The range's QP limits and offset are selected in E2 and
+registered, so the QP update starts from flops. The parse results carry
+the three units' rate-control sizes and both chroma predictions, and E2
+sums and compares them. The first group of a picture takes the slice
+start state in the init cycle.
+
 The indexed colour history holds 32 entries, each a pixel of 26 bits with
 a valid flag and a repeated flag. The three pixels of a group enter it at
 the start of the next group of the same line, most recent first. After a
@@ -635,15 +649,20 @@ The die adds 21 sites (10.08 um) east and west and three rows (11.34 um)
 north and south. The outline follows each synthesis until RTL freeze, when
 it is fixed.
 
-The RTL is frozen at commit 2e63289, the RTL of the routed run pass3. Its
-synthesis gives 104,443 logic cells at NUM_STREAMS 4, and the outline at
-53.9% and 3:2 is fixed as follows.
+The RTL was first frozen at commit 2e63289, the RTL of the routed runs
+pass3 and pass6 (104,443 logic cells at NUM_STREAMS 4; core 2,665.44 x
+1,780.38 um, die 2,685.60 x 1,803.06 um). Their setup reports put the
+core_clk miss in the decoder's QP loop (-3.788 ns routed in pass3), and the
+rate control above, which runs one group ahead, was made for it. The RTL
+is now frozen with that change. Its synthesis gives 106,298 logic cells at
+NUM_STREAMS 4, and the outline at 54.0% and 3:2 is fixed as follows (run
+place-15).
 
 =====  ========================  ==========
 Area   Width x height (um)       Area (mm2)
 =====  ========================  ==========
-Core   2,665.44 x 1,780.38       4.746
-Die    2,685.60 x 1,803.06       4.842
+Core   2,675.52 x 1,784.16       4.774
+Die    2,695.68 x 1,806.84       4.871
 =====  ========================  ==========
 
 A later RTL change needs a reason from a timing or sign-off report, a

@@ -42,12 +42,13 @@ module dsc_entropy
   output logic [2:0]            unit_mpp,
   output logic [2:0][3:0]       unit_size,
   output logic [2:0][FIELD_BITS-1:0] unit_field,
+  output logic [2:0][4:0]       unit_index,
   output logic                  group_ich,
   output logic [6:0]            coded_bits,
-  output logic [6:0]            rc_size_group,
+  output logic [2:0][4:0]       rc_size_unit,
   output logic [1:0]            mpp_count,
   output logic [3:0]            luma_pred_size,
-  output logic [3:0]            chroma_pred_size,
+  output logic [1:0][3:0]       chroma_pred_size,
   output logic                  first_flat_none,
   output logic [3:0]            group_qp,
   output logic [3:0]            qp,
@@ -83,9 +84,7 @@ module dsc_entropy
   logic              first_valid_start;
   logic              flat_type_start;
   logic [6:0]        coded_sum;
-  logic [6:0]        rc_size_sum;
   logic [1:0]        mpp_sum;
-  logic [3:0]        chroma_pred_max;
   logic              somewhat_flat_next;
   logic [1:0]        phase_next;
   logic              prev_first_flat_next;
@@ -110,6 +109,7 @@ module dsc_entropy
   logic [2:0]        mpp;
   logic [3:0]        size [3];
   logic [FIELD_BITS-1:0] field [3];
+  logic [4:0]        head_index [3];
   logic [4:0]        rc_size [3];
   logic [3:0]        pred_next [3];
   logic [2:0]        underrun;
@@ -193,6 +193,7 @@ module dsc_entropy
       .mpp            (mpp[unit]),
       .size           (size[unit]),
       .field          (field[unit]),
+      .head_index     (head_index[unit]),
       .rc_size        (rc_size[unit]),
       .pred_size_next (pred_next[unit]),
       .underrun       (underrun[unit])
@@ -300,21 +301,25 @@ module dsc_entropy
   assign stream_underrun = |underrun;
 
   assign coded_sum       = 7'(consumed[0]) + 7'(consumed[1]) + 7'(consumed[2]);
-  assign rc_size_sum     = 7'(rc_size[0]) + 7'(rc_size[1]) + 7'(rc_size[2]);
   assign mpp_sum         = 2'(mpp[0]) + 2'(mpp[1]) + 2'(mpp[2]);
-  assign chroma_pred_max = (pred_next[1] > pred_next[2]) ? pred_next[1] : pred_next[2];
 
   dsc_register_bank #(
-    .WIDTH (126)
+    .WIDTH (148)
   ) u_results (
     .clk     (clk),
     .enable  (advance),
     .scan_en (scan_en),
-    .d       ({mpp, ich[3], coded_sum, rc_size_sum, mpp_sum, pred_next[0], chroma_pred_max,
-               !first_flat_valid_new, qp_q, size[0], size[1], size[2], field[0], field[1], field[2]}),
-    .q       ({unit_mpp, group_ich, coded_bits, rc_size_group, mpp_count, luma_pred_size, chroma_pred_size,
+    .d       ({mpp, ich[3], coded_sum, rc_size[0], rc_size[1], rc_size[2], mpp_sum, pred_next[0],
+               pred_next[1], pred_next[2],
+               !first_flat_valid_new, qp_q, size[0], size[1], size[2], field[0], field[1], field[2],
+               head_index[1], head_index[2]}),
+    .q       ({unit_mpp, group_ich, coded_bits, rc_size_unit[0], rc_size_unit[1], rc_size_unit[2], mpp_count,
+               luma_pred_size, chroma_pred_size[0], chroma_pred_size[1],
                first_flat_none, group_qp, unit_size[0], unit_size[1], unit_size[2],
-               unit_field[0], unit_field[1], unit_field[2]})
+               unit_field[0], unit_field[1], unit_field[2], unit_index[1], unit_index[2]})
   );
+
+  // The luma index follows the escape in the residual field
+  assign unit_index[0] = unit_field[0][FIELD_BITS-1 -: 5];
 
 endmodule

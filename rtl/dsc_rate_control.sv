@@ -13,6 +13,7 @@ module dsc_rate_control
   input  logic               scan_en,
   input  logic               step,
   input  logic               parse_step,
+  input  logic               offset_load,
   input  dsc_rc_params_t     params,
 
   // Group in this stage
@@ -20,16 +21,20 @@ module dsc_rate_control
   input  logic               slice_last,
   input  logic               first_line,
   input  logic [6:0]         coded_bits,
-  input  logic [6:0]         rc_size_group,
+  input  logic [2:0][4:0]    rc_size_unit,
   input  logic [1:0]         mpp_count,
   input  logic               group_ich,
   input  logic [3:0]         luma_pred_size,
-  input  logic [3:0]         chroma_pred_size,
+  input  logic [1:0][3:0]    chroma_pred_size,
   input  logic               first_flat_none,
   input  logic [5:0]         scale,
   input  logic signed [9:0]  target_base,
   input  logic signed [19:0] throttle,
   input  logic [4:0]         drain_bits,
+
+  // Offsets of the group in the parse stage
+  input  logic [5:0]         scale_ahead,
+  input  logic signed [19:0] throttle_ahead,
 
   // Group in the parse stage
   input  logic               parse_slice_first,
@@ -50,33 +55,53 @@ module dsc_rate_control
   logic [3:0]         prev2_qp_q;
 
   logic [10:0]        edge_limit;
+  logic [6:0]         rc_size_group;
+  logic               size_three;
 
   logic signed [17:0] fullness;
+  logic signed [17:0] fullness_start;
   logic signed [17:0] filled;
-  logic signed [20:0] model_in;
-  logic signed [27:0] model_scaled;
-  logic signed [27:0] model_ceiling;
-  logic signed [18:0] model_level;
+  logic signed [17:0] fullness_ahead;
+  logic [5:0]         scale_pick;
+  logic signed [19:0] throttle_pick;
+  logic signed [20:0] model_ahead;
+  logic signed [27:0] scaled_ahead;
+  logic signed [20:0] model_q;
+  logic signed [27:0] scaled_q;
+  logic [12:0]        coded_scaled;
+  logic [4:0]         level_step;
+  logic signed [18:0] level_base;
+  logic signed [19:0] level_need [1:RANGES-1];
+  logic signed [28:0] scaled_room;
+  logic signed [21:0] avoid_room;
   logic [14:1]        above;
   logic               overflow_avoid;
   logic               low_fullness;
   logic               edge_fullness;
+  logic               model_full;
 
   logic [RANGES-1:0]  range_hot;
-  logic [RANGES-1:0]  range_hot_q;
+  logic signed [5:0]  range_offset_next;
+  logic [3:0]         min_qp_next;
+  logic [3:0]         max_qp_next;
+  logic [3:0]         save_high_next;
+  logic [3:0]         size_low_next;
+  logic [21:0]        range_start;
   logic signed [5:0]  range_offset;
   logic [3:0]         min_qp;
   logic [3:0]         max_qp;
-  logic signed [10:0] low_margin;
-  logic signed [10:0] high_margin;
-  logic signed [10:0] coded_margin;
+  logic signed [10:0] under_bound;
+  logic signed [10:0] over_bound;
+  logic signed [10:0] excess_base;
   logic signed [10:0] excess;
   logic               target_positive;
   logic               under_target;
   logic               over_target;
   logic signed [9:0]  increase;
 
-  logic [5:0]         activity;
+  logic [5:0]         co_activity;
+  logic [5:0]         cg_activity;
+  logic               high_activity;
   logic [1:0]         bit_save;
   logic [1:0]         mpp_state;
   logic [3:0]         current_qp;
@@ -99,42 +124,70 @@ module dsc_rate_control
   // Buffer model and range of the next group
   // ==========================================================================
 
-  assign filled   = fullness_q + $signed({11'd0, coded_bits});
-  assign fullness = fullness_q + $signed({11'd0, coded_bits}) - $signed({13'd0, drain_bits});
-  assign model_in = 21'(fullness_q) + $signed({14'd0, coded_bits}) + 21'(throttle);
+  assign filled         = fullness_q + $signed({11'd0, coded_bits});
+  assign fullness       = fullness_q + $signed({11'd0, coded_bits}) - $signed({13'd0, drain_bits});
+  assign fullness_start = (init || slice_last) ? 18'sd0 : fullness;
 
-  assign overflow_avoid = (model_in > 21'(OVERFLOW_AVOID));
-  assign low_fullness   = (fullness < 18'(RC_LOW_FULL));
-  assign edge_fullness  = (fullness >= 18'(RC_EDGE_FULL));
+  // The model of the next group (fullness plus throttle) and its scaled form
+  // are formed here from the offsets of the group in the parse stage, and
+  // follow each of their terms as it loads, so that the group in this stage
+  // adds only its own coded bits to registered sums.
+  assign fullness_ahead = step ? fullness_start : fullness_q;
+  assign scale_pick     = offset_load ? scale_ahead : scale;
+  assign throttle_pick  = offset_load ? throttle_ahead : throttle;
+  assign model_ahead    = 21'(fullness_ahead) + 21'(throttle_pick);
+  assign scaled_ahead   = $signed({22'd0, scale_pick}) * 28'(fullness_ahead)
+                        + $signed({22'd0, scale_pick}) * 28'(throttle_pick)
+                        + $signed({9'd0, params.rc_model_size, 3'b000}) - 28'sd8;
+
+  dsc_register_bank #(
+    .WIDTH (49)
+  ) u_model (
+    .clk     (clk),
+    .enable  (step || offset_load),
+    .scan_en (scan_en),
+    .d       ({model_ahead, scaled_ahead}),
+    .q       ({model_q, scaled_q})
+  );
+
+  assign low_fullness  = (fullness < 18'(RC_LOW_FULL));
+  assign edge_fullness = (fullness >= 18'(RC_EDGE_FULL));
+
+  // The model with this group's bits is model_q + coded bits, so the test
+  // against the overflow limit is a test of the coded bits alone
+  assign avoid_room     = 22'(OVERFLOW_AVOID) - 22'(model_q);
+  assign overflow_avoid = (avoid_room < 0) || ((avoid_room < 22'sd127) && (coded_bits > avoid_room[6:0]));
 
   // The range test model / 8 > threshold x 64 - model size is taken as
-  // (scale x model + 8 x model size - 8) / 512 >= threshold, and the scale is
-  // spread over the three terms of the model so that one adder tree does it.
-  assign model_scaled = $signed({22'd0, scale}) * 28'(fullness_q)
-                      + $signed({22'd0, scale}) * $signed({21'd0, coded_bits})
-                      + $signed({22'd0, scale}) * 28'(throttle)
-                      + $signed({9'd0, params.rc_model_size, 3'b000}) - 28'sd8;
-  assign model_level  = 19'(model_scaled >>> 9);
+  // (scale x model + 8 x model size - 8) / 512 >= threshold. The coded bits
+  // add at most 63 x 127 to the scaled sum, which moves its level by at most
+  // 16, so each threshold is turned into the level step that it needs.
+  assign coded_scaled = scale * coded_bits;
+  assign level_step   = 5'(({5'd0, scaled_q[8:0]} + {1'b0, coded_scaled}) >> 9);
+  assign level_base   = 19'(scaled_q >>> 9);
 
   always_comb begin
     for (int index = 1; index < RANGES; index++) begin
-      above[index] = !model_level[18]
-                   && ((model_level[17:8] != '0) || (model_level[7:0] >= params.rc_buf_thresh[index-1]));
+      level_need[index] = $signed({12'd0, params.rc_buf_thresh[index-1]}) - 20'(level_base);
+      above[index]      = (level_need[index] <= 20'sd0)
+                        || ((level_need[index] <= 20'sd16) && (level_step >= level_need[index][4:0]));
     end
   end
 
   // The buffer model over or under its limits, or the range model above the
   // top threshold, means a damaged stream
-  assign model_ceiling = $signed({9'd0, params.rc_model_size, 3'b000});
-  assign model_error   = fullness[17] || (model_scaled >= model_ceiling)
-                       || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
+  assign scaled_room = $signed({10'd0, params.rc_model_size, 3'b000}) - 29'(scaled_q);
+  assign model_full  = (scaled_room <= 29'sd0) || ((scaled_room <= 29'sd8191) && (coded_scaled >= scaled_room[12:0]));
+  assign model_error = fullness[17] || model_full
+                     || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
 
   // ==========================================================================
   // Range chosen one group earlier
   // ==========================================================================
 
-  // The highest threshold passed selects the range. The range is registered
-  // one-hot, so that the QP update starts from a plain AND-OR select.
+  // The highest threshold passed selects the range. Its QP limits and
+  // offset are selected here and registered, with the QP limits of the
+  // bit saving and size cases, so that the QP update starts from flops.
   always_comb begin
     range_hot[0] = (above == '0);
     for (int index = 1; index < RANGES; index++) begin
@@ -143,37 +196,51 @@ module dsc_rate_control
   end
 
   always_comb begin
-    range_offset = '0;
-    min_qp       = '0;
-    max_qp       = '0;
+    range_offset_next = '0;
+    min_qp_next       = '0;
+    max_qp_next       = '0;
     for (int index = 0; index < RANGES; index++) begin
-      range_offset = range_offset | ({6{range_hot_q[index]}} & params.range_bpg_offset[index]);
-      min_qp       = min_qp       | ({4{range_hot_q[index]}} & params.range_min_qp[index]);
-      max_qp       = max_qp       | ({4{range_hot_q[index]}} & params.range_max_qp[index]);
+      range_offset_next = range_offset_next | ({6{range_hot[index]}} & params.range_bpg_offset[index]);
+      min_qp_next       = min_qp_next       | ({4{range_hot[index]}} & params.range_min_qp[index]);
+      max_qp_next       = max_qp_next       | ({4{range_hot[index]}} & params.range_max_qp[index]);
+    end
+    if (init || slice_last) begin
+      range_offset_next = params.range_bpg_offset[0];
+      min_qp_next       = params.range_min_qp[0];
+      max_qp_next       = params.range_max_qp[0];
     end
   end
+
+  assign save_high_next = (max_qp_next == 4'd15) ? 4'd15 : (max_qp_next + 4'd1);
+  assign size_low_next  = (min_qp_next > 4'd4) ? (min_qp_next - 4'd4) : 4'd0;
+  assign range_start    = {range_offset_next, min_qp_next, max_qp_next, save_high_next, size_low_next};
 
   // ==========================================================================
   // Bits per group target
   // ==========================================================================
 
   // The target is max(0, base + range offset). Each test against it is made
-  // against the range offset alone, with the rest taken beforehand.
-  assign low_margin   = $signed({4'd0, rc_size_group}) + $signed({7'd0, params.rc_tgt_offset_lo}) - 11'(target_base);
-  assign high_margin  = $signed({4'd0, coded_bits}) - $signed({7'd0, params.rc_tgt_offset_hi}) - 11'(target_base);
-  assign coded_margin = $signed({4'd0, coded_bits}) - 11'(target_base);
+  // on this group's sizes alone, with the bounds taken from registers.
+  assign rc_size_group = 7'(rc_size_unit[0]) + 7'(rc_size_unit[1]) + 7'(rc_size_unit[2]);
+
+  assign under_bound  = 11'(range_offset) + 11'(target_base) - $signed({7'd0, params.rc_tgt_offset_lo});
+  assign over_bound   = 11'(range_offset) + 11'(target_base) + $signed({7'd0, params.rc_tgt_offset_hi});
+  assign excess_base  = target_positive ? (11'(range_offset) + 11'(target_base)) : 11'sd0;
 
   assign target_positive = (11'(range_offset) > -11'(target_base));
-  assign under_target    = (low_margin < 11'(range_offset));
-  assign over_target     = (coded_bits > {3'd0, params.rc_tgt_offset_hi}) && (high_margin > 11'(range_offset));
-  assign excess          = target_positive ? (coded_margin - 11'(range_offset)) : $signed({4'd0, coded_bits});
+  assign under_target    = ($signed({4'd0, rc_size_group}) < under_bound);
+  assign over_target     = (coded_bits > {3'd0, params.rc_tgt_offset_hi}) && ($signed({4'd0, coded_bits}) > over_bound);
+  assign excess          = $signed({4'd0, coded_bits}) - excess_base;
   assign increase        = 10'(excess >>> 1);
 
   // ==========================================================================
   // Bit saving mode after runs of midpoint coded groups
   // ==========================================================================
 
-  assign activity = {2'b00, prev2_qp_q} + {2'b00, luma_pred_size} + {2'b00, chroma_pred_size};
+  // The larger chroma prediction counts, so the test is made on each
+  assign co_activity   = {2'b00, prev2_qp_q} + {2'b00, luma_pred_size} + {2'b00, chroma_pred_size[0]};
+  assign cg_activity   = {2'b00, prev2_qp_q} + {2'b00, luma_pred_size} + {2'b00, chroma_pred_size[1]};
+  assign high_activity = (co_activity >= 6'd15) || (cg_activity >= 6'd15);
 
   always_comb begin
     bit_save  = bit_save_q;
@@ -184,7 +251,7 @@ module dsc_rate_control
         if (mpp_state == 2'd2) begin
           bit_save = 2'd2;
         end
-      end else if (!group_ich && (activity >= 6'd15)) begin
+      end else if (!group_ich && high_activity) begin
         bit_save = bit_save_q;
       end else if (group_ich) begin
         bit_save = (bit_save_q == 2'd0) ? 2'd1 : bit_save_q;
@@ -228,8 +295,6 @@ module dsc_rate_control
   end
 
   assign raised_qp = $signed({7'd0, current_qp}) + 11'(increase);
-  assign save_high = (max_qp == 4'd15) ? 4'd15 : (max_qp + 4'd1);
-  assign size_low  = (min_qp > 4'd4) ? (min_qp - 4'd4) : 4'd0;
 
   assign save_qp  = clamp_qp($signed({7'd0, stage_qp_q}) + ((bit_save == 2'd2) ? 11'sd2 : 11'sd0), min_qp, save_high);
   assign lower_qp = clamp_qp($signed({7'd0, stage_qp_q}) - 11'sd1, min_qp, max_qp);
@@ -244,7 +309,7 @@ module dsc_rate_control
       stage_qp = clamp_qp($signed({7'd0, min_qp}), min_qp, max_qp);
     end else if (bit_save != 2'd0) begin
       stage_qp = save_qp;
-    end else if (rc_size_group == 7'd3) begin
+    end else if (size_three) begin
       stage_qp = size_qp;
     end else if (under_target) begin
       stage_qp = lower_qp;
@@ -255,18 +320,24 @@ module dsc_rate_control
     end
   end
 
+  // A group of three bits has every unit at one bit, since a unit is never
+  // below one bit outside an ICH group and the luma unit of an ICH group is
+  // sixteen
+  assign size_three = (rc_size_unit[0] == 5'd1) && (rc_size_unit[1] == 5'd1) && (rc_size_unit[2] == 5'd1);
+
   assign edge_limit = {4'd0, rc_size_group} * {7'd0, params.rc_edge_factor};
 
   // The state is cleared after the last group of a slice and at the picture
   // start, so the first group of a slice finds its start values in flops
   dsc_register_bank #(
-    .WIDTH (48)
+    .WIDTH (55)
   ) u_state (
     .clk     (clk),
     .enable  (step),
     .scan_en (scan_en),
-    .d       ((init || slice_last) ? {18'd0, 15'd1, 15'd0} : {fullness, range_hot, edge_limit, bit_save, mpp_state}),
-    .q       ({fullness_q, range_hot_q, edge_limit_q, bit_save_q, mpp_state_q})
+    .d       ((init || slice_last) ? {18'd0, range_start, 15'd0}
+                                   : {fullness, range_start, edge_limit, bit_save, mpp_state}),
+    .q       ({fullness_q, range_offset, min_qp, max_qp, save_high, size_low, edge_limit_q, bit_save_q, mpp_state_q})
   );
 
   // ==========================================================================

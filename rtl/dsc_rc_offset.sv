@@ -3,8 +3,9 @@
 // Rate control scale, offsets and buffer drain per group
 // ============================================================================
 
-// Everything here depends on the group position alone, so it runs beside the
-// parse and hands registered values to the rate control stage.
+// Everything here depends on the group position alone, so it runs one group
+// ahead of the parse. The values of the group after the one being parsed are
+// registered, and move to the rate control stage with the group.
 module dsc_rc_offset
   import dsc_pkg::*;
 (
@@ -12,11 +13,13 @@ module dsc_rc_offset
   input  logic               scan_en,
   input  logic               step,
   input  logic               advance,
-  input  logic               restart,
+  input  logic               init,
   input  dsc_offset_params_t params,
   input  logic [15:0]        model_size,
 
-  // Position of the group being parsed
+  // Position of the group after the one being parsed, and whether that
+  // group ends its slice
+  input  logic               restart,
   input  logic               first_group,
   input  logic               first_line,
   input  logic               second_line,
@@ -27,7 +30,11 @@ module dsc_rc_offset
   output logic [5:0]         scale,
   output logic signed [9:0]  target_base,
   output logic signed [19:0] throttle,
-  output logic [4:0]         drain_bits
+  output logic [4:0]         drain_bits,
+
+  // Values of the group being parsed, for the buffer model lookahead
+  output logic [5:0]         scale_ahead,
+  output logic signed [19:0] throttle_ahead
 );
 
   typedef struct packed {
@@ -47,7 +54,11 @@ module dsc_rc_offset
   } offset_state_t;
 
   offset_state_t      state_start;
+  offset_state_t      state_initial;
+  offset_state_t      state_held;
   offset_state_t      state_q;
+  logic signed [9:0]  target_ahead;
+  logic [4:0]         drain_ahead;
   logic [5:0]         scale_q;
   logic [15:0]        counter_q;
   logic               increment_started_q;
@@ -70,6 +81,8 @@ module dsc_rc_offset
   logic               second_line_next;
   logic signed [7:0]  target_next;
   logic signed [18:0] increment_next;
+  logic signed [7:0]  target_first;
+  logic signed [18:0] increment_first;
   logic [11:0]        fraction_sum;
   logic signed [17:0] second_adjust;
   logic signed [17:0] delay_adjust;
@@ -101,21 +114,27 @@ module dsc_rc_offset
   assign first_line_next  = restart || (first_line && !line_end);
   assign second_line_next = !restart && (line_end ? first_line : second_line);
 
-  always_comb begin
-    target_next    = first_line_next ? $signed({3'b000, params.first_line_bpg_offset})
-                                     : -$signed({3'b000, params.nfl_bpg_offset[15:11]});
-    increment_next = first_line_next ? -$signed({3'b000, params.first_line_bpg_offset, 11'd0})
-                                     : $signed({3'b000, params.nfl_bpg_offset});
-    if (second_line_next) begin
-      target_next    = target_next + $signed({3'b000, params.second_line_bpg_offset});
-      increment_next = increment_next - $signed({3'b000, params.second_line_bpg_offset, 11'd0});
+  function automatic logic [26:0] line_step(input logic first, input logic second);
+    logic signed [7:0]  target;
+    logic signed [18:0] increment;
+    target    = first ? $signed({3'b000, params.first_line_bpg_offset})
+                      : -$signed({3'b000, params.nfl_bpg_offset[15:11]});
+    increment = first ? -$signed({3'b000, params.first_line_bpg_offset, 11'd0})
+                      : $signed({3'b000, params.nfl_bpg_offset});
+    if (second) begin
+      target    = target + $signed({3'b000, params.second_line_bpg_offset});
+      increment = increment - $signed({3'b000, params.second_line_bpg_offset, 11'd0});
     end else begin
-      target_next    = target_next - $signed({3'b000, params.nsl_bpg_offset[15:11]});
-      increment_next = increment_next + $signed({3'b000, params.nsl_bpg_offset});
+      target    = target - $signed({3'b000, params.nsl_bpg_offset[15:11]});
+      increment = increment + $signed({3'b000, params.nsl_bpg_offset});
     end
-    target_next    = target_next - $signed({3'b000, params.slice_bpg_offset[15:11]});
-    increment_next = increment_next + $signed({3'b000, params.slice_bpg_offset});
-  end
+    target    = target - $signed({3'b000, params.slice_bpg_offset[15:11]});
+    increment = increment + $signed({3'b000, params.slice_bpg_offset});
+    line_step = {target, increment};
+  endfunction
+
+  assign {target_next, increment_next}   = line_step(first_line_next, second_line_next);
+  assign {target_first, increment_first} = line_step(1'b1, 1'b0);
 
   // ==========================================================================
   // Initial transmit delay
@@ -234,8 +253,23 @@ module dsc_rc_offset
     .enable  (step),
     .scan_en (scan_en),
     .d       (state_start),
-    .q       (state_q)
+    .q       (state_held)
   );
+
+  // The first group of a picture starts from the slice start state, since
+  // its values are formed in the init cycle itself. The scale, counter and
+  // previous size of a slice start are never read.
+  always_comb begin
+    state_initial            = '0;
+    state_initial.offset     = $signed({2'b00, params.initial_offset})
+                             + $signed({2'b00, params.second_line_offset_adj});
+    state_initial.in_delay   = (delay != 11'd0);
+    state_initial.delay_left = delay;
+    state_initial.target     = target_first;
+    state_initial.increment  = increment_first;
+  end
+
+  assign state_q = init ? state_initial : state_held;
 
   assign scale_q             = state_q.scale;
   assign counter_q           = state_q.counter;
@@ -253,11 +287,21 @@ module dsc_rc_offset
 
   dsc_register_bank #(
     .WIDTH (41)
+  ) u_ahead (
+    .clk     (clk),
+    .enable  (step),
+    .scan_en (scan_en),
+    .d       ({scale_next, 10'(target_q) + $signed({5'd0, group_size, 3'b000}), throttle_next, drain}),
+    .q       ({scale_ahead, target_ahead, throttle_ahead, drain_ahead})
+  );
+
+  dsc_register_bank #(
+    .WIDTH (41)
   ) u_results (
     .clk     (clk),
     .enable  (advance),
     .scan_en (scan_en),
-    .d       ({scale_next, 10'(target_q) + $signed({5'd0, group_size, 3'b000}), throttle_next, drain}),
+    .d       ({scale_ahead, target_ahead, throttle_ahead, drain_ahead}),
     .q       ({scale, target_base, throttle, drain_bits})
   );
 

@@ -34,6 +34,7 @@ module dsc_substream
   output logic                     mpp,
   output logic [3:0]               size,
   output logic [FIELD_BITS-1:0]    field,
+  output logic [4:0]               head_index,
   output logic [4:0]               rc_size,
   output logic [3:0]               pred_size_next,
   output logic                     underrun
@@ -282,9 +283,12 @@ module dsc_substream
     end
   end
 
-  // Residuals, or the ICH index after the luma escape or at the chroma head
-  assign body  = FIELD_BITS'(after_flat[WIDTH-1 -: FIELD_BITS+10] >> (4'd10 - prefix_bits));
-  assign field = ich_consumes ? head[WIDTH-1 -: FIELD_BITS] : body;
+  // Residuals, or the ICH index after the luma escape. A chroma unit of an
+  // ICH group holds its index at the head, which has its own output so that
+  // the luma escape does not select the residual field.
+  assign body       = FIELD_BITS'(after_flat[WIDTH-1 -: FIELD_BITS+10] >> (4'd10 - prefix_bits));
+  assign field      = body;
+  assign head_index = head[WIDTH-1 -: 5];
 
   // Next state. The luma ICH escape reaches a chroma unit late, so both of
   // its outcomes are shifted and the escape only selects.

@@ -121,7 +121,6 @@ module slice_decoder
   logic        e1_slice_first;
   logic [22:0] e1_chunk_end;
   logic        e1_first_line;
-  logic        e1_second_line;
   logic        e1_line_end;
   logic        e1_slice_last_line;
   logic        e1_picture_last_line;
@@ -142,16 +141,20 @@ module slice_decoder
   logic [2:0][FIELD_BITS-1:0] e2_field;
   logic        e2_ich;
   logic [6:0]  e2_coded_bits;
-  logic [6:0]  e2_rc_size_group;
+  logic [2:0][4:0] e2_rc_size;
   logic [1:0]  e2_mpp_count;
   logic [3:0]  e2_luma_pred_size;
-  logic [3:0]  e2_chroma_pred_size;
+  logic [1:0][3:0] e2_chroma_pred_size;
   logic        e2_first_flat_none;
   logic [3:0]  e2_qp;
   logic [5:0]  e2_scale;
   logic signed [9:0]  e2_target_base;
   logic signed [19:0] e2_throttle;
   logic [4:0]  e2_drain_bits;
+  logic [5:0]  e1_scale;
+  logic signed [19:0] e1_throttle;
+  logic [1:0]  next_group_size;
+  logic        next_slice_last;
 
   // Prediction stage
   logic        e2_slice_first;
@@ -171,7 +174,7 @@ module slice_decoder
   logic        e2_picture_first;
   logic        e2_last_output;
   logic [3:0]  e2_qlevel [3];
-  logic [4:0]  e2_index [3];
+  logic [2:0][4:0] e2_index;
   logic [14:0][PIXEL_BITS-1:0] window;
   logic [14:0][7:0] window_luma;
   logic [14:0][8:0] window_co;
@@ -429,7 +432,6 @@ module slice_decoder
   assign e1_line_in_slice     = position_q.line_in_slice;
   assign e1_line              = position_q.line;
   assign e1_first_line        = position_q.first_line;
-  assign e1_second_line       = position_q.second_line;
   assign e1_slice_last_line   = position_q.slice_last_line;
   assign e1_picture_last_line = position_q.picture_last_line;
   assign e1_output_line       = position_q.output_line;
@@ -469,9 +471,10 @@ module slice_decoder
     .unit_mpp         (e2_mpp),
     .unit_size        (e2_size),
     .unit_field       (e2_field),
+    .unit_index       (e2_index),
     .group_ich        (e2_ich),
     .coded_bits       (e2_coded_bits),
-    .rc_size_group    (e2_rc_size_group),
+    .rc_size_unit     (e2_rc_size),
     .mpp_count        (e2_mpp_count),
     .luma_pred_size   (e2_luma_pred_size),
     .chroma_pred_size (e2_chroma_pred_size),
@@ -481,23 +484,31 @@ module slice_decoder
     .stream_underrun  (stream_underrun)
   );
 
+  // The offsets run one group ahead, on the position that the parse stage
+  // loads next
+  assign next_group_size = position_start.line_end ? position_start.remaining[1:0] : 2'd3;
+  assign next_slice_last = position_start.line_end && position_start.slice_last_line;
+
   dsc_rc_offset u_rc_offset (
     .clk              (core_clk),
     .scan_en          (scan_en),
     .step             (e1_step),
     .advance          (advance),
-    .restart          (e1_restart),
+    .init             (init_q),
+    .restart          (next_slice_last),
     .params           (params.offset),
     .model_size       (params.rc.rc_model_size),
-    .first_group      (e1_slice_first),
-    .first_line       (e1_first_line),
-    .second_line      (e1_second_line),
-    .line_end         (e1_line_end),
-    .group_size       (e1_group_size),
+    .first_group      (position_start.slice_first),
+    .first_line       (position_start.first_line),
+    .second_line      (position_start.second_line),
+    .line_end         (position_start.line_end),
+    .group_size       (next_group_size),
     .scale            (e2_scale),
     .target_base      (e2_target_base),
     .throttle         (e2_throttle),
-    .drain_bits       (e2_drain_bits)
+    .drain_bits       (e2_drain_bits),
+    .scale_ahead      (e1_scale),
+    .throttle_ahead   (e1_throttle)
   );
 
   assign e1_remaining_short = (e1_remaining > 11'd7) ? 3'd7 : e1_remaining[2:0];
@@ -537,12 +548,13 @@ module slice_decoder
     .scan_en           (scan_en),
     .step              (e2_step),
     .parse_step        (e1_step),
+    .offset_load       (advance),
     .params            (params.rc),
     .init              (init_q),
     .slice_last        (e2_slice_last),
     .first_line        (e2_first_line),
     .coded_bits        (e2_coded_bits),
-    .rc_size_group     (e2_rc_size_group),
+    .rc_size_unit      (e2_rc_size),
     .mpp_count         (e2_mpp_count),
     .group_ich         (e2_ich),
     .luma_pred_size    (e2_luma_pred_size),
@@ -552,6 +564,8 @@ module slice_decoder
     .target_base       (e2_target_base),
     .throttle          (e2_throttle),
     .drain_bits        (e2_drain_bits),
+    .scale_ahead       (e1_scale),
+    .throttle_ahead    (e1_throttle),
     .parse_slice_first (e1_slice_first),
     .qp                (e1_qp),
     .flat_apply        (flat_apply),
@@ -589,10 +603,6 @@ module slice_decoder
   assign e2_qlevel[0] = luma_qlevel(e2_qp);
   assign e2_qlevel[1] = chroma_qlevel(e2_qp);
   assign e2_qlevel[2] = chroma_qlevel(e2_qp);
-
-  for (genvar unit = 0; unit < 3; unit++) begin : g_index
-    assign e2_index[unit] = e2_field[unit][FIELD_BITS-1 -: 5];
-  end
 
   dsc_predict #(.BITS(8)) u_predict_luma (
     .field      (e2_field[0]),

@@ -92,3 +92,12 @@ paths keep 30 to 50 levels of logic, and the parse loop (-0.6 to -1.1 ns) and th
 placement alone. Repair at detailed placement also leaves chains of 20 to 23 buf_1 cells on one worst path
 in every run; taking them out of place-11a's database made WNS worse (-1.47 ns) and TNS better (-330 ns).
 None of the second round is applied.
+
+4. Applied
+----------
+
+The candidate of section 1 (not the second round) is in rtl/ since the commit that follows run
+place-15 (runs/placement_buffer_chains.rst): routed runs pass3 and pass6 call for it, with their worst
+core_clk paths in the QP loop, and with the flow's rebuffer-chain removal it places at -1.846 ns
+(place-15) against -2.568 ns for the earlier RTL given the same removal on place-13's database. The
+placed target of -0.43 ns is still missed.
