@@ -32,6 +32,7 @@ cases:
 # Mutants that the bench cannot catch, proved equivalent
 proofs:
 	tests/proofs/predict_min_bde.sh build/proofs/predict_min_bde
+	tests/proofs/rc_offset_increment_first.sh build/proofs/rc_offset_increment_first
 
 # ----------------------------------------------------------------------------
 # Own checks seen failing on bad inputs

@@ -654,7 +654,7 @@ pass3 and pass6 (104,443 logic cells at NUM_STREAMS 4; core 2,665.44 x
 1,780.38 um, die 2,685.60 x 1,803.06 um). Their setup reports put the
 core_clk miss in the decoder's QP loop (-3.788 ns routed in pass3), and the
 rate control above, which runs one group ahead, was made for it. The RTL
-is now frozen with that change. Its synthesis gives 106,298 logic cells at
+is now frozen at commit a83347c, which made that change. Its synthesis gives 106,298 logic cells at
 NUM_STREAMS 4, and the outline at 54.0% and 3:2 is fixed as follows (run
 place-15).
 

@@ -550,9 +550,12 @@ def forward_case(stream_count):
     bursts = {0: [Burst(1 + 3 * index, 6, 6) for index in range(75)]}
     for stream in range(1, stream_count):
         bursts[stream] = [Burst(1 + index * 30 + stream, 90, 4) for index in range(8)]
+    # Pictures 1, 3 and 4 are lost to the damage, so the mixed picture takes place 2. Its seed
+    # gives grain groups, after groups coded from the history, in which the Cg activity alone
+    # reaches the bit saving threshold, so bit saving must hold there.
+    sources = (("gradient", 31), ("text", 32), ("mixed", 13), ("bars", 33), ("edges", 35), ("flat", 36))
     return CaseSpec("forward", width, height, 8, panel,
-                    [pictures.make_picture(kind, width, height, 31 + index)
-                     for index, kind in enumerate(("gradient", "text", "bars", "mixed", "edges", "flat"))],
+                    [pictures.make_picture(kind, width, height, seed) for kind, seed in sources],
                     [index * period for index in range(count)], own_slots, frames, in_tables, out_tables,
                     bursts, quiet_streams(stream_count), [10.0])
 

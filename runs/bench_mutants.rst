@@ -146,3 +146,105 @@ the specification.
   correctly decoded as something other than the model's picture. The
   profile check and the PPS builder now reject such fields, and a model
   test covers the case.
+
+4. Survivors of the rate control one group ahead
+================================================
+
+With the rate control moved one group ahead, the mutants check passed its
+bars (28 of 30, 18 of 20 control mutants) and left two new survivors. The
+table gives each with its answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - New stimulus
+     - With the mutant
+   * - dsc_rc_offset.sv:129, bit 0 of the negated first-line offset stuck
+       at 0 in increment_first
+     - none: equivalent, see below
+     - no run fails
+   * - dsc_rate_control.sv:243, 'cg_activity >= 6'd15' stuck at 0 in
+       high_activity
+     - forward case: the mixed picture moved to place 2 and drawn from
+       seed 13
+     - forward fails (picture 2, 27 pixels differ)
+
+The dsc_rc_offset mutant is equivalent. increment_first is the step of a
+first line, whose operand is first_line_bpg_offset shifted left by 11 bits
+and negated, so bit 0 is always 0. tests/proofs/rc_offset_increment_first.sh
+(``make proofs``, run in CI) places the mutated call in a copy of the
+module, cuts the flops of both into inputs and outputs, and proves with a
+SAT miter that every output and next state agree. A control mutant on the
+same operand (bit 11 stuck at 0) gives a counterexample, which needs init
+high. With the two swapped the script fails ("mutant different, control
+equivalent"), and it also fails when yosys is missing or the mutated line
+has changed.
+
+Bit saving tests an activity sum of the previous QP, the predicted luma
+size and the larger of the two chroma predictions against 15 (the Y and Co
+depths less 2). The mutant looks at Co alone. The difference matters only
+outside the first line of a slice, with no flatness signalled, in a group
+that is neither coded from the history nor midpoint in all three units,
+and only while bit saving or the midpoint run is set. The decoder then
+holds both, and the mutant clears them. Several pictures of the pictures
+and forward cases reached that state, but each decoded the same either
+way, and the forward case's mixed picture was lost to a damaged frame.
+
+The model's decoder with its activity test changed in the same way decodes
+10 of 100 mixed pictures of 96x16 in 8-line slices differently. The picture
+of seed 13 has two such groups, each after a group coded from the history.
+The forward case now shows it in place 2, which no damage reaches, and the
+bars picture moves to place 3. The generator rewrote the forward case's
+link and pixel files, and the other cases came out unchanged. With the
+mutant applied by hand to a copy of the RTL, the bench check
+(``signoff run --only design,bench``) gives:
+
+.. code-block:: text
+
+   FAIL  bench        17 of 18 items passed, 78 s
+           fail run/test=forward: BENCH FAIL, after: ERROR at 82717.700 ns:
+           picture 2: 27 pixels differ, first at x 69 y 7: 0xb4a850,
+           expected 0xb2b24e
+
+Without it every run passes. The table gives the figures before and after
+the change, from ``--only design,bench`` and ``--only coverage,mutants`` on
+four cores beside other jobs (load about 6). Simulated time is
+unchanged, since the forward case sends as many link words as before, so
+the spread of ``rtl_simulation_s`` is load. The mutants check now catches
+the dsc_rate_control mutant in the forward run and leaves three survivors:
+the two equivalent ones and the open pixel_out one of section 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - bench items passed
+     - 18 of 18
+     - 18 of 18
+   * - ``rtl_simulation_s``
+     - 30.31 s
+     - 22.35 s, 30.86 s
+   * - FIGURE decoder_mpixel_per_s
+     - 345.03
+     - 345.03
+   * - forward underrun margin (generator flow check, 150 ns needed)
+     - 251 ns
+     - 171 ns
+   * - mutants caught
+     - 28 of 30
+     - 28 of 30
+   * - control mutants caught
+     - 18 of 20
+     - 19 of 20
+   * - lines and branches covered
+     - 99.34% and 98.03%
+     - 99.34% and 98.03%
+
+The new stimulus rests on the grain of one seed and on the encoder's
+choices for it. An encoder change can move those two groups, and the
+generator does not check that they are still reached, so the mutant must
+be applied again after any change to the model's rate control or
+prediction.
