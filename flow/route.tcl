@@ -24,6 +24,12 @@ proc repair_mode {mode checks} {
   estimate_parasitics -global_routing
   if {"setup" in $checks} {
     repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -max_iterations 1500
+
+    # The router must hold the nets of the new rebuffers before any is
+    # removed: in pass9, remove_buffers straight after the repair stopped
+    # with signal 11 in GlobalRouter::removeNet.
+    legalize_and_reroute chains
+    estimate_parasitics -global_routing
     remove_buffer_chains "global route"
   }
   if {"hold" in $checks} {
