@@ -31,6 +31,12 @@ chain is no repeater line: it is about 2.8 ns of delay that the buffer move of `
 behind. 248 of the design's 509 rebuffer cells stood in such chains (one load, next to another
 rebuffer cell).
 
+The same build went on through the tree stage and global route (run pass8-groute, no overflow). Before
+the route stage's repair it read -3.87 ns (TNS -1,685.4 ns), against -4.67 ns (TNS -3,512.9 ns) for
+pass6 at the same point; its repair reached -3.52 ns, and after the repaired cells were legalized and
+rerouted it read -4.21 ns (TNS -1,730.2 ns; pass6 -3.57 ns, TNS -2,619.1 ns). The worst path came back
+longer after that reroute, so the global-route WNS of one build moves by 0.7 ns between two readings.
+
 2. Trial: chains removed, repair by sizing
 ------------------------------------------
 

@@ -41,3 +41,9 @@ pass4f,global route of pass4c's placement with the tree-stage step for nets acro
 tree-trials,tree stage cut before the port buffers then global route alone on pass4c's placement (mouth3 to mouth8; clock figures only),,,,,,,full_pass_6.rst
 pass6-groute,clean clone at 1f27cf6 with make signoff: global route after repair (detailed routing started),-3.57,-2619.08,0.05,0,,,full_pass_6.rst
 pass6-route,detailed route and antenna rounds of pass6 (before the ECO stage; extracted setup slow func and hold fast func),-4.342,-4018.537,-0.264,0,0,,full_pass_6.rst
+pass6-eco,"ECO stage on pass6-route (extracted: setup slow func, hold fast func)",-3.649,-3569.839,-0.095,0,0,,full_pass_6.rst
+pass7-groute,global route of pass6's placement with the balanced attach level of moved tree branches (trial; not in flow/),-3.61,-2378.30,0.04,0,,,full_pass_6.rst
+place-14,placement of the QP-loop candidate with the flow of 79576ba (build pass8),-2.076,-341.185,-0.665,,,,placement_buffer_chains.rst
+place-14-chains,place-14's database with rebuffer chains removed and setup repaired by sizing (trial script),-1.842,-84.797,-0.665,,,,placement_buffer_chains.rst
+pass8-groute,global route of place-14 (flow of 79576ba; after repair),-4.21,-1730.19,0.05,0,,,placement_buffer_chains.rst
+place-15,placement of the current RTL with rebuffer-chain removal (clean clone; build pass9),-1.846,-89.689,-0.665,,,,placement_buffer_chains.rst
