@@ -83,10 +83,9 @@ repository follows the word "open".
      - high
      - Hold delay cells allowed between the output flop and the port
        buffer, about one sg13g2_dlygate4sd3_1 inside the 3.2 ns budget.
-     - open: output hold passes at slow and misses by 18 ps on three
-       link_tx_data outputs at fast in the sign-off run of routed run pass3;
-       the ECO stage's attempt eco-3 on pass3 ends at +0.045 ns hold at fast
-       (runs/full_pass_4.rst), and the stage is not yet in the chain
+     - sign-off run of routed run pass6, with the ECO stage in the chain:
+       output hold met at every corner in both modes (worst +0.058 ns on
+       link_tx_data[3] at fast; pass3 had missed by 18 ps)
    * - R7
      - SRAM input hold is about 1.0 ns at the slow corner and 0.4 ns at the
        fast one, so repair at the fast corner alone left the 128 FB and RB
@@ -94,10 +93,11 @@ repository follows the word "open".
      - high
      - Every macro clock pin scheduled early, hold repaired at both
        corners.
-     - sign-off run of routed run pass3: hold met on every SRAM input at
-       both corners in both modes (the one fast-corner miss, 6 ps, is on a
-       scan data input of a register); own hold-buffer report per domain
-       (1.19% of cell area)
+     - sign-off runs of routed runs pass3 and pass6: hold met on every
+       SRAM input at both corners in both modes (pass6's two fast-corner
+       misses, up to 95 ps, are clock-gate enables of the parameter
+       shadow); own hold-buffer report per domain (2.01% of cell area in
+       pass6)
    * - R8
      - The rate-model engine (about 88,000 um2 with scan and clock tree)
        did not fit the 70,300 um2 RM channel, and the RM pair blocked
@@ -134,12 +134,10 @@ repository follows the word "open".
      - medium
      - axi_clk's mean register arrival within 0.15 ns of core_clk's, and a
        stated phase error allowed between the two ports.
-     - open: the clock report on the routed tree of run pass3 puts
-       axi_clk's mean register arrival 0.404 ns after core_clk's at the
-       slow corner and 0.093 ns after at the fast one; the hold-buffer
-       report per domain passes (1.19% of cell area). The global route
-       stage now sets the root pads again on routed wires (pass4b: -0.412
-       to -0.094 ns), not yet carried to a routed run
+     - own clock report on the routed tree of run pass6: axi_clk's mean
+       register arrival 0.029 ns before core_clk's at the slow corner and
+       0.119 ns before at the fast one (pass3, before the global-route
+       stage set the root pads: +0.404 and +0.093 ns)
    * - R12
      - At x = 1,415 um the 784.48 um line buffer macros ended 2.5 um outside
        a 2,197 um core.
@@ -156,8 +154,9 @@ repository follows the word "open".
      - 7.65 ns of underated logic between scan flops, used to size E1, R1
        and the C3 stage.
      - open: placed timing at the slow corner with scan flops, OCV and
-       uncertainty reads core_clk -2.435 ns on place-9 of the frozen RTL
-       and -3.788 ns routed (run pass3), all in the decoder
+       uncertainty reads core_clk -1.846 ns on place-15 of the current RTL
+       (-2.435 ns on place-9 of the first frozen RTL), and -3.649 ns routed
+       in run pass6, all in the decoder
    * - R14
      - The pixel FIFO fills within about 23 groups at a 100 MHz pix_clk,
        so a figure that required the FIFO never to be full could read at
