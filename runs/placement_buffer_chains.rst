@@ -79,3 +79,28 @@ still missed by 1.42 ns. The three worst paths of its report all run from the pa
 rate control's state (``u_entropy/u_results`` to ``u_rate_control/u_state``, -1.85 to -1.45 ns), the
 range update; in the trial's copy of that path (section 2) it is about 50 levels of logic, with 2.8 ns
 in buffers that placement's electrical repair put on fanout and wire.
+
+4. pass9 through global route
+-----------------------------
+
+pass9's tree stage removed 130 and 210 chain cells in its two setup rounds and ended at -1.989 ns (TNS
+-98.2 ns; pass6's tree stage: -2.695 ns, TNS -831.9 ns). Its first global-route stage stopped with
+signal 11 in ``GlobalRouter::removeNet``, called from ``remove_buffers`` straight after the stage's
+setup repair, on nets that the repair had just made. With the changed cells legalized and rerouted
+before the removal (67c6456) the stage ran through (run pass9-groute, no overflow):
+
+.. table:: Global route of pass9 against pass6, slow corner, func mode.
+
+   ==========================================  ===================  ===================
+   Figure                                      pass6                pass9
+   ==========================================  ===================  ===================
+   core_clk latest / mean register (ns)        3.693 / 2.575        2.895 / 2.274
+   clock inputs over 0.8 ns (route stage)      3                    0
+   setup before repair, WNS / TNS (ns)         -4.67 / -3,512.9     -2.64 / -722.7
+   chain cells removed, after sizing (ns)      (none)               114, -2.673 / -382.8
+   setup after repair, WNS / TNS (ns)          -3.57 / -2,619.1     -2.75 / -390.3
+   hold after repair (ns)                      +0.05                +0.05
+   slew / capacitance / fanout misses          44 / 8 / 2           0 / 0 / 1
+   ==========================================  ===================  ===================
+
+Detailed routing of pass9 started after it. Nothing past global route has a figure yet.

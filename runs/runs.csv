@@ -47,3 +47,5 @@ place-14,placement of the QP-loop candidate with the flow of 79576ba (build pass
 place-14-chains,place-14's database with rebuffer chains removed and setup repaired by sizing (trial script),-1.842,-84.797,-0.665,,,,placement_buffer_chains.rst
 pass8-groute,global route of place-14 (flow of 79576ba; after repair),-4.21,-1730.19,0.05,0,,,placement_buffer_chains.rst
 place-15,placement of the current RTL with rebuffer-chain removal (clean clone; build pass9),-1.846,-89.689,-0.665,,,,placement_buffer_chains.rst
+pass6,routed and filled design of the first frozen RTL (make signoff from a clean clone; whole sign-off run),-3.649,-3570,-0.095,0,0,2165174,full_pass_6.rst
+pass9-groute,global route of place-15 (current RTL and flow; after repair),-2.75,-390.34,0.05,0,,,placement_buffer_chains.rst
