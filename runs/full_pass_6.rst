@@ -257,10 +257,11 @@ DRC (the kit's deck, density not checked), LVS, gate-level simulation (22 of 22)
 lines, 98.01% of branches), mutants (96.7%, control 95%), IR drop (0.14%, 1.68 mV) and the rest passed;
 power reads 67.3 mW (pass3: 58.6 mW; clock power 31.1 mW). The record check failed on two figures
 against pass3's record (``power_mw: 67.301, recorded as 58.639``, ``excepted_endpoints: 19040,
-recorded as 19044``); those two checks were run again on pass6's database with ``--record``. The open
+recorded as 19044``); those two checks were being run again on pass6's database with ``--record`` when this was
+written. The open
 checks are those of signoff/pending: size (104,443 logic cells), slack (setup -3.649 ns on core_clk and
 -1.233 ns on tx_word_clk at slow, hold -0.095 ns at fast on two clock-gate enables), clocks (port-register
-skew 1.503 ns at slow on two of 16 registers among the late history-slot leaves) and electrical (33
+skew 1.503 ns at slow on two of 16 registers, the worst u_rc_offset/u_state.g_group[2].bits[3]; its branch not traced) and electrical (33
 slew, 8 capacitance and 2 fanout pins at slow). Against pass3's run, the pix_clk setup miss, the
 pulse-width miss and the 40 clock pins over 150 ps at typical are gone.
 
