@@ -257,8 +257,9 @@ DRC (the kit's deck, density not checked), LVS, gate-level simulation (22 of 22)
 lines, 98.01% of branches), mutants (96.7%, control 95%), IR drop (0.14%, 1.68 mV) and the rest passed;
 power reads 67.3 mW (pass3: 58.6 mW; clock power 31.1 mW). The record check failed on two figures
 against pass3's record (``power_mw: 67.301, recorded as 58.639``, ``excepted_endpoints: 19040,
-recorded as 19044``); those two checks were being run again on pass6's database with ``--record`` when this was
-written. The open
+recorded as 19044``); those two checks were run again on pass6's database with ``--record`` (``signoff run --only
+power,exceptions --record``, both pass), and runs/signoff.csv now holds pass6's power (67.301 mW) and
+exception figures. The open
 checks are those of signoff/pending: size (104,443 logic cells), slack (setup -3.649 ns on core_clk and
 -1.233 ns on tx_word_clk at slow, hold -0.095 ns at fast on two clock-gate enables), clocks (port-register
 skew 1.503 ns at slow on two of 16 registers, the worst u_rc_offset/u_state.g_group[2].bits[3]; its branch not traced) and electrical (33
@@ -335,6 +336,11 @@ After the sign-off run:
   ns before repair at global route against pass6's -4.67 ns.
 - The clock net behind the late history slots: bound each clock net's wire delay in the route stage.
 - ECO setup sizing over every failing endpoint, not the worst one only, so that tx_word_clk's weak
-  drivers are sized.
+  drivers are sized. A trial of the ECO stage with ``-repair_tns 100`` on pass6's filled database (7
+  threads, scratch folder) sized 3,996 cells up: on the extracted wires WNS went from -4.342 to -3.485
+  ns and TNS from -3,896 to -1,513 ns (1,506 endpoints left of 2,232; the stage as it stands: -3.422
+  ns, TNS -3,216 ns), and hold repair then took 198 buffers from -0.489 ns. It had 7,569 nets to
+  route again (818 in pass6's stage), and its detailed routing had not ended when this was written, so
+  no figure after the reroute exists.
 - Slew and capacitance left by the route stage (33 and 8 after the ECO stage) and the fanout of two
   clock roots.

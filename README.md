@@ -34,8 +34,9 @@ ended SIGNOFF FAIL: every check ran, DRC and LVS passed, and the misses
 (size, slack, clocks, electrical) stand in signoff/pending. The one other
 failure was the record check, since runs/signoff.csv still held pass3's
 figures (power 67.3 mW against 58.6 mW recorded, 19,040 excepted
-endpoints against 19,044); those two checks were being run again on
-pass6 with --record when this was written. Every figure in
+endpoints against 19,044). Those two checks were run again on pass6 with
+--record, so runs/signoff.csv now holds pass6's power and exception
+figures; its other figures are pass3's, which pass6's lie within 2% of. Every figure in
 the table below comes from pass6 unless the table says otherwise. Against pass3, the earlier whole run, pass6
 clears the pix_clk setup miss, the axi_clk balance, the schedule match, the
 clock-pin slew at typical and the pulse-width miss,
