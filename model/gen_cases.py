@@ -487,7 +487,12 @@ def pictures_case(stream_count):
     frames = [FramePlan(idle_before=(number * 7) % 5) for number in range(count * period + 8)]
     bursts = {stream: [Burst(2 + stream + index * period, 48, 4) for index in range(count)]
               for stream in range(stream_count)}
-    return CaseSpec("pictures", width, height, height, panel, pictures.picture_series(width, height, count, 3),
+    # Picture 6 of the series, a mixed one, is drawn from seed 23: it has groups, after groups
+    # coded from the history, in which the Cg activity alone reaches the bit saving threshold,
+    # so bit saving must hold there. The forward case's mixed picture has such groups too.
+    series = pictures.picture_series(width, height, count, 3)
+    series[6] = pictures.make_picture("mixed", width, height, 23)
+    return CaseSpec("pictures", width, height, height, panel, series,
                     [index * period for index in range(count)], own_slots, frames, [in_table, in_table],
                     [out_table, out_table], bursts, quiet_streams(stream_count), [10.0, 10.1, 10.3])
 

@@ -248,3 +248,52 @@ choices for it. An encoder change can move those two groups, and the
 generator does not check that they are still reached, so the mutant must
 be applied again after any change to the model's rate control or
 prediction.
+
+5. A second picture for the bit-saving activity test
+====================================================
+
+The catch of section 4 rested on one picture. The pictures case, which
+the resets, sweep, axi and errors runs use, now draws picture 6 of its
+series (a mixed one) from seed 23 in place of the series' own seed. The
+model's decoder with the mutated activity test (Co alone, the encoder
+unchanged) was run over every picture of the bench's cases and over
+mixed, grain and text pictures of 48x16 from seeds 0 to 59 (scratch
+script, not committed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pictures
+     - Pixels that the mutated decoder gets wrong
+   * - forward case, six pictures
+     - 27 (mixed, seed 13); 0 in the other five
+   * - pictures case, 40 pictures of the series with seed 3
+     - 0 in every picture
+   * - hold case (3) and workload case (2)
+     - 0
+   * - mixed pictures of 48x16 in one slice, seeds 0 to 59
+     - seeds 23 (344), 29 (255), 34 (155), 36 (60) and 46 (347)
+   * - grain pictures of 48x16, seeds 0 to 59
+     - seeds 12 (467) and 15 (362), and maybe more: that search was
+       cut short at two minutes
+
+The generator rewrote the pictures case's link and pixel files and left
+every other case unchanged. ``signoff run --only design,bench`` (command
+version 1.6d, one core) gives, at commit of this change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+   * - as committed
+     - 18 of 18 items pass, FIGURE 345.03
+   * - with the dsc_rate_control mutant of section 4 applied by hand to
+       a copy
+     - 13 of 18 items: forward fails (picture 2, 27 pixels differ) and
+       resets, sweep, axi and errors fail (picture 6, 344 pixels differ,
+       first at x 36 y 8: 0xa28ae5, expected 0xc17be4)
+
+The mutant is now caught by two pictures in two cases. Coverage and the
+mutants check have not been run again on the new case; the sign-off run
+of build pass9 runs the earlier cases.
