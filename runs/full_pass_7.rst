@@ -1,0 +1,100 @@
+Full pass 7: the frozen RTL routed (build pass9)
+===============================================
+
+This record takes build pass9 from global route to the end of its ``make signoff``: detailed
+routing, antenna repair and fill, the ECO stage, GDS, the own checks and the whole sign-off run.
+pass9 is the first routed build of the RTL as it is now frozen (commit a83347c: the decoder's rate
+control one group ahead) and of the flow that removes rebuffer chains after each setup repair
+(48e8737, 67c6456). Its placement, tree stage and global route are in
+runs/placement_buffer_chains.rst, sections 3 and 4.
+
+.. table:: What pass9 is.
+
+   ==================  =========================================================================
+   Item                pass9
+   ==================  =========================================================================
+   Folder              a clean clone of the repository in the build cache, with its own build
+                       folder
+   RTL                 a83347c (frozen)
+   Flow                67c6456; the clone was brought to 4fbec0f before detailed routing, which
+                       changed only records, so no stage's inputs changed
+   Test cases          those of 4fbec0f (the pictures case changed after it, 6621015)
+   Threads             ``make signoff`` on cores 1 to 14, the flow's own thread counts
+   Run of record       pass6 stays the README's run of record until pass9's sign-off run ends
+   ==================  =========================================================================
+
+1. Global route, read again
+---------------------------
+
+The global-route database was read back with its guides (``estimate_parasitics -global_routing``,
+func mode, slow corner, one thread; scratch script) before detailed routing was resumed:
+
+- core_clk setup -2.748 ns, TNS -395.8 ns over 703 endpoints, all in the decoder's rate control and
+  parse (the worst ``u_entropy/u_results.g_group[4]`` to ``u_rate_control/u_state.g_group[0]``);
+  axi_clk, rx_word_clk, tx_word_clk and pix_clk have no failing endpoint.
+- The tx_word_clk path that failed in pass6 (``u_frame_buffer/g_written_sync[2]`` to
+  ``u_forward_tx/t1_class``) meets by +0.071 ns. It still runs through an ``sg13g2_inv_1`` with eight
+  loads (0.579 ns edge), two strings of placement buffers (four and five ``buf_1``/``buf_2``) and a
+  ``nor4_1`` with a 0.481 ns edge at the register, so extraction can still take it below zero.
+- Every register at a scan port (chain heads and tails, the registers that the sign-off clock check
+  holds to the mean) arrives within 0.15 ns of its clock's mean register arrival: core_clk 2.165 to
+  2.428 ns against a mean of 2.286 ns, axi_clk 2.396 and 2.495 ns against 2.393 ns. In pass6 two
+  core_clk chain registers arrived 1.5 ns after the mean.
+- Mean and latest register arrival (ns): core_clk 2.286 / 2.912, axi_clk 2.393 / 2.501, rx_word_clk
+  2.092 / 2.613, tx_word_clk 1.304 / 1.552, pix_clk 1.467 / 2.054.
+
+2. Detailed routing, antenna repair and fill
+--------------------------------------------
+
+Detailed routing (14 threads) took 52 minutes 41 seconds (pass6: 59 minutes) in eight iterations and
+ended with no violation::
+
+   violations per iteration   59,282  22,718  22,186  622  13  6  6  0
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 9882136 um.      Total number of vias = 1091918.
+   [INFO ANT-0002] Found 71 net violations.
+
+Against pass6 the wire is 3.8% shorter (10,270,212 um) with 1.5% fewer vias (1,108,655).
+
+The antenna stage (32 minutes) cleared 69 of the 71 nets in its first round and the last two in a
+second (the router's own count back to 0), then placed 158,380 fill cells (pass6: 156,250).
+
+3. ECO stage
+------------
+
+The ECO stage (one hour) renamed 42 nets that shared a name with an instance and extracted the
+filled database. Its figures before repair, on extracted wires (ns, pins; the fanout count holds
+the antenna diodes, which the sign-off command leaves out):
+
+.. table:: Before the ECO stage, extracted parasitics, func mode.
+
+   ======  ======  ===========  ===========  ===========  =====  =====
+   Build   Corner  Setup WNS    Setup TNS    Hold WNS     Slew   Cap
+   ======  ======  ===========  ===========  ===========  =====  =====
+   pass6   slow    -4.342       -4,018.5     +0.004       177    55
+   pass6   fast    +2.269       0            -0.264       25     19
+   pass9   slow    -2.942       -830.5       +0.117       12     32
+   pass9   fast    +2.287       0            -0.002       0      5
+   ======  ======  ===========  ===========  ===========  =====  =====
+
+Setup lost 0.19 ns from the global-route estimate to extraction (pass6: 0.77 ns), and 1,500
+endpoints fail (pass6: 2,232). The stage then repaired 47 nets for slew and capacitance (3 resized,
+3 buffers), put 31 nets that still broke a limit on a buf_8 beside their driver, sized 12 cells on
+the worst setup path (-2.942 to -2.717 ns on the estimate), and added 65 hold buffers (from -0.092
+ns, a line-buffer queue register's scan data input). It rerouted 223 nets (112 cells new, resized or
+moved): the router's count fell 6,985, 446, 301, 0, the antenna check then found six nets, and one
+round of diodes and rerouting cleared them. After the stage, on extracted wires:
+
+.. table:: After the ECO stage, extracted parasitics (ns, pins).
+
+   ======  ======  ===========  ===========  ===========  =====  =====
+   Build   Corner  Setup WNS    Setup TNS    Hold WNS     Slew   Cap
+   ======  ======  ===========  ===========  ===========  =====  =====
+   pass6   slow    -3.649       -3,569.8     +0.195       33     8
+   pass6   fast    +2.266       0            -0.095       4      5
+   pass9   slow    -2.809       -824.4       +0.135       0      1
+   pass9   fast    +2.288       0            +0.048       0      0
+   ======  ======  ===========  ===========  ===========  =====  =====
+
+The shift mode ends with setup +22.854 ns at slow and hold +0.048 ns at fast, no slew or capacitance
+miss.
