@@ -98,3 +98,49 @@ round of diodes and rerouting cleared them. After the stage, on extracted wires:
 
 The shift mode ends with setup +22.854 ns at slow and hold +0.048 ns at fast, no slew or capacitance
 miss.
+
+4. Own checks
+-------------
+
+GDS followed (1 minute), then ``make checks`` on the final database and its extracted parasitics, in
+the same ``make signoff``. Slow corner unless stated:
+
+.. table:: Own checks on pass9's routed design, against pass6.
+
+   ===========================================  ======================  ======================  ======
+   Check                                        pass9                   pass6                   Result
+   ===========================================  ======================  ======================  ======
+   core_clk insertion, slow / fast (ns)         3.011 / 1.444           4.246 / 2.531           fail
+   core_clk skew, slow / fast (ns)              0.929 / 0.470           2.008 / 1.447           fail
+   rx_word_clk skew, slow / fast (ns)           0.713 / 0.267           0.637 / 0.271           fail
+   pix_clk skew, slow / fast (ns)               0.808 / 0.369           0.393                   fail
+   axi_clk, tx_word_clk skew (ns)               0.233, 0.368            0.317, 0.339            pass
+   axi_clk mean less core_clk's, slow / fast    -0.023 / -0.093         -0.029 / -0.119         pass
+   worst scheduled group error at slow (ns)     +0.118 (line_buffer_cg) +0.113                  pass
+   clock slew, worst tree pin, slow (ns)        0.576                   1.642                   (no limit)
+   hold buffers (% of cell area)                1.09 (1,447 cells)      2.01 (2,658 cells)      pass
+   utilization, start / final (%)               53.98 / 69.04           53.89 / 69.52           pass
+   100 um window density (%)                    101.6 at (1700, 300)    103.5 at (1200, 500)    fail
+   scan flush (12 chains, 12,005 flops)         0 mismatches            0 mismatches            pass
+   reset four-state simulation (12 outputs)     0 unknown               0 unknown               pass
+   TopMetal2 spacing                            0 polygons              0 polygons              pass
+   ===========================================  ======================  ======================  ======
+
+The shift mode reads the same insertion and skew. Causes, read on the final database with its
+extracted parasitics (slow corner, one thread; scratch script):
+
+- core_clk: 7,499 registers outside the scheduled groups and off clock gates' own trees spread from
+  2.08 to 3.01 ns; 6,685 of them lie between 2.2 and 2.6 ns. The 252 later than 2.7 ns are
+  line-buffer queue, slot and even-group registers on about a dozen leaves (``clknet_leaf_494`` to
+  ``_507``) in the channels beside the line buffers; the earliest are line-buffer write-data
+  registers behind their clock gate at 2.08 ns. The 218 history-slot registers that set pass6's
+  4.25 ns are back in the bulk.
+- rx_word_clk: two populations. 214 frame-buffer start registers behind their clock gates
+  (``u_frame_buffer/g_frame[*].g_group[*].start_clk``) arrive at 1.71 ns, the free tree's registers
+  at 2.0 to 2.43 ns (the latest ``u_link_rx/own_data`` and the rate buffer's read-pointer
+  synchronizers). The gated branches are built as trees of their own and are not balanced against
+  the free tree.
+- pix_clk: 309 of 319 registers arrive between 1.49 and 1.7 ns; ten raster registers
+  (``u_pixel_out/h_count``, ``pixel_index`` and one pixel-FIFO synchronizer) sit on three leaf
+  copies that the tree stage made for loads behind a macro (``clock_leaf_2``, ``_3`` and ``_11``)
+  and arrive at 1.81 to 2.30 ns.
