@@ -129,8 +129,7 @@ the same ``make signoff``. Slow corner unless stated:
 The shift mode reads the same insertion and skew. Causes, read on the final database with its
 extracted parasitics (slow corner, one thread; scratch script):
 
-- core_clk: 7,499 registers outside the scheduled groups and off clock gates' own trees spread from
-  2.08 to 3.01 ns; 6,685 of them lie between 2.2 and 2.6 ns. The 252 later than 2.7 ns are
+- core_clk: its 7,499 registers (none of them in a scheduled group) spread from 2.08 to 3.01 ns; 6,685 of them lie between 2.2 and 2.6 ns. The 252 later than 2.7 ns are
   line-buffer queue, slot and even-group registers on about a dozen leaves (``clknet_leaf_494`` to
   ``_507``) in the channels beside the line buffers; the earliest are line-buffer write-data
   registers behind their clock gate at 2.08 ns. The 218 history-slot registers that set pass6's
