@@ -656,7 +656,8 @@ core_clk miss in the decoder's QP loop (-3.788 ns routed in pass3), and the
 rate control above, which runs one group ahead, was made for it. The RTL
 is now frozen at commit a83347c, which made that change. Its synthesis gives 106,298 logic cells at
 NUM_STREAMS 4, and the outline at 54.0% and 3:2 is fixed as follows (run
-place-15).
+place-15; the routed run pass9 keeps it, at 53.98% starting and 69.04%
+final utilization).
 
 =====  ========================  ==========
 Area   Width x height (um)       Area (mm2)

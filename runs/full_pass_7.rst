@@ -143,3 +143,70 @@ extracted parasitics (slow corner, one thread; scratch script):
   (``u_pixel_out/h_count``, ``pixel_index`` and one pixel-FIFO synchronizer) sit on three leaf
   copies that the tree stage made for loads behind a macro (``clock_leaf_2``, ``_3`` and ``_11``)
   and arrive at 1.81 to 2.30 ns.
+
+5. Sign-off run
+---------------
+
+The sign-off run (command version 1.6d) followed the own checks in the same ``make signoff``. Its
+checks as they ended (seconds from the start of the run):
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 4 s
+   OPEN  size         1 of 2 items passed, 68 s
+   PASS  placement    3 of 3 items passed, 169 s
+   PASS  bench        18 of 18 items passed, 188 s
+   PASS  structure    7 of 7 items passed, 220 s
+   PASS  antenna      1 of 1 items passed, 372 s
+   PASS  grid         7 of 7 items passed, 511 s
+   PASS  coverage     3 of 3 items passed, 532 s
+   PASS  crossings    8 of 8 items passed, 624 s
+   PASS  equiv        6 of 6 items passed, 668 s
+   PASS  macros       15 of 15 items passed, 1530 s
+   PASS  parasitics   3 of 3 items passed, 1766 s
+   OPEN  electrical   11 of 19 items passed, 1767 s
+   PASS  gatesim      22 of 22 items passed, 1812 s
+   PASS  mutants      2 of 2 items passed, 1843 s
+   OPEN  slack        38 of 39 items passed, 1846 s
+   PASS  corners      12 of 12 items passed, 1852 s
+   PASS  power        7 of 7 items passed, 2134 s
+   PASS  exceptions   3 of 3 items passed, 2338 s
+   PASS  constrained  19 of 19 items passed, 2340 s
+   FAIL  clocks       34 of 35 items passed, 2340 s
+           fail pending/*: nothing fails under the pending row repeater_core:clocks: remove the row
+   PASS  sdc          24 of 24 items passed, 2342 s
+   PASS  ir           2 of 2 items passed, 2733 s
+   PASS  routing      6 of 6 items passed, 2750 s
+   PASS  lvs          12 of 12 items passed, 3278 s
+   PASS  rtl          7 of 7 items passed, 3496 s
+
+The clocks check found every clock item met, the port-register skew among them (pass6: 1.503 ns
+on two core_clk chain registers), and failed only on the pending row that still named it; the row
+is gone from signoff/pending since. The open items:
+
+- slack: setup at slow in func mode, -2.8092 ns, 1,503 of 25,527 endpoints, 824.4 ns in all. Every
+  other slack item passes: hold at every corner in both modes, recovery, removal and pulse width.
+- electrical: one pin over the capacitance limit at slow in both modes
+  (``u_slice_decoder/u_line_buffer/place69585/X``, 617.8 fF against 600) and one over the fanout
+  limit at every corner (``clkbuf_1_0_0_tx_word_clk/X``, 9 against 8); no slew miss.
+- size: 1.063e+05 cells against 64,050.
+
+Worst setup and hold per clock, func mode, from its timing reports:
+
+.. table:: pass9 sign-off slack by clock (ns), against pass6.
+
+   ===========  ===========  ===========  ===========  ===========  ==============================================
+   Clock        Setup slow   pass6        Hold fast    pass6        Worst setup path
+   ===========  ===========  ===========  ===========  ===========  ==============================================
+   core_clk     -2.809       -3.649       +0.048       -0.095       u_entropy/u_results to u_rate_control/u_state
+   tx_word_clk  -0.545       -1.233       +0.068       +0.058       u_frame_buffer/g_written_sync[2] to
+                                                                    u_forward_tx/t1_class[105]
+   axi_clk      +0.922       +0.279       +0.084       +0.076
+   rx_word_clk  +0.893       +1.032       +0.081       +0.064
+   pix_clk      +1.355       +0.920       +0.055       +0.098
+   ===========  ===========  ===========  ===========  ===========  ==============================================
+
+The tx_word_clk path takes 9.9 ns from clock to data through 25 levels: an ``sg13g2_inv_1`` on 118
+fF (0.54 ns), a ``nor2_2`` and an ``inv_1`` on about 75 fF each (0.70 and 0.65 ns), three ``buf_1``
+placement buffers on 51 to 74 fF (1.57 ns) and a ``nor4_1`` on 34 fF (0.86 ns). The ECO stage sizes
+only the worst endpoint's path, which is core_clk's, so this path was not sized.

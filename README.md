@@ -11,9 +11,9 @@ rate-model engine tracks the decoder rate buffer of every downstream display,
 and an AXI4-Lite port holds the picture parameters and slot tables.
 NUM_STREAMS is 4, so a chain holds up to five displays.
 
-![Routed layout, run pass6](runs/routed_pass6.png)
+![Routed layout, run pass9](runs/routed_pass9.png)
 
-The picture shows the routed layout of run pass6 (runs/full_pass_6.rst):
+The picture shows the routed layout of run pass9 (runs/full_pass_7.rst):
 the frame, rate and rate-model buffers stacked on the west side, the three
 line buffers on the east side, and the standard cells and their wiring
 between them, under the Metal5 and TopMetal1 grid.
@@ -26,153 +26,132 @@ doc/integration.rst.
 
 The design is **not signed off**.
 
-Run pass6 is the run of record. It is `make signoff` in a clean clone of
+Run pass9 is the run of record. It is `make signoff` in a clean clone of
 the repository, taken through every stage to GDS, the project's own checks
-and the whole sign-off run (command version 1.6d) with the RTL of its first
-freeze (commit 2e63289) and the flow of commit 8ff6f02. The sign-off run
-ended SIGNOFF FAIL: every check ran, DRC and LVS passed, and the misses
-(size, slack, clocks, electrical) stand in signoff/pending. The one other
-failure was the record check, since runs/signoff.csv still held pass3's
-figures (power 67.3 mW against 58.6 mW recorded, 19,040 excepted
-endpoints against 19,044). Those two checks were run again on pass6 with
---record, so runs/signoff.csv now holds pass6's power and exception
-figures; its other figures are pass3's, which pass6's lie within 2% of. Every figure in
-the table below comes from pass6 unless the table says otherwise. Against pass3, the earlier whole run, pass6
-clears the pix_clk setup miss, the axi_clk balance, the schedule match, the
-clock-pin slew at typical and the pulse-width miss,
-and it reads core_clk setup -3.649 ns against -3.788 ns. It is worse on
-tx_word_clk setup (-1.233 ns against -0.598 ns), on fast hold (-0.095 ns
-on two clock-gate enables against -0.018 ns) and on core_clk insertion
-(4.246 ns against 4.005 ns), and it adds a port-register skew miss.
+and the whole sign-off run (command version 1.6d), with the RTL as frozen
+at commit a83347c and the flow of commit 67c6456 (the clone stood at
+4fbec0f, which changed only records after 67c6456). When this was
+written the sign-off run had not ended: its DRC check was still running,
+and every other check had ended. Open so far: size, slack and electrical (signoff/pending); the
+clocks check failed only because signoff/pending still held a row for it
+that pass9 no longer needs ("nothing fails under the pending row"), and
+that row has been removed since. LVS, RTL against the final netlist,
+gate-level simulation, coverage, mutants, IR drop, power and the rest
+passed.
 
-Since pass6, two changes are in the repository, each judged at placement
-and global route, neither yet routed:
+Every figure in the table below comes from pass9 unless the table says
+otherwise; pass6, the earlier whole run (RTL of the first freeze, commit
+2e63289), follows where it helps. Against pass6, pass9 takes core_clk setup
+from -3.649 to -2.809 ns (TNS from -3,570 to -824 ns), tx_word_clk from
+-1.233 to -0.545 ns, meets hold at every corner (pass6 missed by 95 ps at
+fast), clears the port-register skew and all but two electrical misses,
+and brings core_clk insertion from 4.246 to 3.011 ns and its skew from
+2.008 to 0.929 ns. It adds a pix_clk skew miss (0.808 ns) and its
+rx_word_clk skew is 0.713 ns (pass6 0.637 ns).
 
-- The decoder's rate control runs one group ahead (commit a83347c; the
-  RTL is now frozen there, see doc/spec.rst section 9.1): its offsets, the
-  next group's buffer model and the range limits come from flops, off the
-  QP loop that sets the routed core_clk miss. The design grows to 106,298
-  logic cells.
-- The flow removes the rebuffer chains that repair_timing strings on paths
-  it cannot mend (25 buf_1 cells in a row, 2.8 ns, on place-14's worst
-  path), and repairs again by sizing, after each setup repair
-  (commit 48e8737, runs/placement_buffer_chains.rst).
-
-With both, build pass9 (a clean clone of 48e8737 with the new RTL,
-brought to commit 67c6456 for its global-route stage) placed at -1.846 ns
-(run place-15, TNS -89.7 ns; the earlier RTL on pass6's placement: -2.642
-ns as placed, -2.568 ns with the chains removed by a trial script), its
-tree stage ended at -1.989 ns (pass6: -2.695 ns), and global route read
--2.64 ns before repair (pass6: -4.67 ns; TNS -722.7 against -3,512.9 ns).
-Its first global-route stage then stopped with signal 11 in the chain
-removal, which now follows a reroute (67c6456). Run again, it ended
-without overflow at -2.75 ns setup (TNS -390.3 ns), +0.05 ns hold and one
-fanout miss after repair, against pass6's -3.57 ns (TNS -2,619.1 ns) with
-44 slew and 8 capacitance misses at the same point
-(runs/placement_buffer_chains.rst). pass9's `make signoff` was in
-detailed routing when this was written; none of its figures is in the
-table.
+Since pass9's clone was made, one change is in the repository: the
+pictures case draws one picture from another seed, so that a second
+picture catches a rate-control mutant (commit 6621015,
+runs/bench_mutants.rst section 5). pass9's sign-off run used the earlier
+cases; the bench check passes 18 of 18 items with the new ones.
 
 Closed:
 
-- Bench: all eleven runs pass in the pass6 sign-off run (18 of 18 items),
-  and the workload run measures 345.03 Mpixel/s against 345.0. On the
-  current RTL, `signoff run --only lock,design,bench` passes 18 of 18 items
-  (FIGURE 345.03), and coverage and mutants pass their bars.
-- Coverage and mutants pass in the pass6 sign-off run. Of the survivors of
-  the pass3 run, four have a bench check that fails with the mutant in
-  place, and one (dsc_predict min_bde) is proved equivalent by
-  tests/proofs/predict_min_bde.sh, which runs in CI (runs/bench_mutants.rst).
-- Floorplan: 53.9% starting utilization on a 3:2 core, macros in facing
+- Bench: all eleven runs pass in the pass9 sign-off run (18 of 18 items),
+  and the workload run measures 345.03 Mpixel/s against 345.0.
+- Coverage and mutants pass in the pass9 sign-off run. It leaves three
+  survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
+  tests/proofs/rc_offset_increment_first.sh, which run in CI, and
+  pixel_out's underrun count (open, below). Earlier survivors each have a
+  bench check that fails with the mutant in place (runs/bench_mutants.rst).
+- Floorplan: 54.0% starting utilization on a 3:2 core, macros in facing
   pairs, pins on their edges, twelve scan chains within their clock domains.
 - Routing: global route without overflow, detailed route with no violation
   in eight iterations, and no antenna violation after two repair rounds.
-- On the routed pass6 design, in the sign-off run: DRC with the kit's deck,
-  LVS, RTL against the final netlist, gate-level simulation of every bench
-  run on both netlists, antenna, IR drop, power, placement, macros, grid,
-  structure, equivalence, crossings, corners, sdc, constrained, exceptions
-  and parasitics pass. Own checks: scan flush through all twelve chains, the
-  four-state reset simulation, hold-buffer area, the axi_clk balance, the
-  schedule match at slow and TopMetal2 spacing pass.
+- Timing other than setup: hold at every corner in both modes (worst
+  +0.048 ns at fast), axi_clk, rx_word_clk and pix_clk setup, recovery,
+  removal, pulse width, and the sign-off clock check (tree, clock-pin slew
+  at typical, port-register skew at every corner).
+- On the routed pass9 design, in the sign-off run: LVS, RTL against the final netlist, gate-level simulation of every bench run on both netlists, antenna, IR drop, power, placement, macros, grid, structure, equivalence, crossings, corners, sdc, constrained, exceptions, parasitics and routing pass; DRC had not ended when this was written. Own checks:
+  scan flush through all twelve chains, the four-state reset simulation,
+  hold-buffer area, the axi_clk balance, the schedule match at slow and
+  TopMetal2 spacing pass.
 
 Open (each stands in signoff/pending with its figure):
 
-- Size: 104,443 logic cells in pass6 and 106,298 at the current RTL,
-  against the 32,000 planned and above the size check's ceiling of 64,050.
-  The slice decoder holds about seven tenths of them: the indexed colour
-  history with three move-to-front inserts a cycle and the three
-  speculative substream parsers that one group a cycle needs. NUM_STREAMS
-  is 4, the setting nearest the plan; no function was cut.
-- core_clk setup: -3.649 ns at slow in pass6 (2,213 endpoints), in the
-  decoder's QP loop. The placed target (-0.43 ns) has been missed by three
-  attempts: RTL rounds up to place-9 (-2.435 ns), the QP lookahead with a
-  held parameter shadow and rate-control cuts (place-10 to place-11d, -1.42
-  to -2.52 ns, runs/placement_qp_candidate.rst), and the lookahead with the
-  rebuffer-chain removal (place-15, -1.846 ns). The remaining paths, the
-  rate control's range update and the E1 parse loop, keep 30 to 50 levels
-  of logic.
-- tx_word_clk setup -1.233 ns at slow (frame-buffer pointer sync to
-  forward_tx's t1_class, through sg13g2_inv_1 and buf_1 drivers on long
-  wires that the ECO stage, which sizes only on the worst endpoint, leaves);
-  hold -0.095 ns at fast on two clock-gate enables of the parameter shadow.
-- Clock tree: core_clk insertion 4.246 ns at slow (limit 2.7 ns) and skew
-  2.008 ns (limit 0.6 ns), set by 218 history-slot registers behind one
-  delay-buffer net whose routed wire carries 0.736 pF (1.19 ns). Two of
-  16 port registers arrive up to 1.503 ns from the mean (limit 0.5 ns; the
-  worst u_rc_offset/u_state.g_group[2].bits[3] at 4.166 ns), and
-  rx_word_clk skew is 0.637 ns (limit 0.6 ns); neither branch has been
-  traced.
-- Electrical: 33 slew, 8 capacitance and 2 fanout misses at slow, on
-  line-buffer data nets in the channels between the line buffers, whose
-  wires detour round a macro, and on two clock roots.
-- Utilization: a 100 um window at (1200, 500) um is 103.5% dense against
+- Size: about 106,300 logic cells against the 32,000 planned and above
+  the size check's ceiling of 64,050. The slice decoder holds about seven
+  tenths of them: the indexed colour history with three move-to-front
+  inserts a cycle and the three speculative substream parsers that one
+  group a cycle needs. NUM_STREAMS is 4, the setting nearest the plan; no
+  function was cut.
+- core_clk setup: -2.809 ns at slow, in the decoder's rate control
+  (u_entropy/u_results to u_rate_control/u_state); 1,503 endpoints fail
+  with tx_word_clk's, TNS -824.4 ns. The placed target (-0.43 ns) has been
+  missed by three attempts: RTL rounds up to place-9 (-2.435 ns), the QP
+  lookahead with a held parameter shadow and rate-control cuts (place-10
+  to place-11d, -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), and
+  the lookahead with the rebuffer-chain removal (place-15, -1.846 ns). The
+  remaining paths keep 30 to 50 levels of logic.
+- tx_word_clk setup -0.545 ns at slow: the frame-buffer pointer
+  synchronizer to forward_tx's t1_class, 25 levels through sg13g2_inv_1
+  and buf_1 drivers on long wires, which the ECO stage, sizing only on
+  the worst endpoint's path, leaves.
+- Clock tree (own checks): core_clk insertion 3.011 ns at slow (limit
+  2.7 ns) and skew 0.929 ns (limit 0.6 ns), set by line-buffer leaves in
+  the channels beside the line buffers; rx_word_clk skew 0.713 ns, since
+  the frame buffer's gated branches (1.71 ns) are not balanced against
+  the free tree (2.0 to 2.43 ns); pix_clk skew 0.808 ns, from ten raster
+  registers on leaf copies that the tree stage made for loads behind a
+  macro.
+- Electrical: one pin over the capacitance limit (617.8 fF against 600,
+  a line-buffer data net) and one clock buffer over the fanout limit
+  (clkbuf_1_0_0_tx_word_clk, 9 against 8) at slow.
+- Utilization: a 100 um window at (1700, 300) um is 101.6% dense against
   65%.
 - One surviving mutant has no test: pixel_out's underrun count sent one
   handshake late, which delays the interrupt by at most 17 ns against the
-  1 us that the interface allows (runs/bench_mutants.rst). Of the two new
-  survivors of the current RTL's rate control, one is proved equivalent by
-  tests/proofs/rc_offset_increment_first.sh and the other now fails the
-  forward run; that catch rests on one picture seed.
+  1 us that the interface allows (runs/bench_mutants.rst).
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
 
 ## Targets and measured results
 
 The table lists every target of the specification with the measured figure
-and the run it comes from: the pass6 sign-off run (command version 1.6d) or,
+and the run it comes from: the pass9 sign-off run (command version 1.6d) or,
 for the clock tree, utilization and hold-buffer rows, `make checks` on the
-same database. pass3's figure follows where it differs.
+same database. pass6's figure follows where it helps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass6 sign-off, bench workload |
-| Standard cells | about 32,000 (ceiling 64,050) | 104,443 logic cells; 106,298 at the current RTL | pass6; place-15 |
-| Starting utilization | 54%, 3:2 | 53.9% (69.5% final); 54.0% at the current RTL | pass6; place-15 |
-| Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2); pass6 2,665.44 x 1,780.38 um | place-15; pass6 |
-| Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2); pass6 2,685.60 x 1,803.06 um | place-15; pass6 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -3.649 routed (2,213 endpoints; pass3 -3.788); -1.846 placed at the current RTL | pass6; place-15 |
-| axi_clk, rx_word_clk setup, slow | 0 ns | +0.279, +1.032 ns | pass6 |
-| tx_word_clk, pix_clk setup, slow | 0 ns | -1.233, +0.920 ns (pass3 -0.598, -0.943) | pass6 |
-| Hold, both corners and modes | 0 ns | -0.095 ns on two clock-gate enables at fast (pass3 -0.018); +0.195 ns at slow | pass6 |
-| Slew, capacitance, fanout | Liberty limits | 33, 8 and 2 pins over at slow (pass3 54 and 50 slew and capacitance) | pass6 |
-| Global and detailed routing | no overflow, no violation | none, none; antenna nets 52 before repair, 0 after two rounds | pass6 |
-| core_clk insertion delay | at most 2.7 ns | 4.246 ns slow, 2.531 ns fast (pass3 4.005, 2.749) | pass6 |
-| Skew outside scheduled groups | at most 0.6 ns | core 2.008, axi 0.317, rx 0.637, tx 0.339, pix 0.393 ns (slow) | pass6 |
-| axi_clk mean arrival against core_clk | within 0.15 ns | -0.029 ns slow, -0.119 ns fast (pass3 +0.404, +0.093) | pass6 |
-| Scheduled arrivals against the schedule | within 150 ps | all seven groups within 113 ps at slow (pass3: five 167 to 363 ps early) | pass6 |
-| Clock-pin slew, typical | at most 150 ps | no pin over (pass3: 40 over, 2,908 ps worst) | pass6 sign-off |
-| Port-register skew | 2% of the period or 300 ps of the mean | core_clk 1.503 ns at slow on two of 16 registers | pass6 sign-off |
-| Hold buffers | under 8% of cell area | 2.01% (43,511 um2, 2,658 buffers) | pass6 |
-| Standard-cell density, 100 um windows | under 65% | 103.5% worst, at (1200, 500) um | pass6 |
-| Static IR drop | at most 3% | 0.14% (1.68 mV) at 67.3 mW (pass3 0.07% at 58.6 mW) | pass6 |
-| DRC | clean | no violation with the kit's deck (density not checked) | pass6 |
-| LVS | pass | pass | pass6 |
-| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass6 |
-| Scan | twelve chains, each flushes | 11,891 flops in twelve chains, 0 mismatches | pass6 |
-| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass6 |
+| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass9 sign-off, bench workload |
+| Standard cells | about 32,000 (ceiling 64,050) | about 106,300 logic cells (size check: 1.063e+05) | pass9 sign-off |
+| Starting utilization | 54%, 3:2 | 53.98% (69.04% final) | pass9 |
+| Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass9 |
+| Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2) | pass9 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -2.809 routed (pass6 -3.649); -1.846 placed | pass9; place-15 |
+| axi_clk, rx_word_clk setup, slow | 0 ns | +0.922, +0.893 ns | pass9 sign-off |
+| tx_word_clk, pix_clk setup, slow | 0 ns | -0.545, +1.355 ns (pass6 -1.233, +0.920) | pass9 sign-off |
+| Hold, both corners and modes | 0 ns | +0.048 ns worst, at fast (pass6 -0.095) | pass9 sign-off |
+| Slew, capacitance, fanout | Liberty limits | 0, 1 and 1 pins over at slow (pass6 33, 8 and 2) | pass9 sign-off |
+| Global and detailed routing | no overflow, no violation | none, none; antenna nets 71 before repair, 0 after two rounds | pass9 |
+| core_clk insertion delay | at most 2.7 ns | 3.011 ns slow, 1.444 ns fast (pass6 4.246, 2.531) | pass9 |
+| Skew outside scheduled groups | at most 0.6 ns | core 0.929, axi 0.233, rx 0.713, tx 0.368, pix 0.808 ns (slow) | pass9 |
+| axi_clk mean arrival against core_clk | within 0.15 ns | -0.023 ns slow, -0.093 ns fast | pass9 |
+| Scheduled arrivals against the schedule | within 150 ps | all seven groups within 118 ps at slow | pass9 |
+| Clock-pin slew, typical | at most 150 ps | no pin over | pass9 sign-off |
+| Port-register skew | 2% of the period or 300 ps of the mean | no register over (pass6: 1.503 ns on two core_clk registers) | pass9 sign-off |
+| Hold buffers | under 8% of cell area | 1.09% (23,629 um2, 1,447 buffers) | pass9 |
+| Standard-cell density, 100 um windows | under 65% | 101.6% worst, at (1700, 300) um | pass9 |
+| Static IR drop | at most 3% | 0.07% on VDD, 0.50% on VSS (worst 6.05 mV), pass | pass9 sign-off |
+| DRC | clean | running when this was written (pass6: no violation with the kit's deck, density not checked) | pass9 |
+| LVS | pass | pass | pass9 |
+| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass9 |
+| Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass9 |
+| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass9 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 11 of 11 runs, 18 of 18 items | pass6 sign-off; current RTL |
-| Bench runtime | under 40 s | 28.53 s in the pass6 sign-off run | pass6 sign-off |
+| Bench | every run passes | 11 of 11 runs, 18 of 18 items | pass9 sign-off; current cases |
+| Bench runtime | under 40 s | see runs/full_pass_7.rst (pass6: 28.53 s) | pass9 sign-off |
 
 ## Tools
 
