@@ -93,11 +93,12 @@ repository follows the word "open".
      - high
      - Every macro clock pin scheduled early, hold repaired at both
        corners.
-     - sign-off runs of routed runs pass3 and pass6: hold met on every
-       SRAM input at both corners in both modes (pass6's two fast-corner
-       misses, up to 95 ps, are clock-gate enables of the parameter
-       shadow); own hold-buffer report per domain (2.01% of cell area in
-       pass6)
+     - sign-off runs of routed runs pass3, pass6 and pass9: hold met on
+       every SRAM input at both corners in both modes, and in pass9 on
+       every endpoint (worst +0.048 ns at fast; pass6's two fast-corner
+       misses, up to 95 ps, were clock-gate enables of the parameter
+       shadow); own hold-buffer report per domain (1.09% of cell area in
+       pass9, 2.01% in pass6)
    * - R8
      - The rate-model engine (about 88,000 um2 with scan and clock tree)
        did not fit the 70,300 um2 RM channel, and the RM pair blocked
@@ -134,10 +135,11 @@ repository follows the word "open".
      - medium
      - axi_clk's mean register arrival within 0.15 ns of core_clk's, and a
        stated phase error allowed between the two ports.
-     - own clock report on the routed tree of run pass6: axi_clk's mean
-       register arrival 0.029 ns before core_clk's at the slow corner and
-       0.119 ns before at the fast one (pass3, before the global-route
-       stage set the root pads: +0.404 and +0.093 ns)
+     - own clock report on the routed trees of runs pass6 and pass9:
+       axi_clk's mean register arrival 0.029 and 0.023 ns before
+       core_clk's at the slow corner and 0.119 and 0.093 ns before at the
+       fast one (pass3, before the global-route stage set the root pads:
+       +0.404 and +0.093 ns)
    * - R12
      - At x = 1,415 um the 784.48 um line buffer macros ended 2.5 um outside
        a 2,197 um core.
@@ -155,8 +157,9 @@ repository follows the word "open".
        and the C3 stage.
      - open: placed timing at the slow corner with scan flops, OCV and
        uncertainty reads core_clk -1.846 ns on place-15 of the current RTL
-       (-2.435 ns on place-9 of the first frozen RTL), and -3.649 ns routed
-       in run pass6, all in the decoder
+       (-2.435 ns on place-9 of the first frozen RTL), and -2.809 ns routed
+       in run pass9 (pass6, first frozen RTL: -3.649 ns), all in the
+       decoder
    * - R14
      - The pixel FIFO fills within about 23 groups at a 100 MHz pix_clk,
        so a figure that required the FIFO never to be full could read at
@@ -186,7 +189,8 @@ repository follows the word "open".
        timing of E1 and E2, -3.788 ns at slow in routed run pass3 and
        -3.649 ns after the ECO stage of pass6; with the rate control one
        group ahead, -1.846 ns placed (place-15, against -2.642 ns for
-       the earlier RTL in place-13)
+       the earlier RTL in place-13) and -2.809 ns in the sign-off run of
+       routed run pass9
    * - S3
      - With the raster held in the vertical front porch, vertical sync and
        back porch still ran after the release while the decoder stalled on
