@@ -210,3 +210,33 @@ The tx_word_clk path takes 9.9 ns from clock to data through 25 levels: an ``sg1
 fF (0.54 ns), a ``nor2_2`` and an ``inv_1`` on about 75 fF each (0.70 and 0.65 ns), three ``buf_1``
 placement buffers on 51 to 74 fF (1.57 ns) and a ``nor4_1`` on 34 fF (0.86 ns). The ECO stage sizes
 only the worst endpoint's path, which is core_clk's, so this path was not sized.
+
+6. Trial: ECO setup sizing over every failing endpoint
+------------------------------------------------------
+
+While pass9's sign-off run ran, its filled database was copied to a scratch folder and put through
+the ECO stage with one change: ``repair_timing -setup -sequence sizeup`` with ``-repair_tns 100``
+(every failing endpoint) in place of ``-repair_tns 0`` (the worst endpoint's path). It ran on seven
+threads at the lowest priority beside the sign-off run, so its times are not comparable.
+
+.. table:: ECO stage on pass9's filled database, func mode, slow corner (ns, pins).
+
+   ==============================================  =================  =================
+   Figure                                          Stage (pass9)      Trial
+   ==============================================  =================  =================
+   setup before repair, WNS / TNS (extracted)      -2.942 / -830.5    -2.942 / -830.5
+   cells sized up                                  12                 1,609
+   setup after sizing, on the estimate             -2.717 / -820.9    -2.714 / -244.5
+   failing endpoints after sizing                  1,500              605
+   nets routed again                               223                3,276
+   antenna rounds after the reroute                1                  2
+   setup after the stage, WNS / TNS (extracted)    -2.809 / -824.4    -3.193 / -390.8
+   hold after the stage, fast                      +0.048             +0.047
+   slew / capacitance pins, slow                   0 / 1              1 / 3
+   ==============================================  =================  =================
+
+Sizing every endpoint halves the total negative slack but leaves the worst path where it was on the
+estimate, and the reroute of 3,276 nets then costs that path 0.48 ns, against 0.09 ns for the stage's
+223 nets: the nets that come back longer lie on the decoder's worst paths. It is not in the flow.
+Sizing on the worst path of each clock (which would reach tx_word_clk's) with a small reroute is the
+form that this reading supports; it has not been tried.
