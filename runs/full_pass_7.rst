@@ -236,7 +236,8 @@ threads at the lowest priority beside the sign-off run, so its times are not com
    ==============================================  =================  =================
 
 Sizing every endpoint halves the total negative slack but leaves the worst path where it was on the
-estimate, and the reroute of 3,276 nets then costs that path 0.48 ns, against 0.09 ns for the stage's
-223 nets: the nets that come back longer lie on the decoder's worst paths. It is not in the flow.
+estimate, and after the reroute of 3,276 nets the worst path reads 0.48 ns worse than on the
+estimate, against 0.09 ns after the stage's 223 nets; which rerouted nets came back longer was not
+traced. It is not in the flow.
 Sizing on the worst path of each clock (which would reach tx_word_clk's) with a small reroute is the
 form that this reading supports; it has not been tried.
