@@ -241,3 +241,25 @@ estimate, against 0.09 ns after the stage's 223 nets; which rerouted nets came b
 traced. It is not in the flow.
 Sizing on the worst path of each clock (which would reach tx_word_clk's) with a small reroute is the
 form that this reading supports; it has not been tried.
+
+7. Next
+-------
+
+In order of what they would remove from the open items:
+
+- core_clk setup (-2.809 ns, 1,503 endpoints with tx_word_clk's): the worst paths run from the
+  entropy decoder's result registers through the rate control's range update into its state, 30 to
+  50 levels of logic. Only an RTL change reaches them; this report is the reason that a change after
+  the freeze would name.
+- tx_word_clk setup (-0.545 ns): size the worst path of each clock in the ECO stage, not only the
+  worst path of the design, so that this path's inv_1, buf_1 and nor4_1 drivers are sized; section
+  6 says why sizing every endpoint is not the way.
+- rx_word_clk skew (0.713 ns): delay the frame buffer's gated branches to the free tree's arrival in
+  the tree stage, as the schedule step does for macro pins, or hang their clock gates lower.
+- pix_clk skew (0.808 ns): hang the leaf copies for loads behind a macro at the tree level whose
+  arrival matches (the balanced attach level of pass7, runs/full_pass_6.rst section 5).
+- core_clk insertion and skew (3.011 and 0.929 ns): the same for the line-buffer leaves in the
+  channels beside the line buffers, which arrive 0.5 ns after the bulk.
+- Electrical: the tx_word_clk buffer with nine loads (the tree stage's fanout bound on that level)
+  and one line-buffer data net at 617.8 fF.
+- Density (101.6% in a 100 um window): not addressed by any of the above.
