@@ -20,7 +20,7 @@ runs/placement_buffer_chains.rst, sections 3 and 4.
                        changed only records, so no stage's inputs changed
    Test cases          those of 4fbec0f (the pictures case changed after it, 6621015)
    Threads             ``make signoff`` on cores 1 to 14, the flow's own thread counts
-   Run of record       pass6 stays the README's run of record until pass9's sign-off run ends
+   Run of record       pass9 is the README's run of record since its sign-off run ended
    ==================  =========================================================================
 
 1. Global route, read again
@@ -179,6 +179,24 @@ checks as they ended (seconds from the start of the run):
    PASS  routing      6 of 6 items passed, 2750 s
    PASS  lvs          12 of 12 items passed, 3278 s
    PASS  rtl          7 of 7 items passed, 3496 s
+   PASS  drc          3 of 3 items passed, 9609 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       13 of 16 items passed, 0 s
+           fail excepted_endpoints: 19034, recorded as 19040 (within 0.02)
+           fail setup_slack_ns: -2.8092, recorded as -3.7883 (within 0.174)
+           fail wire_length_um: 9.8871e+06, recorded as 1.011e+07 (within 2.02e+05)
+   SIGNOFF FAIL repeater_core (not signed off): 24 passed; failed: clocks, record; open: size, slack,
+   electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The run took 2 hours 40 minutes, most of it in DRC. Its figures: bench 345.026 Mpixel/s and 27.985 s
+of RTL simulation; coverage 99.34% of lines and 98.03% of branches; mutants 93.3% (control 95%), with
+three survivors: the two that tests/proofs proves equivalent and pixel_out's underrun count;
+106,298 logic cells and 12,005 registers (119,061 cells from synthesis); die 4,870,662 um2, core
+4,773,556 um2, cell area 2,162,311 um2; 9,887,060 um of wire and 1,093,972 vias; power 66.75 mW
+(clock 30.70 mW; pass6 67.30 mW); IR drop 0.504% (6.05 mV); 61,240 timed endpoints, 19,034 of them
+under the eight exceptions; no DRC violation.
 
 The clocks check found every clock item met, the port-register skew among them (pass6: 1.503 ns
 on two core_clk chain registers), and failed only on the pending row that still named it; the row

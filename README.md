@@ -30,14 +30,18 @@ Run pass9 is the run of record. It is `make signoff` in a clean clone of
 the repository, taken through every stage to GDS, the project's own checks
 and the whole sign-off run (command version 1.6d), with the RTL as frozen
 at commit a83347c and the flow of commit 67c6456 (the clone stood at
-4fbec0f, which changed only records after 67c6456). When this was
-written the sign-off run had not ended: its DRC check was still running,
-and every other check had ended. Open so far: size, slack and electrical (signoff/pending); the
-clocks check failed only because signoff/pending still held a row for it
-that pass9 no longer needs ("nothing fails under the pending row"), and
-that row has been removed since. LVS, RTL against the final netlist,
-gate-level simulation, coverage, mutants, IR drop, power and the rest
-passed.
+4fbec0f, which changed only records after 67c6456). The sign-off run
+ended SIGNOFF FAIL: every check ran, DRC and LVS passed, and the misses
+(size, slack, electrical) stand in signoff/pending. Two other checks
+failed. The clocks check met every item, the port-register skew among
+them, and failed only because signoff/pending still held a row for it
+("nothing fails under the pending row"); that row has been removed since.
+The record check failed because runs/signoff.csv held earlier runs'
+figures (setup slack -3.788 ns recorded against pass9's -2.809 ns, wire
+length 10.11 against 9.89 m, 19,040 excepted endpoints against 19,034).
+The checks behind the recorded figures were started again on pass9's
+database with --record when this was written; runs/signoff.csv still holds
+the earlier figures.
 
 Every figure in the table below comes from pass9 unless the table says
 otherwise; pass6, the earlier whole run (RTL of the first freeze, commit
@@ -59,7 +63,8 @@ Closed:
 
 - Bench: all eleven runs pass in the pass9 sign-off run (18 of 18 items),
   and the workload run measures 345.03 Mpixel/s against 345.0.
-- Coverage and mutants pass in the pass9 sign-off run. It leaves three
+- Coverage (99.34% of lines, 98.03% of branches) and mutants (93.3%,
+  control 95%) pass in the pass9 sign-off run. It leaves three
   survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
   tests/proofs/rc_offset_increment_first.sh, which run in CI, and
   pixel_out's underrun count (open, below). Earlier survivors each have a
@@ -72,14 +77,18 @@ Closed:
   +0.048 ns at fast), axi_clk, rx_word_clk and pix_clk setup, recovery,
   removal, pulse width, and the sign-off clock check (tree, clock-pin slew
   at typical, port-register skew at every corner).
-- On the routed pass9 design, in the sign-off run: LVS, RTL against the final netlist, gate-level simulation of every bench run on both netlists, antenna, IR drop, power, placement, macros, grid, structure, equivalence, crossings, corners, sdc, constrained, exceptions, parasitics and routing pass; DRC had not ended when this was written. Own checks:
+- On the routed pass9 design, in the sign-off run: DRC with the kit's deck
+  (density not checked), LVS, RTL against the final netlist, gate-level
+  simulation of every bench run on both netlists, antenna, IR drop, power,
+  placement, macros, grid, structure, equivalence, crossings, corners, sdc,
+  constrained, exceptions, parasitics and routing pass. Own checks:
   scan flush through all twelve chains, the four-state reset simulation,
   hold-buffer area, the axi_clk balance, the schedule match at slow and
   TopMetal2 spacing pass.
 
 Open (each stands in signoff/pending with its figure):
 
-- Size: about 106,300 logic cells against the 32,000 planned and above
+- Size: 106,298 logic cells against the 32,000 planned and above
   the size check's ceiling of 64,050. The slice decoder holds about seven
   tenths of them: the indexed colour history with three move-to-front
   inserts a cycle and the three speculative substream parsers that one
@@ -125,7 +134,7 @@ same database. pass6's figure follows where it helps.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass9 sign-off, bench workload |
-| Standard cells | about 32,000 (ceiling 64,050) | about 106,300 logic cells (size check: 1.063e+05) | pass9 sign-off |
+| Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (12,005 registers) | pass9 sign-off |
 | Starting utilization | 54%, 3:2 | 53.98% (69.04% final) | pass9 |
 | Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass9 |
 | Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2) | pass9 |
@@ -143,15 +152,15 @@ same database. pass6's figure follows where it helps.
 | Port-register skew | 2% of the period or 300 ps of the mean | no register over (pass6: 1.503 ns on two core_clk registers) | pass9 sign-off |
 | Hold buffers | under 8% of cell area | 1.09% (23,629 um2, 1,447 buffers) | pass9 |
 | Standard-cell density, 100 um windows | under 65% | 101.6% worst, at (1700, 300) um | pass9 |
-| Static IR drop | at most 3% | 0.07% on VDD, 0.50% on VSS (worst 6.05 mV), pass | pass9 sign-off |
-| DRC | clean | running when this was written (pass6: no violation with the kit's deck, density not checked) | pass9 |
-| LVS | pass | pass | pass9 |
+| Static IR drop | at most 3% | 0.50% (6.05 mV, on VSS) at 66.8 mW | pass9 sign-off |
+| DRC | clean | no violation with the kit's deck (density not checked) | pass9 sign-off |
+| LVS | pass | pass | pass9 sign-off |
 | TopMetal2 | left to the chip | no polygon on TopMetal2 | pass9 |
 | Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass9 |
 | Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass9 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
 | Bench | every run passes | 11 of 11 runs, 18 of 18 items | pass9 sign-off; current cases |
-| Bench runtime | under 40 s | see runs/full_pass_7.rst (pass6: 28.53 s) | pass9 sign-off |
+| Bench runtime | under 40 s | 27.99 s | pass9 sign-off |
 
 ## Tools
 
