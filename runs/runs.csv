@@ -49,3 +49,5 @@ pass8-groute,global route of place-14 (flow of 79576ba; after repair),-4.21,-173
 place-15,placement of the current RTL with rebuffer-chain removal (clean clone; build pass9),-1.846,-89.689,-0.665,,,,placement_buffer_chains.rst
 pass6,routed and filled design of the first frozen RTL (make signoff from a clean clone; whole sign-off run),-3.649,-3570,-0.095,0,0,2165174,full_pass_6.rst
 pass9-groute,global route of place-15 (current RTL and flow; after repair),-2.75,-390.34,0.05,0,,,placement_buffer_chains.rst
+pass9,routed and filled design of the frozen RTL (make signoff from a clean clone; whole sign-off run),-2.809,-824.4,0.048,0,0,2162311,full_pass_7.rst
+pass9-eco-all,pass9's filled database through the ECO stage with setup sizing on every failing endpoint (trial),-3.193,-390.791,0.047,,,,full_pass_7.rst
