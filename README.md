@@ -67,8 +67,9 @@ Closed:
   control 95%) pass in the pass9 sign-off run. It leaves three
   survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
   tests/proofs/rc_offset_increment_first.sh, which run in CI, and
-  pixel_out's underrun count (open, below). Earlier survivors each have a
-  bench check that fails with the mutant in place (runs/bench_mutants.rst).
+  pixel_out's underrun count (open, below). The other survivors of
+  earlier runs each have a bench check that now fails with the mutant in
+  place (runs/bench_mutants.rst).
 - Floorplan: 54.0% starting utilization on a 3:2 core, macros in facing
   pairs, pins on their edges, twelve scan chains within their clock domains.
 - Routing: global route without overflow, detailed route with no violation
