@@ -198,6 +198,30 @@ three survivors: the two that tests/proofs proves equivalent and pixel_out's und
 (clock 30.70 mW; pass6 67.30 mW); IR drop 0.504% (6.05 mV); 61,240 timed endpoints, 19,034 of them
 under the eight exceptions; no DRC violation.
 
+The record check compared against runs/signoff.csv, which held pass3's and pass6's figures. The
+checks that give the recorded figures were then run again on pass9's database, with clocks, from
+the clone brought to 675d8ab (records only, and signoff/pending without the clocks row), as run
+pass9-record::
+
+   signoff run signoff/repeater_core.toml --only bench,size,placement,routing,power,slack,\
+       constrained,exceptions,clocks --record
+
+   OPEN  size         1 of 2 items passed, 30 s
+   PASS  placement    3 of 3 items passed, 50 s
+   PASS  bench        18 of 18 items passed, 66 s
+   OPEN  slack        38 of 39 items passed, 620 s
+   PASS  power        7 of 7 items passed, 686 s
+   PASS  exceptions   3 of 3 items passed, 1191 s
+   PASS  clocks       34 of 34 items passed, 1192 s
+   PASS  constrained  19 of 19 items passed, 1192 s
+   PASS  routing      6 of 6 items passed, 1233 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+Slack, power and the rest read as in the whole run (setup -2.8092 ns, 1,503 endpoints); the bench ran
+the changed pictures case and passed. runs/signoff.csv now holds pass9's figures: setup slack
+-2.8092 ns, hold slack +0.0476 ns, power 66.7511 mW, wire length 9.88706e+06 um, 119,061 synthesized
+cells, 61,240 timed and 19,034 excepted endpoints, core 4.77356e+06 um2.
+
 The clocks check found every clock item met, the port-register skew among them (pass6: 1.503 ns
 on two core_clk chain registers), and failed only on the pending row that still named it; the row
 is gone from signoff/pending since. The open items:

@@ -51,3 +51,4 @@ pass6,routed and filled design of the first frozen RTL (make signoff from a clea
 pass9-groute,global route of place-15 (current RTL and flow; after repair),-2.75,-390.34,0.05,0,,,placement_buffer_chains.rst
 pass9,routed and filled design of the frozen RTL (make signoff from a clean clone; whole sign-off run),-2.809,-824.4,0.048,0,0,2162311,full_pass_7.rst
 pass9-eco-all,pass9's filled database through the ECO stage with setup sizing on every failing endpoint (trial),-3.193,-390.791,0.047,,,,full_pass_7.rst
+pass9-record,checks with recorded figures run again on pass9 with --record (bench size placement routing power slack constrained exceptions clocks),-2.809,-824.4,0.048,,,2162311,full_pass_7.rst

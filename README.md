@@ -39,9 +39,12 @@ them, and failed only because signoff/pending still held a row for it
 The record check failed because runs/signoff.csv held earlier runs'
 figures (setup slack -3.788 ns recorded against pass9's -2.809 ns, wire
 length 10.11 against 9.89 m, 19,040 excepted endpoints against 19,034).
-The checks behind the recorded figures were started again on pass9's
-database with --record when this was written; runs/signoff.csv still holds
-the earlier figures.
+The checks behind the recorded figures (bench, size, placement, routing,
+power, slack, constrained, exceptions) were then run again on pass9's
+database with --record, together with clocks (`signoff run --only ...
+--record`, run pass9-record): each gave the same figures, clocks passed 34
+of 34 items with the row gone, and runs/signoff.csv now holds pass9's 14
+figures.
 
 Every figure in the table below comes from pass9 unless the table says
 otherwise; pass6, the earlier whole run (RTL of the first freeze, commit
