@@ -279,7 +279,7 @@ script, not committed):
 
 The generator rewrote the pictures case's link and pixel files and left
 every other case unchanged. ``signoff run --only design,bench`` (command
-version 1.6d, one core) gives, at commit of this change:
+version 1.6d, one core) gives, on the tree of commit 6621015:
 
 .. list-table::
    :header-rows: 1
@@ -294,6 +294,10 @@ version 1.6d, one core) gives, at commit of this change:
        resets, sweep, axi and errors fail (picture 6, 344 pixels differ,
        first at x 36 y 8: 0xa28ae5, expected 0xc17be4)
 
-The mutant is now caught by two pictures in two cases. Coverage and the
-mutants check have not been run again on the new case; the sign-off run
-of build pass9 runs the earlier cases.
+The mutant is now caught by two pictures in two cases. The sign-off run
+of build pass9 ran the earlier cases. ``signoff run --only
+coverage,mutants`` on the new ones (command version 1.6d, 15 cores) gives
+the same figures as that run: 99.34% of lines and 98.03% of branches,
+mutants 93.3% and control mutants 95%, with the same three survivors
+(dsc_rc_offset:129 and dsc_predict min_bde, proved equivalent, and the
+pixel_out control mutant of section 2).

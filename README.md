@@ -60,7 +60,8 @@ Since pass9's clone was made, one change is in the repository: the
 pictures case draws one picture from another seed, so that a second
 picture catches a rate-control mutant (commit 6621015,
 runs/bench_mutants.rst section 5). pass9's sign-off run used the earlier
-cases; the bench check passes 18 of 18 items with the new ones.
+cases; with the new ones the bench check passes 18 of 18 items, and
+coverage and mutants give the same figures as in pass9's run.
 
 Closed:
 
