@@ -1,5 +1,5 @@
 Full pass 7: the frozen RTL routed (build pass9)
-===============================================
+================================================
 
 This record takes build pass9 from global route to the end of its ``make signoff``: detailed
 routing, antenna repair and fill, the ECO stage, GDS, the own checks and the whole sign-off run.
@@ -116,7 +116,7 @@ the same ``make signoff``. Slow corner unless stated:
    pix_clk skew, slow / fast (ns)               0.808 / 0.369           0.393                   fail
    axi_clk, tx_word_clk skew (ns)               0.233, 0.368            0.317, 0.339            pass
    axi_clk mean less core_clk's, slow / fast    -0.023 / -0.093         -0.029 / -0.119         pass
-   worst scheduled group error at slow (ns)     +0.118 (line_buffer_cg) +0.113                  pass
+   worst scheduled group error at slow (ns)     +0.118, line_buffer_cg  +0.113                  pass
    clock slew, worst tree pin, slow (ns)        0.576                   1.642                   (no limit)
    hold buffers (% of cell area)                1.09 (1,447 cells)      2.01 (2,658 cells)      pass
    utilization, start / final (%)               53.98 / 69.04           53.89 / 69.52           pass
