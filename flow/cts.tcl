@@ -321,7 +321,15 @@ foreach inst $tree_buffers {
   set input_net [[$inst findITerm A] getNet]
   set source [net_driver $input_net]
   set feed $net
-  if {$source ne ""} {
+
+  # The input net takes the copy only within the fanout limit of 8. In
+  # pass9 a tx_word_clk copy took clkbuf_1_0_0_tx_word_clk to nine loads,
+  # the one fanout miss of its sign-off run.
+  set loads [llength [lsearch -all [lmap iterm [$input_net getITerms] {$iterm isInputSignal}] 1]]
+  if {[dict exists $feeds [$input_net getName]]} {
+    incr loads [llength [dict get $feeds [$input_net getName]]]
+  }
+  if {$source ne "" && $loads < 8} {
     lassign [$source getAvgXY] found source_x source_y
     if {[mouth $macro_boxes $core $source_x $source_y $points] ne ""} {
       set feed $input_net

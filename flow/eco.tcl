@@ -218,19 +218,28 @@ repair_design -slew_margin 5 -cap_margin 5
 # its Steiner tree reaches, so the repair above sees no need. It gets a
 # buf_8 beside its driver, which takes over the routed wire. The names are
 # given because insert_buffer crashes without them (signal 11 in
-# makeNewInstName).
+# makeNewInstName). The nets over a limit on the extracted wires count as
+# well: in pass9 a line-buffer enable net of 632 fF, whose Steiner tree
+# was under the limit, kept its buf_2 and failed sign-off at 617.8 fF.
 set remaining {}
 foreach check {max_slew max_capacitance} {
   report_check_types -$check -violators > $reports_dir/5_4_eco_remaining_$check.rpt
-  set channel [open $reports_dir/5_4_eco_remaining_$check.rpt]
-  foreach line [split [read $channel] "\n"] {
+  set lines {}
+  foreach file [list $reports_dir/5_4_eco_before_func_slow_$check.rpt $reports_dir/5_4_eco_remaining_$check.rpt] {
+    set channel [open $file]
+    lappend lines {*}[split [read $channel] "\n"]
+    close $channel
+  }
+  foreach line $lines {
     if {![regexp {^(\S+) .*\(VIOLATED\)$} $line -> name]} continue
-    set net [get_nets -of_objects [sta::find_pin $name]]
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
     dict set remaining [get_full_name $net] [list $net $driver]
   }
-  close $channel
 }
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 dict for {name objects} $remaining {
@@ -244,6 +253,69 @@ puts "eco: [dict size $remaining] nets buffered at their drivers"
 # Setup by sizing alone, on the worst path, then hold at both corners in
 # each mode. The functional constraints are still loaded.
 repair_timing -setup -sequence sizeup -skip_last_gasp -repair_tns 0
+
+# The pass above sizes the worst path of the design, which is core_clk's.
+# Each clock's own worst path then has its drivers sized up one step at a
+# time, each step kept only where that clock's worst slack improves. In
+# pass9 tx_word_clk missed by 0.545 ns on a path of inv_1, buf_1 and nor4_1
+# cells driving 50 to 120 fF, which this stage had left alone.
+proc next_drive {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]
+      || [regexp {df|lgcp|dly|antenna|fill|tie|sighold|decap} $base]} {
+    return ""
+  }
+  set best ""
+  set best_size 1000
+  foreach cell [get_lib_cells -quiet */${base}_*] {
+    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size && $other < $best_size} {
+      set best [get_name $cell]
+      set best_size $other
+    }
+  }
+  return $best
+}
+
+proc clock_worst {clock} {
+  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+foreach clock {tx_word_clk rx_word_clk pix_clk axi_clk core_clk} {
+  set start [clock_worst $clock]
+  for {set round 0} {$round < 8 && [clock_worst $clock] < 0} {incr round} {
+    set path [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1 \
+      -endpoint_path_count 1] 0]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+      set name [get_full_name [get_cells -of_objects $pin]]
+      if {$name ni $drivers} {
+        lappend drivers $name
+      }
+    }
+    set sized 0
+    foreach name $drivers {
+      set cell [get_cells $name]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set larger [next_drive $master]
+      if {$larger eq ""} continue
+      set before [clock_worst $clock]
+      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+      if {[clock_worst $clock] > $before + 0.001} {
+        incr sized
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+      }
+    }
+    if {$sized == 0} break
+  }
+  puts [format "eco: %s worst path sized, %.3f to %.3f ns" $clock $start [clock_worst $clock]]
+}
+
 repair_timing -hold -hold_margin 0.05
 read_sdc $sdc_dir/shift.sdc
 repair_timing -hold -hold_margin 0.05

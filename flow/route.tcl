@@ -309,6 +309,111 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 estimate_parasitics -global_routing
+
+# Early branches of rx_word_clk and pix_clk
+#
+# Their trees are balanced only down to the clock gates and to the leaf
+# copies above, so whole branches can arrive early. In pass9 the frame
+# buffer's gated branches of rx_word_clk arrived at 1.71 ns against 2.0 to
+# 2.43 ns for the rest (skew 0.713 ns), and pix_clk's bulk at 1.49 to
+# 1.70 ns against 2.30 ns for ten raster registers behind leaf copies
+# (0.808 ns). A branch whose registers all arrive early gets a delay chain
+# at its input that lifts it to 0.45 ns under the latest register; a branch
+# that also holds late registers is opened further down. core_clk and
+# axi_clk are left alone, since their arrivals are set by the schedule and
+# by their balance against each other.
+proc branch_output {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    return [$inst findITerm X]
+  }
+  if {[string match sg13g2_*lgcp* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+    return [$inst findITerm GCLK]
+  }
+  return ""
+}
+
+# Earliest and latest register arrival under each input pin of a tree net
+proc branch_span {net} {
+  global branches
+  set low 1e9
+  set high -1e9
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set output [branch_output $iterm]
+    if {$output ne ""} {
+      if {[$output getNet] eq "NULL"} continue
+      lassign [branch_span [$output getNet]] early late
+    } else {
+      set early [get_property [get_pins $name] arrival_max_rise]
+      if {![string is double -strict $early]} continue
+      set late $early
+    }
+    if {$early > $late} continue
+    dict set branches $name [list $early $late $output]
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+  }
+  return [list $low $high]
+}
+
+proc branch_pads {net floor ceiling} {
+  global branches
+  set pads {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![dict exists $branches $name]} continue
+    lassign [dict get $branches $name] early late output
+    set need [expr {$floor - $early}]
+    set room [expr {$ceiling - $late}]
+    if {$need < 0.05} continue
+    if {$room >= $need} {
+      lappend pads $name $need
+    } elseif {$output ne ""} {
+      lappend pads {*}[branch_pads [$output getNet] $floor $ceiling]
+    } elseif {$room >= 0.05} {
+      lappend pads $name $room
+    }
+  }
+  return $pads
+}
+
+set delay_steps {
+  sg13g2_dlygate4sd1_1 0.30
+  sg13g2_buf_2         0.12
+  sg13g2_buf_1         0.08
+}
+set padded 0
+foreach clock {rx_word_clk pix_clk} {
+  set branches [dict create]
+  set root [[[ord::get_db_block] findBTerm $clock] getNet]
+  lassign [branch_span $root] low high
+  set pads [branch_pads $root [expr {$high - 0.45}] [expr {$high - 0.03}]]
+  foreach {name need} $pads {
+    set added 0.0
+    set cells 0
+    dict for {cell step} $delay_steps {
+      while {$added + $step <= $need + 0.03} {
+        set pin [get_pins $name]
+        lassign [pin_point $pin] x y
+        insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name ${clock}_balance -net_name ${clock}_balance
+        set added [expr {$added + $step}]
+        incr cells
+      }
+    }
+    incr padded $cells
+    puts [format "clock balance %s: %s %.3f ns early, %d delay cells" $clock $name $need $cells]
+  }
+  puts [format "clock balance %s: registers %.3f to %.3f ns, %d branches padded" $clock $low $high \
+    [expr {[llength $pads] / 2}]]
+}
+if {$padded > 0} {
+  legalize_and_reroute clock_balance
+  estimate_parasitics -global_routing
+}
 report_clocks "global route"
 
 # Root pads of a clock: the chain of clock_pad buffers from its port
