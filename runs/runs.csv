@@ -52,3 +52,6 @@ pass9-groute,global route of place-15 (current RTL and flow; after repair),-2.75
 pass9,routed and filled design of the frozen RTL (make signoff from a clean clone; whole sign-off run),-2.809,-824.4,0.048,0,0,2162311,full_pass_7.rst
 pass9-eco-all,pass9's filled database through the ECO stage with setup sizing on every failing endpoint (trial),-3.193,-390.791,0.047,,,,full_pass_7.rst
 pass9-record,checks with recorded figures run again on pass9 with --record (bench size placement routing power slack constrained exceptions clocks),-2.809,-824.4,0.048,,,2162311,full_pass_7.rst
+place-16,placement of pass9's RTL synthesized with the speed script (ABC_AREA 0; trial; 92105 logic cells),-2.380,-328.429,-0.678,,,1518841,placement_rate_control.rst
+place-17,placement with the rate control's range select restructured alone (trial),-1.736,-238.233,-0.696,,,1436848,placement_rate_control.rst
+place-18,placement of the RTL frozen at a57c6a8 (range select and QP raise; build pass10),-2.432,-102.796,-0.679,,,1441322,placement_rate_control.rst
