@@ -4,7 +4,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] buffer_chains.tcl]
 
 set ::clock_tree_built 1
 
@@ -18,19 +17,16 @@ proc report_stage {label} {
 
 # Timing repair under one mode's constraints, with the wires that global
 # routing drew. Clock nets are left alone: their buffers are the tree's.
+# Rebuffer chains are not removed at this stage. In pass9 their removal
+# stopped with signal 11 in GlobalRouter::removeNet on nets that the repair
+# had just made, and in the trial for pass10 it stopped there again after
+# those nets had been legalized and rerouted.
 proc repair_mode {mode checks} {
   global sdc_dir
   read_sdc $sdc_dir/$mode.sdc
   estimate_parasitics -global_routing
   if {"setup" in $checks} {
     repair_timing -setup -sequence "sizeup,swap,buffer" -repair_tns 100 -max_iterations 1500
-
-    # The router must hold the nets of the new rebuffers before any is
-    # removed: in pass9, remove_buffers straight after the repair stopped
-    # with signal 11 in GlobalRouter::removeNet.
-    legalize_and_reroute chains
-    estimate_parasitics -global_routing
-    remove_buffer_chains "global route"
   }
   if {"hold" in $checks} {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
