@@ -101,7 +101,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 31,
+    "seconds": 32,
     "plusargs": [
       "+test=workload",
       "+test=forward",
@@ -113,7 +113,8 @@
       "+test=hold",
       "+test=overflow",
       "+test=errors",
-      "+test=truncated"
+      "+test=truncated",
+      "+test=ratecontrol"
     ],
     "timescale": "1ns/1ps"
   },

@@ -149,6 +149,9 @@ class Case:
         for name, value in spec.pps_changes.items():
             setattr(self.params, name, value)
 
+        # Derived fields follow the changed ones
+        dsc.derive_rc_parameters(self.params)
+
         # Own pictures, encoded and decoded
         self.picture_words = []
         self.recon = []
@@ -663,6 +666,31 @@ def truncated_case(stream_count):
                     kept_words=kept)
 
 
+def ratecontrol_case(stream_count):
+    """Pictures of 96x8 in 2-line slices, each slice started with the range model close to full."""
+    width, height = 96, 8
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 2, 3)
+    own_slots = 24
+    counts = [(link.CODE_OWN, own_slots)] + [(stream, 4) for stream in range(stream_count)]
+    in_table = interleave(counts, 0.3)
+    out_table = interleave(counts[1:], 0.9)
+    period = 24
+    sources = (("text", 2), ("grain", 7))
+    frames = [FramePlan() for _ in range(len(sources) * period + 8)]
+    bursts = {stream: [Burst(2 + stream + index * period, 48, 4) for index in range(len(sources))]
+              for stream in range(stream_count)}
+    # The model size and initial offset start every slice 576 bits below a full model, at scale 40.
+    # The first groups of a slice are coded at QP 0, and one of them moves the scaled model by seven
+    # level steps into range 10 alone, or into range 10 and a higher one, while the next group is
+    # still below overflow avoidance. With the recommended values range 10 is never passed at such a
+    # scale without that avoidance, which hides the range from the QP update.
+    return CaseSpec("ratecontrol", width, height, 2, panel,
+                    [pictures.make_picture(kind, width, height, seed) for kind, seed in sources],
+                    [index * period for index in range(len(sources))], own_slots, frames, [in_table, in_table],
+                    [out_table, out_table], bursts, quiet_streams(stream_count), [10.0],
+                    pps_changes={"rc_model_size": 10240, "initial_offset": 9664})
+
+
 CASES = {
     "workload": workload_case,
     "forward": forward_case,
@@ -670,6 +698,7 @@ CASES = {
     "pictures": pictures_case,
     "hold": hold_case,
     "truncated": truncated_case,
+    "ratecontrol": ratecontrol_case,
 }
 
 

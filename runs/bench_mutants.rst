@@ -301,3 +301,140 @@ the same figures as that run: 99.34% of lines and 98.03% of branches,
 mutants 93.3% and control mutants 95%, with the same three survivors
 (dsc_rc_offset:129 and dsc_predict min_bde, proved equivalent, and the
 pixel_out control mutant of section 2).
+
+6. Range 10 at level step 7
+===========================
+
+The range select was rebuilt without serial carry chains (commit
+a57c6a8), and the mutants check of build pass10 then left one new
+survivor, mutant 17, which inverts the no-higher-range test of level_hot
+at dsc_rate_control.sv:221. In the mutated netlist it sits in level step 7 and
+range 10 only. When a group's coded bits add seven level steps to the
+scaled model and range 10 is passed at that step, the mutant selects
+range 10 only if a higher range is passed too. With range 10 alone the
+range registers then hold no range (QP limits 0), and with a higher range
+they hold the OR of the two.
+
+The recommended rate-control values cannot show this. The scale is at
+most 32 (8 x 8192 / (8192 - 6144)), so level step 7 needs at least 97
+coded bits, which only groups at QP 0 or 1 reach, near the bottom of the
+model. Range 10 is passed when fullness plus throttle is above
+-4608 / scale bits, and overflow avoidance starts above -172 bits, so from
+scale 27 up range 10 comes only with overflow avoidance, which sets the
+next group's QP whatever the range. One group lowers the model by at most
+33 bits on a first line, so the next group is held as well. Below scale
+27, level step 7 needs 119 coded bits, more than any group of the survey
+below.
+
+A copy of the model's rate control (scratch script, not committed) formed
+the level step and the pass levels as the RTL does, checked its range
+against the model's in every group, and decoded with the mutant's
+selection. Over 265 pictures of every kind from the generator, 384 to
+1920 pixels wide in 1-line and 2-line slices, no group of a first line
+reached range 9, every group at level step 7 stayed in range 0, and no
+group was coded with more than 105 bits.
+
+The state needs a model that starts close to full at a large scale, with
+range 10 well below the overflow level. The PPS fields rc_model_size and
+initial_offset are taken as sent (*repeater_core ports and registers*,
+section 4). A 96-pixel line caps the initial scale at 40 (groups per line
+plus 8). The search ran 60 pictures of 96x8 in 2-line slices (six kinds,
+seeds 0 to 9) for model sizes of 9,216 to 11,264 and initial offsets 480
+to 800 below them. With rc_model_size 10240, initial_offset 9664 and the
+recommended thresholds, ranges 10 to 14 lie 435 to 525 bits below a full
+model at scale 40, and every slice starts 576 bits below it. The first
+groups of a slice are coded at QP 0, and one of them moves the model by
+seven level steps. This pair reached the state in 43 of the 60 pictures,
+41 of them with range 10 alone and 6 with a higher range. The mutated
+model decoder got 39 of them wrong and stopped on a model overflow in the
+other 4.
+
+The new case ratecontrol holds two of those pictures, and the new run
+ratecontrol runs it with the forward run's sequence. The generator now
+derives the rate-control fields again after a case's PPS changes, and
+every other case came out unchanged. The table gives the two pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Slices in the state
+     - Pixels that the mutated model decoder gets wrong
+   * - text, seed 2
+     - three with range 10 alone, two of them later with range 12 or 14
+       as well
+     - 543
+   * - grain, seed 7
+     - four with range 10 alone
+     - 730
+
+The mutant bench of build pass10 knows no ratecontrol run, so it was
+built again from the same mutated netlist with the new testbench, and run
+from the root of the changed tree:
+
+.. code-block:: text
+
+   bench +verilator+seed+1 +verilator+rand+reset+1 +test=ratecontrol
+         +period_ns=8.695 +signoff_mutant=17
+   ERROR at 20377.700 ns: picture 0: 545 pixels differ, first at x 9 y 0:
+   0x5b3400, expected 0x1c2e2b
+   ERROR at 34657.700 ns: picture 1: 730 pixels differ, first at x 9 y 0:
+   0x2a002d, expected 0x36083d
+   BENCH FAIL
+
+With +signoff_mutant=150, which selects no mutant, both pictures are
+exact and the run ends in BENCH PASS.
+
+The bench check and then the coverage and mutants checks (command
+version 1.6d, two cores beside other jobs, load 7 to 9) were run on the
+changed tree. The mutants check catches mutant 17 in the ratecontrol run,
+and no other mutant moved between caught and survived. The check tries
+the shortest run first, so 23 mutants that the truncated, pixslow or
+workload run caught before are now caught first by the ratecontrol or
+ratemodel run. One of them, settings_cdc.sv:36 with the pix request
+toggle inverted, hangs the ratecontrol run instead of failing the
+truncated one, and a hang counts as caught. The table gives the figures before and after. Mutants and
+coverage before are from build pass10's run, and the simulation time
+before is the share of the eleven older runs in the same two bench
+checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - mutant 17, dsc_rate_control.sv:221
+     - survived
+     - caught (ratecontrol)
+   * - bench items passed
+     - 18 of 18
+     - 19 of 19
+   * - ``rtl_simulation_s``
+     - 29.75 s, 33.83 s
+     - 30.50 s, 34.60 s (ratecontrol 0.75 s, 0.77 s)
+   * - FIGURE decoder_mpixel_per_s
+     - 345.03
+     - 345.03
+   * - ratecontrol underrun margin (generator flow check, 150 ns needed)
+     -
+     - 280 ns
+   * - mutants caught
+     - 27 of 30
+     - 28 of 30
+   * - control mutants caught
+     - 19 of 20
+     - 19 of 20
+   * - lines and branches covered
+     - 99.35% and 98.06%
+     - 99.35% and 98.06%
+
+The survivors are now the two proved equivalent (dsc_rc_offset.sv:129 and
+dsc_predict.sv:139) and the open pixel_out control mutant of section 2.
+The lock check had no locked limits to compare in the working clone and
+reported N/A. Gate-level simulation and the whole sign-off run were not
+repeated. The catch rests on the encoder coding the first groups of a
+slice at QP 0 and on the derived scale of 40. The generator does not check
+that the state is still reached, so the mutant must be applied again after
+any change to the model's rate control or to the derivation of the
+rate-control fields.

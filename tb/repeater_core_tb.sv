@@ -3197,12 +3197,13 @@ module repeater_core_tb;
 
   function automatic string case_of(input string test);
     case (test)
-      "workload":  return "workload";
-      "forward":   return "forward";
-      "ratemodel": return "ratemodel";
-      "hold":      return "hold";
-      "truncated": return "truncated";
-      default:     return "pictures";
+      "workload":    return "workload";
+      "forward":     return "forward";
+      "ratemodel":   return "ratemodel";
+      "hold":        return "hold";
+      "truncated":   return "truncated";
+      "ratecontrol": return "ratecontrol";
+      default:       return "pictures";
     endcase
   endfunction
 
@@ -3287,18 +3288,19 @@ module repeater_core_tb;
 
     load_case();
     case (test_name)
-      "workload":  run_workload();
-      "forward":   run_forward();
-      "ratemodel": run_ratemodel();
-      "resets":    run_resets();
-      "sweep":     run_sweep();
-      "axi":       run_axi();
-      "pixslow":   run_blanking(1.01 * PIX_PERIOD, 1, 5);
-      "hold":      run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back, 2);
-      "overflow":  run_overflow();
-      "errors":    run_errors();
-      "truncated": run_truncated();
-      default:     report_error($sformatf("unknown run %s", test_name));
+      "workload":    run_workload();
+      "forward":     run_forward();
+      "ratemodel":   run_ratemodel();
+      "resets":      run_resets();
+      "sweep":       run_sweep();
+      "axi":         run_axi();
+      "pixslow":     run_blanking(1.01 * PIX_PERIOD, 1, 5);
+      "hold":        run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back, 2);
+      "overflow":    run_overflow();
+      "errors":      run_errors();
+      "truncated":   run_truncated();
+      "ratecontrol": run_forward();
+      default:       report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
   end
