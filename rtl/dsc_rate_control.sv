@@ -80,11 +80,6 @@ module dsc_rate_control
   logic               edge_fullness;
   logic               model_full;
 
-  logic [4:0]         pass_level [1:RANGES-1];
-  logic [RANGES-1:0]  level_hot [0:16];
-  logic [16:0]        level_is;
-  logic [3:0]         save_high_range [RANGES];
-  logic [3:0]         size_low_range [RANGES];
   logic [RANGES-1:0]  range_hot;
   logic signed [5:0]  range_offset_next;
   logic [3:0]         min_qp_next;
@@ -95,20 +90,14 @@ module dsc_rate_control
   logic signed [5:0]  range_offset;
   logic [3:0]         min_qp;
   logic [3:0]         max_qp;
-  logic signed [12:0] target_sum;
-  logic signed [12:0] under_sum;
-  logic signed [12:0] over_sum;
+  logic signed [10:0] under_bound;
+  logic signed [10:0] over_bound;
+  logic signed [10:0] excess_base;
+  logic signed [10:0] excess;
   logic               target_positive;
   logic               under_target;
   logic               over_target;
-  logic signed [12:0] raised_positive;
-  logic signed [12:0] raised_zero;
-  logic               low_positive;
-  logic               low_zero;
-  logic               high_positive;
-  logic               high_zero;
-  logic               raised_below_min;
-  logic               raised_above_max;
+  logic signed [9:0]  increase;
 
   logic [5:0]         co_activity;
   logic [5:0]         cg_activity;
@@ -118,7 +107,7 @@ module dsc_rate_control
   logic [3:0]         current_qp;
   logic               edge_growth;
   logic               edge_raise;
-  logic [3:0]         raised_qp;
+  logic signed [10:0] raised_qp;
   logic [3:0]         save_high;
   logic [3:0]         save_qp;
   logic [3:0]         size_low;
@@ -177,18 +166,11 @@ module dsc_rate_control
   assign level_step   = 5'(({5'd0, scaled_q[8:0]} + {1'b0, coded_scaled}) >> 9);
   assign level_base   = 19'(scaled_q >>> 9);
 
-  // Each threshold becomes the level step that passes it: 0 when it is
-  // passed already, 17 when this group can't reach it
   always_comb begin
     for (int index = 1; index < RANGES; index++) begin
       level_need[index] = $signed({12'd0, params.rc_buf_thresh[index-1]}) - 20'(level_base);
-      if (level_need[index] <= 20'sd0) begin
-        pass_level[index] = 5'd0;
-      end else if (level_need[index] <= 20'sd16) begin
-        pass_level[index] = level_need[index][4:0];
-      end else begin
-        pass_level[index] = 5'd17;
-      end
+      above[index]      = (level_need[index] <= 20'sd0)
+                        || ((level_need[index] <= 20'sd16) && (level_step >= level_need[index][4:0]));
     end
   end
 
@@ -206,35 +188,10 @@ module dsc_rate_control
   // The highest threshold passed selects the range. Its QP limits and
   // offset are selected here and registered, with the QP limits of the
   // bit saving and size cases, so that the QP update starts from flops.
-  //
-  // The range is decided for each of the 17 level steps in parallel with
-  // the coded bits' product, and the level step only picks one of them.
-  // In run pass9 the compare, priority and select after the product took
-  // 3.2 ns of the worst core_clk path (-2.809 ns).
   always_comb begin
-    for (int level = 0; level <= 16; level++) begin
-      for (int index = 1; index < RANGES; index++) begin
-        above[index] = (pass_level[index] <= 5'(level));
-      end
-      level_hot[level][0] = (above == '0);
-      for (int index = 1; index < RANGES; index++) begin
-        level_hot[level][index] = above[index] && ((above >> index) == '0);
-      end
-      level_is[level] = (level == 16) ? (level_step >= 5'd16) : (level_step == 5'(level));
-    end
-  end
-
-  always_comb begin
-    range_hot = '0;
-    for (int level = 0; level <= 16; level++) begin
-      range_hot = range_hot | ({RANGES{level_is[level]}} & level_hot[level]);
-    end
-  end
-
-  always_comb begin
-    for (int index = 0; index < RANGES; index++) begin
-      save_high_range[index] = (params.range_max_qp[index] == 4'd15) ? 4'd15 : (params.range_max_qp[index] + 4'd1);
-      size_low_range[index]  = (params.range_min_qp[index] > 4'd4) ? (params.range_min_qp[index] - 4'd4) : 4'd0;
+    range_hot[0] = (above == '0);
+    for (int index = 1; index < RANGES; index++) begin
+      range_hot[index] = above[index] && ((above >> index) == '0);
     end
   end
 
@@ -242,25 +199,21 @@ module dsc_rate_control
     range_offset_next = '0;
     min_qp_next       = '0;
     max_qp_next       = '0;
-    save_high_next    = '0;
-    size_low_next     = '0;
     for (int index = 0; index < RANGES; index++) begin
       range_offset_next = range_offset_next | ({6{range_hot[index]}} & params.range_bpg_offset[index]);
       min_qp_next       = min_qp_next       | ({4{range_hot[index]}} & params.range_min_qp[index]);
       max_qp_next       = max_qp_next       | ({4{range_hot[index]}} & params.range_max_qp[index]);
-      save_high_next    = save_high_next    | ({4{range_hot[index]}} & save_high_range[index]);
-      size_low_next     = size_low_next     | ({4{range_hot[index]}} & size_low_range[index]);
     end
     if (init || slice_last) begin
       range_offset_next = params.range_bpg_offset[0];
       min_qp_next       = params.range_min_qp[0];
       max_qp_next       = params.range_max_qp[0];
-      save_high_next    = save_high_range[0];
-      size_low_next     = size_low_range[0];
     end
   end
 
-  assign range_start = {range_offset_next, min_qp_next, max_qp_next, save_high_next, size_low_next};
+  assign save_high_next = (max_qp_next == 4'd15) ? 4'd15 : (max_qp_next + 4'd1);
+  assign size_low_next  = (min_qp_next > 4'd4) ? (min_qp_next - 4'd4) : 4'd0;
+  assign range_start    = {range_offset_next, min_qp_next, max_qp_next, save_high_next, size_low_next};
 
   // ==========================================================================
   // Bits per group target
@@ -270,17 +223,15 @@ module dsc_rate_control
   // on this group's sizes alone, with the bounds taken from registers.
   assign rc_size_group = 7'(rc_size_unit[0]) + 7'(rc_size_unit[1]) + 7'(rc_size_unit[2]);
 
-  // Each test is the sign of one sum of registered terms, so that no test
-  // waits for the target itself. In run pass9 the target, the excess and
-  // the raised QP were three carry chains in a row on the path from the
-  // range registers to the parse stage's QP.
-  assign target_sum    = 13'(range_offset) + 13'(target_base);
-  assign under_sum     = 13'(rc_size_group) - 13'(range_offset) - 13'(target_base) + 13'(params.rc_tgt_offset_lo);
-  assign over_sum      = 13'(coded_bits) - 13'(range_offset) - 13'(target_base) - 13'(params.rc_tgt_offset_hi);
+  assign under_bound  = 11'(range_offset) + 11'(target_base) - $signed({7'd0, params.rc_tgt_offset_lo});
+  assign over_bound   = 11'(range_offset) + 11'(target_base) + $signed({7'd0, params.rc_tgt_offset_hi});
+  assign excess_base  = target_positive ? (11'(range_offset) + 11'(target_base)) : 11'sd0;
 
-  assign target_positive = (target_sum > 13'sd0);
-  assign under_target    = (under_sum < 13'sd0);
-  assign over_target     = (coded_bits > {3'd0, params.rc_tgt_offset_hi}) && (over_sum > 13'sd0);
+  assign target_positive = (11'(range_offset) > -11'(target_base));
+  assign under_target    = ($signed({4'd0, rc_size_group}) < under_bound);
+  assign over_target     = (coded_bits > {3'd0, params.rc_tgt_offset_hi}) && ($signed({4'd0, coded_bits}) > over_bound);
+  assign excess          = $signed({4'd0, coded_bits}) - excess_base;
+  assign increase        = 10'(excess >>> 1);
 
   // ==========================================================================
   // Bit saving mode after runs of midpoint coded groups
@@ -343,34 +294,12 @@ module dsc_rate_control
     end
   end
 
-  // The raised QP is current QP + (coded bits - target) / 2, rounded down,
-  // which is (2 x current QP + coded bits - target) / 2. Its sum and its
-  // tests against both limits are formed for a positive target and for a
-  // target of zero, and the sign of the target picks one of each.
-  assign raised_positive  = 13'({current_qp, 1'b0}) + 13'(coded_bits) - target_sum;
-  assign raised_zero      = 13'({current_qp, 1'b0}) + 13'(coded_bits);
-  assign low_positive     = ($signed(raised_positive - 13'({min_qp, 1'b0})) < 13'sd0);
-  assign low_zero         = ($signed(raised_zero - 13'({min_qp, 1'b0})) < 13'sd0);
-  assign high_positive    = ($signed(raised_positive - 13'({max_qp, 1'b0}) - 13'sd2) >= 13'sd0);
-  assign high_zero        = ($signed(raised_zero - 13'({max_qp, 1'b0}) - 13'sd2) >= 13'sd0);
-  assign raised_qp        = target_positive ? raised_positive[4:1] : raised_zero[4:1];
-  assign raised_below_min = target_positive ? low_positive : low_zero;
-  assign raised_above_max = target_positive ? high_positive : high_zero;
+  assign raised_qp = $signed({7'd0, current_qp}) + 11'(increase);
 
   assign save_qp  = clamp_qp($signed({7'd0, stage_qp_q}) + ((bit_save == 2'd2) ? 11'sd2 : 11'sd0), min_qp, save_high);
   assign lower_qp = clamp_qp($signed({7'd0, stage_qp_q}) - 11'sd1, min_qp, max_qp);
   assign size_qp  = clamp_qp($signed({7'd0, stage_qp_q}) - 11'sd1, size_low, max_qp);
-  always_comb begin
-    if (!edge_raise) begin
-      edge_qp = clamp_qp($signed({7'd0, current_qp}), min_qp, max_qp);
-    end else if (raised_below_min) begin
-      edge_qp = min_qp;
-    end else if (raised_above_max) begin
-      edge_qp = max_qp;
-    end else begin
-      edge_qp = raised_qp;
-    end
-  end
+  assign edge_qp  = clamp_qp(edge_raise ? raised_qp : $signed({7'd0, current_qp}), min_qp, max_qp);
   assign hold_qp  = clamp_qp($signed({7'd0, stage_qp_q}), min_qp, max_qp);
 
   always_comb begin
