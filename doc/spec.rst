@@ -653,21 +653,25 @@ The RTL was first frozen at commit 2e63289, the RTL of the routed runs
 pass3 and pass6 (104,443 logic cells at NUM_STREAMS 4; core 2,665.44 x
 1,780.38 um, die 2,685.60 x 1,803.06 um). Their setup reports put the
 core_clk miss in the decoder's QP loop (-3.788 ns routed in pass3), and the
-rate control above, which runs one group ahead, was made for it at commit
-a83347c (106,298 logic cells; core 2,675.52 x 1,784.16 um, die 2,695.68 x
-1,806.84 um; routed run pass9). pass9's setup report then put the miss in
-the rate control's range and QP updates (-2.809 ns routed), and commit
-a57c6a8 took their serial carry chains out with the same registers. The RTL
-is now frozen at commit a57c6a8. Its synthesis gives 107,844 logic cells at
-NUM_STREAMS 4, and the outline at 54.0% and 3:2 is fixed as follows (run
-place-18, the placement of the routed run pass10).
+rate control above, which runs one group ahead, was made for it. The RTL
+is now frozen at commit a83347c, which made that change. Its synthesis
+gives 106,298 logic cells at NUM_STREAMS 4, and the outline at 54.0% and
+3:2 is fixed as follows (run place-15; the routed run pass9 keeps it, at
+53.98% starting and 69.04% final utilization).
 
 =====  ========================  ==========
 Area   Width x height (um)       Area (mm2)
 =====  ========================  ==========
-Core   2,681.76 x 1,787.94       4.795
-Die    2,701.92 x 1,810.62       4.892
+Core   2,675.52 x 1,784.16       4.774
+Die    2,695.68 x 1,806.84       4.871
 =====  ========================  ==========
+
+A later change of the rate control (commit a57c6a8, range select and QP
+raise without serial carry chains, 107,844 logic cells) was placed and
+globally routed in run pass10. It moved the routed miss from the range
+update to the buffer model register (-3.083 ns at global route against
+-2.748 ns for pass9), so commit d1c979d returned the RTL and the outline to
+a83347c.
 
 A later RTL change needs a reason from a timing or sign-off report, a
 review finding or a failing test, and the commit that makes it names that

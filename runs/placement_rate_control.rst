@@ -1,5 +1,5 @@
-Rate control paths and the synthesis script (place-16 to place-18)
-==================================================================
+Rate control paths and the synthesis script (place-16 to place-18, pass10)
+==========================================================================
 
 Three placements against place-15, the placement of pass9. All were made with ``make place`` on eight
 threads in scratch clones, slow corner, func mode, placement parasitics, from the stage's own report
@@ -17,16 +17,16 @@ placed.
 
 .. table:: Synthesis script against place-15.
 
-   ==============================  ==================  ==================
-   Figure                          place-15 (area)     place-16 (speed)
-   ==============================  ==================  ==================
-   logic cells                     106,298             92,105
-   cell area (um2)                 1,430,309           1,518,841
-   core at 54% (um)                2,675.52 x 1,784.16 2,717.28 x 1,814.40
-   core_clk WNS / TNS (ns)         -1.846 / -89.7      -2.380 / -328.4
-   core_clk failing endpoints      245                 499
-   tx_word_clk WNS (ns)            +0.087              +0.430
-   ==============================  ==================  ==================
+   ==============================  =====================  =====================
+   Figure                          place-15 (area)        place-16 (speed)
+   ==============================  =====================  =====================
+   logic cells                     106,298                92,105
+   cell area (um2)                 1,430,309              1,518,841
+   core at 54% (um)                2,675.52 x 1,784.16    2,717.28 x 1,814.40
+   core_clk WNS / TNS (ns)         -1.846 / -89.7         -2.380 / -328.4
+   core_clk failing endpoints      245                    499
+   tx_word_clk WNS (ns)            +0.087                 +0.430
+   ==============================  =====================  =====================
 
 The other clocks gained 0.3 to 1.1 ns, but core_clk lost 0.53 ns on the same path (parse results to the
 rate control's state) and TNS grew by a factor of 3.7 in a core 3.3% larger. The area script stays.
@@ -59,7 +59,8 @@ clock, the same in both): 1,009 of 1,009 equivalence cells proven. A planted fau
 from the wrong bits) leaves 4 unproven, and the proof fails. The bench passes 18 of 18 items (FIGURE
 decoder_mpixel_per_s 345.03). Coverage is 99.35% of lines and 98.06% of branches; the mutant check passes
 at 90% (27 of 30) and 95% (19 of 20), with one new survivor, number 17, on the new select (level step 7,
-range 10), which no bench picture reaches. It is listed in section 5.
+range 10), which no bench picture reached. The ratecontrol bench run
+was added for it (runs/bench_mutants.rst section 6) and catches it.
 
 3. place-17 and place-18
 ------------------------
@@ -77,7 +78,8 @@ place-17 has the range select alone; place-18 has both changes and is the placem
    core_clk failing endpoints      245           734           305
    core_clk hold WNS (ns)          -0.665        -0.696        -0.679
    tx_word_clk WNS (ns)            +0.087        -0.348        +0.320
-   rx_word_clk / axi_clk (ns)      +1.465/+2.107 +2.170/+1.171 +1.058/+0.367
+   rx_word_clk WNS (ns)            +1.465        +2.170        +1.058
+   axi_clk WNS (ns)                +2.107        +1.171        +0.367
    ==============================  ============  ============  ============
 
 4. Endpoint groups
@@ -106,10 +108,50 @@ slice-end test of the next position (7.6 ns of logic in ``u_rc_offset`` alone). 
 change: the path moved with the placement, from -0.728 ns in place-15, and it is the next RTL target.
 The placed target of -0.43 ns is missed by 2.0 ns.
 
-5. Open
+5. pass10 through global route, and the revert
+----------------------------------------------
+
+pass10 is a clean clone of f089e0b (the RTL of a57c6a8 and the flow changes of runs/full_pass_8.rst),
+with place-18's synthesis and placement, which its stamps match, then ``make signoff`` on eight threads
+for the tree and global-route stages. The tree stage ended at -2.419 ns (TNS -97.6 ns; pass9 -1.989
+ns, -98.2 ns). Global routing had no overflow and 12.89 m of wire. After the stage's repair it read::
+
+   == global route, after repair
+   worst slack max -3.08
+   worst slack min -0.00
+   tns max -443.30
+
+The same scratch script that reads pass9's global-route database gives the figures below.
+
+.. table:: Global route, slow corner, func mode (scratch script, router parasitics).
+
+   ==========================================  ==================  ==================
+   Figure                                      pass9               pass10
+   ==========================================  ==================  ==================
+   core_clk WNS / TNS (ns)                     -2.748 / -395.8     -3.083 / -441.8
+   core_clk failing endpoints                  703                 758
+   tx_word_clk / axi_clk WNS (ns)              met / met           -0.212 / -0.065
+   ==========================================  ==================  ==================
+
+Its worst path starts at the buffer model register (``u_rate_control/u_model``), which feeds the
+17 speculative range decodes: the level subtraction, the pass levels, their priority chains (area
+mapping builds each as a ripple of ``nor2_1`` and ``inv_1`` cells) and the select, 10.4 ns of logic
+into ``u_rate_control/u_state``. Placement had this path above +0.3 ns; at global route it is 3.4 ns
+worse, so the change moved the miss rather than cutting it. The QP-raise part did shorten its own
+group (range registers to the parse state), but the range update alone keeps the old worst path.
+Commit d1c979d returns the module to a83347c, and pass10 was stopped in detailed routing. The flow
+changes are carried on with the frozen RTL in run pass11 (runs/full_pass_8.rst).
+
+6. Open
 -------
 
-- Placed core_clk -2.432 ns against the target -0.43 ns (pending row
-  placed_slack_core_clk). Best placed figure so far: place-17, -1.736 ns.
-- Mutant 17 survives: the bench reaches no group with level step 7 that selects range 10 or higher.
+- The placed target of -0.43 ns stays missed after four rounds of RTL work; the best placed figure is
+  -1.736 ns (place-17, range select alone), and the frozen RTL's is -1.846 ns (place-15). Pending row
+  placed_slack_core_clk.
+- The rate control's range update (results to state, 30 to 50 levels) and the offsets of the next
+  group (``u_rc_offset``, 7.6 ns of logic from the next position's line end) are the next RTL targets.
+  A retimed range update, registered one group earlier, would change the rate control's schedule and
+  needs the model to follow.
+- The ratecontrol bench run stays: it drives the rate control into ranges 10 to 14 near a full model,
+  which no other case reaches.
 - The speed script was tried at one setting of the synthesis alone; a per-module script was not tried.

@@ -55,3 +55,4 @@ pass9-record,checks with recorded figures run again on pass9 with --record (benc
 place-16,placement of pass9's RTL synthesized with the speed script (ABC_AREA 0; trial; 92105 logic cells),-2.380,-328.429,-0.678,,,1518841,placement_rate_control.rst
 place-17,placement with the rate control's range select restructured alone (trial),-1.736,-238.233,-0.696,,,1436848,placement_rate_control.rst
 place-18,placement of the RTL frozen at a57c6a8 (range select and QP raise; build pass10),-2.432,-102.796,-0.679,,,1441322,placement_rate_control.rst
+pass10-groute,global route of place-18 (RTL a57c6a8; flow of f089e0b; after repair; stopped in detailed routing),-3.083,-441.8,0.00,0,,,placement_rate_control.rst
