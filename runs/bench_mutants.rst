@@ -438,3 +438,13 @@ slice at QP 0 and on the derived scale of 40. The generator does not check
 that the state is still reached, so the mutant must be applied again after
 any change to the model's rate control or to the derivation of the
 rate-control fields.
+
+With the rate control returned to the frozen RTL (commit d1c979d), the
+ratecontrol run stays in the bench, since it drives the rate control into
+ranges 10 to 14 near a full model, which no other case does. The
+sign-off command on a clean clone of 2c5cfa3 (``--only
+lock,design,bench,coverage,mutants``) passed: bench 19 of 19 items over
+the twelve runs (29.94 s of simulation), lines 99.34% and branches
+98.03%, mutants 28 of 30 (93.3%) and control mutants 19 of 20 (95%). The
+survivors are those of pass9: mutants 0 and 8, which the proofs show
+equivalent, and control mutant 101 in pixel_out, which stays open.
