@@ -142,7 +142,18 @@ group (range registers to the parse state), but the range update alone keeps the
 Commit d1c979d returns the module to a83347c, and pass10 was stopped in detailed routing. The flow
 changes are carried on with the frozen RTL in run pass11 (runs/full_pass_8.rst).
 
-6. Open
+6. place-19: the QP raise alone (trial)
+---------------------------------------
+
+A scratch clone of d1c979d took the QP-raise part of a57c6a8 alone (proved equivalent to a83347c's
+module in the same way, 1,023 of 1,023 cells) through ``make place`` on six threads: 106,372 logic
+cells, core_clk -1.750 ns (TNS -117.1 ns, 416 endpoints), tx_word_clk +0.148 ns, the other clocks met.
+Its worst groups are the range update (-1.750 ns) and the parse results through the QP update to the
+parse state (-1.639 ns), so the QP raise moved that group's start from the range registers to the parse
+results without shortening it much. Against place-15 (-1.846 ns, TNS -89.7 ns) the gain is within the
+spread of placements, and the change was not taken.
+
+7. Open
 -------
 
 - The placed target of -0.43 ns stays missed after four rounds of RTL work; the best placed figure is

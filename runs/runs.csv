@@ -57,3 +57,4 @@ place-17,placement with the rate control's range select restructured alone (tria
 place-18,placement of the RTL frozen at a57c6a8 (range select and QP raise; build pass10),-2.432,-102.796,-0.679,,,1441322,placement_rate_control.rst
 pass10-groute,global route of place-18 (RTL a57c6a8; flow of f089e0b; after repair; stopped in detailed routing),-3.083,-441.8,0.00,0,,,placement_rate_control.rst
 gr-trial,tree and global route of pass9 placement with the flow changes (seven threads; trial; after repair),-2.859,-498.8,0.05,0,,,full_pass_8.rst
+place-19,placement with the QP raise of a57c6a8 alone (trial; six threads),-1.750,-117.088,-0.672,,,1430417,placement_rate_control.rst
