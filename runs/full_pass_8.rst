@@ -36,7 +36,9 @@ to their balance against each other.
 -----------------------------
 
 A scratch clone of 5ae5233 with the changes applied ran the tree and global-route stages from pass9's
-detail-placed database on seven threads (so its tree differs from pass9's, which was built on eight).
+detail-placed database on seven threads. Its tree differs from pass9's through the tree-stage change.
+Its tree-stage and global-route databases later came out byte-identical to those of pass11 (section 3),
+built on eight threads, so its figures are pass11's.
 Its first global-route stage stopped in the chain removal that follows the setup repair::
 
    global route: 91 rebuffer chain cells removed, setup before -2.754 ns (TNS -496.763)
@@ -73,9 +75,10 @@ the own clock report takes it (registers outside the scheduled groups, macros le
    =======================================  ==================  ==================
 
 The padding takes rx_word_clk and pix_clk under the 0.6 ns bar on the router's wires, and the tx clock
-buffer keeps to its limit. The tree built on seven threads gave tx_word_clk a skew of 0.586 ns, close to
-the bar, and core_clk 0.1 ns less setup slack and 100 ns more TNS, part of which is the chain removal
-that this stage no longer makes.
+buffer keeps to its limit. The new tree gives tx_word_clk a skew of 0.586 ns, close to the bar, and
+core_clk 0.1 ns less setup slack and 100 ns more TNS, part of which is the chain removal that this stage
+no longer makes. None of these is a sign-off figure yet: the router's parasitics read pass9's routed
+skews of rx_word_clk and pix_clk 0.15 ns high and 0.08 ns low.
 
 The ECO stage's new steps were run on pass9's filled database by a copy of eco.tcl cut after the hold
 repair (two threads, no reroute): 37 nets buffered at their drivers (31 in pass9's own ECO stage),
@@ -89,3 +92,19 @@ buffer of pass9's tree, which the tree-stage change removes.
 pass11 is a clean clone of d1c979d (frozen RTL a83347c, flow with the changes above). Its stamps match
 pass9's synthesis and placement, which were copied in, so ``make signoff`` (eight threads, fourteen for
 detailed routing and after) started at the tree stage.
+
+Its tree stage printed the same lines as the trial's::
+
+   tree stage: 155 rebuffer chain cells removed, setup before -2.057 ns (TNS -205.565)
+   tree stage, second round: after removal and sizing, setup -1.989 ns (TNS -103.154)
+
+and global routing (no overflow, 12.57 m of wire against pass9's 12.53 m) ended::
+
+   == global route, after repair
+   worst slack max -2.83
+   worst slack min 0.05
+   tns max -497.28
+
+Both databases are byte-identical to the trial's, so the table of section 2 holds for pass11. Detailed
+routing started at 17:21 on fourteen threads. The later stages, the ECO with its new steps, the own
+checks and the sign-off run have no figures yet, and pass9 stays the run of record until they do.

@@ -58,3 +58,4 @@ place-18,placement of the RTL frozen at a57c6a8 (range select and QP raise; buil
 pass10-groute,global route of place-18 (RTL a57c6a8; flow of f089e0b; after repair; stopped in detailed routing),-3.083,-441.8,0.00,0,,,placement_rate_control.rst
 gr-trial,tree and global route of pass9 placement with the flow changes (seven threads; trial; after repair),-2.859,-498.8,0.05,0,,,full_pass_8.rst
 place-19,placement with the QP raise of a57c6a8 alone (trial; six threads),-1.750,-117.088,-0.672,,,1430417,placement_rate_control.rst
+pass11-groute,global route of place-15 with the flow of d1c979d (frozen RTL; after repair; byte-identical to gr-trial),-2.83,-497.28,0.05,0,,,full_pass_8.rst

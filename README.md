@@ -56,19 +56,44 @@ and brings core_clk insertion from 4.246 to 3.011 ns and its skew from
 2.008 to 0.929 ns. It adds a pix_clk skew miss (0.808 ns) and its
 rx_word_clk skew is 0.713 ns (pass6 0.637 ns).
 
-Since pass9's clone was made, one change is in the repository: the
-pictures case draws one picture from another seed, so that a second
-picture catches a rate-control mutant (commit 6621015,
-runs/bench_mutants.rst section 5). pass9's sign-off run used the earlier
-cases; with the new ones the bench check passes 18 of 18 items, and
-coverage and mutants give the same figures as in pass9's run.
+Since pass9's clone was made, these changes are in the repository. The
+flow's tree stage keeps its copies for loads behind a macro within the
+fanout limit, the global-route stage pads rx_word_clk and pix_clk branches
+whose registers all arrive early and no longer removes rebuffer chains
+after its repair, and the ECO stage sizes each clock's worst path and
+buffers nets that break a slew or capacitance limit on the extracted wires
+(runs/full_pass_8.rst). A trial of these on pass9's placement took the
+rx_word_clk and pix_clk skews at global route from 0.867 and 0.727 ns to
+0.462 and 0.436 ns, and the ECO sizing took tx_word_clk's worst path on
+pass9's filled database from -0.539 to +0.026 ns on the stage's estimate.
+Run pass11, a clean clone of the frozen RTL with these changes, is under
+way (commit d1c979d, with pass9's synthesis and placement, which its
+stamps match). The bench has a twelfth run, ratecontrol, which drives the rate control into its top
+ranges near a full buffer model (runs/bench_mutants.rst section 6). A
+change of the rate control (commit a57c6a8) was placed and globally routed
+in run pass10 and returned, since it moved the routed miss rather than
+cutting it (runs/placement_rate_control.rst). The RTL stays frozen at
+a83347c.
+
+pass11 has been through the tree stage and global route. Its tree stage
+ended at -1.989 ns (TNS -103.2 ns; pass9 -1.989 ns, -98.2 ns), and global
+routing, without overflow, at -2.83 ns (TNS -497.3 ns, hold +0.05 ns)
+after the stage's repair, against pass9's -2.75 ns (TNS -390.3 ns). On the
+router's wires its skews are rx_word_clk 0.462 ns, pix_clk 0.436 ns,
+tx_word_clk 0.586 ns and core_clk 0.964 ns, and no clock pin is over the
+fanout limit. Detailed routing, the ECO stage with its new steps, the own
+checks and the sign-off run have not reached it yet, so none of its
+figures is a sign-off figure.
 
 Closed:
 
 - Bench: all eleven runs pass in the pass9 sign-off run (18 of 18 items),
-  and the workload run measures 345.03 Mpixel/s against 345.0.
+  and the workload run measures 345.03 Mpixel/s against 345.0. With the
+  twelfth run, ratecontrol, the sign-off command on a clean clone of
+  2c5cfa3 passes 19 of 19 items in 29.94 s of simulation.
 - Coverage (99.34% of lines, 98.03% of branches) and mutants (93.3%,
-  control 95%) pass in the pass9 sign-off run. It leaves three
+  control 95%) pass in the pass9 sign-off run, and with the same figures
+  on the twelve-run bench (clone of 2c5cfa3). They leave three
   survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
   tests/proofs/rc_offset_increment_first.sh, which run in CI, and
   pixel_out's underrun count (open, below). The other survivors of
@@ -102,25 +127,33 @@ Open (each stands in signoff/pending with its figure):
 - core_clk setup: -2.809 ns at slow, in the decoder's rate control
   (u_entropy/u_results to u_rate_control/u_state); 1,503 endpoints fail
   with tx_word_clk's, TNS -824.4 ns. The placed target (-0.43 ns) has been
-  missed by three attempts: RTL rounds up to place-9 (-2.435 ns), the QP
+  missed by four attempts: RTL rounds up to place-9 (-2.435 ns), the QP
   lookahead with a held parameter shadow and rate-control cuts (place-10
-  to place-11d, -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), and
-  the lookahead with the rebuffer-chain removal (place-15, -1.846 ns). The
-  remaining paths keep 30 to 50 levels of logic.
+  to place-11d, -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), the
+  lookahead with the rebuffer-chain removal (place-15, -1.846 ns), and a
+  rate-control select without serial carry chains (place-17 -1.736 ns,
+  place-18 -2.432 ns, returned after pass10's global route,
+  runs/placement_rate_control.rst). The remaining paths keep 30 to 50
+  levels of logic.
 - tx_word_clk setup -0.545 ns at slow: the frame-buffer pointer
   synchronizer to forward_tx's t1_class, 25 levels through sg13g2_inv_1
-  and buf_1 drivers on long wires, which the ECO stage, sizing only on
-  the worst endpoint's path, leaves.
+  and buf_1 drivers on long wires, which pass9's ECO stage, sizing only on
+  the worst endpoint's path, left. The ECO stage now sizes each clock's
+  worst path; no routed run has it yet.
 - Clock tree (own checks): core_clk insertion 3.011 ns at slow (limit
   2.7 ns) and skew 0.929 ns (limit 0.6 ns), set by line-buffer leaves in
   the channels beside the line buffers; rx_word_clk skew 0.713 ns, since
   the frame buffer's gated branches (1.71 ns) are not balanced against
   the free tree (2.0 to 2.43 ns); pix_clk skew 0.808 ns, from ten raster
   registers on leaf copies that the tree stage made for loads behind a
-  macro.
+  macro. The global-route stage now pads the early rx_word_clk and pix_clk
+  branches (pass11 at global route: 0.462 and 0.436 ns on the router's
+  wires); no detailed-routed run has it yet.
 - Electrical: one pin over the capacitance limit (617.8 fF against 600,
-  a line-buffer data net) and one clock buffer over the fanout limit
-  (clkbuf_1_0_0_tx_word_clk, 9 against 8) at slow.
+  a line-buffer enable net) and one clock buffer over the fanout limit
+  (clkbuf_1_0_0_tx_word_clk, 9 against 8) at slow. The tree and ECO
+  stages now answer both (pass11 at global route: no clock pin over the
+  fanout limit); no detailed-routed run has them yet.
 - Utilization: a 100 um window at (1700, 300) um is 101.6% dense against
   65%.
 - One surviving mutant has no test: pixel_out's underrun count sent one
@@ -164,8 +197,8 @@ same database. pass6's figure follows where it helps.
 | Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass9 |
 | Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass9 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 11 of 11 runs, 18 of 18 items | pass9 sign-off; current cases |
-| Bench runtime | under 40 s | 27.99 s | pass9 sign-off |
+| Bench | every run passes | 11 of 11 runs, 18 of 18 items; 12 of 12 runs, 19 of 19 items with the current cases | pass9 sign-off; clone of 2c5cfa3 |
+| Bench runtime | under 40 s | 27.99 s; 29.94 s with the current cases | pass9 sign-off; clone of 2c5cfa3 |
 
 ## Tools
 
