@@ -443,6 +443,210 @@ proc copy_driver {block inst far master location feed} {
 }
 
 set behind 0
+# Copies of several drivers whose far loads share one channel share one
+# feed. In pass11 the eleven level-7 buffers of core_clk that serve the
+# channel between u_lb0 and u_lb1 each got a copy at the channel's west
+# mouth, each fed from its own level-4 net through buf_16 repeaters laid
+# along one path round u_lb2 and u_lb1, and those registers arrived 0.3 ns
+# after the rest of the tree (2.90 ns against 2.60 on global-route wires).
+# Such a cluster now gets one repeated feed to buffers at the mouth, tapped
+# from the tree net whose estimated arrival there, with the run on to the
+# copies, matches the drivers' own input arrival; the copies stand among
+# their loads. A lone copy takes the same kind of feed where a tree net
+# above its own comes 0.1 ns nearer that arrival.
+
+# Tree nets above a net: the driver's input net, then on up, through buffers
+proc net_ancestors {net} {
+  set found {}
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend found $net
+  }
+  return $found
+}
+
+# Repeated line from a net's driver to a point; returns the net at the point
+proc repeated_line {block macros location feed name} {
+  set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_probe]
+  connect_far $block $macros [$probe findITerm A] $location $feed $name
+  set net [[$probe findITerm A] getNet]
+  odb::dbInst_destroy $probe
+  return $net
+}
+
+set channel_delay_per_um 0.00044
+set channel_buffer_delay 0.14
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Single-copy feeds, each with its own mouth
+set singles {}
+dict for {feed_name entries} $feeds {
+  if {[llength $entries] != 1} continue
+  lassign [lindex $entries 0] inst far points
+  set feed [$block findNet $feed_name]
+  lassign [[net_driver $feed] getAvgXY] found source_x source_y
+  set location [mouth $macro_boxes $core $source_x $source_y $points]
+  if {$location eq ""} continue
+  lappend singles [list $feed_name $location [arrival [get_pins [$inst getName]/A] slow]]
+}
+
+# Clusters of mouths within 100 um of each other whose drivers' input
+# arrivals lie within 0.15 ns, so that copies of one tree level share a feed
+set clusters {}
+foreach single $singles {
+  lassign $single feed_name location target
+  set placed 0
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    lassign [lindex $cluster 0 1] x y
+    if {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1]) <= 100 * $units &&
+        abs($target - [lindex $cluster 0 2]) <= 0.15} {
+      lset clusters $index [linsert $cluster end $single]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend clusters [list $single]
+  }
+}
+
+set channel_trunks 0
+set channel_count 0
+foreach cluster $clusters {
+  set names [lmap single $cluster {lindex $single 0}]
+
+  # Common ancestors of the feeds, nearest first
+  set common [lmap net [net_ancestors [$block findNet [lindex $names 0]]] {$net getName}]
+  set common [linsert $common 0 [lindex $names 0]]
+  foreach feed_name [lrange $names 1 end] {
+    set own [lmap net [net_ancestors [$block findNet $feed_name]] {$net getName}]
+    set own [linsert $own 0 $feed_name]
+    set kept {}
+    foreach name $common {
+      if {[lsearch -exact $own $name] >= 0} {
+        lappend kept $name
+      }
+    }
+    set common $kept
+  }
+  if {[llength $common] == 0} {
+    puts "clock channel at ([expr {[lindex $cluster 0 1 0] / $units}], [expr {[lindex $cluster 0 1 1] / $units}]): feeds share no tree net"
+    continue
+  }
+
+  # The copies' drivers' input arrival is the target
+  set x [mean [lmap single $cluster {lindex $single 1 0}]]
+  set y [mean [lmap single $cluster {lindex $single 1 1}]]
+  set point [list [expr {int($x)}] [expr {int($y)}]]
+  if {[inside_macro $macro_boxes {*}$point] || ![on_row $row_boxes {*}$point]} {
+    set point [lmap value [lindex $cluster 0 1] {expr {int($value)}}]
+  }
+  set target [mean [lmap single $cluster {lindex $single 2}]]
+
+  # Each copy stands among its loads where the mouth reaches them; the mean
+  # run from the mouth to the copies counts into the estimate
+  set locations [dict create]
+  set inner 0.0
+  foreach feed_name $names {
+    lassign [lindex [dict get $feeds $feed_name] 0] inst far points
+    set x [mean [lmap p $points {lindex $p 0}]]
+    set y [mean [lmap p $points {lindex $p 1}]]
+    set location [list $x $y]
+    if {[inside_macro $macro_boxes $x $y] || ![on_row $row_boxes $x $y]
+        || [separated $macro_boxes {*}$point $x $y]
+        || ![reaches $macro_boxes $x $y $points]} {
+      set location $point
+    }
+    dict set locations $feed_name $location
+    set inner [expr {$inner + (abs([lindex $location 0] - [lindex $point 0]) +
+                               abs([lindex $location 1] - [lindex $point 1])) / double($units)}]
+  }
+  set inner [expr {$inner / [llength $names]}]
+
+  set best ""
+  set best_error 1e9
+  foreach name $common {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    if {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]] >= 8} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {[separated $macro_boxes $driver_x $driver_y {*}$point]} continue
+    set distance [expr {(abs($driver_x - [lindex $point 0]) + abs($driver_y - [lindex $point 1])) / double($units)}]
+    set estimate [expr {[arrival [get_pins [[$driver getInst] getName]/X] slow] +
+                        $channel_delay_per_um * ($distance + $inner) + $channel_buffer_delay}]
+    if {abs($estimate - $target) < $best_error} {
+      set best $net
+      set best_error [expr {abs($estimate - $target)}]
+      set best_estimate $estimate
+    }
+  }
+  if {$best eq ""} {
+    puts "clock channel at ([expr {[lindex $cluster 0 1 0] / $units}], [expr {[lindex $cluster 0 1 1] / $units}]): no tree net reaches the mouth"
+    continue
+  }
+  # A lone copy keeps the plain copy below unless the shared kind of feed
+  # comes 0.1 ns nearer its target than the plain copy's own feed
+  if {[llength $cluster] == 1} {
+    set own [$block findNet [lindex $names 0]]
+    lassign [[net_driver $own] getAvgXY] found own_x own_y
+    set distance [expr {(abs($own_x - [lindex $point 0]) + abs($own_y - [lindex $point 1])) / double($units)}]
+    set plain [expr {[arrival [get_pins [[[net_driver $own] getInst] getName]/X] slow] +
+                     $channel_delay_per_um * ($distance + $inner)}]
+    if {$best_error + 0.1 > abs($plain - $target)} continue
+  }
+
+  # One repeated line to the mouth, and up to eight copies a mouth buffer
+  set line [repeated_line $block $macro_boxes $point $best clock_channel_${channel_count}]
+  set chunk {}
+  set chunks {}
+  foreach name $names {
+    lappend chunk $name
+    if {[llength $chunk] == 8} {
+      lappend chunks $chunk
+      set chunk {}
+    }
+  }
+  if {[llength $chunk] > 0} {
+    lappend chunks $chunk
+  }
+  set index 0
+  foreach chunk $chunks {
+    set trunk [odb::dbInst_create $block $buf16 clock_channel_${channel_count}_$index]
+    set trunk_net [odb::dbNet_create $block clock_channel_${channel_count}_$index]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $line
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation {*}$point
+    $trunk setPlacementStatus PLACED
+    incr index
+    incr channel_trunks
+    foreach feed_name $chunk {
+      lassign [lindex [dict get $feeds $feed_name] 0] inst far points
+      set location [dict get $locations $feed_name]
+      set copy [copy_driver $block $inst $far [$inst getMaster] $location $trunk_net]
+      lassign [$copy getLocation] copy_x copy_y
+      incr behind
+      puts [format "clock net %s: %d loads behind a macro to %s at (%.0f, %.0f), channel feed" \
+        [[[$inst findITerm X] getNet] getName] [llength $far] [$copy getName] \
+        [expr {$copy_x / $units}] [expr {$copy_y / $units}]]
+      dict unset feeds $feed_name
+    }
+  }
+  incr channel_count
+  puts [format "clock channel at (%.0f, %.0f): %d copies on %s, %d mouth buffers, estimate %.3f ns against %.3f" \
+    [expr {[lindex $point 0] / $units}] [expr {[lindex $point 1] / $units}] [llength $names] \
+    [$best getName] $index $best_estimate $target]
+}
+puts "clock channels with a shared feed: $channel_trunks mouth buffers"
+
 set trunks 0
 set mouth_buffers [dict create]
 dict for {feed_name entries} $feeds {
@@ -547,6 +751,9 @@ if {$behind > 0} {
 # because the tree builder skips a net that has a buffer already. The wire
 # from it to the tree's root, up to a millimetre, gets repeaters at the
 # resizer's own spacing. A 300 um spacing put 174 repeaters into the tree.
+# The channel feeds estimated the trees' parasitics before the tree was
+# edited, so they are estimated again first (else EST-0104).
+estimate_parasitics -placement
 foreach clock $clocks {
   set bterm [$block findBTerm $clock]
   lassign [$bterm getFirstPinLocation] found x y

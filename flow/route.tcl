@@ -306,7 +306,7 @@ for {set round 0} {$round < 2} {incr round} {
 
 estimate_parasitics -global_routing
 
-# Early branches of rx_word_clk and pix_clk
+# Early branches of rx_word_clk, pix_clk and core_clk
 #
 # Their trees are balanced only down to the clock gates and to the leaf
 # copies above, so whole branches can arrive early. In pass9 the frame
@@ -315,9 +315,11 @@ estimate_parasitics -global_routing
 # 1.70 ns against 2.30 ns for ten raster registers behind leaf copies
 # (0.808 ns). A branch whose registers all arrive early gets a delay chain
 # at its input that lifts it to 0.45 ns under the latest register; a branch
-# that also holds late registers is opened further down. core_clk and
-# axi_clk are left alone, since their arrivals are set by the schedule and
-# by their balance against each other.
+# that also holds late registers is opened further down. core_clk's early
+# branches are padded the same way (pass9: line-buffer write-data registers
+# behind their clock gate at 2.08 ns against 3.01 ns, skew 0.929 ns), its
+# scheduled groups left out, before the balance against axi_clk below.
+# axi_clk is left to that balance.
 proc branch_output {iterm} {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -332,16 +334,25 @@ proc branch_output {iterm} {
 
 # Earliest and latest register arrival under each input pin of a tree net
 proc branch_span {net} {
-  global branches
+  global branches scheduled_nets
   set low 1e9
   set high -1e9
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    # Scheduled groups keep the arrivals that the schedule gives them: they
+    # are left out of the spans, and a branch that feeds one is not padded
+    if {[string match *schedule_* [[$iterm getInst] getName]]} {
+      dict set scheduled_nets [$net getName] 1
+      continue
+    }
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set output [branch_output $iterm]
     if {$output ne ""} {
       if {[$output getNet] eq "NULL"} continue
       lassign [branch_span [$output getNet]] early late
+      if {[dict exists $scheduled_nets [[$output getNet] getName]]} {
+        dict set scheduled_nets [$net getName] 1
+      }
     } else {
       set early [get_property [get_pins $name] arrival_max_rise]
       if {![string is double -strict $early]} continue
@@ -356,7 +367,7 @@ proc branch_span {net} {
 }
 
 proc branch_pads {net floor ceiling} {
-  global branches
+  global branches scheduled_nets
   set pads {}
   foreach iterm [$net getITerms] {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -365,7 +376,9 @@ proc branch_pads {net floor ceiling} {
     set need [expr {$floor - $early}]
     set room [expr {$ceiling - $late}]
     if {$need < 0.05} continue
-    if {$room >= $need} {
+    if {$output ne "" && [dict exists $scheduled_nets [[$output getNet] getName]]} {
+      lappend pads {*}[branch_pads [$output getNet] $floor $ceiling]
+    } elseif {$room >= $need} {
       lappend pads $name $need
     } elseif {$output ne ""} {
       lappend pads {*}[branch_pads [$output getNet] $floor $ceiling]
@@ -382,8 +395,9 @@ set delay_steps {
   sg13g2_buf_1         0.08
 }
 set padded 0
-foreach clock {rx_word_clk pix_clk} {
+foreach clock {rx_word_clk pix_clk core_clk} {
   set branches [dict create]
+  set scheduled_nets [dict create]
   set root [[[ord::get_db_block] findBTerm $clock] getNet]
   lassign [branch_span $root] low high
   set pads [branch_pads $root [expr {$high - 0.45}] [expr {$high - 0.03}]]
@@ -548,6 +562,42 @@ if {$trims > 0} {
   legalize_and_reroute clocks
   estimate_parasitics -global_routing
   report_clocks "after trim"
+}
+
+# On the router's wires a trim cell can give more than its step: in pass11
+# a sg13g2_dlygate4sd1_1 and a sg13g2_buf_1 for 0.35 ns gave 0.43 ns, and
+# line_buffer_cg, 0.082 ns late here, ended 0.191 ns late once extracted. A
+# group late by more than 0.05 ns now gives back the trim cells that fit its
+# lateness.
+set returned 0
+dict for {group entry} $skew_schedule {
+  set late [expr {[mean [lmap pin [schedule_pins $entry] {arrival $pin slow}]] - [dict get $entry target]}]
+  if {$late <= 0.05} continue
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *schedule_${group}_trim* [$inst getName]] && [dict exists $delay_cells $master]} {
+      lappend candidates [list [$inst getName] $master [dict get $delay_cells $master]]
+    }
+  }
+  set dropped {}
+  foreach candidate [lsort -real -index 2 $candidates] {
+    lassign $candidate name master step
+    if {$late >= $step - 0.03} {
+      lappend dropped $master
+      remove_buffers [get_cells $name]
+      set late [expr {$late - $step}]
+    }
+  }
+  if {[llength $dropped] > 0} {
+    puts [format "schedule %-20s late, %d trim cells returned: %s" $group [llength $dropped] $dropped]
+    incr returned [llength $dropped]
+  }
+}
+if {$returned > 0} {
+  legalize_and_reroute clocks_returned
+  estimate_parasitics -global_routing
+  report_clocks "after trim returns"
 }
 
 estimate_parasitics -global_routing

@@ -93,11 +93,19 @@ foreach inst [$block getInsts] {
 set worst 0.0
 set worst_window ""
 set counted 0
+set over 0
+set all_rows 0.0
+set all_cells 0.0
 dict for {key rows} $row_area {
   if {$rows < 0.5 * $window * $window} continue
   incr counted
   set used [expr {[dict exists $cell_area $key] ? [dict get $cell_area $key] : 0}]
   set density [expr {100.0 * $used / $rows}]
+  set all_rows  [expr {$all_rows + $rows}]
+  set all_cells [expr {$all_cells + $used}]
+  if {$density > $density_limit} {
+    incr over
+  }
   if {$density > $worst} {
     set worst $density
     lassign $key column line
@@ -107,6 +115,10 @@ dict for {key rows} $row_area {
 puts [format "%-30s %.2f" density_max_pct $worst]
 puts [format "%-30s %s" density_max_window_um "($worst_window)"]
 puts [format "%-30s %d" density_windows $counted]
+puts [format "%-30s %d" density_windows_over_limit $over]
+if {$counted > 0} {
+  puts [format "%-30s %.2f" density_mean_pct [expr {100.0 * $all_cells / $all_rows}]]
+}
 
 set failed 0
 if {abs($start - $start_target) > $start_margin} {
