@@ -610,6 +610,18 @@ delay on the placed design from 3.93 to 2.77 ns. Each clock port then
 drives one sg13g2_buf_16 at its pin. Each group hangs on the tree net that
 reaches its buffer earliest, and the design is legalized.
 
+Registers that a macro separates from their tree buffer move to a copy of
+that buffer among them, fed through the mouth of their channel by
+sg13g2_buf_16 repeaters at most 300 um apart along a path that crosses no
+macro, since Metal5 crosses the macros only east to west and Metal4 is
+blocked over them. Copies whose loads share one channel share one feed,
+tapped from the tree net whose estimated arrival at the mouth matches the
+copied buffers' own input arrival, so that the channel's registers keep
+their place in the tree's arrival spread. After global routing, branches
+of core_clk, rx_word_clk and pix_clk whose registers all arrive more than
+0.45 ns before the clock's latest register get delay cells at their
+input; branches that feed a scheduled group are left to the schedule.
+
 axi_clk is balanced against core_clk only after the groups hang and are
 legalized, because those steps move the mean register arrivals by about
 0.3 ns. Buffers are added at the root of the earlier tree while they

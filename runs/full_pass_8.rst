@@ -106,5 +106,195 @@ and global routing (no overflow, 12.57 m of wire against pass9's 12.53 m) ended:
    tns max -497.28
 
 Both databases are byte-identical to the trial's, so the table of section 2 holds for pass11. Detailed
-routing started at 17:21 on fourteen threads. The later stages, the ECO with its new steps, the own
-checks and the sign-off run have no figures yet, and pass9 stays the run of record until they do.
+routing started on fourteen threads; the session that started it ended during its pin access, and
+``make signoff`` in the same clone (pulled to 3aefe70, which changed records only) took it up again at
+that stage.
+
+4. pass11 from detailed routing to sign-off
+-------------------------------------------
+
+Detailed routing took 53:58 on fourteen threads and ended with no violation. Antenna repair found 79
+nets, inserted 132 diodes and 10 jumpers in its first round and 2 diodes in its second, and left none;
+the fill step placed 158,756 filler cells. The ECO stage printed::
+
+   eco: before func  slow  setup   -2.729  -1020.450  hold   -0.029     -0.029  slew   12  cap   40
+   eco: before func  fast  setup    2.294      0.000  hold   -0.072     -0.295  slew    3  cap    6
+   eco: 46 nets buffered at their drivers
+   eco: tx_word_clk worst path sized, -0.406 to 0.011 ns
+   eco: core_clk worst path sized, -2.711 to -2.552 ns
+   eco: 192 cells new, resized or moved, 379 nets to route again
+   eco: after  func  slow  setup   -2.648  -1013.820  hold    0.099      0.000  slew    1  cap    1
+   eco: after  func  fast  setup    2.294      0.000  hold    0.042      0.000  slew    1  cap    0
+
+The own checks (``make checks``) on the final database:
+
+.. table:: Own checks, pass11 against pass9 (slow corner unless stated).
+
+   ==========================================  ====================  ====================  =======
+   Figure                                      pass9                 pass11                limit
+   ==========================================  ====================  ====================  =======
+   core_clk insertion (slow / fast)            3.011 / 1.444 ns      3.085 / 1.493 ns      2.7 ns
+   core_clk skew (slow / fast)                 0.929 / 0.470 ns      1.091 / 0.521 ns      0.6 ns
+   axi_clk, rx_word_clk skew                   0.233, 0.713 ns       0.241, 0.309 ns       0.6 ns
+   tx_word_clk, pix_clk skew                   0.368, 0.808 ns       0.576, 0.553 ns       0.6 ns
+   axi_clk mean less core_clk (slow / fast)    -0.023 / -0.093 ns    -0.128 / -0.142 ns    0.15 ns
+   scheduled groups, worst error at slow       +0.118 ns             +0.191 ns             0.15 ns
+                                               (line_buffer_cg)      (line_buffer_cg)
+   hold buffers                                1.09%                 1.20% (25,768 um2)    8%
+   density, worst 100 um window                101.6%                101.8%                65%
+   scan flush, reset simulation, TopMetal2     pass                  pass                  
+   ==========================================  ====================  ====================  =======
+
+The padding took rx_word_clk and pix_clk under the bar on the extracted wires, as it did on the router's.
+core_clk's insertion and skew grew, and line_buffer_cg, 1.432 ns after its trim cells at global route
+(target 1.350 ns), ended 0.191 ns late: two trim cells chosen for 0.35 ns gave 0.43 ns on the router's
+wires and 0.54 ns once extracted.
+
+The sign-off run (``signoff run``, version 1.6d) was killed by the kernel's out-of-memory killer after
+1,536 s: its python process held 12.2 GB while its own design-rule and LVS jobs ran beside a separate
+DRC run of the same GDS (started early to save time) and the global-route trial of section 5. Two
+sign-off runs at once, or one beside an eight-thread flow stage, do not fit this machine's 47 GB. Its
+results up to then, as printed:
+
+.. table:: pass11 sign-off checks, first run (killed after 1,536 s).
+
+   ============  =======  ========================================================================
+   check         result   figure
+   ============  =======  ========================================================================
+   size          OPEN     106,298 logic cells (pending row)
+   slack         OPEN     setup -2.6484 ns at slow, u_entropy/u_results to u_rate_control/u_state;
+                          1,590 of 25,530 endpoints, TNS -1,014 ns; tx_word_clk -0.0199 ns
+                          (setup.rpt); hold +0.0424 ns worst (fast)
+   electrical    OPEN     8 of 19 items fail on two macro pins: slew at u_lb1's A_ADDR[6] 0.7735 ns
+                          at slow (limit 0.5952; 0.6198 typical, 0.5084 fast), capacitance at
+                          u_lb2's A_DOUT[7] 65.39 fF at slow (limit 64), in both modes
+   clocks        PASS     34 of 34
+   bench         PASS     19 of 19
+   others        PASS     design, placement, structure, antenna, crossings, equiv, coverage,
+                          mutants, grid, macros, parasitics, corners, gatesim, exceptions,
+                          constrained, sdc, power
+   ============  =======  ========================================================================
+
+The checks it had not reached ran as two runs with their own output folders: ``--only drc`` (started on
+the GDS before the own checks) and ``--only ir,lvs,rtl,routing``.
+
+The second part passed all four: routing (6 of 6 items; 9.905 m of wire), ir (2 of 2; 0.798% on VSS,
+9.57 mV at clkbuf_4_8_0_core_clk_regs, 0.066% on VDD), lvs (12 of 12; the SRAMs are the kit's black
+boxes) and rtl (7 of 7; its note says that 2 of 39,002 compare points rest on 20,000 random cycles, so
+that part is not a full proof).
+
+The DRC part was started at 20:32 pinned to one core, so that it would not slow the own checks. The
+command then read one CPU and ran the kit's maximal deck as one single-thread job on the whole GDS,
+where pass9's run split it into six decks side by side (the longest took 7,500 s). It had not ended
+when this record was written, after 2 h 10 min, so pass11 has no DRC result yet; pass9's DRC, on the
+same flow up to the changes of this run, found no violation.
+
+The checks behind the recorded figures then ran once more with ``--record`` (run pass11-record:
+``--only bench,size,placement,routing,power,slack,constrained,exceptions,clocks,record``). Every check
+gave the verdict of the first run (size and slack open, the rest pass), and runs/signoff.csv now holds
+pass11's 14 figures: 345.03 Mpixel/s (27.05 s of simulation), 119,061 synthesized cells, 2.159 mm2 of
+cells, 9.905 m of wire, 67.32 mW, setup -2.6484 ns, hold +0.0424 ns, 61,247 timed and 19,048 excepted
+endpoints.
+
+tx_word_clk's worst path, sized by the ECO stage to +0.011 ns on its estimate, reads -0.0199 ns in
+sign-off: the same frame-buffer pointer synchronizer to t1_class, now through chains of
+``sg13g2_buf_1`` placement buffers at fanout 8 (0.43 to 0.49 ns each). The two electrical pins are new:
+the ECO stage buffers a net over its limit at the driver, and these two were over after its own round
+(``slew 1 cap 1``), which it does not repeat.
+
+5. Channel feeds and core_clk branch padding (trials on pass11's placement)
+---------------------------------------------------------------------------
+
+pass11's late core_clk registers, read on its global-route database with the router's parasitics
+(scratch script), sit in the channel between u_lb0 and u_lb1 (x 2,200 to 2,660 um, y 260 to 355 um):
+eleven level-7 buffers of the register tree had a copy at the channel's west mouth (1,876, ~300 um),
+each fed from its own level-4 net through buf_16 repeaters round u_lb2 and u_lb1. The latest register's
+clock path::
+
+   clkbuf_4_9_0_core_clk_regs/X (2,569, 851)                            6.130
+   clkbuf_7_77__f_core_clk_regs/X                                       6.332
+   clkbuf_7_77__f_core_clk_regs_mouth_repeat_0 .. _3 (2,282 .. 1,857)   6.865
+   clkbuf_7_77__f_core_clk_regs_mouth/X (1,880, 310)                    7.030
+   clkbuf_leaf_489_core_clk_regs/X (2,661, 348)                         7.300
+
+0.87 ns from the level-7 output to the mouth buffer's output, for a level that takes about 0.17 ns
+elsewhere, and 0.3 ns later than the rest of the tree. The tree stage (cts.tcl) now gives such
+copies one feed: copies whose mouths lie within 100 um and whose drivers' input arrivals lie within
+0.15 ns form a cluster; one repeated line runs from the tree net whose estimated arrival at the mouth
+(0.44 ps per um of repeated line, 0.14 ns for the mouth buffer, and the mean run on to the copies)
+comes nearest the drivers' input arrival; buffers at the mouth take up to eight copies each; the
+copies stand among their loads. A lone copy takes such a feed only where it comes 0.1 ns nearer its
+target than its own feed. The global-route stage (route.tcl) pads core_clk's early branches as it does
+rx_word_clk's and pix_clk's, and leaves out, and does not pad above, the scheduled groups.
+
+A cut of the tree stage after its loads-behind-macros step (placement parasitics, one thread) gave:
+
+.. table:: core_clk register arrivals after the tree's macro step, placement parasitics (ns).
+
+   ================================  ========  ======  ======  ======
+   Tree stage                        earliest  median  99%     latest
+   ================================  ========  ======  ======  ======
+   as in pass11                      2.185     2.495   3.151   3.326
+   channel feeds                     2.005     2.525   2.759   2.803
+   ================================  ========  ======  ======  ======
+
+The first cut mixed a level-3 copy into a cluster of level-7 copies (its target 0.5 ns earlier), which
+made those registers later; the arrival window of 0.15 ns came from that. A second cut showed that a
+feed net reused by two clusters needs names of its own (the second cluster's nets came back NULL).
+
+Trial A ran the tree stage and global route from pass11's placement on eight threads. Its tree stage
+ended at -1.995 ns (TNS -105.7 ns; pass11 -1.989 ns, -103.2 ns). At global route the schedule group
+rate_model, which the tree stage had hung on a channel line, arrived at 1.849 ns against 1.400 ns: the
+new core_clk padding had delayed that line, since the groups were left out of the branch spans but
+not out of the branches that the padding delays. Trial A was stopped before its repair, and the
+padding now descends past any branch that feeds a scheduled group. Trial B ran global route again from
+trial A's tree with that fix (rate_model 1.374 ns after trim, target 1.400 ns). A second change of
+the global-route stage, after the trim, gives back trim cells of a group still late by more than
+0.05 ns (pass11's line_buffer_cg, section 4); no group of trial B was that late, so trial B did not
+exercise it.
+
+.. table:: Global route of pass11's placement, slow corner, func mode, router's parasitics (scratch script).
+
+   =======================================  ==================  ==================
+   Figure                                   pass11              trial B
+   =======================================  ==================  ==================
+   core_clk WNS / TNS (ns)                  -2.859 / -498.8     -2.656 / -817.6
+   core_clk insertion / skew (ns)           2.898 / 0.964       2.629 / 0.618
+   core_clk earliest register (ns)          1.935               2.011
+   axi_clk insertion / skew (ns)            2.401 / 0.212       2.631 / 0.214
+   rx_word_clk, pix_clk skew (ns)           0.462, 0.436        0.450, 0.458
+   tx_word_clk skew (ns)                    0.586               0.336
+   tx_word_clk WNS (ns)                     -0.053              -0.349
+   stage's own figure after repair          -2.83 / -497.28     -2.66 / -777.58
+   =======================================  ==================  ==================
+
+core_clk's insertion comes under 2.7 ns on the router's wires and its skew to 0.618 ns; axi_clk follows
+it through the balance. tx_word_clk's clock arrivals at its worst path are those of pass11 within
+0.05 ns; its data path reads 0.3 ns slower after the stage's repair, which the ECO stage's sizing of
+the worst path answers in pass11 (-0.406 to +0.011 ns on its estimate). core_clk's TNS grows by about
+320 ns; trial C below places that growth with the channel feeds, not the padding.
+
+Trial C ran the new global-route stage alone on pass11's own tree, to separate the two changes:
+
+.. table:: Global route, pass11's tree with and without the core_clk padding (scratch script, router's parasitics).
+
+   =======================================  ==================  ==================
+   Figure                                   pass11              trial C
+   =======================================  ==================  ==================
+   core_clk WNS / TNS (ns)                  -2.859 / -498.8     -2.650 / -507.4
+   core_clk insertion / skew (ns)           2.898 / 0.964       2.939 / 0.738
+   core_clk earliest register (ns)          1.935               2.201
+   stage's own figure after repair          -2.83 / -497.28     -2.65 / -504.95
+   =======================================  ==================  ==================
+
+The padding (35 core_clk branches) cuts the skew by 0.23 ns at no cost in TNS; the channel feeds cut
+the insertion by 0.27 ns and bring the TNS growth of trial B. That growth lies in u_history (520 failing
+endpoints, -121.5 ns, against 80 and -8.1 ns in trial C) and u_entropy (412 and -205.9 ns against 333
+and -156.8 ns), not in the channel's line-buffer registers; its cause has not been traced, and it is
+the first thing to read on a routed run with the channel feeds. Trial C's
+line_buffer_cg ended its trim 0.053 ns late (1.403 ns), with no trim cell that fits 0.053 ns, so the
+trim return ran and gave none back.
+
+Routed, pass9's and pass11's core_clk insertion read 0.10 and 0.19 ns above their global-route
+figures, so trial B's 2.629 ns does not yet show the target met; a routed run with these changes has not
+been made.

@@ -59,3 +59,8 @@ pass10-groute,global route of place-18 (RTL a57c6a8; flow of f089e0b; after repa
 gr-trial,tree and global route of pass9 placement with the flow changes (seven threads; trial; after repair),-2.859,-498.8,0.05,0,,,full_pass_8.rst
 place-19,placement with the QP raise of a57c6a8 alone (trial; six threads),-1.750,-117.088,-0.672,,,1430417,placement_rate_control.rst
 pass11-groute,global route of place-15 with the flow of d1c979d (frozen RTL; after repair; byte-identical to gr-trial),-2.83,-497.28,0.05,0,,,full_pass_8.rst
+pass11,routed and filled design of the frozen RTL with the flow of d1c979d (make signoff from a clean clone; sign-off in parts after an out-of-memory kill),-2.648,-1014,0.042,0,,2159090,full_pass_8.rst
+pass11-record,checks with recorded figures run again on pass11 with --record (bench size placement routing power slack constrained exceptions clocks),-2.648,-1014,0.042,,,2159090,full_pass_8.rst
+trialA-tree,tree stage of pass11's placement with channel feeds (trial; eight threads; its global route stopped before repair),-1.995,-105.677,,,,,full_pass_8.rst
+trialB-groute,global route of trial A's tree with the global-route stage of 1523aac (trial; after repair),-2.66,-777.58,0.05,0,,,full_pass_8.rst
+trialC-groute,global route of pass11's tree with the global-route stage of 1523aac (trial; after repair),-2.65,-504.95,0.04,0,,,full_pass_8.rst

@@ -11,9 +11,9 @@ rate-model engine tracks the decoder rate buffer of every downstream display,
 and an AXI4-Lite port holds the picture parameters and slot tables.
 NUM_STREAMS is 4, so a chain holds up to five displays.
 
-![Routed layout, run pass9](runs/routed_pass9.png)
+![Routed layout, run pass11](runs/routed_pass11.png)
 
-The picture shows the routed layout of run pass9 (runs/full_pass_7.rst):
+The picture shows the routed layout of run pass11 (runs/full_pass_8.rst):
 the frame, rate and rate-model buffers stacked on the west side, the three
 line buffers on the east side, and the standard cells and their wiring
 between them, under the Metal5 and TopMetal1 grid.
@@ -26,74 +26,59 @@ doc/integration.rst.
 
 The design is **not signed off**.
 
-Run pass9 is the run of record. It is `make signoff` in a clean clone of
-the repository, taken through every stage to GDS, the project's own checks
-and the whole sign-off run (command version 1.6d), with the RTL as frozen
-at commit a83347c and the flow of commit 67c6456 (the clone stood at
-4fbec0f, which changed only records after 67c6456). The sign-off run
-ended SIGNOFF FAIL: every check ran, DRC and LVS passed, and the misses
-(size, slack, electrical) stand in signoff/pending. Two other checks
-failed. The clocks check met every item, the port-register skew among
-them, and failed only because signoff/pending still held a row for it
-("nothing fails under the pending row"); that row has been removed since.
-The record check failed because runs/signoff.csv held earlier runs'
-figures (setup slack -3.788 ns recorded against pass9's -2.809 ns, wire
-length 10.11 against 9.89 m, 19,040 excepted endpoints against 19,034).
-The checks behind the recorded figures (bench, size, placement, routing,
-power, slack, constrained, exceptions) were then run again on pass9's
-database with --record, together with clocks (`signoff run --only ...
---record`, run pass9-record): each gave the same figures, clocks passed 34
-of 34 items with the row gone, and runs/signoff.csv now holds pass9's 14
-figures.
+Run pass11 is the run of record. It is `make signoff` in a clean clone of
+commit d1c979d (the RTL as frozen at a83347c, the flow of 6e9d577 and
+f089e0b; the clone was later pulled to 3aefe70, which changed records
+only), which reused pass9's synthesis and placement since its stamps
+matched them, and went through the tree stage, global and detailed
+routing, antenna repair, fill, the ECO stage and GDS, and the project's
+own checks. Its sign-off (command version 1.6d) ran in parts. The whole
+run was killed by the kernel's out-of-memory killer after 1,536 s, while
+a separate DRC run of the same GDS and a flow trial shared the machine;
+the 22 checks that it had finished are listed in runs/full_pass_8.rst,
+section 4 (size, slack and electrical open, the rest pass). The checks it
+had not reached ran as `signoff run --only ir,lvs,rtl,routing` (all four
+pass) and `signoff run --only drc`, each with its own output folder. The DRC
+part had not ended when these figures were written (below). The checks behind the recorded figures then ran once more
+with --record (run pass11-record): bench, placement, routing, power,
+clocks, constrained and exceptions pass, size and slack stay open with
+the same figures, and runs/signoff.csv now holds pass11's 14 figures. No
+single sign-off run covers pass11 whole, and none could end in SIGNOFF
+PASS: the misses of size, slack and electrical stand in signoff/pending.
 
-Every figure in the table below comes from pass9 unless the table says
-otherwise; pass6, the earlier whole run (RTL of the first freeze, commit
-2e63289), follows where it helps. Against pass6, pass9 takes core_clk setup
-from -3.649 to -2.809 ns (TNS from -3,570 to -824 ns), tx_word_clk from
--1.233 to -0.545 ns, meets hold at every corner (pass6 missed by 95 ps at
-fast), clears the port-register skew and all but two electrical misses,
-and brings core_clk insertion from 4.246 to 3.011 ns and its skew from
-2.008 to 0.929 ns. It adds a pix_clk skew miss (0.808 ns) and its
-rx_word_clk skew is 0.713 ns (pass6 0.637 ns).
+Against pass9, the earlier run of record (RTL a83347c, flow 67c6456, one
+whole sign-off run), pass11 takes core_clk setup from -2.809 to -2.648 ns
+(TNS from -824 to -1,014 ns), tx_word_clk from -0.545 to -0.020 ns, and
+the rx_word_clk and pix_clk skews from 0.713 and 0.808 ns to 0.309 and
+0.553 ns, under the 0.6 ns bar. It swaps pass9's two electrical misses (a
+line-buffer enable net, a tx clock buffer's fanout) for two on SRAM pins,
+and adds one miss of its own checks: the scheduled group line_buffer_cg lands 0.191 ns after its
+target against 150 ps. core_clk's insertion (3.085 ns) and skew (1.091 ns)
+are a little worse than pass9's (3.011, 0.929 ns).
 
-Since pass9's clone was made, these changes are in the repository. The
-flow's tree stage keeps its copies for loads behind a macro within the
-fanout limit, the global-route stage pads rx_word_clk and pix_clk branches
-whose registers all arrive early and no longer removes rebuffer chains
-after its repair, and the ECO stage sizes each clock's worst path and
-buffers nets that break a slew or capacitance limit on the extracted wires
-(runs/full_pass_8.rst). A trial of these on pass9's placement took the
-rx_word_clk and pix_clk skews at global route from 0.867 and 0.727 ns to
-0.462 and 0.436 ns, and the ECO sizing took tx_word_clk's worst path on
-pass9's filled database from -0.539 to +0.026 ns on the stage's estimate.
-Run pass11, a clean clone of the frozen RTL with these changes, is under
-way (commit d1c979d, with pass9's synthesis and placement, which its
-stamps match). The bench has a twelfth run, ratecontrol, which drives the rate control into its top
-ranges near a full buffer model (runs/bench_mutants.rst section 6). A
-change of the rate control (commit a57c6a8) was placed and globally routed
-in run pass10 and returned, since it moved the routed miss rather than
-cutting it (runs/placement_rate_control.rst). The RTL stays frozen at
-a83347c.
-
-pass11 has been through the tree stage and global route. Its tree stage
-ended at -1.989 ns (TNS -103.2 ns; pass9 -1.989 ns, -98.2 ns), and global
-routing, without overflow, at -2.83 ns (TNS -497.3 ns, hold +0.05 ns)
-after the stage's repair, against pass9's -2.75 ns (TNS -390.3 ns). On the
-router's wires its skews are rx_word_clk 0.462 ns, pix_clk 0.436 ns,
-tx_word_clk 0.586 ns and core_clk 0.964 ns, and no clock pin is over the
-fanout limit. Detailed routing, the ECO stage with its new steps, the own
-checks and the sign-off run have not reached it yet, so none of its
-figures is a sign-off figure.
+Since pass11's clone was made, the tree stage gives the copies of tree
+buffers whose loads share a channel behind a macro one feed from an
+earlier tree net, the global-route stage pads core_clk's early branches
+as it does rx_word_clk's and pix_clk's (leaving the scheduled groups
+alone), and it gives back trim cells of a scheduled group that its trim
+made late (runs/full_pass_8.rst, section 5). On pass11's placement, at
+global route (trial B), they took core_clk's insertion from 2.898 to
+2.629 ns and its skew from 0.964 to 0.618 ns on the router's wires, with
+core_clk's TNS from -499 to -818 ns; the TNS growth comes with the
+channel feeds, in u_history and u_entropy, and its cause is not yet
+traced (the padding alone, trial C, cost none). No routed run has them
+yet.
 
 Closed:
 
-- Bench: all eleven runs pass in the pass9 sign-off run (18 of 18 items),
-  and the workload run measures 345.03 Mpixel/s against 345.0. With the
-  twelfth run, ratecontrol, the sign-off command on a clean clone of
-  2c5cfa3 passes 19 of 19 items in 29.94 s of simulation.
-- Coverage (99.34% of lines, 98.03% of branches) and mutants (93.3%,
-  control 95%) pass in the pass9 sign-off run, and with the same figures
-  on the twelve-run bench (clone of 2c5cfa3). They leave three
+- Bench: all twelve runs pass (19 of 19 items), in pass11's sign-off run
+  and on a clean clone of 2c5cfa3 (29.94 s of simulation); the workload
+  run measures 345.03 Mpixel/s against 345.0.
+- Coverage and mutants pass in pass11's sign-off run (mutants: 28 of 30
+  caught over all modules, 19 of 20 in control logic; its coverage
+  figures were not kept, since the run was killed before its report was
+  written). On a clean clone of 2c5cfa3, with the same RTL and bench,
+  coverage is 99.34% of lines and 98.03% of branches. They leave three
   survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
   tests/proofs/rc_offset_increment_first.sh, which run in CI, and
   pixel_out's underrun count (open, below). The other survivors of
@@ -101,20 +86,21 @@ Closed:
   place (runs/bench_mutants.rst).
 - Floorplan: 54.0% starting utilization on a 3:2 core, macros in facing
   pairs, pins on their edges, twelve scan chains within their clock domains.
-- Routing: global route without overflow, detailed route with no violation
-  in eight iterations, and no antenna violation after two repair rounds.
+- Routing: global route without overflow, detailed route with no violation,
+  and no antenna violation after two repair rounds (pass11).
 - Timing other than setup: hold at every corner in both modes (worst
-  +0.048 ns at fast), axi_clk, rx_word_clk and pix_clk setup, recovery,
+  +0.042 ns at fast), axi_clk, rx_word_clk and pix_clk setup, recovery,
   removal, pulse width, and the sign-off clock check (tree, clock-pin slew
-  at typical, port-register skew at every corner).
-- On the routed pass9 design, in the sign-off run: DRC with the kit's deck
-  (density not checked), LVS, RTL against the final netlist, gate-level
-  simulation of every bench run on both netlists, antenna, IR drop, power,
-  placement, macros, grid, structure, equivalence, crossings, corners, sdc,
-  constrained, exceptions, parasitics and routing pass. Own checks:
-  scan flush through all twelve chains, the four-state reset simulation,
-  hold-buffer area, the axi_clk balance, the schedule match at slow and
-  TopMetal2 spacing pass.
+  at typical, port-register skew at every corner; 34 of 34 items).
+- On the routed pass11 design, in its sign-off parts: LVS, RTL against
+  the final netlist (2 of its 39,002 compare points rest on 20,000 random
+  cycles rather than a proof), gate-level simulation of every bench run on both
+  netlists, antenna, IR drop, power, placement, macros, grid, structure,
+  equivalence, crossings, corners, sdc, constrained, exceptions,
+  parasitics, routing and clocks pass. Own checks: scan flush
+  through all twelve chains, the four-state reset simulation, hold-buffer
+  area, the axi_clk balance, rx_word_clk, tx_word_clk, axi_clk and pix_clk
+  skew, six of the seven scheduled groups and TopMetal2 spacing pass.
 
 Open (each stands in signoff/pending with its figure):
 
@@ -124,38 +110,39 @@ Open (each stands in signoff/pending with its figure):
   inserts a cycle and the three speculative substream parsers that one
   group a cycle needs. NUM_STREAMS is 4, the setting nearest the plan; no
   function was cut.
-- core_clk setup: -2.809 ns at slow, in the decoder's rate control
-  (u_entropy/u_results to u_rate_control/u_state); 1,503 endpoints fail
-  with tx_word_clk's, TNS -824.4 ns. The placed target (-0.43 ns) has been
-  missed by four attempts: RTL rounds up to place-9 (-2.435 ns), the QP
-  lookahead with a held parameter shadow and rate-control cuts (place-10
-  to place-11d, -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), the
-  lookahead with the rebuffer-chain removal (place-15, -1.846 ns), and a
-  rate-control select without serial carry chains (place-17 -1.736 ns,
-  place-18 -2.432 ns, returned after pass10's global route,
+- core_clk setup: -2.648 ns at slow, in the decoder's rate control
+  (u_entropy/u_results to u_rate_control/u_state); 1,590 endpoints fail,
+  TNS -1,014 ns. The placed target (-0.43 ns) has been missed by four
+  attempts: RTL rounds up to place-9 (-2.435 ns), the QP lookahead with a
+  held parameter shadow and rate-control cuts (place-10 to place-11d,
+  -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), the lookahead with
+  the rebuffer-chain removal (place-15, -1.846 ns), and a rate-control
+  select without serial carry chains (place-17 -1.736 ns, place-18
+  -2.432 ns, returned after pass10's global route,
   runs/placement_rate_control.rst). The remaining paths keep 30 to 50
   levels of logic.
-- tx_word_clk setup -0.545 ns at slow: the frame-buffer pointer
-  synchronizer to forward_tx's t1_class, 25 levels through sg13g2_inv_1
-  and buf_1 drivers on long wires, which pass9's ECO stage, sizing only on
-  the worst endpoint's path, left. The ECO stage now sizes each clock's
-  worst path; no routed run has it yet.
-- Clock tree (own checks): core_clk insertion 3.011 ns at slow (limit
-  2.7 ns) and skew 0.929 ns (limit 0.6 ns), set by line-buffer leaves in
-  the channels beside the line buffers; rx_word_clk skew 0.713 ns, since
-  the frame buffer's gated branches (1.71 ns) are not balanced against
-  the free tree (2.0 to 2.43 ns); pix_clk skew 0.808 ns, from ten raster
-  registers on leaf copies that the tree stage made for loads behind a
-  macro. The global-route stage now pads the early rx_word_clk and pix_clk
-  branches (pass11 at global route: 0.462 and 0.436 ns on the router's
-  wires); no detailed-routed run has it yet.
-- Electrical: one pin over the capacitance limit (617.8 fF against 600,
-  a line-buffer enable net) and one clock buffer over the fanout limit
-  (clkbuf_1_0_0_tx_word_clk, 9 against 8) at slow. The tree and ECO
-  stages now answer both (pass11 at global route: no clock pin over the
-  fanout limit); no detailed-routed run has them yet.
-- Utilization: a 100 um window at (1700, 300) um is 101.6% dense against
-  65%.
+- tx_word_clk setup -0.020 ns at slow: the frame-buffer pointer
+  synchronizer to forward_tx's t1_class through chains of sg13g2_buf_1
+  placement buffers at fanout 8; the ECO stage's sizing read +0.011 ns on
+  its estimate.
+- Electrical: slew at u_lb1's A_ADDR[6] (0.774 ns against 0.595 at slow,
+  over at typical and fast too) and capacitance at u_lb2's A_DOUT[7]
+  (65.4 fF against 64). Both were over after the ECO stage's own round,
+  which buffers each such net once and is not repeated.
+- Clock tree (own checks): core_clk insertion 3.085 ns at slow (limit
+  2.7 ns) and skew 1.091 ns (limit 0.6 ns), set by the registers in the
+  channel between u_lb0 and u_lb1, whose tree copies each had their own
+  feed round u_lb2 and u_lb1; the scheduled group line_buffer_cg 0.191 ns
+  late (limit 150 ps). The flow changes above answer these; no routed run
+  has them yet.
+- Utilization: 190 of the 353 windows of 100 um are over the 65% density
+  limit (worst 101.8% at (1700, 300) um). The counted windows hold 64.4%
+  standard-cell area on average, which leaves 0.6 points for the spread
+  of any placement: the limit follows from the size miss, and the outline
+  is fixed at RTL freeze.
+- DRC of pass11: its run, started pinned to one core, ran the kit's
+  maximal deck as one single-thread job and had not ended when these
+  figures were written; pass9's DRC found no violation.
 - One surviving mutant has no test: pixel_out's underrun count sent one
   handshake late, which delays the interrupt by at most 17 ns against the
   1 us that the interface allows (runs/bench_mutants.rst).
@@ -165,40 +152,41 @@ Open (each stands in signoff/pending with its figure):
 ## Targets and measured results
 
 The table lists every target of the specification with the measured figure
-and the run it comes from: the pass9 sign-off run (command version 1.6d) or,
-for the clock tree, utilization and hold-buffer rows, `make checks` on the
-same database. pass6's figure follows where it helps.
+and the run it comes from: pass11's sign-off parts (command version 1.6d;
+runs/full_pass_8.rst, section 4) or, for the clock tree, utilization,
+scan, reset and hold-buffer rows, `make checks` on the same database.
+pass9's figure follows where it helps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass9 sign-off, bench workload |
-| Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (12,005 registers) | pass9 sign-off |
-| Starting utilization | 54%, 3:2 | 53.98% (69.04% final) | pass9 |
-| Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass9 |
-| Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2) | pass9 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -2.809 routed (pass6 -3.649); -1.846 placed | pass9; place-15 |
-| axi_clk, rx_word_clk setup, slow | 0 ns | +0.922, +0.893 ns | pass9 sign-off |
-| tx_word_clk, pix_clk setup, slow | 0 ns | -0.545, +1.355 ns (pass6 -1.233, +0.920) | pass9 sign-off |
-| Hold, both corners and modes | 0 ns | +0.048 ns worst, at fast (pass6 -0.095) | pass9 sign-off |
-| Slew, capacitance, fanout | Liberty limits | 0, 1 and 1 pins over at slow (pass6 33, 8 and 2) | pass9 sign-off |
-| Global and detailed routing | no overflow, no violation | none, none; antenna nets 71 before repair, 0 after two rounds | pass9 |
-| core_clk insertion delay | at most 2.7 ns | 3.011 ns slow, 1.444 ns fast (pass6 4.246, 2.531) | pass9 |
-| Skew outside scheduled groups | at most 0.6 ns | core 0.929, axi 0.233, rx 0.713, tx 0.368, pix 0.808 ns (slow) | pass9 |
-| axi_clk mean arrival against core_clk | within 0.15 ns | -0.023 ns slow, -0.093 ns fast | pass9 |
-| Scheduled arrivals against the schedule | within 150 ps | all seven groups within 118 ps at slow | pass9 |
-| Clock-pin slew, typical | at most 150 ps | no pin over | pass9 sign-off |
-| Port-register skew | 2% of the period or 300 ps of the mean | no register over (pass6: 1.503 ns on two core_clk registers) | pass9 sign-off |
-| Hold buffers | under 8% of cell area | 1.09% (23,629 um2, 1,447 buffers) | pass9 |
-| Standard-cell density, 100 um windows | under 65% | 101.6% worst, at (1700, 300) um | pass9 |
-| Static IR drop | at most 3% | 0.50% (6.05 mV, on VSS) at 66.8 mW | pass9 sign-off |
-| DRC | clean | no violation with the kit's deck (density not checked) | pass9 sign-off |
-| LVS | pass | pass | pass9 sign-off |
-| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass9 |
-| Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass9 |
-| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass9 |
+| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass11-record, bench workload |
+| Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (12,005 registers) | pass11 sign-off |
+| Starting utilization | 54%, 3:2 | 53.98% (68.97% final) | pass11 |
+| Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass11 |
+| Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2) | pass11 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -2.648 routed (pass9 -2.809); -1.846 placed | pass11 sign-off; place-15 |
+| axi_clk, rx_word_clk setup, slow | 0 ns | +0.804, +0.885 ns | pass11 sign-off |
+| tx_word_clk, pix_clk setup, slow | 0 ns | -0.020, +1.234 ns (pass9 -0.545, +1.355) | pass11 sign-off |
+| Hold, both corners and modes | 0 ns | +0.042 ns worst, at fast (pass9 +0.048) | pass11 sign-off |
+| Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins (pass9 0, 1 and 1) | pass11 sign-off |
+| Global and detailed routing | no overflow, no violation | none, none; antenna nets 79 before repair, 0 after two rounds | pass11 |
+| core_clk insertion delay | at most 2.7 ns | 3.085 ns slow, 1.493 ns fast (pass9 3.011, 1.444) | pass11 |
+| Skew outside scheduled groups | at most 0.6 ns | core 1.091, axi 0.241, rx 0.309, tx 0.576, pix 0.553 ns (slow) | pass11 |
+| axi_clk mean arrival against core_clk | within 0.15 ns | -0.128 ns slow, -0.142 ns fast | pass11 |
+| Scheduled arrivals against the schedule | within 150 ps | six groups within 46 ps, line_buffer_cg +191 ps (slow) | pass11 |
+| Clock-pin slew, typical | at most 150 ps | no pin over | pass11 sign-off |
+| Port-register skew | 2% of the period or 300 ps of the mean | no register over | pass11 sign-off |
+| Hold buffers | under 8% of cell area | 1.20% (25,768 um2, 1,578 buffers) | pass11 |
+| Standard-cell density, 100 um windows | under 65% | 101.8% worst, at (1700, 300) um; 190 of 353 windows over | pass11 |
+| Static IR drop | at most 3% | 0.80% (9.57 mV, on VSS) at 67.3 mW (pass9 0.50% at 66.8 mW) | pass11 sign-off (ir part) |
+| DRC | clean | pass11: not yet known (its run was still going); pass9: no violation with the kit's deck (density not checked) | pass11 sign-off (drc part); pass9 sign-off |
+| LVS | pass | pass | pass11 sign-off (ir, lvs, rtl, routing part) |
+| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass11 |
+| Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass11 |
+| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass11 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 11 of 11 runs, 18 of 18 items; 12 of 12 runs, 19 of 19 items with the current cases | pass9 sign-off; clone of 2c5cfa3 |
-| Bench runtime | under 40 s | 27.99 s; 29.94 s with the current cases | pass9 sign-off; clone of 2c5cfa3 |
+| Bench | every run passes | 12 of 12 runs, 19 of 19 items | pass11 sign-off |
+| Bench runtime | under 40 s | 27.05 s of simulation (pass9 27.99 s) | pass11-record |
 
 ## Tools
 
