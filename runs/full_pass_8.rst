@@ -198,9 +198,14 @@ endpoints.
 
 tx_word_clk's worst path, sized by the ECO stage to +0.011 ns on its estimate, reads -0.0199 ns in
 sign-off: the same frame-buffer pointer synchronizer to t1_class, now through chains of
-``sg13g2_buf_1`` placement buffers at fanout 8 (0.43 to 0.49 ns each). The two electrical pins are new:
-the ECO stage buffers a net over its limit at the driver, and these two were over after its own round
-(``slew 1 cap 1``), which it does not repeat.
+``sg13g2_buf_1`` placement buffers at fanout 8 (0.43 to 0.49 ns each). The two electrical pins are new.
+u_lb1's A_ADDR[6] was over its slew limit in the ECO stage's own reading before its repair (0.659 ns),
+and the stage put a ``sg13g2_buf_8`` beside the net's driver (eco_buffer89775): that answers a driver's
+capacitance limit, but the long wire to the macro pin stayed on the new buffer and the slew at the pin
+came out 0.7735 ns. A slew miss at a load pin wants a buffer beside the load. u_lb2's A_DOUT[7], whose
+net reaches one capture register, was not over in the stage's extraction and is 65.39 fF in
+sign-off's, against the SRAM pin's 64 fF; the stage has no margin on these limits. Neither change is in
+the flow yet.
 
 5. Channel feeds and core_clk branch padding (trials on pass11's placement)
 ---------------------------------------------------------------------------

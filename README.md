@@ -127,8 +127,9 @@ Open (each stands in signoff/pending with its figure):
   its estimate.
 - Electrical: slew at u_lb1's A_ADDR[6] (0.774 ns against 0.595 at slow,
   over at typical and fast too) and capacitance at u_lb2's A_DOUT[7]
-  (65.4 fF against 64). Both were over after the ECO stage's own round,
-  which buffers each such net once and is not repeated.
+  (65.4 fF against 64). The ECO stage buffered A_ADDR[6]'s net at its
+  driver, which leaves the long wire to the macro pin, and read A_DOUT[7]
+  under its limit, with no margin (runs/full_pass_8.rst, section 4).
 - Clock tree (own checks): core_clk insertion 3.085 ns at slow (limit
   2.7 ns) and skew 1.091 ns (limit 0.6 ns), set by the registers in the
   channel between u_lb0 and u_lb1, whose tree copies each had their own
