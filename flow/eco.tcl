@@ -221,7 +221,14 @@ repair_design -slew_margin 5 -cap_margin 5
 # makeNewInstName). The nets over a limit on the extracted wires count as
 # well: in pass9 a line-buffer enable net of 632 fF, whose Steiner tree
 # was under the limit, kept its buf_2 and failed sign-off at 617.8 fF.
+#
+# A slew miss at a load pin is the wire's, not the driver's: in pass11 the
+# buffer beside the driver of u_lb1's A_ADDR[6] kept the long wire to the
+# macro pin, whose slew went from 0.659 to 0.7735 ns. Such a pin, 200 um or
+# more from its driver, gets its buffer beside it, which takes the long wire
+# on its input.
 set remaining {}
+set far_loads {}
 foreach check {max_slew max_capacitance} {
   report_check_types -$check -violators > $reports_dir/5_4_eco_remaining_$check.rpt
   set lines {}
@@ -238,6 +245,16 @@ foreach check {max_slew max_capacitance} {
     if {[llength $net] != 1} continue
     set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    if {$check eq "max_slew" && [get_property $pin direction] eq "input"} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_load load_x load_y
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found_driver driver_x driver_y
+      set units [[ord::get_db_block] getDbUnitsPerMicron]
+      if {$found_load && $found_driver &&
+          abs($load_x - $driver_x) + abs($load_y - $driver_y) > 200 * $units} {
+        dict set far_loads [get_full_name $pin] $pin
+        continue
+      }
+    }
     dict set remaining [get_full_name $net] [list $net $driver]
   }
 }
@@ -249,6 +266,13 @@ dict for {name objects} $remaining {
     -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 puts "eco: [dict size $remaining] nets buffered at their drivers"
+dict for {name pin} $far_loads {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  if {!$found} continue
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -buffer_name eco_load_buffer \
+    -net_name eco_load_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts "eco: [dict size $far_loads] load pins over the slew limit buffered beside them"
 
 # Setup by sizing alone, on the worst path, then hold at both corners in
 # each mode. The functional constraints are still loaded.

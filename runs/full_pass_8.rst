@@ -204,8 +204,13 @@ and the stage put a ``sg13g2_buf_8`` beside the net's driver (eco_buffer89775): 
 capacitance limit, but the long wire to the macro pin stayed on the new buffer and the slew at the pin
 came out 0.7735 ns. A slew miss at a load pin wants a buffer beside the load. u_lb2's A_DOUT[7], whose
 net reaches one capture register, was not over in the stage's extraction and is 65.39 fF in
-sign-off's, against the SRAM pin's 64 fF; the stage has no margin on these limits. Neither change is in
-the flow yet.
+sign-off's, against the SRAM pin's 64 fF; the stage has no margin on these limits.
+
+The ECO stage now puts the buffer beside a load pin that is over its slew limit and stands 200 um or
+more from its driver (commit after d9c0ff9). A copy of the stage cut after that step ran on pass11's
+filled database (four threads): 40 nets buffered at their drivers (46 in pass11's own stage) and 10
+load pins buffered beside them, without error. The rest of the stage with those buffers (legalization,
+routing, extraction) has not run, and the capacitance margin is not in the flow.
 
 5. Channel feeds and core_clk branch padding (trials on pass11's placement)
 ---------------------------------------------------------------------------

@@ -129,7 +129,9 @@ Open (each stands in signoff/pending with its figure):
   over at typical and fast too) and capacitance at u_lb2's A_DOUT[7]
   (65.4 fF against 64). The ECO stage buffered A_ADDR[6]'s net at its
   driver, which leaves the long wire to the macro pin, and read A_DOUT[7]
-  under its limit, with no margin (runs/full_pass_8.rst, section 4).
+  under its limit, with no margin (runs/full_pass_8.rst, section 4). The
+  stage now buffers a far load pin over its slew limit beside the pin;
+  no routed run has that yet.
 - Clock tree (own checks): core_clk insertion 3.085 ns at slow (limit
   2.7 ns) and skew 1.091 ns (limit 0.6 ns), set by the registers in the
   channel between u_lb0 and u_lb1, whose tree copies each had their own
