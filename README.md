@@ -102,7 +102,7 @@ Closed:
   area, the axi_clk balance, rx_word_clk, tx_word_clk, axi_clk and pix_clk
   skew, six of the seven scheduled groups and TopMetal2 spacing pass.
 
-Open (each stands in signoff/pending with its figure):
+Open (each miss stands in signoff/pending with its figure):
 
 - Size: 106,298 logic cells against the 32,000 planned and above
   the size check's ceiling of 64,050. The slice decoder holds about seven
@@ -136,8 +136,8 @@ Open (each stands in signoff/pending with its figure):
   2.7 ns) and skew 1.091 ns (limit 0.6 ns), set by the registers in the
   channel between u_lb0 and u_lb1, whose tree copies each had their own
   feed round u_lb2 and u_lb1; the scheduled group line_buffer_cg 0.191 ns
-  late (limit 150 ps). The flow changes above answer these; no routed run
-  has them yet.
+  late (limit 150 ps). The flow changes above are aimed at these; no
+  routed run has them yet.
 - Utilization: 190 of the 353 windows of 100 um are over the 65% density
   limit (worst 101.8% at (1700, 300) um). The counted windows hold 64.4%
   standard-cell area on average, which leaves 0.6 points for the spread
