@@ -300,8 +300,13 @@ Trial C ran the new global-route stage alone on pass11's own tree, to separate t
 The padding (35 core_clk branches) cuts the skew by 0.23 ns at no cost in TNS; the channel feeds cut
 the insertion by 0.27 ns and bring the TNS growth of trial B. That growth lies in u_history (520 failing
 endpoints, -121.5 ns, against 80 and -8.1 ns in trial C) and u_entropy (412 and -205.9 ns against 333
-and -156.8 ns), not in the channel's line-buffer registers; its cause has not been traced, and it is
-the first thing to read on a routed run with the channel feeds. Trial C's
+and -156.8 ns), not in the channel's line-buffer registers. At the worst u_history endpoint
+(g_slot[26].u_slot.q[18]) the clock moved both ends alike: trial B's worst path to it launches at
+2.519 ns and captures at 2.625 ns (late arrivals), trial C's at 2.772 and 2.937 ns, the whole tree
+about 0.3 ns earlier with the channel feeds. The data paths differ (8.72 ns from g_lookup[2] in trial
+B, 8.30 ns from g_lookup[1] in trial C), so the growth reads as a difference of the stage's repair and
+routing on the history loop rather than of skew; it was read on this one endpoint only, and it is the
+first thing to read on a routed run with the channel feeds. Trial C's
 line_buffer_cg ended its trim 0.053 ns late (1.403 ns), with no trim cell that fits 0.053 ns, so the
 trim return ran and gave none back.
 

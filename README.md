@@ -65,8 +65,9 @@ made late (runs/full_pass_8.rst, section 5). On pass11's placement, at
 global route (trial B), they took core_clk's insertion from 2.898 to
 2.629 ns and its skew from 0.964 to 0.618 ns on the router's wires, with
 core_clk's TNS from -499 to -818 ns; the TNS growth comes with the
-channel feeds, in u_history and u_entropy, and its cause is not yet
-traced (the padding alone, trial C, cost none). No routed run has them
+channel feeds, in u_history and u_entropy, where one endpoint read
+shows longer data paths after the stage's repair rather than more skew
+(the padding alone, trial C, cost none). No routed run has them
 yet.
 
 Closed:
