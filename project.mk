@@ -68,6 +68,6 @@ views: $(RESULTS)/final.gds
 	  VIEW_CORNER=$$corner FLOW_VIEWS=$(abspath $(VIEWS)) openroad -no_init -exit \
 	    -log $(LOGS)/views_$$corner.log flow/views.tcl || exit 1; \
 	done
-	cp $(RESULTS)/final.gds $(RESULTS)/final.spef $(VIEWS)/
+	cp $(RESULTS)/final.gds $(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc constraints/repeater_core.sdc $(VIEWS)/
 	cp flow/skew_schedule.tcl $(VIEWS)/

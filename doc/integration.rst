@@ -160,14 +160,20 @@ File                                 View
 ===================================  ===============================================
 final.gds                            the block's layout
 repeater_core.lef                    abstract with pins, obstructions and supply pins
-repeater_core_slow.lib               timing model at 1.08 V, 125 C
-repeater_core_fast.lib               timing model at 1.32 V, -40 C
+repeater_core_slow.lib               timing model at 1.08 V, 125 C, maximum RC
+repeater_core_fast.lib               timing model at 1.32 V, -40 C, minimum RC
 repeater_core.v                      the final netlist, with scan
-final.spef                           parasitics extracted from the final layout
+final_slow.spef                      parasitics of the final layout, maximum RC
+final_fast.spef                      parasitics of the final layout, minimum RC
 func.sdc, shift.sdc                  the constraints of each mode
 repeater_core.sdc                    clocks, interfaces and crossings, read by both
 skew_schedule.tcl                    the scheduled clock arrivals inside the block
 ===================================  ===============================================
+
+Each timing model is written from its own corner's parasitics, in a
+session that loads that corner alone. The kit's extraction rules hold the
+nominal model only, so the capacitance of each file is scaled to the kit's
+maximum RC set (1.12) or minimum RC set (0.88), as in the sign-off timing.
 
 The timing models are written with the functional constraints, which set
 a sg13g2_buf_4 as the driver of every input, so their input timing

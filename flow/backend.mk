@@ -48,6 +48,7 @@ $(RESULTS)/final.gds: $(STAMPS)/6_finish.sum
 	$(OPENROAD) -log $(LOGS)/6_finish.log flow/finish.tcl
 
 $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.gds
+$(RESULTS)/final_slow.spef $(RESULTS)/final_fast.spef: $(RESULTS)/final.gds
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -56,14 +57,15 @@ $(RESULTS)/final.odb $(RESULTS)/final.v $(RESULTS)/final.spef: $(RESULTS)/final.
 # Each check prints its figures as key and value and exits non-zero on a
 # missed target or when it cannot run. Every check runs, and the target fails
 # at the end if any of them failed.
-CHECK_ENV := CHECK_ODB=$(abspath $(RESULTS)/final.odb) CHECK_SPEF=$(abspath $(RESULTS)/final.spef)
+CHECK_ENV := CHECK_ODB=$(abspath $(RESULTS)/final.odb)
+CORNER_SPEF = CHECK_SPEF=$(abspath $(RESULTS)/final_$(1).spef)
 CHECK_LOG  = 2>&1 | tee $(CHECKS)/$(1).txt | grep -E '^[a-z_0-9]+ +[-+0-9.(]|^(PASS|FAIL)'; \
              test $${PIPESTATUS[0]} -eq 0 || touch $(CHECKS)/failed
 
 checks: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
 	@rm -rf $(CHECKS) && mkdir -p $(CHECKS)
 	@for corner in slow fast; do for mode in func shift; do \
-	  $(CHECK_ENV) CHECK_CORNER=$$corner CHECK_MODE=$$mode openroad -no_init -exit \
+	  $(CHECK_ENV) $(call CORNER_SPEF,$$corner) CHECK_CORNER=$$corner CHECK_MODE=$$mode openroad -no_init -exit \
 	    scripts/clock_report.tcl $(call CHECK_LOG,clock_report_$${corner}_$$mode); \
 	done; done
 	@$(CHECK_ENV) openroad -no_init -exit scripts/hold_buffers.tcl $(call CHECK_LOG,hold_buffers)
@@ -98,7 +100,7 @@ check-cases: $(RESULTS)/final.gds $(RESULTS)/2_1_floorplan.odb
 	@rm -rf $(CHECKS)/cases && mkdir -p $(CHECKS)/cases
 	@! scripts/scan_flush $(CASES)/scan_chains_held_reset.v $(CHECKS)/cases/scan_flush
 	@! scripts/reset_sim $(CASES)/reset_unknown_output.v $(CHECKS)/cases/reset_sim
-	@! $(CHECK_ENV) CHECK_CORNER=slow CHECK_MODE=func CHECK_SCHEDULE=$(CASES)/skew_schedule_off_target.tcl \
+	@! $(CHECK_ENV) $(call CORNER_SPEF,slow) CHECK_CORNER=slow CHECK_MODE=func CHECK_SCHEDULE=$(CASES)/skew_schedule_off_target.tcl \
 	  openroad -no_init -exit scripts/clock_report.tcl > $(CHECKS)/cases/clock_report.txt
 	@$(CHECK_ENV) CHECK_BAD_ODB=$(abspath $(CHECKS)/cases/hold_over_budget.odb) \
 	  openroad -no_init -exit $(CASES)/hold_over_budget.tcl > /dev/null

@@ -32,13 +32,45 @@ write_verilog $results_dir/final.v
 # Parasitics
 # ----------------------------------------------------------------------------
 
-file delete $results_dir/final.spef
+# Vias take the resistance of the technology LEF, since the platform's wire
+# model leaves a tenth of it in the database. The kit's rules hold only
+# their nominal model, so each corner's file scales the capacitance to the
+# kit's maximum (slow) and minimum (fast) RC sets, as the sign-off
+# extraction does. final.spef keeps the nominal wires.
+set lef [open $platform_dir/lef/sg13g2_tech.lef]
+set layer ""
+while {[gets $lef line] >= 0} {
+  if {[regexp {^LAYER (\S+)} $line -> layer]} {
+    set cut 0
+  } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
+    set cut 1
+  } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([\d.]+)} $line -> ohms]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  } elseif {[regexp "^END $layer\\s*$" $line]} {
+    set layer ""
+  }
+}
+close $lef
+
+foreach name {final final_slow final_fast} {
+  file delete $results_dir/$name.spef
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
-if {![file exists $results_dir/final.spef]} {
+
+set channel [open $results_dir/final.spef]
+set text [read $channel]
+close $channel
+if {[string first "*D_NET" $text] < 0 || [string first "*C_UNIT 1 PF" $text] < 0} {
   error "extraction wrote no parasitics"
 }
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  set channel [open $results_dir/final_$corner.spef w]
+  puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+  close $channel
+}
+unset text
 
 # ----------------------------------------------------------------------------
 # GDS

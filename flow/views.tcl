@@ -27,7 +27,7 @@ foreach sram {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM
   read_liberty $sram_dir/lib/${sram}_$sram_corner.lib
 }
 read_db $results_dir/final.odb
-read_spef $results_dir/final.spef
+read_spef $results_dir/final_$corner.spef
 
 set ::clock_tree_built 1
 read_sdc $sdc_dir/func.sdc

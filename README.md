@@ -100,10 +100,21 @@ Closed:
   equivalence, crossings, corners, sdc, constrained, exceptions,
   parasitics, routing and clocks pass. Own checks: scan flush
   through all twelve chains, the four-state reset simulation, hold-buffer
-  area, the axi_clk balance, rx_word_clk, tx_word_clk, axi_clk and pix_clk
-  skew, six of the seven scheduled groups and TopMetal2 spacing pass.
+  area and TopMetal2 spacing pass.
 
 Open (each miss stands in signoff/pending with its figure):
+
+- Clock figures on nominal wires: pass11's own clock checks read one
+  extraction at the kit's nominal model at both corners, lighter than the
+  slow corner's maximum RC and heavier than the fast corner's minimum RC
+  that the specification's clock targets and the sign-off timing use. The
+  axi_clk balance (-0.128 ns at slow, -0.142 ns at fast, limit 0.15 ns),
+  the rx_word_clk, tx_word_clk, axi_clk and pix_clk skews (0.309, 0.576,
+  0.241 and 0.553 ns, limit 0.6 ns) and six of the seven scheduled groups
+  (within 46 ps of their 150 ps limit) are therefore open, as are the
+  pass11 hand-off timing views, written from the same file. The flow now
+  writes each corner's parasitics and gives them to the clock checks and
+  the views of that corner; no routed run has that yet.
 
 - Size: 106,298 logic cells against the 32,000 planned and above
   the size check's ceiling of 64,050. The slice decoder holds about seven
