@@ -25,9 +25,9 @@ Stream numbers are 3 bits wide throughout, and streams from NUM_STREAMS to
 Every port is listed below. Resets are active low and asserted
 asynchronously. Ports marked "any" are asynchronous or static.
 
-===================  ====  =====  ===========  ===========================================
+===================  ====  =====  ===========  =========================================================
 Port                 Dir   Width  Clock        Description
-===================  ====  =====  ===========  ===========================================
+===================  ====  =====  ===========  =========================================================
 core_clk             in    1                   core clock, 115 MHz
 axi_clk              in    1                   register clock, core_clk divided by 2
 rx_word_clk          in    1                   link receive word clock, 100 MHz
@@ -53,7 +53,7 @@ s_axi_wdata          in    32     axi_clk      write data
 s_axi_wstrb          in    4      axi_clk      write byte strobes
 s_axi_wvalid         in    1      axi_clk      write data valid
 s_axi_wready         out   1      axi_clk      write data ready
-s_axi_bresp          out   2      axi_clk      write response, always OKAY
+s_axi_bresp          out   2      axi_clk      write response, OKAY, or SLVERR for a refused table write
 s_axi_bvalid         out   1      axi_clk      write response valid
 s_axi_bready         in    1      axi_clk      write response ready
 s_axi_araddr         in    12     axi_clk      read address, byte address
@@ -68,7 +68,7 @@ scan_en              in    1      any          scan shift enable, 0 in functiona
 test_mode            in    1      any          test mode, 0 in functional mode
 scan_in              in    12     per chain    scan chain inputs
 scan_out             out   12     per chain    scan chain outputs
-===================  ====  =====  ===========  ===========================================
+===================  ====  =====  ===========  =========================================================
 
 In functional mode scan_en and test_mode are held at 0. Section 10
 describes the scan ports.
@@ -152,19 +152,33 @@ with a good CRC.
 
 Bank b is in use while the receiver is taking in a frame sorted with bank
 b, or while the transmitter holds or sends such a frame. Each side reports
-this through a two-flop synchronizer, and the bank stays in use for 4
-axi_clk cycles after the report falls, about 5 cycles after the far side
-is done with it. While CONTROL.decoder_enable or CONTROL.forward_enable
-is set, a write to a table word of a bank in use is refused with SLVERR
-and changes nothing, and software repeats it until it is accepted. With
-both clear every table write is taken, because own words and forwarded
-frames are then discarded. Software therefore sets up the tables with both
-enables clear, then sets them, and changes tables in service only through
-the TV bank scheme. Between frames, and on an idle link, no bank is in
-use. In a chain, software writes the new bank in every display, starting
-from the one nearest the source, and changes the source's TV only after
-every write has been accepted, because each display's interlock covers
-only the frames that it holds.
+this through a two-flop synchronizer. A write to the bank of an arriving
+frame is refused from the 4th axi_clk edge after the frame's slot 0 was
+sampled at the port at the earliest, and from the 6th at the latest. A
+write taken before then can change the sorting of the rest of that frame,
+which the TV bank scheme avoids, because software writes only the bank
+that the source does not select. The bank stays in use for 4 axi_clk
+cycles after the report falls, about 5 cycles after the far side is done
+with it. While CONTROL.decoder_enable or CONTROL.forward_enable is set, a
+write to a table word of a bank in use is refused with SLVERR and changes
+nothing, and software repeats it until it is accepted.
+
+With both enables clear every table write is taken. The picture that the
+decoder has begun and the outgoing frame that has started still run on
+with the tables as they stand, because decoder_enable is sampled when the
+decoder begins a picture (section 4) and forward_enable when an outgoing
+frame starts (section 3.5). After clearing the enables, software waits
+1 us for that frame, and until the source has sent the rest of that
+picture (at most one picture period), before it writes a bank that they
+use. An earlier write can change how the rest of the frame is filled,
+which is then sent under a good CRC, or how the rest of the picture is
+sorted. Later pictures and frames are discarded. Software therefore sets
+up the tables with both enables clear, then sets them, and changes tables
+in service only through the TV bank scheme. Between frames, and on an idle
+link, no bank is in use. In a chain, software writes the new bank in every
+display, starting from the one nearest the source, and changes the
+source's TV only after every write has been accepted, because each
+display's interlock covers only the frames that it holds.
 
 3.4 Reception
 -------------
@@ -191,13 +205,15 @@ framing error   own words of the partial frame dropped, partial frame forwarded 
 Own-stream words enter the rate buffer (512 words) in slot order, and the
 decoder sees them only after their frame has been checked good. A word
 finds no room when the buffer holds 512 words, or when it starts a picture
-and four picture starts are already buffered. Such a word is dropped and
-sets rate_buffer_overflow at once. A corrupted frame can mark more own
-slots than the source sent, so rate_buffer_overflow can also be set by a
-frame that then fails its CRC. After a failed frame, an overflow or a
-reset of the rx_word_clk or core_clk domain, own words are dropped up to
-the next picture start. A frame that starts while the frame buffer already
-holds four frames is not forwarded, and the next frame that is buffered is
+and four picture starts are already buffered. The starts counted are those
+whose word the decoder has not yet read, so the start of the picture being
+decoded is not among them. Such a word is dropped and sets
+rate_buffer_overflow at once. A corrupted frame can mark more own slots
+than the source sent, so rate_buffer_overflow can also be set by a frame
+that then fails its CRC. After a failed frame, an overflow or a reset of
+the rx_word_clk or core_clk domain, own words are dropped up to the next
+picture start. A frame that starts while the frame buffer already holds
+four frames is not forwarded, and the next frame that is buffered is
 forwarded as failed, so that the displays downstream resynchronize.
 
 The span of a picture runs from the frame that carries its start word to
@@ -209,10 +225,16 @@ picture in progress, because it follows the next picture's start word,
 therefore leaves that picture whole. A picture with a failed frame in its
 span is damaged. Once the next picture start that is kept has been
 received, the words of the damaged picture that the decoder has not yet
-read are dropped. The picture is shown exactly up to the point where its
-words run out and black from there (section 5.2), and it is abandoned
-with decoder_error (section 4) unless the decoder had already read every
-word that it needs.
+read are dropped. The decoder writes every group of the picture before the
+first group whose mux words, fetched by the substreams ahead of its parse,
+do not lie wholly in the words that reached the decoder. Up to three of
+these groups can wait in the decoder's stages until the next kept picture
+start reaches the decoder, so the raster can run out of groups before
+them (section 5.2). The rest of the picture is sent as black, and the picture
+is abandoned with decoder_error (section 4) unless the decoder had already
+read every word that it needs. A damaged or cut picture of which no group
+is decoded is not shown, and the next picture takes its frame on the
+panel.
 
 3.5 Forwarding
 --------------
@@ -241,9 +263,11 @@ Software must give every stream at least as many outgoing slots per frame
 as incoming ones. Where a stream has fewer, its words wait for later
 outgoing frames, and an outgoing frame that would start while a word of
 the frame three frames older is still unsent is sent as failed, which
-drops the waiting words. A slot that is unused, or whose stream has no
-word ready, is sent with DV at 0 and data 0. Own-stream words are never
-forwarded.
+drops the waiting words. This is decided 5 tx_word_clk cycles before the
+frame's slot 0 is sent, so a word that leaves in slot 63 of the frame just
+before it, sent back to back, still counts as unsent. A slot that is
+unused, or whose stream has no word ready, is sent with DV at 0 and
+data 0. Own-stream words are never forwarded.
 
 Each downstream word sent produces one slot-arrival event {stream, PS}
 for the rate models. A failed frame carries no words and so produces no
@@ -290,23 +314,27 @@ pic_height, slice_height  not 0
 QP fields                 flatness and range QP limits at most 15
 ========================  ===============================================
 
-PPS is copied into the decoder at each picture start, so a write to PPS
-takes effect from the next picture. The decoder produces one group of three
-pixels per core_clk cycle (345 Mpixel/s). The rate buffer delivers 64 bits
-a cycle, so a run of groups coded with more than 64 bits each stalls the
-decoder. The decoder sets picture_done and increments PICTURE_COUNT when
-it has written the last group of a picture. The last group of each line
-carries the pixels left in the line, one to three, and its spare pixel
-places are ignored.
+The decoder begins a picture once every group of the picture before has
+been written to the pixel FIFO and it has read the new picture's start
+word. It copies PPS and samples CONTROL.decoder_enable at that point and
+not when the start word arrives, which can be several pictures earlier
+when pictures are buffered. A write to PPS or decoder_enable therefore
+applies from the first picture that the decoder begins after the write.
+The decoder produces one group of three pixels per core_clk cycle
+(345 Mpixel/s). The rate buffer delivers 64 bits a cycle, so a run of
+groups coded with more than 64 bits each stalls the decoder. The decoder
+sets picture_done and increments PICTURE_COUNT when it has written the
+last group of a picture. The last group of each line carries the pixels
+left in the line, one to three, and its spare pixel places are ignored.
 
 A picture start that arrives while a picture is being decoded waits. If
 the decoder then needs a word of the current picture and only that picture
 start is left, the current picture is abandoned, decoder_error is set, and
 the new picture is decoded.
 
-CONTROL.decoder_enable is sampled at each picture start. When it is 0 the
-picture start is dropped without an error and the decoder discards that
-picture's words.
+When decoder_enable is 0 as the decoder begins a picture, the picture
+start is dropped without an error and the decoder discards that picture's
+words.
 
 5. Panel output
 ===============
@@ -339,13 +367,18 @@ and V_ACTIVE must equal the picture width and height.
 
 A pixel clock with DE high and the FIFO empty sends black (panel_rgb 0),
 increments UNDERRUN_COUNT and sets pixel_underrun. The raster does not
-wait. A group that starts a picture is never read inside the active lines
-of another picture. When one reaches the head of the FIFO early, the rest
-of the current picture is sent as black and counted as underrun. A picture
-cut short by a CRC failure, an overflow or a reset therefore never takes
-groups from the next picture, and the first picture whose picture start
-arrives after the damage is shown whole. In vertical blanking, groups at
-the head of the FIFO that do not start a picture are discarded.
+wait, so the rest of the picture is shown shifted by the black pixels. The
+group at the head of the FIFO is still taken at the end of each active
+line, so the shifted picture can show the spare places of its line ends
+(copies of the line's last pixel), and the rest of a group that a line end
+cuts is dropped. A group that starts a picture is never read inside the
+active lines of another picture. When one reaches the head of the FIFO
+early, the rest of the current picture is sent as black and counted as
+underrun. A picture cut short by a CRC failure, an overflow or a reset
+therefore never takes groups from the next picture, and the first picture
+whose picture start arrives after the damage is shown whole. In vertical
+blanking, groups at the head of the FIFO that do not start a picture are
+discarded.
 
 5.3 Enable and timing changes
 -----------------------------
@@ -389,7 +422,8 @@ independently. The rules below are those that a testbench needs.
 
 Counts and status that come from the rx_word_clk, tx_word_clk and pix_clk
 domains cross by handshake. A read returns every event that occurred at
-least 1 us before its address handshake.
+least 1 us before its address handshake, except one that a reset of its
+own domain has lost (section 8.1).
 
 6.2 Register map
 ----------------
@@ -477,11 +511,11 @@ Offset   Name             Bits     Meaning
 
 Each CONTROL bit takes effect at its unit's next boundary, so that a write
 or axi_rst_n never cuts a picture or frame. The decoder samples
-decoder_enable at each picture start, and the raster and the transmitter
-act on panel_enable and forward_enable at their next frame. The exception
-is rate_model_enable. Clearing it stops every stream model at once and
-discards events. Setting it again starts each model at its stream's next
-picture start.
+decoder_enable when it begins a picture (section 4), and the raster and
+the transmitter act on panel_enable and forward_enable at their next
+frame. The exception is rate_model_enable. Clearing it stops every stream
+model at once and discards events. Setting it again starts each model at
+its stream's next picture start.
 
 STATUS bit 1 is set by a frame with a good CRC and cleared by a CRC
 failure, a framing error or rx_rst_n. STATUS bit 4 reads the same as
@@ -504,10 +538,11 @@ RM_READ_LOW and RM_READ_HIGH hold one snapshot of the entry, and they keep
 it until the next read completes. A read completes within 64 axi_clk
 cycles, or after the clear when the core_clk domain is in reset or
 clearing the rate models. After axi_rst_n, done reads 0 until a read has
-been started and has completed. After core_rst_n the engine reads the
-entry that RM_READ_ADDR holds once the clear has finished, so RM_READ_LOW
-and RM_READ_HIGH read 0 until then and that entry as cleared afterwards
-(0xFFFF0000 and 0).
+been started and has completed, while RM_READ_LOW and RM_READ_HIGH keep
+the snapshot, which is held in the core_clk domain. After core_rst_n the
+engine reads the entry that RM_READ_ADDR holds once the clear has
+finished, so RM_READ_LOW and RM_READ_HIGH read 0 until then and that entry
+as cleared afterwards (0xFFFF0000 and 0).
 
 6.4 Applying panel timing
 -------------------------
@@ -630,8 +665,13 @@ Each domain has its own reset, which clears its domain at once and is
 released through a synchronizer in that domain. The handshake state of
 every crossing (pointers, toggles and their synchronizers) is cleared on
 both sides while either side is in reset, and the far side clears on its
-own clock edge. Registers, counts and interrupt sources are cleared only
-by axi_rst_n. The effect of each reset alone is given below.
+own clock edge. An event that occurs less than 0.35 us before a reset of
+its own domain may therefore be lost before it reaches the register file.
+Such events are good frames, CRC errors, framing errors and overflows
+before rx_rst_n, underruns before pix_rst_n, and picture_done,
+decoder_error and the rate-model flags before core_rst_n. Registers,
+counts and interrupt sources are cleared only by axi_rst_n. The effect of
+each reset alone is given below.
 
 ==========  ===============================================================================
 Reset       Effect
@@ -641,8 +681,9 @@ core_rst_n  The decoder, its parameter copies and the rate-model engine are clea
             that arrive during the reset are dropped. The raster runs on and sends black
             (counted as underrun) for the rest of the picture. After release the rate
             models are cleared (section 7.1) and the decoder waits for a picture start.
-axi_rst_n   Every register but the slot tables takes its reset value, and irq falls. The
-            tables keep their contents, so the picture in progress is received and
+axi_rst_n   Every register but the slot tables, RM_READ_LOW and RM_READ_HIGH takes its reset
+            value, and irq falls. The entry snapshot that RM_READ_LOW and RM_READ_HIGH show
+            is held in the core_clk domain and keeps its value. The tables keep their contents, so the picture in progress is received and
             decoded whole. CONTROL returns to 0, so the decoder takes no further picture,
             the transmitter stops at its next outgoing frame and the rate models stop at
             once, until software sets CONTROL again. A timing apply that was outstanding
@@ -652,9 +693,14 @@ rx_rst_n    Frame alignment and the rate buffer are cleared, and the frame buffe
             pointers are cleared on both sides. The transmitter completes
             an outgoing frame in progress with DV at 0 and an inverted CRC, then sends idle
             words, and the first frame buffered after the reset is forwarded as failed.
-            The decoder discards words up to the next picture start, and the rest of the
-            picture in progress is sent as black. A frame cut by the reset is not counted
-            as an error, and no event counted before the reset is counted again.
+            The decoder discards words up to the next picture start. It still writes the
+            groups of the picture in progress that the words which reached it before the
+            reset allow (section 3.4), at most 183 groups after the reset. These are up to
+            20 held in its stages and the pixel FIFO, and up to 163 coded in the at most
+            489 usable bits of its prefetch window and substream registers, because every
+            group takes at least one bit of each substream. The rest of the picture is
+            sent as black. A frame cut by the reset is not counted as an error, and no
+            event counted before the reset is counted again.
 tx_rst_n    The transmitter is cleared and the frame buffer's pointers are cleared on
             both sides, so buffered frames are lost. Frames that arrive during
             the reset are not buffered, but own words are still decoded, and the first

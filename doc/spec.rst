@@ -347,10 +347,12 @@ are never read.
 
 A picture whose height is not a multiple of the slice height is decoded
 in full, and the lines past pic_height are not written. PPS is copied
-into a core_clk shadow register at each picture start and used only from
-there, and CONTROL.decoder_enable is sampled at the same point, so neither
-an AXI write nor axi_rst_n changes a picture in progress. The shadow has
-no reset, because every picture loads it before its first use. Peak
+into a core_clk shadow register when the decoder begins a picture, which
+is after it has finished the picture before and not when the start word
+arrives, and it is used only from there. CONTROL.decoder_enable is
+sampled at the same point, so neither an AXI write nor axi_rst_n changes
+a picture in progress. The shadow has no reset, because every picture
+loads it before its first use. Peak
 throughput is 3 x 115 = 345 Mpixel/s, against about 83 Mpixel/s of active
 pixels for the 1920 x 720 60 Hz panel.
 
