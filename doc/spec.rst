@@ -101,12 +101,15 @@ with rb_ready, one word a cycle sustained. The freed pointer crosses back
 to rx_word_clk in Gray code, and a word is written only after its place
 has been freed.
 
-After a failed frame, an overflow or an rx_word_clk reset the receive side
-drops own words up to the next picture start and writes that start with
-the resync flag set. While the next mark to be read carries the flag, the
-core side discards every word ahead of it, which is the unread rest of the
-damaged picture. After a core_clk reset the core side discards words up to
-the first mark.
+After a failed frame, an overflow of a word that does not start a picture
+or an rx_word_clk reset the receive side drops own words up to the next
+picture start and writes that start with the resync flag set. While the
+next mark to be read carries the flag, the core side discards every word
+ahead of it, which is the unread rest of the damaged picture. A
+picture-start word that finds no room is dropped with the rest of its
+picture. The picture before it is complete, so that overflow alone does
+not set the flag on the next start that is kept. After a core_clk reset
+the core side discards words up to the first mark.
 
 At every slice start the decoder moves its read position to the first
 byte of the next slice, past the zero bytes that pad the finished slice to

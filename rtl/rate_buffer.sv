@@ -65,6 +65,7 @@ module rate_buffer
   logic [MARK_BITS-1:0] mark_commit;
   logic [MARK_BITS-1:0] mark_publish;
   logic                 resync;
+  logic                 damaged;
   logic [1:0]           hold;
 
   logic                 rewind;
@@ -74,6 +75,7 @@ module rate_buffer
   logic [PTR_BITS-1:0]  base_gray;
   logic [MARK_BITS-1:0] base_mark_gray;
   logic                 resync_now;
+  logic                 damaged_now;
   logic [PTR_BITS-1:0]  publish_ptr_next;
   logic [MARK_BITS-1:0] mark_publish_next;
   logic                 wanted;
@@ -86,11 +88,12 @@ module rate_buffer
 
   // A bad frame ends on the cycle that may carry slot 0 of the next one, so
   // that word is placed at the rewound pointer.
-  assign rewind     = frame_done & ~frame_good;
-  assign commit     = frame_done & frame_good;
-  assign base_ptr   = rewind ? commit_ptr : write_ptr;
-  assign base_mark  = rewind ? mark_commit : mark_write;
-  assign resync_now = rewind | resync;
+  assign rewind      = frame_done & ~frame_good;
+  assign commit      = frame_done & frame_good;
+  assign base_ptr    = rewind ? commit_ptr : write_ptr;
+  assign base_mark   = rewind ? mark_commit : mark_write;
+  assign resync_now  = rewind | resync;
+  assign damaged_now = rewind | damaged;
 
   // Room, compared in Gray code against the core pointers
   assign base_gray      = base_ptr ^ (base_ptr >> 1);
@@ -104,6 +107,9 @@ module rate_buffer
   assign write_mark = write_word & own_picture_start;
   assign overflow   = wanted & ~write_word;
 
+  // Only a picture that lost words is flagged for the core side to discard.
+  // A dropped start word takes its own picture with it, but the picture
+  // before it is complete.
   always_ff @(posedge rx_word_clk or negedge rx_clear_n) begin
     if (!rx_clear_n) begin
       write_ptr   <= '0;
@@ -111,10 +117,12 @@ module rate_buffer
       mark_write  <= '0;
       mark_commit <= '0;
       resync      <= 1'b1;
+      damaged     <= 1'b1;
     end else begin
       write_ptr   <= base_ptr + PTR_BITS'(write_word);
       mark_write  <= base_mark + MARK_BITS'(write_mark);
       resync      <= ~write_mark & (resync_now | overflow);
+      damaged     <= ~write_mark & (damaged_now | (overflow & ~own_picture_start));
       if (commit) begin
         commit_ptr  <= write_ptr;
         mark_commit <= mark_write;
@@ -125,7 +133,7 @@ module rate_buffer
   always_ff @(posedge rx_word_clk) begin
     if (write_mark) begin
       mark_addr[base_mark[MARK_BITS-2:0]]   <= base_ptr[ADDR_BITS-1:0];
-      mark_resync[base_mark[MARK_BITS-2:0]] <= resync_now;
+      mark_resync[base_mark[MARK_BITS-2:0]] <= damaged_now;
     end
   end
 
