@@ -251,6 +251,7 @@ module slice_decoder
 
   // Performance
   logic        measuring;
+  logic        stall_written;
   logic [31:0] cycle_count;
   logic [31:0] pixel_count;
   logic [31:0] cycle_count_now;
@@ -856,13 +857,16 @@ module slice_decoder
   // late.
   assign stream_error = underrun_q || model_error_q;
 
-  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
+  // A stall holds back the group written in the next cycle, so the count
+  // takes the stall flag a cycle late to line up with the FIFO writes.
+  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_written));
   assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
                                                         : (pixel_count + (group_valid ? {30'd0, out_pixels} : 32'd0));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       measuring            <= 1'b0;
+      stall_written        <= 1'b0;
       cycle_count          <= '0;
       pixel_count          <= '0;
       perf_cycles          <= '0;
@@ -876,6 +880,7 @@ module slice_decoder
     end else begin
       model_error_q <= advance && e2_valid && model_error;
       underrun_q    <= parse && stream_underrun;
+      stall_written <= stall_idle;
       if (group_valid && group_first) begin
         measuring <= !out_last;
       end else if (group_valid && out_last) begin
