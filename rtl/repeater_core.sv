@@ -70,6 +70,7 @@ module repeater_core
   logic pix_reset_n;
   logic table_arst_n;
   logic table_reset_n;
+  logic perf_reset_n;
 
   reset_sync u_core_reset (.clk(core_clk),    .arst_n(core_rst_n), .test_mode(test_mode), .rst_n(core_reset_n));
   reset_sync u_axi_reset  (.clk(axi_clk),     .arst_n(axi_rst_n),  .test_mode(test_mode), .rst_n(axi_reset_n));
@@ -82,6 +83,10 @@ module repeater_core
   assign table_arst_n = axi_rst_n | (rx_rst_n & tx_rst_n);
 
   reset_sync u_table_reset (.clk(axi_clk), .arst_n(table_arst_n), .test_mode(test_mode), .rst_n(table_reset_n));
+
+  // The performance registers are held in core_clk, but they belong to the
+  // register file and take its reset.
+  reset_sync u_perf_reset (.clk(core_clk), .arst_n(axi_rst_n), .test_mode(test_mode), .rst_n(perf_reset_n));
 
   // Crossing clears, one on each side of each crossing
   logic rx_core_clear_n;
@@ -519,6 +524,7 @@ module repeater_core
   slice_decoder u_slice_decoder (
     .core_clk             (core_clk),
     .rst_n                (core_reset_n),
+    .perf_rst_n           (perf_reset_n),
     .scan_en              (scan_en),
     .decoder_enable       (decoder_enable),
     .pps                  (pps),

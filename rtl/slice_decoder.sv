@@ -8,6 +8,7 @@ module slice_decoder
 (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          perf_rst_n,
   input  logic          scan_en,
 
   // Control and picture parameters
@@ -869,8 +870,6 @@ module slice_decoder
       stall_written        <= 1'b0;
       cycle_count          <= '0;
       pixel_count          <= '0;
-      perf_cycles          <= '0;
-      perf_pixels          <= '0;
       picture_count        <= '0;
       picture_done_toggle  <= 1'b0;
       decoder_error_toggle <= 1'b0;
@@ -891,8 +890,6 @@ module slice_decoder
         pixel_count <= pixel_count_now;
       end
       if (group_valid && out_last) begin
-        perf_cycles         <= cycle_count_now;
-        perf_pixels         <= pixel_count_now;
         picture_count       <= picture_count + 32'd1;
         picture_done_toggle <= !picture_done_toggle;
       end
@@ -904,6 +901,18 @@ module slice_decoder
       end else if (stream_error) begin
         error_reported <= 1'b1;
       end
+    end
+  end
+
+  // The results are registers of the register map, so only axi_rst_n clears
+  // them and they keep their values through core_rst_n.
+  always_ff @(posedge core_clk or negedge perf_rst_n) begin
+    if (!perf_rst_n) begin
+      perf_cycles <= '0;
+      perf_pixels <= '0;
+    end else if (group_valid && out_last) begin
+      perf_cycles <= cycle_count_now;
+      perf_pixels <= pixel_count_now;
     end
   end
 
