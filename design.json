@@ -14,6 +14,7 @@
     "rtl/sram_2p_256x32.sv",
     "rtl/toggle_sync.sv",
     "rtl/settings_cdc.sv",
+    "rtl/event_cdc.sv",
     "rtl/crc16_word.sv",
     "rtl/link_rx.sv",
     "rtl/rate_buffer.sv",

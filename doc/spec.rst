@@ -479,7 +479,8 @@ axi to rx, tx        slot tables                     static, a bank in use refus
 rx, tx to axi        banks in use                    two-flop synchronizers on levels
 axi to pix           panel timing                    held registers, toggle request and acknowledge
 rx, tx, pix to axi   status, counts, interrupts      toggle handshakes, counts sent by handshake
-axi and core         parameters, status, RM reads    synchronous 2:1 paths, core pulses held two cycles
+axi and core         parameters, status, RM reads    synchronous 2:1 paths, core pulses held two cycles,
+                                                     decoder events by toggle or by counts sent by handshake
 ===================  ==============================  =========================================================
 
 5.3 Resets

@@ -62,9 +62,10 @@ module axi_regs
 
   // Link status, already in axi_clk
   input  logic                          frame_good,
-  input  logic                          crc_error,
-  input  logic                          framing_error,
-  input  logic                          rate_buffer_overflow,
+  input  logic                          rx_events_load,
+  input  logic [3:0]                    crc_error_delta,
+  input  logic [3:0]                    framing_error_delta,
+  input  logic [3:0]                    overflow_delta,
   input  logic                          table_version,
   input  logic                          frame_locked,
 
@@ -72,7 +73,7 @@ module axi_regs
   input  logic                          underrun_load,
   input  logic [15:0]                   underrun_delta,
 
-  // Decoder status, core_clk flops
+  // Decoder events, already in axi_clk, and results in core_clk flops
   input  logic                          picture_done,
   input  logic                          decoder_error,
   input  logic [31:0]                   perf_pixels,
@@ -473,6 +474,8 @@ module axi_regs
   logic [31:0]            picture_count;
   logic [31:0]            underrun_sum;
   logic                   underrun_carry;
+  logic [31:0]            crc_error_sum;
+  logic                   crc_error_carry;
   logic [NUM_STREAMS-1:0] rm_underflow_seen;
   logic [NUM_STREAMS-1:0] rm_overflow_seen;
   logic                   rm_flags_write;
@@ -480,9 +483,9 @@ module axi_regs
   logic [NUM_STREAMS-1:0] rm_overflow_clear;
   logic                   rm_read_done;
 
-  assign irq_event[IRQ_CRC_ERROR]      = crc_error;
-  assign irq_event[IRQ_FRAMING_ERROR]  = framing_error;
-  assign irq_event[IRQ_RB_OVERFLOW]    = rate_buffer_overflow;
+  assign irq_event[IRQ_CRC_ERROR]      = rx_events_load & (crc_error_delta != '0);
+  assign irq_event[IRQ_FRAMING_ERROR]  = rx_events_load & (framing_error_delta != '0);
+  assign irq_event[IRQ_RB_OVERFLOW]    = rx_events_load & (overflow_delta != '0);
   assign irq_event[IRQ_PIXEL_UNDERRUN] = underrun_load & (underrun_delta != '0);
   assign irq_event[IRQ_RM_UNDERFLOW]   = |rm_underflow;
   assign irq_event[IRQ_RM_OVERFLOW]    = |rm_overflow;
@@ -494,7 +497,8 @@ module axi_regs
   assign rm_underflow_clear = (rm_flags_write && s_axi_wstrb[0]) ? write_data[NUM_STREAMS-1:0] : '0;
   assign rm_overflow_clear  = (rm_flags_write && s_axi_wstrb[1]) ? write_data[8 +: NUM_STREAMS] : '0;
 
-  assign {underrun_carry, underrun_sum} = {1'b0, underrun_count} + {17'd0, underrun_delta};
+  assign {underrun_carry, underrun_sum}   = {1'b0, underrun_count} + {17'd0, underrun_delta};
+  assign {crc_error_carry, crc_error_sum} = {1'b0, crc_error_count} + {29'd0, crc_error_delta} + {29'd0, framing_error_delta};
 
   // Sticky bits, a new event wins over a clear in the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
@@ -521,8 +525,8 @@ module axi_regs
       if (frame_good) begin
         frame_count <= frame_count + 1'b1;
       end
-      if ((crc_error || framing_error) && crc_error_count != '1) begin
-        crc_error_count <= crc_error_count + 1'b1;
+      if (rx_events_load) begin
+        crc_error_count <= crc_error_carry ? '1 : crc_error_sum;
       end
       if (underrun_load) begin
         underrun_count <= underrun_carry ? '1 : underrun_sum;

@@ -102,6 +102,7 @@ module repeater_core
   logic axi_pix_clear_n;
   logic pix_axi_clear_n;
   logic axi_core_clear_n;
+  logic core_axi_clear_n;
 
   crossing_reset u_rx_core_clear  (.clk(rx_word_clk), .local_arst_n(rx_rst_n),   .far_arst_n(core_rst_n), .test_mode(test_mode), .clear_n(rx_core_clear_n));
   crossing_reset u_core_rx_clear  (.clk(core_clk),    .local_arst_n(core_rst_n), .far_arst_n(rx_rst_n),   .test_mode(test_mode), .clear_n(core_rx_clear_n));
@@ -116,6 +117,7 @@ module repeater_core
   crossing_reset u_axi_pix_clear  (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(pix_rst_n),  .test_mode(test_mode), .clear_n(axi_pix_clear_n));
   crossing_reset u_pix_axi_clear  (.clk(pix_clk),     .local_arst_n(pix_rst_n),  .far_arst_n(axi_rst_n),  .test_mode(test_mode), .clear_n(pix_axi_clear_n));
   crossing_reset u_axi_core_clear (.clk(axi_clk),     .local_arst_n(axi_rst_n),  .far_arst_n(core_rst_n), .test_mode(test_mode), .clear_n(axi_core_clear_n));
+  crossing_reset u_core_axi_clear (.clk(core_clk),    .local_arst_n(core_rst_n), .far_arst_n(axi_rst_n),  .test_mode(test_mode), .clear_n(core_axi_clear_n));
 
   // ==========================================================================
   // Register file, axi_clk
@@ -142,15 +144,15 @@ module repeater_core
   logic                         apply_send;
   logic                         apply_busy;
   logic                         frame_good_event;
-  logic                         crc_error_event;
-  logic                         framing_error_event;
-  logic                         rb_overflow_event;
+  logic                         rx_events_load;
+  logic [2:0][3:0]              rx_events_delta;
   logic                         active_version_axi;
   logic                         frame_locked_axi;
   logic                         underrun_load;
   logic [15:0]                  underrun_delta_axi;
   logic                         picture_done_event;
-  logic                         decoder_error_event;
+  logic                         decoder_error_load;
+  logic [0:0][0:0]              decoder_error_delta;
   logic [31:0]                  perf_pixels;
   logic [31:0]                  perf_cycles;
   logic                         rm_clear_busy;
@@ -207,15 +209,16 @@ module repeater_core
     .apply_busy            (apply_busy),
     .pix_ready             (axi_pix_clear_n),
     .frame_good            (frame_good_event),
-    .crc_error             (crc_error_event),
-    .framing_error         (framing_error_event),
-    .rate_buffer_overflow  (rb_overflow_event),
+    .rx_events_load        (rx_events_load),
+    .crc_error_delta       (rx_events_delta[0]),
+    .framing_error_delta   (rx_events_delta[1]),
+    .overflow_delta        (rx_events_delta[2]),
     .table_version         (active_version_axi),
     .frame_locked          (frame_locked_axi),
     .underrun_load         (underrun_load),
     .underrun_delta        (underrun_delta_axi),
     .picture_done          (picture_done_event),
-    .decoder_error         (decoder_error_event),
+    .decoder_error         (decoder_error_load & decoder_error_delta[0][0]),
     .perf_pixels           (perf_pixels),
     .perf_cycles           (perf_cycles),
     .rm_clear_busy         (rm_clear_busy),
@@ -275,11 +278,31 @@ module repeater_core
     .dst_load    (underrun_load)
   );
 
-  toggle_sync #(.EVENTS(4)) u_rx_status (
+  // Good frames are at least 65 words apart, so their toggle is slow enough
+  // for toggle_sync. Framing errors and overflows can come on consecutive
+  // words, so those events are counted in rx_word_clk. A transfer takes at
+  // most eleven rx_word_clk cycles, so four bits never saturate.
+  toggle_sync #(.EVENTS(1)) u_rx_status (
     .clk         (axi_clk),
     .clear_n     (axi_rx_clear_n),
-    .src_toggle  ({rb_overflow_toggle, framing_error_toggle, crc_error_toggle, frame_good_toggle}),
-    .event_pulse ({rb_overflow_event, framing_error_event, crc_error_event, frame_good_event})
+    .src_toggle  (frame_good_toggle),
+    .event_pulse (frame_good_event)
+  );
+
+  event_cdc #(
+    .EVENTS     (3),
+    .COUNT_BITS (4)
+  ) u_rx_events (
+    .src_clk     (rx_word_clk),
+    .src_rst_n   (rx_axi_clear_n),
+    .src_clear_n (rx_axi_clear_n),
+    .src_toggle  ({rb_overflow_toggle, framing_error_toggle, crc_error_toggle}),
+    .dst_clk     (axi_clk),
+    .dst_rst_n   (axi_reset_n),
+    .scan_en     (scan_en),
+    .dst_clear_n (axi_rx_clear_n),
+    .dst_count   (rx_events_delta),
+    .dst_load    (rx_events_load)
   );
 
   sync_2ff u_active_version_sync (
@@ -297,12 +320,28 @@ module repeater_core
   );
 
   // The decoder's toggles are cleared by core reset, so they are taken like
-  // toggles from an unrelated clock and cleared with the core side.
-  toggle_sync #(.EVENTS(2)) u_core_status (
+  // toggles from an unrelated clock and cleared with the core side. A picture
+  // takes at least seven core cycles from its start to its last group, which
+  // is slow enough for toggle_sync. Decoder errors can come on consecutive
+  // cycles and are held until the axi_clk side has taken them.
+  toggle_sync #(.EVENTS(1)) u_core_status (
     .clk         (axi_clk),
     .clear_n     (axi_core_clear_n),
-    .src_toggle  ({decoder_error_toggle, picture_done_toggle}),
-    .event_pulse ({decoder_error_event, picture_done_event})
+    .src_toggle  (picture_done_toggle),
+    .event_pulse (picture_done_event)
+  );
+
+  event_cdc u_decoder_errors (
+    .src_clk     (core_clk),
+    .src_rst_n   (core_reset_n),
+    .src_clear_n (core_axi_clear_n),
+    .src_toggle  (decoder_error_toggle),
+    .dst_clk     (axi_clk),
+    .dst_rst_n   (axi_reset_n),
+    .scan_en     (scan_en),
+    .dst_clear_n (axi_core_clear_n),
+    .dst_count   (decoder_error_delta),
+    .dst_load    (decoder_error_load)
   );
 
   sync_2ff u_forward_enable_sync (

@@ -126,20 +126,20 @@ scheme = "synchroniser"
 from   = ["forward_enable", "panel_enable", "u_event_fifo.rd_binary[3]", "u_event_fifo.rd_gray",
           "u_event_fifo.wr_binary[3]", "u_event_fifo.wr_gray", "u_forward_tx.tx_table_banks",
           "u_frame_buffer.freed_gray", "u_frame_buffer.write_frame[2]", "u_frame_buffer.written_gray",
-          "u_link_rx.active_version", "u_link_rx.crc_error_toggle", "u_link_rx.frame_good_toggle",
-          "u_link_rx.frame_locked", "u_link_rx.framing_error_toggle", "u_link_rx.rx_table_banks",
+          "u_link_rx.active_version", "u_link_rx.frame_good_toggle", "u_link_rx.frame_locked",
+          "u_link_rx.rx_table_banks",
           "u_pix_settings.request", "u_pix_settings.request_seen",
           "u_pixel_out.u_pixel_fifo.rd_binary[4]", "u_pixel_out.u_pixel_fifo.rd_gray",
           "u_pixel_out.u_pixel_fifo.wr_binary[4]", "u_pixel_out.u_pixel_fifo.wr_gray",
           "u_rate_buffer.mark_publish_gray", "u_rate_buffer.mark_read_gray", "u_rate_buffer.publish_gray",
-          "u_rate_buffer.rb_overflow_toggle", "u_rate_buffer.read_gray", "u_underrun_count.request",
-          "u_underrun_count.request_seen"]
+          "u_rate_buffer.read_gray", "u_rx_events.u_transfer.request", "u_rx_events.u_transfer.request_seen",
+          "u_underrun_count.request", "u_underrun_count.request_seen"]
 reason = "Gray pointers (a binary pointer's top bit equals its Gray code's), request and acknowledge toggles, and slow status levels, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_pixel_out.underrun_delta", "u_axi_regs.panel_timing"]
-to     = ["u_underrun_count.dst_data", "u_pix_settings.dst_data"]
+from   = ["u_pixel_out.underrun_delta", "u_axi_regs.panel_timing", "u_rx_events.delta"]
+to     = ["u_underrun_count.dst_data", "u_pix_settings.dst_data", "u_rx_events.u_transfer.dst_data"]
 reason = "held while its request toggle crosses, and loaded only on the synchronized toggle"
 
 [[crossing]]
