@@ -8,6 +8,7 @@ module slice_decoder
 (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          perf_rst_n,
   input  logic          scan_en,
 
   // Control and picture parameters
@@ -251,6 +252,7 @@ module slice_decoder
 
   // Performance
   logic        measuring;
+  logic        stall_written;
   logic [31:0] cycle_count;
   logic [31:0] pixel_count;
   logic [31:0] cycle_count_now;
@@ -856,17 +858,18 @@ module slice_decoder
   // late.
   assign stream_error = underrun_q || model_error_q;
 
-  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
+  // A stall holds back the group written in the next cycle, so the count
+  // takes the stall flag a cycle late to line up with the FIFO writes.
+  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_written));
   assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
                                                         : (pixel_count + (group_valid ? {30'd0, out_pixels} : 32'd0));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       measuring            <= 1'b0;
+      stall_written        <= 1'b0;
       cycle_count          <= '0;
       pixel_count          <= '0;
-      perf_cycles          <= '0;
-      perf_pixels          <= '0;
       picture_count        <= '0;
       picture_done_toggle  <= 1'b0;
       decoder_error_toggle <= 1'b0;
@@ -876,6 +879,7 @@ module slice_decoder
     end else begin
       model_error_q <= advance && e2_valid && model_error;
       underrun_q    <= parse && stream_underrun;
+      stall_written <= stall_idle;
       if (group_valid && group_first) begin
         measuring <= !out_last;
       end else if (group_valid && out_last) begin
@@ -886,8 +890,6 @@ module slice_decoder
         pixel_count <= pixel_count_now;
       end
       if (group_valid && out_last) begin
-        perf_cycles         <= cycle_count_now;
-        perf_pixels         <= pixel_count_now;
         picture_count       <= picture_count + 32'd1;
         picture_done_toggle <= !picture_done_toggle;
       end
@@ -899,6 +901,18 @@ module slice_decoder
       end else if (stream_error) begin
         error_reported <= 1'b1;
       end
+    end
+  end
+
+  // The results are registers of the register map, so only axi_rst_n clears
+  // them and they keep their values through core_rst_n.
+  always_ff @(posedge core_clk or negedge perf_rst_n) begin
+    if (!perf_rst_n) begin
+      perf_cycles <= '0;
+      perf_pixels <= '0;
+    end else if (group_valid && out_last) begin
+      perf_cycles <= cycle_count_now;
+      perf_pixels <= pixel_count_now;
     end
   end
 
