@@ -170,8 +170,10 @@ module dsc_front_end (
     end
   end
 
-  // Three mux words from the read position
-  assign fill       = write_position - position;
+  // Three mux words from the read position. A start word held behind the
+  // current picture sits in the window but is left out of the fill, so the
+  // current picture runs out of bytes where its words end.
+  assign fill       = start_position - position;
   assign available  = fill[22] ? 6'd0 : ((fill[21:6] != '0) ? 6'd32 : fill[5:0]);
   assign enough_for = {available >= 6'd18, available >= 6'd12, available >= 6'd6, 1'b1};
   assign doubled   = {buffer, buffer};

@@ -278,7 +278,9 @@ module slice_decoder
   assign w1_valid_next = advance ? r1_valid : w1_valid;
   assign e1_busy_next  = init_q || (e1_busy && !(parse && e1_last_of_picture));
 
-  // A start word held behind an unfinished picture means its data was cut short
+  // A start word held behind an unfinished picture means its data was cut
+  // short. Only the parse stage is stopped, and the groups already parsed
+  // still drain into the FIFO before the next picture begins.
   assign abort = e1_busy && !init_q && !parse && !words_ready && start_held;
 
   // A parse cycle takes the words of the next group for granted, so that the
@@ -326,9 +328,9 @@ module slice_decoder
       stall_held   <= !advance_next && (fifo_almost_full || (e1_busy_next && !parse && !words_ready && !rb_valid));
       stall_failed <= fifo_almost_full || (e1_busy_next && !rb_valid);
       e1_busy      <= abort ? 1'b0 : e1_busy_next;
-      e2_valid     <= !abort && e2_valid_next;
-      r1_valid     <= !abort && r1_valid_next;
-      w1_valid     <= !abort && w1_valid_next;
+      e2_valid     <= e2_valid_next;
+      r1_valid     <= r1_valid_next;
+      w1_valid     <= w1_valid_next;
     end
   end
 
