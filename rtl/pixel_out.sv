@@ -296,22 +296,26 @@ module pixel_out (
     endcase
   end
 
+  // The flag is cleared with the read side of the FIFO. A core_rst_n clear
+  // between the release and the first active pixel pops nothing, and would
+  // otherwise leave the flag set for the next picture's first group.
+  always_ff @(posedge pix_clk or negedge pix_clear_n) begin
+    if (!pix_clear_n) begin
+      expect_first <= 1'b0;
+    end else if (start_picture) begin
+      expect_first <= 1'b1;
+    end else if (pixel_active && head_pop) begin
+      expect_first <= 1'b0;
+    end
+  end
+
   always_ff @(posedge pix_clk or negedge pix_rst_n) begin
     if (!pix_rst_n) begin
-      pixel_index  <= '0;
-      expect_first <= 1'b0;
-    end else begin
-      if (start_picture) begin
-        expect_first <= 1'b1;
-      end else if (pixel_active && head_pop) begin
-        expect_first <= 1'b0;
-      end
-
-      if (!pixel_active || (head_usable && (pixel_index == 2'd2 || h_last))) begin
-        pixel_index <= '0;
-      end else if (head_usable) begin
-        pixel_index <= pixel_index + 1'b1;
-      end
+      pixel_index <= '0;
+    end else if (!pixel_active || (head_usable && (pixel_index == 2'd2 || h_last))) begin
+      pixel_index <= '0;
+    end else if (head_usable) begin
+      pixel_index <= pixel_index + 1'b1;
     end
   end
 
