@@ -27,6 +27,13 @@ package dsc_pkg;
   localparam int RC_LOW_FULL    = 192;
   localparam int RC_EDGE_FULL   = 64;
 
+  // The standard lets the scale rise without limit. At 8 x rc_model_size - 7
+  // and above every negative model is below the lowest threshold, so the
+  // scale is held at the top of this width with no change to any result.
+  localparam int RC_SCALE_BITS  = 19;
+
+  typedef logic [RC_SCALE_BITS-1:0] rc_scale_t;
+
   // Rate control offsets and their schedule
   typedef struct packed {
     logic [9:0]  initial_xmit_delay;

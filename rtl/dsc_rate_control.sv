@@ -27,13 +27,13 @@ module dsc_rate_control
   input  logic [3:0]         luma_pred_size,
   input  logic [1:0][3:0]    chroma_pred_size,
   input  logic               first_flat_none,
-  input  logic [5:0]         scale,
+  input  rc_scale_t          scale,
   input  logic signed [9:0]  target_base,
   input  logic signed [19:0] throttle,
   input  logic [4:0]         drain_bits,
 
   // Offsets of the group in the parse stage
-  input  logic [5:0]         scale_ahead,
+  input  rc_scale_t          scale_ahead,
   input  logic signed [19:0] throttle_ahead,
 
   // Group in the parse stage
@@ -47,7 +47,7 @@ module dsc_rate_control
 
   localparam int RANGES = 15;
 
-  logic signed [17:0] fullness_q;
+  logic signed [20:0] fullness_q;
   logic [10:0]        edge_limit_q;
   logic [1:0]         bit_save_q;
   logic [1:0]         mpp_state_q;
@@ -58,22 +58,23 @@ module dsc_rate_control
   logic [6:0]         rc_size_group;
   logic               size_three;
 
-  logic signed [17:0] fullness;
-  logic signed [17:0] fullness_start;
-  logic signed [17:0] filled;
-  logic signed [17:0] fullness_ahead;
-  logic [5:0]         scale_pick;
+  logic signed [20:0] fullness;
+  logic signed [20:0] filled;
+  logic signed [20:0] fullness_base;
+  logic [6:0]         coded_ahead;
+  rc_scale_t          scale_pick;
   logic signed [19:0] throttle_pick;
-  logic signed [20:0] model_ahead;
-  logic signed [27:0] scaled_ahead;
-  logic signed [20:0] model_q;
-  logic signed [27:0] scaled_q;
-  logic [12:0]        coded_scaled;
-  logic [4:0]         level_step;
-  logic signed [18:0] level_base;
-  logic signed [19:0] level_need [1:RANGES-1];
-  logic signed [28:0] scaled_room;
-  logic signed [21:0] avoid_room;
+  logic signed [21:0] model_base;
+  logic signed [21:0] model_ahead;
+  logic signed [40:0] scaled_ahead;
+  logic signed [21:0] model_q;
+  logic signed [40:0] scaled_q;
+  logic [25:0]        coded_scaled;
+  logic [16:0]        level_step;
+  logic signed [31:0] level_base;
+  logic signed [32:0] level_need [1:RANGES-1];
+  logic signed [41:0] scaled_room;
+  logic signed [22:0] avoid_room;
   logic [14:1]        above;
   logic               overflow_avoid;
   logic               low_fullness;
@@ -124,24 +125,27 @@ module dsc_rate_control
   // Buffer model and range of the next group
   // ==========================================================================
 
-  assign filled         = fullness_q + $signed({11'd0, coded_bits});
-  assign fullness       = fullness_q + $signed({11'd0, coded_bits}) - $signed({13'd0, drain_bits});
-  assign fullness_start = (init || slice_last) ? 18'sd0 : fullness;
+  assign filled         = fullness_q + $signed({14'd0, coded_bits});
+  assign fullness       = fullness_q + $signed({14'd0, coded_bits}) - $signed({16'd0, drain_bits});
 
   // The model of the next group (fullness plus throttle) and its scaled form
   // are formed here from the offsets of the group in the parse stage, and
   // follow each of their terms as it loads, so that the group in this stage
-  // adds only its own coded bits to registered sums.
-  assign fullness_ahead = step ? fullness_start : fullness_q;
+  // adds only its own coded bits to registered sums. The coded bits enter
+  // the scaled sum as a product of their own, after every registered term.
+  assign fullness_base  = !step ? fullness_q : (init || slice_last) ? 21'sd0
+                        : fullness_q - $signed({16'd0, drain_bits});
+  assign coded_ahead    = (step && !(init || slice_last)) ? coded_bits : 7'd0;
   assign scale_pick     = offset_load ? scale_ahead : scale;
   assign throttle_pick  = offset_load ? throttle_ahead : throttle;
-  assign model_ahead    = 21'(fullness_ahead) + 21'(throttle_pick);
-  assign scaled_ahead   = $signed({22'd0, scale_pick}) * 28'(fullness_ahead)
-                        + $signed({22'd0, scale_pick}) * 28'(throttle_pick)
-                        + $signed({9'd0, params.rc_model_size, 3'b000}) - 28'sd8;
+  assign model_base     = 22'(fullness_base) + 22'(throttle_pick);
+  assign model_ahead    = model_base + $signed({15'd0, coded_ahead});
+  assign scaled_ahead   = $signed({22'd0, scale_pick}) * 41'(model_base)
+                        + $signed({22'd0, scale_pick}) * $signed({34'd0, coded_ahead})
+                        + $signed({22'd0, params.rc_model_size, 3'b000}) - 41'sd8;
 
   dsc_register_bank #(
-    .WIDTH (49)
+    .WIDTH (63)
   ) u_model (
     .clk     (clk),
     .enable  (step || offset_load),
@@ -150,36 +154,37 @@ module dsc_rate_control
     .q       ({model_q, scaled_q})
   );
 
-  assign low_fullness  = (fullness < 18'(RC_LOW_FULL));
-  assign edge_fullness = (fullness >= 18'(RC_EDGE_FULL));
+  assign low_fullness  = (fullness < 21'(RC_LOW_FULL));
+  assign edge_fullness = (fullness >= 21'(RC_EDGE_FULL));
 
   // The model with this group's bits is model_q + coded bits, so the test
   // against the overflow limit is a test of the coded bits alone
-  assign avoid_room     = 22'(OVERFLOW_AVOID) - 22'(model_q);
-  assign overflow_avoid = (avoid_room < 0) || ((avoid_room < 22'sd127) && (coded_bits > avoid_room[6:0]));
+  assign avoid_room     = 23'(OVERFLOW_AVOID) - 23'(model_q);
+  assign overflow_avoid = (avoid_room < 0) || ((avoid_room < 23'sd127) && (coded_bits > avoid_room[6:0]));
 
   // The range test model / 8 > threshold x 64 - model size is taken as
   // (scale x model + 8 x model size - 8) / 512 >= threshold. The coded bits
-  // add at most 63 x 127 to the scaled sum, which moves its level by at most
-  // 16, so each threshold is turned into the level step that it needs.
-  assign coded_scaled = scale * coded_bits;
-  assign level_step   = 5'(({5'd0, scaled_q[8:0]} + {1'b0, coded_scaled}) >> 9);
-  assign level_base   = 19'(scaled_q >>> 9);
+  // add less than 2^19 x 127 to the scaled sum, which moves its level by
+  // less than 2^17, so each threshold is turned into the level step that it
+  // needs.
+  assign coded_scaled = 26'(scale) * 26'(coded_bits);
+  assign level_step   = 17'(({18'd0, scaled_q[8:0]} + {1'b0, coded_scaled}) >> 9);
+  assign level_base   = 32'(scaled_q >>> 9);
 
   always_comb begin
     for (int index = 1; index < RANGES; index++) begin
-      level_need[index] = $signed({12'd0, params.rc_buf_thresh[index-1]}) - 20'(level_base);
-      above[index]      = (level_need[index] <= 20'sd0)
-                        || ((level_need[index] <= 20'sd16) && (level_step >= level_need[index][4:0]));
+      level_need[index] = $signed({25'd0, params.rc_buf_thresh[index-1]}) - 33'(level_base);
+      above[index]      = (level_need[index] <= 33'sd0)
+                        || ((level_need[index] < 33'sd131072) && (level_step >= level_need[index][16:0]));
     end
   end
 
   // The buffer model over or under its limits, or the range model above the
   // top threshold, means a damaged stream
-  assign scaled_room = $signed({10'd0, params.rc_model_size, 3'b000}) - 29'(scaled_q);
-  assign model_full  = (scaled_room <= 29'sd0) || ((scaled_room <= 29'sd8191) && (coded_scaled >= scaled_room[12:0]));
-  assign model_error = fullness[17] || model_full
-                     || (!filled[17] && ({3'd0, filled[16:0]} > params.rc_buffer_bits));
+  assign scaled_room = $signed({23'd0, params.rc_model_size, 3'b000}) - 42'(scaled_q);
+  assign model_full  = (scaled_room <= 42'sd0)
+                     || ((scaled_room < 42'sd67108864) && (coded_scaled >= scaled_room[25:0]));
+  assign model_error = fullness[20] || model_full || (!filled[20] && (filled[19:0] > params.rc_buffer_bits));
 
   // ==========================================================================
   // Range chosen one group earlier
@@ -330,12 +335,12 @@ module dsc_rate_control
   // The state is cleared after the last group of a slice and at the picture
   // start, so the first group of a slice finds its start values in flops
   dsc_register_bank #(
-    .WIDTH (55)
+    .WIDTH (58)
   ) u_state (
     .clk     (clk),
     .enable  (step),
     .scan_en (scan_en),
-    .d       ((init || slice_last) ? {18'd0, range_start, 15'd0}
+    .d       ((init || slice_last) ? {21'd0, range_start, 15'd0}
                                    : {fullness, range_start, edge_limit, bit_save, mpp_state}),
     .q       ({fullness_q, range_offset, min_qp, max_qp, save_high, size_low, edge_limit_q, bit_save_q, mpp_state_q})
   );

@@ -27,23 +27,23 @@ module dsc_rc_offset
   input  logic [1:0]         group_size,
 
   // Values for the rate control of this group
-  output logic [5:0]         scale,
+  output rc_scale_t          scale,
   output logic signed [9:0]  target_base,
   output logic signed [19:0] throttle,
   output logic [4:0]         drain_bits,
 
   // Values of the group being parsed, for the buffer model lookahead
-  output logic [5:0]         scale_ahead,
+  output rc_scale_t          scale_ahead,
   output logic signed [19:0] throttle_ahead
 );
 
   typedef struct packed {
-    logic [5:0]         scale;
+    rc_scale_t          scale;
     logic [15:0]        counter;
     logic               increment_started;
     logic               second_applied;
     logic               clamp_enabled;
-    logic signed [17:0] offset;
+    logic signed [19:0] offset;
     logic [10:0]        fraction;
     logic [10:0]        pixel_count;
     logic               in_delay;
@@ -59,12 +59,12 @@ module dsc_rc_offset
   offset_state_t      state_q;
   logic signed [9:0]  target_ahead;
   logic [4:0]         drain_ahead;
-  logic [5:0]         scale_q;
+  rc_scale_t          scale_q;
   logic [15:0]        counter_q;
   logic               increment_started_q;
   logic               second_applied_q;
   logic               clamp_enabled_q;
-  logic signed [17:0] offset_q;
+  logic signed [19:0] offset_q;
   logic [10:0]        fraction_q;
   logic [10:0]        pixel_count_q;
   logic               in_delay_q;
@@ -73,7 +73,7 @@ module dsc_rc_offset
   logic signed [7:0]  target_q;
   logic signed [18:0] increment_q;
 
-  logic [5:0]         scale_next;
+  rc_scale_t          scale_next;
   logic [15:0]        counter_next;
   logic               increment_started_next;
   logic [15:0]        counter_plus;
@@ -84,17 +84,19 @@ module dsc_rc_offset
   logic signed [7:0]  target_first;
   logic signed [18:0] increment_first;
   logic [11:0]        fraction_sum;
-  logic signed [17:0] second_adjust;
-  logic signed [17:0] delay_adjust;
-  logic signed [17:0] offset_base;
-  logic signed [17:0] offset_sum;
-  logic signed [17:0] final_offset;
+  logic signed [19:0] second_adjust;
+  logic signed [19:0] delay_adjust;
+  logic signed [19:0] offset_base;
+  logic signed [19:0] offset_sum;
+  logic signed [19:0] final_offset;
   logic               clamp_enabled_next;
-  logic signed [17:0] offset_next;
+  logic signed [19:0] offset_next;
   logic               offset_clamped;
+  logic               offset_held;
   logic [4:0]         drain;
   logic signed [19:0] sum_throttle;
   logic signed [19:0] final_throttle;
+  logic signed [19:0] held_throttle;
   logic signed [19:0] throttle_next;
   logic [1:0]         previous;
   logic [1:0]         delay_pixels;
@@ -105,7 +107,7 @@ module dsc_rc_offset
 
   assign delay        = {1'b0, params.initial_xmit_delay};
   assign counter_plus = counter_q + 16'd1;
-  assign final_offset = $signed({2'b00, params.final_offset});
+  assign final_offset = $signed({4'b0000, params.final_offset});
 
   // ==========================================================================
   // Line class of the next group and its offset step
@@ -167,26 +169,26 @@ module dsc_rc_offset
     counter_next           = counter_q;
     increment_started_next = increment_started_q;
     if (first_group) begin
-      scale_next   = params.initial_scale_value;
+      scale_next   = RC_SCALE_BITS'(params.initial_scale_value);
       counter_next = 16'd1;
-    end else if (first_line && (scale_q > 6'd8)) begin
+    end else if (first_line && (scale_q > RC_SCALE_BITS'(8))) begin
       if (counter_plus >= {4'd0, params.scale_decrement_interval}) begin
         counter_next = 16'd0;
-        scale_next   = scale_q - 6'd1;
+        scale_next   = scale_q - RC_SCALE_BITS'(1);
       end else begin
         counter_next = counter_plus;
       end
     end else if (increment_started_q) begin
       if (counter_plus >= params.scale_increment_interval) begin
         counter_next = 16'd0;
-        scale_next   = scale_q + 6'd1;
+        scale_next   = scale_q + {{(RC_SCALE_BITS-1){1'b0}}, ~&scale_q};
       end else begin
         counter_next = counter_plus;
       end
     end
     if (!in_delay_q && (params.scale_increment_interval != 16'd0) && !increment_started_q
         && !first_line && (offset_base > 0)) begin
-      scale_next             = 6'd9;
+      scale_next             = RC_SCALE_BITS'(9);
       counter_next           = 16'd0;
       increment_started_next = 1'b1;
     end
@@ -198,23 +200,30 @@ module dsc_rc_offset
 
   // The step has 11 fractional bits. Only the fraction is added to the carried
   // fraction, and its carry joins the integer terms in one sum.
-  assign second_adjust = (second_line && !second_applied_q) ? $signed({2'b00, params.second_line_offset_adj}) : 18'sd0;
-  assign delay_adjust  = in_delay_q ? $signed({13'd0, delay_pixels, 3'b000}) : 18'sd0;
+  assign second_adjust = (second_line && !second_applied_q) ? $signed({4'b0000, params.second_line_offset_adj}) : 20'sd0;
+  assign delay_adjust  = in_delay_q ? $signed({15'd0, delay_pixels, 3'b000}) : 20'sd0;
   assign offset_base   = offset_q - second_adjust;
   assign fraction_sum  = {1'b0, fraction_q} + {1'b0, increment_q[10:0]};
-  assign offset_sum    = offset_q + 18'(increment_q >>> 11) + {17'd0, fraction_sum[11]} - second_adjust - delay_adjust;
+  assign offset_sum    = offset_q + 20'(increment_q >>> 11) + {19'd0, fraction_sum[11]} - second_adjust - delay_adjust;
+
+  // The offset is held once it reaches 2^19 - 128. It rises by at most 96 a
+  // group and falls by at most 113,399 in the rest of a slice, so from there
+  // every model stays above the top threshold and the clamp never engages,
+  // the same results as the unbounded offset of the standard.
+  assign offset_held = (offset_q >= 20'sd524160);
 
   assign clamp_enabled_next = clamp_enabled_q || (offset_sum < final_offset);
   assign offset_clamped     = clamp_enabled_next && (offset_sum > final_offset);
-  assign offset_next        = offset_clamped ? final_offset : offset_sum;
+  assign offset_next        = offset_held ? offset_q : offset_clamped ? final_offset : offset_sum;
 
   // The rate control takes the offset less the drain and the model size, and
   // that sum is formed beside the offset rather than after it
   assign drain          = {drained_pixels, 3'b000};
-  assign sum_throttle   = 20'(offset_q) + 20'(increment_q >>> 11) + {19'd0, fraction_sum[11]} - 20'(second_adjust)
-                        - 20'(delay_adjust) - $signed({15'd0, drain}) - $signed({4'd0, model_size});
-  assign final_throttle = 20'(final_offset) - $signed({15'd0, drain}) - $signed({4'd0, model_size});
-  assign throttle_next  = offset_clamped ? final_throttle : sum_throttle;
+  assign sum_throttle   = offset_q + 20'(increment_q >>> 11) + {19'd0, fraction_sum[11]} - second_adjust
+                        - delay_adjust - $signed({15'd0, drain}) - $signed({4'd0, model_size});
+  assign final_throttle = final_offset - $signed({15'd0, drain}) - $signed({4'd0, model_size});
+  assign held_throttle  = offset_q - $signed({15'd0, drain}) - $signed({4'd0, model_size});
+  assign throttle_next  = offset_held ? held_throttle : offset_clamped ? final_throttle : sum_throttle;
 
   // ==========================================================================
   // State
@@ -238,7 +247,7 @@ module dsc_rc_offset
       state_start.increment_started = 1'b0;
       state_start.second_applied    = 1'b0;
       state_start.clamp_enabled     = 1'b0;
-      state_start.offset            = $signed({2'b00, params.initial_offset}) + $signed({2'b00, params.second_line_offset_adj});
+      state_start.offset            = $signed({4'b0000, params.initial_offset}) + $signed({4'b0000, params.second_line_offset_adj});
       state_start.fraction          = '0;
       state_start.pixel_count       = '0;
       state_start.in_delay          = (delay != 11'd0);
@@ -261,8 +270,8 @@ module dsc_rc_offset
   // previous size of a slice start are never read.
   always_comb begin
     state_initial            = '0;
-    state_initial.offset     = $signed({2'b00, params.initial_offset})
-                             + $signed({2'b00, params.second_line_offset_adj});
+    state_initial.offset     = $signed({4'b0000, params.initial_offset})
+                             + $signed({4'b0000, params.second_line_offset_adj});
     state_initial.in_delay   = (delay != 11'd0);
     state_initial.delay_left = delay;
     state_initial.target     = target_first;
@@ -286,7 +295,7 @@ module dsc_rc_offset
   assign increment_q         = state_q.increment;
 
   dsc_register_bank #(
-    .WIDTH (41)
+    .WIDTH (RC_SCALE_BITS + 35)
   ) u_ahead (
     .clk     (clk),
     .enable  (step),
@@ -296,7 +305,7 @@ module dsc_rc_offset
   );
 
   dsc_register_bank #(
-    .WIDTH (41)
+    .WIDTH (RC_SCALE_BITS + 35)
   ) u_results (
     .clk     (clk),
     .enable  (advance),

@@ -147,11 +147,11 @@ module slice_decoder
   logic [1:0][3:0] e2_chroma_pred_size;
   logic        e2_first_flat_none;
   logic [3:0]  e2_qp;
-  logic [5:0]  e2_scale;
+  rc_scale_t   e2_scale;
   logic signed [9:0]  e2_target_base;
   logic signed [19:0] e2_throttle;
   logic [4:0]  e2_drain_bits;
-  logic [5:0]  e1_scale;
+  rc_scale_t   e1_scale;
   logic signed [19:0] e1_throttle;
   logic [1:0]  next_group_size;
   logic        next_slice_last;
