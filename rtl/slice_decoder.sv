@@ -8,6 +8,7 @@ module slice_decoder
 (
   input  logic          core_clk,
   input  logic          rst_n,
+  input  logic          perf_rst_n,
   input  logic          scan_en,
 
   // Control and picture parameters
@@ -147,11 +148,11 @@ module slice_decoder
   logic [1:0][3:0] e2_chroma_pred_size;
   logic        e2_first_flat_none;
   logic [3:0]  e2_qp;
-  logic [5:0]  e2_scale;
+  rc_scale_t   e2_scale;
   logic signed [9:0]  e2_target_base;
   logic signed [19:0] e2_throttle;
   logic [4:0]  e2_drain_bits;
-  logic [5:0]  e1_scale;
+  rc_scale_t   e1_scale;
   logic signed [19:0] e1_throttle;
   logic [1:0]  next_group_size;
   logic        next_slice_last;
@@ -251,6 +252,7 @@ module slice_decoder
 
   // Performance
   logic        measuring;
+  logic        stall_written;
   logic [31:0] cycle_count;
   logic [31:0] pixel_count;
   logic [31:0] cycle_count_now;
@@ -278,7 +280,9 @@ module slice_decoder
   assign w1_valid_next = advance ? r1_valid : w1_valid;
   assign e1_busy_next  = init_q || (e1_busy && !(parse && e1_last_of_picture));
 
-  // A start word held behind an unfinished picture means its data was cut short
+  // A start word held behind an unfinished picture means its data was cut
+  // short. Only the parse stage is stopped, and the groups already parsed
+  // still drain into the FIFO before the next picture begins.
   assign abort = e1_busy && !init_q && !parse && !words_ready && start_held;
 
   // A parse cycle takes the words of the next group for granted, so that the
@@ -326,9 +330,9 @@ module slice_decoder
       stall_held   <= !advance_next && (fifo_almost_full || (e1_busy_next && !parse && !words_ready && !rb_valid));
       stall_failed <= fifo_almost_full || (e1_busy_next && !rb_valid);
       e1_busy      <= abort ? 1'b0 : e1_busy_next;
-      e2_valid     <= !abort && e2_valid_next;
-      r1_valid     <= !abort && r1_valid_next;
-      w1_valid     <= !abort && w1_valid_next;
+      e2_valid     <= e2_valid_next;
+      r1_valid     <= r1_valid_next;
+      w1_valid     <= w1_valid_next;
     end
   end
 
@@ -856,17 +860,18 @@ module slice_decoder
   // late.
   assign stream_error = underrun_q || model_error_q;
 
-  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_idle));
+  // A stall holds back the group written in the next cycle, so the count
+  // takes the stall flag a cycle late to line up with the FIFO writes.
+  assign cycle_count_now = (group_valid && group_first) ? 32'd1 : (cycle_count + 32'(!stall_written));
   assign pixel_count_now = (group_valid && group_first) ? {30'd0, out_pixels}
                                                         : (pixel_count + (group_valid ? {30'd0, out_pixels} : 32'd0));
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       measuring            <= 1'b0;
+      stall_written        <= 1'b0;
       cycle_count          <= '0;
       pixel_count          <= '0;
-      perf_cycles          <= '0;
-      perf_pixels          <= '0;
       picture_count        <= '0;
       picture_done_toggle  <= 1'b0;
       decoder_error_toggle <= 1'b0;
@@ -876,6 +881,7 @@ module slice_decoder
     end else begin
       model_error_q <= advance && e2_valid && model_error;
       underrun_q    <= parse && stream_underrun;
+      stall_written <= stall_idle;
       if (group_valid && group_first) begin
         measuring <= !out_last;
       end else if (group_valid && out_last) begin
@@ -886,8 +892,6 @@ module slice_decoder
         pixel_count <= pixel_count_now;
       end
       if (group_valid && out_last) begin
-        perf_cycles         <= cycle_count_now;
-        perf_pixels         <= pixel_count_now;
         picture_count       <= picture_count + 32'd1;
         picture_done_toggle <= !picture_done_toggle;
       end
@@ -899,6 +903,18 @@ module slice_decoder
       end else if (stream_error) begin
         error_reported <= 1'b1;
       end
+    end
+  end
+
+  // The results are registers of the register map, so only axi_rst_n clears
+  // them and they keep their values through core_rst_n.
+  always_ff @(posedge core_clk or negedge perf_rst_n) begin
+    if (!perf_rst_n) begin
+      perf_cycles <= '0;
+      perf_pixels <= '0;
+    end else if (group_valid && out_last) begin
+      perf_cycles <= cycle_count_now;
+      perf_pixels <= pixel_count_now;
     end
   end
 
