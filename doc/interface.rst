@@ -538,9 +538,9 @@ RM_READ_LOW and RM_READ_HIGH hold one snapshot of the entry, and they keep
 it until the next read completes. A read completes within 64 axi_clk
 cycles, or after the clear when the core_clk domain is in reset or
 clearing the rate models. After axi_rst_n, done reads 0 until a read has
-been started and has completed, while RM_READ_LOW and RM_READ_HIGH keep
-the snapshot, which is held in the core_clk domain. After core_rst_n the
-engine reads the entry that RM_READ_ADDR holds once the clear has
+been started and has completed, and RM_READ_LOW and RM_READ_HIGH read 0
+until a read completes (a read in progress at the reset may still
+complete). After core_rst_n the engine reads the entry that RM_READ_ADDR holds once the clear has
 finished, so RM_READ_LOW and RM_READ_HIGH read 0 until then and that entry
 as cleared afterwards (0xFFFF0000 and 0).
 
@@ -681,9 +681,8 @@ core_rst_n  The decoder, its parameter copies and the rate-model engine are clea
             that arrive during the reset are dropped. The raster runs on and sends black
             (counted as underrun) for the rest of the picture. After release the rate
             models are cleared (section 7.1) and the decoder waits for a picture start.
-axi_rst_n   Every register but the slot tables, RM_READ_LOW and RM_READ_HIGH takes its reset
-            value, and irq falls. The entry snapshot that RM_READ_LOW and RM_READ_HIGH show
-            is held in the core_clk domain and keeps its value. The tables keep their contents, so the picture in progress is received and
+axi_rst_n   Every register but the slot tables takes its reset value, and irq falls. The
+            tables keep their contents, so the picture in progress is received and
             decoded whole. CONTROL returns to 0, so the decoder takes no further picture,
             the transmitter stops at its next outgoing frame and the rate models stop at
             once, until software sets CONTROL again. A timing apply that was outstanding

@@ -8,6 +8,7 @@ module rate_model
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          register_rst_n,
   input  logic                          scan_en,
   input  logic                          enable,
 
@@ -216,8 +217,10 @@ module rate_model
   end
 
   // Register read, one in flight. After reset the entry at read_addr is
-  // read once the clear is done.
-  assign read_go = ~clear_active & ~arrival_update & ~read_busy
+  // read once the clear is done. The snapshot belongs to the register file,
+  // so an axi_clk reset clears it and marks request 0 as served, and no
+  // read starts until that reset has ended.
+  assign read_go = ~clear_active & ~arrival_update & ~read_busy & register_rst_n
                  & (~served_valid | (served_request != read_request));
 
   // Drain request, round robin
@@ -465,8 +468,13 @@ module rate_model
       read_busy      <= 1'b1;
       served_valid   <= 1'b1;
       served_request <= read_request;
-    end else if (c4_valid && c4_op == OP_READ) begin
-      read_busy      <= 1'b0;
+    end else begin
+      if (c4_valid && c4_op == OP_READ) begin
+        read_busy <= 1'b0;
+      end
+      if (!register_rst_n) begin
+        served_request <= '0;
+      end
     end
   end
 
@@ -632,6 +640,8 @@ module rate_model
       read_entry        <= c4_entry;
       read_result       <= served_request;
       read_result_valid <= 1'b1;
+    end else if (!register_rst_n) begin
+      read_entry <= '0;
     end
   end
 

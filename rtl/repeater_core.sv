@@ -84,8 +84,8 @@ module repeater_core
 
   reset_sync u_table_reset (.clk(axi_clk), .arst_n(table_arst_n), .test_mode(test_mode), .rst_n(table_reset_n));
 
-  // The performance registers are held in core_clk, but they belong to the
-  // register file and take its reset.
+  // The performance registers and the rate-model read snapshot are held in
+  // core_clk, but they belong to the register file and take its reset.
   reset_sync u_perf_reset (.clk(core_clk), .arst_n(axi_rst_n), .test_mode(test_mode), .rst_n(perf_reset_n));
 
   // Crossing clears, one on each side of each crossing
@@ -526,6 +526,7 @@ module repeater_core
   rate_model u_rate_model (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .register_rst_n    (perf_reset_n),
     .scan_en           (scan_en),
     .enable            (rate_model_enable),
     .evt_valid         (evt_valid),
