@@ -4,6 +4,7 @@
     "rtl/repeater_pkg.sv",
     "rtl/dsc_pkg.sv",
     "rtl/dsc_register_bank.sv",
+    "rtl/dsc_carry_save.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/crossing_reset.sv",

@@ -45,7 +45,9 @@ module dsc_rate_control
   output logic               model_error
 );
 
-  localparam int RANGES = 15;
+  localparam int RANGES      = 15;
+  localparam int SCALED_ROWS = RC_SCALE_BITS + 8;
+  localparam int LEVEL_ROWS  = 9;
 
   logic signed [20:0] fullness_q;
   logic [10:0]        edge_limit_q;
@@ -60,20 +62,30 @@ module dsc_rate_control
 
   logic signed [20:0] fullness;
   logic signed [20:0] filled;
-  logic signed [20:0] fullness_base;
+  logic               fullness_clear;
+  logic [4:0]         drain_take;
+  logic [21:0]        base_sum;
+  logic [20:0]        base_majority;
+  logic [21:0]        base_carry;
   logic [6:0]         coded_ahead;
   rc_scale_t          scale_pick;
   logic signed [19:0] throttle_pick;
   logic signed [21:0] model_base;
   logic signed [21:0] model_ahead;
-  logic signed [40:0] scaled_ahead;
+  logic [SCALED_ROWS-1:0][41:0] scaled_rows;
+  logic [41:0]        scaled_ahead_sum;
+  logic [41:0]        scaled_ahead_carry;
   logic signed [21:0] model_q;
-  logic signed [40:0] scaled_q;
-  logic [25:0]        coded_scaled;
-  logic [16:0]        level_step;
-  logic signed [31:0] level_base;
-  logic signed [32:0] level_need [1:RANGES-1];
-  logic signed [41:0] scaled_room;
+  logic [41:0]        scaled_sum_q;
+  logic [41:0]        scaled_carry_q;
+  logic [LEVEL_ROWS-1:0][41:0] level_rows;
+  logic [41:0]        level_sum;
+  logic [41:0]        level_carry;
+  logic [20:0]        level_low;
+  logic [21:0]        level_high;
+  logic               high_positive;
+  logic               high_zero;
+  logic               low_window;
   logic signed [22:0] avoid_room;
   logic [14:1]        above;
   logic               overflow_avoid;
@@ -122,6 +134,44 @@ module dsc_rate_control
   logic [3:0]         flat_prev_qp;
 
   // ==========================================================================
+  // Parallel prefix adders
+  // ==========================================================================
+
+  // The sums in the buffer model loop and in the range test are written as
+  // prefix trees, because the mapping turns adders written with + into
+  // ripple chains. Each carry is the carry out of its bit.
+  function automatic logic [21:0] prefix_carries(input logic [21:0] generate_bits,
+                                                 input logic [21:0] propagate_bits);
+    logic [21:0] carry;
+    logic [21:0] propagate;
+    carry     = generate_bits;
+    propagate = propagate_bits;
+    for (int span = 1; span < 22; span = 2 * span) begin
+      for (int bit_index = 21; bit_index >= span; bit_index--) begin
+        carry[bit_index]     = carry[bit_index] | (propagate[bit_index] & carry[bit_index-span]);
+        propagate[bit_index] = propagate[bit_index] & propagate[bit_index-span];
+      end
+    end
+    return carry;
+  endfunction
+
+  function automatic logic [21:0] prefix_sum(input logic [21:0] a, input logic [21:0] b);
+    logic [20:0] carry;
+    carry = 21'(prefix_carries(a & b, a | b));
+    return a ^ b ^ {carry, 1'b0};
+  endfunction
+
+  // a >= b for unsigned values of up to 22 bits, as the carry out of a - b
+  function automatic logic prefix_at_least(input logic [21:0] a, input logic [21:0] b, input int width);
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    generate_bits    = a & ~b;
+    propagate_bits   = a | ~b;
+    generate_bits[0] = propagate_bits[0];
+    return prefix_carries(generate_bits, propagate_bits)[width-1];
+  endfunction
+
+  // ==========================================================================
   // Buffer model and range of the next group
   // ==========================================================================
 
@@ -131,27 +181,53 @@ module dsc_rate_control
   // The model of the next group (fullness plus throttle) and its scaled form
   // are formed here from the offsets of the group in the parse stage, and
   // follow each of their terms as it loads, so that the group in this stage
-  // adds only its own coded bits to registered sums. The coded bits enter
-  // the scaled sum as a product of their own, after every registered term.
-  assign fullness_base  = !step ? fullness_q : (init || slice_last) ? 21'sd0
-                        : fullness_q - $signed({16'd0, drain_bits});
+  // adds only its own coded bits to registered sums. The scaled model is
+  // kept as a carry-save pair, one row for each scale bit and coded bit,
+  // so that no carry runs through the product in this loop.
+  assign fullness_clear = step && (init || slice_last);
+  assign drain_take     = step ? drain_bits : 5'd0;
   assign coded_ahead    = (step && !(init || slice_last)) ? coded_bits : 7'd0;
   assign scale_pick     = offset_load ? scale_ahead : scale;
   assign throttle_pick  = offset_load ? throttle_ahead : throttle;
-  assign model_base     = 22'(fullness_base) + 22'(throttle_pick);
+
+  // Fullness less drain plus throttle, with the drain added as its
+  // complement and the one that completes it in the free carry bit. The
+  // clear at a slice end selects the throttle alone after the sum, which
+  // keeps the wide select off the adder inputs.
+  assign base_sum       = 22'(fullness_q) ^ 22'(throttle_pick) ^ ~{17'd0, drain_take};
+  assign base_majority  = (21'(fullness_q) & 21'(throttle_pick))
+                        | ((21'(fullness_q) | 21'(throttle_pick)) & ~{16'd0, drain_take});
+  assign base_carry     = {base_majority, 1'b1};
+  assign model_base     = fullness_clear ? 22'(throttle_pick) : prefix_sum(base_sum, base_carry);
   assign model_ahead    = model_base + $signed({15'd0, coded_ahead});
-  assign scaled_ahead   = $signed({22'd0, scale_pick}) * 41'(model_base)
-                        + $signed({22'd0, scale_pick}) * $signed({34'd0, coded_ahead})
-                        + $signed({22'd0, params.rc_model_size, 3'b000}) - 41'sd8;
+
+  always_comb begin
+    for (int index = 0; index < RC_SCALE_BITS; index++) begin
+      scaled_rows[index] = scale_pick[index] ? (42'(model_base) << index) : 42'd0;
+    end
+    for (int index = 0; index < 7; index++) begin
+      scaled_rows[RC_SCALE_BITS+index] = coded_ahead[index] ? (42'(scale_pick) << index) : 42'd0;
+    end
+    scaled_rows[SCALED_ROWS-1] = {23'd0, params.rc_model_size, 3'b000} - 42'd8;
+  end
+
+  dsc_carry_save #(
+    .ROWS  (SCALED_ROWS),
+    .WIDTH (42)
+  ) u_scaled_ahead (
+    .rows  (scaled_rows),
+    .sum   (scaled_ahead_sum),
+    .carry (scaled_ahead_carry)
+  );
 
   dsc_register_bank #(
-    .WIDTH (63)
+    .WIDTH (106)
   ) u_model (
     .clk     (clk),
     .enable  (step || offset_load),
     .scan_en (scan_en),
-    .d       ({model_ahead, scaled_ahead}),
-    .q       ({model_q, scaled_q})
+    .d       ({model_ahead, scaled_ahead_sum, scaled_ahead_carry}),
+    .q       ({model_q, scaled_sum_q, scaled_carry_q})
   );
 
   assign low_fullness  = (fullness < 21'(RC_LOW_FULL));
@@ -163,27 +239,49 @@ module dsc_rate_control
   assign overflow_avoid = (avoid_room < 0) || ((avoid_room < 23'sd127) && (coded_bits > avoid_room[6:0]));
 
   // The range test model / 8 > threshold x 64 - model size is taken as
-  // (scale x model + 8 x model size - 8) / 512 >= threshold. The coded bits
-  // add less than 2^19 x 127 to the scaled sum, which moves its level by
-  // less than 2^17, so each threshold is turned into the level step that it
-  // needs.
-  assign coded_scaled = 26'(scale) * 26'(coded_bits);
-  assign level_step   = 17'(({18'd0, scaled_q[8:0]} + {1'b0, coded_scaled}) >> 9);
-  assign level_base   = 32'(scaled_q >>> 9);
+  // scale x model + 8 x model size - 8 >= 512 x threshold. The coded bits
+  // of this group join the registered pair as rows of their own.
+  always_comb begin
+    level_rows[0] = scaled_sum_q;
+    level_rows[1] = scaled_carry_q;
+    for (int index = 0; index < 7; index++) begin
+      level_rows[2+index] = coded_bits[index] ? (42'(scale) << index) : 42'd0;
+    end
+  end
+
+  dsc_carry_save #(
+    .ROWS  (LEVEL_ROWS),
+    .WIDTH (42)
+  ) u_level (
+    .rows  (level_rows),
+    .sum   (level_sum),
+    .carry (level_carry)
+  );
+
+  // Every threshold and the model size limit is below 2^20, so the scaled
+  // level is split at bit 20 and only its low part is compared with each
+  // threshold. A high part of 1 or more is above every threshold, and one
+  // of -2 or less is below every threshold.
+  assign level_low     = 21'(prefix_sum({2'd0, level_sum[19:0]}, {2'd0, level_carry[19:0]}));
+  assign level_high    = prefix_sum(level_sum[41:20], level_carry[41:20]);
+  assign high_positive = !level_high[21] && (level_high != '0);
+  assign high_zero     = (level_high == '0);
+  assign low_window    = high_zero || ((level_high == '1) && level_low[20]);
+
+  function automatic logic level_above(input logic [19:0] bound);
+    return high_positive || (high_zero && level_low[20])
+        || (low_window && prefix_at_least({2'd0, level_low[19:0]}, {2'd0, bound}, 20));
+  endfunction
 
   always_comb begin
     for (int index = 1; index < RANGES; index++) begin
-      level_need[index] = $signed({25'd0, params.rc_buf_thresh[index-1]}) - 33'(level_base);
-      above[index]      = (level_need[index] <= 33'sd0)
-                        || ((level_need[index] < 33'sd131072) && (level_step >= level_need[index][16:0]));
+      above[index] = level_above({3'd0, params.rc_buf_thresh[index-1], 9'd0});
     end
   end
 
   // The buffer model over or under its limits, or the range model above the
   // top threshold, means a damaged stream
-  assign scaled_room = $signed({23'd0, params.rc_model_size, 3'b000}) - 42'(scaled_q);
-  assign model_full  = (scaled_room <= 42'sd0)
-                     || ((scaled_room < 42'sd67108864) && (coded_scaled >= scaled_room[25:0]));
+  assign model_full  = level_above({1'b0, params.rc_model_size, 3'b000});
   assign model_error = fullness[20] || model_full || (!filled[20] && (filled[19:0] > params.rc_buffer_bits));
 
   // ==========================================================================
