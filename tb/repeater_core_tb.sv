@@ -2761,41 +2761,165 @@ module repeater_core_tb;
   // Run: overflow
   // ==========================================================================
 
-  // pix_clk stops until more own words have arrived than the rate buffer and
-  // pixel FIFO hold. The pictures shown after it starts again must each
-  // equal a later source picture than the one before, and the last must
-  // come out whole.
-  localparam int OVERFLOW_WORDS = 640;
+  // pix_clk stops half-way through a picture, so the decoder holds it while
+  // the next four picture starts fill the start marks. The three starts
+  // after them find no room and are dropped with their words. pix_clk runs
+  // again before the start after those arrives, and by then the raster shows
+  // the first kept picture, so that start is kept. Every picture but the
+  // three dropped ones must come out whole, the last kept one before the
+  // drop included.
+  localparam int      KEPT_STARTS      = 4;
+  localparam int      DROPPED_STARTS   = 3;
+
+  // While the marks are full, runs of two to four own words with PS, each
+  // word dropped for want of room, go out in frames that carry no other own
+  // word. rate_buffer_overflow is cleared ahead of each run and must be set
+  // when read EVENT_READ_DELAY after it. The first slot of each run is
+  // chosen to spread the runs over the phases of axi_clk.
+  localparam int      OVERFLOW_RUNS    = 9;
+  localparam realtime EVENT_READ_DELAY = 1200.0;
+
+  // Time since the last axi_clk rising edge
+  function automatic realtime axi_phase(input realtime moment);
+    realtime period;
+    period = 2.0 * core_period;
+    return moment - period * $floor(moment / period);
+  endfunction
+
+  function automatic realtime phase_distance(input realtime first, input realtime second);
+    realtime distance;
+    distance = (first > second) ? first - second : second - first;
+    return (distance > core_period) ? 2.0 * core_period - distance : distance;
+  endfunction
+
+  function automatic bit frames_own_free(input int first, input int last);
+    if (first < 0 || last >= frame_total) begin
+      return 1'b0;
+    end
+    return own_before[frame_last[last] + 1] == own_before[frame_first[first]];
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  task automatic check_overflow_runs(input int after_picture, input int before_picture);
+    int          run_frame [$];
+    int          run_first [$];
+    int          run_length [$];
+    int          frame;
+    int          last;
+    int          first;
+    int          length;
+    int          clear_index;
+    bit          fits;
+    realtime     target;
+    realtime     distance;
+    realtime     best;
+    logic [31:0] status;
+
+    // Frames with three own-free frames ahead of them and three after
+    frame = frame_of_word(picture_word[after_picture]) + 4;
+    last  = frame_of_word(picture_word[before_picture]) - 4;
+    while (frame <= last && run_frame.size() < OVERFLOW_RUNS) begin
+      if (frames_own_free(frame - 3, frame + 3) && frame_first[frame - 1] > link_next) begin
+        run_frame.push_back(frame);
+        frame += 4;
+      end else begin
+        frame++;
+      end
+    end
+    if (run_frame.size() < 3) begin
+      report_error($sformatf("case %s: room for %0d overflow runs between pictures %0d and %0d", case_name,
+                             run_frame.size(), after_picture, before_picture));
+    end
+
+    // Run words with PS and DV, and the CRC of each frame again
+    foreach (run_frame[r]) begin
+      frame  = run_frame[r];
+      length = 2 + r % 3;
+      target = (real'(r) + 0.5) * 2.0 * core_period / real'(run_frame.size());
+      best   = NEVER;
+      first  = -1;
+      for (int slot = 1; slot + length <= 64; slot++) begin
+        fits = 1'b1;
+        for (int j = 0; j < length; j++) begin
+          fits &= (in_table[frame_version[frame]][slot + j] == 4'b1000);
+        end
+        distance = phase_distance(axi_phase(word_time(frame_first[frame] + slot)), target);
+        if (fits && distance < best) begin
+          best  = distance;
+          first = slot;
+        end
+      end
+      if (first < 0) begin
+        report_error($sformatf("case %s: no %0d own slots in a row", case_name, length));
+        return;
+      end
+      for (int j = 0; j < length; j++) begin
+        link_words[frame_first[frame] + first + j] = {4'b0110, 32'h0BAD_0000 | 32'(r), 32'(j)};
+      end
+      seal_frame(frame);
+      run_first.push_back(frame_first[frame] + first);
+      run_length.push_back(length);
+    end
+
+    foreach (run_frame[r]) begin
+      clear_index = frame_first[run_frame[r] - 1];
+      wait (link_next >= clear_index);
+      axi_write(IRQ_STATUS, 32'(1 << IRQ_BUFFER_OVERFLOW));
+      if (link_next >= run_first[r]) begin
+        report_error($sformatf("overflow run %0d sent before rate_buffer_overflow was cleared", r));
+      end
+      wait_until(word_time(run_first[r] + run_length[r] - 1) + EVENT_READ_DELAY);
+      axi_read(IRQ_STATUS, status);
+      if (!status[IRQ_BUFFER_OVERFLOW]) begin
+        report_error($sformatf("rate_buffer_overflow clear %0.0f ns after a run of %0d overflow words, the first %0.2f ns after an axi_clk edge",
+                               EVENT_READ_DELAY, run_length[r], axi_phase(word_time(run_first[r]))));
+      end
+    end
+    $display("%0d runs of overflow words checked", run_frame.size());
+  endtask
 
   task automatic run_overflow();
-    int stop_index;
-    int picture;
+    int held;
+    int next_kept;
+    int restart_index;
     power_on_reset();
     configure();
     start_traffic();
     wait_picture_judged(1);
     wait_display_fraction(1, 2);
-    display_lenient = 1'b1;
-    pix_running     = 1'b0;
+    pix_running = 1'b0;
 
-    stop_index = link_next;
-    while (stop_index < link_count - 1 && own_before[stop_index] < own_before[link_next] + OVERFLOW_WORDS) begin
-      stop_index++;
+    held      = picture_target;
+    next_kept = held + KEPT_STARTS + DROPPED_STARTS + 1;
+    if (held < 0 || next_kept + 2 >= picture_total || link_next >= picture_word[held + KEPT_STARTS]) begin
+      report_error($sformatf("case %s: no room for the overflow after picture %0d", case_name, held));
+      finish_run();
     end
-    wait (link_next >= stop_index || link_finished);
+    for (int picture = next_kept - DROPPED_STARTS; picture < next_kept; picture++) begin
+      picture_damaged[picture] = 1'b1;
+    end
+    check_overflow_runs(held + KEPT_STARTS, next_kept - 1);
+
+    restart_index = frame_last[frame_of_word(picture_word[next_kept - 1])];
+    wait (link_next > restart_index);
     axi_cycles(100);
     expect_interrupts(8'(1 << IRQ_BUFFER_OVERFLOW), ~8'(1 << IRQ_BUFFER_OVERFLOW));
     pix_running = 1'b1;
 
-    picture = 0;
-    while (picture < picture_total - 1 && picture_word[picture] <= link_next) begin
-      picture++;
+    restart_index = picture_word[next_kept] + 1;
+    wait (link_next > restart_index);
+    if (display_next <= held + 1) begin
+      report_error($sformatf("picture %0d start sent before picture %0d reached the panel", next_kept, held + 1));
     end
-    end_traffic_after(picture);
+    end_traffic_after(next_kept + 1);
     wait_traffic_done();
-    if (pictures_exact < 3) begin
-      report_error($sformatf("only %0d pictures whole around the overflow", pictures_exact));
-    end
+    expect_register(PICTURE_COUNT, picture_limit - DROPPED_STARTS, '1, "PICTURE_COUNT");
+    expect_decoder_error(1'b0, "after picture starts dropped for want of room");
     report_traffic();
   endtask
 
