@@ -3241,6 +3241,97 @@ module repeater_core_tb;
     end
   endtask
 
+  // Framing errors on consecutive words of an idle link: FS on each of two
+  // to four words in a row, then a good frame, and in every other trial a
+  // frame with a failed CRC just ahead of them. Every error must be counted
+  // in CRC_ERROR_COUNT and set its interrupt source when read
+  // EVENT_READ_DELAY after the good frame. Each trial puts the first error
+  // at another phase of axi_clk.
+  localparam int FRAMING_TRIALS = 8;
+
+  // A frame with FS alone on slot 0, its CRC inverted unless good
+  function automatic void push_empty_frame(ref logic [67:0] words [$], input bit good);
+    logic [15:0] crc;
+    logic [67:0] word;
+    crc = '1;
+    for (int slot = 0; slot < 64; slot++) begin
+      word = (slot == 0) ? {4'b0001, 64'h0} : '0;
+      crc  = crc_update(crc, word);
+      words.push_back(word);
+    end
+    words.push_back({52'h0, good ? crc : ~crc});
+  endfunction
+
+  // Words sent from past the end of link_in.hex once the traffic has ended.
+  // Word aligned is sampled at the given phase of axi_clk, to within 0.5 ns.
+  task automatic send_link_words(input logic [67:0] words [$], input int aligned, input realtime phase,
+                                 output realtime first_sample);
+    int base;
+    int edges;
+    base = link_count + 1;
+    foreach (words[i]) begin
+      link_words[base + i] = words[i];
+    end
+    wait (link_next >= link_end);
+    edges = 0;
+    do begin
+      @(posedge rx_word_clk);
+      first_sample = $realtime + 2.0 * RX_PERIOD;
+      edges++;
+    end while (phase_distance(axi_phase(first_sample + aligned * RX_PERIOD), phase) > 0.5 && edges < 100);
+    #(1.0);
+    link_next = base;
+    link_end  = base + words.size();
+    wait (link_next >= link_end);
+  endtask
+
+  task automatic check_framing_bursts();
+    logic [67:0] words [$];
+    logic [31:0] errors_before;
+    logic [31:0] frames_before;
+    int          cuts;
+    bit          failed_first;
+    int          first_error;
+    logic [31:0] status;
+    realtime     first_sample;
+    string       what;
+
+    tx_frames_mapped = 1'b0;
+    for (int trial = 0; trial < FRAMING_TRIALS; trial++) begin
+      cuts         = 2 + trial % 3;
+      failed_first = trial[0];
+      words.delete();
+      if (failed_first) begin
+        push_empty_frame(words, 1'b0);
+      end
+      repeat (cuts) begin
+        words.push_back({4'b0001, 64'h0});
+      end
+      push_empty_frame(words, 1'b1);
+      first_error = failed_first ? 64 : 1;
+
+      axi_write(IRQ_STATUS, 32'(1 << IRQ_CRC_ERROR | 1 << IRQ_FRAMING_ERROR));
+      axi_read(CRC_ERROR_COUNT, errors_before);
+      axi_read(FRAME_COUNT, frames_before);
+      send_link_words(words, first_error, (real'(trial) + 0.5) * 2.0 * core_period / real'(FRAMING_TRIALS), first_sample);
+      wait_until(first_sample + RX_PERIOD * (words.size() - 1) + EVENT_READ_DELAY);
+
+      what = $sformatf("after %0d framing errors 10 ns apart, the first error %0.2f ns after an axi_clk edge", cuts,
+                       axi_phase(first_sample + first_error * RX_PERIOD));
+      if (failed_first) begin
+        what = {what, ", behind a CRC failure"};
+      end
+      expect_register(CRC_ERROR_COUNT, errors_before + cuts + 32'(failed_first), '1, {"CRC_ERROR_COUNT ", what});
+      expect_register(FRAME_COUNT, frames_before + 1, '1, {"FRAME_COUNT ", what});
+      expect_register(STATUS, 32'h2, 32'h2, {"lock ", what});
+      axi_read(IRQ_STATUS, status);
+      if (status[1:0] != {1'b1, failed_first}) begin
+        report_error($sformatf("IRQ_STATUS 0x%02h %s", status[7:0], what));
+      end
+    end
+    $display("%0d bursts of framing errors checked", FRAMING_TRIALS);
+  endtask
+
   task automatic run_errors();
     int target;
     int decoded;
@@ -3279,6 +3370,7 @@ module repeater_core_tb;
     check_receiver_status();
     check_models_undrained();
     check_irq_line();
+    check_framing_bursts();
     report_traffic();
   endtask
 
