@@ -2675,6 +2675,77 @@ module repeater_core_tb;
     end
   endtask
 
+  // On an idle link after two pictures, core_rst_n leaves every register as
+  // it was, and axi_rst_n alone then gives every register but the slot
+  // tables its reset value. core_rst_n refreshes the rate-model snapshot
+  // with the cleared entry, and the done bit that goes with it is left out.
+  // The rx_word_clk status bits in STATUS, and the snapshot, are left out
+  // after axi_rst_n.
+  task automatic check_registers_through_resets();
+    logic [31:0] kept [1024];
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    int          kind;
+    realtime     length;
+    string       what;
+
+    axi_read(PERF_PIXELS, value);
+    if (value != picture_width * picture_height) begin
+      report_error($sformatf("PERF_PIXELS %0d ahead of the resets, for pictures of %0dx%0d", value, picture_width, picture_height));
+    end
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      if (kind != KIND_UNMAPPED) begin
+        axi_read(address, kept[word]);
+      end
+    end
+
+    length     = CORE_RESET_LENGTH + real'($urandom_range(0, 100));
+    what       = $sformatf("after core_rst_n alone for %0.0f ns", length);
+    pix_period = PIX_SLOWEST;
+    set_resets(5'(1 << CORE));
+    #(length);
+    set_resets(5'b00000);
+    first_access(5'(1 << CORE), $realtime);
+    restore_pix_period();
+    #(RM_CLEAR_CYCLES * core_period);
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      expected = kept[word];
+      mask     = '1;
+      if (address == RM_READ_LOW) expected = 32'hFFFF_0000;
+      if (address == RM_READ_HIGH) expected = 32'h0;
+      if (address == RM_READ_STATUS) mask = '0;
+      if (kind != KIND_UNMAPPED && mask != '0) begin
+        expect_register(address, expected, mask, what);
+      end
+    end
+
+    pix_period = PIX_SLOWEST;
+    set_resets(5'(1 << AXI));
+    #(AXI_RESET_LENGTH);
+    set_resets(5'b00000);
+    first_access(5'(1 << AXI), $realtime);
+    restore_pix_period();
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      expected = reset_value;
+      mask     = '1;
+      if (address >= IN_TABLE && address < OUT_TABLE + 12'h040) expected = kept[word];
+      if (address == RM_READ_LOW || address == RM_READ_HIGH) mask = '0;
+      if (address == STATUS) mask = ~32'h3;
+      if (kind != KIND_UNMAPPED && mask != '0) begin
+        expect_register(address, expected, mask, "after axi_rst_n alone");
+      end
+    end
+  endtask
+
   task automatic run_axi();
     power_on_reset();
     check_reset_bypass();
@@ -2707,6 +2778,7 @@ module repeater_core_tb;
     end_traffic_after(display_next + 1);
 
     wait_traffic_done();
+    check_registers_through_resets();
     report_traffic();
   endtask
 
