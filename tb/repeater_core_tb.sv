@@ -1559,10 +1559,8 @@ module repeater_core_tb;
   int          display_next;
   bit          resync_hold;
   int          resync_target;
-  bit          display_lenient;
   int          pictures_exact;
   int          pictures_skipped;
-  int          pictures_damaged;
   int          last_judged;
   logic [23:0] shown_pixels [PIXEL_DEPTH];
 
@@ -1583,9 +1581,6 @@ module repeater_core_tb;
   function automatic int choose_target(input realtime start);
     int candidate;
     int next;
-    if (display_lenient) begin
-      return -2;
-    end
     if (resync_hold) begin
       return -1;
     end
@@ -1620,28 +1615,6 @@ module repeater_core_tb;
     return candidate;
   endfunction
 
-  // In lenient judging a picture must equal a later picture than the last
-  // one matched, or else counts as damaged.
-  function automatic void match_lenient();
-    int  base;
-    bit  same;
-    for (int candidate = display_next; candidate < picture_total; candidate++) begin
-      base = candidate * picture_width * picture_height;
-      same = 1'b1;
-      for (int pixel = 0; pixel < picture_width * picture_height && same; pixel++) begin
-        same = (shown_pixels[pixel] == pixel_words[base + pixel]);
-      end
-      if (same) begin
-        pictures_skipped += candidate - display_next;
-        pictures_exact++;
-        display_next = candidate + 1;
-        last_judged  = candidate;
-        return;
-      end
-    end
-    pictures_damaged++;
-  endfunction
-
   // Which source picture a wrong one shows instead, for the report
   function automatic string picture_match_note();
     int base;
@@ -1663,9 +1636,7 @@ module repeater_core_tb;
     if (picture_target == -1 && cut_target >= 0 && !cut_black) begin
       report_error($sformatf("picture %0d shown whole although own words of it were lost", cut_target));
     end
-    if (picture_target == -2) begin
-      match_lenient();
-    end else if (picture_target >= 0) begin
+    if (picture_target >= 0) begin
       if (picture_errors == 0) begin
         pictures_exact++;
       end else begin
@@ -1908,10 +1879,8 @@ module repeater_core_tb;
     display_next     = 0;
     resync_hold      = 1'b0;
     resync_target    = -1;
-    display_lenient  = 1'b0;
     pictures_exact   = 0;
     pictures_skipped = 0;
-    pictures_damaged = 0;
     last_judged      = -1;
     picture_open     = 1'b0;
     blank_gaps       = 0;
@@ -2002,8 +1971,8 @@ module repeater_core_tb;
     for (int entry = 0; entry < entry_total; entry++) begin
       expected_words += int'(entry_sent_in[entry] >= 0 && entry_sent_in[entry] < buffered_limit);
     end
-    $display("pictures: %0d exact, %0d skipped, %0d damaged, of %0d sent; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
-             pictures_exact, pictures_skipped, pictures_damaged, picture_limit, tx_frames, tx_inverted, words_forwarded, expected_words);
+    $display("pictures: %0d exact, %0d skipped, of %0d sent; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
+             pictures_exact, pictures_skipped, picture_limit, tx_frames, tx_inverted, words_forwarded, expected_words);
     if (blank_gaps > 0) begin
       $display("vertical blanking %0d to %0d lines, programmed %0d", blank_min, blank_max, timing_v_front + timing_v_sync + timing_v_back);
     end
@@ -3538,7 +3507,6 @@ module repeater_core_tb;
     stream_count     = MAX_STREAMS;
     picture_open     = 1'b0;
     cut_target       = -1;
-    display_lenient  = 1'b0;
     resync_hold      = 1'b0;
     resync_target    = -1;
     hs_last          = 1'b0;
