@@ -2648,8 +2648,7 @@ module repeater_core_tb;
   // it was, and axi_rst_n alone then gives every register but the slot
   // tables its reset value. core_rst_n refreshes the rate-model snapshot
   // with the cleared entry, and the done bit that goes with it is left out.
-  // The rx_word_clk status bits in STATUS, and the snapshot, are left out
-  // after axi_rst_n.
+  // The rx_word_clk status bits in STATUS are left out after axi_rst_n.
   task automatic check_registers_through_resets();
     logic [31:0] kept [1024];
     logic [31:0] value;
@@ -2707,7 +2706,7 @@ module repeater_core_tb;
       expected = reset_value;
       mask     = '1;
       if (address >= IN_TABLE && address < OUT_TABLE + 12'h040) expected = kept[word];
-      if (address == RM_READ_LOW || address == RM_READ_HIGH) mask = '0;
+      if (address == RM_READ_LOW) expected = 32'h0;
       if (address == STATUS) mask = ~32'h3;
       if (kind != KIND_UNMAPPED && mask != '0) begin
         expect_register(address, expected, mask, "after axi_rst_n alone");
