@@ -1559,10 +1559,8 @@ module repeater_core_tb;
   int          display_next;
   bit          resync_hold;
   int          resync_target;
-  bit          display_lenient;
   int          pictures_exact;
   int          pictures_skipped;
-  int          pictures_damaged;
   int          last_judged;
   logic [23:0] shown_pixels [PIXEL_DEPTH];
 
@@ -1583,9 +1581,6 @@ module repeater_core_tb;
   function automatic int choose_target(input realtime start);
     int candidate;
     int next;
-    if (display_lenient) begin
-      return -2;
-    end
     if (resync_hold) begin
       return -1;
     end
@@ -1620,28 +1615,6 @@ module repeater_core_tb;
     return candidate;
   endfunction
 
-  // In lenient judging a picture must equal a later picture than the last
-  // one matched, or else counts as damaged.
-  function automatic void match_lenient();
-    int  base;
-    bit  same;
-    for (int candidate = display_next; candidate < picture_total; candidate++) begin
-      base = candidate * picture_width * picture_height;
-      same = 1'b1;
-      for (int pixel = 0; pixel < picture_width * picture_height && same; pixel++) begin
-        same = (shown_pixels[pixel] == pixel_words[base + pixel]);
-      end
-      if (same) begin
-        pictures_skipped += candidate - display_next;
-        pictures_exact++;
-        display_next = candidate + 1;
-        last_judged  = candidate;
-        return;
-      end
-    end
-    pictures_damaged++;
-  endfunction
-
   // Which source picture a wrong one shows instead, for the report
   function automatic string picture_match_note();
     int base;
@@ -1663,9 +1636,7 @@ module repeater_core_tb;
     if (picture_target == -1 && cut_target >= 0 && !cut_black) begin
       report_error($sformatf("picture %0d shown whole although own words of it were lost", cut_target));
     end
-    if (picture_target == -2) begin
-      match_lenient();
-    end else if (picture_target >= 0) begin
+    if (picture_target >= 0) begin
       if (picture_errors == 0) begin
         pictures_exact++;
       end else begin
@@ -1908,10 +1879,8 @@ module repeater_core_tb;
     display_next     = 0;
     resync_hold      = 1'b0;
     resync_target    = -1;
-    display_lenient  = 1'b0;
     pictures_exact   = 0;
     pictures_skipped = 0;
-    pictures_damaged = 0;
     last_judged      = -1;
     picture_open     = 1'b0;
     blank_gaps       = 0;
@@ -2002,8 +1971,8 @@ module repeater_core_tb;
     for (int entry = 0; entry < entry_total; entry++) begin
       expected_words += int'(entry_sent_in[entry] >= 0 && entry_sent_in[entry] < buffered_limit);
     end
-    $display("pictures: %0d exact, %0d skipped, %0d damaged, of %0d sent; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
-             pictures_exact, pictures_skipped, pictures_damaged, picture_limit, tx_frames, tx_inverted, words_forwarded, expected_words);
+    $display("pictures: %0d exact, %0d skipped, of %0d sent; frames forwarded %0d, %0d of them with inverted CRC; words forwarded %0d of %0d",
+             pictures_exact, pictures_skipped, picture_limit, tx_frames, tx_inverted, words_forwarded, expected_words);
     if (blank_gaps > 0) begin
       $display("vertical blanking %0d to %0d lines, programmed %0d", blank_min, blank_max, timing_v_front + timing_v_sync + timing_v_back);
     end
@@ -2675,6 +2644,76 @@ module repeater_core_tb;
     end
   endtask
 
+  // On an idle link after two pictures, core_rst_n leaves every register as
+  // it was, and axi_rst_n alone then gives every register but the slot
+  // tables its reset value. core_rst_n refreshes the rate-model snapshot
+  // with the cleared entry, and the done bit that goes with it is left out.
+  // The rx_word_clk status bits in STATUS are left out after axi_rst_n.
+  task automatic check_registers_through_resets();
+    logic [31:0] kept [1024];
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] reset_value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    int          kind;
+    realtime     length;
+    string       what;
+
+    axi_read(PERF_PIXELS, value);
+    if (value != picture_width * picture_height) begin
+      report_error($sformatf("PERF_PIXELS %0d ahead of the resets, for pictures of %0dx%0d", value, picture_width, picture_height));
+    end
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      if (kind != KIND_UNMAPPED) begin
+        axi_read(address, kept[word]);
+      end
+    end
+
+    length     = CORE_RESET_LENGTH + real'($urandom_range(0, 100));
+    what       = $sformatf("after core_rst_n alone for %0.0f ns", length);
+    pix_period = PIX_SLOWEST;
+    set_resets(5'(1 << CORE));
+    #(length);
+    set_resets(5'b00000);
+    first_access(5'(1 << CORE), $realtime);
+    restore_pix_period();
+    #(RM_CLEAR_CYCLES * core_period);
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      expected = kept[word];
+      mask     = '1;
+      if (address == RM_READ_LOW) expected = 32'hFFFF_0000;
+      if (address == RM_READ_HIGH) expected = 32'h0;
+      if (address == RM_READ_STATUS) mask = '0;
+      if (kind != KIND_UNMAPPED && mask != '0) begin
+        expect_register(address, expected, mask, what);
+      end
+    end
+
+    pix_period = PIX_SLOWEST;
+    set_resets(5'(1 << AXI));
+    #(AXI_RESET_LENGTH);
+    set_resets(5'b00000);
+    first_access(5'(1 << AXI), $realtime);
+    restore_pix_period();
+    for (int word = 0; word < 1024; word++) begin
+      address = 12'(4 * word);
+      register_info(address, kind, mask, reset_value);
+      expected = reset_value;
+      mask     = '1;
+      if (address >= IN_TABLE && address < OUT_TABLE + 12'h040) expected = kept[word];
+      if (address == RM_READ_LOW) expected = 32'h0;
+      if (address == STATUS) mask = ~32'h3;
+      if (kind != KIND_UNMAPPED && mask != '0) begin
+        expect_register(address, expected, mask, "after axi_rst_n alone");
+      end
+    end
+  endtask
+
   task automatic run_axi();
     power_on_reset();
     check_reset_bypass();
@@ -2707,6 +2746,7 @@ module repeater_core_tb;
     end_traffic_after(display_next + 1);
 
     wait_traffic_done();
+    check_registers_through_resets();
     report_traffic();
   endtask
 
@@ -2761,41 +2801,165 @@ module repeater_core_tb;
   // Run: overflow
   // ==========================================================================
 
-  // pix_clk stops until more own words have arrived than the rate buffer and
-  // pixel FIFO hold. The pictures shown after it starts again must each
-  // equal a later source picture than the one before, and the last must
-  // come out whole.
-  localparam int OVERFLOW_WORDS = 640;
+  // pix_clk stops half-way through a picture, so the decoder holds it while
+  // the next four picture starts fill the start marks. The three starts
+  // after them find no room and are dropped with their words. pix_clk runs
+  // again before the start after those arrives, and by then the raster shows
+  // the first kept picture, so that start is kept. Every picture but the
+  // three dropped ones must come out whole, the last kept one before the
+  // drop included.
+  localparam int      KEPT_STARTS      = 4;
+  localparam int      DROPPED_STARTS   = 3;
+
+  // While the marks are full, runs of two to four own words with PS, each
+  // word dropped for want of room, go out in frames that carry no other own
+  // word. rate_buffer_overflow is cleared ahead of each run and must be set
+  // when read EVENT_READ_DELAY after it. The first slot of each run is
+  // chosen to spread the runs over the phases of axi_clk.
+  localparam int      OVERFLOW_RUNS    = 9;
+  localparam realtime EVENT_READ_DELAY = 1200.0;
+
+  // Time since the last axi_clk rising edge
+  function automatic realtime axi_phase(input realtime moment);
+    realtime period;
+    period = 2.0 * core_period;
+    return moment - period * $floor(moment / period);
+  endfunction
+
+  function automatic realtime phase_distance(input realtime first, input realtime second);
+    realtime distance;
+    distance = (first > second) ? first - second : second - first;
+    return (distance > core_period) ? 2.0 * core_period - distance : distance;
+  endfunction
+
+  function automatic bit frames_own_free(input int first, input int last);
+    if (first < 0 || last >= frame_total) begin
+      return 1'b0;
+    end
+    return own_before[frame_last[last] + 1] == own_before[frame_first[first]];
+  endfunction
+
+  task automatic wait_until(input realtime moment);
+    if (moment > $realtime) begin
+      #(moment - $realtime);
+    end
+  endtask
+
+  task automatic check_overflow_runs(input int after_picture, input int before_picture);
+    int          run_frame [$];
+    int          run_first [$];
+    int          run_length [$];
+    int          frame;
+    int          last;
+    int          first;
+    int          length;
+    int          clear_index;
+    bit          fits;
+    realtime     target;
+    realtime     distance;
+    realtime     best;
+    logic [31:0] status;
+
+    // Frames with three own-free frames ahead of them and three after
+    frame = frame_of_word(picture_word[after_picture]) + 4;
+    last  = frame_of_word(picture_word[before_picture]) - 4;
+    while (frame <= last && run_frame.size() < OVERFLOW_RUNS) begin
+      if (frames_own_free(frame - 3, frame + 3) && frame_first[frame - 1] > link_next) begin
+        run_frame.push_back(frame);
+        frame += 4;
+      end else begin
+        frame++;
+      end
+    end
+    if (run_frame.size() < 3) begin
+      report_error($sformatf("case %s: room for %0d overflow runs between pictures %0d and %0d", case_name,
+                             run_frame.size(), after_picture, before_picture));
+    end
+
+    // Run words with PS and DV, and the CRC of each frame again
+    foreach (run_frame[r]) begin
+      frame  = run_frame[r];
+      length = 2 + r % 3;
+      target = (real'(r) + 0.5) * 2.0 * core_period / real'(run_frame.size());
+      best   = NEVER;
+      first  = -1;
+      for (int slot = 1; slot + length <= 64; slot++) begin
+        fits = 1'b1;
+        for (int j = 0; j < length; j++) begin
+          fits &= (in_table[frame_version[frame]][slot + j] == 4'b1000);
+        end
+        distance = phase_distance(axi_phase(word_time(frame_first[frame] + slot)), target);
+        if (fits && distance < best) begin
+          best  = distance;
+          first = slot;
+        end
+      end
+      if (first < 0) begin
+        report_error($sformatf("case %s: no %0d own slots in a row", case_name, length));
+        return;
+      end
+      for (int j = 0; j < length; j++) begin
+        link_words[frame_first[frame] + first + j] = {4'b0110, 32'h0BAD_0000 | 32'(r), 32'(j)};
+      end
+      seal_frame(frame);
+      run_first.push_back(frame_first[frame] + first);
+      run_length.push_back(length);
+    end
+
+    foreach (run_frame[r]) begin
+      clear_index = frame_first[run_frame[r] - 1];
+      wait (link_next >= clear_index);
+      axi_write(IRQ_STATUS, 32'(1 << IRQ_BUFFER_OVERFLOW));
+      if (link_next >= run_first[r]) begin
+        report_error($sformatf("overflow run %0d sent before rate_buffer_overflow was cleared", r));
+      end
+      wait_until(word_time(run_first[r] + run_length[r] - 1) + EVENT_READ_DELAY);
+      axi_read(IRQ_STATUS, status);
+      if (!status[IRQ_BUFFER_OVERFLOW]) begin
+        report_error($sformatf("rate_buffer_overflow clear %0.0f ns after a run of %0d overflow words, the first %0.2f ns after an axi_clk edge",
+                               EVENT_READ_DELAY, run_length[r], axi_phase(word_time(run_first[r]))));
+      end
+    end
+    $display("%0d runs of overflow words checked", run_frame.size());
+  endtask
 
   task automatic run_overflow();
-    int stop_index;
-    int picture;
+    int held;
+    int next_kept;
+    int restart_index;
     power_on_reset();
     configure();
     start_traffic();
     wait_picture_judged(1);
     wait_display_fraction(1, 2);
-    display_lenient = 1'b1;
-    pix_running     = 1'b0;
+    pix_running = 1'b0;
 
-    stop_index = link_next;
-    while (stop_index < link_count - 1 && own_before[stop_index] < own_before[link_next] + OVERFLOW_WORDS) begin
-      stop_index++;
+    held      = picture_target;
+    next_kept = held + KEPT_STARTS + DROPPED_STARTS + 1;
+    if (held < 0 || next_kept + 2 >= picture_total || link_next >= picture_word[held + KEPT_STARTS]) begin
+      report_error($sformatf("case %s: no room for the overflow after picture %0d", case_name, held));
+      finish_run();
     end
-    wait (link_next >= stop_index || link_finished);
+    for (int picture = next_kept - DROPPED_STARTS; picture < next_kept; picture++) begin
+      picture_damaged[picture] = 1'b1;
+    end
+    check_overflow_runs(held + KEPT_STARTS, next_kept - 1);
+
+    restart_index = frame_last[frame_of_word(picture_word[next_kept - 1])];
+    wait (link_next > restart_index);
     axi_cycles(100);
     expect_interrupts(8'(1 << IRQ_BUFFER_OVERFLOW), ~8'(1 << IRQ_BUFFER_OVERFLOW));
     pix_running = 1'b1;
 
-    picture = 0;
-    while (picture < picture_total - 1 && picture_word[picture] <= link_next) begin
-      picture++;
+    restart_index = picture_word[next_kept] + 1;
+    wait (link_next > restart_index);
+    if (display_next <= held + 1) begin
+      report_error($sformatf("picture %0d start sent before picture %0d reached the panel", next_kept, held + 1));
     end
-    end_traffic_after(picture);
+    end_traffic_after(next_kept + 1);
     wait_traffic_done();
-    if (pictures_exact < 3) begin
-      report_error($sformatf("only %0d pictures whole around the overflow", pictures_exact));
-    end
+    expect_register(PICTURE_COUNT, picture_limit - DROPPED_STARTS, '1, "PICTURE_COUNT");
+    expect_decoder_error(1'b0, "after picture starts dropped for want of room");
     report_traffic();
   endtask
 
@@ -3117,6 +3281,97 @@ module repeater_core_tb;
     end
   endtask
 
+  // Framing errors on consecutive words of an idle link: FS on each of two
+  // to four words in a row, then a good frame, and in every other trial a
+  // frame with a failed CRC just ahead of them. Every error must be counted
+  // in CRC_ERROR_COUNT and set its interrupt source when read
+  // EVENT_READ_DELAY after the good frame. Each trial puts the first error
+  // at another phase of axi_clk.
+  localparam int FRAMING_TRIALS = 8;
+
+  // A frame with FS alone on slot 0, its CRC inverted unless good
+  function automatic void push_empty_frame(ref logic [67:0] words [$], input bit good);
+    logic [15:0] crc;
+    logic [67:0] word;
+    crc = '1;
+    for (int slot = 0; slot < 64; slot++) begin
+      word = (slot == 0) ? {4'b0001, 64'h0} : '0;
+      crc  = crc_update(crc, word);
+      words.push_back(word);
+    end
+    words.push_back({52'h0, good ? crc : ~crc});
+  endfunction
+
+  // Words sent from past the end of link_in.hex once the traffic has ended.
+  // Word aligned is sampled at the given phase of axi_clk, to within 0.5 ns.
+  task automatic send_link_words(input logic [67:0] words [$], input int aligned, input realtime phase,
+                                 output realtime first_sample);
+    int base;
+    int edges;
+    base = link_count + 1;
+    foreach (words[i]) begin
+      link_words[base + i] = words[i];
+    end
+    wait (link_next >= link_end);
+    edges = 0;
+    do begin
+      @(posedge rx_word_clk);
+      first_sample = $realtime + 2.0 * RX_PERIOD;
+      edges++;
+    end while (phase_distance(axi_phase(first_sample + aligned * RX_PERIOD), phase) > 0.5 && edges < 100);
+    #(1.0);
+    link_next = base;
+    link_end  = base + words.size();
+    wait (link_next >= link_end);
+  endtask
+
+  task automatic check_framing_bursts();
+    logic [67:0] words [$];
+    logic [31:0] errors_before;
+    logic [31:0] frames_before;
+    int          cuts;
+    bit          failed_first;
+    int          first_error;
+    logic [31:0] status;
+    realtime     first_sample;
+    string       what;
+
+    tx_frames_mapped = 1'b0;
+    for (int trial = 0; trial < FRAMING_TRIALS; trial++) begin
+      cuts         = 2 + trial % 3;
+      failed_first = trial[0];
+      words.delete();
+      if (failed_first) begin
+        push_empty_frame(words, 1'b0);
+      end
+      repeat (cuts) begin
+        words.push_back({4'b0001, 64'h0});
+      end
+      push_empty_frame(words, 1'b1);
+      first_error = failed_first ? 64 : 1;
+
+      axi_write(IRQ_STATUS, 32'(1 << IRQ_CRC_ERROR | 1 << IRQ_FRAMING_ERROR));
+      axi_read(CRC_ERROR_COUNT, errors_before);
+      axi_read(FRAME_COUNT, frames_before);
+      send_link_words(words, first_error, (real'(trial) + 0.5) * 2.0 * core_period / real'(FRAMING_TRIALS), first_sample);
+      wait_until(first_sample + RX_PERIOD * (words.size() - 1) + EVENT_READ_DELAY);
+
+      what = $sformatf("after %0d framing errors 10 ns apart, the first error %0.2f ns after an axi_clk edge", cuts,
+                       axi_phase(first_sample + first_error * RX_PERIOD));
+      if (failed_first) begin
+        what = {what, ", behind a CRC failure"};
+      end
+      expect_register(CRC_ERROR_COUNT, errors_before + cuts + 32'(failed_first), '1, {"CRC_ERROR_COUNT ", what});
+      expect_register(FRAME_COUNT, frames_before + 1, '1, {"FRAME_COUNT ", what});
+      expect_register(STATUS, 32'h2, 32'h2, {"lock ", what});
+      axi_read(IRQ_STATUS, status);
+      if (status[1:0] != {1'b1, failed_first}) begin
+        report_error($sformatf("IRQ_STATUS 0x%02h %s", status[7:0], what));
+      end
+    end
+    $display("%0d bursts of framing errors checked", FRAMING_TRIALS);
+  endtask
+
   task automatic run_errors();
     int target;
     int decoded;
@@ -3155,6 +3410,7 @@ module repeater_core_tb;
     check_receiver_status();
     check_models_undrained();
     check_irq_line();
+    check_framing_bursts();
     report_traffic();
   endtask
 
@@ -3250,7 +3506,6 @@ module repeater_core_tb;
     stream_count     = MAX_STREAMS;
     picture_open     = 1'b0;
     cut_target       = -1;
-    display_lenient  = 1'b0;
     resync_hold      = 1'b0;
     resync_target    = -1;
     hs_last          = 1'b0;
