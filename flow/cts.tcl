@@ -580,7 +580,7 @@ foreach cluster $clusters {
     lassign [$driver getAvgXY] found driver_x driver_y
     if {[separated $macro_boxes $driver_x $driver_y {*}$point]} continue
     set distance [expr {(abs($driver_x - [lindex $point 0]) + abs($driver_y - [lindex $point 1])) / double($units)}]
-    set estimate [expr {[arrival [get_pins [[$driver getInst] getName]/X] slow] +
+    set estimate [expr {[arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slow] +
                         $channel_delay_per_um * ($distance + $inner) + $channel_buffer_delay}]
     if {abs($estimate - $target) < $best_error} {
       set best $net
@@ -598,7 +598,8 @@ foreach cluster $clusters {
     set own [$block findNet [lindex $names 0]]
     lassign [[net_driver $own] getAvgXY] found own_x own_y
     set distance [expr {(abs($own_x - [lindex $point 0]) + abs($own_y - [lindex $point 1])) / double($units)}]
-    set plain [expr {[arrival [get_pins [[[net_driver $own] getInst] getName]/X] slow] +
+    set own_driver [net_driver $own]
+    set plain [expr {[arrival [get_pins [[$own_driver getInst] getName]/[[$own_driver getMTerm] getName]] slow] +
                      $channel_delay_per_um * ($distance + $inner)}]
     if {$best_error + 0.1 > abs($plain - $target)} continue
   }
