@@ -133,6 +133,7 @@ class CaseSpec:
     pps_changes: dict = field(default_factory=dict)
     padding_hold: bool = False
     kept_words: dict = field(default_factory=dict)
+    exact_cut: int = -1
 
 
 def stream_word(stream, serial):
@@ -256,6 +257,30 @@ class Case:
         if len(starts) != len(self.spec.pictures):
             raise SystemExit("%s: %d own picture starts for %d pictures" % (self.spec.name, len(starts),
                                                                             len(self.spec.pictures)))
+
+    def first_black_pixel(self, picture):
+        """First pixel of the first group that needs a byte past the own words that the
+        picture keeps, which are those ahead of the first failed frame in its span."""
+        spec = self.spec
+        starts = [position for position, _, start in self.own if start]
+        begin = starts[picture]
+        end = starts[picture + 1] if picture + 1 < len(starts) else len(self.words)
+        kept = 0
+        for frame in self.frames:
+            if frame.last < begin or frame.first >= end:
+                continue
+            if not (frame.complete and frame.good):
+                break
+            for slot, position in enumerate(frame.slot_indices):
+                flags = link.word_flags(self.words[position])
+                if (begin <= position < end and flags & link.FLAG_DV
+                        and spec.in_tables[frame.version][slot] == link.CODE_OWN):
+                    kept += 1
+        groups_per_line = self.params.groups_per_line
+        for group, need in enumerate(self.byte_needs[picture]):
+            if need > 8 * kept:
+                return (group // groups_per_line) * spec.width + 3 * (group % groups_per_line)
+        return spec.width * spec.height
 
     # ------------------------------------------------------------------------
     # Flow of the own stream
@@ -399,6 +424,8 @@ class Case:
         cut = sum(1 << picture for picture in self.spec.kept_words)
         meta = [len(self.words), len(pixels), len(forwarded), len(writes), self.spec.width,
                 self.spec.height, len(self.spec.pictures), len(rm_lines), flags, int(self.spec.padding_hold), cut]
+        if self.spec.exact_cut >= 0:
+            meta += [self.spec.exact_cut + 1, self.first_black_pixel(self.spec.exact_cut)]
 
         os.makedirs(directory, exist_ok=True)
         _write_hex(directory, "meta.hex", meta, 8)
@@ -691,6 +718,71 @@ def ratecontrol_case(stream_count):
                     pps_changes={"rc_model_size": 10240, "initial_offset": 9664})
 
 
+def ratescale_case(stream_count):
+    """Pictures of 94x3 in one slice, with the scale raised every group from the second line."""
+    width, height = 94, 3
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 2, 3)
+    own_slots = 24
+    counts = [(link.CODE_OWN, own_slots)] + [(stream, 4) for stream in range(stream_count)]
+    in_table = interleave(counts, 0.3)
+    out_table = interleave(counts[1:], 0.9)
+    period = 16
+    sources = (("gradient", 61), ("text", 62))
+    frames = [FramePlan() for _ in range(len(sources) * period + 4)]
+    bursts = {stream: [Burst(1 + stream + index * period, 16, 4) for index in range(len(sources))]
+              for stream in range(stream_count)}
+    # The short transmission delay starts the scale increment on the second line, and at one step
+    # a group the scale reaches 64 at group 87, nine groups before the end of the slice.
+    range_min_qp = list(dsc.RC_MIN_QP)
+    range_max_qp = list(dsc.RC_MAX_QP)
+    range_min_qp[13:] = [7, 13]
+    range_max_qp[10:] = [11, 12, 13, 13, 15]
+    return CaseSpec("ratescale", width, height, height, panel,
+                    [pictures.make_picture(kind, width, height, seed) for kind, seed in sources],
+                    [index * period for index in range(len(sources))], own_slots, frames, [in_table, in_table],
+                    [out_table, out_table], bursts, quiet_streams(stream_count), [10.0],
+                    pps_changes={"linebuf_depth": 8, "initial_xmit_delay": 64, "first_line_bpg_offset": 4,
+                                 "range_min_qp": range_min_qp, "range_max_qp": range_max_qp})
+
+
+def damaged_case(stream_count):
+    """Pictures of 50x2 on a slow panel. The second one loses its last words to a failed frame
+    while it waits behind the first, and the next picture start arrives before it is shown."""
+    width, height = 50, 2
+    panel = raster.PanelTiming(width, 2, 2, 20, height, 1, 1, 1)
+    own_slots = 8
+    counts = [(link.CODE_OWN, own_slots)] + [(stream, 4) for stream in range(stream_count)]
+    in_table = interleave(counts, 0.4)
+    out_table = interleave(counts[1:], 0.8)
+    frames = [FramePlan() for _ in range(26)]
+    frames[3].damage = "bit"
+    bursts = {stream: [Burst(1, 12, 4)] for stream in range(stream_count)}
+    # Slices this small keep the rate control model below full only with smooth content and an
+    # initial offset close to the model size.
+    sources = (("flat", 76), ("gradient", 72), ("gradient", 78))
+    return CaseSpec("damaged", width, height, height, panel,
+                    [pictures.make_picture(kind, width, height, seed) for kind, seed in sources],
+                    [0, 2, 22], own_slots, frames, [in_table, in_table], [out_table, out_table], bursts,
+                    quiet_streams(stream_count), [], pps_changes={"initial_offset": 7592}, exact_cut=1)
+
+
+def smooth_case(stream_count):
+    """Smooth pictures of 60x4 in one slice, for exact decoder cycle counts."""
+    width, height = 60, 4
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 1, 1)
+    own_slots = 24
+    counts = [(link.CODE_OWN, own_slots)] + [(stream, 4) for stream in range(stream_count)]
+    in_table = interleave(counts, 0.3)
+    out_table = interleave(counts[1:], 0.9)
+    period = int(panel.frame_ns(10.0) / FRAME_NS) + 2
+    count = 2
+    frames = [FramePlan() for _ in range(count * period + 4)]
+    return CaseSpec("smooth", width, height, height, panel,
+                    [pictures.make_picture("gradient", width, height, 80 + index) for index in range(count)],
+                    [index * period for index in range(count)], own_slots, frames, [in_table, in_table],
+                    [out_table, out_table], {}, quiet_streams(stream_count), [10.0])
+
+
 CASES = {
     "workload": workload_case,
     "forward": forward_case,
@@ -699,6 +791,9 @@ CASES = {
     "hold": hold_case,
     "truncated": truncated_case,
     "ratecontrol": ratecontrol_case,
+    "ratescale": ratescale_case,
+    "damaged": damaged_case,
+    "smooth": smooth_case,
 }
 
 

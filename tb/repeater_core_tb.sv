@@ -820,8 +820,45 @@ module repeater_core_tb;
 
   // Time of the rx_word_clk edge that samples word index of link_in.hex
   function automatic realtime word_time(input int index);
-    return link_start + RX_PERIOD * index;
+    realtime shift;
+    shift = 0.0;
+    foreach (link_pause_index[i]) begin
+      if (index >= link_pause_index[i]) begin
+        shift += link_pause_length[i];
+      end
+    end
+    return link_start + RX_PERIOD * index + shift;
   endfunction
+
+  // The link can hold back the frame that carries a picture start, and
+  // then sends idle words once it reaches that frame, until it is resumed.
+  // Word times from that frame on move by the pause.
+  int      link_pause_index [$];
+  realtime link_pause_length [$];
+  int      link_held_end;
+
+  task automatic link_pause(input int picture);
+    int frame;
+    link_held_end = link_end;
+    frame = frame_of_word(picture_word[picture]);
+    if (frame < 0 || frame_first[frame] < link_next) begin
+      report_error($sformatf("case %s: the frame of picture %0d has gone out already", case_name, picture));
+      return;
+    end
+    link_end = frame_first[frame];
+  endtask
+
+  task automatic link_resume();
+    realtime planned;
+    @(posedge rx_word_clk);
+    #(0.1);
+    if (link_next == link_end) begin
+      planned = word_time(link_end);
+      link_pause_index.push_back(link_end);
+      link_pause_length.push_back($realtime - 0.1 + 2.0 * RX_PERIOD - planned);
+    end
+    link_end = link_held_end;
+  endtask
 
   function automatic realtime picture_time(input int picture);
     return word_time(picture_word[picture]);
@@ -1573,6 +1610,17 @@ module repeater_core_tb;
   bit          cut_black;
   int          cut_errors;
 
+  // A damaged picture judged as shown exactly up to a given pixel and black
+  // from there, even when the next picture start came first
+  int          exact_cut_picture;
+  int          exact_cut_pixel;
+
+  // A picture that opens on the panel between these times shows the given
+  // picture, cut short by a reset
+  realtime     reset_cut_from;
+  realtime     reset_cut_until;
+  int          reset_cut_picture;
+
   // Timing checks restart at a VS leading edge, after skip more of them
   function automatic void raster_relearn(input int skip);
     raster_state     = RASTER_UNSYNCED;
@@ -1598,6 +1646,10 @@ module repeater_core_tb;
       resync_target = -1;
     end
     candidate = display_next;
+    if (candidate == exact_cut_picture) begin
+      display_next = candidate + 1;
+      return candidate;
+    end
     if (candidate < picture_total && picture_damaged[candidate]) begin
       next = candidate + 1;
       while (next < picture_total && picture_damaged[next]) begin
@@ -1688,6 +1740,9 @@ module repeater_core_tb;
       picture_target = choose_target($realtime);
       picture_pixel  = 0;
       picture_errors = 0;
+      if (picture_target == -1 && $realtime >= reset_cut_from && $realtime < reset_cut_until) begin
+        cut_target = reset_cut_picture;
+      end
     end
     shown_pixels[picture_pixel] = rgb;
     if (picture_target == -1 && cut_target >= 0) begin
@@ -1705,6 +1760,9 @@ module repeater_core_tb;
     if (picture_target >= 0) begin
       base     = picture_target * picture_width * picture_height;
       expected = pixel_words[base + picture_pixel];
+      if (picture_target == exact_cut_picture && picture_pixel >= exact_cut_pixel) begin
+        expected = '0;
+      end
       if (rgb != expected) begin
         if (picture_errors == 0) begin
           picture_first_error = $sformatf("at x %0d y %0d: 0x%06h, expected 0x%06h", picture_pixel % picture_width,
@@ -2132,6 +2190,43 @@ module repeater_core_tb;
     end
   endtask
 
+  // The decoder writes at most one group a cycle, so PERF_CYCLES is never
+  // below the group count. It equals the count when the decoder writes a
+  // group in every cycle of the span in which it is neither starved nor
+  // back-pressured.
+  function automatic void check_cycle_count(input logic [31:0] cycles, input bit exact, input string what);
+    int groups;
+    groups = (picture_width + 2) / 3 * picture_height;
+    if (cycles < groups || (exact && cycles != groups)) begin
+      report_error($sformatf("PERF_CYCLES %0d for the %0d groups of %s", cycles, groups, what));
+    end
+  endfunction
+
+  // Smooth pictures in one slice, in which no two groups in a row take more
+  // bits than the rate buffer delivers in a cycle, so the decoder is never
+  // held up by its own parse. PERF_PIXELS and PERF_CYCLES are read as each
+  // picture has been shown, well before the next one is complete.
+  task automatic run_cycle_counts();
+    logic [31:0] pixels;
+    logic [31:0] cycles;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    for (int picture = 0; picture < picture_total; picture++) begin
+      wait_picture_judged(picture);
+      axi_read(PERF_PIXELS, pixels);
+      axi_read(PERF_CYCLES, cycles);
+      $display("picture %0d: PERF_PIXELS %0d PERF_CYCLES %0d", picture, pixels, cycles);
+      if (pixels != picture_width * picture_height) begin
+        report_error($sformatf("PERF_PIXELS %0d for picture %0d of %0dx%0d", pixels, picture, picture_width, picture_height));
+      end
+      check_cycle_count(cycles, 1'b1, $sformatf("picture %0d", picture));
+    end
+    wait_traffic_done();
+    report_traffic();
+  endtask
+
   task automatic run_workload();
     logic [31:0] pixels;
     logic [31:0] cycles;
@@ -2159,6 +2254,10 @@ module repeater_core_tb;
     end
     $display("PERF_PIXELS %0d PERF_CYCLES %0d", pixels, cycles);
     $display("FIGURE decoder_mpixel_per_s %0.3f", rate);
+    check_cycle_count(cycles, 1'b0, "the last picture");
+    if (rate > 3.0 / (core_period * 1.0e-3) + 0.001) begin
+      report_error($sformatf("decoder throughput %0.3f Mpixel/s above one group a cycle", rate));
+    end
 
     // No overflow, underrun, error or rate-model flag
     check_receiver_status();
@@ -2290,6 +2389,63 @@ module repeater_core_tb;
     return $realtime + reset_length(5'(1 << which)) + 5.0 + real'($urandom_range(0, 1700)) / 100.0;
   endfunction
 
+  // core_rst_n at its minimum length, asserted the given number of pix_clk
+  // cycles before the edge that drives DE for the first active line. It
+  // starts as a picture has been shown. pix_clk then runs at its slowest
+  // through vertical blanking, so that the next picture waits at the head
+  // of the pixel FIFO and is released at the end of the last programmed
+  // back porch line, and the link holds back the picture after it until the
+  // reset has ended. The frame that follows the release may show the
+  // waiting picture only up to the reset and black from there, and the
+  // picture sent after the reset must come out whole in the frame after.
+  task automatic check_core_reset_at_release(input int cycles_before);
+    int      picture;
+    int      target;
+    int      edges;
+    bit      vs_on;
+    bit      vs_before;
+    realtime release_time;
+
+    picture = display_next;
+    if (picture + 1 >= picture_total) begin
+      report_error($sformatf("case %s has no picture %0d left to show", case_name, picture + 1));
+      return;
+    end
+    link_pause(picture + 1);
+    pix_period = PIX_SLOWEST;
+
+    // Back porch from the VS trailing edge
+    vs_on = 1'b0;
+    do begin
+      vs_before = vs_on;
+      @(posedge pix_clk);
+      vs_on = timing_vs_high ? panel_vs : !panel_vs;
+    end while (!(vs_before && !vs_on));
+    edges = (timing_v_back - 1) * (timing_h_active + timing_h_front + timing_h_sync + timing_h_back)
+          + timing_h_sync + timing_h_back - 1 - cycles_before;
+    repeat (edges) @(posedge pix_clk);
+    if (picture_time(picture) + 2000.0 > $realtime) begin
+      report_error($sformatf("case %s: picture %0d is not waiting at the raster release", case_name, picture));
+    end
+
+    reset_cut_picture = picture;
+    reset_cut_from    = $realtime;
+    reset_cut_until   = NEVER;
+    release_time      = $realtime + 0.5 + CORE_RESET_LENGTH;
+    fork
+      begin
+        #(release_time + 5.0 * core_period - $realtime);
+        link_resume();
+      end
+    join_none
+    reset_pulse(5'(1 << CORE), release_time, 1'b0, target);
+    wait (link_end == link_held_end);
+    target          = display_resync(release_time + 5.0 * core_period);
+    reset_cut_until = picture_time(target);
+    wait_picture_judged(target);
+    reset_cut_from = NEVER;
+  endtask
+
   task automatic run_resets();
     int          target;
     int          order [5];
@@ -2308,6 +2464,11 @@ module repeater_core_tb;
       if (target >= 0) begin
         wait_picture_judged(target);
       end
+    end
+
+    // core_rst_n just before the raster releases a waiting picture
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      check_core_reset_at_release(cycles);
     end
 
     // All together, from a random point of a picture
@@ -3191,6 +3352,68 @@ module repeater_core_tb;
     report_traffic();
   endtask
 
+  // A picture loses its last words to a failed frame while it waits behind
+  // the picture on the panel, and the next picture start arrives before it
+  // is shown. meta.hex gives that picture plus one (word 11) and the first
+  // pixel of its first group that needs a word past those kept (word 12).
+  // It is shown exactly up to that pixel and black from there, and the
+  // next picture whole.
+  localparam realtime DAMAGED_PIX_PERIOD = 34.0;
+
+  task automatic run_damaged();
+    int decoded;
+    if (meta_words[11] == 0 || meta_words[11] > picture_total) begin
+      report_error($sformatf("case %s: no picture cut at an exact pixel in meta.hex", case_name));
+      return;
+    end
+    exact_cut_picture = meta_words[11] - 1;
+    exact_cut_pixel   = meta_words[12];
+
+    power_on_reset();
+    pix_period = DAMAGED_PIX_PERIOD;
+    configure();
+    clear_decoder_error();
+    start_traffic();
+    wait_traffic_done();
+
+    decoded = 0;
+    for (int picture = 0; picture < picture_limit; picture++) begin
+      decoded += int'(!picture_damaged[picture]);
+    end
+    expect_register(PICTURE_COUNT, decoded, '1, "PICTURE_COUNT");
+    check_receiver_status();
+    expect_decoder_error(1'b1, "after a picture whose words ran out");
+    report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Further cases
+  // ==========================================================================
+
+  // A run may go on with a further case. What the bench holds of the case
+  // before is cleared, and the run then starts again from power_on_reset.
+  task automatic next_case(input string name);
+    link_enable     = 1'b0;
+    raster_armed    = 1'b0;
+    raster_paused   = 1'b0;
+    tx_inverted     = 0;
+    words_forwarded = 0;
+    loss_from.delete();
+    loss_until.delete();
+    rx_reset_from.delete();
+    rx_reset_until.delete();
+    foreach (picture_cut[i]) picture_cut[i] = 1'b0;
+    exact_cut_picture = -1;
+    link_pause_index.delete();
+    link_pause_length.delete();
+    foreach (model_started[i]) model_started[i] = 1'b0;
+    foreach (model_arrivals[i]) model_arrivals[i] = 0;
+    foreach (model_starts[i]) model_starts[i].delete();
+    case_name = name;
+    $display("run %s, case %s", test_name, case_name);
+    load_case();
+  endtask
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -3250,6 +3473,9 @@ module repeater_core_tb;
     stream_count     = MAX_STREAMS;
     picture_open     = 1'b0;
     cut_target       = -1;
+    exact_cut_picture = -1;
+    reset_cut_from   = NEVER;
+    reset_cut_until  = 0.0;
     display_lenient  = 1'b0;
     resync_hold      = 1'b0;
     resync_target    = -1;
@@ -3288,7 +3514,11 @@ module repeater_core_tb;
 
     load_case();
     case (test_name)
-      "workload":    run_workload();
+      "workload": begin
+        run_workload();
+        next_case("smooth");
+        run_cycle_counts();
+      end
       "forward":     run_forward();
       "ratemodel":   run_ratemodel();
       "resets":      run_resets();
@@ -3298,8 +3528,16 @@ module repeater_core_tb;
       "hold":        run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back, 2);
       "overflow":    run_overflow();
       "errors":      run_errors();
-      "truncated":   run_truncated();
-      "ratecontrol": run_forward();
+      "truncated": begin
+        run_truncated();
+        next_case("damaged");
+        run_damaged();
+      end
+      "ratecontrol": begin
+        run_forward();
+        next_case("ratescale");
+        run_forward();
+      end
       default:       report_error($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
