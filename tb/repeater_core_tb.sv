@@ -109,6 +109,7 @@ module repeater_core_tb;
   string       case_name;
   realtime     core_period;
   realtime     pix_period;
+  realtime     traffic_pix_period;
   bit          pix_running;
   bit          settings_done;
   realtime     watchdog_us;
@@ -820,21 +821,13 @@ module repeater_core_tb;
 
   // Time of the rx_word_clk edge that samples word index of link_in.hex
   function automatic realtime word_time(input int index);
-    realtime shift;
-    shift = 0.0;
-    foreach (link_pause_index[i]) begin
-      if (index >= link_pause_index[i]) begin
-        shift += link_pause_length[i];
-      end
-    end
-    return link_start + RX_PERIOD * index + shift;
+    return link_start + RX_PERIOD * index + link_delay[index];
   endfunction
 
   // The link can hold back the frame that carries a picture start, and
   // then sends idle words once it reaches that frame, until it is resumed.
   // Word times from that frame on move by the pause.
-  int      link_pause_index [$];
-  realtime link_pause_length [$];
+  realtime link_delay [LINK_DEPTH];
   int      link_held_end;
 
   task automatic link_pause(input int picture);
@@ -854,8 +847,9 @@ module repeater_core_tb;
     #(0.1);
     if (link_next == link_end) begin
       planned = word_time(link_end);
-      link_pause_index.push_back(link_end);
-      link_pause_length.push_back($realtime - 0.1 + 2.0 * RX_PERIOD - planned);
+      for (int index = link_end; index < LINK_DEPTH; index++) begin
+        link_delay[index] += $realtime - 0.1 + 2.0 * RX_PERIOD - planned;
+      end
     end
     link_end = link_held_end;
   endtask
@@ -1176,7 +1170,7 @@ module repeater_core_tb;
 
   task automatic restore_pix_period();
     #(4.0 * PIX_SLOWEST);
-    pix_period = PIX_PERIOD;
+    pix_period = traffic_pix_period;
   endtask
 
   // AXI access in the first axi_clk cycle after a release
@@ -1974,6 +1968,10 @@ module repeater_core_tb;
     picture_open     = 1'b0;
     blank_gaps       = 0;
     raster_relearn(0);
+
+    // Syncs already asserted are no edge, as the raster may have run before
+    hs_last          = timing_hs_high ? panel_hs : !panel_hs;
+    vs_last          = timing_vs_high ? panel_vs : !panel_vs;
     raster_armed     = 1'b1;
     if (timing_v_back < 1 || timing_v_sync < 1 || timing_h_sync < 1) begin
       report_error("the panel checks need H_SYNC, V_SYNC and V_BACK of at least 1");
@@ -2206,15 +2204,12 @@ module repeater_core_tb;
   // bits than the rate buffer delivers in a cycle, so the decoder is never
   // held up by its own parse. PERF_PIXELS and PERF_CYCLES are read as each
   // picture has been shown, well before the next one is complete.
-  task automatic run_cycle_counts();
+  task automatic check_each_cycle_count();
     logic [31:0] pixels;
     logic [31:0] cycles;
-
-    power_on_reset();
-    configure();
-    start_traffic();
+    wait (link_enable);
     for (int picture = 0; picture < picture_total; picture++) begin
-      wait_picture_judged(picture);
+      wait (last_judged >= picture);
       axi_read(PERF_PIXELS, pixels);
       axi_read(PERF_CYCLES, cycles);
       $display("picture %0d: PERF_PIXELS %0d PERF_CYCLES %0d", picture, pixels, cycles);
@@ -2223,8 +2218,6 @@ module repeater_core_tb;
       end
       check_cycle_count(cycles, 1'b1, $sformatf("picture %0d", picture));
     end
-    wait_traffic_done();
-    report_traffic();
   endtask
 
   task automatic run_workload();
@@ -2428,19 +2421,24 @@ module repeater_core_tb;
       report_error($sformatf("case %s: picture %0d is not waiting at the raster release", case_name, picture));
     end
 
+    // Pulse written out, since reset_pulse would be inlined here once more
     reset_cut_picture = picture;
     reset_cut_from    = $realtime;
     reset_cut_until   = NEVER;
-    release_time      = $realtime + 0.5 + CORE_RESET_LENGTH;
+    #(0.5);
+    damage_begin(5'(1 << CORE));
+    set_resets(5'(1 << CORE));
+    $display("reset core_rst_n at %0.3f ns for %0.0f ns, %0d pix_clk cycles before the release", $realtime,
+             CORE_RESET_LENGTH, cycles_before);
+    #(CORE_RESET_LENGTH);
+    set_resets(5'b00000);
+    release_time = $realtime;
     fork
-      begin
-        #(release_time + 5.0 * core_period - $realtime);
-        link_resume();
-      end
+      restore_pix_period();
     join_none
-    reset_pulse(5'(1 << CORE), release_time, 1'b0, target);
-    wait (link_end == link_held_end);
-    target          = display_resync(release_time + 5.0 * core_period);
+    #(5.0 * core_period);
+    link_resume();
+    target          = damage_end(5'(1 << CORE), release_time);
     reset_cut_until = picture_time(target);
     wait_picture_judged(target);
     reset_cut_from = NEVER;
@@ -3360,39 +3358,38 @@ module repeater_core_tb;
   // next picture whole.
   localparam realtime DAMAGED_PIX_PERIOD = 34.0;
 
-  task automatic run_damaged();
-    int decoded;
+  function automatic void expect_exact_cut();
     if (meta_words[11] == 0 || meta_words[11] > picture_total) begin
       report_error($sformatf("case %s: no picture cut at an exact pixel in meta.hex", case_name));
       return;
     end
-    exact_cut_picture = meta_words[11] - 1;
-    exact_cut_pixel   = meta_words[12];
+    exact_cut_picture  = meta_words[11] - 1;
+    exact_cut_pixel    = meta_words[12];
+    traffic_pix_period = DAMAGED_PIX_PERIOD;
+  endfunction
 
-    power_on_reset();
-    pix_period = DAMAGED_PIX_PERIOD;
-    configure();
-    clear_decoder_error();
-    start_traffic();
-    wait_traffic_done();
-
-    decoded = 0;
-    for (int picture = 0; picture < picture_limit; picture++) begin
-      decoded += int'(!picture_damaged[picture]);
-    end
-    expect_register(PICTURE_COUNT, decoded, '1, "PICTURE_COUNT");
-    check_receiver_status();
+  task automatic check_exact_cut();
+    expect_register(PICTURE_COUNT, picture_total - 1, '1, "PICTURE_COUNT");
     expect_decoder_error(1'b1, "after a picture whose words ran out");
-    report_traffic();
   endtask
 
   // ==========================================================================
   // Further cases
   // ==========================================================================
 
-  // A run may go on with a further case. What the bench holds of the case
-  // before is cleared, and the run then starts again from power_on_reset.
-  task automatic next_case(input string name);
+  // Case that a run goes on with after its own, or none
+  function automatic string further_case(input string test);
+    case (test)
+      "workload":    return "smooth";
+      "truncated":   return "damaged";
+      "ratecontrol": return "ratescale";
+      default:       return "";
+    endcase
+  endfunction
+
+  // What the bench holds of the case before is cleared. The further case
+  // then runs as the forward run does, from power_on_reset.
+  function automatic void next_case();
     link_enable     = 1'b0;
     raster_armed    = 1'b0;
     raster_paused   = 1'b0;
@@ -3404,15 +3401,13 @@ module repeater_core_tb;
     rx_reset_until.delete();
     foreach (picture_cut[i]) picture_cut[i] = 1'b0;
     exact_cut_picture = -1;
-    link_pause_index.delete();
-    link_pause_length.delete();
+    foreach (link_delay[i]) link_delay[i] = 0.0;
     foreach (model_started[i]) model_started[i] = 1'b0;
     foreach (model_arrivals[i]) model_arrivals[i] = 0;
     foreach (model_starts[i]) model_starts[i].delete();
-    case_name = name;
+    traffic_pix_period = PIX_PERIOD;
     $display("run %s, case %s", test_name, case_name);
-    load_case();
-  endtask
+  endfunction
 
   // ==========================================================================
   // Run selection
@@ -3483,6 +3478,7 @@ module repeater_core_tb;
     vs_last          = 1'b0;
     loss_from.delete();
     loss_until.delete();
+    foreach (link_delay[i]) link_delay[i] = 0.0;
     foreach (entry_last_cycle[i]) entry_last_cycle[i] = -100;
     foreach (spacing_seen[i]) spacing_seen[i] = 0;
     foreach (tx_stream_count[i]) tx_stream_count[i] = 0;
@@ -3508,18 +3504,15 @@ module repeater_core_tb;
     end
     case_name     = case_of(test_name);
     pix_period    = PIX_PERIOD;
+    traffic_pix_period = PIX_PERIOD;
     pix_running   = 1'b1;
     settings_done = 1'b1;
     $display("run %s, case %s, core_clk %0.3f ns", test_name, case_name, core_period);
 
     load_case();
     case (test_name)
-      "workload": begin
-        run_workload();
-        next_case("smooth");
-        run_cycle_counts();
-      end
-      "forward":     run_forward();
+      "workload":    run_workload();
+      "forward", "ratecontrol": run_forward();
       "ratemodel":   run_ratemodel();
       "resets":      run_resets();
       "sweep":       run_sweep();
@@ -3528,18 +3521,26 @@ module repeater_core_tb;
       "hold":        run_blanking(PIX_SLOWEST, timing_v_active + timing_v_front + timing_v_sync + timing_v_back, 2);
       "overflow":    run_overflow();
       "errors":      run_errors();
-      "truncated": begin
-        run_truncated();
-        next_case("damaged");
-        run_damaged();
-      end
-      "ratecontrol": begin
-        run_forward();
-        next_case("ratescale");
-        run_forward();
-      end
+      "truncated":   run_truncated();
       default:       report_error($sformatf("unknown run %s", test_name));
     endcase
+
+    // Further case of the run. Tasks are compiled inline at every call, so
+    // the further cases share one call of each.
+    case_name = further_case(test_name);
+    if (case_name != "") begin
+      next_case();
+      load_case();
+      case (case_name)
+        "smooth":  fork check_each_cycle_count(); join_none
+        "damaged": expect_exact_cut();
+        default: ;
+      endcase
+      run_forward();
+      if (case_name == "damaged") begin
+        check_exact_cut();
+      end
+    end
     finish_run();
   end
 
