@@ -109,6 +109,7 @@ module repeater_core_tb;
   string       case_name;
   realtime     core_period;
   realtime     pix_period;
+  realtime     traffic_pix_period;
   bit          pix_running;
   bit          settings_done;
   realtime     watchdog_us;
@@ -820,8 +821,38 @@ module repeater_core_tb;
 
   // Time of the rx_word_clk edge that samples word index of link_in.hex
   function automatic realtime word_time(input int index);
-    return link_start + RX_PERIOD * index;
+    return link_start + RX_PERIOD * index + link_delay[index];
   endfunction
+
+  // The link can hold back the frame that carries a picture start, and
+  // then sends idle words once it reaches that frame, until it is resumed.
+  // Word times from that frame on move by the pause.
+  realtime link_delay [LINK_DEPTH];
+  int      link_held_end;
+
+  task automatic link_pause(input int picture);
+    int frame;
+    link_held_end = link_end;
+    frame = frame_of_word(picture_word[picture]);
+    if (frame < 0 || frame_first[frame] < link_next) begin
+      report_error($sformatf("case %s: the frame of picture %0d has gone out already", case_name, picture));
+      return;
+    end
+    link_end = frame_first[frame];
+  endtask
+
+  task automatic link_resume();
+    realtime planned;
+    @(posedge rx_word_clk);
+    #(0.1);
+    if (link_next == link_end) begin
+      planned = word_time(link_end);
+      for (int index = link_end; index < LINK_DEPTH; index++) begin
+        link_delay[index] += $realtime - 0.1 + 2.0 * RX_PERIOD - planned;
+      end
+    end
+    link_end = link_held_end;
+  endtask
 
   function automatic realtime picture_time(input int picture);
     return word_time(picture_word[picture]);
@@ -1139,7 +1170,7 @@ module repeater_core_tb;
 
   task automatic restore_pix_period();
     #(4.0 * PIX_SLOWEST);
-    pix_period = PIX_PERIOD;
+    pix_period = traffic_pix_period;
   endtask
 
   // AXI access in the first axi_clk cycle after a release
@@ -1571,6 +1602,17 @@ module repeater_core_tb;
   bit          cut_black;
   int          cut_errors;
 
+  // A damaged picture judged as shown exactly up to a given pixel and black
+  // from there, even when the next picture start came first
+  int          exact_cut_picture;
+  int          exact_cut_pixel;
+
+  // A picture that opens on the panel between these times shows the given
+  // picture, cut short by a reset
+  realtime     reset_cut_from;
+  realtime     reset_cut_until;
+  int          reset_cut_picture;
+
   // Timing checks restart at a VS leading edge, after skip more of them
   function automatic void raster_relearn(input int skip);
     raster_state     = RASTER_UNSYNCED;
@@ -1593,6 +1635,10 @@ module repeater_core_tb;
       resync_target = -1;
     end
     candidate = display_next;
+    if (candidate == exact_cut_picture) begin
+      display_next = candidate + 1;
+      return candidate;
+    end
     if (candidate < picture_total && picture_damaged[candidate]) begin
       next = candidate + 1;
       while (next < picture_total && picture_damaged[next]) begin
@@ -1659,6 +1705,9 @@ module repeater_core_tb;
       picture_target = choose_target($realtime);
       picture_pixel  = 0;
       picture_errors = 0;
+      if (picture_target == -1 && $realtime >= reset_cut_from && $realtime < reset_cut_until) begin
+        cut_target = reset_cut_picture;
+      end
     end
     shown_pixels[picture_pixel] = rgb;
     if (picture_target == -1 && cut_target >= 0) begin
@@ -1676,6 +1725,9 @@ module repeater_core_tb;
     if (picture_target >= 0) begin
       base     = picture_target * picture_width * picture_height;
       expected = pixel_words[base + picture_pixel];
+      if (picture_target == exact_cut_picture && picture_pixel >= exact_cut_pixel) begin
+        expected = '0;
+      end
       if (rgb != expected) begin
         if (picture_errors == 0) begin
           picture_first_error = $sformatf("at x %0d y %0d: 0x%06h, expected 0x%06h", picture_pixel % picture_width,
@@ -1885,6 +1937,10 @@ module repeater_core_tb;
     picture_open     = 1'b0;
     blank_gaps       = 0;
     raster_relearn(0);
+
+    // Syncs already asserted are no edge, as the raster may have run before
+    hs_last          = timing_hs_high ? panel_hs : !panel_hs;
+    vs_last          = timing_vs_high ? panel_vs : !panel_vs;
     raster_armed     = 1'b1;
     if (timing_v_back < 1 || timing_v_sync < 1 || timing_h_sync < 1) begin
       report_error("the panel checks need H_SYNC, V_SYNC and V_BACK of at least 1");
@@ -2101,6 +2157,38 @@ module repeater_core_tb;
     end
   endtask
 
+  // The decoder writes at most one group a cycle, so PERF_CYCLES is never
+  // below the group count. It equals the count when the decoder writes a
+  // group in every cycle of the span in which it is neither starved nor
+  // back-pressured.
+  function automatic void check_cycle_count(input logic [31:0] cycles, input bit exact, input string what);
+    int groups;
+    groups = (picture_width + 2) / 3 * picture_height;
+    if (cycles < groups || (exact && cycles != groups)) begin
+      report_error($sformatf("PERF_CYCLES %0d for the %0d groups of %s", cycles, groups, what));
+    end
+  endfunction
+
+  // Smooth pictures in one slice, in which no two groups in a row take more
+  // bits than the rate buffer delivers in a cycle, so the decoder is never
+  // held up by its own parse. PERF_PIXELS and PERF_CYCLES are read as each
+  // picture has been shown, well before the next one is complete.
+  task automatic check_each_cycle_count();
+    logic [31:0] pixels;
+    logic [31:0] cycles;
+    wait (link_enable);
+    for (int picture = 0; picture < picture_total; picture++) begin
+      wait (last_judged >= picture);
+      axi_read(PERF_PIXELS, pixels);
+      axi_read(PERF_CYCLES, cycles);
+      $display("picture %0d: PERF_PIXELS %0d PERF_CYCLES %0d", picture, pixels, cycles);
+      if (pixels != picture_width * picture_height) begin
+        report_error($sformatf("PERF_PIXELS %0d for picture %0d of %0dx%0d", pixels, picture, picture_width, picture_height));
+      end
+      check_cycle_count(cycles, 1'b1, $sformatf("picture %0d", picture));
+    end
+  endtask
+
   task automatic run_workload();
     logic [31:0] pixels;
     logic [31:0] cycles;
@@ -2128,6 +2216,10 @@ module repeater_core_tb;
     end
     $display("PERF_PIXELS %0d PERF_CYCLES %0d", pixels, cycles);
     $display("FIGURE decoder_mpixel_per_s %0.3f", rate);
+    check_cycle_count(cycles, 1'b0, "the last picture");
+    if (rate > 3.0 / (core_period * 1.0e-3) + 0.001) begin
+      report_error($sformatf("decoder throughput %0.3f Mpixel/s above one group a cycle", rate));
+    end
 
     // No overflow, underrun, error or rate-model flag
     check_receiver_status();
@@ -2259,6 +2351,68 @@ module repeater_core_tb;
     return $realtime + reset_length(5'(1 << which)) + 5.0 + real'($urandom_range(0, 1700)) / 100.0;
   endfunction
 
+  // core_rst_n at its minimum length, asserted the given number of pix_clk
+  // cycles before the edge that drives DE for the first active line. It
+  // starts as a picture has been shown. pix_clk then runs at its slowest
+  // through vertical blanking, so that the next picture waits at the head
+  // of the pixel FIFO and is released at the end of the last programmed
+  // back porch line, and the link holds back the picture after it until the
+  // reset has ended. The frame that follows the release may show the
+  // waiting picture only up to the reset and black from there, and the
+  // picture sent after the reset must come out whole in the frame after.
+  task automatic check_core_reset_at_release(input int cycles_before);
+    int      picture;
+    int      target;
+    int      edges;
+    bit      vs_on;
+    bit      vs_before;
+    realtime release_time;
+
+    picture = display_next;
+    if (picture + 1 >= picture_total) begin
+      report_error($sformatf("case %s has no picture %0d left to show", case_name, picture + 1));
+      return;
+    end
+    link_pause(picture + 1);
+    pix_period = PIX_SLOWEST;
+
+    // Back porch from the VS trailing edge
+    vs_on = 1'b0;
+    do begin
+      vs_before = vs_on;
+      @(posedge pix_clk);
+      vs_on = timing_vs_high ? panel_vs : !panel_vs;
+    end while (!(vs_before && !vs_on));
+    edges = (timing_v_back - 1) * (timing_h_active + timing_h_front + timing_h_sync + timing_h_back)
+          + timing_h_sync + timing_h_back - 1 - cycles_before;
+    repeat (edges) @(posedge pix_clk);
+    if (picture_time(picture) + 2000.0 > $realtime) begin
+      report_error($sformatf("case %s: picture %0d is not waiting at the raster release", case_name, picture));
+    end
+
+    // Pulse written out, since reset_pulse would be inlined here once more
+    reset_cut_picture = picture;
+    reset_cut_from    = $realtime;
+    reset_cut_until   = NEVER;
+    #(0.5);
+    damage_begin(5'(1 << CORE));
+    set_resets(5'(1 << CORE));
+    $display("reset core_rst_n at %0.3f ns for %0.0f ns, %0d pix_clk cycles before the release", $realtime,
+             CORE_RESET_LENGTH, cycles_before);
+    #(CORE_RESET_LENGTH);
+    set_resets(5'b00000);
+    release_time = $realtime;
+    fork
+      restore_pix_period();
+    join_none
+    #(5.0 * core_period);
+    link_resume();
+    target          = damage_end(5'(1 << CORE), release_time);
+    reset_cut_until = picture_time(target);
+    wait_picture_judged(target);
+    reset_cut_from = NEVER;
+  endtask
+
   task automatic run_resets();
     int          target;
     int          order [5];
@@ -2277,6 +2431,11 @@ module repeater_core_tb;
       if (target >= 0) begin
         wait_picture_judged(target);
       end
+    end
+
+    // core_rst_n just before the raster releases a waiting picture
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      check_core_reset_at_release(cycles);
     end
 
     // All together, from a random point of a picture
@@ -3447,6 +3606,65 @@ module repeater_core_tb;
     report_traffic();
   endtask
 
+  // A picture loses its last words to a failed frame while it waits behind
+  // the picture on the panel, and the next picture start arrives before it
+  // is shown. meta.hex gives that picture plus one (word 11) and the first
+  // pixel of its first group that needs a word past those kept (word 12).
+  // It is shown exactly up to that pixel and black from there, and the
+  // next picture whole.
+  localparam realtime DAMAGED_PIX_PERIOD = 34.0;
+
+  function automatic void expect_exact_cut();
+    if (meta_words[11] == 0 || meta_words[11] > picture_total) begin
+      report_error($sformatf("case %s: no picture cut at an exact pixel in meta.hex", case_name));
+      return;
+    end
+    exact_cut_picture  = meta_words[11] - 1;
+    exact_cut_pixel    = meta_words[12];
+    traffic_pix_period = DAMAGED_PIX_PERIOD;
+  endfunction
+
+  task automatic check_exact_cut();
+    expect_register(PICTURE_COUNT, picture_total - 1, '1, "PICTURE_COUNT");
+    expect_decoder_error(1'b1, "after a picture whose words ran out");
+  endtask
+
+  // ==========================================================================
+  // Further cases
+  // ==========================================================================
+
+  // Case that a run goes on with after its own, or none
+  function automatic string further_case(input string test);
+    case (test)
+      "workload":    return "smooth";
+      "truncated":   return "damaged";
+      "ratecontrol": return "ratescale";
+      default:       return "";
+    endcase
+  endfunction
+
+  // What the bench holds of the case before is cleared. The further case
+  // then runs as the forward run does, from power_on_reset.
+  function automatic void next_case();
+    link_enable     = 1'b0;
+    raster_armed    = 1'b0;
+    raster_paused   = 1'b0;
+    tx_inverted     = 0;
+    words_forwarded = 0;
+    loss_from.delete();
+    loss_until.delete();
+    rx_reset_from.delete();
+    rx_reset_until.delete();
+    foreach (picture_cut[i]) picture_cut[i] = 1'b0;
+    exact_cut_picture = -1;
+    foreach (link_delay[i]) link_delay[i] = 0.0;
+    foreach (model_started[i]) model_started[i] = 1'b0;
+    foreach (model_arrivals[i]) model_arrivals[i] = 0;
+    foreach (model_starts[i]) model_starts[i].delete();
+    traffic_pix_period = PIX_PERIOD;
+    $display("run %s, case %s", test_name, case_name);
+  endfunction
+
   // ==========================================================================
   // Run selection
   // ==========================================================================
@@ -3506,12 +3724,16 @@ module repeater_core_tb;
     stream_count     = MAX_STREAMS;
     picture_open     = 1'b0;
     cut_target       = -1;
+    exact_cut_picture = -1;
+    reset_cut_from   = NEVER;
+    reset_cut_until  = 0.0;
     resync_hold      = 1'b0;
     resync_target    = -1;
     hs_last          = 1'b0;
     vs_last          = 1'b0;
     loss_from.delete();
     loss_until.delete();
+    foreach (link_delay[i]) link_delay[i] = 0.0;
     foreach (entry_last_cycle[i]) entry_last_cycle[i] = -100;
     foreach (spacing_seen[i]) spacing_seen[i] = 0;
     foreach (tx_stream_count[i]) tx_stream_count[i] = 0;
@@ -3537,6 +3759,7 @@ module repeater_core_tb;
     end
     case_name     = case_of(test_name);
     pix_period    = PIX_PERIOD;
+    traffic_pix_period = PIX_PERIOD;
     pix_running   = 1'b1;
     settings_done = 1'b1;
     $display("run %s, case %s, core_clk %0.3f ns", test_name, case_name, core_period);
@@ -3544,7 +3767,7 @@ module repeater_core_tb;
     load_case();
     case (test_name)
       "workload":    run_workload();
-      "forward":     run_forward();
+      "forward", "ratecontrol": run_forward();
       "ratemodel":   run_ratemodel();
       "resets":      run_resets();
       "sweep":       run_sweep();
@@ -3554,9 +3777,25 @@ module repeater_core_tb;
       "overflow":    run_overflow();
       "errors":      run_errors();
       "truncated":   run_truncated();
-      "ratecontrol": run_forward();
       default:       report_error($sformatf("unknown run %s", test_name));
     endcase
+
+    // Further case of the run. Tasks are compiled inline at every call, so
+    // the further cases share one call of each.
+    case_name = further_case(test_name);
+    if (case_name != "") begin
+      next_case();
+      load_case();
+      case (case_name)
+        "smooth":  fork check_each_cycle_count(); join_none
+        "damaged": expect_exact_cut();
+        default: ;
+      endcase
+      run_forward();
+      if (case_name == "damaged") begin
+        check_exact_cut();
+      end
+    end
     finish_run();
   end
 
