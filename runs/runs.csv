@@ -64,3 +64,6 @@ pass11-record,checks with recorded figures run again on pass11 with --record (be
 trialA-tree,tree stage of pass11's placement with channel feeds (trial; eight threads; its global route stopped before repair),-1.995,-105.677,,,,,full_pass_8.rst
 trialB-groute,global route of trial A's tree with the global-route stage of 1523aac (trial; after repair),-2.66,-777.58,0.05,0,,,full_pass_8.rst
 trialC-groute,global route of pass11's tree with the global-route stage of 1523aac (trial; after repair),-2.65,-504.95,0.04,0,,,full_pass_8.rst
+pass12,routed and filled design of the frozen RTL with the flow of 278c796 (make checks from a clean clone; ECO stage's own figures; no sign-off run),-2.606,-1351.681,0.043,0,,2151278,full_pass_9.rst
+pass13-place,detail placement of the repaired RTL (eaf3f3f; after repair; endpoint TNS of the repair log),-2.673,-223.5,,,,,full_pass_9.rst
+pass13-tree,tree stage of the repaired RTL (10302b3; after repair; endpoint TNS of the repair log),-3.055,-281.6,,,,,full_pass_9.rst

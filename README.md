@@ -11,9 +11,9 @@ rate-model engine tracks the decoder rate buffer of every downstream display,
 and an AXI4-Lite port holds the picture parameters and slot tables.
 NUM_STREAMS is 4, so a chain holds up to five displays.
 
-![Routed layout, run pass11](runs/routed_pass11.png)
+![Routed layout, run pass12](runs/routed_pass12.png)
 
-The picture shows the routed layout of run pass11 (runs/full_pass_8.rst):
+The picture shows the routed layout of run pass12 (runs/full_pass_9.rst):
 the frame, rate and rate-model buffers stacked on the west side, the three
 line buffers on the east side, and the standard cells and their wiring
 between them, under the Metal5 and TopMetal1 grid.
@@ -24,184 +24,158 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**, and the RTL at this commit has no
+routed run yet.
 
-Run pass11 is the run of record. It is `make signoff` in a clean clone of
-commit d1c979d (the RTL as frozen at a83347c, the flow of 6e9d577 and
-f089e0b; the clone was later pulled to 3aefe70, which changed records
-only), which reused pass9's synthesis and placement since its stamps
-matched them, and went through the tree stage, global and detailed
-routing, antenna repair, fill, the ECO stage and GDS, and the project's
-own checks. Its sign-off (command version 1.6d) ran in parts. The whole
-run was killed by the kernel's out-of-memory killer after 1,536 s, while
-a separate DRC run of the same GDS and a flow trial shared the machine;
-the 22 checks that it had finished are listed in runs/full_pass_8.rst,
-section 4 (size, slack and electrical open, the rest pass). The checks it
-had not reached ran as `signoff run --only ir,lvs,rtl,routing` (all four
-pass) and `signoff run --only drc`, each with its own output folder. The DRC
-part had not ended when these figures were written (below). The checks behind the recorded figures then ran once more
-with --record (run pass11-record): bench, placement, routing, power,
-clocks, constrained and exceptions pass, size and slack stay open with
-the same figures, and runs/signoff.csv now holds pass11's 14 figures. No
-single sign-off run covers pass11 whole, and none could end in SIGNOFF
-PASS: the misses of size, slack and electrical stand in signoff/pending.
+The RTL was repaired after the last sign-off (runs/full_pass_9.rst,
+section 1): the rate-control scale, which wrapped from 63 to 0 and
+decoded wrong pixels for PPS whose scale rises further, is held in 19
+bits with a carry-save scaled model; a damaged picture no longer decodes
+bytes of the next picture's start word; core_rst_n just before the
+raster's release no longer lets the next picture in mid-frame; a dropped
+start word no longer discards the complete picture before it;
+PERF_CYCLES counts every written group; the PERF registers and the
+rate-model snapshot take axi_rst_n alone; and fast rx and decoder events
+reach the register file as counts by handshake. Each repair has a bench
+check that fails on the frozen RTL (a83347c).
 
-Against pass9, the earlier run of record (RTL a83347c, flow 67c6456, one
-whole sign-off run), pass11 takes core_clk setup from -2.809 to -2.648 ns
-(TNS from -824 to -1,014 ns), tx_word_clk from -0.545 to -0.020 ns, and
-the rx_word_clk and pix_clk skews from 0.713 and 0.808 ns to 0.309 and
-0.553 ns, under the 0.6 ns bar. It swaps pass9's two electrical misses (a
-line-buffer enable net, a tx clock buffer's fanout) for two on SRAM pins,
-and adds one miss of its own checks: the scheduled group line_buffer_cg lands 0.191 ns after its
-target against 150 ps. core_clk's insertion (3.085 ns) and skew (1.091 ns)
-are a little worse than pass9's (3.011, 0.929 ns).
+Three runs give the figures below, none of them on this commit whole:
 
-Since pass11's clone was made, the tree stage gives the copies of tree
-buffers whose loads share a channel behind a macro one feed from an
-earlier tree net, the global-route stage pads core_clk's early branches
-as it does rx_word_clk's and pix_clk's (leaving the scheduled groups
-alone), and it gives back trim cells of a scheduled group that its trim
-made late (runs/full_pass_8.rst, section 5). On pass11's placement, at
-global route (trial B), they took core_clk's insertion from 2.898 to
-2.629 ns and its skew from 0.964 to 0.618 ns on the router's wires, with
-core_clk's TNS from -499 to -818 ns; the TNS growth comes with the
-channel feeds, in u_history and u_entropy, where one endpoint read
-shows longer data paths after the stage's repair rather than more skew
-(the padding alone, trial C, cost none). No routed run has them
-yet.
+- pass11 (RTL a83347c, flow of d1c979d): the last run with sign-off
+  parts (command version 1.6d; runs/full_pass_8.rst, section 4). Its whole
+  sign-off run was killed by the out-of-memory killer after 1,536 s; the
+  22 checks that it finished gave size, slack and electrical open and the
+  rest pass, and ir, lvs, rtl and routing passed in a run of their own.
+  Its DRC run did not end. Its own clock checks read the nominal
+  extraction at both corners.
+- pass12 (RTL a83347c, flow of 278c796): `make checks` in a clean clone,
+  routed, filled and through the ECO stage and GDS, with no sign-off run.
+  Its own clock checks ran on the nominal extraction and on each
+  corner's parasitics (runs/full_pass_9.rst, section 3).
+- pass13 (this RTL, flow of 10302b3): placed and through the tree stage
+  and detailed routing; its ECO stage, checks and sign-off had not run
+  when these figures were written (runs/full_pass_9.rst, section 4).
+
+The scale repair costs setup time: on the same flow, the repaired RTL
+places at -2.673 ns on core_clk against -1.811 ns for the frozen RTL,
+and reads -3.055 ns against -1.995 ns after the tree stage. The worst
+path runs from the offset unit through the carry-save level sum and the
+range select into the rate-control state.
 
 Closed:
 
-- Bench: all twelve runs pass (19 of 19 items), in pass11's sign-off run
-  and on a clean clone of 2c5cfa3 (29.94 s of simulation); the workload
-  run measures 345.03 Mpixel/s against 345.0.
-- Coverage and mutants pass in pass11's sign-off run (mutants: 28 of 30
-  caught over all modules, 19 of 20 in control logic; its coverage
-  figures were not kept, since the run was killed before its report was
-  written). On a clean clone of 2c5cfa3, with the same RTL and bench,
-  coverage is 99.34% of lines and 98.03% of branches. They leave three
-  survivors: two proved equivalent by tests/proofs/predict_min_bde.sh and
-  tests/proofs/rc_offset_increment_first.sh, which run in CI, and
-  pixel_out's underrun count (open, below). The other survivors of
-  earlier runs each have a bench check that now fails with the mutant in
-  place (runs/bench_mutants.rst).
+- Bench on this commit: all twelve runs pass (19 of 19 items), 25.3 s of
+  simulation, each run once on a loaded machine; the workload run
+  measures 345.03 Mpixel/s at the bench's 8.695 ns period, 768 groups in
+  768 counted cycles (345.00 at 115 MHz exactly), against 345.0.
 - Floorplan: 54.0% starting utilization on a 3:2 core, macros in facing
   pairs, pins on their edges, twelve scan chains within their clock domains.
-- Routing: global route without overflow, detailed route with no violation,
-  and no antenna violation after two repair rounds (pass11).
-- Timing other than setup: hold at every corner in both modes (worst
-  +0.042 ns at fast), axi_clk, rx_word_clk and pix_clk setup, recovery,
-  removal, pulse width, and the sign-off clock check (tree, clock-pin slew
-  at typical, port-register skew at every corner; 34 of 34 items).
-- On the routed pass11 design, in its sign-off parts: LVS, RTL against
-  the final netlist (2 of its 39,002 compare points rest on 20,000 random
-  cycles rather than a proof), gate-level simulation of every bench run on both
-  netlists, antenna, IR drop, power, placement, macros, grid, structure,
+- Routing of pass11 and pass12: global route without overflow, detailed
+  route with no violation; pass11 has no antenna violation after two
+  repair rounds.
+- pass11, in its sign-off parts: hold at every corner in both modes
+  (worst +0.042 ns at fast), axi_clk, rx_word_clk and pix_clk setup,
+  recovery, removal, pulse width, the sign-off clock check (34 of 34
+  items), LVS, RTL against the final netlist (2 of its 39,002 compare
+  points rest on 20,000 random cycles rather than a proof), gate-level
+  simulation, coverage and mutants (28 of 30 and 19 of 20 caught),
+  antenna, IR drop, power, placement, macros, grid, structure,
   equivalence, crossings, corners, sdc, constrained, exceptions,
-  parasitics, routing and clocks pass. Own checks: scan flush
-  through all twelve chains, the four-state reset simulation, hold-buffer
-  area and TopMetal2 spacing pass.
+  parasitics, routing and clocks pass. These are figures of the frozen
+  RTL.
+- Own checks of pass12: scan flush through all twelve chains, the
+  four-state reset simulation, hold-buffer area (1.20%) and TopMetal2
+  spacing pass. On each corner's parasitics the axi_clk balance, the
+  rx_word_clk, tx_word_clk and axi_clk skews and six of the seven
+  scheduled groups meet their limits; they stay listed in
+  signoff/pending until a routed run of this RTL meets them.
 
 Open (each miss stands in signoff/pending with its figure):
 
-- Clock figures on nominal wires: pass11's own clock checks read one
-  extraction at the kit's nominal model at both corners, lighter than the
-  slow corner's maximum RC and heavier than the fast corner's minimum RC
-  that the specification's clock targets and the sign-off timing use. The
-  axi_clk balance (-0.128 ns at slow, -0.142 ns at fast, limit 0.15 ns),
-  the rx_word_clk, tx_word_clk, axi_clk and pix_clk skews (0.309, 0.576,
-  0.241 and 0.553 ns, limit 0.6 ns) and six of the seven scheduled groups
-  (within 46 ps of their 150 ps limit) are therefore open, as are the
-  pass11 hand-off timing views, written from the same file. The flow now
-  writes each corner's parasitics and gives them to the clock checks and
-  the views of that corner; no routed run has that yet.
-
-- Size: 106,298 logic cells against the 32,000 planned and above
-  the size check's ceiling of 64,050. The slice decoder holds about seven
-  tenths of them: the indexed colour history with three move-to-front
-  inserts a cycle and the three speculative substream parsers that one
-  group a cycle needs. NUM_STREAMS is 4, the setting nearest the plan; no
-  function was cut.
-- core_clk setup: -2.648 ns at slow, in the decoder's rate control
-  (u_entropy/u_results to u_rate_control/u_state); 1,590 endpoints fail,
-  TNS -1,014 ns. The placed target (-0.43 ns) has been missed by four
-  attempts: RTL rounds up to place-9 (-2.435 ns), the QP lookahead with a
-  held parameter shadow and rate-control cuts (place-10 to place-11d,
-  -1.42 to -2.52 ns, runs/placement_qp_candidate.rst), the lookahead with
-  the rebuffer-chain removal (place-15, -1.846 ns), and a rate-control
-  select without serial carry chains (place-17 -1.736 ns, place-18
-  -2.432 ns, returned after pass10's global route,
-  runs/placement_rate_control.rst). The remaining paths keep 30 to 50
-  levels of logic.
-- tx_word_clk setup -0.020 ns at slow: the frame-buffer pointer
-  synchronizer to forward_tx's t1_class through chains of sg13g2_buf_1
-  placement buffers at fanout 8; the ECO stage's sizing read +0.011 ns on
-  its estimate.
-- Electrical: slew at u_lb1's A_ADDR[6] (0.774 ns against 0.595 at slow,
-  over at typical and fast too) and capacitance at u_lb2's A_DOUT[7]
-  (65.4 fF against 64). The ECO stage buffered A_ADDR[6]'s net at its
-  driver, which leaves the long wire to the macro pin, and read A_DOUT[7]
-  under its limit, with no margin (runs/full_pass_8.rst, section 4). The
-  stage now buffers a far load pin over its slew limit beside the pin;
-  no routed run has that yet.
-- Clock tree (own checks): core_clk insertion 3.085 ns at slow (limit
-  2.7 ns) and skew 1.091 ns (limit 0.6 ns), set by the registers in the
-  channel between u_lb0 and u_lb1, whose tree copies each had their own
-  feed round u_lb2 and u_lb1; the scheduled group line_buffer_cg 0.191 ns
-  late (limit 150 ps). The flow changes above are aimed at these; no
-  routed run has them yet.
-- Utilization: 190 of the 353 windows of 100 um are over the 65% density
-  limit (worst 101.8% at (1700, 300) um). The counted windows hold 64.4%
-  standard-cell area on average, which leaves 0.6 points for the spread
-  of any placement: the limit follows from the size miss, and the outline
-  is fixed at RTL freeze.
-- DRC of pass11: its run, started pinned to one core, ran the kit's
-  maximal deck as one single-thread job and had not ended when these
-  figures were written; pass9's DRC found no violation.
-- One surviving mutant has no test: pixel_out's underrun count sent one
-  handshake late, which delays the interrupt by at most 17 ns against the
-  1 us that the interface allows (runs/bench_mutants.rst).
+- Everything on this RTL past the tree stage: no routed database, no own
+  checks and no sign-off run. Coverage, mutants and gate-level
+  simulation have not run on the repaired RTL; the crossings check has
+  not seen the new event crossings.
+- Size: 106,298 logic cells (pass11) against the 32,000 planned and the
+  size check's ceiling of 64,050; the repaired RTL synthesizes to 127,852
+  cells against 119,070 for the frozen RTL on the same flow. The slice
+  decoder holds about seven tenths of them: the indexed colour history
+  with three move-to-front inserts a cycle and the three speculative
+  substream parsers that one group a cycle needs. NUM_STREAMS is 4, the
+  setting nearest the plan; no function was cut.
+- core_clk setup: -2.648 ns at slow on pass11 in the decoder's rate
+  control, 1,590 endpoints, TNS -1,014 ns; pass12's ECO stage reads
+  -2.606 ns (TNS -1,352 ns) on its own estimate. The placed target
+  (-0.43 ns) has been missed by four attempts (RTL rounds up to place-9,
+  the QP lookahead of place-10 to place-11d, the rebuffer-chain removal of
+  place-15 at -1.846 ns, and the rate-control select of place-17/18); the
+  repaired RTL places at -2.673 ns.
+- tx_word_clk setup -0.020 ns at slow on pass11 (placement-buffer chains
+  from the frame-buffer pointer synchronizer to forward_tx's t1_class).
+- Electrical on pass11: slew at u_lb1's A_ADDR[6] (0.774 ns against 0.595)
+  and capacitance at u_lb2's A_DOUT[7] (65.4 fF against 64). pass12's ECO
+  stage, which buffers a far load pin beside the pin, leaves two pins
+  over their slew limit on its own estimate.
+- Clock tree on each corner's parasitics (pass12): core_clk insertion
+  2.856 ns at slow (limit 2.7 ns; pass11 3.085 ns nominal), core_clk skew
+  0.681 ns (limit 0.6 ns; pass11 1.091 ns), pix_clk skew 0.660 ns (limit
+  0.6 ns), and the scheduled group line_buffer_cg 0.159 ns late (limit
+  150 ps). The nominal extraction read 2.740, 0.651, 0.615 ns and
+  0.105 ns: pass11's clock figures, all read on nominal wires, were
+  lighter than the slow corner's, and the hand-off timing views of pass11
+  were written from the same nominal file.
+- Utilization: 191 of the 353 windows of 100 um over the 65% density
+  limit on pass12 (worst 101.5%; mean 64.3%): the limit follows from the
+  size miss, and the outline is fixed at RTL freeze.
+- DRC of pass11 did not end; pass9's DRC found no violation.
+- Weaknesses found and not mended: the pixel FIFO's write side clears at
+  core_rst_n about two pix_clk cycles before its read side, so the read
+  side could see stale groups for a cycle if the two synchronizers settle
+  apart; a core_rst_n exactly at a picture's last group could corrupt the
+  PERF registers, whose load enable is cleared asynchronously; the
+  crossing clears race the data synchronizers, so a far side could count
+  one spurious event at a reset; the bench has no underrun of known
+  length and no back-to-back decoder events; one mutant of pixel_out's
+  underrun count survived pass11's draw.
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
 
 ## Targets and measured results
 
-The table lists every target of the specification with the measured figure
-and the run it comes from: pass11's sign-off parts (command version 1.6d;
-runs/full_pass_8.rst, section 4) or, for the clock tree, utilization,
-scan, reset and hold-buffer rows, `make checks` on the same database.
-pass9's figure follows where it helps.
+The table lists every target of the specification with its measured
+figure and the run it comes from. Figures of pass11 and pass12 are of the
+frozen RTL; pass13 is this RTL. Clock-tree figures are on each corner's
+parasitics unless marked nominal.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Decoder throughput | at least 345.0 Mpixel/s | 345.03 | pass11-record, bench workload |
-| Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (12,005 registers) | pass11 sign-off |
-| Starting utilization | 54%, 3:2 | 53.98% (68.97% final) | pass11 |
+| Decoder throughput | at least 345.0 Mpixel/s | 345.03 at the bench's 8.695 ns (345.00 at 115 MHz) | bench on this commit |
+| Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (pass11); 127,852 synthesized cells on this RTL | pass11 sign-off; pass13 |
+| Starting utilization | 54%, 3:2 | 53.98% (68.88% final) | pass12 |
 | Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass11 |
-| Die, fixed at RTL freeze | | 2,695.68 x 1,806.84 um (4.871 mm2) | pass11 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -2.648 routed (pass9 -2.809); -1.846 placed | pass11 sign-off; place-15 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -2.648 routed; -2.673 placed on this RTL (-1.811 on the frozen RTL) | pass11 sign-off; pass13, pass12 |
 | axi_clk, rx_word_clk setup, slow | 0 ns | +0.804, +0.885 ns | pass11 sign-off |
-| tx_word_clk, pix_clk setup, slow | 0 ns | -0.020, +1.234 ns (pass9 -0.545, +1.355) | pass11 sign-off |
-| Hold, both corners and modes | 0 ns | +0.042 ns worst, at fast (pass9 +0.048) | pass11 sign-off |
-| Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins (pass9 0, 1 and 1) | pass11 sign-off |
-| Global and detailed routing | no overflow, no violation | none, none; antenna nets 79 before repair, 0 after two rounds | pass11 |
-| core_clk insertion delay | at most 2.7 ns | 3.085 ns slow, 1.493 ns fast (pass9 3.011, 1.444) | pass11 |
-| Skew outside scheduled groups | at most 0.6 ns | core 1.091, axi 0.241, rx 0.309, tx 0.576, pix 0.553 ns (slow) | pass11 |
-| axi_clk mean arrival against core_clk | within 0.15 ns | -0.128 ns slow, -0.142 ns fast | pass11 |
-| Scheduled arrivals against the schedule | within 150 ps | six groups within 46 ps, line_buffer_cg +191 ps (slow) | pass11 |
+| tx_word_clk, pix_clk setup, slow | 0 ns | -0.020, +1.234 ns | pass11 sign-off |
+| Hold, both corners and modes | 0 ns | +0.042 ns worst, at fast | pass11 sign-off |
+| Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass11 sign-off |
+| Global and detailed routing | no overflow, no violation | none, none | pass11, pass12 |
+| core_clk insertion delay | at most 2.7 ns | 2.856 ns slow (2.740 nominal; pass11 3.085 nominal) | pass12 |
+| Skew outside scheduled groups | at most 0.6 ns | core 0.681, axi 0.244, rx 0.456, tx 0.338, pix 0.660 ns (slow) | pass12 |
+| axi_clk mean arrival against core_clk | within 0.15 ns | -0.004 ns slow, -0.024 ns fast | pass12 |
+| Scheduled arrivals against the schedule | within 150 ps | six groups within 109 ps, line_buffer_cg +159 ps (slow) | pass12 |
 | Clock-pin slew, typical | at most 150 ps | no pin over | pass11 sign-off |
 | Port-register skew | 2% of the period or 300 ps of the mean | no register over | pass11 sign-off |
-| Hold buffers | under 8% of cell area | 1.20% (25,768 um2, 1,578 buffers) | pass11 |
-| Standard-cell density, 100 um windows | under 65% | 101.8% worst, at (1700, 300) um; 190 of 353 windows over | pass11 |
-| Static IR drop | at most 3% | 0.80% (9.57 mV, on VSS) at 67.3 mW (pass9 0.50% at 66.8 mW) | pass11 sign-off (ir part) |
-| DRC | clean | pass11: not yet known (its run was still going); pass9: no violation with the kit's deck (density not checked) | pass11 sign-off (drc part); pass9 sign-off |
-| LVS | pass | pass | pass11 sign-off (ir, lvs, rtl, routing part) |
-| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass11 |
-| Scan | twelve chains, each flushes | 12,005 flops in twelve chains, 0 mismatches | pass11 |
-| Reset, four-state simulation | no control output unknown | 12 outputs, 0 unknown | pass11 |
+| Hold buffers | under 8% of cell area | 1.20% (25,915 um2, 1,587 buffers) | pass12 |
+| Standard-cell density, 100 um windows | under 65% | 101.5% worst; 191 of 353 windows over | pass12 |
+| Static IR drop | at most 3% | 0.80% (9.57 mV, on VSS) at 67.3 mW | pass11 sign-off |
+| DRC | clean | pass11: did not end; pass9: no violation | pass11, pass9 sign-off |
+| LVS | pass | pass | pass11 sign-off |
+| TopMetal2 | left to the chip | no polygon on TopMetal2 | pass12 |
+| Scan | twelve chains, each flushes | twelve chains, 0 mismatches | pass12 |
+| Reset, four-state simulation | no control output unknown | 0 unknown | pass12 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
-| Bench | every run passes | 12 of 12 runs, 19 of 19 items | pass11 sign-off |
-| Bench runtime | under 40 s | 27.05 s of simulation (pass9 27.99 s) | pass11-record |
+| Bench | every run passes | 12 of 12 runs, 19 of 19 items | this commit |
+| Bench runtime | under 40 s | 25.3 s | this commit |
 
 ## Tools
 
@@ -229,7 +203,7 @@ database.
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, ECO and GDS |
 | `make eco` | ECO stage on the filled database, ahead of `make finish` |
-| `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, skew schedule |
+| `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF of each corner, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
 
