@@ -72,6 +72,11 @@ New checks, each first run on the frozen RTL, where it failed:
 - workload: PERF_CYCLES never below the groups written, and equal to the 80 groups of two smooth
   60 x 4 pictures (79 on the frozen RTL).
 
+The checks have known limits: the scale case covers one PPS (94 x 3, slice height 3, line buffer
+depth 8), not taller slices or deeper line buffers; of the three core_rst_n phases before the release,
+the 2-cycle one also passes on the frozen RTL; the exact PERF_CYCLES figure rests on the model's group
+sizes.
+
 The twelve runs took 25.3 s together, each run once by hand from the bench's command files on the
 loaded machine (sweep the longest at 4.3 s). The workload prints 345.03 Mpixel/s: 2,304 pixels in 768 counted cycles at the bench period of
 8.695 ns, one group in every counted cycle (345.00 at 115 MHz exactly). Coverage, mutants and

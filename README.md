@@ -135,7 +135,8 @@ Open (each miss stands in signoff/pending with its figure):
   PERF registers, whose load enable is cleared asynchronously; the
   crossing clears race the data synchronizers, so a far side could count
   one spurious event at a reset; the bench has no underrun of known
-  length and no back-to-back decoder events; one mutant of pixel_out's
+  length and no back-to-back decoder events, and its scale case covers one
+  PPS (slice height 3, line buffer depth 8); one mutant of pixel_out's
   underrun count survived pass11's draw.
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
