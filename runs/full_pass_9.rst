@@ -79,8 +79,21 @@ sizes.
 
 The twelve runs took 25.3 s together, each run once by hand from the bench's command files on the
 loaded machine (sweep the longest at 4.3 s). The workload prints 345.03 Mpixel/s: 2,304 pixels in 768 counted cycles at the bench period of
-8.695 ns, one group in every counted cycle (345.00 at 115 MHz exactly). Coverage, mutants and
-gate-level simulation were not run on the repaired RTL.
+8.695 ns, one group in every counted cycle (345.00 at 115 MHz exactly).
+
+Coverage and mutants ran on the repaired RTL (signoff 1.6d, --only coverage,mutants, on 963cc29):
+coverage 99.74% of lines and 98.34% of branches; mutants 27 of 30 caught over all modules (one more
+proved equivalent) and 19 of 20 in control logic. Four survivors::
+
+   survivor 1 (all): rtl/dsc_rc_offset.sv:131: bit 0 of '-$signed({3'b000, params.first_line_bpg_offset, 11'd0})' stuck at 0
+   survivor 9 (all): rtl/dsc_predict.sv:139: '!b_below_d' stuck at 1 in '!b_below_d && d_below_e'
+   survivor 26 (all): rtl/dsc_carry_save.sv:60: u_scaled_ahead.g_level[1].g_adder[2].a[40] stuck at 0 in 'a ^ b'
+   survivor 101 (control): rtl/pixel_out.sv:367: 'underrun_count != '0' stuck at 1
+
+Survivor 9 is proved equivalent by tests/proofs/predict_min_bde.sh, and 101 is the known underrun-count
+handshake (runs/bench_mutants.rst). Survivors 1 and 26 are new and have no test yet: 26 sits in bit 40
+of the 42-bit carry-save sum, which the scaled model reaches only near its bound. Gate-level
+simulation has not run on the repaired RTL.
 
 3. Run pass12: frozen RTL, current flow
 ---------------------------------------

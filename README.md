@@ -93,9 +93,12 @@ Closed:
 Open (each miss stands in signoff/pending with its figure):
 
 - Everything on this RTL past the tree stage: no routed database, no own
-  checks and no sign-off run. Coverage, mutants and gate-level
-  simulation have not run on the repaired RTL; the crossings check has
-  not seen the new event crossings.
+  checks and no sign-off run. Gate-level simulation has not run on the
+  repaired RTL, and the crossings check has not seen the new event
+  crossings. Coverage (99.74% of lines, 98.34% of branches) and mutants
+  (27 of 30, 19 of 20) pass on it, with two new survivors that have no
+  test yet, in dsc_rc_offset's first-line offset and bit 40 of the
+  carry-save scaled model (runs/full_pass_9.rst, section 2).
 - Size: 106,298 logic cells (pass11) against the 32,000 planned and the
   size check's ceiling of 64,050; the repaired RTL synthesizes to 127,852
   cells against 119,070 for the frozen RTL on the same flow. The slice
