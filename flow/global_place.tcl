@@ -42,7 +42,10 @@ foreach port {scan_en test_mode} {
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] pins.tcl]
 
-global_placement -timing_driven -routability_driven -density $density
+# The routability mode raises its target density as it inflates cells. With
+# the repaired rate control it packed the channel above u_lb2 to 66% of its
+# rows (limit 65%) at a target of 0.71, so its target is capped at 0.60.
+global_placement -timing_driven -routability_driven -density $density -routability_max_density 0.60
 
 # ----------------------------------------------------------------------------
 # Ports, slew, capacitance and fanout
