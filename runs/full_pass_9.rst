@@ -148,7 +148,21 @@ reads the driver's own output pin (10302b3), and the run went on from its placed
 finished detailed routing and was in antenna repair when this record was written; its ECO stage,
 GDS, own checks and sign-off had not run.
 
-5. Not run
+5. Floorplan check of the repaired RTL
+--------------------------------------
+
+The CI floorplan check of pass13's global placement failed on one region::
+
+   LB2           66.1% of   110726 um2
+   FAIL  region LB2 is 66.1% dense, limit 65%
+
+The placer's routability mode had raised its target density to 0.711 (GPL-0057) and packed the
+channel above u_lb2, where 50 um bins read up to 87%. Two placement runs from pass13's grid database
+followed: with -overflow 0.05 the region read 66.3%; with -routability_max_density 0.60 it read 64.1%,
+every region under 65% and the flow check clean. The cap is in the flow from de6ac8e onwards. pass13 itself was placed before it, so its routed database is
+not what the current flow gives; its placed and tree figures above stand for the repaired RTL only.
+
+6. Not run
 ----------
 
 No sign-off run exists for the repaired RTL or for pass12. pass12's setup and electrical figures are

@@ -56,6 +56,11 @@ Three runs give the figures below, none of them on this commit whole:
   and detailed routing; its ECO stage, checks and sign-off had not run
   when these figures were written (runs/full_pass_9.rst, section 4).
 
+On the repaired RTL the global-placement stage caps its routability
+target density at 0.60 (de6ac8e), since the CI floorplan check found the
+region of u_lb2 66.1% dense against 65%; with the cap it reads 64.1%.
+pass13 was placed before that change.
+
 The scale repair costs setup time: on the same flow, the repaired RTL
 places at -2.673 ns on core_clk against -1.811 ns for the frozen RTL,
 and reads -3.055 ns against -1.995 ns after the tree stage. The worst
