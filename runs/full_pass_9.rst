@@ -160,7 +160,9 @@ The placer's routability mode had raised its target density to 0.711 (GPL-0057) 
 channel above u_lb2, where 50 um bins read up to 87%. Two placement runs from pass13's grid database
 followed: with -overflow 0.05 the region read 66.3%; with -routability_max_density 0.60 it read 64.1%,
 every region under 65% and the flow check clean. The cap is in the flow from de6ac8e onwards. pass13 itself was placed before it, so its routed database is
-not what the current flow gives; its placed and tree figures above stand for the repaired RTL only.
+not what the current flow gives. Run pass14, a clean clone of f56c272 with the cap, places the
+repaired RTL at -3.002 ns on core_clk after repair (endpoint TNS -316.6 ns), against pass13's
+-2.673 ns: the cap spreads the rate-control logic and costs 0.33 ns on the loop.
 
 6. Not run
 ----------

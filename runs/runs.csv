@@ -67,3 +67,4 @@ trialC-groute,global route of pass11's tree with the global-route stage of 1523a
 pass12,routed and filled design of the frozen RTL with the flow of 278c796 (make checks from a clean clone; ECO stage's own figures; no sign-off run),-2.606,-1351.681,0.043,0,,2151278,full_pass_9.rst
 pass13-place,detail placement of the repaired RTL (eaf3f3f; after repair; endpoint TNS of the repair log),-2.673,-223.5,,,,,full_pass_9.rst
 pass13-tree,tree stage of the repaired RTL (10302b3; after repair; endpoint TNS of the repair log),-3.055,-281.6,,,,,full_pass_9.rst
+pass14-place,detail placement of the repaired RTL with the flow of f56c272 (routability density cap; after repair; endpoint TNS of the repair log),-3.002,-316.6,,,,,full_pass_9.rst

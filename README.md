@@ -59,7 +59,8 @@ Three runs give the figures below, none of them on this commit whole:
 On the repaired RTL the global-placement stage caps its routability
 target density at 0.60 (de6ac8e), since the CI floorplan check found the
 region of u_lb2 66.1% dense against 65%; with the cap it reads 64.1%.
-pass13 was placed before that change.
+pass13 was placed before that change; pass14, placed with it, reads
+-3.002 ns on core_clk against pass13's -2.673 ns.
 
 The scale repair costs setup time: on the same flow, the repaired RTL
 places at -2.673 ns on core_clk against -1.811 ns for the frozen RTL,
@@ -117,7 +118,8 @@ Open (each miss stands in signoff/pending with its figure):
   (-0.43 ns) has been missed by four attempts (RTL rounds up to place-9,
   the QP lookahead of place-10 to place-11d, the rebuffer-chain removal of
   place-15 at -1.846 ns, and the rate-control select of place-17/18); the
-  repaired RTL places at -2.673 ns.
+  repaired RTL places at -3.002 ns with the current flow (pass14), -2.673 ns
+  without the density cap (pass13).
 - tx_word_clk setup -0.020 ns at slow on pass11 (placement-buffer chains
   from the frame-buffer pointer synchronizer to forward_tx's t1_class).
 - Electrical on pass11: slew at u_lb1's A_ADDR[6] (0.774 ns against 0.595)
@@ -162,7 +164,7 @@ parasitics unless marked nominal.
 | Standard cells | about 32,000 (ceiling 64,050) | 106,298 logic cells (pass11); 127,852 synthesized cells on this RTL | pass11 sign-off; pass13 |
 | Starting utilization | 54%, 3:2 | 53.98% (68.88% final) | pass12 |
 | Core, fixed at RTL freeze | | 2,675.52 x 1,784.16 um (4.774 mm2) | pass11 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -2.648 routed; -2.673 placed on this RTL (-1.811 on the frozen RTL) | pass11 sign-off; pass13, pass12 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -2.648 routed; -3.002 placed on this RTL (-2.673 before the density cap; -1.811 on the frozen RTL) | pass11 sign-off; pass14, pass13, pass12 |
 | axi_clk, rx_word_clk setup, slow | 0 ns | +0.804, +0.885 ns | pass11 sign-off |
 | tx_word_clk, pix_clk setup, slow | 0 ns | -0.020, +1.234 ns | pass11 sign-off |
 | Hold, both corners and modes | 0 ns | +0.042 ns worst, at fast | pass11 sign-off |
