@@ -39,7 +39,7 @@ rate-model snapshot take axi_rst_n alone; and fast rx and decoder events
 reach the register file as counts by handshake. Each repair has a bench
 check that fails on the frozen RTL (a83347c).
 
-Three runs give the figures below, none of them on this commit whole:
+These runs give the figures below, none of them on this commit whole:
 
 - pass11 (RTL a83347c, flow of d1c979d): the last run with sign-off
   parts (command version 1.6d; runs/full_pass_8.rst, section 4). Its whole
@@ -55,6 +55,9 @@ Three runs give the figures below, none of them on this commit whole:
 - pass13 (this RTL, flow of 10302b3): placed and through the tree stage
   and detailed routing; its ECO stage, checks and sign-off had not run
   when these figures were written (runs/full_pass_9.rst, section 4).
+- pass14 (this RTL, flow of f56c272, with the density cap below): a clean
+  clone, placed; its later stages had not run when these figures were
+  written (runs/full_pass_9.rst, section 5).
 
 On the repaired RTL the global-placement stage caps its routability
 target density at 0.60 (de6ac8e), since the CI floorplan check found the
