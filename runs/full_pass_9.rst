@@ -144,9 +144,35 @@ scan flush, reset simulation and TopMetal2 spacing pass.
 pass13 is `make checks` in a clean clone of eaf3f3f (pulled to 10302b3 for the tree stage). Its first
 tree stage stopped with STA-2200: a tree net above a channel copy is driven by a clock gate of the
 widened u_model bank, whose output is GCLK, and the channel-feed estimate read pin X. The stage now
-reads the driver's own output pin (10302b3), and the run went on from its placed database. It had
-finished detailed routing and was in antenna repair when this record was written; its ECO stage,
-GDS, own checks and sign-off had not run.
+reads the driver's own output pin (10302b3), and the run went on from its placed database. It was
+routed with no violation, filled and taken through the ECO stage and GDS; its own checks ran on each
+corner's parasitics, and it has no sign-off run. Its placement predates the density cap of section 5.
+
+The ECO stage's own timing after its repairs reads -3.816 ns on core_clk at slow (TNS -1,831 ns), hold
++0.047 ns at fast and one pin over its slew limit. Own checks (func mode, slow corner's parasitics):
+
+.. table:: Own clock checks of pass13 against pass12, both on each corner's parasitics.
+
+   ==================================  ==============  ==============  =========
+   Figure                              pass12          pass13          Limit
+   ==================================  ==============  ==============  =========
+   core_clk insertion, slow            2.856 ns        3.391 ns        2.7 ns
+   core_clk skew, slow                 0.681 ns        1.031 ns        0.6 ns
+   axi, rx, tx skew, slow              0.244, 0.456,   0.275, 0.433,   0.6 ns
+                                       0.338 ns        0.221 ns
+   pix_clk skew, slow                  0.660 ns        0.629 ns        0.6 ns
+   axi_clk less core_clk, slow / fast  -0.004 /        +0.036 /        0.15 ns
+                                       -0.024 ns       -0.028 ns
+   line_buffer_cg, slow                +0.159 ns       +0.101 ns       0.150 ns
+   line_buffer_y_co, slow              -0.109 ns       -0.296 ns       0.150 ns
+   rate_model, slow                    +0.024 ns       +0.379 ns       0.150 ns
+   other four groups, slow             within 0.083    -0.045 to       0.150 ns
+                                                       +0.110 ns
+   ==================================  ==============  ==============  =========
+
+Hold buffers take 1.14% of the cell area, density reads 103.7% worst with 189 windows over 65%. The
+core_clk tree of the repaired RTL is later and wider than pass12's; its cause was not traced. The
+scan flush and reset simulation had not finished when this record was written.
 
 5. Floorplan check of the repaired RTL
 --------------------------------------

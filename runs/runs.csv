@@ -68,3 +68,4 @@ pass12,routed and filled design of the frozen RTL with the flow of 278c796 (make
 pass13-place,detail placement of the repaired RTL (eaf3f3f; after repair; endpoint TNS of the repair log),-2.673,-223.5,,,,,full_pass_9.rst
 pass13-tree,tree stage of the repaired RTL (10302b3; after repair; endpoint TNS of the repair log),-3.055,-281.6,,,,,full_pass_9.rst
 pass14-place,detail placement of the repaired RTL with the flow of f56c272 (routability density cap; after repair; endpoint TNS of the repair log),-3.002,-316.6,,,,,full_pass_9.rst
+pass13,routed and filled design of the repaired RTL (eaf3f3f with the tree-stage fix of 10302b3; placed before the density cap; ECO stage's own figures; no sign-off run),-3.816,-1830.719,0.047,0,,,full_pass_9.rst

@@ -52,9 +52,13 @@ These runs give the figures below, none of them on this commit whole:
   routed, filled and through the ECO stage and GDS, with no sign-off run.
   Its own clock checks ran on the nominal extraction and on each
   corner's parasitics (runs/full_pass_9.rst, section 3).
-- pass13 (this RTL, flow of 10302b3): placed and through the tree stage
-  and detailed routing; its ECO stage, checks and sign-off had not run
-  when these figures were written (runs/full_pass_9.rst, section 4).
+- pass13 (this RTL, flow of 10302b3, placed before the density cap):
+  routed, through the ECO stage, GDS and own clock checks on each
+  corner's parasitics, with no sign-off run: core_clk -3.816 ns on the ECO
+  stage's estimate, insertion 3.391 ns, core skew 1.031 ns, pix skew
+  0.629 ns, and the scheduled groups rate_model (+0.379 ns) and
+  line_buffer_y_co (-0.296 ns) over 150 ps (runs/full_pass_9.rst,
+  section 4).
 - pass14 (this RTL, flow of f56c272, with the density cap below): a clean
   clone, placed; its later stages had not run when these figures were
   written (runs/full_pass_9.rst, section 5).
@@ -101,8 +105,8 @@ Closed:
 
 Open (each miss stands in signoff/pending with its figure):
 
-- Everything on this RTL past the tree stage: no routed database, no own
-  checks and no sign-off run. Gate-level simulation has not run on the
+- This RTL has no sign-off run, and its only routed run (pass13) was
+  placed before the density cap. Gate-level simulation has not run on the
   repaired RTL, and the crossings check has not seen the new event
   crossings. Coverage (99.74% of lines, 98.34% of branches) and mutants
   (27 of 30, 19 of 20) pass on it, with two new survivors that have no
