@@ -123,13 +123,14 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Signals stay on Metal2 to Metal5. Metal2 carries the cell pins' access, so
-# it gives up half of its capacity, and Metal3 a third. At 0.65 and 0.50
-# the full design still overflowed after 40 extra iterations.
+# it gives up half of its capacity. Holding back 0.30 of Metal3 and 0.15 of
+# Metal5 left 57 overflows in the colour history's block with the placement
+# density cap; 0.20 and 0.05 route it with none.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.30
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.05
 
 # Clock leaves first, on placement wires, so that the router and the data
 # repair see their final edges. Global routing's incremental mode stopped
