@@ -47,7 +47,7 @@ module dsc_rate_control
 
   localparam int RANGES      = 15;
   localparam int SCALED_ROWS = RC_SCALE_BITS + 8;
-  localparam int LEVEL_ROWS  = 9;
+  localparam int LEVEL_ROWS  = 6;
 
   logic signed [20:0] fullness_q;
   logic [10:0]        edge_limit_q;
@@ -78,14 +78,14 @@ module dsc_rate_control
   logic signed [21:0] model_q;
   logic [41:0]        scaled_sum_q;
   logic [41:0]        scaled_carry_q;
+  logic [RC_SCALE_BITS+1:0] scale_triple;
   logic [LEVEL_ROWS-1:0][41:0] level_rows;
   logic [41:0]        level_sum;
   logic [41:0]        level_carry;
-  logic [20:0]        level_low;
-  logic [21:0]        level_high;
-  logic               high_positive;
+  logic               high_sign;
   logic               high_zero;
-  logic               low_window;
+  logic               high_minus;
+  logic               high_plus;
   logic signed [22:0] avoid_room;
   logic [14:1]        above;
   logic               overflow_avoid;
@@ -93,12 +93,7 @@ module dsc_rate_control
   logic               edge_fullness;
   logic               model_full;
 
-  logic [RANGES-1:0]  range_hot;
-  logic signed [5:0]  range_offset_next;
-  logic [3:0]         min_qp_next;
-  logic [3:0]         max_qp_next;
-  logic [3:0]         save_high_next;
-  logic [3:0]         size_low_next;
+  logic [RANGES-1:0][21:0] range_entry;
   logic [21:0]        range_start;
   logic signed [5:0]  range_offset;
   logic [3:0]         min_qp;
@@ -159,16 +154,6 @@ module dsc_rate_control
     logic [20:0] carry;
     carry = 21'(prefix_carries(a & b, a | b));
     return a ^ b ^ {carry, 1'b0};
-  endfunction
-
-  // a >= b for unsigned values of up to 22 bits, as the carry out of a - b
-  function automatic logic prefix_at_least(input logic [21:0] a, input logic [21:0] b, input int width);
-    logic [21:0] generate_bits;
-    logic [21:0] propagate_bits;
-    generate_bits    = a & ~b;
-    propagate_bits   = a | ~b;
-    generate_bits[0] = propagate_bits[0];
-    return prefix_carries(generate_bits, propagate_bits)[width-1];
   endfunction
 
   // ==========================================================================
@@ -240,13 +225,31 @@ module dsc_rate_control
 
   // The range test model / 8 > threshold x 64 - model size is taken as
   // scale x model + 8 x model size - 8 >= 512 x threshold. The coded bits
-  // of this group join the registered pair as rows of their own.
+  // of this group join the registered pair as one row for each pair of
+  // bits, a multiple 0 to 3 of the scale. Three times the scale is
+  // registered with the scale, whose register loads on the same enable.
+  dsc_register_bank #(
+    .WIDTH (RC_SCALE_BITS + 2)
+  ) u_triple (
+    .clk     (clk),
+    .enable  (offset_load),
+    .scan_en (scan_en),
+    .d       ((RC_SCALE_BITS + 2)'(scale_ahead) + {(RC_SCALE_BITS + 2)'(scale_ahead), 1'b0}),
+    .q       (scale_triple)
+  );
+
   always_comb begin
     level_rows[0] = scaled_sum_q;
     level_rows[1] = scaled_carry_q;
-    for (int index = 0; index < 7; index++) begin
-      level_rows[2+index] = coded_bits[index] ? (42'(scale) << index) : 42'd0;
+    for (int index = 0; index < 3; index++) begin
+      case (coded_bits[2*index+:2])
+        2'd1:    level_rows[2+index] = 42'(scale) << (2 * index);
+        2'd2:    level_rows[2+index] = 42'(scale) << (2 * index + 1);
+        2'd3:    level_rows[2+index] = 42'(scale_triple) << (2 * index);
+        default: level_rows[2+index] = 42'd0;
+      endcase
     end
+    level_rows[5] = coded_bits[6] ? (42'(scale) << 6) : 42'd0;
   end
 
   dsc_carry_save #(
@@ -258,19 +261,38 @@ module dsc_rate_control
     .carry (level_carry)
   );
 
-  // Every threshold and the model size limit is below 2^20, so the scaled
-  // level is split at bit 20 and only its low part is compared with each
-  // threshold. A high part of 1 or more is above every threshold, and one
-  // of -2 or less is below every threshold.
-  assign level_low     = 21'(prefix_sum({2'd0, level_sum[19:0]}, {2'd0, level_carry[19:0]}));
-  assign level_high    = prefix_sum(level_sum[41:20], level_carry[41:20]);
-  assign high_positive = !level_high[21] && (level_high != '0);
-  assign high_zero     = (level_high == '0);
-  assign low_window    = high_zero || ((level_high == '1) && level_low[20]);
+  // Every threshold and the model size limit is below 2^20, so the level
+  // is split at bit 20. The high part is only classed (1 or more, 0, -1,
+  // -2 or less), and each bound is taken from the low pair as the carry
+  // out of low sum + low carry - bound, with no sum formed first. A carry
+  // count k of 0, 1 or 2 passes the bound when the high part is at least
+  // 1 - k.
+  assign high_sign  = level_sum[41] ^ level_carry[41]
+                    ^ prefix_carries({level_sum[40:20] & level_carry[40:20], 1'b0},
+                                     {level_sum[40:20] | level_carry[40:20], 1'b0})[21];
+  assign high_zero  = ((level_sum[41:20] ^ level_carry[41:20])
+                       == {level_sum[40:20] | level_carry[40:20], 1'b0});
+  assign high_minus = (~(level_sum[41:20] ^ level_carry[41:20])
+                       == {level_sum[40:20] & level_carry[40:20], 1'b0});
+  assign high_plus  = !high_sign && !high_zero;
 
   function automatic logic level_above(input logic [19:0] bound);
-    return high_positive || (high_zero && level_low[20])
-        || (low_window && prefix_at_least({2'd0, level_low[19:0]}, {2'd0, bound}, 20));
+    logic [19:0] low_sum;
+    logic [19:0] low_carry;
+    logic [21:0] generate_bits;
+    logic [21:0] propagate_bits;
+    logic        low_out;
+    logic        carry_one;
+    logic        carry_two;
+    low_sum        = level_sum[19:0] ^ level_carry[19:0] ^ ~bound;
+    low_carry      = (level_sum[19:0] & level_carry[19:0]) | ((level_sum[19:0] | level_carry[19:0]) & ~bound);
+    generate_bits  = {2'd0, low_sum & {low_carry[18:0], 1'b0}};
+    propagate_bits = {2'd0, low_sum | {low_carry[18:0], 1'b0}};
+    generate_bits[0] = propagate_bits[0];
+    low_out        = prefix_carries(generate_bits, propagate_bits)[19];
+    carry_one      = low_carry[19] | low_out;
+    carry_two      = low_carry[19] & low_out;
+    return high_plus || (high_zero && carry_one) || (high_minus && carry_two);
   endfunction
 
   always_comb begin
@@ -289,34 +311,31 @@ module dsc_rate_control
   // ==========================================================================
 
   // The highest threshold passed selects the range. Its QP limits and
-  // offset are selected here and registered, with the QP limits of the
-  // bit saving and size cases, so that the QP update starts from flops.
+  // offset, with the QP limits of the bit saving and size cases, are
+  // picked by a tree of selects in which each node takes its upper half
+  // when any threshold of that half is passed, and registered, so that the
+  // QP update starts from flops.
   always_comb begin
-    range_hot[0] = (above == '0);
-    for (int index = 1; index < RANGES; index++) begin
-      range_hot[index] = above[index] && ((above >> index) == '0);
-    end
-  end
-
-  always_comb begin
-    range_offset_next = '0;
-    min_qp_next       = '0;
-    max_qp_next       = '0;
     for (int index = 0; index < RANGES; index++) begin
-      range_offset_next = range_offset_next | ({6{range_hot[index]}} & params.range_bpg_offset[index]);
-      min_qp_next       = min_qp_next       | ({4{range_hot[index]}} & params.range_min_qp[index]);
-      max_qp_next       = max_qp_next       | ({4{range_hot[index]}} & params.range_max_qp[index]);
-    end
-    if (init || slice_last) begin
-      range_offset_next = params.range_bpg_offset[0];
-      min_qp_next       = params.range_min_qp[0];
-      max_qp_next       = params.range_max_qp[0];
+      range_entry[index] = {params.range_bpg_offset[index], params.range_min_qp[index], params.range_max_qp[index],
+                            (params.range_max_qp[index] == 4'd15) ? 4'd15 : (params.range_max_qp[index] + 4'd1),
+                            (params.range_min_qp[index] > 4'd4) ? (params.range_min_qp[index] - 4'd4) : 4'd0};
     end
   end
 
-  assign save_high_next = (max_qp_next == 4'd15) ? 4'd15 : (max_qp_next + 4'd1);
-  assign size_low_next  = (min_qp_next > 4'd4) ? (min_qp_next - 4'd4) : 4'd0;
-  assign range_start    = {range_offset_next, min_qp_next, max_qp_next, save_high_next, size_low_next};
+  always_comb begin
+    logic [15:0]       node_passed;
+    logic [15:0][21:0] node_entry;
+    node_passed = {1'b0, above, 1'b1};
+    node_entry  = {22'd0, range_entry};
+    for (int width = 16; width > 1; width = width / 2) begin
+      for (int node = 0; node < width / 2; node++) begin
+        node_entry[node]  = node_passed[2*node+1] ? node_entry[2*node+1] : node_entry[2*node];
+        node_passed[node] = node_passed[2*node+1] | node_passed[2*node];
+      end
+    end
+    range_start = (init || slice_last) ? range_entry[0] : node_entry[0];
+  end
 
   // ==========================================================================
   // Bits per group target
