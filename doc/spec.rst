@@ -108,8 +108,12 @@ next mark to be read carries the flag, the core side discards every word
 ahead of it, which is the unread rest of the damaged picture. A
 picture-start word that finds no room is dropped with the rest of its
 picture. The picture before it is complete, so that overflow alone does
-not set the flag on the next start that is kept. After a core_clk reset
-the core side discards words up to the first mark.
+not set the flag on the next start that is kept. Once such a start word
+has been received in a good frame, the span of the picture before it has
+ended, and a later failed frame does not set the flag either. A failed
+frame returns the flag to its value at the last good frame, because a
+start kept in the failed frame has cleared it. After a core_clk reset the
+core side discards words up to the first mark.
 
 At every slice start the decoder moves its read position to the first
 byte of the next slice, past the zero bytes that pad the finished slice to

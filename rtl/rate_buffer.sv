@@ -66,6 +66,9 @@ module rate_buffer
   logic [MARK_BITS-1:0] mark_publish;
   logic                 resync;
   logic                 damaged;
+  logic                 damaged_commit;
+  logic                 span_closed;
+  logic                 span_closed_commit;
   logic [1:0]           hold;
 
   logic                 rewind;
@@ -76,6 +79,7 @@ module rate_buffer
   logic [MARK_BITS-1:0] base_mark_gray;
   logic                 resync_now;
   logic                 damaged_now;
+  logic                 span_closed_now;
   logic [PTR_BITS-1:0]  publish_ptr_next;
   logic [MARK_BITS-1:0] mark_publish_next;
   logic                 wanted;
@@ -93,7 +97,13 @@ module rate_buffer
   assign base_ptr    = rewind ? commit_ptr : write_ptr;
   assign base_mark   = rewind ? mark_commit : mark_write;
   assign resync_now  = rewind | resync;
-  assign damaged_now = rewind | damaged;
+
+  // A bad frame damages the last kept picture unless a start word dropped
+  // in a good frame has already ended that picture's span. The flags then
+  // return to their values at the last commit, since a kept start in the
+  // bad frame may have cleared them.
+  assign span_closed_now = rewind ? span_closed_commit : span_closed;
+  assign damaged_now     = rewind ? damaged_commit | ~span_closed_commit : damaged;
 
   // Room, compared in Gray code against the core pointers
   assign base_gray      = base_ptr ^ (base_ptr >> 1);
@@ -112,20 +122,26 @@ module rate_buffer
   // before it is complete.
   always_ff @(posedge rx_word_clk or negedge rx_clear_n) begin
     if (!rx_clear_n) begin
-      write_ptr   <= '0;
-      commit_ptr  <= '0;
-      mark_write  <= '0;
-      mark_commit <= '0;
-      resync      <= 1'b1;
-      damaged     <= 1'b1;
+      write_ptr          <= '0;
+      commit_ptr         <= '0;
+      mark_write         <= '0;
+      mark_commit        <= '0;
+      resync             <= 1'b1;
+      damaged            <= 1'b1;
+      damaged_commit     <= 1'b1;
+      span_closed        <= 1'b0;
+      span_closed_commit <= 1'b0;
     end else begin
       write_ptr   <= base_ptr + PTR_BITS'(write_word);
       mark_write  <= base_mark + MARK_BITS'(write_mark);
       resync      <= ~write_mark & (resync_now | overflow);
       damaged     <= ~write_mark & (damaged_now | (overflow & ~own_picture_start));
+      span_closed <= ~write_mark & (span_closed_now | (overflow & own_picture_start));
       if (commit) begin
-        commit_ptr  <= write_ptr;
-        mark_commit <= mark_write;
+        commit_ptr         <= write_ptr;
+        mark_commit        <= mark_write;
+        damaged_commit     <= damaged;
+        span_closed_commit <= span_closed;
       end
     end
   end

@@ -2964,17 +2964,21 @@ module repeater_core_tb;
   // the next four picture starts fill the start marks. The three starts
   // after them find no room and are dropped with their words. pix_clk runs
   // again before the start after those arrives, and by then the raster shows
-  // the first kept picture, so that start is kept. Every picture but the
-  // three dropped ones must come out whole, the last kept one before the
-  // drop included.
+  // the first kept picture, so that start is kept. A frame that carries only
+  // words of the dropped pictures fails its CRC after the first dropped
+  // start has come in a good frame. That start ends the span of the last
+  // kept picture, so every picture but the three dropped ones must come out
+  // whole, the last kept one before the drop included.
   localparam int      KEPT_STARTS      = 4;
   localparam int      DROPPED_STARTS   = 3;
 
   // While the marks are full, runs of two to four own words with PS, each
   // word dropped for want of room, go out in frames that carry no other own
-  // word. rate_buffer_overflow is cleared ahead of each run and must be set
-  // when read EVENT_READ_DELAY after it. The first slot of each run is
-  // chosen to spread the runs over the phases of axi_clk.
+  // word. They follow the first dropped start, which is then the one that
+  // ends the span of the last kept picture. rate_buffer_overflow is cleared
+  // ahead of each run and must be set when read EVENT_READ_DELAY after it.
+  // The first slot of each run is chosen to spread the runs over the phases
+  // of axi_clk.
   localparam int      OVERFLOW_RUNS    = 9;
   localparam realtime EVENT_READ_DELAY = 1200.0;
 
@@ -3082,44 +3086,115 @@ module repeater_core_tb;
     $display("%0d runs of overflow words checked", run_frame.size());
   endtask
 
+  // One frame fails its CRC by a flipped data bit in its first own slot.
+  // The link is parsed again, before the overflow runs add their start
+  // words, so that forwarding expects the failed frame.
+  function automatic void fail_frame(input int frame);
+    int index;
+    if (frame < 1 || frame >= frame_total || frame_first[frame - 1] <= link_next) begin
+      report_error($sformatf("case %s: frame %0d cannot be failed before it is sent", case_name, frame));
+      return;
+    end
+    for (int slot = 0; slot < 64; slot++) begin
+      index = frame_first[frame] + slot;
+      if (link_words[index][65] && in_table[frame_version[frame]][slot] == 4'b1000) begin
+        link_words[index][17] ^= 1'b1;
+        break;
+      end
+    end
+    parse_link();
+    if (frame_good[frame]) begin
+      report_error($sformatf("case %s: frame %0d still has a good CRC", case_name, frame));
+    end
+  endfunction
+
+  // The first frame after that of the first dropped start that carries own
+  // words of the dropped pictures and no start word
+  function automatic int dropped_words_frame(input int first_dropped, input int next_kept);
+    bit start_inside;
+    for (int frame = frame_of_word(picture_word[first_dropped]) + 1;
+         frame < frame_total && frame_last[frame] < picture_word[next_kept]; frame++) begin
+      start_inside = 1'b0;
+      for (int picture = first_dropped + 1; picture < next_kept; picture++) begin
+        start_inside |= (picture_word[picture] >= frame_first[frame] && picture_word[picture] <= frame_last[frame]);
+      end
+      if (!frames_own_free(frame, frame) && !start_inside) begin
+        return frame;
+      end
+    end
+    report_error($sformatf("case %s: no frame with own words of pictures %0d to %0d alone", case_name,
+                           first_dropped, next_kept - 1));
+    return -1;
+  endfunction
+
+  // The run is made twice. In the second pass the frame that carries the
+  // first dropped start fails instead. It lies in the span of the last kept
+  // picture, which is then damaged and loses its unread words once the next
+  // kept start arrives. No group of it is decoded, so it is not shown.
   task automatic run_overflow();
-    int held;
-    int next_kept;
-    int restart_index;
-    power_on_reset();
-    configure();
-    start_traffic();
-    wait_picture_judged(1);
-    wait_display_fraction(1, 2);
-    pix_running = 1'b0;
+    int    held;
+    int    next_kept;
+    int    last_kept;
+    int    failed_frame;
+    string place;
+    int    restart_index;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        next_case();
+        load_case();
+      end
+      power_on_reset();
+      configure();
+      start_traffic();
+      wait_picture_judged(1);
+      wait_display_fraction(1, 2);
+      pix_running = 1'b0;
 
-    held      = picture_target;
-    next_kept = held + KEPT_STARTS + DROPPED_STARTS + 1;
-    if (held < 0 || next_kept + 2 >= picture_total || link_next >= picture_word[held + KEPT_STARTS]) begin
-      report_error($sformatf("case %s: no room for the overflow after picture %0d", case_name, held));
-      finish_run();
-    end
-    for (int picture = next_kept - DROPPED_STARTS; picture < next_kept; picture++) begin
-      picture_damaged[picture] = 1'b1;
-    end
-    check_overflow_runs(held + KEPT_STARTS, next_kept - 1);
+      held      = picture_target;
+      next_kept = held + KEPT_STARTS + DROPPED_STARTS + 1;
+      last_kept = next_kept - DROPPED_STARTS - 1;
+      if (held < 0 || next_kept + 2 >= picture_total || link_next >= picture_word[held + KEPT_STARTS]) begin
+        report_error($sformatf("case %s: no room for the overflow after picture %0d", case_name, held));
+        finish_run();
+      end
+      if (pass == 0) begin
+        failed_frame = dropped_words_frame(last_kept + 1, next_kept);
+      end else begin
+        failed_frame = frame_of_word(picture_word[last_kept + 1]);
+      end
+      fail_frame(failed_frame);
+      place = (pass > 0) ? "inside" : "after";
+      if (picture_damaged[last_kept] != (pass > 0)) begin
+        report_error($sformatf("case %s: failed frame %0d is not %s the span of picture %0d", case_name, failed_frame,
+                               place, last_kept));
+      end
+      $display("frame %0d fails its CRC, %s the span of picture %0d", failed_frame, place, last_kept);
+      for (int picture = last_kept + 1; picture < next_kept; picture++) begin
+        picture_damaged[picture] = 1'b1;
+      end
+      check_overflow_runs(last_kept + 1, next_kept - 1);
 
-    restart_index = frame_last[frame_of_word(picture_word[next_kept - 1])];
-    wait (link_next > restart_index);
-    axi_cycles(100);
-    expect_interrupts(8'(1 << IRQ_BUFFER_OVERFLOW), ~8'(1 << IRQ_BUFFER_OVERFLOW));
-    pix_running = 1'b1;
+      restart_index = frame_last[frame_of_word(picture_word[next_kept - 1])];
+      wait (link_next > restart_index);
+      axi_cycles(100);
+      expect_interrupts(8'(1 << IRQ_BUFFER_OVERFLOW), ~8'(1 << IRQ_BUFFER_OVERFLOW));
+      pix_running = 1'b1;
 
-    restart_index = picture_word[next_kept] + 1;
-    wait (link_next > restart_index);
-    if (display_next <= held + 1) begin
-      report_error($sformatf("picture %0d start sent before picture %0d reached the panel", next_kept, held + 1));
+      restart_index = picture_word[next_kept] + 1;
+      wait (link_next > restart_index);
+      if (display_next <= held + 1) begin
+        report_error($sformatf("picture %0d start sent before picture %0d reached the panel", next_kept, held + 1));
+      end
+      end_traffic_after(next_kept + 1);
+      wait_traffic_done();
+      expect_register(PICTURE_COUNT, picture_limit - DROPPED_STARTS - pass, '1, "PICTURE_COUNT");
+      if (pass == 0) begin
+        expect_decoder_error(1'b0, "after picture starts dropped for want of room");
+      end else begin
+        expect_decoder_error(1'b1, "after a damaged picture of which no word but its start was read");
+      end
+      report_traffic();
     end
-    end_traffic_after(next_kept + 1);
-    wait_traffic_done();
-    expect_register(PICTURE_COUNT, picture_limit - DROPPED_STARTS, '1, "PICTURE_COUNT");
-    expect_decoder_error(1'b0, "after picture starts dropped for want of room");
-    report_traffic();
   endtask
 
   // ==========================================================================
