@@ -668,8 +668,7 @@ NUM_STREAMS 4 gives 1.283 mm2 of cells after buffer removal, so the core
 is (1.283 + 1.137) / 0.54 = 4.48 mm2. At 3:2, rounded up to whole sites
 (0.48 um) and rows (3.78 um), that is 2,592.96 x 1,731.24 um at 53.9%.
 The die adds 21 sites (10.08 um) east and west and three rows (11.34 um)
-north and south. The floorplan script derives the outline from each synthesis
-in this way.
+north and south.
 
 The RTL was first frozen at commit 2e63289, the RTL of the routed runs
 pass3 and pass6 (104,443 logic cells at NUM_STREAMS 4; core 2,665.44 x
@@ -682,16 +681,18 @@ change of the rate control (commit a57c6a8, range select and QP raise
 without serial carry chains) moved the routed miss from the range update
 to the buffer model register in run pass10 and was returned.
 
-The repaired RTL (merge b87032b: rate-control scale in 19 bits, cut
-pictures, counters and event crossings) synthesizes to 114,921 logic
-cells, and at 54% and 3:2 its outline is as follows (run pass13, 53.89%
-starting and 69.76% final utilization).
+The repaired RTL (rate-control scale in 19 bits, cut pictures, counters
+and event crossings, and the rate control's range tests without a formed
+sum) is frozen at commit 0c3fcd4. Its synthesis gave 1.527 mm2 of cells,
+and at 54% and 3:2 its outline is the following, which is fixed at this
+freeze. The floorplan script holds it as constants and no longer derives
+it from each synthesis.
 
 =====  ========================  ==========
 Area   Width x height (um)       Area (mm2)
 =====  ========================  ==========
-Core   2,716.80 x 1,814.40       4.929
-Die    2,736.96 x 1,837.08       5.028
+Core   2,720.16 x 1,814.40       4.935
+Die    2,740.32 x 1,837.08       5.034
 =====  ========================  ==========
 
 A later RTL change needs a reason from a timing or sign-off report, a

@@ -69,19 +69,13 @@ close $report
 # Outline
 # ----------------------------------------------------------------------------
 
-# Utilization counts cells and macros over the core, 3:2 wide. The macro
-# stacks need at least 1,332 um of core height.
-set utilization  0.54
-set aspect       1.5
-set min_height   1332.0
-set core_area    [expr {($cell_area + $macro_area) / $utilization}]
-set core_height  [expr {max(sqrt($core_area / $aspect), $min_height)}]
-set core_width   [expr {$core_height * $aspect}]
-
+# The outline is fixed at RTL freeze. It was derived from the frozen RTL's
+# synthesis as (cell area + macro area) / 0.54 at 3:2, rounded up to whole
+# sites and rows (specification, section 9.1); a later netlist keeps it.
 set site_width   0.48
 set row_height   3.78
-set core_width   [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height  [expr {ceil($core_height / $row_height) * $row_height}]
+set core_width   2720.16
+set core_height  1814.40
 set margin_x     [expr {21 * $site_width}]
 set margin_y     [expr {3 * $row_height}]
 set die_width    [expr {$core_width + 2 * $margin_x}]
