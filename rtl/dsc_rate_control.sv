@@ -46,7 +46,7 @@ module dsc_rate_control
 );
 
   localparam int RANGES      = 15;
-  localparam int SCALED_ROWS = RC_SCALE_BITS + 8;
+  localparam int SCALED_ROWS = 2 * RC_SCALE_BITS + 8;
   localparam int LEVEL_ROWS  = 6;
 
   logic signed [20:0] fullness_q;
@@ -64,13 +64,12 @@ module dsc_rate_control
   logic signed [20:0] filled;
   logic               fullness_clear;
   logic [4:0]         drain_take;
-  logic [21:0]        base_sum;
-  logic [20:0]        base_majority;
-  logic [21:0]        base_carry;
+  logic signed [22:0] base_sum;
+  logic [21:0]        base_majority;
+  logic signed [22:0] base_carry;
   logic [6:0]         coded_ahead;
   rc_scale_t          scale_pick;
   logic signed [19:0] throttle_pick;
-  logic signed [21:0] model_base;
   logic signed [21:0] model_ahead;
   logic [SCALED_ROWS-1:0][41:0] scaled_rows;
   logic [41:0]        scaled_ahead_sum;
@@ -129,12 +128,12 @@ module dsc_rate_control
   logic [3:0]         flat_prev_qp;
 
   // ==========================================================================
-  // Parallel prefix adders
+  // Parallel prefix carries
   // ==========================================================================
 
-  // The sums in the buffer model loop and in the range test are written as
-  // prefix trees, because the mapping turns adders written with + into
-  // ripple chains. Each carry is the carry out of its bit.
+  // The carries of the range tests are written as prefix trees, because the
+  // mapping turns adders written with + into ripple chains. Each carry is
+  // the carry out of its bit.
   function automatic logic [21:0] prefix_carries(input logic [21:0] generate_bits,
                                                  input logic [21:0] propagate_bits);
     logic [21:0] carry;
@@ -148,12 +147,6 @@ module dsc_rate_control
       end
     end
     return carry;
-  endfunction
-
-  function automatic logic [21:0] prefix_sum(input logic [21:0] a, input logic [21:0] b);
-    logic [20:0] carry;
-    carry = 21'(prefix_carries(a & b, a | b));
-    return a ^ b ^ {carry, 1'b0};
   endfunction
 
   // ==========================================================================
@@ -175,23 +168,26 @@ module dsc_rate_control
   assign scale_pick     = offset_load ? scale_ahead : scale;
   assign throttle_pick  = offset_load ? throttle_ahead : throttle;
 
-  // Fullness less drain plus throttle, with the drain added as its
-  // complement and the one that completes it in the free carry bit. The
-  // clear at a slice end selects the throttle alone after the sum, which
-  // keeps the wide select off the adder inputs.
-  assign base_sum       = 22'(fullness_q) ^ 22'(throttle_pick) ^ ~{17'd0, drain_take};
-  assign base_majority  = (21'(fullness_q) & 21'(throttle_pick))
-                        | ((21'(fullness_q) | 21'(throttle_pick)) & ~{16'd0, drain_take});
-  assign base_carry     = {base_majority, 1'b1};
-  assign model_base     = fullness_clear ? 22'(throttle_pick) : prefix_sum(base_sum, base_carry);
-  assign model_ahead    = model_base + $signed({15'd0, coded_ahead});
+  // Fullness less drain plus throttle stays a carry-save pair into the
+  // scaled rows, because a carry chain ahead of the product was the longest
+  // path of the stage. The drain is added as its complement, with the one
+  // that completes it in the free carry bit. Both halves are sign extended
+  // from 22 bits, so their scaled rows add to the scaled model exactly.
+  // The clear at a slice end selects the throttle alone after the pair.
+  assign base_majority  = (22'(fullness_q) & 22'(throttle_pick))
+                        | ((22'(fullness_q) | 22'(throttle_pick)) & ~{17'd0, drain_take});
+  assign base_sum       = fullness_clear ? 23'(throttle_pick)
+                                         : (23'(fullness_q) ^ 23'(throttle_pick) ^ ~{18'd0, drain_take});
+  assign base_carry     = fullness_clear ? 23'sd0 : {base_majority, 1'b1};
+  assign model_ahead    = 22'(base_sum + base_carry + $signed({16'd0, coded_ahead}));
 
   always_comb begin
     for (int index = 0; index < RC_SCALE_BITS; index++) begin
-      scaled_rows[index] = scale_pick[index] ? (42'(model_base) << index) : 42'd0;
+      scaled_rows[2*index]   = scale_pick[index] ? (42'(base_sum) << index) : 42'd0;
+      scaled_rows[2*index+1] = scale_pick[index] ? (42'(base_carry) << index) : 42'd0;
     end
     for (int index = 0; index < 7; index++) begin
-      scaled_rows[RC_SCALE_BITS+index] = coded_ahead[index] ? (42'(scale_pick) << index) : 42'd0;
+      scaled_rows[2*RC_SCALE_BITS+index] = coded_ahead[index] ? (42'(scale_pick) << index) : 42'd0;
     end
     scaled_rows[SCALED_ROWS-1] = {23'd0, params.rc_model_size, 3'b000} - 42'd8;
   end
