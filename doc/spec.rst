@@ -682,17 +682,18 @@ without serial carry chains) moved the routed miss from the range update
 to the buffer model register in run pass10 and was returned.
 
 The repaired RTL (rate-control scale in 19 bits, cut pictures, counters
-and event crossings, and the rate control's range tests without a formed
-sum) is frozen at commit 0c3fcd4. Its synthesis gave 1.527 mm2 of cells,
-and at 54% and 3:2 its outline is the following, which is fixed at this
-freeze. The floorplan script holds it as constants and no longer derives
-it from each synthesis.
+and event crossings, and a rate control whose range tests and scaled
+model form no carry chain in the group loop) is frozen at commit 78f9cd9.
+Its synthesis gives 1.569 mm2 of cells, so the core is (1.569 + 1.137) /
+0.54 = 5.011 mm2, and at 3:2, rounded up to whole sites and rows, the
+outline is the following at 53.95%. It is fixed at this freeze, and the
+floorplan script holds it as constants.
 
 =====  ========================  ==========
 Area   Width x height (um)       Area (mm2)
 =====  ========================  ==========
-Core   2,720.16 x 1,814.40       4.935
-Die    2,740.32 x 1,837.08       5.034
+Core   2,741.76 x 1,829.52       5.016
+Die    2,761.92 x 1,852.20       5.116
 =====  ========================  ==========
 
 A later RTL change needs a reason from a timing or sign-off report, a

@@ -74,8 +74,8 @@ close $report
 # sites and rows (specification, section 9.1); a later netlist keeps it.
 set site_width   0.48
 set row_height   3.78
-set core_width   2720.16
-set core_height  1814.40
+set core_width   2741.76
+set core_height  1829.52
 set margin_x     [expr {21 * $site_width}]
 set margin_y     [expr {3 * $row_height}]
 set die_width    [expr {$core_width + 2 * $margin_x}]
