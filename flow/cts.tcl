@@ -87,16 +87,21 @@ dict for {group entry} $skew_schedule {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates split across macros
+# Clock gate copies
 # ----------------------------------------------------------------------------
 
 # A clock gate whose registers lie on both sides of a macro column gets a
-# tree whose leaves run round the column: in pass3 and pass4 the line
-# buffer's capture gates had registers below u_lb1 and above u_lb2, and one
-# leaf carried 12.6 ns of slew on global-route wires. Registers that a macro
-# separates from their gate move to a copy of the gate placed among them,
-# with the same clock, enable and scan enable, so that each side gets a tree
-# of its own.
+# tree whose leaves run round the column. In pass3 and pass4 one leaf of the
+# line buffer's capture gates carried 12.6 ns of slew on global-route wires,
+# and in pass13 a gate beside u_lb1, with 30 of its 32 registers in the
+# channel across it, set the latest core_clk arrival. Each gate's registers
+# are divided into parts that span at most 500 um (width plus height) and in
+# which no straight line between two registers crosses a macro. Every part
+# but the one that the gate keeps moves to a copy of the gate placed among
+# its registers, with the same clock, enable and scan enable, so that each
+# part gets a tree of its own.
+
+# Opposite sides of a macro, both within its x or y extent
 proc separated {macros x0 y0 x1 y1} {
   foreach box $macros {
     lassign $box left bottom right top
@@ -112,6 +117,106 @@ proc separated {macros x0 y0 x1 y1} {
   return 0
 }
 
+proc line_crosses {macros x0 y0 x1 y1} {
+  set dx [expr {double($x1 - $x0)}]
+  set dy [expr {double($y1 - $y0)}]
+  foreach box $macros {
+    lassign $box left bottom right top
+    set enter 0.0
+    set leave 1.0
+    foreach {p q} [list [expr {-$dx}] [expr {$x0 - $left}] $dx [expr {$right - $x0}] \
+                        [expr {-$dy}] [expr {$y0 - $bottom}] $dy [expr {$top - $y0}]] {
+      if {$p == 0} {
+        if {$q <= 0} {
+          set leave -1.0
+          break
+        }
+        continue
+      }
+      set t [expr {$q / $p}]
+      if {$p < 0} {
+        set enter [expr {max($enter, $t)}]
+      } else {
+        set leave [expr {min($leave, $t)}]
+      }
+    }
+    if {$enter < $leave} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points are {iterm x y}
+proc points_box {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc points_centroid {points} {
+  set x [mean [lmap point $points {lindex $point 1}]]
+  set y [mean [lmap point $points {lindex $point 2}]]
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc part_cut {macros points} {
+  lassign [points_box $points] x0 y0 x1 y1
+  set near {}
+  foreach box $macros {
+    lassign $box left bottom right top
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      lappend near $box
+    }
+  }
+  if {[llength $near] == 0} {
+    return 0
+  }
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] iterm xi yi
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] iterm xj yj
+      if {[line_crosses $near $xi $yi $xj $yj]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A wide part is halved along its longer side. A part that a macro cuts is
+# divided at the widest gap between its registers on either axis, which is
+# where the macro stands.
+proc gate_parts {macros points limit} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [points_box $points] x0 y0 x1 y1
+  if {[llength $points] >= 4 && ($x1 - $x0) + ($y1 - $y0) > $limit} {
+    set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set split [expr {[llength $sorted] / 2}]
+  } elseif {[part_cut $macros $points]} {
+    set widest -1
+    foreach axis {1 2} {
+      set sorted_axis [lsort -integer -index $axis $points]
+      for {set i 1} {$i < [llength $sorted_axis]} {incr i} {
+        set gap [expr {[lindex $sorted_axis $i $axis] - [lindex $sorted_axis $i-1 $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set sorted $sorted_axis
+          set split $i
+        }
+      }
+    }
+  } else {
+    return [list $points]
+  }
+  return [concat [gate_parts $macros [lrange $sorted 0 $split-1] $limit] \
+                 [gate_parts $macros [lrange $sorted $split end] $limit]]
+}
+
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -121,46 +226,87 @@ foreach inst [$block getInsts] {
 }
 
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set split_gates 0
-foreach gate [$block getInsts] {
-  if {[$gate getMaster] ne $gate_master} continue
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+set gates_moved 0
+foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
-  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
-  set far {}
+  set points {}
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    if {$found && [separated $macro_boxes $gate_x $gate_y $x $y]} {
-      lappend far $iterm
+    if {$found} {
+      lappend points [list $iterm $x $y]
     }
   }
-  if {[llength $far] == 0} continue
+  if {[llength $points] == 0} continue
+  set parts [gate_parts $macro_boxes $points [expr {500 * $units}]]
 
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+  # The gate keeps the nearest part that it reaches without crossing a
+  # macro. Where it reaches none, it moves to the nearest part.
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set keep ""
+  set keep_reached 0
+  set best 1e18
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    set part [lindex $parts $index]
+    lassign [points_centroid $part] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set reached 1
+    foreach point $part {
+      if {[line_crosses $macro_boxes $gate_x $gate_y {*}[lrange $point 1 2]]} {
+        set reached 0
+        break
+      }
+    }
+    if {$reached > $keep_reached || ($reached == $keep_reached && $distance < $best)} {
+      set keep $index
+      set keep_reached $reached
+      set best $distance
+    }
   }
-  set copy [odb::dbInst_create $block $gate_master [$gate getName]_far]
-  set net [odb::dbNet_create $block [$output getName]_far]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  if {!$keep_reached} {
+    lassign [points_centroid [lindex $parts $keep]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gates_moved
   }
-  [$copy findITerm GCLK] connect $net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
+  if {[llength $parts] == 1} {
+    if {!$keep_reached} {
+      puts "clock gate [$gate getName]: moved among its [llength $points] registers"
+    }
+    continue
   }
-  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  incr split_gates
-  puts "clock gate [$gate getName]: [llength $far] of [expr {[llength [$output getITerms]] + [llength $far] - 1}] registers to its copy"
+
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $keep} continue
+    set part [lindex $parts $index]
+    set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy_$index]
+    set net [odb::dbNet_create $block [$output getName]_copy_$index]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[points_centroid $part]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  puts [format "clock gate %s: %d registers in %d parts%s" [$gate getName] [llength $points] \
+    [llength $parts] [expr {$keep_reached ? "" : ", gate moved"}]]
 }
-puts "clock gates split across macros: $split_gates"
-if {$split_gates > 0} {
+puts "clock gate copies: $gate_copies, gates moved: $gates_moved"
+if {$gate_copies + $gates_moved > 0} {
   detailed_placement
   global_connect
 }
@@ -181,8 +327,13 @@ if {$split_gates > 0} {
 # and hold repair on those wires put up to 15 delay cells into pix_clk's
 # register paths, which then missed setup by 3.5 ns once routed. The trees
 # are built without the rule.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+#
+# The clock gates and their copies, over 300 on core_clk, are clustered
+# like the registers, eight within 300 um. At the tree builder's default of
+# four within 1.6 mm the tree above them ran six levels deep.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
   -distance_between_buffers 400 -repair_clock_nets -apply_ndr none
 
 # ----------------------------------------------------------------------------
@@ -846,13 +997,28 @@ dict for {group entry} $skew_schedule {
 
   # A group far from its tap gets a second buffer at the tap, so the long
   # wire has a strong driver and a clean slew.
+  set repeats 0
   if {$best_distance > 300} {
     set launch [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $input] \
       -location $best_location -buffer_name schedule_${group}_launch -net_name schedule_${group}_launch]
+
+    # A launch wire marked repeated gets buf_16 repeaters at most 300 um
+    # apart. The router's choice of layers for the 1.4 mm line_buffer_y_co
+    # wire moved that group between 0.85 and 1.07 ns at global route, where
+    # repeated segments keep to the tree stage's estimate within 10 ps.
+    if {[dict exists $entry launch] && [dict get $entry launch] eq "repeated"} {
+      set group_input [sta::sta_to_db_pin $input]
+      set launch_net [$group_input getNet]
+      lassign [$group_input getAvgXY] found input_x input_y
+      $group_input disconnect
+      set repeats [connect_far $block $macro_boxes $group_input [list $input_x $input_y] $launch_net \
+        schedule_${group}_launch]
+    }
     set input [get_pins [get_full_name $launch]/A]
   }
   dict set group_inputs $group $input
-  puts [format "schedule %-20s tap %s, %.0f um" $group [$best getName] $best_distance]
+  puts [format "schedule %-20s tap %s, %.0f um, %d launch repeaters" $group [$best getName] \
+    $best_distance $repeats]
 }
 estimate_parasitics -placement
 

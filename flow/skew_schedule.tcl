@@ -12,6 +12,7 @@ set skew_schedule {
     clock  core_clk
     pins   {*u_lb0/u_macro/A_CLK *u_lb1/u_macro/A_CLK}
     target 1.10
+    launch repeated
     path   "LB0 and LB1 read data into the R1 capture register, and their input hold"
   }
   line_buffer_cg {
