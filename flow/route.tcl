@@ -46,6 +46,39 @@ proc repair_mode {mode checks} {
 # router knows: a buffer made straight in the database there stopped the
 # next legalization with signal 11 in the router's dirty-net callback
 # (attempt pass4e).
+# Late pins of one net, in clusters that span at most 100 um (width plus
+# height). A net can reach pins far apart: in pass13 one pix_clk leaf fed the
+# pixel FIFO's synchronizers and registers 1,100 um south-west of them, and
+# three buf_16 in turn, each at the centroid of both, left 0.21 ns edges at
+# the synchronizers. Each cluster now gets its own buffer, and a net whose
+# pins are split at the widest gap between them on either axis.
+proc leaf_clusters {points limit} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $limit} {
+    return [list $points]
+  }
+  set widest -1
+  foreach axis {1 2} {
+    set sorted_axis [lsort -integer -index $axis $points]
+    for {set i 1} {$i < [llength $sorted_axis]} {incr i} {
+      set gap [expr {[lindex $sorted_axis $i $axis] - [lindex $sorted_axis $i-1 $axis]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set sorted $sorted_axis
+        set split $i
+      }
+    }
+  }
+  return [concat [leaf_clusters [lrange $sorted 0 $split-1] $limit] \
+                 [leaf_clusters [lrange $sorted $split end] $limit]]
+}
+
 proc repair_clock_leaves {limit {routed 0}} {
   set late [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -69,37 +102,55 @@ proc repair_clock_leaves {limit {routed 0}} {
       continue
     }
 
-    set x 0
-    set y 0
+    set points {}
     foreach pin $pins {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
+      lappend points [list $pin $pin_x $pin_y]
     }
-    set index 0
-    while {[$block findInst clock_leaf_$index] ne "NULL"} {
-      incr index
+    # Where the pins fall apart, the cluster nearest the driver stays on its
+    # net, which the others' wires no longer load, and is judged again in
+    # the next round.
+    set feed [[sta::sta_to_db_pin $output] getNet]
+    lassign [[sta::sta_to_db_pin $output] getAvgXY] found driver_x driver_y
+    set clusters {}
+    foreach cluster [leaf_clusters $points [expr {100 * $units}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 1}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point 2}]] / [llength $cluster]}]
+      lappend clusters [list $cluster $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
-    if {$routed} {
-      insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $pins \
-        -location [list [expr {double($x) / [llength $pins] / $units}] [expr {double($y) / [llength $pins] / $units}]] \
-        -buffer_name clock_leaf_$index -net_name clock_leaf_${index}_net
-      puts "clock leaf $net: [llength $pins] pins behind clock_leaf_$index"
-      continue
+    if {[llength $clusters] > 1} {
+      set clusters [lrange [lsort -real -index 3 $clusters] 1 end]
     }
-    set buffer [odb::dbInst_create $block $strong clock_leaf_$index]
-    set leaf [odb::dbNet_create $block clock_leaf_${index}_net]
-    $leaf setSigType CLOCK
-    foreach pin $pins {
-      set iterm [sta::sta_to_db_pin $pin]
-      $iterm disconnect
-      $iterm connect $leaf
+    foreach entry $clusters {
+      lassign $entry cluster x y
+      set cluster_pins [lmap point $cluster {lindex $point 0}]
+      set index 0
+      while {[$block findInst clock_leaf_$index] ne "NULL"} {
+        incr index
+      }
+      if {$routed} {
+        insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $cluster_pins \
+          -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+          -buffer_name clock_leaf_$index -net_name clock_leaf_${index}_net
+        puts [format "clock leaf %s: %d pins behind clock_leaf_%d at (%.0f, %.0f)" $net \
+          [llength $cluster_pins] $index [expr {$x / $units}] [expr {$y / $units}]]
+        continue
+      }
+      set buffer [odb::dbInst_create $block $strong clock_leaf_$index]
+      set leaf [odb::dbNet_create $block clock_leaf_${index}_net]
+      $leaf setSigType CLOCK
+      foreach pin $cluster_pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm X] connect $leaf
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      puts [format "clock leaf %s: %d pins behind clock_leaf_%d at (%.0f, %.0f)" $net \
+        [llength $cluster_pins] $index [expr {$x / $units}] [expr {$y / $units}]]
     }
-    [$buffer findITerm A] connect [[sta::sta_to_db_pin $output] getNet]
-    [$buffer findITerm X] connect $leaf
-    $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-    $buffer setPlacementStatus PLACED
-    puts "clock leaf $net: [llength $pins] pins behind clock_leaf_$index"
   }
   return [dict size $late]
 }
