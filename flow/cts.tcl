@@ -452,7 +452,26 @@ foreach inst [$block getInsts] {
   lappend tree_buffers $inst
 }
 
+# Tree nets above a net: the driver's input net, then on up, through buffers
+proc net_ancestors {net} {
+  set found {}
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend found $net
+  }
+  return $found
+}
+
 # Far loads of each tree buffer, grouped by the net that will feed them
+set channel_delay_per_um 0.00044
+set channel_buffer_delay 0.14
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set feeds [dict create]
 foreach inst $tree_buffers {
   set output [$inst findITerm X]
@@ -470,20 +489,40 @@ foreach inst $tree_buffers {
   }
   if {[llength $far] == 0} continue
   set input_net [[$inst findITerm A] getNet]
-  set source [net_driver $input_net]
   set feed $net
 
-  # The input net takes the copy only within the fanout limit of 8. In
-  # pass9 a tx_word_clk copy took clkbuf_1_0_0_tx_word_clk to nine loads,
-  # the one fanout miss of its sign-off run.
-  set loads [llength [lsearch -all [lmap iterm [$input_net getITerms] {$iterm isInputSignal}] 1]]
-  if {[dict exists $feeds [$input_net getName]]} {
-    incr loads [llength [dict get $feeds [$input_net getName]]]
-  }
-  if {$source ne "" && $loads < 8} {
+  # The copy hangs on the driver's input net or a net above it, whichever
+  # brings the copy's output nearest the driver's own, at 0.44 ps per um of
+  # repeated wire to the mouth and 0.14 ns for the copy. On its output the
+  # copy adds a level and its repeaters after the tree was balanced: in
+  # pass14's placement with the gate copies, the registers beside the rate
+  # models came 0.35 to 0.48 ns after the mean (2.845 ns) behind two such
+  # copies, each hung one level low because its input net was full.
+  # A net takes a copy only within the fanout limit of 8. In pass9 a
+  # tx_word_clk copy took clkbuf_1_0_0_tx_word_clk to nine loads, the one
+  # fanout miss of its sign-off run.
+  set target [arrival [get_pins [$inst getName]/X] slow]
+  set best_error [expr {$channel_buffer_delay + $channel_delay_per_um *
+                        [tcl::mathfunc::max {*}[lmap point $points {
+                          expr {(abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y)) / double($units)}
+                        }]]}]
+  foreach candidate [lrange [concat [list $input_net] [net_ancestors $input_net]] 0 2] {
+    set source [net_driver $candidate]
+    if {$source eq ""} continue
+    set loads [llength [lsearch -all [lmap iterm [$candidate getITerms] {$iterm isInputSignal}] 1]]
+    if {[dict exists $feeds [$candidate getName]]} {
+      incr loads [llength [dict get $feeds [$candidate getName]]]
+    }
+    if {$loads >= 8} continue
     lassign [$source getAvgXY] found source_x source_y
-    if {[mouth $macro_boxes $core $source_x $source_y $points] ne ""} {
-      set feed $input_net
+    set location [mouth $macro_boxes $core $source_x $source_y $points]
+    if {$location eq ""} continue
+    set distance [expr {(abs([lindex $location 0] - $source_x) + abs([lindex $location 1] - $source_y)) / double($units)}]
+    set source_pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set estimate [expr {[arrival $source_pin slow] + $channel_delay_per_um * $distance + $channel_buffer_delay}]
+    if {abs($estimate - $target) < $best_error} {
+      set feed $candidate
+      set best_error [expr {abs($estimate - $target)}]
     }
   }
   dict lappend feeds [$feed getName] [list $inst $far $points]
@@ -606,21 +645,6 @@ set behind 0
 # their loads. A lone copy takes the same kind of feed where a tree net
 # above its own comes 0.1 ns nearer that arrival.
 
-# Tree nets above a net: the driver's input net, then on up, through buffers
-proc net_ancestors {net} {
-  set found {}
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} break
-    lappend found $net
-  }
-  return $found
-}
-
 # Repeated line from a net's driver to a point; returns the net at the point
 proc repeated_line {block macros location feed name} {
   set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_probe]
@@ -630,8 +654,6 @@ proc repeated_line {block macros location feed name} {
   return $net
 }
 
-set channel_delay_per_um 0.00044
-set channel_buffer_delay 0.14
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
