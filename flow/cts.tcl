@@ -87,16 +87,21 @@ dict for {group entry} $skew_schedule {
 }
 
 # ----------------------------------------------------------------------------
-# Clock gates split across macros
+# Clock gate copies
 # ----------------------------------------------------------------------------
 
 # A clock gate whose registers lie on both sides of a macro column gets a
-# tree whose leaves run round the column: in pass3 and pass4 the line
-# buffer's capture gates had registers below u_lb1 and above u_lb2, and one
-# leaf carried 12.6 ns of slew on global-route wires. Registers that a macro
-# separates from their gate move to a copy of the gate placed among them,
-# with the same clock, enable and scan enable, so that each side gets a tree
-# of its own.
+# tree whose leaves run round the column. In pass3 and pass4 one leaf of the
+# line buffer's capture gates carried 12.6 ns of slew on global-route wires,
+# and in pass13 a gate beside u_lb1, with 30 of its 32 registers in the
+# channel across it, set the latest core_clk arrival. Each gate's registers
+# are divided into parts that span at most 500 um (width plus height) and in
+# which no straight line between two registers crosses a macro. Every part
+# but the one that the gate keeps moves to a copy of the gate placed among
+# its registers, with the same clock, enable and scan enable, so that each
+# part gets a tree of its own.
+
+# Opposite sides of a macro, both within its x or y extent
 proc separated {macros x0 y0 x1 y1} {
   foreach box $macros {
     lassign $box left bottom right top
@@ -112,6 +117,106 @@ proc separated {macros x0 y0 x1 y1} {
   return 0
 }
 
+proc line_crosses {macros x0 y0 x1 y1} {
+  set dx [expr {double($x1 - $x0)}]
+  set dy [expr {double($y1 - $y0)}]
+  foreach box $macros {
+    lassign $box left bottom right top
+    set enter 0.0
+    set leave 1.0
+    foreach {p q} [list [expr {-$dx}] [expr {$x0 - $left}] $dx [expr {$right - $x0}] \
+                        [expr {-$dy}] [expr {$y0 - $bottom}] $dy [expr {$top - $y0}]] {
+      if {$p == 0} {
+        if {$q <= 0} {
+          set leave -1.0
+          break
+        }
+        continue
+      }
+      set t [expr {$q / $p}]
+      if {$p < 0} {
+        set enter [expr {max($enter, $t)}]
+      } else {
+        set leave [expr {min($leave, $t)}]
+      }
+    }
+    if {$enter < $leave} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Points are {iterm x y}
+proc points_box {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+               [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc points_centroid {points} {
+  set x [mean [lmap point $points {lindex $point 1}]]
+  set y [mean [lmap point $points {lindex $point 2}]]
+  return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc part_cut {macros points} {
+  lassign [points_box $points] x0 y0 x1 y1
+  set near {}
+  foreach box $macros {
+    lassign $box left bottom right top
+    if {$left < $x1 && $right > $x0 && $bottom < $y1 && $top > $y0} {
+      lappend near $box
+    }
+  }
+  if {[llength $near] == 0} {
+    return 0
+  }
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] iterm xi yi
+    for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+      lassign [lindex $points $j] iterm xj yj
+      if {[line_crosses $near $xi $yi $xj $yj]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# A wide part is halved along its longer side. A part that a macro cuts is
+# divided at the widest gap between its registers on either axis, which is
+# where the macro stands.
+proc gate_parts {macros points limit} {
+  if {[llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [points_box $points] x0 y0 x1 y1
+  if {[llength $points] >= 4 && ($x1 - $x0) + ($y1 - $y0) > $limit} {
+    set index [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set sorted [lsort -integer -index $index $points]
+    set split [expr {[llength $sorted] / 2}]
+  } elseif {[part_cut $macros $points]} {
+    set widest -1
+    foreach axis {1 2} {
+      set sorted_axis [lsort -integer -index $axis $points]
+      for {set i 1} {$i < [llength $sorted_axis]} {incr i} {
+        set gap [expr {[lindex $sorted_axis $i $axis] - [lindex $sorted_axis $i-1 $axis]}]
+        if {$gap > $widest} {
+          set widest $gap
+          set sorted $sorted_axis
+          set split $i
+        }
+      }
+    }
+  } else {
+    return [list $points]
+  }
+  return [concat [gate_parts $macros [lrange $sorted 0 $split-1] $limit] \
+                 [gate_parts $macros [lrange $sorted $split end] $limit]]
+}
+
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -121,46 +226,87 @@ foreach inst [$block getInsts] {
 }
 
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
-set split_gates 0
-foreach gate [$block getInsts] {
-  if {[$gate getMaster] ne $gate_master} continue
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master} {
+    lappend gates $inst
+  }
+}
+set gate_copies 0
+set gates_moved 0
+foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   if {$output eq "NULL"} continue
-  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
-  set far {}
+  set points {}
   foreach iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    if {$found && [separated $macro_boxes $gate_x $gate_y $x $y]} {
-      lappend far $iterm
+    if {$found} {
+      lappend points [list $iterm $x $y]
     }
   }
-  if {[llength $far] == 0} continue
+  if {[llength $points] == 0} continue
+  set parts [gate_parts $macro_boxes $points [expr {500 * $units}]]
 
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
+  # The gate keeps the nearest part that it reaches without crossing a
+  # macro. Where it reaches none, it moves to the nearest part.
+  lassign [[$gate findITerm GCLK] getAvgXY] found gate_x gate_y
+  set keep ""
+  set keep_reached 0
+  set best 1e18
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    set part [lindex $parts $index]
+    lassign [points_centroid $part] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set reached 1
+    foreach point $part {
+      if {[line_crosses $macro_boxes $gate_x $gate_y {*}[lrange $point 1 2]]} {
+        set reached 0
+        break
+      }
+    }
+    if {$reached > $keep_reached || ($reached == $keep_reached && $distance < $best)} {
+      set keep $index
+      set keep_reached $reached
+      set best $distance
+    }
   }
-  set copy [odb::dbInst_create $block $gate_master [$gate getName]_far]
-  set net [odb::dbNet_create $block [$output getName]_far]
-  foreach pin {CLK GATE SCE} {
-    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  if {!$keep_reached} {
+    lassign [points_centroid [lindex $parts $keep]] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gates_moved
   }
-  [$copy findITerm GCLK] connect $net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
+  if {[llength $parts] == 1} {
+    if {!$keep_reached} {
+      puts "clock gate [$gate getName]: moved among its [llength $points] registers"
+    }
+    continue
   }
-  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  incr split_gates
-  puts "clock gate [$gate getName]: [llength $far] of [expr {[llength [$output getITerms]] + [llength $far] - 1}] registers to its copy"
+
+  for {set index 0} {$index < [llength $parts]} {incr index} {
+    if {$index == $keep} continue
+    set part [lindex $parts $index]
+    set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy_$index]
+    set net [odb::dbNet_create $block [$output getName]_copy_$index]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach point $part {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation {*}[points_centroid $part]
+    $copy setPlacementStatus PLACED
+    incr gate_copies
+  }
+  puts [format "clock gate %s: %d registers in %d parts%s" [$gate getName] [llength $points] \
+    [llength $parts] [expr {$keep_reached ? "" : ", gate moved"}]]
 }
-puts "clock gates split across macros: $split_gates"
-if {$split_gates > 0} {
+puts "clock gate copies: $gate_copies, gates moved: $gates_moved"
+if {$gate_copies + $gates_moved > 0} {
   detailed_placement
   global_connect
 }
@@ -181,8 +327,13 @@ if {$split_gates > 0} {
 # and hold repair on those wires put up to 15 delay cells into pix_clk's
 # register paths, which then missed setup by 3.5 ns once routed. The trees
 # are built without the rule.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+#
+# The clock gates and their copies, over 300 on core_clk, are clustered
+# like the registers, eight within 300 um. At the tree builder's default of
+# four within 1.6 mm the tree above them ran six levels deep.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_16 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 300 \
   -distance_between_buffers 400 -repair_clock_nets -apply_ndr none
 
 # ----------------------------------------------------------------------------
@@ -301,7 +452,26 @@ foreach inst [$block getInsts] {
   lappend tree_buffers $inst
 }
 
+# Tree nets above a net: the driver's input net, then on up, through buffers
+proc net_ancestors {net} {
+  set found {}
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} break
+    lappend found $net
+  }
+  return $found
+}
+
 # Far loads of each tree buffer, grouped by the net that will feed them
+set channel_delay_per_um 0.00044
+set channel_buffer_delay 0.14
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set feeds [dict create]
 foreach inst $tree_buffers {
   set output [$inst findITerm X]
@@ -319,20 +489,40 @@ foreach inst $tree_buffers {
   }
   if {[llength $far] == 0} continue
   set input_net [[$inst findITerm A] getNet]
-  set source [net_driver $input_net]
   set feed $net
 
-  # The input net takes the copy only within the fanout limit of 8. In
-  # pass9 a tx_word_clk copy took clkbuf_1_0_0_tx_word_clk to nine loads,
-  # the one fanout miss of its sign-off run.
-  set loads [llength [lsearch -all [lmap iterm [$input_net getITerms] {$iterm isInputSignal}] 1]]
-  if {[dict exists $feeds [$input_net getName]]} {
-    incr loads [llength [dict get $feeds [$input_net getName]]]
-  }
-  if {$source ne "" && $loads < 8} {
+  # The copy hangs on the driver's input net or a net above it, whichever
+  # brings the copy's output nearest the driver's own, at 0.44 ps per um of
+  # repeated wire to the mouth and 0.14 ns for the copy. On its output the
+  # copy adds a level and its repeaters after the tree was balanced: in
+  # pass14's placement with the gate copies, the registers beside the rate
+  # models came 0.35 to 0.48 ns after the mean (2.845 ns) behind two such
+  # copies, each hung one level low because its input net was full.
+  # A net takes a copy only within the fanout limit of 8. In pass9 a
+  # tx_word_clk copy took clkbuf_1_0_0_tx_word_clk to nine loads, the one
+  # fanout miss of its sign-off run.
+  set target [arrival [get_pins [$inst getName]/X] slow]
+  set best_error [expr {$channel_buffer_delay + $channel_delay_per_um *
+                        [tcl::mathfunc::max {*}[lmap point $points {
+                          expr {(abs([lindex $point 0] - $driver_x) + abs([lindex $point 1] - $driver_y)) / double($units)}
+                        }]]}]
+  foreach candidate [lrange [concat [list $input_net] [net_ancestors $input_net]] 0 2] {
+    set source [net_driver $candidate]
+    if {$source eq ""} continue
+    set loads [llength [lsearch -all [lmap iterm [$candidate getITerms] {$iterm isInputSignal}] 1]]
+    if {[dict exists $feeds [$candidate getName]]} {
+      incr loads [llength [dict get $feeds [$candidate getName]]]
+    }
+    if {$loads >= 8} continue
     lassign [$source getAvgXY] found source_x source_y
-    if {[mouth $macro_boxes $core $source_x $source_y $points] ne ""} {
-      set feed $input_net
+    set location [mouth $macro_boxes $core $source_x $source_y $points]
+    if {$location eq ""} continue
+    set distance [expr {(abs([lindex $location 0] - $source_x) + abs([lindex $location 1] - $source_y)) / double($units)}]
+    set source_pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+    set estimate [expr {[arrival $source_pin slow] + $channel_delay_per_um * $distance + $channel_buffer_delay}]
+    if {abs($estimate - $target) < $best_error} {
+      set feed $candidate
+      set best_error [expr {abs($estimate - $target)}]
     }
   }
   dict lappend feeds [$feed getName] [list $inst $far $points]
@@ -455,21 +645,6 @@ set behind 0
 # their loads. A lone copy takes the same kind of feed where a tree net
 # above its own comes 0.1 ns nearer that arrival.
 
-# Tree nets above a net: the driver's input net, then on up, through buffers
-proc net_ancestors {net} {
-  set found {}
-  while 1 {
-    set driver [net_driver $net]
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} break
-    lappend found $net
-  }
-  return $found
-}
-
 # Repeated line from a net's driver to a point; returns the net at the point
 proc repeated_line {block macros location feed name} {
   set probe [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] ${name}_probe]
@@ -479,8 +654,6 @@ proc repeated_line {block macros location feed name} {
   return $net
 }
 
-set channel_delay_per_um 0.00044
-set channel_buffer_delay 0.14
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -804,13 +977,16 @@ proc tree_nets {clock} {
 }
 
 # Each group hangs on the tree net that reaches its buffer earliest, taking
-# about 0.8 ps per um of wire to the group. Nets already at the fanout limit
-# are passed over.
+# about 0.8 ps per um of wire to the group, or 0.6 ps per um for a repeated
+# launch, repeaters included (line_buffer_y_co: 0.87 ns over 1,422 um on
+# pass14's placement). Nets already at the fanout limit are passed over.
 set group_inputs [dict create]
 dict for {group entry} $skew_schedule {
   set clock [dict get $entry clock]
   set pins [dict get $group_pins $group]
   lassign [centroid $pins] x y
+  set repeated [expr {[dict exists $entry launch] && [dict get $entry launch] eq "repeated"}]
+  set per_um [expr {$repeated ? 0.0006 : 0.0008}]
   set best ""
   set best_estimate 1e9
   foreach net [tree_nets $clock] {
@@ -825,7 +1001,7 @@ dict for {group entry} $skew_schedule {
     if {$driver eq ""} continue
     lassign [centroid [list $driver]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set estimate [expr {[arrival $driver slow] + 0.0008 * $distance}]
+    set estimate [expr {[arrival $driver slow] + $per_um * $distance}]
     if {$estimate < $best_estimate} {
       set best $net
       set best_estimate $estimate
@@ -846,13 +1022,28 @@ dict for {group entry} $skew_schedule {
 
   # A group far from its tap gets a second buffer at the tap, so the long
   # wire has a strong driver and a clean slew.
+  set repeats 0
   if {$best_distance > 300} {
     set launch [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [list $input] \
       -location $best_location -buffer_name schedule_${group}_launch -net_name schedule_${group}_launch]
+
+    # A launch wire marked repeated gets buf_16 repeaters at most 300 um
+    # apart. The router's choice of layers for the 1.4 mm line_buffer_y_co
+    # wire moved that group between 0.85 and 1.07 ns at global route, where
+    # repeated segments keep to the tree stage's estimate within 10 ps.
+    if {$repeated} {
+      set group_input [sta::sta_to_db_pin $input]
+      set launch_net [$group_input getNet]
+      lassign [$group_input getAvgXY] found input_x input_y
+      $group_input disconnect
+      set repeats [connect_far $block $macro_boxes $group_input [list $input_x $input_y] $launch_net \
+        schedule_${group}_launch]
+    }
     set input [get_pins [get_full_name $launch]/A]
   }
   dict set group_inputs $group $input
-  puts [format "schedule %-20s tap %s, %.0f um" $group [$best getName] $best_distance]
+  puts [format "schedule %-20s tap %s, %.0f um, %d launch repeaters" $group [$best getName] \
+    $best_distance $repeats]
 }
 estimate_parasitics -placement
 
@@ -909,7 +1100,10 @@ puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" {*}[balance_gap]]
 # ----------------------------------------------------------------------------
 
 # Delay cells go ahead of each group's first buffer, at the tap, until the
-# next one would pass the target.
+# next one would pass the target. A weak cell ahead of a buf_16 launch gives
+# more than its step (a buf_1 took rate_model from 1.35 to 1.54 ns on
+# pass14's placement), so a cell that takes a group more than 0.05 ns past
+# its target comes out again.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.60
   sg13g2_dlygate4sd1_1 0.30
@@ -922,12 +1116,17 @@ dict for {group entry} $skew_schedule {
   set index 0
   dict for {cell step} $delay_cells {
     while {[group_mean $pins slow] + $step <= $target + 0.03} {
-      incr index
       set input [dict get $group_inputs $group]
       lassign [centroid [list $input]] x y
-      insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
-        -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
+        -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay]
       estimate_parasitics -placement
+      if {[group_mean $pins slow] > $target + 0.05} {
+        remove_buffers [get_cells [get_full_name $delay]]
+        estimate_parasitics -placement
+        break
+      }
+      incr index
     }
   }
   puts [format "schedule %-20s target %.3f  arrival %.3f ns  %d delay cells" \
