@@ -977,13 +977,16 @@ proc tree_nets {clock} {
 }
 
 # Each group hangs on the tree net that reaches its buffer earliest, taking
-# about 0.8 ps per um of wire to the group. Nets already at the fanout limit
-# are passed over.
+# about 0.8 ps per um of wire to the group, or 0.6 ps per um for a repeated
+# launch, repeaters included (line_buffer_y_co: 0.87 ns over 1,422 um on
+# pass14's placement). Nets already at the fanout limit are passed over.
 set group_inputs [dict create]
 dict for {group entry} $skew_schedule {
   set clock [dict get $entry clock]
   set pins [dict get $group_pins $group]
   lassign [centroid $pins] x y
+  set repeated [expr {[dict exists $entry launch] && [dict get $entry launch] eq "repeated"}]
+  set per_um [expr {$repeated ? 0.0006 : 0.0008}]
   set best ""
   set best_estimate 1e9
   foreach net [tree_nets $clock] {
@@ -998,7 +1001,7 @@ dict for {group entry} $skew_schedule {
     if {$driver eq ""} continue
     lassign [centroid [list $driver]] driver_x driver_y
     set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set estimate [expr {[arrival $driver slow] + 0.0008 * $distance}]
+    set estimate [expr {[arrival $driver slow] + $per_um * $distance}]
     if {$estimate < $best_estimate} {
       set best $net
       set best_estimate $estimate
@@ -1028,7 +1031,7 @@ dict for {group entry} $skew_schedule {
     # apart. The router's choice of layers for the 1.4 mm line_buffer_y_co
     # wire moved that group between 0.85 and 1.07 ns at global route, where
     # repeated segments keep to the tree stage's estimate within 10 ps.
-    if {[dict exists $entry launch] && [dict get $entry launch] eq "repeated"} {
+    if {$repeated} {
       set group_input [sta::sta_to_db_pin $input]
       set launch_net [$group_input getNet]
       lassign [$group_input getAvgXY] found input_x input_y
@@ -1097,7 +1100,10 @@ puts [format "core_clk less axi_clk  slow %.3f  fast %.3f ns" {*}[balance_gap]]
 # ----------------------------------------------------------------------------
 
 # Delay cells go ahead of each group's first buffer, at the tap, until the
-# next one would pass the target.
+# next one would pass the target. A weak cell ahead of a buf_16 launch gives
+# more than its step (a buf_1 took rate_model from 1.35 to 1.54 ns on
+# pass14's placement), so a cell that takes a group more than 0.05 ns past
+# its target comes out again.
 set delay_cells {
   sg13g2_dlygate4sd3_1 0.60
   sg13g2_dlygate4sd1_1 0.30
@@ -1110,12 +1116,17 @@ dict for {group entry} $skew_schedule {
   set index 0
   dict for {cell step} $delay_cells {
     while {[group_mean $pins slow] + $step <= $target + 0.03} {
-      incr index
       set input [dict get $group_inputs $group]
       lassign [centroid [list $input]] x y
-      insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
-        -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay
+      set delay [insert_buffer -buffer_cell $cell -load_pins [list $input] -location [list $x $y] \
+        -buffer_name schedule_${group}_delay -net_name schedule_${group}_delay]
       estimate_parasitics -placement
+      if {[group_mean $pins slow] > $target + 0.05} {
+        remove_buffers [get_cells [get_full_name $delay]]
+        estimate_parasitics -placement
+        break
+      }
+      incr index
     }
   }
   puts [format "schedule %-20s target %.3f  arrival %.3f ns  %d delay cells" \

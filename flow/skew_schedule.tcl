@@ -5,7 +5,9 @@
 
 # Targets are late arrivals at the slow corner in ns, with the constraints'
 # derates, measured from the clock port. Each group is driven by its own
-# buffer beside its pins and taken off the register tree.
+# buffer beside its pins and taken off the register tree. A group marked
+# "launch repeated" is fed from its tap through buf_16 repeaters, so that
+# its long wire times the same on the router's layers as at the tree stage.
 
 set skew_schedule {
   line_buffer_y_co {
@@ -19,6 +21,7 @@ set skew_schedule {
     clock  core_clk
     pins   {*u_lb2/u_macro/A_CLK}
     target 1.35
+    launch repeated
     path   "LB2 read data into the R1 capture register, and its input hold"
   }
   rate_buffer_read {
@@ -31,6 +34,7 @@ set skew_schedule {
     clock  core_clk
     pins   {*u_rm0/u_macro/A_CLK *u_rm0/u_macro/B_CLK *u_rm1/u_macro/A_CLK *u_rm1/u_macro/B_CLK}
     target 1.40
+    launch repeated
     path   "RM read data through the C3 update into the C4 result register"
   }
   rate_buffer_write {
