@@ -607,20 +607,31 @@ the path out. The present schedule has none.
 
 The core_clk insertion delay stays within 2.7 ns, scheduled offsets
 included, and skew within 0.6 ns per domain outside the scheduled groups.
-The register trees are built first, without the scheduled sinks. Clusters
-hold at most eight sinks, because the kit's fanout limit of 8 binds clock
-nets too, and trunk repeaters stand 400 um apart. A sg13g2_buf_16 drives
+The register trees are built first, without the scheduled sinks. A clock
+gate whose registers span more than 500 um (width plus height), or lie on
+both sides of a macro, first gets a copy for each further part of them,
+placed among that part, so that every part has a short tree of its own.
+Clusters hold at most eight sinks, because the kit's fanout limit of 8
+binds clock nets too, the gates are clustered eight within 300 um, and
+trunk repeaters stand 400 um apart. A sg13g2_buf_16 drives
 400 um of clock wire in about 0.13 ns, the delay that every repeater costs
 at a 100 um spacing, and the wider spacing took the core_clk insertion
 delay on the placed design from 3.93 to 2.77 ns. Each clock port then
 drives one sg13g2_buf_16 at its pin. Each group hangs on the tree net that
-reaches its buffer earliest, and the design is legalized.
+reaches its buffer earliest, and the design is legalized. The line buffer
+and rate model groups are fed from their taps through sg13g2_buf_16
+repeaters at most 300 um apart, because a repeated wire times the same on
+the router's layers as on the tree estimate, where one long wire differed
+by up to 0.3 ns once routed.
 
 Registers that a macro separates from their tree buffer move to a copy of
 that buffer among them, fed through the mouth of their channel by
 sg13g2_buf_16 repeaters at most 300 um apart along a path that crosses no
 macro, since Metal5 crosses the macros only east to west and Metal4 is
-blocked over them. Copies whose loads share one channel share one feed,
+blocked over them. Each copy hangs on its buffer's input net or one of
+the two nets above it, whichever brings the copy's output nearest the
+buffer's own, so that the repeaters do not make its registers late.
+Copies whose loads share one channel share one feed,
 tapped from the tree net whose estimated arrival at the mouth matches the
 copied buffers' own input arrival, so that the channel's registers keep
 their place in the tree's arrival spread. After global routing, branches
