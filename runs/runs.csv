@@ -74,3 +74,5 @@ pass14,global route of pass14 (stopped with GRT-0116 after 100 extra iterations)
 pass13-signoff,whole sign-off run of pass13 (signoff 1.6d on 87d37c3; slow setup and fast hold),-3.816,-1831,0.047,0,0,2305159,full_pass_10.rst
 tree-split-tree,tree stage with gate copies and clustering on pass14's placement (after repair; endpoint TNS of the repair log),-3.351,-388.4,,,,,full_pass_10.rst
 tree-split,global route of the tree-split trial (stopped with GRT-0116),,,,57,,,full_pass_10.rst
+clock-tree-tree,tree stage of branch clock-tree on pass14's placement (after repair; endpoint TNS of the repair log),-3.348,-380.0,,,,,clock_tree_pass14.rst
+clock-tree,global route of branch clock-tree on pass14's placement (after repair),-3.92,-776.3,0.05,0,,,clock_tree_pass14.rst
