@@ -174,14 +174,14 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Signals stay on Metal2 to Metal5. Metal2 carries the cell pins' access, so
-# it gives up half of its capacity. Holding back 0.30 of Metal3 and 0.15 of
-# Metal5 left 57 overflows in the colour history's block with the placement
-# density cap; 0.20 and 0.05 route it with none.
+# it gives up most of its capacity. The frozen RTL's placement still had
+# overflow after 60 extra iterations with 0.50, 0.20, 0.15 and 0.05 held
+# back on Metal2 to Metal5, and routes with none after 20 at the values below.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.50
-set_global_routing_layer_adjustment Metal3 0.20
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4 0.10
+set_global_routing_layer_adjustment Metal5 0.00
 
 # Clock leaves first, on placement wires, so that the router and the data
 # repair see their final edges. Global routing's incremental mode stopped
