@@ -76,3 +76,10 @@ tree-split-tree,tree stage with gate copies and clustering on pass14's placement
 tree-split,global route of the tree-split trial (stopped with GRT-0116),,,,57,,,full_pass_10.rst
 clock-tree-tree,tree stage of branch clock-tree on pass14's placement (after repair; endpoint TNS of the repair log),-3.348,-380.0,,,,,clock_tree_pass14.rst
 clock-tree,global route of branch clock-tree on pass14's placement (after repair),-3.92,-776.3,0.05,0,,,clock_tree_pass14.rst
+g1,global route alone of pass14's tree database with Metal3 0.25 and Metal5 0.10 held back (after repair),-3.80,-1277.96,0.04,0,,,full_pass_10.rst
+g2,global route alone of pass14's tree database with Metal3 0.20 and Metal5 0.05 held back (after repair),-3.74,-993.19,0.02,0,,,full_pass_10.rst
+pass15-place,detail placement of 1b08a97 (rate-control range tests; after repair; endpoint TNS of the repair log),-2.017,-142.7,,,,,full_pass_11.rst
+pass16-place,detail placement of the frozen RTL 78f9cd9 on the flow of 33c8950 (after repair; endpoint TNS of the repair log),-1.674,-140.5,,,,,full_pass_11.rst
+pass16-tree,tree stage of pass16 (after repair; endpoint TNS of the repair log),-2.200,-137.3,,,,,full_pass_11.rst
+pass16-gr1,global route of pass16 with 0.50/0.20/0.15/0.05 held back (stopped at extra iteration 61 of 100, still removing overflow),,,,,,,full_pass_11.rst
+pass16-gr,global route of pass16's tree database with 0.45/0.15/0.10/0 held back (run g3; 4 threads; after repair),-2.51,-776.17,0.05,0,,,full_pass_11.rst
