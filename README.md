@@ -24,94 +24,68 @@ doc/integration.rst.
 
 ## Status
 
-The design is **not signed off**. The run of record is pass13: the RTL of
-this commit, laid out with the flow of 10302b3 (routed, filled, ECO stage,
-GDS) and taken through the whole sign-off command (signoff 1.6d, run
-pass13-signoff on 87d37c3). Its verdict was SIGNOFF FAIL: size, slack and
-electrical open, clocks, crossings and record failed, and the other 23
-checks passed (runs/full_pass_10.rst, section 3). The crossings failure was
-two merged register names missing from the crossing list, now listed; the
-record failure was the figures' move from the frozen RTL's record. Both
-were run again on pass13 with the record (run pass13-record on fca4162,
-section 4): crossings and lock pass, and runs/signoff.csv holds pass13's
-figures. The clock-pin slew miss failed the clocks check in both runs,
-and signoff/pending now lists it; size, slack and electrical stay open.
+The design is **not signed off**. The RTL is frozen at 78f9cd9 with its
+outline, a core of 2,741.76 x 1,829.52 um at 53.95% (doc/spec.rst, section
+9.1). Since the last sign-off run (pass13-signoff on 87d37c3,
+runs/full_pass_10.rst), the rate control forms no carry chain in its group
+loop (range tests as carry outs, a select tree for the range entry, the
+scaled model fed by carry-save pairs), and a failed frame after a dropped
+picture start no longer discards the complete picture before it
+(runs/full_pass_11.rst, sections 1 and 2). The tree stage copies clock
+gates whose registers are spread or cut by a macro, the route stage gives
+each cluster of late clock pins its own leaf buffer, and three scheduled
+groups take repeated launches (runs/clock_tree_pass14.rst).
 
-The flow at this commit differs from pass13's in one step: global
-placement caps the routability mode's target density at 0.60 (de6ac8e),
-which the CI floorplan check needs (the region of u_lb2 read 66.1% against
-65% without it, 64.1% with it). With the cap, run pass14 of the same RTL
-placed at -3.002 ns on core_clk and then **failed global routing**: 57
-overflows, one track in each of 56 gcells of the colour history's block
-(runs/full_pass_10.rst, section 2). Global routing of pass14's tree database with
-less capacity held back on Metal3 and Metal5 (0.20 and 0.05) ended with no overflow and -3.74 ns
-after repair (runs/full_pass_10.rst, section 5), and the flow now takes that setting; no run
-has yet gone through detailed routing with it.
-
-The RTL was repaired after the last sign-off of the frozen RTL
-(runs/full_pass_9.rst, section 1): the rate-control scale is held in 19
-bits with a carry-save scaled model, a damaged picture no longer decodes
-bytes of the next picture's start word, core_rst_n just before the
-raster's release no longer lets the next picture in mid-frame, a dropped
-start word no longer discards the complete picture before it,
-PERF_CYCLES counts every written group, the PERF registers and the
-rate-model snapshot take axi_rst_n alone, and fast rx and decoder events
-reach the register file as counts by handshake. Each repair has a bench
-check that fails on the frozen RTL (a83347c).
+Run pass16 lays out the frozen RTL with the flow of this commit. It places
+at -1.674 ns on core_clk (pass13: -2.673 ns; the frozen RTL of before the
+repairs, pass12: -1.811 ns), reads -2.200 ns after the tree stage and
+-2.51 ns after global routing, with no overflow (runs/full_pass_11.rst,
+section 4). No routed, extracted or sign-off figure of pass16 is recorded
+at this commit, so the sign-off figures below are still pass13's, of the
+RTL before these changes, and are marked so.
 
 Closed:
 
-- Bench on this commit: all twelve runs pass (19 of 19 items), 28.2 s of
-  simulation; the workload run measures 345.03 Mpixel/s at the bench's
-  8.695 ns period, 768 groups in 768 counted cycles (345.00 at 115 MHz
-  exactly), against 345.0. The rate-control run covers five PPS whose
-  scale passes 63 (up to 178), the forward run a slice whose scale passes
-  3584, and the truncated run an underrun count of known length.
-- pass13 sign-off: hold at every corner in both modes (worst +0.047 ns at
-  fast), DRC with no violation, LVS, RTL against the final netlist,
-  equivalence, gate-level simulation (24 of 24 runs), coverage (99.74% of
-  lines, 98.34% of branches), mutants (90% and 95%), antenna, IR drop
-  (0.245%), power (66.10 mW), routing (10.51 m, no violation), placement,
-  macros, grid, structure, corners, parasitics, sdc, constrained and
-  exceptions pass.
-- Own checks of pass13: scan flush through all twelve chains (0
-  mismatches), the four-state reset simulation (0 unknown), hold-buffer
-  area (1.14%) and TopMetal2 spacing pass. On each corner's parasitics the
-  axi_clk balance (+0.036 ns slow, -0.028 ns fast), the rx_word_clk,
-  tx_word_clk and axi_clk skews (0.433, 0.221, 0.275 ns) and five of the
-  seven scheduled groups meet their limits.
-- Floorplan: 54.0% starting utilization on a 3:2 core, macros in facing
-  pairs, pins on their edges, twelve scan chains within their clock domains.
+- Bench on this commit: all twelve runs pass (19 of 19 items), 35.1 s of
+  simulation on a loaded machine (limit 40 s); the workload run measures
+  345.03 Mpixel/s at the bench's 8.695 ns period (345.00 at 115 MHz
+  exactly), against 345.0. Coverage (99.74% of lines, 98.71% of branches)
+  and mutants (28 of 30 and 19 of 20 caught) pass on 78f9cd9.
+- Floorplan and flow checks of CI on pass16's placed database: 53.95%
+  starting utilization on the fixed 3:2 core, every region under 65%
+  (LB2 channel 63.5%), pins on their edges, twelve scan chains within
+  their clock domains, signals on Metal2 to Metal5.
+- pass13-signoff (RTL before these changes): hold, DRC, LVS, RTL against
+  the final netlist, equivalence, gate-level simulation (24 of 24 runs),
+  antenna, IR drop (0.245%), power (66.10 mW), routing, placement, macros,
+  grid, structure, corners, parasitics, sdc, constrained and exceptions
+  pass; the own checks (scan flush, four-state reset, hold buffers,
+  TopMetal2) pass.
 
-Open (each miss of pass13 stands in signoff/pending with its figure):
+Open (each miss stands in signoff/pending with its figure):
 
-- Size: 114,921 logic cells (127,843 synthesized) against the 32,000
-  planned and the size check's ceiling of 64,050. The slice decoder holds
-  about seven tenths of them: the indexed colour history with three
+- Size: 114,921 logic cells in pass13 against the 32,000 planned and the
+  size check's ceiling of 64,050; the frozen RTL adds the rate control's
+  carry-save rows (1.569 mm2 of cells against 1.527). The slice decoder
+  holds about seven tenths of them: the indexed colour history with three
   move-to-front inserts a cycle and the three speculative substream
   parsers that one group a cycle needs. NUM_STREAMS is 4, the setting
   nearest the plan; no function was cut.
-- core_clk setup: -3.816 ns at slow in the decoder's rate control (the
-  offset unit's results through the carry-save level sum and the range
-  select into the rate-control state), 1,709 endpoints, TNS -1,831 ns. The
-  placed target (-0.43 ns) has been missed by four attempts on the frozen
-  RTL; the repaired RTL places at -2.673 ns (pass13) and -3.002 ns with
-  the density cap (pass14).
-- Electrical: slew at u_fb1's A_DIN[29] (0.635 ns against 0.595) and
-  capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM pins.
-- Clock-pin slew at typical: 206.6 ps against 150 ps at the two flops of
-  one pixel FIFO synchronizer, whose leaf buffer stands at the centroid of
-  pins about 800 um apart.
-- Clock tree on each corner's parasitics: core_clk insertion 3.391 ns
-  (limit 2.7 ns), core_clk skew 1.031 ns and pix_clk skew 0.629 ns (limit
-  0.6 ns), and the scheduled groups rate_model (+0.379 ns) and
-  line_buffer_y_co (-0.296 ns) outside 150 ps. Clock gates whose registers
-  lie across the macros are not split by the tree stage; a change that
-  splits them (branch tree-split) gives 2.845 ns and 0.826 ns on a tree
-  estimate, with no routed run.
-- Utilization: 189 of the 354 windows of 100 um over the 65% density
-  limit (worst 103.7%): the limit follows from the size miss.
-- Global routing of the current flow fails on this RTL (pass14, above).
+- core_clk setup: pass13 -3.816 ns routed; pass16 -2.51 ns at global
+  route, with the worst paths now in the parse loop (u_entropy into
+  u_front_end). The placed target (-0.43 ns) has been missed by four
+  attempts on the RTL before the repairs; pass16 places at -1.674 ns.
+- Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
+  and capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM
+  pins; the ECO stage keeps no margin on the SRAM pins' limits.
+- Clock tree (pass13, routed): clock-pin slew at typical 206.6 ps against
+  150 ps, core_clk insertion 3.391 ns (limit 2.7), core_clk and pix_clk
+  skew 1.031 and 0.629 ns (limit 0.6), rate_model and line_buffer_y_co
+  +0.379 and -0.296 ns off their schedule. pass16's tree, on global-route
+  estimates, gives core_clk's latest register 2.481 ns and every
+  scheduled group within 0.09 ns; no routed figure of it is recorded.
+- Utilization (pass13): 189 of the 354 windows of 100 um over the 65%
+  density limit (worst 103.7%): the limit follows from the size miss.
 - Weaknesses found and not mended: the pixel FIFO's write side clears at
   core_rst_n about two pix_clk cycles before its read side, so the read
   side could see stale groups for a cycle if the two synchronizers settle
@@ -121,30 +95,34 @@ Open (each miss of pass13 stands in signoff/pending with its figure):
   one spurious event at a reset; the bench has no mid-picture underrun of
   known length; the bit-40 case of the scaled model rests on the model's
   derivation keeping a smooth picture below overflow; control mutant 101
-  (pixel_out's underrun send) survives.
+  (pixel_out's underrun send) survives; no bench case restores the
+  rate buffer's damaged state after a failed frame that carries a kept
+  start.
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
 
 ## Targets and measured results
 
 The table lists every target of the specification with its measured
-figure. Every figure is of run pass13 (this RTL, flow of 10302b3) unless
-another run is named; sign-off figures are from pass13-signoff, clock-tree
-figures from the own checks on each corner's parasitics.
+figure and the run that gave it. pass16 is the frozen RTL on this
+commit's flow, so far through global routing; pass13 and pass13-signoff
+are the routed layout and sign-off run of the RTL before the rate-control
+and rate-buffer changes (runs/full_pass_10.rst), and their clock-tree
+figures come from the own checks on each corner's parasitics.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 at the bench's 8.695 ns (345.00 at 115 MHz) | bench on this commit |
 | Standard cells | about 32,000 (ceiling 64,050) | 114,921 logic cells, 127,843 synthesized | pass13-signoff |
-| Starting utilization | 54%, 3:2 | 54% on a 2,716.8 x 1,814.4 um core (69.8% final) | pass13-signoff |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -3.816 routed; -2.673 placed | pass13-signoff; pass13 |
+| Starting utilization | 54%, 3:2 | 53.95% on the fixed 2,741.76 x 1,829.52 um core | pass16 |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.51 at global route; pass13: -3.816 routed | pass16; pass13-signoff |
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
-| Global and detailed routing | no overflow, no violation | none, none (pass14 of the current flow: 57 overflows) | pass13; pass14 |
-| core_clk insertion delay | at most 2.7 ns | 3.391 ns slow | pass13 |
+| Global and detailed routing | no overflow, no violation | no overflow at global route; pass13: none, none | pass16; pass13 |
+| core_clk insertion delay | at most 2.7 ns | 2.481 ns on global-route estimates; pass13: 3.391 ns routed | pass16; pass13 |
 | Skew outside scheduled groups | at most 0.6 ns | core 1.031, axi 0.275, rx 0.433, tx 0.221, pix 0.629 ns (slow) | pass13 |
 | axi_clk mean arrival against core_clk | within 0.15 ns | +0.036 ns slow, -0.028 ns fast | pass13 |
-| Scheduled arrivals against the schedule | within 150 ps | five groups within 110 ps; rate_model +379, line_buffer_y_co -296 ps | pass13 |
+| Scheduled arrivals against the schedule | within 150 ps | every group within 90 ps on global-route estimates; pass13: rate_model +379, line_buffer_y_co -296 ps routed | pass16; pass13 |
 | Clock-pin slew, typical | at most 150 ps | 206.6 ps, 6 of 12,158 pins over | pass13-signoff |
 | Port-register skew | 2% of the period or 300 ps of the mean | 0.235 ns worst | pass13-signoff |
 | Hold buffers | under 8% of cell area | 1.14% | pass13 |
@@ -157,7 +135,7 @@ figures from the own checks on each corner's parasitics.
 | Reset, four-state simulation | no control output unknown | 0 unknown | pass13 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
 | Bench | every run passes | 12 of 12 runs, 19 of 19 items | this commit |
-| Bench runtime | under 40 s | 28.2 s | this commit |
+| Bench runtime | under 40 s | 35.1 s on a loaded machine | this commit |
 
 ## Tools
 
