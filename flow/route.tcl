@@ -174,11 +174,13 @@ source $platform_dir/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Signals stay on Metal2 to Metal5. Metal2 carries the cell pins' access, so
-# it gives up most of its capacity. The frozen RTL's placement still had
-# overflow after 60 extra iterations with 0.50, 0.20, 0.15 and 0.05 held
-# back on Metal2 to Metal5, and routes with none after 20 at the values below.
+# it gives up half of its capacity; at 0.45 detailed routing still had
+# 3,830 violations, mostly Metal2 shorts, after nine iterations. The frozen
+# RTL's placement still had overflow after 60 extra iterations with 0.20,
+# 0.15 and 0.05 held back on Metal3 to Metal5, and routes with none after
+# 46 at the values below.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.10
 set_global_routing_layer_adjustment Metal5 0.00

@@ -123,3 +123,48 @@ At global route the estimates give core_clk's latest register 2.481 ns, and the 
 within 0.09 ns of their targets (rate_model 1.454 against 1.40, line_buffer_y_co 1.014 against
 1.10).
 
+
+5. Detailed routing of pass16
+-----------------------------
+
+Detailed routing on the database of run g3 (14 threads) converged slowly and was stopped after its
+ninth iteration, 110 minutes in. Most violations stayed on Metal2:
+
+.. table:: Violations after each iteration of pass16's detailed routing.
+
+   =========  ==========
+   Iteration  Violations
+   =========  ==========
+   0          94,434
+   1          54,279
+   2          50,911
+   3          13,333
+   4          8,321
+   5          6,441
+   6          5,370
+   7          4,751
+   8          3,830
+   =========  ==========
+
+.. code-block:: text
+
+   Viol/Layer      Metal2 Metal3 Metal4 Metal5
+   Metal Spacing      984    152    135     10
+   Short             1781    368    260    140
+
+pass13, routed with half of Metal2 held back, had 61,991 violations after the first iteration and
+24 after the fifth. Holding back 0.45 of Metal2 let global routing put more wire on Metal2 than
+the detailed router can place beside the cells' pin access. Run g4 routed pass16's tree database
+again with Metal2 at 0.50 and Metal3 to Metal5 at 0.15, 0.10 and 0 (2 threads): no overflow after
+46 extra iterations, Metal2 62.74%, Metal3 57.66%, Metal4 28.12% and Metal5 18.12% used, 13.12 m of
+wire, and -2.58 ns before repair. The flow takes these values.
+
+After repair, g4 reads -2.38 ns (TNS -729.0 ns) and hold +0.02 ns. Its detailed routing was
+started at this record's commit, with no iteration finished.
+
+6. Not run
+----------
+
+No detailed-routed, extracted or signed-off database of the frozen RTL exists yet: the ECO stage,
+the GDS, the own checks and the sign-off run of pass16 were not reached. The routed figures that
+the README and signoff/pending give are therefore pass13's, of the RTL before these changes.

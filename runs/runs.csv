@@ -83,3 +83,5 @@ pass16-place,detail placement of the frozen RTL 78f9cd9 on the flow of 33c8950 (
 pass16-tree,tree stage of pass16 (after repair; endpoint TNS of the repair log),-2.200,-137.3,,,,,full_pass_11.rst
 pass16-gr1,global route of pass16 with 0.50/0.20/0.15/0.05 held back (stopped at extra iteration 61 of 100, still removing overflow),,,,,,,full_pass_11.rst
 pass16-gr,global route of pass16's tree database with 0.45/0.15/0.10/0 held back (run g3; 4 threads; after repair),-2.51,-776.17,0.05,0,,,full_pass_11.rst
+pass16-dr,detailed routing of pass16 on run g3's database (14 threads; stopped after iteration 8 of the optimization),,,,,3830,,full_pass_11.rst
+g4,global route of pass16's tree database with 0.50/0.15/0.10/0 held back (2 threads; after repair),-2.38,-729.03,0.02,0,,,full_pass_11.rst
