@@ -36,13 +36,16 @@ gates whose registers are spread or cut by a macro, the route stage gives
 each cluster of late clock pins its own leaf buffer, and three scheduled
 groups take repeated launches (runs/clock_tree_pass14.rst).
 
-Run pass16 lays out the frozen RTL with the flow of this commit. It places
-at -1.674 ns on core_clk (pass13: -2.673 ns; the frozen RTL of before the
-repairs, pass12: -1.811 ns), reads -2.200 ns after the tree stage and
--2.51 ns after global routing, with no overflow (runs/full_pass_11.rst,
-section 4). No routed, extracted or sign-off figure of pass16 is recorded
-at this commit, so the sign-off figures below are still pass13's, of the
-RTL before these changes, and are marked so.
+Run pass16 lays out the frozen RTL. It places at -1.674 ns on core_clk
+(pass13: -2.673 ns; the RTL before the repairs, pass12: -1.811 ns) and
+reads -2.200 ns after the tree stage. Its global route with this commit's
+layer capacities (run g4) ends with no overflow at -2.38 ns after repair.
+Its detailed routing, on an earlier global route that held back less of
+Metal2, still had 3,830 violations after nine iterations and was stopped
+(runs/full_pass_11.rst, sections 4 to 6). No routed, extracted or
+sign-off figure of the frozen RTL exists at this commit, so the routed and
+sign-off figures below are pass13's, of the RTL before these changes, and
+are marked so.
 
 Closed:
 
@@ -71,9 +74,10 @@ Open (each miss stands in signoff/pending with its figure):
   move-to-front inserts a cycle and the three speculative substream
   parsers that one group a cycle needs. NUM_STREAMS is 4, the setting
   nearest the plan; no function was cut.
-- core_clk setup: pass13 -3.816 ns routed; pass16 -2.51 ns at global
-  route, with the worst paths now in the parse loop (u_entropy into
-  u_front_end). The placed target (-0.43 ns) has been missed by four
+- core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
+  route (g4), with the worst paths now in the parse loop (u_entropy into
+  u_front_end).
+- Detailed routing of the frozen RTL: not finished (pass16, above). The placed target (-0.43 ns) has been missed by four
   attempts on the RTL before the repairs; pass16 places at -1.674 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
   and capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM
@@ -104,8 +108,9 @@ Open (each miss stands in signoff/pending with its figure):
 ## Targets and measured results
 
 The table lists every target of the specification with its measured
-figure and the run that gave it. pass16 is the frozen RTL on this
-commit's flow, so far through global routing; pass13 and pass13-signoff
+figure and the run that gave it. pass16 is the frozen RTL, placed and routed
+globally with this commit's flow (its global route with this commit's
+layer capacities is run g4); pass13 and pass13-signoff
 are the routed layout and sign-off run of the RTL before the rate-control
 and rate-buffer changes (runs/full_pass_10.rst), and their clock-tree
 figures come from the own checks on each corner's parasitics.
@@ -115,10 +120,10 @@ figures come from the own checks on each corner's parasitics.
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 at the bench's 8.695 ns (345.00 at 115 MHz) | bench on this commit |
 | Standard cells | about 32,000 (ceiling 64,050) | 114,921 logic cells, 127,843 synthesized | pass13-signoff |
 | Starting utilization | 54%, 3:2 | 53.95% on the fixed 2,741.76 x 1,829.52 um core | pass16 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.51 at global route; pass13: -3.816 routed | pass16; pass13-signoff |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.38 at global route; pass13: -3.816 routed | pass16, g4; pass13-signoff |
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
-| Global and detailed routing | no overflow, no violation | no overflow at global route; pass13: none, none | pass16; pass13 |
+| Global and detailed routing | no overflow, no violation | no overflow at global route, detailed routing not finished; pass13: none, none | g4, pass16; pass13 |
 | core_clk insertion delay | at most 2.7 ns | 2.481 ns on global-route estimates; pass13: 3.391 ns routed | pass16; pass13 |
 | Skew outside scheduled groups | at most 0.6 ns | core 1.031, axi 0.275, rx 0.433, tx 0.221, pix 0.629 ns (slow) | pass13 |
 | axi_clk mean arrival against core_clk | within 0.15 ns | +0.036 ns slow, -0.028 ns fast | pass13 |
