@@ -85,9 +85,9 @@ Open (each miss stands in signoff/pending with its figure):
 - Clock tree (pass13, routed): clock-pin slew at typical 206.6 ps against
   150 ps, core_clk insertion 3.391 ns (limit 2.7), core_clk and pix_clk
   skew 1.031 and 0.629 ns (limit 0.6), rate_model and line_buffer_y_co
-  +0.379 and -0.296 ns off their schedule. pass16's tree, on global-route
-  estimates, gives core_clk's latest register 2.481 ns and every
-  scheduled group within 0.09 ns; no routed figure of it is recorded.
+  +0.379 and -0.296 ns off their schedule. pass16's tree, on the global-route
+  estimates of run g4, gives core_clk's latest register 2.463 ns and
+  every scheduled group within 0.10 ns; no routed figure of it exists.
 - Utilization (pass13): 189 of the 354 windows of 100 um over the 65%
   density limit (worst 103.7%): the limit follows from the size miss.
 - Weaknesses found and not mended: the pixel FIFO's write side clears at
@@ -124,10 +124,10 @@ figures come from the own checks on each corner's parasitics.
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
 | Global and detailed routing | no overflow, no violation | no overflow at global route, detailed routing not finished; pass13: none, none | g4, pass16; pass13 |
-| core_clk insertion delay | at most 2.7 ns | 2.481 ns on global-route estimates; pass13: 3.391 ns routed | pass16; pass13 |
+| core_clk insertion delay | at most 2.7 ns | 2.463 ns on global-route estimates; pass13: 3.391 ns routed | g4; pass13 |
 | Skew outside scheduled groups | at most 0.6 ns | core 1.031, axi 0.275, rx 0.433, tx 0.221, pix 0.629 ns (slow) | pass13 |
 | axi_clk mean arrival against core_clk | within 0.15 ns | +0.036 ns slow, -0.028 ns fast | pass13 |
-| Scheduled arrivals against the schedule | within 150 ps | every group within 90 ps on global-route estimates; pass13: rate_model +379, line_buffer_y_co -296 ps routed | pass16; pass13 |
+| Scheduled arrivals against the schedule | within 150 ps | every group within 100 ps on global-route estimates; pass13: rate_model +379, line_buffer_y_co -296 ps routed | g4; pass13 |
 | Clock-pin slew, typical | at most 150 ps | 206.6 ps, 6 of 12,158 pins over | pass13-signoff |
 | Port-register skew | 2% of the period or 300 ps of the mean | 0.235 ns worst | pass13-signoff |
 | Hold buffers | under 8% of cell area | 1.14% | pass13 |
