@@ -159,8 +159,10 @@ again with Metal2 at 0.50 and Metal3 to Metal5 at 0.15, 0.10 and 0 (2 threads): 
 46 extra iterations, Metal2 62.74%, Metal3 57.66%, Metal4 28.12% and Metal5 18.12% used, 13.12 m of
 wire, and -2.58 ns before repair. The flow takes these values.
 
-After repair, g4 reads -2.38 ns (TNS -729.0 ns) and hold +0.02 ns. Its detailed routing was
-started at this record's commit, with no iteration finished.
+After repair, g4 reads -2.38 ns (TNS -729.0 ns) and hold +0.02 ns. Its detailed routing (14
+threads) went from 90,701 violations after the first iteration to 1,248 after the eleventh
+(48,295, 45,213, 11,892, 7,567, 5,528, 4,387, 3,802, 3,033 and 2,581 between), faster than with
+Metal2 at 0.45 but far slower than pass13, and had not finished at this record's commit.
 
 6. Not run
 ----------

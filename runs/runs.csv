@@ -85,3 +85,4 @@ pass16-gr1,global route of pass16 with 0.50/0.20/0.15/0.05 held back (stopped at
 pass16-gr,global route of pass16's tree database with 0.45/0.15/0.10/0 held back (run g3; 4 threads; after repair),-2.51,-776.17,0.05,0,,,full_pass_11.rst
 pass16-dr,detailed routing of pass16 on run g3's database (14 threads; stopped after iteration 8 of the optimization),,,,,3830,,full_pass_11.rst
 g4,global route of pass16's tree database with 0.50/0.15/0.10/0 held back (2 threads; after repair),-2.38,-729.03,0.02,0,,,full_pass_11.rst
+g4-dr,detailed routing of run g4's database (14 threads; unfinished; violations after the 11th iteration),,,,,1248,,full_pass_11.rst
