@@ -258,7 +258,45 @@ foreach check {max_slew max_capacitance} {
     dict set remaining [get_full_name $net] [list $net $driver]
   }
 }
+
+# SRAM pins within a tenth of their limits
+# Sign-off holds SRAM pins to the range of their tables (0.5952 ns of input
+# slew, 64 fF of output load), and the nets that this stage routes again can
+# move a pin across it: pass13 met every SRAM limit here before its repair,
+# and failed sign-off at u_fb1's A_DIN[29] (0.635 ns) and u_rm0's
+# A_DOUT[10] (64.78 fF, a limit that Liberty does not state). Such pins are
+# buffered as if over their limits.
+set sram_slew_limit 0.5952
+set sram_load_limit 0.064e-12
+set near_limit 0
 set units [[ord::get_db_block] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1 || [[sta::sta_to_db_net $net] isSpecial]} continue
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
+    set direction [get_property $pin direction]
+    if {$direction eq "input" && [get_property $pin slew_max] > 0.9 * $sram_slew_limit} {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_load load_x load_y
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found_driver driver_x driver_y
+      if {$found_load && $found_driver &&
+          abs($load_x - $driver_x) + abs($load_y - $driver_y) > 200 * $units} {
+        dict set far_loads [get_full_name $pin] $pin
+      } else {
+        dict set remaining [get_full_name $net] [list $net $driver]
+      }
+      incr near_limit
+    } elseif {$direction eq "output"
+              && [sta::Net_capacitance $net [sta::cmd_scene] max] > 0.9 * $sram_load_limit} {
+      dict set remaining [get_full_name $net] [list $net $driver]
+      incr near_limit
+    }
+  }
+}
+puts "eco: $near_limit SRAM pins within a tenth of their slew or load limit"
+
 dict for {name objects} $remaining {
   lassign $objects net driver
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
