@@ -86,3 +86,6 @@ pass16-gr,global route of pass16's tree database with 0.45/0.15/0.10/0 held back
 pass16-dr,detailed routing of pass16 on run g3's database (14 threads; stopped after iteration 8 of the optimization),,,,,3830,,full_pass_11.rst
 g4,global route of pass16's tree database with 0.50/0.15/0.10/0 held back (2 threads; after repair),-2.38,-729.03,0.02,0,,,full_pass_11.rst
 g4-dr,detailed routing of run g4's database (14 threads; unfinished; violations after the 11th iteration),,,,,1248,,full_pass_11.rst
+g4-guides-regions,guides made again from g4's database with region adjustments (8 threads; run stopped in detailed routing),,,,8073,,,full_pass_12.rst
+pass17-guides,guides made again from g4's database at 0.50/0.30/0.15/0 (8 threads),,,,336,,,full_pass_12.rst
+pass17-dr,detailed routing of run g4's database on pass17's guides (14 threads; 43 iterations),,,,,0,,full_pass_12.rst
