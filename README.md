@@ -40,12 +40,13 @@ Run pass16 lays out the frozen RTL. It places at -1.674 ns on core_clk
 (pass13: -2.673 ns; the RTL before the repairs, pass12: -1.811 ns) and
 reads -2.200 ns after the tree stage. Its global route with this commit's
 layer capacities (run g4) ends with no overflow at -2.38 ns after repair.
-Its detailed routing, on an earlier global route that held back less of
-Metal2, still had 3,830 violations after nine iterations and was stopped
-(runs/full_pass_11.rst, sections 4 to 6). No routed, extracted or
-sign-off figure of the frozen RTL exists at this commit, so the routed and
-sign-off figures below are pass13's, of the RTL before these changes, and
-are marked so.
+Run pass17 takes g4's database on: the detailed-route stage makes its own
+guides with more of Metal3 and Metal4 held back, and detailed routing ends
+with no violation after 43 iterations (runs/full_pass_12.rst). Antenna
+repair, fill, the ECO stage, the GDS and the sign-off run of pass17 had
+not finished at this commit, so no routed timing, extracted or sign-off
+figure of the frozen RTL exists yet; the routed and sign-off figures below
+are pass13's, of the RTL before these changes, and are marked so.
 
 Closed:
 
@@ -77,11 +78,13 @@ Open (each miss stands in signoff/pending with its figure):
 - core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
   route (g4), with the worst paths now in the parse loop (u_entropy into
   u_front_end).
-- Detailed routing of the frozen RTL: not finished (pass16, above). The placed target (-0.43 ns) has been missed by four
+- Placement slack: the placed target (-0.43 ns) has been missed by four
   attempts on the RTL before the repairs; pass16 places at -1.674 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
   and capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM
-  pins; the ECO stage keeps no margin on the SRAM pins' limits.
+  pins. The ECO stage now buffers SRAM pins within a tenth of their limits
+  (22 pins on pass13's parasitics, both misses among them); pass17 has not
+  reached it at this commit.
 - Clock tree (pass13, routed): clock-pin slew at typical 206.6 ps against
   150 ps, core_clk insertion 3.391 ns (limit 2.7), core_clk and pix_clk
   skew 1.031 and 0.629 ns (limit 0.6), rate_model and line_buffer_y_co
@@ -110,7 +113,7 @@ Open (each miss stands in signoff/pending with its figure):
 The table lists every target of the specification with its measured
 figure and the run that gave it. pass16 is the frozen RTL, placed and routed
 globally with this commit's flow (its global route with this commit's
-layer capacities is run g4); pass13 and pass13-signoff
+layer capacities is run g4), and pass17 its detailed routing; pass13 and pass13-signoff
 are the routed layout and sign-off run of the RTL before the rate-control
 and rate-buffer changes (runs/full_pass_10.rst), and their clock-tree
 figures come from the own checks on each corner's parasitics.
@@ -123,7 +126,7 @@ figures come from the own checks on each corner's parasitics.
 | core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.38 at global route; pass13: -3.816 routed | pass16, g4; pass13-signoff |
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
-| Global and detailed routing | no overflow, no violation | no overflow at global route, detailed routing not finished; pass13: none, none | g4, pass16; pass13 |
+| Global and detailed routing | no overflow, no violation | no overflow at global route; no violation after detailed routing; pass13: none, none | g4; pass17; pass13 |
 | core_clk insertion delay | at most 2.7 ns | 2.463 ns on global-route estimates; pass13: 3.391 ns routed | g4; pass13 |
 | Skew outside scheduled groups | at most 0.6 ns | core 1.031, axi 0.275, rx 0.433, tx 0.221, pix 0.629 ns (slow) | pass13 |
 | axi_clk mean arrival against core_clk | within 0.15 ns | +0.036 ns slow, -0.028 ns fast | pass13 |
