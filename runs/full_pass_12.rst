@@ -86,3 +86,24 @@ u_rm0's A_DOUT[10] (64.78 fF). The ECO stage now treats an SRAM pin within a ten
 as over it (a004d62): an input pin gets a buf_8 beside it when its driver is 200 um away or more
 and at its driver otherwise, an output net a buf_8 at the macro. On pass13's final parasitics the
 rule picks 22 pins, both misses among them.
+
+4. Trial: a density cap on the history's block
+----------------------------------------------
+
+The overflow that the guides keep lies in the colour history's block. A partial placement
+blockage of 45% over x 1,780 to 2,752 um, y 852 to 1,360 um was tried in a clone of 28fc2fb
+(floorplan to detail placement, 4 threads) and judged by a global route of the placed database
+alone (no tree; 0.50, 0.30, 0.15 and 0 held back, 30 extra iterations, 4 threads), against the
+same route of pass16's placed database:
+
+.. table:: Global route of the placed database, final overflow (gcell edges).
+
+   ==================  ========  ==========
+   Placement           Overflow  Wire
+   ==================  ========  ==========
+   pass16              153       13.00 m
+   45% cap on block    63        13.50 m
+   ==================  ========  ==========
+
+The cap takes about three fifths of the overflow away for 3.9% more wire. It is not part of the
+flow: pass17 routes with no violation without it, and a new placement would need a new layout.
