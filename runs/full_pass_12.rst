@@ -87,7 +87,32 @@ as over it (a004d62): an input pin gets a buf_8 beside it when its driver is 200
 and at its driver otherwise, an output net a buf_8 at the macro. On pass13's final parasitics the
 rule picks 22 pins, both misses among them.
 
-4. Trial: a density cap on the history's block
+4. ECO stage of pass17
+----------------------
+
+Antenna repair took the 244 nets to none in one round (895 diodes in all), and fill followed.
+The ECO stage's extraction of the filled database (157 nets renamed apart from instances of the
+same name) read, before repair:
+
+.. code-block:: text
+
+   mode   corner  setup_wns  setup_tns  hold_wns  hold_tns  slew  cap  fanout
+   shift  slow       23.305      0.000    -0.138    -1.816   303  162      79
+   shift  fast       25.848      0.000    -0.235   -44.948    12   79      79
+   func   slow       -5.690  -4591.148    -0.138    -1.822   303  162      79
+   func   fast        1.560      0.000    -0.235   -44.944    12   79      79
+
+pass13's stage read -4.105 ns with 95 slew and 63 capacitance pins over at slow. The fanout
+counts include the antenna diodes, which the repair takes off their nets. The repair picked 51
+SRAM pins within a tenth of a limit, buffered 184 nets at their drivers and 178 load pins beside
+them, sized rx_word_clk's worst path from -0.460 to +0.225 ns, tx_word_clk's from -0.065 to
++0.223 ns and core_clk's from -2.537 to -2.330 ns on its estimate, and left 1,295 cells new,
+resized or moved and 2,377 nets to route again. Its detailed routing had 119,420 violations 28
+minutes into its first iteration (pass13's stage, with 525 nets to route again: 8,866 after
+the first iteration), and had not finished at this record's commit: no final database, GDS,
+own check or sign-off run of pass17 exists yet.
+
+5. Trial: a density cap on the history's block
 ----------------------------------------------
 
 The overflow that the guides keep lies in the colour history's block. A partial placement

@@ -89,3 +89,4 @@ g4-dr,detailed routing of run g4's database (14 threads; unfinished; violations 
 g4-guides-regions,guides made again from g4's database with region adjustments (8 threads; run stopped in detailed routing),,,,8073,,,full_pass_12.rst
 pass17-guides,guides made again from g4's database at 0.50/0.30/0.15/0 (8 threads),,,,336,,,full_pass_12.rst
 pass17-dr,detailed routing of run g4's database on pass17's guides (14 threads; 43 iterations),,,,,0,,full_pass_12.rst
+pass17-eco-before,ECO stage of pass17: extracted filled database before repair (8 threads; func slow setup and fast hold),-5.690,-4591.15,-0.235,,,,full_pass_12.rst

@@ -42,10 +42,13 @@ reads -2.200 ns after the tree stage. Its global route with this commit's
 layer capacities (run g4) ends with no overflow at -2.38 ns after repair.
 Run pass17 takes g4's database on: the detailed-route stage makes its own
 guides with more of Metal3 and Metal4 held back, and detailed routing ends
-with no violation after 43 iterations (runs/full_pass_12.rst). Antenna
-repair, fill, the ECO stage, the GDS and the sign-off run of pass17 had
-not finished at this commit, so no routed timing, extracted or sign-off
-figure of the frozen RTL exists yet; the routed and sign-off figures below
+with no violation after 43 iterations, and antenna repair and fill follow
+(runs/full_pass_12.rst). On the filled database's extraction, before the
+ECO stage's repair, core_clk setup reads -5.690 ns at slow with 303 slew
+and 162 capacitance pins over, and hold -0.235 ns at fast. The ECO
+stage's detailed routing of its 2,377 changed nets, the GDS and the
+sign-off run of pass17 had not finished at this commit, so no repaired
+routed timing or sign-off figure of the frozen RTL exists yet; the routed and sign-off figures below
 are pass13's, of the RTL before these changes, and are marked so.
 
 Closed:
@@ -77,7 +80,7 @@ Open (each miss stands in signoff/pending with its figure):
   nearest the plan; no function was cut.
 - core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
   route (g4), with the worst paths now in the parse loop (u_entropy into
-  u_front_end).
+  u_front_end); pass17 -5.690 ns extracted before the ECO stage's repair.
 - Placement slack: the placed target (-0.43 ns) has been missed by four
   attempts on the RTL before the repairs; pass16 places at -1.674 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
