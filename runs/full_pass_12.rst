@@ -107,10 +107,13 @@ counts include the antenna diodes, which the repair takes off their nets. The re
 SRAM pins within a tenth of a limit, buffered 184 nets at their drivers and 178 load pins beside
 them, sized rx_word_clk's worst path from -0.460 to +0.225 ns, tx_word_clk's from -0.065 to
 +0.223 ns and core_clk's from -2.537 to -2.330 ns on its estimate, and left 1,295 cells new,
-resized or moved and 2,377 nets to route again. Its detailed routing had 119,420 violations 28
-minutes into its first iteration (pass13's stage, with 525 nets to route again: 8,866 after
-the first iteration), and had not finished at this record's commit: no final database, GDS,
-own check or sign-off run of pass17 exists yet.
+resized or moved and 2,377 nets to route again. Its detailed routing had 170,660 violations
+after the first iteration (36 minutes; 59,268 shorts on Metal2 and 64,452 on Metal3) and 152,995
+half way through the second, against 8,866 after the first for pass13's stage, which routed 525
+nets again. It had not finished at this record's commit: no final database, GDS, own check or
+sign-off run of pass17 exists yet. The stage's incremental guides hold back 0.15 of Metal5,
+where the detailed-route stage's guides now hold back none, and its new cells are legalized
+under the kept wires of the cells beside them; either may be the cause, and neither was tested.
 
 5. Trial: a density cap on the history's block
 ----------------------------------------------

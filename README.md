@@ -46,8 +46,9 @@ with no violation after 43 iterations, and antenna repair and fill follow
 (runs/full_pass_12.rst). On the filled database's extraction, before the
 ECO stage's repair, core_clk setup reads -5.690 ns at slow with 303 slew
 and 162 capacitance pins over, and hold -0.235 ns at fast. The ECO
-stage's detailed routing of its 2,377 changed nets, the GDS and the
-sign-off run of pass17 had not finished at this commit, so no repaired
+stage's detailed routing of its 2,377 changed nets had 170,660 violations
+after its first iteration (pass13's stage: 8,866 for 525 nets), and it,
+the GDS and the sign-off run of pass17 had not finished at this commit, so no repaired
 routed timing or sign-off figure of the frozen RTL exists yet; the routed and sign-off figures below
 are pass13's, of the RTL before these changes, and are marked so.
 
