@@ -175,13 +175,15 @@ if {$failing == 0} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Routing layers and capacity as in the routing stage, for the nets that the
-# repair changes
+# Routing layers and capacity as in the detailed-route stage's guides, for
+# the nets that the repair changes. With 0.15 of Metal5 held back here and
+# none there, pass17's stage routed its 2,377 changed nets with 170,660
+# violations after the first iteration.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.00
 
 # New and resized cells need the rows that fill cells hold
 remove_fillers
