@@ -113,7 +113,9 @@ half way through the second, against 8,866 after the first for pass13's stage, w
 nets again. It had not finished at this record's commit: no final database, GDS, own check or
 sign-off run of pass17 exists yet. The stage's incremental guides hold back 0.15 of Metal5,
 where the detailed-route stage's guides now hold back none, and its new cells are legalized
-under the kept wires of the cells beside them; either may be the cause, and neither was tested.
+under the kept wires of the cells beside them; either may be the cause. The first was tested by
+stopping the stage and running it again with Metal5 held back as in the detailed-route stage
+(4c60932).
 
 5. Trial: a density cap on the history's block
 ----------------------------------------------
