@@ -176,9 +176,7 @@ if {$failing == 0} {
 # ----------------------------------------------------------------------------
 
 # Routing layers and capacity as in the detailed-route stage's guides, for
-# the nets that the repair changes. With 0.15 of Metal5 held back here and
-# none there, pass17's stage routed its 2,377 changed nets with 170,660
-# violations after the first iteration.
+# the nets that the repair changes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
@@ -188,15 +186,15 @@ set_global_routing_layer_adjustment Metal5 0.00
 # New and resized cells need the rows that fill cells hold
 remove_fillers
 set placed [placement]
-global_route -start_incremental
 
 # Antenna diodes hang on the nets that they protect, and the resizer counts
 # them as loads. On pass3 every one of the 59 nets over the fanout limit of
 # 8 was over only with its diodes (u_axi_regs/place80389 drives 8 cells and
 # 8 diodes), and the sign-off command, which leaves diodes out, finds none.
 # In attempt eco-3 their fanout buffers, sg13g2_buf_1 on 0.25 pF, cost the
-# history loop 2.7 ns. The diodes leave their nets for the repair and
-# return after it.
+# history loop 2.7 ns. The diodes leave their nets for the repair, before
+# the global router watches the database: a net that it sees change is
+# routed again, and its detailed wires with it.
 set block [ord::get_db_block]
 set diodes {}
 foreach inst [$block getInsts] {
@@ -208,6 +206,8 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repair"
+
+global_route -start_incremental
 
 # Slew, capacitance and fanout, with the nets that the repair changes
 # estimated from their Steiner trees. Estimates from the stored guides fail
@@ -384,14 +384,6 @@ repair_timing -hold -hold_margin 0.05
 read_sdc $sdc_dir/shift.sdc
 repair_timing -hold -hold_margin 0.05
 
-foreach {iterm name} $diodes {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name of antenna diode [[$iterm getInst] getName] is gone"
-  }
-  $iterm connect $net
-}
-
 # Only new and resized cells are legalized: every other cell is locked for
 # the placer and given back its status after.
 set held {}
@@ -431,6 +423,25 @@ dict for {name net} $nets {
 }
 puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
 
+# Diodes go back on their nets: on the nets routed again now, so that their
+# guides reach the diodes, and on the others once the global router has
+# stopped watching, so that their wires, which still reach the diodes, stay.
+proc reconnect_diodes {diodes nets rerouted} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {iterm name} $diodes {
+    if {[dict exists $nets $name] != $rerouted} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of antenna diode [[$iterm getInst] getName] is gone"
+    }
+    $iterm connect $net
+    incr count
+  }
+  return $count
+}
+puts "eco: [reconnect_diodes $diodes $nets 1] antenna diodes back on nets routed again"
+
 if {$changed == 0} {
   puts "eco: no cell changed, [file tail $output] is a copy of [file tail $input]"
   file copy -force $input $output
@@ -442,7 +453,27 @@ if {$changed == 0} {
 # Route the changed nets
 # ----------------------------------------------------------------------------
 
-global_route -end_incremental -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
+# The guides of the detailed-route stage overflow in the colour history's
+# block (336 gcell edges in pass17). Without -allow_congestion the
+# incremental router, finding overflow, routes again the nets that cross
+# the overflowing edges as well as the changed ones. pass17's stage, run
+# so, had 170,660 violations after its first detailed-route iteration for
+# 2,377 changed nets, where the whole design's first iteration had 77,523.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
+puts "eco: [reconnect_diodes $diodes $nets 0] antenna diodes back on nets that kept their wires"
+
+# The detailed router routes every signal net without wires. If those are
+# many more than the nets that the repair changed, the guides above took
+# up other nets as well, and the stage stops here rather than route them.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  incr unrouted
+}
+puts "eco: $unrouted signal nets without wires before detailed routing"
+if {$unrouted > [dict size $nets] + 100} {
+  error "eco: $unrouted nets without wires against [dict size $nets] that the repair changed"
+}
 
 # The router keeps every net that still has wires and routes the rest. Its
 # result is saved before the antenna rounds, which rerun pin access over the
