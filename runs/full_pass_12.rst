@@ -115,7 +115,9 @@ sign-off run of pass17 exists yet. The stage's incremental guides hold back 0.15
 where the detailed-route stage's guides now hold back none, and its new cells are legalized
 under the kept wires of the cells beside them; either may be the cause. The first was tested by
 stopping the stage and running it again with Metal5 held back as in the detailed-route stage
-(4c60932).
+(4c60932): 163,631 violations after the first iteration, so it is not the cause. That run was
+stopped in its second iteration, and pass17's databases did not survive the build area, so the
+layout continues as run pass18, the same flow from synthesis on (record "Run pass18").
 
 5. Trial: a density cap on the history's block
 ----------------------------------------------
