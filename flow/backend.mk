@@ -3,11 +3,12 @@
 # Clock tree, routing, GDS and own checks
 # ============================================================================
 
-.PHONY: cts global_route route eco finish checks check-cases signoff
+.PHONY: cts global_route route eco_repair eco finish checks check-cases signoff
 
 cts:          $(RESULTS)/4_1_cts.odb
 global_route: $(RESULTS)/5_1_global_route.odb
 route:        $(RESULTS)/5_3_fill.odb
+eco_repair:   $(RESULTS)/5_4_eco_repair.odb
 eco:          $(RESULTS)/5_4_eco.odb
 finish:       $(RESULTS)/final.gds
 
@@ -22,7 +23,8 @@ $(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/ct
 $(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl flow/buffer_chains.tcl $(SDC)
 $(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
 $(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
-$(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco.tcl $(SDC)
+$(STAMPS)/5_4_eco_repair.sum:   $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco_common.tcl flow/eco_repair.tcl $(SDC)
+$(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_4_eco_repair.odb $(SETUP) flow/eco_common.tcl flow/eco.tcl $(SDC)
 $(STAMPS)/6_finish.sum:         $(RESULTS)/5_4_eco.odb $(SETUP) flow/finish.tcl
 
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/4_1_cts.sum
@@ -39,8 +41,12 @@ $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_3_fill.log flow/antenna.tcl
 
-# The ECO stage repairs hold, slew and capacitance on extracted wires and
-# routes only the nets that it changed.
+# The ECO repairs hold, slew and capacitance on extracted wires and saves
+# the nets that it changed with guides and no wires; the next stage routes
+# only those.
+$(RESULTS)/5_4_eco_repair.odb: $(STAMPS)/5_4_eco_repair.sum
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco_repair.log flow/eco_repair.tcl
+
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/5_4_eco.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_4_eco.log flow/eco.tcl
 

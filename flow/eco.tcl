@@ -1,485 +1,47 @@
 # ============================================================================
 # eco.tcl
-# Timing and design-rule ECO on the routed database
+# Detailed routing of the nets that the ECO repair changed
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 set ::clock_tree_built 1
 
-# ----------------------------------------------------------------------------
-# Procedures
-# ----------------------------------------------------------------------------
-
-# Parasitics of a database file, one SPEF per corner, read into this
-# session. Extraction runs in a session of its own, because it rewrites the
-# wires of the database that it runs on and drops the router's patches. Vias
-# get the resistance of the technology LEF, since the platform's wire model
-# leaves a tenth of it in the database, and the capacitance is scaled to the
-# kit's maximum and minimum RC sets as in the sign-off extraction.
-proc read_extracted {odb label} {
-  global platform_dir reports_dir
-
-  set script [list "read_db $odb"]
-  set lef [open $platform_dir/lef/sg13g2_tech.lef]
-  set layer ""
-  while {[gets $lef line] >= 0} {
-    if {[regexp {^LAYER (\S+)} $line -> layer]} {
-      set cut 0
-    } elseif {[regexp {^\s+TYPE\s+CUT} $line]} {
-      set cut 1
-    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([\d.]+)} $line -> ohms]} {
-      lappend script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
-    } elseif {[regexp "^END $layer\\s*$" $line]} {
-      set layer ""
-    }
-  }
-  close $lef
-
-  set raw $reports_dir/5_4_eco_$label.spef
-  file delete $raw
-  lappend script "define_process_corner -ext_model_index 0 X" \
-    "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules" \
-    "write_spef $raw"
-  set channel [open $reports_dir/5_4_eco_extract_$label.tcl w]
-  puts $channel [join $script "\n"]
-  close $channel
-  exec openroad -no_init -exit -threads [ord::thread_count] \
-    $reports_dir/5_4_eco_extract_$label.tcl >& $reports_dir/5_4_eco_extract_$label.log
-
-  set text ""
-  if {[file exists $raw]} {
-    set channel [open $raw]
-    set text [read $channel]
-    close $channel
-    file delete $raw
-  }
-  if {[string first "*D_NET" $text] < 0} {
-    error "eco: extraction of $odb found no routed net, see $reports_dir/5_4_eco_extract_$label.log"
-  }
-
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    set spef $reports_dir/5_4_eco_${label}_$corner.spef
-    set channel [open $spef w]
-    puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
-    close $channel
-    read_spef -corner $corner $spef
-    file delete $spef
-  }
-  report_parasitic_annotation
-}
-
-# Worst slack, total negative slack and the pins over their slew,
-# capacitance and fanout limits at each corner, under the constraints of one
-# mode
-proc report_figures {label mode} {
-  global reports_dir figures
-  foreach corner {slow fast} {
-    set row [list [worst_slack -corner $corner -max] [total_negative_slack -corner $corner -max] \
-      [worst_slack -corner $corner -min] [total_negative_slack -corner $corner -min]]
-    foreach check {max_slew max_capacitance max_fanout} {
-      set file $reports_dir/5_4_eco_${label}_${mode}_${corner}_$check.rpt
-      report_check_types -scenes $corner -$check -violators -digits 3 > $file
-      set channel [open $file]
-      lappend row [regexp -all {\(VIOLATED\)} [read $channel]]
-      close $channel
-    }
-    dict set figures $label $mode $corner $row
-    puts [format "eco: %-6s %-5s %-5s setup %8.3f %10.3f  hold %8.3f %10.3f  slew %4d  cap %4d  fanout %4d" \
-      $label $mode $corner {*}$row]
-  }
-}
-
-proc report_summary {} {
-  global figures reports_dir
-  set lines [list [format "%-7s %-6s %-6s %9s %11s %9s %11s %6s %6s %6s" \
-    stage mode corner setup_wns setup_tns hold_wns hold_tns slew cap fanout]]
-  dict for {label modes} $figures {
-    dict for {mode corners} $modes {
-      dict for {corner row} $corners {
-        lappend lines [format "%-7s %-6s %-6s %9.3f %11.3f %9.3f %11.3f %6d %6d %6d" $label $mode $corner {*}$row]
-      }
-    }
-  }
-  set channel [open $reports_dir/5_4_eco.txt w]
-  puts $channel [join $lines "\n"]
-  close $channel
-  puts [join $lines "\n"]
-}
-
-# Master, location and orientation of every cell, by name
-proc placement {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-
-set input  $results_dir/5_3_fill.odb
+set input  $results_dir/5_4_eco_repair.odb
 set output $results_dir/5_4_eco.odb
 
 read_db $input
-source $platform_dir/setRC.tcl
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
-
-# A net named like an instance makes the extracted parasitics ambiguous: the
-# name map gives both one index, and the reader takes a node of the net
-# ('name:52') for a pin of the instance. The tree stage of 1f27cf6 names its
-# mouth buffers and repeaters and their nets alike; in pass6 the first
-# extraction of this stage read 997 such nodes as missing pins (STA-1652),
-# which drops part of 46 clock nets' wiring. Such nets take a suffix, and
-# the stage extracts the renamed database.
 set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename [$net getName]_net
-    incr renamed
+foreach name {eco_figures eco_antennas eco_changed} {
+  if {[odb::dbProperty_find $block $name] eq "NULL"} {
+    error "eco: [file tail $input] holds no $name property; run the repair stage again"
   }
 }
-puts "eco: $renamed nets renamed apart from the instances that shared their names"
-if {$renamed > 0} {
-  set input $results_dir/5_4_eco_renamed.odb
-  write_db $input
-}
+set figures  [[odb::dbStringProperty_find $block eco_figures] getValue]
+set antennas [[odb::dbIntProperty_find $block eco_antennas] getValue]
+set changed  [[odb::dbIntProperty_find $block eco_changed] getValue]
+puts "eco: $changed nets changed by the repair, $antennas nets over the antenna ratio before it"
 
-read_extracted $input before
-foreach mode {shift func} {
-  read_sdc $sdc_dir/$mode.sdc
-  report_figures before $mode
-}
-set antennas [check_antennas]
-
-set failing 0
-dict for {mode corners} [dict get $figures before] {
-  dict for {corner row} $corners {
-    lassign $row setup_wns setup_tns hold_wns hold_tns slew capacitance fanout
-    if {$setup_wns < 0 || $hold_wns < 0 || $slew + $capacitance + $fanout > 0} {
-      incr failing
-    }
-  }
-}
-if {$failing == 0} {
-  puts "eco: nothing to repair, [file tail $output] is a copy of [file tail $input]"
-  file copy -force $input $output
-  report_summary
-  exit
-}
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-# Routing layers and capacity as in the detailed-route stage's guides, for
-# the nets that the repair changes
+# Layers and capacity as in the repair stage, for the router and for the
+# antenna repair's guides
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.50
 set_global_routing_layer_adjustment Metal3 0.30
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.00
 
-# New and resized cells need the rows that fill cells hold
-remove_fillers
-set placed [placement]
-
-# Antenna diodes hang on the nets that they protect, and the resizer counts
-# them as loads. On pass3 every one of the 59 nets over the fanout limit of
-# 8 was over only with its diodes (u_axi_regs/place80389 drives 8 cells and
-# 8 diodes), and the sign-off command, which leaves diodes out, finds none.
-# In attempt eco-3 their fanout buffers, sg13g2_buf_1 on 0.25 pF, cost the
-# history loop 2.7 ns. The diodes leave their nets for the repair, before
-# the global router watches the database: a net that it sees change is
-# routed again, and its detailed wires with it.
-set block [ord::get_db_block]
-set diodes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-  set iterm [$inst findITerm A]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} continue
-  lappend diodes $iterm [$net getName]
-  $iterm disconnect
-}
-puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repair"
-
-global_route -start_incremental
-
-# Slew, capacitance and fanout, with the nets that the repair changes
-# estimated from their Steiner trees. Estimates from the stored guides fail
-# on nets that gained an antenna diode after global routing (RSZ-0074, a
-# route to 5 of 6 pins, in run pass1).
-est::set_parasitics_src placement
-repair_design -slew_margin 5 -cap_margin 5
-
-# A net that still breaks a limit is routed around a macro, further than
-# its Steiner tree reaches, so the repair above sees no need. It gets a
-# buf_8 beside its driver, which takes over the routed wire. The names are
-# given because insert_buffer crashes without them (signal 11 in
-# makeNewInstName). The nets over a limit on the extracted wires count as
-# well: in pass9 a line-buffer enable net of 632 fF, whose Steiner tree
-# was under the limit, kept its buf_2 and failed sign-off at 617.8 fF.
-#
-# A slew miss at a load pin is the wire's, not the driver's: in pass11 the
-# buffer beside the driver of u_lb1's A_ADDR[6] kept the long wire to the
-# macro pin, whose slew went from 0.659 to 0.7735 ns. Such a pin, 200 um or
-# more from its driver, gets its buffer beside it, which takes the long wire
-# on its input.
-set remaining {}
-set far_loads {}
-foreach check {max_slew max_capacitance} {
-  report_check_types -$check -violators > $reports_dir/5_4_eco_remaining_$check.rpt
-  set lines {}
-  foreach file [list $reports_dir/5_4_eco_before_func_slow_$check.rpt $reports_dir/5_4_eco_remaining_$check.rpt] {
-    set channel [open $file]
-    lappend lines {*}[split [read $channel] "\n"]
-    close $channel
-  }
-  foreach line $lines {
-    if {![regexp {^(\S+) .*\(VIOLATED\)$} $line -> name]} continue
-    set pin [sta::find_pin $name]
-    if {$pin eq "NULL" || $pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
-    if {$check eq "max_slew" && [get_property $pin direction] eq "input"} {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_load load_x load_y
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found_driver driver_x driver_y
-      set units [[ord::get_db_block] getDbUnitsPerMicron]
-      if {$found_load && $found_driver &&
-          abs($load_x - $driver_x) + abs($load_y - $driver_y) > 200 * $units} {
-        dict set far_loads [get_full_name $pin] $pin
-        continue
-      }
-    }
-    dict set remaining [get_full_name $net] [list $net $driver]
-  }
-}
-
-# SRAM pins within a tenth of their limits
-# Sign-off holds SRAM pins to the range of their tables (0.5952 ns of input
-# slew, 64 fF of output load), and the nets that this stage routes again can
-# move a pin across it: pass13 met every SRAM limit here before its repair,
-# and failed sign-off at u_fb1's A_DIN[29] (0.635 ns) and u_rm0's
-# A_DOUT[10] (64.78 fF, a limit that Liberty does not state). Such pins are
-# buffered as if over their limits.
-set sram_slew_limit 0.5952
-set sram_load_limit 0.064e-12
-set near_limit 0
-set units [[ord::get_db_block] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] != 1 || [[sta::sta_to_db_net $net] isSpecial]} continue
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1 || [sta::is_clock $driver] || [[sta::sta_to_db_net $net] isDoNotTouch]} continue
-    set direction [get_property $pin direction]
-    if {$direction eq "input" && [get_property $pin slew_max] > 0.9 * $sram_slew_limit} {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found_load load_x load_y
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found_driver driver_x driver_y
-      if {$found_load && $found_driver &&
-          abs($load_x - $driver_x) + abs($load_y - $driver_y) > 200 * $units} {
-        dict set far_loads [get_full_name $pin] $pin
-      } else {
-        dict set remaining [get_full_name $net] [list $net $driver]
-      }
-      incr near_limit
-    } elseif {$direction eq "output"
-              && [sta::Net_capacitance $net [sta::cmd_scene] max] > 0.9 * $sram_load_limit} {
-      dict set remaining [get_full_name $net] [list $net $driver]
-      incr near_limit
-    }
-  }
-}
-puts "eco: $near_limit SRAM pins within a tenth of their slew or load limit"
-
-dict for {name objects} $remaining {
-  lassign $objects net driver
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net $net -buffer_name eco_buffer -net_name eco_net \
-    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-puts "eco: [dict size $remaining] nets buffered at their drivers"
-dict for {name pin} $far_loads {
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  if {!$found} continue
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [list $pin] -buffer_name eco_load_buffer \
-    -net_name eco_load_net -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-}
-puts "eco: [dict size $far_loads] load pins over the slew limit buffered beside them"
-
-# Setup by sizing alone, on the worst path, then hold at both corners in
-# each mode. The functional constraints are still loaded.
-repair_timing -setup -sequence sizeup -skip_last_gasp -repair_tns 0
-
-# The pass above sizes the worst path of the design, which is core_clk's.
-# Each clock's own worst path then has its drivers sized up one step at a
-# time, each step kept only where that clock's worst slack improves. In
-# pass9 tx_word_clk missed by 0.545 ns on a path of inv_1, buf_1 and nor4_1
-# cells driving 50 to 120 fF, which this stage had left alone.
-proc next_drive {master} {
-  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base size]
-      || [regexp {df|lgcp|dly|antenna|fill|tie|sighold|decap} $base]} {
-    return ""
-  }
-  set best ""
-  set best_size 1000
-  foreach cell [get_lib_cells -quiet */${base}_*] {
-    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $cell] -> other] && $other > $size && $other < $best_size} {
-      set best [get_name $cell]
-      set best_size $other
-    }
-  }
-  return $best
-}
-
-proc clock_worst {clock} {
-  set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [get_property [lindex $paths 0] slack]
-}
-
-foreach clock {tx_word_clk rx_word_clk pix_clk axi_clk core_clk} {
-  set start [clock_worst $clock]
-  for {set round 0} {$round < 8 && [clock_worst $clock] < 0} {incr round} {
-    set path [lindex [find_timing_paths -path_group $clock -path_delay max -group_path_count 1 \
-      -endpoint_path_count 1] 0]
-    set drivers {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
-      set name [get_full_name [get_cells -of_objects $pin]]
-      if {$name ni $drivers} {
-        lappend drivers $name
-      }
-    }
-    set sized 0
-    foreach name $drivers {
-      set cell [get_cells $name]
-      set master [get_name [get_lib_cells -of_objects $cell]]
-      set larger [next_drive $master]
-      if {$larger eq ""} continue
-      set before [clock_worst $clock]
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      if {[clock_worst $clock] > $before + 0.001} {
-        incr sized
-      } else {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-      }
-    }
-    if {$sized == 0} break
-  }
-  puts [format "eco: %s worst path sized, %.3f to %.3f ns" $clock $start [clock_worst $clock]]
-}
-
-repair_timing -hold -hold_margin 0.05
-read_sdc $sdc_dir/shift.sdc
-repair_timing -hold -hold_margin 0.05
-
-# Only new and resized cells are legalized: every other cell is locked for
-# the placer and given back its status after.
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
-      && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-
-# Every signal net on a cell that is new, resized or moved loses its
-# detailed wires, so that the router takes it up again. Nets on cells that
-# stayed keep theirs.
-set changed 0
-set nets [dict create]
-dict for {name cell} [placement] {
-  if {[dict exists $placed $name] && [dict get $placed $name] eq $cell} continue
-  incr changed
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
-
-# Diodes go back on their nets: on the nets routed again now, so that their
-# guides reach the diodes, and on the others once the global router has
-# stopped watching, so that their wires, which still reach the diodes, stay.
-proc reconnect_diodes {diodes nets rerouted} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach {iterm name} $diodes {
-    if {[dict exists $nets $name] != $rerouted} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: net $name of antenna diode [[$iterm getInst] getName] is gone"
-    }
-    $iterm connect $net
-    incr count
-  }
-  return $count
-}
-puts "eco: [reconnect_diodes $diodes $nets 1] antenna diodes back on nets routed again"
-
-if {$changed == 0} {
-  puts "eco: no cell changed, [file tail $output] is a copy of [file tail $input]"
-  file copy -force $input $output
-  report_summary
-  exit
-}
-
 # ----------------------------------------------------------------------------
 # Route the changed nets
 # ----------------------------------------------------------------------------
 
-# The guides of the detailed-route stage overflow in the colour history's
-# block (336 gcell edges in pass17). Without -allow_congestion the
-# incremental router, finding overflow, routes again the nets that cross
-# the overflowing edges as well as the changed ones. pass17's stage, run
-# so, had 170,660 violations after its first detailed-route iteration for
-# 2,377 changed nets, where the whole design's first iteration had 77,523.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
-puts "eco: [reconnect_diodes $diodes $nets 0] antenna diodes back on nets that kept their wires"
-
-# The detailed router routes every signal net without wires. If those are
-# many more than the nets that the repair changed, the guides above took
-# up other nets as well, and the stage stops here rather than route them.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  incr unrouted
-}
-puts "eco: $unrouted signal nets without wires before detailed routing"
-if {$unrouted > [dict size $nets] + 100} {
-  error "eco: $unrouted nets without wires against [dict size $nets] that the repair changed"
-}
-
 # The router keeps every net that still has wires and routes the rest. Its
 # result is saved before the antenna rounds, which rerun pin access over the
 # whole design.
-detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -verbose 1
-write_db $results_dir/5_4_eco_route.odb
+if {$changed > 0} {
+  detailed_route -output_drc $reports_dir/5_4_eco_drc.rpt -verbose 1
+  write_db $results_dir/5_4_eco_route.odb
+}
 
 # Rerouted nets can break antenna rules that held before. Diodes go in
 # beside the failing pins and their nets are routed again, two rounds at
@@ -497,12 +59,13 @@ if {$antennas_after > $antennas} {
   error "eco: $antennas_after nets break antenna rules against $antennas before"
 }
 
-set violations [detailed_route_num_drvs]
+set violations [expr {$changed > 0 ? [detailed_route_num_drvs] : 0}]
 if {$violations > 0} {
   error "eco: detailed routing left $violations violations, see $reports_dir/5_4_eco_drc.rpt"
 }
 
-# Fill cells only: the kit's decap cells break M1.b beside some cells
+# Fill cells only: the kit's decap cells break M1.b beside some cells. The
+# repair stage took them out wherever it changed a cell.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement
 
@@ -520,4 +83,4 @@ foreach mode {shift func} {
   read_sdc $sdc_dir/$mode.sdc
   report_figures after $mode
 }
-report_summary
+report_summary $reports_dir/5_4_eco.txt
