@@ -21,12 +21,13 @@ The stages repeat pass16 and run g4 exactly at their thread counts:
    global placement   -              pass16             20
    detail placement   -1.674 ns       pass16 -1.674 ns   8
    tree stage         -2.200 ns       pass16 -2.200 ns   53
-   global route       no overflow     g4, no overflow    69, then repair
+   global route       -2.38 ns        g4 -2.38 ns        120
    =================  ==============  =================  ============
 
 Detail placement's TNS (-140.5 ns), the tree stage's (-137.3 ns) and the global route's final
 usage (Metal2 62.74%, Metal3 57.66%, Metal4 28.12%, Metal5 18.12% after 46 extra iterations)
-equal pass16's and g4's. g4 ran the route stage on 2 threads and pass18 on 8; the result is the
+equal pass16's and g4's, as do the global route's figures after repair (TNS -729.03 ns, hold
++0.02 ns, no overflow). g4 ran the route stage on 2 threads and pass18 on 8; the result is the
 same.
 
 2. ECO stages

@@ -40,17 +40,27 @@ Run pass16 lays out the frozen RTL. It places at -1.674 ns on core_clk
 (pass13: -2.673 ns; the RTL before the repairs, pass12: -1.811 ns) and
 reads -2.200 ns after the tree stage. Its global route with this commit's
 layer capacities (run g4) ends with no overflow at -2.38 ns after repair.
-Run pass17 takes g4's database on: the detailed-route stage makes its own
-guides with more of Metal3 and Metal4 held back, and detailed routing ends
-with no violation after 43 iterations, and antenna repair and fill follow
+Run pass17 took g4's database on: the detailed-route stage makes its own
+guides with more of Metal3 and Metal4 held back, and detailed routing ended
+with no violation after 43 iterations, followed by antenna repair and fill
 (runs/full_pass_12.rst). On the filled database's extraction, before the
-ECO stage's repair, core_clk setup reads -5.690 ns at slow with 303 slew
-and 162 capacitance pins over, and hold -0.235 ns at fast. The ECO
-stage's detailed routing of its 2,377 changed nets had 170,660 violations
-after its first iteration (pass13's stage: 8,866 for 525 nets), and it,
-the GDS and the sign-off run of pass17 had not finished at this commit, so no repaired
-routed timing or sign-off figure of the frozen RTL exists yet; the routed and sign-off figures below
-are pass13's, of the RTL before these changes, and are marked so.
+ECO repair, core_clk setup read -5.690 ns at slow with 303 slew and 162
+capacitance pins over, and hold -0.235 ns at fast. The ECO's detailed
+routing of its 2,377 changed nets had 170,660 violations after its first
+iteration (pass13's: 8,866 for 525 nets) and was stopped, and pass17's
+databases were lost with their build area.
+
+Run pass18 builds that layout again from an empty build area
+(runs/full_pass_13.rst), with an ECO in two stages that keeps the global
+route's overflow, takes the antenna diodes off without marking their nets
+for routing, and stops before detailed routing if more nets than it changed
+are left without wires. pass18 repeats pass16's placement and tree and g4's
+global route figure for figure (-2.38 ns, TNS -729.03 ns, no overflow); its
+detailed routing was running at this commit, and its ECO, GDS, own checks
+and sign-off run had not started. No repaired routed timing or sign-off
+figure of the frozen RTL exists yet: the routed and sign-off figures below
+are pass13's, of the RTL before these changes (pass13-signoff on 87d37c3,
+the last finished layout), and are marked so.
 
 Closed:
 
@@ -81,14 +91,17 @@ Open (each miss stands in signoff/pending with its figure):
   nearest the plan; no function was cut.
 - core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
   route (g4), with the worst paths now in the parse loop (u_entropy into
-  u_front_end); pass17 -5.690 ns extracted before the ECO stage's repair.
+  u_front_end); pass17 -5.690 ns extracted before the ECO repair.
+- ECO routing: pass17's ECO did not converge (above); the changes in
+  pass18's ECO stages have been run only on the flow's small example
+  design, not yet on this layout.
 - Placement slack: the placed target (-0.43 ns) has been missed by four
   attempts on the RTL before the repairs; pass16 places at -1.674 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
   and capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM
   pins. The ECO stage now buffers SRAM pins within a tenth of their limits
-  (22 pins on pass13's parasitics, both misses among them); pass17 has not
-  reached it at this commit.
+  (22 pins on pass13's parasitics, both misses among them; 51 on pass17's
+  extraction); no layout has finished with it yet.
 - Clock tree (pass13, routed): clock-pin slew at typical 206.6 ps against
   150 ps, core_clk insertion 3.391 ns (limit 2.7), core_clk and pix_clk
   skew 1.031 and 0.629 ns (limit 0.6), rate_model and line_buffer_y_co
@@ -117,7 +130,8 @@ Open (each miss stands in signoff/pending with its figure):
 The table lists every target of the specification with its measured
 figure and the run that gave it. pass16 is the frozen RTL, placed and routed
 globally with this commit's flow (its global route with this commit's
-layer capacities is run g4), and pass17 its detailed routing; pass13 and pass13-signoff
+layer capacities is run g4, which pass18 repeats), and pass17 its detailed
+routing; pass13 and pass13-signoff
 are the routed layout and sign-off run of the RTL before the rate-control
 and rate-buffer changes (runs/full_pass_10.rst), and their clock-tree
 figures come from the own checks on each corner's parasitics.
@@ -174,7 +188,7 @@ database.
 | `make model` | Murphi models of forwarding and the rate-model pipeline (outside CI) |
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, ECO and GDS |
-| `make eco` | ECO stage on the filled database, ahead of `make finish` |
+| `make eco_repair`, `make eco` | ECO repair on the extracted filled database, then routing of the nets that it changed, ahead of `make finish` |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF of each corner, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
