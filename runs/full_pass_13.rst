@@ -60,6 +60,13 @@ incremental rip-up mode) and takes them up only from the fourth, so the first th
 counts say little about convergence. What made pass17's stage so much worse than pass13's is not
 settled by the probe; the count of nets without wires before routing shows it in pass18.
 
+The probe's database, saved with the repair stage's block properties after an incremental
+global route with -allow_congestion, was then routed by this commit's eco.tcl in a session of
+its own (one thread, the example's constraints in place of the project's): it read the
+properties, routed the 40 nets from the stored guides (55, 27, 27 and 0 violations), filled,
+and reported the figures after repair. The repair stage itself has run only on pass17's flow
+before these changes.
+
 3. Not run at this record's commit
 ----------------------------------
 
