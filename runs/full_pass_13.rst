@@ -67,8 +67,16 @@ properties, routed the 40 nets from the stored guides (55, 27, 27 and 0 violatio
 and reported the figures after repair. The repair stage itself has run only on pass17's flow
 before these changes.
 
-3. Not run at this record's commit
+3. Detailed routing
+-------------------
+
+The detailed-route stage's guides overflowed by 336 gcell edges (52, 43, 80 and 161 on Metal2 to
+Metal5), and its first two iterations left 77,523 and 35,782 violations: pass17's figures
+exactly. Pin access took 10.5 minutes, and the first two iterations 30 and 23 minutes on
+14 threads.
+
+4. Not run at this record's commit
 ----------------------------------
 
-Detailed routing, antenna repair and fill, the ECO stages, GDS, the own checks and the sign-off
-run of pass18 had not finished when this record was committed; the README says what has.
+The rest of detailed routing, antenna repair and fill, the ECO stages, GDS, the own checks and
+the sign-off run of pass18 had not finished when this record was committed.

@@ -93,3 +93,4 @@ pass17-eco-before,ECO stage of pass17: extracted filled database before repair (
 pass18-place,detail placement of the frozen RTL rebuilt from synthesis at 8351b7a (after repair; endpoint TNS of the repair log; equals pass16),-1.674,-140.5,,,,,full_pass_13.rst
 pass18-tree,tree stage of pass18 (after repair; endpoint TNS of the repair log; equals pass16),-2.200,-137.3,,,,,full_pass_13.rst
 pass18-gr,global route of pass18 (8 threads; after repair; equals g4),-2.38,-729.03,0.02,0,,,full_pass_13.rst
+pass18-guides,guides made again from pass18's global-route database at 0.50/0.30/0.15/0 (8 threads; equals pass17),,,,336,,,full_pass_13.rst
