@@ -71,9 +71,10 @@ before these changes.
 -------------------
 
 The detailed-route stage's guides overflowed by 336 gcell edges (52, 43, 80 and 161 on Metal2 to
-Metal5), and its first two iterations left 77,523 and 35,782 violations: pass17's figures
-exactly. Pin access took 10.5 minutes, and the first two iterations 30 and 23 minutes on
-14 threads.
+Metal5), and its first eight iterations left 77,523, 35,782, 33,322, 4,811, 2,471, 1,457, 1,083
+and 793 violations: pass17's figures exactly. Pin access took 10.5 minutes, and the first two
+iterations 30 and 23 minutes on 14 threads; the eighth ended about 3 hours 10 minutes after the
+stage started.
 
 4. Not run at this record's commit
 ----------------------------------

@@ -56,8 +56,8 @@ route's overflow, takes the antenna diodes off without marking their nets
 for routing, and stops before detailed routing if more nets than it changed
 are left without wires. pass18 repeats pass16's placement and tree and g4's
 global route figure for figure (-2.38 ns, TNS -729.03 ns, no overflow),
-and its detailed routing pass17's first two iterations (77,523 and 35,782
-violations); detailed routing was still running at this commit, and its
+and its detailed routing pass17's first eight iterations (77,523 down to
+793 violations); detailed routing was still running at this commit, and its
 ECO, GDS, own checks and sign-off run had not started. No repaired routed timing or sign-off
 figure of the frozen RTL exists yet: the routed and sign-off figures below
 are pass13's, of the RTL before these changes (pass13-signoff on 87d37c3,
