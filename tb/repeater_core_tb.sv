@@ -2623,6 +2623,26 @@ module repeater_core_tb;
           end
           axi_write(address, ~expected, 4'h0);
           expect_register(address, expected & mask, '1, "after a write with no strobe");
+
+          // Each byte lane alone over ones, upwards and then downwards: a
+          // lane's write must leave the bits on either side of it as they
+          // were, which the pass over zeros above cannot show for a bit
+          // that the write clears.
+          for (int order = 0; order < 2; order++) begin
+            axi_write(address, 32'hFFFF_FFFF);
+            expected = '1;
+            for (int step = 0; step < 4; step++) begin
+              int    lane;
+              string way;
+              lane = (order == 0) ? step : 3 - step;
+              way  = (order == 0) ? "upwards" : "downwards";
+              value = 32'h1E2D_3C4B ^ {4{8'(step * 34)}};
+              axi_write(address, value, 4'(1 << lane));
+              expected[8 * lane +: 8] = value[8 * lane +: 8];
+              expect_register(address, expected & mask, '1,
+                $sformatf("after a write over ones with strobe %0b, lanes %s", 4'(1 << lane), way));
+            end
+          end
           axi_write(address, reset_value);
         end
         KIND_RO, KIND_UNMAPPED: begin
