@@ -3,7 +3,7 @@
 # Checks, sign-off and continuous integration targets
 # ============================================================================
 
-.PHONY: lint model-test cases proofs ci early signoff selftest-checks
+.PHONY: lint model-test cases proofs ci early signoff selftest-checks eco-test
 
 SIGNOFF_CONFIG := signoff/repeater_core.toml
 PYTHON         ?= $(or $(PYTHON_EXE),python3)
@@ -43,6 +43,11 @@ selftest-checks:
 	$(PYTHON) tests/cases/checks/tm2_bad_layout.py build/selftest/tm2_bad.gds
 	! $(PYTHON) scripts/tm2_spacing.py build/selftest/tm2_bad.gds
 
+# The two ECO stages on the flow's example design, routed by the flow, and
+# their check of unrouted nets seen failing on a bad input
+eco-test:
+	tests/eco/run.sh build/eco_test
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
@@ -50,7 +55,7 @@ selftest-checks:
 early: $(RESULTS)/3_1_global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_1_global_place.odb --out build/signoff/early
 
-ci: model-test selftest-checks proofs
+ci: model-test selftest-checks proofs eco-test
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
 	$(MAKE) flow-check
 	$(MAKE) early

@@ -106,3 +106,51 @@ proc placement {} {
   }
   return $cells
 }
+
+# Names of the signal nets with two or more pins and no detailed wires
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+
+# Before detailed routing: every signal net without wires is one that the
+# stage routes again (a dictionary by name) or one in the list of those
+# without wires before the repair, and every net to route with two or more
+# pins has guides. Anything else stops the stage.
+proc check_unrouted {before reroute} {
+  set block [ord::get_db_block]
+  set earlier [dict create]
+  foreach name $before {
+    dict set earlier $name 1
+  }
+  set unrouted [unrouted_nets]
+  set others {}
+  foreach name $unrouted {
+    if {![dict exists $reroute $name] && ![dict exists $earlier $name]} {
+      lappend others $name
+    }
+  }
+  set unguided {}
+  dict for {name net} $reroute {
+    set net [$block findNet $name]
+    if {$net eq "NULL"
+        || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided $name
+    }
+  }
+  puts "eco: [llength $unrouted] signal nets without wires before detailed routing,\
+    [dict size $reroute] to route again, [llength $before] without wires before the repair"
+  if {[llength $others] > 0} {
+    error "eco: [llength $others] nets without wires that are not to be routed again,\
+      such as [lrange $others 0 9]"
+  }
+  if {[llength $unguided] > 0} {
+    error "eco: [llength $unguided] nets to route again without guides, such as [lrange $unguided 0 9]"
+  }
+}

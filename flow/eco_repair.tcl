@@ -45,6 +45,12 @@ if {$renamed > 0} {
   write_db $input
 }
 
+# Signal nets that have no wires before the repair; the routed database
+# should have none, and the check before detailed routing allows only these
+# and the nets that the stage routes again.
+set unrouted_before [unrouted_nets]
+puts "eco: [llength $unrouted_before] signal nets without wires before the repair"
+
 read_extracted $input before
 foreach mode {shift func} {
   read_sdc $sdc_dir/$mode.sdc
@@ -100,9 +106,7 @@ set placed [placement]
 # 8 was over only with its diodes (u_axi_regs/place80389 drives 8 cells and
 # 8 diodes), and the sign-off command, which leaves diodes out, finds none.
 # In attempt eco-3 their fanout buffers, sg13g2_buf_1 on 0.25 pF, cost the
-# history loop 2.7 ns. The diodes leave their nets for the repair, before
-# the global router watches the database: a net that it sees change is
-# routed again, and its detailed wires with it.
+# history loop 2.7 ns. The diodes leave their nets for the repair.
 set block [ord::get_db_block]
 set diodes {}
 foreach inst [$block getInsts] {
@@ -114,6 +118,40 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "eco: [expr {[llength $diodes] / 2}] antenna diodes off their nets for the repair"
+
+# Detailed wires are lost on nets whose cells and pins end as they were,
+# in two ways. The resizer takes them off the nets of the cells that it
+# sizes, also where it takes a move back (on the example design, 5 nets
+# whose cells and pins ended unchanged). The incremental global router, when it
+# ends, takes them off every net that it saw change, also where the change
+# was undone: the sizing loop below tries a larger cell and puts the
+# smaller one back where the slack does not improve. The router cannot be
+# left out of the repair: repair_timing hands it every cell that it sizes,
+# and stops on signal 11 where the router's incremental mode has not
+# started. The wires stay on their nets through the repair, whose
+# parasitics for the nets that it touches depend on them (on the example
+# design 13 fF with the wires, 16 fF without, on one net after sizing).
+# Before the router ends, the wires of the nets that are to keep them leave
+# their nets, and they go back after it. A net keeps its wires where its
+# cells and pins are as they were; each net's pins are kept by instance id,
+# so that a cell taken out and put back under its old name does not count
+# as unchanged. A net that the resizer left without wires is routed again.
+proc net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getId]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+set terms_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set terms_before [$net getName] [net_terms $net]
+  }
+}
 
 global_route -start_incremental
 
@@ -308,9 +346,10 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
-# Every signal net on a cell that is new, resized or moved loses its
-# detailed wires, so that the router takes it up again. Nets on cells that
-# stayed keep theirs.
+# Every signal net on a cell that is new, resized or moved, every net whose
+# pins changed and every net that the resizer left without wires is routed
+# again: its wires are destroyed. The other nets' wires are held off them
+# until the global router has ended.
 set changed 0
 set nets [dict create]
 dict for {name cell} [placement] {
@@ -323,13 +362,40 @@ dict for {name cell} [placement] {
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set repinned 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+  set name [$net getName]
+  if {![dict exists $terms_before $name] || [dict get $terms_before $name] ne [net_terms $net]} {
+    dict set nets $name $net
+    incr repinned
   }
 }
-puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again"
+set unrouted_earlier [dict create]
+foreach name $unrouted_before {
+  dict set unrouted_earlier $name 1
+}
+set stripped 0
+foreach name [unrouted_nets] {
+  if {![dict exists $nets $name] && ![dict exists $unrouted_earlier $name]} {
+    dict set nets $name [$block findNet $name]
+    incr stripped
+  }
+}
+set wires_held [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  if {[dict exists $nets [$net getName]]} {
+    odb::dbWire_destroy $wire
+  } else {
+    odb::dbWire_detach $wire
+    dict set wires_held [$net getName] $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved, [dict size $nets] nets to route again\
+  ($repinned with other pins on unchanged cells, $stripped unchanged that the resizer left without\
+  wires), [dict size $wires_held] nets' wires held"
 
 # Diodes go back on their nets: on the nets routed again now, so that their
 # guides reach the diodes, and on the others once the global router has
@@ -348,11 +414,25 @@ proc reconnect_diodes {diodes nets rerouted} {
   }
   return $count
 }
-puts "eco: [reconnect_diodes $diodes $nets 1] antenna diodes back on nets routed again"
 
-if {$changed == 0} {
+# Held wires back on their nets
+proc restore_wires {wires_held} {
+  set block [ord::get_db_block]
+  dict for {name wire} $wires_held {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      error "eco: net $name has wires of its own beside its held ones"
+    }
+    $wire attach $net
+  }
+  return [dict size $wires_held]
+}
+
+if {[dict size $nets] == 0} {
   global_route -end_incremental -allow_congestion
-  puts "eco: no cell changed, [reconnect_diodes $diodes $nets 0] antenna diodes back on their nets"
+  puts "eco: no net changed, [reconnect_diodes $diodes $nets 0] antenna diodes back on their nets"
+  puts "eco: wires back on [restore_wires $wires_held] nets"
+  check_unrouted $unrouted_before $nets
   save_state 0
   write_db $output
   report_summary $reports_dir/5_4_eco_repair.txt
@@ -363,6 +443,17 @@ if {$changed == 0} {
 # Guides of the changed nets
 # ----------------------------------------------------------------------------
 
+# The incremental router routes the nets that changed while it watched.
+# Each changed net also has one pin taken off and put back, which marks it
+# for the router however it changed.
+puts "eco: [reconnect_diodes $diodes $nets 1] antenna diodes back on nets routed again"
+dict for {name net} $nets {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  $iterm disconnect
+  $iterm connect $net
+}
+
 # The guides of the detailed-route stage overflow in the colour history's
 # block (336 gcell edges in pass17). With -allow_congestion the incremental
 # router keeps such overflow rather than route other nets again to remove
@@ -370,20 +461,13 @@ if {$changed == 0} {
 # first detailed-route iteration for 2,377 changed nets, where the whole
 # design's first iteration had 77,523.
 global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_4_eco_congestion.rpt
-puts "eco: [reconnect_diodes $diodes $nets 0] antenna diodes back on nets that kept their wires"
+puts "eco: [reconnect_diodes $diodes $nets 0] antenna diodes back on nets that keep their wires"
+puts "eco: wires back on [restore_wires $wires_held] nets"
 
-# The detailed router routes every signal net without wires. If those are
-# many more than the nets that the repair changed, the guides above took
-# up other nets as well, and the stage stops here rather than route them.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-  incr unrouted
-}
-puts "eco: $unrouted signal nets without wires before detailed routing"
-if {$unrouted > [dict size $nets] + 100} {
-  error "eco: $unrouted nets without wires against [dict size $nets] that the repair changed"
-}
+# The detailed router routes every signal net without wires. Each of them
+# must be a net to route again, or one that had no wires before the
+# repair; and each net to route again needs guides.
+check_unrouted $unrouted_before $nets
 
 save_state [dict size $nets]
 write_db $output

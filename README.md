@@ -51,14 +51,23 @@ iteration (pass13's: 8,866 for 525 nets) and was stopped, and pass17's
 databases were lost with their build area.
 
 Run pass18 builds that layout again from an empty build area
-(runs/full_pass_13.rst), with an ECO in two stages that keeps the global
-route's overflow, takes the antenna diodes off without marking their nets
-for routing, and stops before detailed routing if more nets than it changed
-are left without wires. pass18 repeats pass16's placement and tree and g4's
+(runs/full_pass_13.rst). It repeats pass16's placement and tree and g4's
 global route figure for figure (-2.38 ns, TNS -729.03 ns, no overflow),
 and its detailed routing pass17's first eight iterations (77,523 down to
-793 violations); detailed routing was still running at this commit, and its
-ECO, GDS, own checks and sign-off run had not started. No repaired routed timing or sign-off
+793 violations); its databases were lost with their build area before its
+ECO ran.
+
+A clean build of 5f51255 through `make signoff` stopped in the ECO repair
+stage: 2,614 signal nets without wires against 2,377 that the repair had
+changed. The ECO now routes again, besides the nets on new, resized or
+moved cells, every net whose pins changed and every net that the resizer
+left without wires; it holds the wires of all other nets off them while
+the incremental global router ends, puts them back after, and stops before
+detailed routing if any signal net without wires is not one that it routes
+again or one without wires before the repair (tests/eco/run.sh: on the
+flow's example design, 88 nets to route again, 5 of them on unchanged
+cells, and detailed routing to no violation). These stages have not run on
+repeater_core since. No repaired routed timing or sign-off
 figure of the frozen RTL exists yet: the routed and sign-off figures below
 are pass13's, of the RTL before these changes (pass13-signoff on 87d37c3,
 the last finished layout), and are marked so.
@@ -93,9 +102,12 @@ Open (each miss stands in signoff/pending with its figure):
 - core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
   route (g4), with the worst paths now in the parse loop (u_entropy into
   u_front_end); pass17 -5.690 ns extracted before the ECO repair.
-- ECO routing: pass17's ECO did not converge (above); the changes in
-  pass18's ECO stages have been run only on the flow's small example
-  design, not yet on this layout.
+- ECO routing: pass17's ECO did not converge, and a clean build of
+  5f51255 stopped in its repair stage (above). The ECO stages as they
+  stand have run only on the flow's example design (tests/eco/run.sh),
+  not yet on this layout; that design has no antenna diodes and no SRAM
+  pins, so the test does not reach the diodes' way off and back onto
+  their nets beside the held wires.
 - Placement slack: the placed target (-0.43 ns) has been missed by four
   attempts on the RTL before the repairs; pass16 places at -1.674 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
@@ -176,7 +188,8 @@ only, rumur (Debian package) and a C compiler.
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests, the
-own checks on their failing inputs, the mutant proof, `signoff run signoff/repeater_core.toml
+own checks on their failing inputs, the mutant proof, the ECO stages on the
+flow's example design (`make eco-test`), `signoff run signoff/repeater_core.toml
 --only lock,design,bench`, the flow through global placement with its
 constraint and floorplan checks, and `signoff run --early` on the placed
 database.
@@ -190,6 +203,7 @@ database.
 | `make synth`, `make floorplan`, `make place` | synthesis, floorplan with grid and scan flops, placement with chains |
 | `make cts`, `make global_route`, `make route`, `make finish` | clock trees and skew schedule, global route with repair, detailed route with antenna repair and fill, ECO and GDS |
 | `make eco_repair`, `make eco` | ECO repair on the extracted filled database, then routing of the nets that it changed, ahead of `make finish` |
+| `make eco-test` | both ECO stages on the flow's example design (gcd) routed by the flow, and their check of unrouted nets on a bad input |
 | `make views` | hand-off views: GDS, LEF, Liberty at slow and fast, netlist, SPEF of each corner, SDC, skew schedule |
 | `make checks` | the project's own checks on the routed design |
 | `make signoff` | own checks and the whole sign-off run |
