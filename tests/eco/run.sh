@@ -22,6 +22,7 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=${1:-$repo/build/eco_test}
 threads=${ECO_TEST_THREADS:-4}
 rm -rf "$work" && mkdir -p "$work/results" "$work/reports" "$work/constraints"
+work=$(cd "$work" && pwd)
 
 fail() { echo "FAIL eco_test: $*"; exit 1; }
 
