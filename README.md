@@ -74,8 +74,11 @@ the last finished layout), and are marked so.
 
 Closed:
 
-- Bench on this commit: all twelve runs pass (19 of 19 items), 35.1 s of
-  simulation on a loaded machine (limit 40 s); the workload run measures
+- Bench on this commit: all twelve runs pass (19 of 19 items). Their
+  simulation took 41.8 s in the local CI run on f8a42f0, beside the layout
+  flow, over the command's 40 s guideline (a note, not a failure); the
+  byte-lane writes over ones take the axi run from 349 to 446 us of
+  simulated time. The workload run measures
   345.03 Mpixel/s at the bench's 8.695 ns period (345.00 at 115 MHz
   exactly), against 345.0. Coverage (99.74% of lines, 98.71% of branches)
   and mutants (28 of 30 and 19 of 20 caught) pass on 78f9cd9.
