@@ -600,7 +600,9 @@ with PS copies the stream's RM_STREAM registers into the engine, restarts
 the stream's word count and drain timing, and starts the stream's model.
 Events of a stream whose model has not started are discarded. When the
 model was already running, drains that were pending from the previous
-picture are still applied.
+picture are still applied in that picture's columns, up to its line's
+count of drains, and those still pending when the new picture's first line
+starts are applied from column 0 of that line.
 
 Word n of a picture (n = 0 for the PS word) falls in column
 (n / CHUNK_WORDS) mod COLUMNS. An arrival that finds the fullness below

@@ -57,6 +57,8 @@ class _Stream:
         self.drain_word = 0
         self.drain_column = 0
         self.line_done = False
+        self.drain_chunk = 0
+        self.drain_columns = 0
 
 
 class RateModelEngine:
@@ -149,11 +151,11 @@ class RateModelEngine:
         drain_column_next = 0
         if drain_stream >= 0:
             state = self.streams[drain_stream]
-            remaining = (state.shadow.chunk_words - state.drain_word) & 0xFFF
+            remaining = (state.drain_chunk - state.drain_word) & 0xFFF
             chunk_end = remaining != 0 and remaining < 256 and remaining <= state.pending
             drain_amount = remaining if chunk_end else state.pending
             drain_word_next = 0 if chunk_end else (state.drain_word + state.pending) & 0xFFF
-            wrap = ((state.drain_column + 1) & 0x3F) == state.shadow.columns
+            wrap = ((state.drain_column + 1) & 0x3F) == state.drain_columns
             drain_line_end = chunk_end and wrap
             drain_column_next = state.drain_column
             if chunk_end:
@@ -192,6 +194,9 @@ class RateModelEngine:
                     state.drain_word = 0
                     state.drain_column = 0
                     state.line_done = False
+                    # Sizes of the line, kept across a picture start
+                    state.drain_chunk = shadow.chunk_words & 0xFFF
+                    state.drain_columns = shadow.columns & 0x3F
                 elif issue:
                     state.drain_word = drain_word_next
                     state.drain_column = drain_column_next

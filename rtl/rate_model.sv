@@ -90,6 +90,8 @@ module rate_model
   logic [11:0]            drain_word     [NUM_STREAMS];
   logic [4:0]             drain_column   [NUM_STREAMS];
   logic                   line_done      [NUM_STREAMS];
+  logic [11:0]            drain_chunk    [NUM_STREAMS];
+  logic [5:0]             drain_columns  [NUM_STREAMS];
 
   logic [NUM_STREAMS-1:0] restart;
   logic [NUM_STREAMS-1:0] line_start;
@@ -237,16 +239,18 @@ module rate_model
 
   assign drain_go = drain_any & ~clear_active & ~arrival_update & ~read_go;
 
-  // Drain amount, split at the chunk end
+  // Drain amount, split at the chunk end. The drain position is tested
+  // against the sizes taken at its line start, so that drains pending at a
+  // picture start finish the old picture's line in its own columns.
   assign drain_pending_now = pending[drain_select];
   assign drain_word_now    = drain_word[drain_select];
   assign drain_column_now  = drain_column[drain_select];
-  assign drain_remaining   = shadow_chunk[drain_select] - drain_word_now;
+  assign drain_remaining   = drain_chunk[drain_select] - drain_word_now;
   assign drain_chunk_end   = (drain_remaining != '0) && (drain_remaining[11:8] == '0)
                            && (drain_remaining[7:0] <= drain_pending_now);
   assign drain_amount      = drain_chunk_end ? drain_remaining[7:0] : drain_pending_now;
   assign drain_word_next   = drain_chunk_end ? '0 : drain_word_now + 12'(drain_pending_now);
-  assign drain_column_wrap = (({1'b0, drain_column_now} + 1'b1) == shadow_columns[drain_select]);
+  assign drain_column_wrap = (({1'b0, drain_column_now} + 1'b1) == drain_columns[drain_select]);
   assign drain_line_end    = drain_chunk_end & drain_column_wrap;
 
   always_comb begin
@@ -427,6 +431,18 @@ module rate_model
           drain_column[s] <= drain_column_next;
           line_done[s]    <= drain_line_end;
         end
+      end
+    end
+
+    // Sizes of the line being drained, taken from the shadows at each line
+    // start. A picture start leaves them, and the position, to the old line.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_chunk[s]   <= '0;
+        drain_columns[s] <= '0;
+      end else if (line_start[s]) begin
+        drain_chunk[s]   <= shadow_chunk[s];
+        drain_columns[s] <= shadow_columns[s];
       end
     end
   end
