@@ -21,7 +21,8 @@ SCHEDULE := flow/skew_schedule.tcl
 
 $(STAMPS)/4_1_cts.sum:          $(RESULTS)/3_2_detail_place.odb $(SETUP) flow/cts.tcl flow/buffer_chains.tcl $(SCHEDULE) $(SDC)
 $(STAMPS)/5_1_global_route.sum: $(RESULTS)/4_1_cts.odb $(SETUP) flow/route.tcl flow/buffer_chains.tcl $(SDC)
-$(STAMPS)/5_2_route.sum:        $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
+$(STAMPS)/5_2_route_start.sum:  $(RESULTS)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl
+$(STAMPS)/5_2_route.sum:        $(RESULTS)/5_2_route_start.odb $(SETUP) flow/detail_route_resume.tcl
 $(STAMPS)/5_3_fill.sum:         $(RESULTS)/5_2_route.odb $(SETUP) flow/antenna.tcl
 $(STAMPS)/5_4_eco_repair.sum:   $(RESULTS)/5_3_fill.odb $(SETUP) flow/eco_common.tcl flow/eco_repair.tcl $(SDC)
 $(STAMPS)/5_4_eco.sum:          $(RESULTS)/5_4_eco_repair.odb $(SETUP) flow/eco_common.tcl flow/eco.tcl $(SDC)
@@ -34,9 +35,13 @@ $(RESULTS)/5_1_global_route.odb: $(STAMPS)/5_1_global_route.sum
 	$(OPENROAD) -log $(LOGS)/5_1_global_route.log flow/route.tcl
 
 # The detailed router runs on ROUTE_CORES threads; its result is the same at
-# a fixed thread count.
+# a fixed thread count. Its first iterations are a stage of their own, so
+# that a stopped build resumes after them.
+$(RESULTS)/5_2_route_start.odb: $(STAMPS)/5_2_route_start.sum
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route_start.log flow/detail_route.tcl
+
 $(RESULTS)/5_2_route.odb: $(STAMPS)/5_2_route.sum
-	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/detail_route.tcl
+	$(OPENROAD_ROUTE) -log $(LOGS)/5_2_route.log flow/detail_route_resume.tcl
 
 $(RESULTS)/5_3_fill.odb: $(STAMPS)/5_3_fill.sum
 	$(OPENROAD_ROUTE) -log $(LOGS)/5_3_fill.log flow/antenna.tcl

@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed route of the globally routed design
+# Guides and first detailed-route iterations
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -33,11 +33,9 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports_dir/5_2_guides_congestion.rpt -verbose
 set_thread_count $route_threads
 
-detailed_route -output_drc $reports_dir/5_2_route_drc.rpt -verbose 1
+# The first eight iterations take most of the router's time. Their result is
+# saved, and the next stage goes on from its wires, so that a stopped run
+# resumes there rather than at the guides.
+detailed_route -droute_end_iter 7 -output_drc $reports_dir/5_2_route_start_drc.rpt -verbose 1
 
-# The detailed wires break antenna rules that the guides did not (85 nets in
-# run pass3). They are counted here and repaired in the next stage, so that
-# a long repair does not cost this stage's database.
-check_antennas -report_file $reports_dir/5_2_antenna.rpt
-
-write_db $results_dir/5_2_route.odb
+write_db $results_dir/5_2_route_start.odb
