@@ -5,7 +5,9 @@
 # ============================================================================
 
 import argparse
+import math
 import os
+import random
 import re
 import sys
 from dataclasses import dataclass, field
@@ -29,6 +31,14 @@ PPS        = 0x100
 RM_STREAM  = 0x200
 IN_TABLE   = 0x400
 OUT_TABLE  = 0x440
+
+# Rate-model entry fields, as meta.hex word 14 lists those that a case compares
+FIELD_FULLNESS     = 1 << 0
+FIELD_LOW          = 1 << 1
+FIELD_HIGH         = 1 << 2
+FIELD_UNDERFLOW    = 1 << 3
+FIELD_OVERFLOW     = 1 << 4
+ALL_FIELDS         = 0x1F
 
 # Margins the flow model must show
 UNDERRUN_MARGIN_NS = 150.0
@@ -130,11 +140,29 @@ class CaseSpec:
     stream_params: list
     pix_periods: list
     rate_model_check: bool = False
+    entry_fields: int = ALL_FIELDS
+    schedule: list = field(default_factory=list)
     pps_changes: dict = field(default_factory=dict)
     pps_fixed: dict = field(default_factory=dict)
     padding_hold: bool = False
     kept_words: dict = field(default_factory=dict)
     exact_cut: int = -1
+
+
+def first_params(choice):
+    """A stream's parameters of its first picture, from one set or a list by picture."""
+    return choice if isinstance(choice, rate_model.StreamParams) else choice[0]
+
+
+def last_params(choice):
+    return choice if isinstance(choice, rate_model.StreamParams) else choice[-1]
+
+
+def entry_mask(fields):
+    """Entry bits of the fields that a case compares."""
+    masks = {FIELD_FULLNESS: 0xFFFF, FIELD_LOW: 0xFFFF << 16, FIELD_HIGH: 0xFFFF << 32,
+             FIELD_UNDERFLOW: 1 << 48, FIELD_OVERFLOW: 1 << 49}
+    return sum(mask for bit, mask in masks.items() if fields & bit)
 
 
 def stream_word(stream, serial):
@@ -388,13 +416,12 @@ class Case:
         return sent
 
     def rate_models(self, sent):
-        cycles = rate_model.arrival_cycles([word.time_ns for word in sent])
-        events = [(cycle, word.stream, word.picture_start) for cycle, word in zip(cycles, sent)]
-        tail = max(params.drain_end_cycles() for params in self.spec.stream_params) + 2000
+        events = arrival_events(sent)
+        tail = max(last_params(params).drain_end_cycles() for params in self.spec.stream_params) + 2000
         end = (events[-1][0] if events else 0) + tail
+        entries = entry_mask(self.spec.entry_fields) if self.spec.rate_model_check else False
         engine = rate_model.phase_independent(self.spec.stream_params, self.stream_count, events, end,
-                                              jitter=6, trials=12, seed=len(self.spec.name),
-                                              entries=self.spec.rate_model_check)
+                                              jitter=6, trials=12, seed=len(self.spec.name), entries=entries)
         return rate_model.expected_entries(engine), rate_model.flags_word(engine)
 
     # ------------------------------------------------------------------------
@@ -406,7 +433,7 @@ class Case:
         writes = [(PPS + 4 * index, word) for index, word in enumerate(dsc.pps_words(self.params))]
         writes += spec.panel.register_writes()
         for stream in range(self.stream_count):
-            for offset, word in enumerate(spec.stream_params[stream].register_words()):
+            for offset, word in enumerate(first_params(spec.stream_params[stream]).register_words()):
                 writes.append((RM_STREAM + 0x20 * stream + 4 * offset, word))
         for bank in range(2):
             for index, word in enumerate(link.table_words(spec.in_tables[bank])):
@@ -434,6 +461,8 @@ class Case:
                 self.spec.height, len(self.spec.pictures), len(rm_lines), flags, int(self.spec.padding_hold), cut]
         if self.spec.exact_cut >= 0:
             meta += [self.spec.exact_cut + 1, self.first_black_pixel(self.spec.exact_cut)]
+        if self.spec.schedule or self.spec.entry_fields != ALL_FIELDS:
+            meta += [0] * (13 - len(meta)) + [len(self.spec.schedule), self.spec.entry_fields]
 
         os.makedirs(directory, exist_ok=True)
         _write_hex(directory, "meta.hex", meta, 8)
@@ -442,6 +471,9 @@ class Case:
         _write_hex(directory, "pixels.hex", pixels, 6)
         _write_hex(directory, "forward.hex", forwarded, 18)
         _write_hex(directory, "rm.hex", [(address << 64) | value for address, value in rm_lines], 18)
+        if self.spec.schedule:
+            _write_hex(directory, "writes.hex", [(picture << 64) | (trigger << 44) | (address << 32) | value
+                                                 for trigger, picture, address, value in self.spec.schedule], 18)
 
         damaged = sum(1 for frame in self.frames if not (frame.complete and frame.good))
         summary = ["%s: %d link words (%d frames, %d failed or cut), %d pictures of %dx%d (slice height %d), "
@@ -450,6 +482,12 @@ class Case:
                       self.spec.width, self.spec.height, self.spec.slice_height, len(forwarded), len(writes),
                       len(rm_lines), flags)]
         return summary + ["  " + line for line in flow]
+
+
+def arrival_events(sent):
+    """(core cycle, stream, picture start) of every forwarded word, as the rate-model engine takes them."""
+    cycles = rate_model.arrival_cycles([word.time_ns for word in sent])
+    return [(cycle, word.stream, word.picture_start) for cycle, word in zip(cycles, sent)]
 
 
 def _write_hex(directory, name, values, digits):
@@ -833,6 +871,148 @@ def longslice_case(stream_count):
                     pps_changes={"rc_model_size": 65535, "initial_offset": 0, "initial_xmit_delay": 62})
 
 
+# Picture starts that meet pending drains. The four streams send 16 words each in every
+# frame, and their lines are kept in step so that their drains compete for the cycles that
+# arrivals leave free. Each picture start then lands RESTART_LINE_PHASE cycles into a line,
+# after the first drains of the line and before the last. The last picture start lands after
+# the line's drains instead, and that picture drains nothing, so that every entry's greatest
+# fullness is reached well away from a drain.
+RESTART_STREAMS      = 4
+RESTART_PICTURES     = 12
+RESTART_LINE_PHASE   = 30
+RESTART_LAST_PHASE   = 120
+RESTART_LINE_CYCLES  = range(130, 150)
+RESTART_START_DELAYS = range(100, 131)
+RESTART_FRAMES       = range(4, 10)
+
+# Scheduled writes begin this long after the last picture start of a picture change has
+# reached the engine, and must end this long before the next one. A write takes at most
+# WRITE_NS.
+SCHEDULE_MARGIN_NS   = 500.0
+WRITE_NS             = 100.0
+
+# Sizes of each stream's pictures, taken in turn: (words per chunk, columns)
+RESTART_SIZES = [((1, 4), (1, 1)), ((1, 2), (1, 1)), ((1, 2), (1, 1)), ((2, 4), (1, 1))]
+
+
+def restart_spec(stream_count, frame_counts, timings):
+    width, height = 60, 4
+    panel = raster.PanelTiming(width, 2, 2, 2, height, 1, 1, 1)
+    own_slots = 24
+    streams = range(RESTART_STREAMS)
+    in_own = interleave([(link.CODE_OWN, own_slots)] + [(stream, 10) for stream in streams], 0.3)
+    in_full = interleave([(stream, 16) for stream in streams], 0.0)
+    out_full = interleave([(stream, 16) for stream in streams], 0.5)
+
+    # The own picture goes out ahead of the downstream pictures, whose frames carry nothing else
+    switch = 3
+    starts = [switch]
+    for count in frame_counts:
+        starts.append(starts[-1] + count)
+    frames = [FramePlan(version=1 if number >= switch else 0) for number in range(starts[-1] + 2)]
+    bursts = {stream: [Burst(start, 16 * count, 16) for start, count in zip(starts, frame_counts)]
+              for stream in streams}
+
+    params = quiet_streams(stream_count)
+    last = len(frame_counts) - 1
+    for stream in streams:
+        pictures_params = []
+        for picture, (line_cycles, start_delay) in enumerate(timings):
+            chunk, columns = RESTART_SIZES[stream][picture % 2]
+            pictures_params.append(rate_model.StreamParams(
+                chunk_words=chunk, columns=columns, drain_interval=0 if picture == last else 1,
+                line_cycles=line_cycles, active_lines=1 if picture == last else 30,
+                blank_lines=LONG_BLANK_LINES if picture == last else 1, start_delay=start_delay, buffer_words=2000))
+        params[stream] = pictures_params
+    return CaseSpec("rmrestart", width, height, height, panel, [pictures.make_picture("gradient", width, height, 95)],
+                    [0], own_slots, frames, [in_own, in_full], [out_full, out_full], bursts, params, [10.0],
+                    rate_model_check=True, entry_fields=ALL_FIELDS & ~FIELD_LOW)
+
+
+def line_timings(cycles, phase):
+    """(LINE_CYCLES, START_DELAY) pairs that put a picture start cycles after the one before
+    at phase cycles into a line, as near as any pair comes within two cycles."""
+    for tolerance in range(3):
+        choices = [(line_cycles, start_delay) for line_cycles in RESTART_LINE_CYCLES
+                   for start_delay in RESTART_START_DELAYS
+                   if cycles > start_delay
+                   and abs((cycles - start_delay) % line_cycles - phase) <= tolerance]
+        if choices:
+            return choices
+    return []
+
+
+def rmrestart_case(stream_count):
+    """Stream sizes lowered and raised at picture starts that meet drains still pending.
+
+    Every picture start of streams 0 to 3 after the first changes COLUMNS, and CHUNK_WORDS of
+    stream 3, through writes scheduled between picture starts. The low watermark of an entry
+    that is drained while words arrive depends on the order of events (ports and registers,
+    section 7.4), so that field alone is not compared."""
+    if stream_count < RESTART_STREAMS:
+        raise SystemExit("rmrestart: needs %d streams" % RESTART_STREAMS)
+    rng = random.Random(38)
+    frame_cycles = link.FRAME_WORDS * link.WORD_NS / rate_model.CORE_PERIOD_NS
+
+    # Frames per picture for which a line timing exists
+    frame_counts = []
+    while len(frame_counts) < RESTART_PICTURES:
+        count = rng.choice(RESTART_FRAMES)
+        phase = RESTART_LAST_PHASE if len(frame_counts) == RESTART_PICTURES - 2 else RESTART_LINE_PHASE
+        if line_timings(round(count * frame_cycles), phase):
+            frame_counts.append(count)
+
+    # Line timing of each picture from the picture starts that the engine sees. The link
+    # does not depend on the timing that it is built with.
+    timings = [(RESTART_LINE_CYCLES[0], RESTART_START_DELAYS[0])] * RESTART_PICTURES
+    spec = restart_spec(stream_count, frame_counts, timings)
+    sent = Case(spec, stream_count).forwarding()
+    events = arrival_events(sent)
+    starts = [[cycle for cycle, stream, picture_start in events if stream == index and picture_start]
+              for index in range(RESTART_STREAMS)]
+    for picture in range(RESTART_PICTURES - 1):
+        phase = RESTART_LAST_PHASE if picture == RESTART_PICTURES - 2 else RESTART_LINE_PHASE
+        choices = line_timings(starts[0][picture + 1] - starts[0][picture], phase)
+        if not choices:
+            raise SystemExit("rmrestart: no line timing for picture %d" % picture)
+        timings[picture] = rng.choice(choices)
+    timings[-1] = timings[-2]
+    spec = restart_spec(stream_count, frame_counts, timings)
+
+    # Every stream must meet drains past the new columns at some of its picture starts
+    engine = rate_model.run_engine(spec.stream_params, stream_count, events, events[-1][0] + 4000)
+    if rate_model.flags_word(engine):
+        raise SystemExit("rmrestart: rate-model flags 0x%04x" % rate_model.flags_word(engine))
+    for stream in range(RESTART_STREAMS):
+        met = 0
+        for restart in engine.restarts:
+            left = 0 if restart.line_done else ((restart.drain_chunk - restart.drain_word)
+                                                + (restart.drain_columns - 1 - restart.drain_column)
+                                                * restart.drain_chunk)
+            columns = spec.stream_params[stream][restart.picture].columns
+            met += int(restart.stream == stream and restart.pending > left and restart.drain_column >= columns)
+        if met < 2:
+            raise SystemExit("rmrestart: stream %d meets pending drains past its columns %d times" % (stream, met))
+
+    # Writes between picture starts
+    times = [[word.time_ns for word in sent if word.stream == index and word.picture_start]
+             for index in range(RESTART_STREAMS)]
+    for picture in range(1, RESTART_PICTURES):
+        begin = max(times[stream][picture - 1] for stream in range(RESTART_STREAMS))
+        begin += rate_model.EVENT_LATENCY_NS + SCHEDULE_MARGIN_NS
+        trigger = math.ceil(begin / link.WORD_NS)
+        for stream in range(RESTART_STREAMS):
+            old = spec.stream_params[stream][picture - 1].register_words()
+            new = spec.stream_params[stream][picture].register_words()
+            for offset, (before, after) in enumerate(zip(old, new)):
+                if before != after:
+                    spec.schedule.append((trigger, picture, RM_STREAM + 0x20 * stream + 4 * offset, after))
+        finish = begin + WRITE_NS * sum(1 for entry in spec.schedule if entry[1] == picture)
+        if finish + SCHEDULE_MARGIN_NS > min(times[stream][picture] for stream in range(RESTART_STREAMS)):
+            raise SystemExit("rmrestart: writes for picture %d end too near its picture starts" % picture)
+    return spec
+
+
 CASES = {
     "workload": workload_case,
     "forward": forward_case,
@@ -844,6 +1024,7 @@ CASES = {
     "damaged": damaged_case,
     "smooth": smooth_case,
     "longslice": longslice_case,
+    "rmrestart": rmrestart_case,
 }
 CASES.update({name: ratescale_case(name) for name in SCALE_CASES})
 

@@ -39,6 +39,19 @@ class StreamParams:
         return self.start_delay + self.active_lines * self.line_cycles
 
 
+@dataclass
+class Restart:
+    """Drain state that a picture start of a running stream meets."""
+    stream: int
+    picture: int
+    pending: int
+    drain_word: int
+    drain_column: int
+    drain_chunk: int
+    drain_columns: int
+    line_done: bool
+
+
 def arrival_cycles(times_ns, latency_ns=EVENT_LATENCY_NS, period_ns=CORE_PERIOD_NS):
     return [math.ceil((time + latency_ns) / period_ns) for time in times_ns]
 
@@ -62,7 +75,10 @@ class _Stream:
 
 
 class RateModelEngine:
-    """One update a cycle: arrivals first, then drains in turn; entries updated in that order."""
+    """One update a cycle: arrivals first, then drains in turn; entries updated in that order.
+
+    params holds one StreamParams per stream, or a list of them that picture starts take in
+    turn, the last one repeating."""
 
     def __init__(self, params, stream_count):
         self.params = params
@@ -73,6 +89,15 @@ class RateModelEngine:
         self.underflow_flags = 0
         self.overflow_flags = 0
         self.drain_pointer = 0
+        self.pictures = [0] * stream_count
+        self.restarts = []
+
+    def picture_params(self, stream):
+        """Parameters that the stream's next picture start copies."""
+        choice = self.params[stream]
+        if isinstance(choice, StreamParams):
+            return choice
+        return choice[min(self.pictures[stream], len(choice) - 1)]
 
     # ------------------------------------------------------------------------
     # Entry updates
@@ -139,7 +164,7 @@ class RateModelEngine:
         if arrival_stream >= 0:
             state = self.streams[arrival_stream]
             if restart[arrival_stream]:
-                self._arrival(arrival_stream << 5, self.params[arrival_stream].buffer_words)
+                self._arrival(arrival_stream << 5, self.picture_params(arrival_stream).buffer_words)
             else:
                 word_next, column_next = self._arrival_next(state)
                 self._arrival(arrival_stream << 5 | column_next, state.shadow.buffer_words)
@@ -210,10 +235,15 @@ class RateModelEngine:
                     state.arrival_word, state.arrival_column = self._arrival_next(state)
 
             if restart[index]:
+                if was_running:
+                    self.restarts.append(Restart(index, self.pictures[index], state.pending, state.drain_word,
+                                                 state.drain_column, state.drain_chunk, state.drain_columns,
+                                                 state.line_done))
                 state.running = True
                 state.phase = PHASE_DELAY
-                state.timer = self.params[index].start_delay
-                state.shadow = self.params[index]
+                state.shadow = self.picture_params(index)
+                state.timer = state.shadow.start_delay
+                self.pictures[index] += 1
             elif was_running:
                 if timer_last:
                     state.timer = shadow.line_cycles
@@ -293,13 +323,19 @@ def flags_word(engine):
     return (engine.underflow_flags & 0xFF) | ((engine.overflow_flags & 0xFF) << 8)
 
 
+def masked_entries(engine, mask):
+    return [(address, value & mask) for address, value in expected_entries(engine)]
+
+
 def phase_independent(params, stream_count, events, end_cycle, jitter, trials, seed, entries=True):
     """Result of run_engine, checked to be the same with every event moved by up to jitter cycles.
 
     Event order is kept, since the events cross in one FIFO. The check covers the flags, and
-    the entries unless entries is false. Raises ValueError naming what changes."""
+    the entries unless entries is false. An integer for entries limits the check to those
+    entry bits. Raises ValueError naming what changes."""
+    mask = (1 << 64) - 1 if entries is True else int(entries)
     nominal = run_engine(params, stream_count, events, end_cycle)
-    reference = (expected_entries(nominal) if entries else [], flags_word(nominal))
+    reference = (masked_entries(nominal, mask) if mask else [], flags_word(nominal))
     rng = random.Random(seed)
     for _ in range(trials):
         moved = []
@@ -311,7 +347,7 @@ def phase_independent(params, stream_count, events, end_cycle, jitter, trials, s
             moved.append((shifted, stream, picture_start))
             previous = shifted
         engine = run_engine(params, stream_count, moved, end_cycle + jitter)
-        result = (expected_entries(engine) if entries else [], flags_word(engine))
+        result = (masked_entries(engine, mask) if mask else [], flags_word(engine))
         if result != reference:
             changed = [address for (address, value), (_, other) in zip(reference[0], result[0]) if value != other]
             raise ValueError("rate-model result depends on event timing, flags 0x%04x against 0x%04x, entries %s"

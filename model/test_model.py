@@ -318,6 +318,34 @@ def test_drains_and_underflow():
     assert rate_model.flags_word(engine) == 0x0001
 
 
+def _restart_events(tail):
+    # Two columns of one word a line. One drain leaves column 0, then arrivals hold the
+    # drains back until a picture start lowers COLUMNS to 1.
+    events = [(100, 0, 1)] + [(cycle, 0, 0) for cycle in range(101, 109)]
+    events += [(cycle, 0, 0) for cycle in range(113, 131)] + [(131, 0, 1)]
+    return events + [(cycle, 0, 0) for cycle in range(132, 132 + tail)]
+
+
+def test_pending_drains_finish_the_old_line():
+    first = _params(chunk_words=1, drain_interval=1, line_cycles=200)[0]
+    second = _params(chunk_words=1, columns=1, line_cycles=200, start_delay=50)[0]
+    engine = rate_model.run_engine([[first, second]], 1, _restart_events(0), 400)
+    assert _fields(engine.entries[0]) == (14, 4, 14, 0, 0)
+    assert _fields(engine.entries[1]) == (12, 12, 13, 0, 0)
+    assert sorted(engine.touched) == [0, 1]
+    assert [(item.pending, item.drain_column, item.line_done) for item in engine.restarts] == [(20, 1, False)]
+
+
+def test_pending_drains_at_first_line_start():
+    # The new picture's first line starts before the arrivals let a drain through
+    first = _params(chunk_words=1, drain_interval=1, line_cycles=200)[0]
+    second = _params(chunk_words=1, columns=1, line_cycles=200, start_delay=1)[0]
+    engine = rate_model.run_engine([[first, second]], 1, _restart_events(9), 400)
+    assert _fields(engine.entries[0]) == (22, 4, 23, 0, 0)
+    assert _fields(engine.entries[1]) == (13, 0xFFFF, 13, 0, 0)
+    assert rate_model.flags_word(engine) == 0
+
+
 def test_timing_sensitivity_detected():
     # An arrival two cycles from the drain that empties the entry
     events = [(100, 0, 1), (129, 0, 0)]
@@ -365,9 +393,12 @@ def test_cases_up_to_date():
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", scratch],
                        check=True, stdout=subprocess.DEVNULL)
         for name in sorted(gen_cases.CASES):
-            for file_name in ("meta.hex", "regs.hex", "link_in.hex", "pixels.hex", "forward.hex", "rm.hex"):
+            for file_name in ("meta.hex", "regs.hex", "link_in.hex", "pixels.hex", "forward.hex", "rm.hex", "writes.hex"):
                 fresh = os.path.join(scratch, name, file_name)
                 kept = os.path.join(committed, name, file_name)
+                if file_name == "writes.hex" and not os.path.exists(fresh):
+                    assert not os.path.exists(kept), kept + " is not generated"
+                    continue
                 assert os.path.exists(kept), kept + " is missing"
                 assert filecmp.cmp(fresh, kept, shallow=False), kept + " differs from the generator"
 

@@ -21,6 +21,7 @@ module repeater_core_tb;
   localparam int      SETUP_DEPTH    = 4096;
   localparam int      RM_DEPTH       = 256;
   localparam int      META_DEPTH     = 16;
+  localparam int      SCHEDULE_DEPTH = 1024;
 
   localparam realtime RX_PERIOD      = 10.0;
   localparam realtime TX_PERIOD      = 10.0;
@@ -324,6 +325,7 @@ module repeater_core_tb;
   logic [23:0] pixel_words   [PIXEL_DEPTH];
   logic [71:0] forward_words [FORWARD_DEPTH];
   logic [71:0] rm_words      [RM_DEPTH];
+  logic [71:0] timed_writes  [SCHEDULE_DEPTH];
 
   int link_count;
   int pixel_count;
@@ -333,6 +335,8 @@ module repeater_core_tb;
   int picture_height;
   int picture_total;
   int rm_count;
+  int schedule_count;
+  int entry_fields;
 
   // Register image after the setup writes
   logic [31:0] image [1024];
@@ -342,6 +346,7 @@ module repeater_core_tb;
   logic [3:0] out_table [2][64];
   int         chunk_words   [MAX_STREAMS];
   int         column_count  [MAX_STREAMS];
+  int         most_columns  [MAX_STREAMS];
   int         drain_span    [MAX_STREAMS];   // start delay and active lines
 
   // Incoming frames, as the receiver sorts them
@@ -412,6 +417,7 @@ module repeater_core_tb;
       "pixels.hex":  $readmemh(path, pixel_words);
       "forward.hex": $readmemh(path, forward_words);
       "rm.hex":      $readmemh(path, rm_words);
+      "writes.hex":  $readmemh(path, timed_writes);
       default:       report_error($sformatf("no reader for %s", file));
     endcase
   endtask
@@ -439,6 +445,7 @@ module repeater_core_tb;
     for (int i = 0; i < PIXEL_DEPTH; i++) pixel_words[i] = '1;
     for (int i = 0; i < FORWARD_DEPTH; i++) forward_words[i] = '1;
     for (int i = 0; i < RM_DEPTH; i++) rm_words[i] = '1;
+    for (int i = 0; i < SCHEDULE_DEPTH; i++) timed_writes[i] = '1;
 
     // Files
     complete = 1'b1;
@@ -467,11 +474,24 @@ module repeater_core_tb;
     picture_total  = meta_words[6];
     rm_count       = meta_words[7];
 
+    // Words 13 and 14 are optional: writes scheduled during traffic, and the
+    // rate-model entry fields compared, all of them when the word is absent
+    schedule_count = (meta_words[13] == '1) ? 0 : meta_words[13];
+    entry_fields   = meta_words[14];
+    if (schedule_count > 0) begin
+      read_case_file("writes.hex", found);
+      if (!found) begin
+        finish_run();
+      end
+    end
+
     check_length("regs.hex", setup_count, SETUP_DEPTH, &setup_writes[setup_count - 1], &setup_writes[setup_count]);
     check_length("link_in.hex", link_count, LINK_DEPTH, &link_words[link_count - 1], &link_words[link_count]);
     check_length("pixels.hex", pixel_count, PIXEL_DEPTH, &pixel_words[pixel_count - 1], &pixel_words[pixel_count]);
     check_length("forward.hex", forward_count, FORWARD_DEPTH, &forward_words[forward_count - 1], &forward_words[forward_count]);
     check_length("rm.hex", rm_count, RM_DEPTH, &rm_words[rm_count - 1], &rm_words[rm_count]);
+    check_length("writes.hex", schedule_count, SCHEDULE_DEPTH, &timed_writes[schedule_count - 1],
+                 &timed_writes[schedule_count]);
     if (picture_total < 1 || picture_total > PICTURE_DEPTH || pixel_count != picture_width * picture_height * picture_total) begin
       report_error($sformatf("case %s: %0d pixels for %0d pictures of %0dx%0d", case_name, pixel_count, picture_total, picture_width, picture_height));
     end
@@ -531,10 +551,24 @@ module repeater_core_tb;
     timing_vs_high  = image_value(PANEL_POLARITY)[1];
   endfunction
 
+  // COLUMNS of 0 or above 32 acts as 32
+  function automatic void stream_from_image(input int stream);
+    logic [11:0] stream_base;
+    int          columns;
+    stream_base          = RM_STREAM + 12'(32 * stream);
+    chunk_words[stream]  = image_value(stream_base) & 32'hFFF;
+    column_count[stream] = image_value(stream_base + 12'h004) & 32'h3F;
+    drain_span[stream]   = (image_value(stream_base + 12'h014) & 32'hFFFFF)
+                         + (image_value(stream_base + 12'h010) & 32'hFFF) * (image_value(stream_base + 12'h00C) & 32'hFFFFF);
+    columns = (column_count[stream] == 0 || column_count[stream] > 32) ? 32 : column_count[stream];
+    if (columns > most_columns[stream]) begin
+      most_columns[stream] = columns;
+    end
+  endfunction
+
   function automatic void build_image();
     logic [11:0] address;
     logic [31:0] word;
-    logic [11:0] stream_base;
 
     reset_image();
     for (int i = 0; i < setup_count; i++) begin
@@ -559,11 +593,8 @@ module repeater_core_tb;
 
     // Stream parameters
     for (int stream = 0; stream < MAX_STREAMS; stream++) begin
-      stream_base          = RM_STREAM + 12'(32 * stream);
-      chunk_words[stream]  = image_value(stream_base) & 32'hFFF;
-      column_count[stream] = image_value(stream_base + 12'h004) & 32'h3F;
-      drain_span[stream]   = (image_value(stream_base + 12'h014) & 32'hFFFFF)
-                           + (image_value(stream_base + 12'h010) & 32'hFFF) * (image_value(stream_base + 12'h00C) & 32'hFFFFF);
+      most_columns[stream] = 0;
+      stream_from_image(stream);
     end
 
     timing_from_image();
@@ -2277,19 +2308,9 @@ module repeater_core_tb;
     value = {high, low};
   endtask
 
-  task automatic run_ratemodel();
-    logic [63:0] value;
-    logic [7:0]  entry;
-    logic [31:0] flags;
-    logic [31:0] status;
-    longint      drain_end;
-
-    power_on_reset();
-    configure();
-    start_traffic();
-    wait_traffic_done();
-
-    // Every model drained to its end, counted from its last picture start
+  // Every model drained to its end, counted from its last picture start
+  task automatic wait_drains_done();
+    longint drain_end;
     drain_end = core_cycle;
     for (int stream = 0; stream < stream_count; stream++) begin
       if (drain_span[stream] > 400000) begin
@@ -2301,6 +2322,30 @@ module repeater_core_tb;
       end
     end
     #((drain_end - core_cycle) * core_period);
+  endtask
+
+  task automatic check_rate_model_flags();
+    logic [31:0] flags;
+    logic [31:0] status;
+    axi_read(RM_FLAGS, flags);
+    if (flags[15:0] != meta_words[8][15:0]) begin
+      report_error($sformatf("RM_FLAGS 0x%04h, expected 0x%04h", flags[15:0], meta_words[8][15:0]));
+    end
+    axi_read(IRQ_STATUS, status);
+    if (status[IRQ_RM_UNDERFLOW] != |meta_words[8][7:0] || status[IRQ_RM_OVERFLOW] != |meta_words[8][15:8]) begin
+      report_error($sformatf("IRQ_STATUS 0x%02h against RM_FLAGS 0x%04h", status[7:0], meta_words[8][15:0]));
+    end
+  endtask
+
+  task automatic run_ratemodel();
+    logic [63:0] value;
+    logic [7:0]  entry;
+
+    power_on_reset();
+    configure();
+    start_traffic();
+    wait_traffic_done();
+    wait_drains_done();
 
     $display("same-entry event spacing in core cycles: 1: %0d, 2: %0d, 3: %0d, 4: %0d",
              spacing_seen[1], spacing_seen[2], spacing_seen[3], spacing_seen[4]);
@@ -2320,19 +2365,102 @@ module repeater_core_tb;
       end
     end
 
-    // Flags
-    axi_read(RM_FLAGS, flags);
-    if (flags[15:0] != meta_words[8][15:0]) begin
-      report_error($sformatf("RM_FLAGS 0x%04h, expected 0x%04h", flags[15:0], meta_words[8][15:0]));
-    end
-    axi_read(IRQ_STATUS, status);
-    if (status[IRQ_RM_UNDERFLOW] != |meta_words[8][7:0] || status[IRQ_RM_OVERFLOW] != |meta_words[8][15:8]) begin
-      report_error($sformatf("IRQ_STATUS 0x%02h against RM_FLAGS 0x%04h", status[7:0], meta_words[8][15:0]));
-    end
+    check_rate_model_flags();
     check_irq_line();
     axi_write(RM_FLAGS, 32'h0000_FFFF);
     expect_register(RM_FLAGS, 0, 32'hFFFF, "RM_FLAGS after clearing");
     report_traffic();
+  endtask
+
+  // ==========================================================================
+  // Rate models across picture starts
+  // ==========================================================================
+
+  localparam logic [63:0] RM_CLEAR_ENTRY = 64'h0000_0000_FFFF_0000;
+
+  int schedule_next;
+
+  // Entry bits of the fields that meta.hex word 14 lists
+  function automatic logic [63:0] entry_mask(input int fields);
+    logic [63:0] mask;
+    mask = '0;
+    if (fields[0]) mask[15:0]  = '1;
+    if (fields[1]) mask[31:16] = '1;
+    if (fields[2]) mask[47:32] = '1;
+    if (fields[3]) mask[48]    = 1'b1;
+    if (fields[4]) mask[49]    = 1'b1;
+    return mask;
+  endfunction
+
+  // Each line of writes.hex holds {picture, link word, address, data}. The
+  // write goes out once the link has sent that word. It must land between
+  // the picture start ahead of the picture that it sets up and that
+  // picture's own start, because RM_STREAM is copied at picture starts and
+  // is not staged.
+  task automatic apply_schedule();
+    logic [71:0] line;
+    int          stream;
+    int          seen;
+
+    schedule_next = 0;
+    wait (link_enable);
+    while (schedule_next < schedule_count) begin
+      line = timed_writes[schedule_next];
+      wait (link_next >= int'(line[63:44]));
+      axi_write(line[43:32], line[31:0]);
+      image[line[43:34]] = line[31:0];
+      stream = int'(line[43:32] - RM_STREAM) / 32;
+      if (line[43:32] >= RM_STREAM && stream < MAX_STREAMS) begin
+        stream_from_image(stream);
+        seen = model_starts[stream].size();
+        if (seen != int'(line[71:64])) begin
+          report_error($sformatf("write of 0x%08h to 0x%03h for picture %0d of stream %0d landed after %0d of its picture starts",
+                                 line[31:0], line[43:32], line[71:64], stream, seen));
+        end
+      end
+      schedule_next++;
+    end
+  endtask
+
+  // Every entry of the used streams is read. Entries that an event reached
+  // in the model match rm.hex in the fields compared, and all others, among
+  // them every column that no picture of the stream has, keep the clear value.
+  task automatic check_restart_models();
+    logic [63:0] value;
+    logic [63:0] expected;
+    logic [63:0] mask;
+    bit          listed;
+    int          stream;
+    int          column;
+
+    wait (schedule_next == schedule_count);
+    wait_drains_done();
+    mask = entry_mask(entry_fields);
+    for (int entry = 0; entry < 32 * stream_count; entry++) begin
+      stream   = entry / 32;
+      column   = entry % 32;
+      listed   = 1'b0;
+      expected = RM_CLEAR_ENTRY;
+      for (int i = 0; i < rm_count; i++) begin
+        if (int'(rm_words[i][71:64]) == entry) begin
+          listed   = 1'b1;
+          expected = rm_words[i][63:0];
+        end
+      end
+      read_rate_model(8'(entry), value);
+      if (listed && (value & mask) != (expected & mask)) begin
+        report_error($sformatf("rate-model entry 0x%02h (stream %0d column %0d) reads %016h, expected %016h under mask %016h",
+                               entry, stream, column, value, expected, mask));
+      end else if (!listed && value != RM_CLEAR_ENTRY) begin
+        report_error($sformatf("rate-model entry 0x%02h (stream %0d column %0d%s) reads %016h, expected the clear value %016h",
+                               entry, stream, column,
+                               (column >= most_columns[stream]) ? ", a column that no picture of the stream has" : "",
+                               value, RM_CLEAR_ENTRY));
+      end
+    end
+    check_rate_model_flags();
+    $display("rate models: %0d scheduled writes, %0d entries read, %0d of them reached by events",
+             schedule_count, 32 * stream_count, rm_count);
   endtask
 
   // ==========================================================================
@@ -3741,6 +3869,7 @@ module repeater_core_tb;
     case (test)
       "workload":    names = '{"smooth"};
       "forward":     names = '{"longslice"};
+      "ratemodel":   names = '{"rmrestart"};
       "truncated":   names = '{"damaged"};
       "ratecontrol": names = '{"ratescale", "ratescale_71x4", "ratescale_85x10", "ratescale_101x6", "ratescale_77x12"};
       default: ;
@@ -3894,13 +4023,17 @@ module repeater_core_tb;
       next_case();
       load_case();
       case (case_name)
-        "smooth":  fork check_each_cycle_count(); join_none
-        "damaged": expect_exact_cut();
+        "smooth":    fork check_each_cycle_count(); join_none
+        "damaged":   expect_exact_cut();
+        "rmrestart": fork apply_schedule(); join_none
         default: ;
       endcase
       run_forward();
       if (case_name == "damaged") begin
         check_exact_cut();
+      end
+      if (case_name == "rmrestart") begin
+        check_restart_models();
       end
     end
     finish_run();
