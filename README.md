@@ -57,6 +57,17 @@ and its detailed routing pass17's first eight iterations (77,523 down to
 793 violations); its databases were lost with their build area before its
 ECO ran.
 
+The rate model now drains each line against the CHUNK_WORDS and COLUMNS
+taken at that line's start (d326192). Before, a picture start that met
+pending drains with either size lowered sent drains to columns that
+neither picture has (ports and registers, section 7.2 says where such
+drains go). The bench's new case rmrestart, a further case of the
+ratemodel run, changes the sizes at every picture start at full link load
+and fails on the RTL before the change (entry 0x42 with underflow seen,
+RM_FLAGS 0x000f). This RTL change needs a new layout from synthesis; its
+build, with detailed routing now saved after its eighth iteration so that
+a stopped build resumes there, had not finished at this commit.
+
 A clean build of 5f51255 through `make signoff` stopped in the ECO repair
 stage: 2,614 signal nets without wires against 2,377 that the repair had
 changed. The ECO now routes again, besides the nets on new, resized or
@@ -74,11 +85,12 @@ the last finished layout), and are marked so.
 
 Closed:
 
-- Bench on this commit: all twelve runs pass (19 of 19 items). Their
-  simulation took 41.8 s in the local CI run on f8a42f0, beside the layout
-  flow, over the command's 40 s guideline (a note, not a failure); the
-  byte-lane writes over ones take the axi run from 349 to 446 us of
-  simulated time. The workload run measures
+- Bench on this commit: all twelve runs pass (19 of 19 items). On
+  bccabe8, beside the layout flow, the command read 98 s and 123 s in two
+  runs (84 s before the rmrestart case, on the same loaded machine), over
+  its 40 s guideline (a note, not a failure); rmrestart takes the
+  ratemodel run from 142 to 239 us of simulated time, and the byte-lane
+  writes over ones took the axi run from 349 to 446 us. The workload run measures
   345.03 Mpixel/s at the bench's 8.695 ns period (345.00 at 115 MHz
   exactly), against 345.0. Coverage (99.74% of lines, 98.71% of branches)
   and mutants (28 of 30 and 19 of 20 caught) pass on 78f9cd9.
@@ -140,6 +152,15 @@ Open (each miss stands in signoff/pending with its figure):
   start.
 - Metal density: the command's design rule check leaves it out, and no own
   check measures it.
+- `make lint` fails on the frozen RTL: Verilator reports a width
+  truncation (WIDTHTRUNC) at dsc_rate_control.sv line 233, where a 22-bit
+  sum of scale_ahead and twice scale_ahead feeds a 21-bit register input.
+  The sign-off command's design check passes; whether the dropped top bit
+  can be set has not been shown.
+- The rmrestart case compares fullness, high watermark and flags of the
+  entries that events reach, not the low watermark, which depends on the
+  order of arrivals and drains of one entry. Drains still pending when a
+  new picture's first line starts are covered by a model test only.
 
 ## Targets and measured results
 
@@ -177,7 +198,7 @@ figures come from the own checks on each corner's parasitics.
 | Reset, four-state simulation | no control output unknown | 0 unknown | pass13 |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 set in every stage | CI floorplan check |
 | Bench | every run passes | 12 of 12 runs, 19 of 19 items | this commit |
-| Bench runtime | under 40 s | 35.1 s on a loaded machine | this commit |
+| Bench runtime | under 40 s | 98 s and 123 s beside the layout flow (84 s before the rmrestart case) | bccabe8 |
 
 ## Tools
 
