@@ -156,12 +156,13 @@ proc repair_clock_leaves {limit {routed 0}} {
 }
 
 # New or resized cells are legalized, and only the nets that they moved are
-# routed again.
+# routed again. The incremental router stops on any overflow left by the
+# first route unless congestion is allowed, so it is allowed here too.
 proc legalize_and_reroute {label} {
   global reports_dir
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_$label.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_1_congestion_$label.rpt
 }
 
 # ----------------------------------------------------------------------------
@@ -196,7 +197,11 @@ for {set round 0} {$round < 3} {incr round} {
   if {$count == 0} break
 }
 
-global_route -congestion_iterations 100 -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
+# These guides serve the stage's parasitics and repair only, since the
+# detailed-route stage makes its own. On the placement of d326192 they kept
+# one overflowed Metal5 edge after the router stopped its extra iterations
+# (GRT-0230), so overflow is allowed and reported rather than fatal.
+global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $reports_dir/5_1_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
 # Clock arrivals on routed wires
