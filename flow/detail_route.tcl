@@ -33,10 +33,10 @@ global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $reports_dir/5_2_guides_congestion.rpt -verbose
 set_thread_count $route_threads
 
-# The first four iterations take most of the router's time (pass18: 77,523
-# violations after the first, 4,811 after the fourth). Their result is
-# saved, and the next stage goes on from its wires, so that a stopped run
-# resumes there rather than at the guides.
-detailed_route -droute_end_iter 3 -output_drc $reports_dir/5_2_route_start_drc.rpt -verbose 1
+# The first two iterations are the router's longest (pass18: 30 and 23
+# minutes on 14 threads, 35,782 violations left after the second). Their
+# result is saved, and the next stage goes on from its wires, so that a
+# stopped run resumes there rather than at the guides.
+detailed_route -droute_end_iter 1 -output_drc $reports_dir/5_2_route_start_drc.rpt -verbose 1
 
 write_db $results_dir/5_2_route_start.odb

@@ -65,7 +65,7 @@ drains go). The bench's new case rmrestart, a further case of the
 ratemodel run, changes the sizes at every picture start at full link load
 and fails on the RTL before the change (entry 0x42 with underflow seen,
 RM_FLAGS 0x000f). This RTL change needs a new layout from synthesis; its
-build, with detailed routing now saved after its fourth iteration so that
+build, with detailed routing now saved after its second iteration so that
 a stopped build resumes there, had not finished at this commit.
 
 A clean build of 5f51255 through `make signoff` stopped in the ECO repair
