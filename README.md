@@ -64,9 +64,14 @@ neither picture has (ports and registers, section 7.2 says where such
 drains go). The bench's new case rmrestart, a further case of the
 ratemodel run, changes the sizes at every picture start at full link load
 and fails on the RTL before the change (entry 0x42 with underflow seen,
-RM_FLAGS 0x000f). This RTL change needs a new layout from synthesis; its
-build, with detailed routing now saved after its second iteration so that
-a stopped build resumes there, had not finished at this commit.
+RM_FLAGS 0x000f). This RTL change needs a new layout from synthesis. Run
+pass19 builds it from an empty build area with `make` (8 threads, 14 for
+detailed routing): it places at -1.066 ns on core_clk (TNS -34.9 ns) and
+reads -1.323 ns after the tree stage. Its route stage's global route kept
+one overflowed Metal5 edge, which that stage now allows, since the
+detailed-route stage makes its own guides. Detailed routing is now saved
+after its second iteration, so that a stopped build resumes there. The
+build had not finished at this commit.
 
 A clean build of 5f51255 through `make signoff` stopped in the ECO repair
 stage: 2,614 signal nets without wires against 2,377 that the repair had
@@ -92,12 +97,14 @@ Closed:
   ratemodel run from 142 to 239 us of simulated time, and the byte-lane
   writes over ones took the axi run from 349 to 446 us. The workload run measures
   345.03 Mpixel/s at the bench's 8.695 ns period (345.00 at 115 MHz
-  exactly), against 345.0. Coverage (99.74% of lines, 98.71% of branches)
-  and mutants (28 of 30 and 19 of 20 caught) pass on 78f9cd9.
-- Floorplan and flow checks of CI on pass16's placed database: 53.95%
-  starting utilization on the fixed 3:2 core, every region under 65%
-  (LB2 channel 63.5%), pins on their edges, twelve scan chains within
-  their clock domains, signals on Metal2 to Metal5.
+  exactly), against 345.0. Coverage (99.74% of lines, 98.72% of branches)
+  and mutants (28 of 30 and 19 of 20 caught) pass on the RTL of d326192
+  with the bench of bccabe8.
+- Floorplan and flow checks of CI on pass19's placed database (RTL of
+  d326192): 54.1% starting utilization on the fixed 3:2 core, every
+  region under 65% (LB2 channel 62.4%), pins on their edges, twelve scan
+  chains within their clock domains, signals on Metal2 to Metal5; the
+  early sign-off (lock, sdc, constrained, exceptions) passes on it.
 - pass13-signoff (RTL before these changes): hold, DRC, LVS, RTL against
   the final netlist, equivalence, gate-level simulation (24 of 24 runs),
   antenna, IR drop (0.245%), power (66.10 mW), routing, placement, macros,
@@ -146,7 +153,7 @@ Open (each miss stands in signoff/pending with its figure):
   crossing clears race the data synchronizers, so a far side could count
   one spurious event at a reset; the bench has no mid-picture underrun of
   known length; the bit-40 case of the scaled model rests on the model's
-  derivation keeping a smooth picture below overflow; control mutant 101
+  derivation keeping a smooth picture below overflow; control mutant 102
   (pixel_out's underrun send) survives; no bench case restores the
   rate buffer's damaged state after a failed frame that carries a kept
   start.
@@ -177,7 +184,7 @@ figures come from the own checks on each corner's parasitics.
 |---|---|---|---|
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 at the bench's 8.695 ns (345.00 at 115 MHz) | bench on this commit |
 | Standard cells | about 32,000 (ceiling 64,050) | 114,921 logic cells, 127,843 synthesized | pass13-signoff |
-| Starting utilization | 54%, 3:2 | 53.95% on the fixed 2,741.76 x 1,829.52 um core | pass16 |
+| Starting utilization | 54%, 3:2 | 54.1% on the fixed 2,741.76 x 1,829.52 um core | pass19 |
 | core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.38 at global route; pass13: -3.816 routed | pass16, g4; pass13-signoff |
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
