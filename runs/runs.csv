@@ -94,3 +94,6 @@ pass18-place,detail placement of the frozen RTL rebuilt from synthesis at 8351b7
 pass18-tree,tree stage of pass18 (after repair; endpoint TNS of the repair log; equals pass16),-2.200,-137.3,,,,,full_pass_13.rst
 pass18-gr,global route of pass18 (8 threads; after repair; equals g4),-2.38,-729.03,0.02,0,,,full_pass_13.rst
 pass18-guides,guides made again from pass18's global-route database at 0.50/0.30/0.15/0 (8 threads; equals pass17),,,,336,,,full_pass_13.rst
+pass19-place,detail placement of the RTL of d326192 from synthesis (after repair; endpoint TNS of the repair log),-1.066,-34.9,,,,,full_pass_14.rst
+pass19-tree,tree stage of pass19 (after repair; endpoint TNS of the repair log),-1.323,-49.3,,,,,full_pass_14.rst
+pass19-gr,route stage of pass19 (8 threads; after repair; one Metal5 edge over after 100 extra iterations; congestion allowed from 189ac57),-1.46,-407.49,0.05,1,,,full_pass_14.rst
