@@ -121,9 +121,11 @@ Open (each miss stands in signoff/pending with its figure):
   move-to-front inserts a cycle and the three speculative substream
   parsers that one group a cycle needs. NUM_STREAMS is 4, the setting
   nearest the plan; no function was cut.
-- core_clk setup: pass13 -3.816 ns routed; pass16 -2.38 ns at global
-  route (g4), with the worst paths now in the parse loop (u_entropy into
-  u_front_end); pass17 -5.690 ns extracted before the ECO repair.
+- core_clk setup: pass13 -3.816 ns routed; pass19 -1.46 ns at global
+  route after the route stage's repair (the frozen RTL's g4: -2.38 ns,
+  worst paths in the parse loop, u_entropy into u_front_end; its pass17
+  read -5.690 ns extracted before the ECO repair). No routed, repaired
+  figure of pass19 exists yet.
 - ECO routing: pass17's ECO did not converge, and a clean build of
   5f51255 stopped in its repair stage (above). The ECO stages as they
   stand have run only on the flow's example design (tests/eco/run.sh),
@@ -131,7 +133,7 @@ Open (each miss stands in signoff/pending with its figure):
   pins, so the test does not reach the diodes' way off and back onto
   their nets beside the held wires.
 - Placement slack: the placed target (-0.43 ns) has been missed by four
-  attempts on the RTL before the repairs; pass16 places at -1.674 ns.
+  attempts on the RTL before the repairs; pass19 places at -1.066 ns.
 - Electrical (pass13): slew at u_fb1's A_DIN[29] (0.635 ns against 0.595)
   and capacitance at u_rm0's A_DOUT[10] (64.78 fF against 64), both SRAM
   pins. The ECO stage now buffers SRAM pins within a tenth of their limits
@@ -172,10 +174,11 @@ Open (each miss stands in signoff/pending with its figure):
 ## Targets and measured results
 
 The table lists every target of the specification with its measured
-figure and the run that gave it. pass16 is the frozen RTL, placed and routed
-globally with this commit's flow (its global route with this commit's
-layer capacities is run g4, which pass18 repeats), and pass17 its detailed
-routing; pass13 and pass13-signoff
+figure and the run that gave it. pass19 is the RTL of this commit, built
+from synthesis through the route stage with this commit's flow
+(runs/full_pass_14.rst). pass16 is the frozen RTL of 78f9cd9, placed and
+routed globally (its global route is run g4, which pass18 repeats), and
+pass17 its detailed routing; pass13 and pass13-signoff
 are the routed layout and sign-off run of the RTL before the rate-control
 and rate-buffer changes (runs/full_pass_10.rst), and their clock-tree
 figures come from the own checks on each corner's parasitics.
@@ -185,10 +188,10 @@ figures come from the own checks on each corner's parasitics.
 | Decoder throughput | at least 345.0 Mpixel/s | 345.03 at the bench's 8.695 ns (345.00 at 115 MHz) | bench on this commit |
 | Standard cells | about 32,000 (ceiling 64,050) | 114,921 logic cells, 127,843 synthesized | pass13-signoff |
 | Starting utilization | 54%, 3:2 | 54.1% on the fixed 2,741.76 x 1,829.52 um core | pass19 |
-| core_clk setup, slow | 0 ns (placement: -0.43) | -1.674 placed, -2.38 at global route; pass13: -3.816 routed | pass16, g4; pass13-signoff |
+| core_clk setup, slow | 0 ns (placement: -0.43) | -1.066 placed, -1.323 after the tree, -1.46 at global route (TNS -407.5 ns); pass13: -3.816 routed | pass19; pass13-signoff |
 | Hold, every corner and mode | 0 ns | +0.047 ns worst, at fast | pass13-signoff |
 | Slew, capacitance, fanout | Liberty limits | 1, 1 and 0 pins over at slow, on SRAM pins | pass13-signoff |
-| Global and detailed routing | no overflow, no violation | no overflow at global route; no violation after detailed routing; pass13: none, none | g4; pass17; pass13 |
+| Global and detailed routing | no overflow, no violation | one Metal5 edge over in the route stage's guides, detailed routing not finished; frozen RTL: none at global route, no violation after detailed routing; pass13: none, none | pass19; g4, pass17; pass13 |
 | core_clk insertion delay | at most 2.7 ns | 2.463 ns on global-route estimates; pass13: 3.391 ns routed | g4; pass13 |
 | Skew outside scheduled groups | at most 0.6 ns | core 1.031, axi 0.275, rx 0.433, tx 0.221, pix 0.629 ns (slow) | pass13 |
 | axi_clk mean arrival against core_clk | within 0.15 ns | +0.036 ns slow, -0.028 ns fast | pass13 |
