@@ -72,3 +72,17 @@ longest, 30 and 23 minutes in pass18), then saves 5_2_route_start.odb. The secon
 and guides and runs the router's whole schedule to the end. On the example design (gcd, 2
 threads), the router read the saved wires, its first iteration took 4 s against 17 s from the
 guides, and it ended with no violation, as the run without a stop did.
+
+The detailed-route stage's guides (30 extra iterations, 8 threads) overflowed by 293 gcell edges
+(19, 48, 52 and 174 on Metal2 to Metal5), where pass17's overflowed by 336. The first stage's two
+iterations left 80,059 and 37,975 violations (pass17: 77,523 and 35,782), 10.77 m of wire and
+1,236,797 vias. The stage ran from 00:57 to 02:25, 88 minutes with the guides, and saved
+5_2_route_start.odb.
+
+4. Not run at this record's commit
+----------------------------------
+
+The second detailed-route stage had started from the saved wires. Antenna repair and fill, the
+ECO stages, GDS, the own checks and the sign-off run of pass19 had not run. So the routed
+core_clk setup, the extracted clock-pin slew at typical and the routed schedule match have not
+been measured.

@@ -97,3 +97,4 @@ pass18-guides,guides made again from pass18's global-route database at 0.50/0.30
 pass19-place,detail placement of the RTL of d326192 from synthesis (after repair; endpoint TNS of the repair log),-1.066,-34.9,,,,,full_pass_14.rst
 pass19-tree,tree stage of pass19 (after repair; endpoint TNS of the repair log),-1.323,-49.3,,,,,full_pass_14.rst
 pass19-gr,route stage of pass19 (8 threads; after repair; one Metal5 edge over after 100 extra iterations; congestion allowed from 189ac57),-1.46,-407.49,0.05,1,,,full_pass_14.rst
+pass19-dr-start,first detailed-route stage of pass19 (guides at 0.50/0.30/0.15/0 with 293 edges over on 8 threads; iterations 0 and 1 on 14 threads; violations after iteration 1),,,,293,37975,,full_pass_14.rst
