@@ -70,8 +70,9 @@ detailed routing): it places at -1.066 ns on core_clk (TNS -34.9 ns) and
 reads -1.323 ns after the tree stage. Its route stage's global route kept
 one overflowed Metal5 edge, which that stage now allows, since the
 detailed-route stage makes its own guides. Detailed routing is now saved
-after its second iteration, so that a stopped build resumes there. The
-build had not finished at this commit.
+after its second iteration, so that a stopped build resumes there; pass19's
+first stage left 37,975 violations (pass17 after the same two iterations:
+35,782) and was saved. The build had not finished at this commit.
 
 A clean build of 5f51255 through `make signoff` stopped in the ECO repair
 stage: 2,614 signal nets without wires against 2,377 that the repair had
