@@ -79,10 +79,15 @@ iterations left 80,059 and 37,975 violations (pass17: 77,523 and 35,782), 10.77 
 1,236,797 vias. The stage ran from 00:57 to 02:25, 88 minutes with the guides, and saved
 5_2_route_start.odb.
 
+The second stage read the saved wires and their guides. Pin access took about a minute. Its
+iterations 0 to 2 left the count unchanged (37,979 to 37,981), in about 3.5 minutes each, as on
+the example design. Its iteration 3 repaired violations as the uninterrupted run's did, leaving
+8,521 after 20 minutes.
+
 4. Not run at this record's commit
 ----------------------------------
 
-The second detailed-route stage had started from the saved wires. Antenna repair and fill, the
+The second detailed-route stage was still running. Antenna repair and fill, the
 ECO stages, GDS, the own checks and the sign-off run of pass19 had not run. So the routed
 core_clk setup, the extracted clock-pin slew at typical and the routed schedule match have not
 been measured.
